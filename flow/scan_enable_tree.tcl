@@ -65,3 +65,6 @@ while {1} {
   }
 }
 global_connect
+
+# The scan_mode net is buffered in the same hook (flow/scan_mode_repeaters.tcl gives the reason).
+source [file join [file dirname [info script]] scan_mode_repeaters.tcl]

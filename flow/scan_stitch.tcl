@@ -236,6 +236,44 @@ foreach chain $chains {
 close $report
 puts "scan_stitch: stitched $index chains, report in $::env(REPORTS_DIR)/scan_chains.txt"
 
+# SCAN PORT BUFFERS
+# The flow buffers the ports before this hook, when the scan ports still drive
+# nothing, so each scan port gets its own buffer here, placed at the pin.
+# Otherwise a chain whose first or last flop lies near its pin (chain 15, next to
+# the ring pins) keeps the port on a flop's pin with no buffer between.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+proc port_buffer_location {bterm core} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+set buffered 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach direction {in out} {
+    set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
+    set inner_net [$bterm getNet]
+    set port_net [odb::dbNet_create $block "scan_${direction}_port_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_${direction}_port_buffer_$chain"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {$direction eq "in"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $port_net
+    }
+    $buffer setLocation {*}[port_buffer_location $bterm $core]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+}
+puts "scan_stitch: $buffered scan port buffers"
+
 # SUPPLIES
 # Port buffers, placement repair buffers and the new chain nets' cells came after the grid.
 global_connect

@@ -30,8 +30,9 @@ set_load 10 [all_outputs]
 
 # CORE CLOCK PORTS
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports -filter "direction == input" {phy_* hub_* scan_in[*]}]
-set core_outputs [get_ports -filter "direction == output" {phy_* hub_* scan_out[*]}]
+# Chains 0 to 14 shift on clk and chain 15 on ring_clk, so each scan port is timed against its own chain's clock.
+set core_inputs [get_ports -filter "direction == input" {phy_* hub_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports -filter "direction == output" {phy_* hub_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_clock -max 3000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 3000 $core_outputs
@@ -39,8 +40,8 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # RING CLOCK PORTS
 set ring_clock [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[15]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[15]}]
 set_input_delay {*}$ring_clock -max 3000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
