@@ -93,7 +93,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - Static IR drop at the workload's power is 29.8 mV on VDD and 35.9 mV on VSS against 21 mV, worst at the receive SRAM pair near the south edge. The floorplan estimate with assumed cell power was about half of that.
 - Two M4 spacing markers are left after detailed routing, at the pins of a retry SRAM. The kit's DRC deck passes the GDS.
 - `gatesim`, `equiv`, `rtl` and `record` have not been judged on the routed database in this run, and no whole `make signoff` from a clean checkout has been made. RTL freeze is not declared.
-- Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). The control-logic draw passes.
+- Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
 - Two blocks back to back are tested with the bench's far-side reference model as the second block, not with a second copy of the RTL.
