@@ -18,6 +18,11 @@ export SYNTH_ARGS = -noabc
 # The flow's scripts are linked into build/orfs_scripts with our own ABC mapping script
 # as the speed script (flow/setup_scripts.sh gives the reason).
 export SCRIPTS_DIR = $(PROJECT_ROOT)/build/orfs_scripts
+HTLL_CLOCK_GATES ?= 0
+ifeq ($(HTLL_CLOCK_GATES),1)
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth_clock_gates.tcl
+export HTLL_GATE_MIN_FLOPS ?= 16
+endif
 
 # MACROS
 MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64

@@ -149,3 +149,29 @@ set left [lmap inst [$block getInsts] {expr {[regexp {^DFF[HL]Q} [[$inst getMast
 if {[llength $left]} {
   utl::error FLW 923 "floorplan: flip-flops without a scan twin: [lrange $left 0 4]"
 }
+
+# TEST ENABLE OF SYNTHESIZED CLOCK GATES
+# Clock gates from synthesis come with SE tied low. Shift mode must open them as
+# it opens the RTL's own gates, so each SE moves to scan_mode.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable_pin [$inst findITerm SE]
+  set tie_net [$enable_pin getNet]
+  if {$tie_net eq $scan_mode_net} continue
+  $enable_pin disconnect
+  $enable_pin connect $scan_mode_net
+  incr joined
+  if {$tie_net eq "NULL" || $tie_net eq ""} continue
+  set loads [lmap iterm [$tie_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "floorplan: test enables of $joined synthesized clock gates joined to scan_mode"

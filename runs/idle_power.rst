@@ -39,3 +39,20 @@ We tried Yosys's ``clockgate`` ahead of flop mapping (one ICGx1 for every group 
      - -104.8 ps setup, -18.0 ps hold, 14,539 hold buffers
 
 ``make check-floorplan`` and ``signoff run --early`` passed on its placement. The tree builder did not balance the 82 new gated branches against the free ones: the worst setup path after repair had 443 ps of source latency against 125 ps at its capture gate (306 ps against 115 ps without the new gates), and repair could not make up for it. The idle power of this database was not measured, because its run was stopped to keep memory for detailed routing. Balancing the gated branches (for example by placing each gate at its registers and building the tree through it) comes before this goes into the flow.
+
+Second try with level balancing
+-------------------------------
+
+On the RTL of commit 126867f we synthesised with ``HTLL_CLOCK_GATES=1`` (``flow/synth_clock_gates.tcl``, one ICGx1 for each enable of at least 16 flops, 68 gates besides the RTL's two) and built the tree with ``CTS_ARGS`` adding ``-balance_levels`` to the flow's own arguments, on 4 threads in a scratch work area. Synthesis gave 70,364 cells (14,339 um2) against 84,323 (15,642 um2) with enables as muxes. The tree builder put the new gates on the macro tree of ``clk`` (48 sinks) beside the SRAM clock pins and inserted 51 delay buffers to balance latency, but the gated branches still came out far from the free ones:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 48 sinks.
+   worst slack max -274.03            (after the tree, before repair)
+   worst slack min -91.01
+   final | ... | -102.669 | -2370.5 | ... | u_ring_node.reply_data   (setup repair)
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 14986 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Hold repair stopped at the buffer limit with -21.1 ps left on a shift path into ``u_nop_builder.filler_crc[30]/SI``, whose chain neighbour sits on another branch. The run ended there, so no idle power was measured. Gates from synthesis stay out of the flow until the tree treats them as part of the register tree; the next step is gating whole units in the RTL, as the transmit and checker gates already are.
