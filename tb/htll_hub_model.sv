@@ -97,6 +97,8 @@ module htll_hub_model
   logic [1:0]   lane_channel [2];
   logic [4:0]   lane_buffer [2];
   bit           core_ready_previous;
+  bit           reset_previous;
+  bit           block_reset_done;             // rst_n has been low at two edges, so the block's outputs count
   longint       cycle;
   int           taken [3];
   int           take_cycles;                  // cycles in which the hub took a command
@@ -250,7 +252,7 @@ module htll_hub_model
 
     // COMMAND LANES
     takes = 0;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 2 && block_reset_done; k++) begin
       automatic bit valid = hub_rx_command_valid[k];
       automatic logic [63:0] command = hub_rx_command_data[64 * k +: 64];
       automatic logic [1:0]  channel = hub_rx_command_channel[2 * k +: 2];
@@ -294,7 +296,7 @@ module htll_hub_model
             fail($sformatf("hub %0d: read word %0d dword %0d of %s is %h, expected %h", SIDE, flight.word, i,
                            flight.item.describe(), hub_rx_read_data[32 * i +: 32], flight.item.data_dword(4 * flight.word + i)));
       reads_checked++;
-    end else if (hub_rx_read_data_valid && hub_core_ready && core_ready_previous) begin
+    end else if (hub_rx_read_data_valid && hub_core_ready && core_ready_previous && block_reset_done) begin
       fail($sformatf("hub %0d: read data valid with no read three cycles before", SIDE));
     end
     if (hub_rx_read_valid && hub_core_ready) begin
@@ -341,6 +343,9 @@ module htll_hub_model
     if (release_issue)
       release_item = releases.pop_front();
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
+    if (!rst_n && reset_previous)
+      block_reset_done = 1;
+    reset_previous = !rst_n;
     if (release_after_reset && edges_since_reset == 3) begin
       release_issue = 1;
       release_item.channel = POSTED;
@@ -409,6 +414,7 @@ module htll_hub_model
     hub_tx_nonposted_valid = 0;
     hub_tx_response_valid = 0;
     hub_rx_command_ready = 0;
+    ready_previous = 0;
     hub_rx_read_valid = 0;
     hub_release_valid = 0;
     hub_stop_req = 0;

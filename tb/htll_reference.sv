@@ -665,6 +665,20 @@ module htll_reference
     end
   endtask
 
+  // Controls are low from time zero, since drive_outputs first acts at the first edge.
+  initial begin
+    hub_tx_posted_ready = 0;
+    hub_tx_nonposted_ready = 0;
+    hub_tx_response_ready = 0;
+    hub_rx_command_valid = 0;
+    hub_rx_read_data_valid = 0;
+    hub_stop_ack = 0;
+    hub_core_ready = 0;
+    phy_tx_valid = 0;
+    phy_retrain = 0;
+    phy_park = 0;
+  end
+
   // MAIN STEP
   logic [127:0] read_word;
   bit           read_now;

@@ -21,60 +21,64 @@
     automatic bit link_high_long = link_history[0] && link_history[1] && link_history[2];
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
 
-    if (reset_at_edge) begin
-      if (near_posted_ready || near_nonposted_ready || near_response_ready)
-        fail("hub_tx ready high while rst_n is low");
-      if (near_command_valid != 0)
-        fail("hub_rx_command_valid high while rst_n is low");
-      if (near_read_data_valid)
-        fail("hub_rx_read_data_valid high while rst_n is low");
-      if (near_stop_ack || near_core_ready || near_tx_valid || near_park)
-        fail("hub_stop_ack, hub_core_ready, phy_tx_valid or phy_park high while rst_n is low");
+    if (near_reset_done) begin
+      if (reset_at_edge) begin
+        if (near_posted_ready || near_nonposted_ready || near_response_ready)
+          fail("hub_tx ready high while rst_n is low");
+        if (near_command_valid != 0)
+          fail("hub_rx_command_valid high while rst_n is low");
+        if (near_read_data_valid)
+          fail("hub_rx_read_data_valid high while rst_n is low");
+        if (near_stop_ack || near_core_ready || near_tx_valid || near_park)
+          fail("hub_stop_ack, hub_core_ready, phy_tx_valid or phy_park high while rst_n is low");
+      end
+
+      if (edges_since_reset == 3 && near_core_ready)
+        fail("hub_core_ready high before the third rising edge after rst_n rose");
+      if (edges_since_reset >= 4 && !near_core_ready)
+        fail($sformatf("hub_core_ready low %0d edges after rst_n rose", edges_since_reset - 1));
+
+      if (!near_core_ready && (near_posted_ready || near_nonposted_ready || near_response_ready))
+        fail("hub_tx ready high while hub_core_ready is low");
+      if (!near_core_ready && near_command_valid != 0)
+        fail("hub_rx_command_valid high while hub_core_ready is low");
+      // Ports are registered at the edge, so an input reaches an output two cycles later at the earliest.
+      if (stop_previous && stop_two_back && (near_posted_ready || near_nonposted_ready || near_response_ready))
+        fail("hub_tx ready high two cycles after hub_stop_req rose");
+
+      if (near_tx_valid && link_low_long)
+        fail("phy_tx_valid high three cycles after phy_link_up fell");
+      if (near_tx_valid && near_park)
+        fail("phy_tx_valid high while phy_park is high");
+      if (near_park != near_stop_ack)
+        fail("phy_park and hub_stop_ack differ");
+      if (near_park && !near_stop_req && !stop_previous && !stop_two_back)
+        fail("phy_park high while hub_stop_req is low");
+      if (near_tx_valid && near_retrain)
+        fail("phy_tx_valid high while phy_retrain is high");
+      if (tx_valid_previous && !tx_ready_two_back && near_tx_valid && link_history[0] && near_tx_data != tx_data_previous)
+        fail($sformatf("phy_tx_data changed before it was taken (%h to %h)", tx_data_previous, near_tx_data));
+      if (near_retrain && !retrain_previous && link_low_long && !reset_at_edge)
+        fail("phy_retrain raised while phy_link_up is low");
+      if (near_retrain && link_low_long && !reset_at_edge)
+        fail("phy_retrain high while phy_link_up has been low for three cycles");
+      if (!near_retrain && retrain_previous && link_high_long && rst_n)
+        fail("phy_retrain fell while phy_link_up was still high");
     end
-
-    if (edges_since_reset == 3 && near_core_ready)
-      fail("hub_core_ready high before the third rising edge after rst_n rose");
-    if (edges_since_reset >= 4 && !near_core_ready)
-      fail($sformatf("hub_core_ready low %0d edges after rst_n rose", edges_since_reset - 1));
-
-    if (!near_core_ready && (near_posted_ready || near_nonposted_ready || near_response_ready))
-      fail("hub_tx ready high while hub_core_ready is low");
-    if (!near_core_ready && near_command_valid != 0)
-      fail("hub_rx_command_valid high while hub_core_ready is low");
-    // Ports are registered at the edge, so an input reaches an output two cycles later at the earliest.
-    if (stop_previous && stop_two_back && (near_posted_ready || near_nonposted_ready || near_response_ready))
-      fail("hub_tx ready high two cycles after hub_stop_req rose");
-
-    if (near_tx_valid && link_low_long)
-      fail("phy_tx_valid high three cycles after phy_link_up fell");
-    if (near_tx_valid && near_park)
-      fail("phy_tx_valid high while phy_park is high");
-    if (near_park != near_stop_ack)
-      fail("phy_park and hub_stop_ack differ");
-    if (near_park && !near_stop_req && !stop_previous && !stop_two_back)
-      fail("phy_park high while hub_stop_req is low");
-    if (near_tx_valid && near_retrain)
-      fail("phy_tx_valid high while phy_retrain is high");
-    if (tx_valid_previous && !tx_ready_two_back && near_tx_valid && link_history[0] && near_tx_data != tx_data_previous)
-      fail($sformatf("phy_tx_data changed before it was taken (%h to %h)", tx_data_previous, near_tx_data));
-    if (near_retrain && !retrain_previous && link_low_long && !reset_at_edge)
-      fail("phy_retrain raised while phy_link_up is low");
-    if (near_retrain && link_low_long && !reset_at_edge)
-      fail("phy_retrain high while phy_link_up has been low for three cycles");
-    if (!near_retrain && retrain_previous && link_high_long && rst_n)
-      fail("phy_retrain fell while phy_link_up was still high");
 
     // far-end credits never exceed the design's free entries
     // Nops in flight when the design's core is reset ack entries that the reset dropped, until the link falls.
     if (!rst_n)
       reset_acks_open = 1;
-    else if (!link_up)
-      reset_acks_open = 0;
     if (reset_acks_open)
       for (int c = 0; c < 3; c++) begin
         held_base[2 * c] = far.acked_by_peer[2 * c] - hub_near.taken[c];
         held_base[2 * c + 1] = far.acked_by_peer[2 * c + 1] - hub_near.released_by_channel[c];
       end
+    // The far end can count an ack at the last edge of the link after this block has run, so the
+    // window closes one sample after the link has fallen.
+    if (rst_n && !link_up)
+      reset_acks_open = 0;
     if (credit_check)
       for (int c = 0; c < 3; c++) begin
         automatic longint held_commands = far.acked_by_peer[2 * c] - hub_near.taken[c] - held_base[2 * c];
@@ -121,6 +125,8 @@
     automatic bit stop_ack [2] = '{near_stop_ack, far_stop_ack};
     link_low_cycles = link_up ? 0 : link_low_cycles + 1;
     for (int side = 0; side < 2; side++) begin
+      if (side == 0 && !near_reset_done)
+        continue;
       if (stop_ack[side] && !stop_ack_previous[side] && !(sent_disconnect[side] && got_disconnect[side]))
         fail($sformatf("%s end raised hub_stop_ack with a disconnect nop sent %0d and a good one received %0d in this link-up period",
                        end_name(side), sent_disconnect[side], got_disconnect[side]));

@@ -414,6 +414,7 @@
     logic [127:0] word [2];
     bit           tx_valid [2];
     logic [127:0] tx_data [2];
+    bit           retrain;
     cycle++;
     tx_valid[0] = near_tx_valid;
     tx_data[0] = near_tx_data;
@@ -484,7 +485,8 @@
     far_tx_ready <= ready_pattern(1, cycle + 1) && !hold_ready[1];
 
     // link up rule
-    retrain_cycles = (near_retrain || far_retrain) ? retrain_cycles + 1 : 0;
+    retrain = (near_retrain && near_reset_done) || far_retrain;
+    retrain_cycles = retrain ? retrain_cycles + 1 : 0;
     if (link_up) begin
       if (retrain_cycles > down_delay || force_down) begin
         link_up <= 0;
@@ -505,7 +507,7 @@
         falls_in_link_packet += take_count[0] > 0 && take_first[0][5:0] != CODE_NOP;
       end
     end else begin
-      quiet_cycles = (near_retrain || far_retrain || force_down) ? 0 : quiet_cycles + 1;
+      quiet_cycles = (retrain || force_down) ? 0 : quiet_cycles + 1;
       if (quiet_cycles >= up_delay) begin
         link_up <= 1;
         monitor_reset();

@@ -34,6 +34,17 @@ module marimba_htll_tb;
     ring_rst_n = 0;
   end
 
+  // The design's outputs count from the edge after rst_n has been low at two edges, the depth of its
+  // reset synchronizer. The flag is written nonblocking so that every block sees it rise at one edge.
+  bit near_reset_done;
+  bit near_reset_previous;
+
+  always @(posedge clk) begin
+    if (!rst_n && near_reset_previous)
+      near_reset_done <= 1;
+    near_reset_previous = !rst_n;
+  end
+
   // NEAR END: THE DESIGN
   logic         near_posted_valid, near_posted_ready, near_nonposted_valid, near_nonposted_ready;
   logic         near_response_valid, near_response_ready;
