@@ -77,6 +77,7 @@ scope=$(awk '$1 == "$scope" { stack[++depth] = $3; if ($3 == "dut") { path = sta
              $1 == "$upscope" { depth-- }
              $1 == "$enddefinitions" { exit }' "$out/load.vcd")
 [ -n "$scope" ] || { echo "POWER FAIL no dut scope in $out/load.vcd"; exit 1; }
+echo "$scope" > "$out/scope"
 for window in load idle; do
   status=0
   POWER_DB=$database POWER_EDIT=$edit POWER_VCD=$out/$window.vcd POWER_SCOPE=$scope POWER_TOGGLES=$out/$window.toggles \
