@@ -13,7 +13,8 @@ REPORTS := $(WORK_HOME)/reports/asap7/marimba_htll/$(FLOW_VARIANT)
 # sets DONT_USE_CELLS itself, so the full list goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS := timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Expanded where it is used, so that a target's own FLOW_TIMEOUT counts.
+ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 
@@ -106,7 +107,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_STATUS := $(ROOT)/build/signoff/full.status
 
 # The rebuild alone takes about three hours on 8 cores.
-signoff: FLOW_TIMEOUT = 5h
+signoff: FLOW_TIMEOUT = 6h
 signoff: platform
 	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/asap7/marimba_htll/$(FLOW_VARIANT))
 	$(ORFS) finish
