@@ -145,7 +145,7 @@ On the current floorplan the drop is 15.6 mV (2.23%) on VDD and 17.7 mV (2.53%) 
 Clocks
 ------
 
-``clk`` enters at the north centre and ``ring_clk`` on the east edge with the ring ports. The transmit and receive clock gates (``htll_clock_gate``, an ``ICGx1`` each) sit in the ``clk`` tree, and ``scan_mode`` holds them open in test.
+``clk`` enters at the north centre and ``ring_clk`` on the east edge with the ring ports. The transmit, receive and store clock gates (``htll_clock_gate``, an ``ICGx1`` each) sit in the ``clk`` tree, and ``scan_mode`` holds them open in test.
 
 The tree is not built yet. The plan for it:
 

@@ -211,7 +211,7 @@ Park
 
 - While ``hub_stop_req`` is high the block takes no hub packet. Packets taken before ``hub_tx_*_ready`` fell are still sent.
 - Once every sent packet is acknowledged the block sends nops with the disconnect bit (state 6).
-- When it has sent a disconnect nop and received a good disconnect nop in the same link-up period, it stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports stay clocked: the hub can still take commands, read data and release buffers.
+- When it has sent a disconnect nop and received a good disconnect nop in the same link-up period, it stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports keep working: the hub can still take commands, read data and release buffers.
 - When ``hub_stop_req`` falls, ``hub_stop_ack`` and ``phy_park`` fall and the block retrains the link as after a CRC error.
 
 A block whose far side never sends a disconnect nop stays in state 6.

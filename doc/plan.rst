@@ -155,7 +155,17 @@ Clocks and resets
      - 10 ns
      - ring node and the ring half of the register handshake
 
-The transmit path (framer and retry buffer) and the receive checker run on clocks gated by ``htll_clock_gate`` (ASAP7 ``ICGx1`` with the test enable on ``scan_mode``). They are gated only in park. The arbiter, the store, the nop builder, the reinit controller and the registers stay on the free clock, so releases in park are kept.
+Three copies of ``clk`` are gated by ``htll_clock_gate`` (ASAP7 ``ICGx1`` with the test enable on ``scan_mode``), each behind a registered enable:
+
+- ``clk_tx``: the arbiter, the framer and the retry buffer, stopped in park,
+- ``clk_rx``: the receive checker, stopped in park,
+- ``clk_store``: the receive store, stopped in park while the hub has no transfer in flight.
+
+The nop builder, the reinit controller, the registers and the store's hub port registers stay on the free clock.
+
+The whole transmit path can stop, because nothing moves it in park. From the start of the drain ``hub_accept`` is low, so the hub ready registers are low and no beat enters. ``tx_mode`` is off, and reinit sends no credit update, ack or replay start, since the checker reports no nop while ``rx_enable`` is low. The arbiter's other inputs come from the framer and the retry buffer, which stop with it. Two arbiter registers would keep changing on a free clock, ``hub_seen`` (the registered ``hub_valid``) and ``grant_rotate``. They only decide which channel gets scarce retry room, never whether there is room, so their values after park are as good as any. When ``hub_stop_req`` falls, ``tx_clock_enable`` rises for the last parked cycle, so the streams become ready at the same edge as on a free clock. Reset forces every enable high at its first edge, so the gated units see the next one.
+
+The store must keep serving the hub in park: command takes, reads, releases, and the freed counts they give for later nops. Its write side cannot move in park, since only the checker feeds it. So the store has one gate, open outside park and for as long as a hub transfer is in flight (units page). Its port registers stay on ``clk``, so a request at the ports opens the gate one cycle before the logic behind the port register needs the clock.
 
 The only crossing is the register handshake: a toggle request from the ring node and a toggle acknowledge back, each through a two-stage synchronizer, with the address, data and status held stable by the sender until the other side has seen the toggle. The constraints bound both directions by ``set_max_delay`` of one core period.
 
@@ -164,7 +174,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
 Park
 ----
 
-On ``hub_stop_req`` the block stops taking hub packets, waits until every sent packet is acknowledged, then sends disconnect nops. It parks only once it has also received a good disconnect nop, so a late packet from the far side is still acknowledged. It then gates the transmit and checker clocks and raises ``phy_park`` and ``hub_stop_ack``. Release of ``hub_stop_req`` retrains the link.
+On ``hub_stop_req`` the block stops taking hub packets, waits until every sent packet is acknowledged, then sends disconnect nops. It parks only once it has also received a good disconnect nop, so a late packet from the far side is still acknowledged. It then stops the transmit and checker clocks, lets the store's clock run only for hub transfers, and raises ``phy_park`` and ``hub_stop_ack``. Release of ``hub_stop_req`` retrains the link.
 
 Modes and test
 --------------

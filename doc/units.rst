@@ -11,7 +11,7 @@ The block is one flat module, ``marimba_htll``, built from the units below. The 
      - Clock
    * - ``u_tx_arbiter``
      - ``htll_tx_arbiter``
-     - ``clk``
+     - ``clk_tx`` (gated)
    * - ``u_tx_framer``
      - ``htll_tx_framer``
      - ``clk_tx`` (gated)
@@ -23,7 +23,7 @@ The block is one flat module, ``marimba_htll``, built from the units below. The 
      - ``clk_rx`` (gated)
    * - ``u_rx_store``
      - ``htll_rx_store``
-     - ``clk``
+     - ``clk_store`` (gated), hub port registers on ``clk``
    * - ``u_nop_builder``
      - ``htll_nop_builder``
      - ``clk``
@@ -37,7 +37,7 @@ The block is one flat module, ``marimba_htll``, built from the units below. The 
      - ``htll_ring_node``
      - ``ring_clk``
 
-Every unit takes its clock and ``reset`` (synchronous, from ``htll_reset_sync``). Flip-flops reset synchronously because no ASAP7 scan flop has an asynchronous reset. Only the reset synchronizers use the asynchronous reset. The two gated clocks stop only in park, after the reinit controller has let both gated units drain, so their outputs are steady while stopped.
+Every unit takes its clock and ``reset`` (synchronous, from ``htll_reset_sync``). Flip-flops reset synchronously because no ASAP7 scan flop has an asynchronous reset. Only the reset synchronizers use the asynchronous reset. ``clk_tx`` and ``clk_rx`` stop only in park, after the reinit controller has let their units drain, so their outputs are steady while stopped. ``clk_store`` stops in park too, but runs for every hub transfer (receive store section). Registers on different gated copies of ``clk`` are synchronous to each other.
 
 Shared signals
 --------------
@@ -147,6 +147,17 @@ Receive store
 
 ``htll_rx_store`` holds the command and data SRAMs, the per-channel command queues and the data-buffer free lists with their allocated bits. It drives the hub receive ports (``hub_rx_command_*``, ``hub_rx_read_*``, ``hub_release_*``), each registered at the port.
 
+The store runs on ``clk_store``, except the port registers of reads, releases and command readies and the enable register of its clock gate, which are on ``clk``. The enable is high outside park. In park it is high while the hub has a transfer in flight:
+
+- a read or release at the ports, or a ready of a channel whose command is on a lane,
+- a read in the port register, at the SRAM or at the output register,
+- a release in the port register, and its freed or dropped pulse,
+- a command taken, a lane refill, an SRAM read for a head or its data on the way to the head, and the freed pulse.
+
+These terms cover every change that the next edge of ``clk_store`` makes to the hub side, except the rotation of the command lanes' channel priority. The port registers give the enable register one cycle's warning, so the gate is open at the edge where the logic behind a port register first acts. The assertion ``clock_open_when_busy`` checks in simulation that the gate is open whenever one of the later terms holds. The enable follows ``parked`` one cycle late, which delays nothing at the end of park, because only the hub can move the store before the link is up again.
+
+The write side needs no term. The checker feeds it alone and flushes it from the start of the drain, at least 15 cycles before park, and the write pipeline settles within four cycles after ``rx_enable`` falls.
+
 .. list-table:: Receive store to the rest
    :header-rows: 1
 
@@ -158,6 +169,14 @@ Receive store
      - in
      - 1
      - from reinit, the registered ``hub_core_ready``. Low: no command presented, reads and releases ignored
+   * - ``parked``
+     - in
+     - 1
+     - from reinit, the link state is parked
+   * - ``clock_enable``
+     - out
+     - 1
+     - registered, enable of the gate of ``clk_store``
    * - ``store_freed``
      - out
      - 24
@@ -178,7 +197,7 @@ Receive store
 Transmit path
 -------------
 
-``htll_tx_arbiter`` registers the three hub streams (ready registered), holds the far-side credits, checks retry room and hands the framer one beat per cycle, replayed beats first. ``htll_tx_framer`` writes each new beat to the retry buffer one cycle after taking it, computes the CRC lanes, packs packets and nops into link words and drives ``phy_tx_valid`` and ``phy_tx_data`` from its output register. ``htll_retry_buffer`` holds the four retry data SRAMs and the index SRAM, numbers each packet as it is written, releases acknowledged entries and reads replays.
+``htll_tx_arbiter`` registers the three hub streams (ready registered), holds the far-side credits, checks retry room and hands the framer one beat per cycle, replayed beats first. It shares ``clk_tx`` with the framer and the retry buffer, so the three stop together. ``htll_tx_framer`` writes each new beat to the retry buffer one cycle after taking it, computes the CRC lanes, packs packets and nops into link words and drives ``phy_tx_valid`` and ``phy_tx_data`` from its output register. ``htll_retry_buffer`` holds the four retry data SRAMs and the index SRAM, numbers each packet as it is written, releases acknowledged entries and reads replays.
 
 .. list-table:: Transmit path to the reinit controller
    :header-rows: 1
@@ -394,10 +413,14 @@ Reinit controller
    * - ``init_flag``, ``parked``
      - out
      - 1, 1
-     - ``STATUS`` bits 6 and 5
-   * - ``tx_clock_enable``, ``rx_clock_enable``
+     - ``STATUS`` bits 6 and 5, and ``parked`` to the store
+   * - ``tx_clock_enable``
      - out
-     - 1, 1
+     - 1
+     - registered, low in park while ``hub_stop_req`` is high
+   * - ``rx_clock_enable``
+     - out
+     - 1
      - registered, low in park only
 
 Registers and ring node

@@ -337,8 +337,12 @@ module htll_reinit (
       phy_retrain     <= state == STATE_RETRAIN && state_next == STATE_RETRAIN && link_up;
       phy_park        <= state_next == STATE_PARKED;
       hub_stop_ack    <= state_next == STATE_PARKED;
-      tx_clock_enable <= state_next != STATE_PARKED;
       rx_clock_enable <= state_next != STATE_PARKED;
+
+      // The arbiter is on clk_tx, and its ready registers load hub_accept in the last parked
+      // cycle, once stop_requested has fallen. The gate opens for that edge so the hub streams
+      // become ready as early as on a free clock.
+      tx_clock_enable <= state_next != STATE_PARKED || !hub_stop_req;
     end
   end
 

@@ -2,7 +2,8 @@
 module htll_rx_buffers
   import htll_pkg::*;
 (
-  input  logic              clk,
+  input  logic              clk,                 // hub port registers
+  input  logic              clk_store,           // everything else
   input  logic              reset,
   input  logic              hub_enable,
 
@@ -40,7 +41,11 @@ module htll_rx_buffers
   // COUNTS
   output logic [2:0]        buffers_freed,
   output logic [2:0][5:0]   buffers_free,
-  output logic              release_dropped
+  output logic              release_dropped,
+
+  // CLOCK ENABLE TERMS
+  output logic              hub_request,         // a read or release at the ports
+  output logic              hub_busy             // the next edge of clk_store moves a read or release
 );
 
   // Lowest clear bit as {found, index}, built as a tree to keep the depth at five muxes
@@ -168,14 +173,14 @@ module htll_rx_buffers
   logic       carry_swap;
   logic [1:0] carry_channel;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset || rx_flush)
       carry_ok <= 1'b0;
     else if (rx_carry_load)
       carry_ok <= segment_ok[rx_carry_segment];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (rx_carry_load) begin
       carry_buffer <= segment_buffer[rx_carry_segment];
       carry_swap <= segment_swap[rx_carry_segment];
@@ -215,7 +220,7 @@ module htll_rx_buffers
   logic [1:0][63:0] data_write_pair;
   logic [5:0][63:0] data_write_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset) begin
       data_write_enable <= 6'd0;
     end else begin
@@ -225,7 +230,7 @@ module htll_rx_buffers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     data_write_pair <= rx_pair_data;
     for (int macro = 0; macro < 6; macro++) begin
       data_write_second[macro] <= pair_write[1] && pair_macro[1] == 3'(macro);
@@ -265,14 +270,14 @@ module htll_rx_buffers
     end_channel[1] = rx_end_release[0] ? pending_channel[1] : pending_channel[0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset || rx_flush)
       pending_count <= 4'd0;
     else
       pending_count <= pending_remaining + {3'd0, first_request} + {3'd0, second_request};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
       if (4'(entry) < pending_remaining) begin
         if (pending_pops == 2'd1) begin
@@ -374,7 +379,7 @@ module htll_rx_buffers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset) begin
       busy <= '0;
       reserved <= '0;
@@ -398,7 +403,7 @@ module htll_rx_buffers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (first_ok)
       swap[first_channel][first_buffer] <= first_swap;
     if (second_ok)
@@ -438,7 +443,7 @@ module htll_rx_buffers
       data_read_enable[macro] = read_active && read_channel == 2'(macro / 2);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset) begin
       read_pending <= 1'b0;
       hub_rx_read_data_valid <= 1'b0;
@@ -448,12 +453,12 @@ module htll_rx_buffers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     read_pending_channel <= read_channel;
     read_pending_swap <= read_channel != 2'd3 && swap[read_channel][read_buffer];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     case (read_pending_channel)
       2'd0:    hub_rx_read_data <= read_pending_swap ? {data_read_data[0], data_read_data[1]} : {data_read_data[1], data_read_data[0]};
       2'd1:    hub_rx_read_data <= read_pending_swap ? {data_read_data[2], data_read_data[3]} : {data_read_data[3], data_read_data[2]};
@@ -461,9 +466,15 @@ module htll_rx_buffers
     endcase
   end
 
+  // CLOCK ENABLE TERMS
+  // A read takes clk_store for three edges behind its port register and a release for two
+  assign hub_request = hub_rx_read_valid || hub_release_valid;
+  assign hub_busy    = read_request || read_pending || hub_rx_read_data_valid ||
+                       release_valid || buffers_freed != 3'b000 || release_dropped;
+
   // DATA SRAMS
   htll_sram_128x64_2p u_rx_data_0 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (data_read_enable[0]),
     .read_address  ({read_buffer, read_word}),
     .read_data     (data_read_data[0]),
@@ -473,7 +484,7 @@ module htll_rx_buffers
   );
 
   htll_sram_128x64_2p u_rx_data_1 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (data_read_enable[1]),
     .read_address  ({read_buffer, read_word}),
     .read_data     (data_read_data[1]),
@@ -483,7 +494,7 @@ module htll_rx_buffers
   );
 
   htll_sram_128x64_2p u_rx_data_2 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (data_read_enable[2]),
     .read_address  ({read_buffer, read_word}),
     .read_data     (data_read_data[2]),
@@ -493,7 +504,7 @@ module htll_rx_buffers
   );
 
   htll_sram_128x64_2p u_rx_data_3 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (data_read_enable[3]),
     .read_address  ({read_buffer, read_word}),
     .read_data     (data_read_data[3]),
@@ -503,7 +514,7 @@ module htll_rx_buffers
   );
 
   htll_sram_128x64_2p u_rx_data_4 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (data_read_enable[4]),
     .read_address  ({read_buffer, read_word}),
     .read_data     (data_read_data[4]),
@@ -513,7 +524,7 @@ module htll_rx_buffers
   );
 
   htll_sram_128x64_2p u_rx_data_5 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (data_read_enable[5]),
     .read_address  ({read_buffer, read_word}),
     .read_data     (data_read_data[5]),
@@ -523,7 +534,7 @@ module htll_rx_buffers
   );
 
   // ASSERTIONS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (!reset) begin
       pair_macros_differ: assert (!(pair_write[0] && pair_write[1] && pair_macro[0] == pair_macro[1]));
       allocation_on_free_buffer: assert (!(first_ok && busy[first_channel][first_buffer]));

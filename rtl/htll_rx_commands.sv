@@ -2,7 +2,8 @@
 module htll_rx_commands
   import htll_pkg::*;
 (
-  input  logic              clk,
+  input  logic              clk,                   // hub port register
+  input  logic              clk_store,             // everything else
   input  logic              reset,
   input  logic              hub_enable,
 
@@ -23,7 +24,11 @@ module htll_rx_commands
 
   // COUNTS
   output logic [2:0][1:0]   slots_freed,
-  output logic [2:0][6:0]   slots_free
+  output logic [2:0][6:0]   slots_free,
+
+  // CLOCK ENABLE TERMS
+  output logic              hub_request,           // a ready that takes a command from a lane
+  output logic              hub_busy               // the next edge of clk_store moves a command
 );
 
   // Six entries let one channel keep both lanes busy while the read decision ignores this cycle's lane fills
@@ -133,14 +138,14 @@ module htll_rx_commands
   logic [1:0][63:0] queued_data;
   logic [1:0][1:0]  queued_channel;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset)
       queued_valid <= 2'b00;
     else
       queued_valid <= write_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     for (int slot = 0; slot < 2; slot++) begin
       queued_macro[slot] <= write_macro[slot];
       queued_address[slot] <= write_row[slot];
@@ -199,14 +204,14 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset)
       holding_valid <= 2'b00;
     else
       holding_valid <= next_holding_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     holding_address <= next_holding_address;
     holding_data <= next_holding_data;
     holding_channel <= next_holding_channel;
@@ -222,13 +227,17 @@ module htll_rx_commands
   logic [2:0]      top;                   // channel served first this cycle
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       ready <= 3'b000;
-      top <= 3'b001;
-    end else begin
+    else
       ready <= hub_rx_command_ready;
+  end
+
+  always_ff @(posedge clk_store) begin
+    if (reset)
+      top <= 3'b001;
+    else
       top <= {top[1:0], top[2]};
-    end
   end
 
   always_comb begin
@@ -311,14 +320,14 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset)
       hub_rx_command_valid <= 2'b00;
     else
       hub_rx_command_valid <= (keep | {lane1_fill, lane0_fill}) & {2{hub_enable}};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (lane0_fill) begin
       lane_one_hot[0] <= lane0_one_hot;
       hub_rx_command_data[63:0] <= {lane0_stored[63:6], decoded_code(lane0_stored[1:0], lane0_pick)};
@@ -401,7 +410,7 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset) begin
       arrival_count <= '0;
     end else begin
@@ -409,7 +418,7 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     for (int channel = 0; channel < 3; channel++)
       arrival_macro[channel] <= grant_one_hot[1][channel];
     arrival_older <= read_grant_older;
@@ -443,7 +452,7 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset) begin
       tail_macro <= '0;
       read_macro <= '0;
@@ -509,7 +518,7 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset) begin
       head_first <= '0;
       head_count <= '0;
@@ -528,7 +537,7 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     for (int channel = 0; channel < 3; channel++) begin
       logic [2:0] slot;
       logic [2:0] next_slot;
@@ -543,9 +552,20 @@ module htll_rx_commands
     end
   end
 
+  // CLOCK ENABLE TERMS
+  // A take frees its slot, refills its lane from the head and the head from the SRAMs, and each of
+  // these steps is a term of hub_busy. The rotation of top is left out, since it only orders channels.
+  logic [2:0] lane_channels;
+
+  assign lane_channels = (lane_one_hot[0] & {3{hub_rx_command_valid[0]}}) |
+                         (lane_one_hot[1] & {3{hub_rx_command_valid[1]}});
+  assign hub_request   = (hub_rx_command_ready & lane_channels) != 3'b000;
+  assign hub_busy      = taken != 2'b00 || lane0_fill || lane1_fill || read_grant != 2'b00 ||
+                         arrival_count != '0 || slots_freed != '0;
+
   // COMMAND SRAMS
   htll_sram_128x64_2p u_rx_command_0 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (read_grant[0]),
     .read_address  (read_address[0]),
     .read_data     (command_read_data[0]),
@@ -555,7 +575,7 @@ module htll_rx_commands
   );
 
   htll_sram_128x64_2p u_rx_command_1 (
-    .clk           (clk),
+    .clk           (clk_store),
     .read_enable   (read_grant[1]),
     .read_address  (read_address[1]),
     .read_data     (command_read_data[1]),
@@ -565,7 +585,7 @@ module htll_rx_commands
   );
 
   // ASSERTIONS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (!reset) begin
       for (int slot = 0; slot < 2; slot++)
         assert (!write_valid[slot] || write_channel[slot] != 2'd3);

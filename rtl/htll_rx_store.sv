@@ -2,9 +2,12 @@
 module htll_rx_store
   import htll_pkg::*;
 (
-  input  logic              clk,
+  input  logic              clk,                   // hub port registers and clock_enable
+  input  logic              clk_store,             // everything else
   input  logic              reset,
   input  logic              hub_enable,
+  input  logic              parked,
+  output logic              clock_enable,          // for clk_store, registered
 
   // CHECKER WORD STAGE
   input  logic              rx_flush,
@@ -79,15 +82,21 @@ module htll_rx_store
     end_commit = accept & rx_end_release;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (reset)
       store_overflow <= 1'b0;
     else
       store_overflow <= (rx_end_good & ~accept) != 2'b00;
   end
 
+  logic buffers_request;
+  logic buffers_busy;
+  logic commands_request;
+  logic commands_busy;
+
   htll_rx_buffers u_buffers (
     .clk                    (clk),
+    .clk_store              (clk_store),
     .reset                  (reset),
     .hub_enable             (hub_enable),
     .rx_flush               (rx_flush),
@@ -115,11 +124,14 @@ module htll_rx_store
     .hub_release_buffer     (hub_release_buffer),
     .buffers_freed          (buffers_freed),
     .buffers_free           (buffers_free),
-    .release_dropped        (store_release_dropped)
+    .release_dropped        (store_release_dropped),
+    .hub_request            (buffers_request),
+    .hub_busy               (buffers_busy)
   );
 
   htll_rx_commands u_commands (
     .clk                    (clk),
+    .clk_store              (clk_store),
     .reset                  (reset),
     .hub_enable             (hub_enable),
     .write_valid            (accept),
@@ -134,7 +146,9 @@ module htll_rx_store
     .hub_rx_command_buffer  (hub_rx_command_buffer),
     .hub_rx_command_ready   (hub_rx_command_ready),
     .slots_freed            (slots_freed),
-    .slots_free             (slots_free)
+    .slots_free             (slots_free),
+    .hub_request            (commands_request),
+    .hub_busy               (commands_busy)
   );
 
   // COUNTS PER CLASS
@@ -145,6 +159,25 @@ module htll_rx_store
       store_free[16 * channel +: 8] = {1'b0, slots_free[channel]};
       store_free[16 * channel + 8 +: 8] = {2'b00, buffers_free[channel]};
     end
+  end
+
+  // CLOCK ENABLE
+  // Only the checker feeds the write side. It is flushed from the start of the drain, at least
+  // 15 cycles before park, and stopped in park, so the write side has settled before clk_store
+  // can stop. In park clk_store then runs only while the hub has a transfer in flight. The hub
+  // port registers stay on clk, so a request reaches this register one cycle before the logic
+  // behind its port register needs clk_store.
+  always_ff @(posedge clk) begin
+    if (reset)
+      clock_enable <= 1'b1;
+    else
+      clock_enable <= !parked || buffers_request || buffers_busy || commands_request || commands_busy;
+  end
+
+  // A state that the next edge of clk_store changes must find the gate open
+  always_ff @(posedge clk) begin
+    if (!reset)
+      clock_open_when_busy: assert (clock_enable || !(buffers_busy || commands_busy));
   end
 
 endmodule

@@ -95,8 +95,10 @@ module marimba_htll #(
   // GATED CLOCKS
   logic             tx_clock_enable;
   logic             rx_clock_enable;
+  logic             store_clock_enable;
   logic             clk_tx;
   logic             clk_rx;
+  logic             clk_store;
 
   htll_clock_gate u_clock_gate_tx (
     .clk         (clk),
@@ -110,6 +112,13 @@ module marimba_htll #(
     .enable      (rx_clock_enable),
     .test_enable (scan_mode),
     .gated_clock (clk_rx)
+  );
+
+  htll_clock_gate u_clock_gate_store (
+    .clk         (clk),
+    .enable      (store_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clock (clk_store)
   );
 
   // RECEIVE CHECKER AND STORE
@@ -138,6 +147,7 @@ module marimba_htll #(
   logic [1:0][1:0]  rx_end_channel;
   logic [1:0][63:0] rx_end_command;
   logic             hub_enable;
+  logic             parked;
   logic [23:0]      store_freed;
   logic [47:0]      store_free;
   logic             store_release_dropped;
@@ -178,7 +188,10 @@ module marimba_htll #(
 
   htll_rx_store u_rx_store (
     .clk                    (clk),
+    .clk_store              (clk_store),
     .reset                  (reset),
+    .parked                 (parked),
+    .clock_enable           (store_clock_enable),
     .rx_flush               (rx_flush),
     .rx_segment_allocate    (rx_segment_allocate),
     .rx_segment_channel     (rx_segment_channel),
@@ -270,7 +283,7 @@ module marimba_htll #(
   htll_tx_arbiter #(
     .PACKET_ENDS (PACKET_ENDS)
   ) u_tx_arbiter (
-    .clk                    (clk),
+    .clk                    (clk_tx),
     .reset                  (reset),
     .hub_tx_posted_valid    (hub_tx_posted_valid),
     .hub_tx_posted_ready    (hub_tx_posted_ready),
@@ -416,7 +429,6 @@ module marimba_htll #(
   logic [3:0]       link_state;
   logic             link_up;
   logic             init_flag;
-  logic             parked;
 
   htll_reinit u_reinit (
     .clk               (clk),

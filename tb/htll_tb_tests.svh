@@ -713,6 +713,8 @@
   // PARK AND RESUME
   task automatic test_park();
     int released_before;
+    int taken_before;
+    int reads_before;
     credit_check = 1;
     bring_up();
 
@@ -722,6 +724,15 @@
     hub_near.read_data = 0;
     hub_near.release_delay_max = 400;
     wait_cycles(200);
+
+    // the design's hub holds the commands of the last packets until it is parked, with more fences
+    // than the lanes and the posted head take, so the head refills from the SRAMs in park
+    hub_near.hold_commands = '{1, 1, 1};
+    offer(1, CODE_FENCE, 0, 24);
+    offer(1, CODE_POSTED_WRITE, 15, 2);
+    offer(1, CODE_NONPOSTED_WRITE, 3, 2);
+    offer(1, CODE_READ_RESPONSE, 7, 2);
+    wait_cycles(100);
     far.hold_packets = 1;
     offer(1, CODE_POSTED_WRITE, 7, 1);
     wait_cycles(30);
@@ -732,10 +743,32 @@
       fail("the design parked before the far end's last packet was acknowledged");
     far.hold_packets = 0;
     wait_parked(2000);
+
+    // commands taken with gaps in the readies, buffers read and released while parked, the fences
+    // first and alone
     released_before = hub_near.released;
+    taken_before = hub_near.taken.sum();
+    reads_before = hub_near.reads_checked;
+    hub_near.ready_low_pct = 50;
+    hub_near.read_data = 1;
+    hub_near.hold_commands = '{0, 1, 1};
+    wait_cycles(200);
+    hub_near.hold_commands = '{0, 0, 0};
     wait_cycles(600);
+    hub_near.ready_low_pct = 0;
     if (hub_near.released == released_before)
       fail("no release happened during park");
+    if (hub_near.taken.sum() == taken_before)
+      fail("no command was taken during park");
+    if (hub_near.reads_checked == reads_before)
+      fail("no buffer was read during park");
+    if (waiting(1, 1) != 0)
+      fail($sformatf("%0d packets of the far end still not at the hub after 600 cycles of park", waiting(1, 1)));
+    if (!near_stop_ack)
+      fail("the design left park while its hub used the receive store");
+    $display("in park the hub took %0d commands, read %0d words and released %0d buffers",
+             hub_near.taken.sum() - taken_before, hub_near.reads_checked - reads_before,
+             hub_near.released - released_before);
     hub_near.release_delay_max = 4;
     hub_near.read_data = 1;
     hub_near.stop = 0;
