@@ -96,4 +96,34 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - -
      - 14,323 (synthesis)
      - idle_power.rst
+   * - Whole rebuild of commit 126867f (scan port buffers, scan_mode repeaters), global placement
+     - 84,323
+     - 3_5 detailed placement, chains stitched
+     - 0.0 (+41.2)
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - route_full.rst
+   * - Same run, clock tree
+     - -
+     - 4_1 clock tree, repaired
+     - +2.0
+     - 0.0
+     - +14.6
+     - -
+     - -
+     - -
+     - route_full.rst
+   * - Same run, global route
+     - -
+     - 5_1 global route, repaired
+     - 0.0 (+0.7)
+     - 0.0
+     - no violation
+     - 0
+     - -
+     - 17,429 (53%)
+     - route_full.rst
 

@@ -366,6 +366,17 @@ if {[llength $plain_flops]} {
 }
 set enable_net [[$block findBTerm scan_en] getNet]
 set chain_count 16
+
+# The output net of the scan port buffer that a net feeds, if any
+proc port_buffer_output {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match scan_*_port_buffer_* [$inst getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return ""
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -373,6 +384,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     continue
   }
   set net [$bterm getNet]
+  set buffered [port_buffer_output $net]
+  if {$buffered ne ""} {
+    set net $buffered
+  }
   set length 0
   set roots {}
   set last ""
@@ -388,6 +403,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
     if {$next eq ""} {
+      set buffered [port_buffer_output $net]
+      if {$buffered ne ""} {
+        set net $buffered
+      }
       foreach out [$net getBTerms] {
         if {[$out getName] eq "scan_out\[$chain\]"} {set ended 1}
       }
