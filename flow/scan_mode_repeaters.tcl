@@ -37,9 +37,13 @@ if {![llength $loads]} {
 set pin_box [$bterm getBBox]
 lassign [::htll_inside_core $core [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] start_x start_y
-set port_net [odb::dbNet_create $block scan_mode_port]
-$bterm disconnect
-$bterm connect $port_net
+# The port keeps its net, and the loads move behind the buffer
+set port_net $root
+set root [odb::dbNet_create $block scan_mode_buffered]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $root
+}
 set port_buffer [odb::dbInst_create $block $repeater_master scan_mode_port_buffer]
 [$port_buffer findITerm A] connect $port_net
 [$port_buffer findITerm Y] connect $root

@@ -255,15 +255,22 @@ set buffered 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach direction {in out} {
     set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
-    set inner_net [$bterm getNet]
-    set port_net [odb::dbNet_create $block "scan_${direction}_port_$chain"]
     set buffer [odb::dbInst_create $block $port_buffer_master "scan_${direction}_port_buffer_$chain"]
-    $bterm disconnect
-    $bterm connect $port_net
     if {$direction eq "in"} {
+      # The port keeps its net, whose name is the port's, and the loads move behind the buffer
+      set port_net [$bterm getNet]
+      set inner_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
       [$buffer findITerm A] connect $port_net
       [$buffer findITerm Y] connect $inner_net
     } else {
+      set inner_net [$bterm getNet]
+      set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+      $bterm disconnect
+      $bterm connect $port_net
       [$buffer findITerm A] connect $inner_net
       [$buffer findITerm Y] connect $port_net
     }
