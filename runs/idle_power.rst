@@ -56,3 +56,20 @@ On the RTL of commit 126867f we synthesised with ``HTLL_CLOCK_GATES=1`` (``flow/
    [ERROR RSZ-0060] Max buffer count reached.
 
 Hold repair stopped at the buffer limit with -21.1 ps left on a shift path into ``u_nop_builder.filler_crc[30]/SI``, whose chain neighbour sits on another branch. The run ended there, so no idle power was measured. Gates from synthesis stay out of the flow until the tree treats them as part of the register tree; the next step is gating whole units in the RTL, as the transmit and checker gates already are.
+
+Park gates in the RTL
+---------------------
+
+Commit 47d0617 moves the transmit arbiter onto ``clk_tx`` and gives the receive store a third clock gate, open outside park and while a hub transfer is in flight (plan, clocks). Only 576 flip-flops stay on the free clock, against 6,475 before. We took that RTL through synthesis, placement and the clock tree with the committed flow on 4 threads in a scratch work area, and ran ``scripts/idle_power.sh`` on the post-tree database.
+
+.. code-block:: text
+
+   [INFO CTS-0098] Clock net "clk_regs"   Sinks 580    Leaf buffers 60
+   [INFO CTS-0098] Clock net "clk_tx"     Sinks 6428   Leaf buffers 556
+   [INFO CTS-0098] Clock net "clk_store"  Sinks 2709   Leaf buffers 265
+   [INFO CTS-0098] Clock net "clk_rx"     Sinks 1524   Leaf buffers 134
+   [INFO RSZ-0032] Inserted 6346 hold buffers.
+   cts: after repair
+   worst slack max -5.63
+   worst slack min 14.84
+   tns max -477.99

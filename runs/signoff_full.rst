@@ -1,0 +1,36 @@
+Sign-off of the rebuild of commit 126867f
+=========================================
+
+``signoff run signoff/marimba_htll.toml --out build/signoff/full -j 6 --record`` ran on the final database of runs/route_full.rst (after ``flow/eco_port_nets.tcl``), with the bench of commit 1834ee8, and ``make -f checks.mk checks CHECK_THREADS=2`` ran beside it. The checks below are those that had ended when this record was written; the others were still running and are listed as not judged.
+
+Sign-off checks
+---------------
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 87 s
+   PASS  placement    4 of 4 items passed, 103 s
+   PASS  structure    6 of 6 items passed, 106 s
+   PASS  design       14 of 14 items passed, 141 s
+   PASS  grid         7 of 7 items passed, 160 s
+   PASS  crossings    7 of 7 items passed, 235 s
+   PASS  equiv        6 of 6 items passed, 309 s
+   PASS  lvs          7 of 7 items passed, 977 s
+   PASS  bench        16 of 16 items passed, 1124 s
+
+``equiv`` compares the final netlist with the synthesized one register by register and passed in five minutes, so the scan insertion, the tree and the repairs changed no function. ``lvs`` passed on the streamed GDS.
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   SCAN pass every one of 10656 scan flops is on exactly one chain
+   GDS pass 0 shapes on V7 (75/*), M8 (80/*), V8 (85/*), M9 (90/*) of 28982626 shapes
+   GRID pass M6 supply share 18.94% of 2312 tracks (438.0 tracks taken, 39 wires), limit 20%
+   GRID pass M7 supply share 24.04% of 3465 tracks (833.0 tracks taken, 74 wires), limit 25%
+   GRID pass SLVT 15.88% of 90366 logic cells (14346 SLVT, 18858 LVT, 57162 RVT), 8.48% of all 369063 cells, limit 35%
+   CLOCK clk: 10332 registers, insertion delay 253.7 to 294.8 ps (mean 272.6), skew 41.1 ps, 13 macros at 284.5 to 313.3 ps
+   CLOCK pass north edge (hub_*, clk): 702 registers ... spread about the group mean 16.1 ps ... limit 45.5 ps
+   CLOCK pass south edge (phy_*, clk): 262 registers ... spread about the group mean 17.8 ps ... limit 45.5 ps
+   CLOCK pass east edge (ring_*, ring_clk): 328 registers ... spread about the group mean 3.2 ps ... limit 500.0 ps
