@@ -53,3 +53,5 @@ Other survivors
 - **Idle index SRAM reads (24).** ``write`` and ``address`` are unchanged, so the macro only reads in cycles with no access. The index read data is used only in the cycle after a fetch or release read (``fetch_pending``, ``release_pending``). At that edge the macro still returns the data of that read, so the extra reads only cost power.
 
 None of these arguments is a proof. The bar of 26 cannot be reached with this draw by a better bench, and the design is not changed to remove a survivor.
+
+On the RTL of commit 47d0617 (park gates) the CI run drew the same five changes as survivors, numbered 10, 14, 18, 22 and 23 there, and again caught 25 of 30.

@@ -126,4 +126,34 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - -
      - 17,429 (53%)
      - route_full.rst
+   * - Same run, detailed route and finish
+     - -
+     - 6 final, GDS
+     - 0.0 (+19.9, flow report); setup met in signoff
+     - 0.0
+     - -7.6 (signoff, SS, one scan port path)
+     - 0
+     - 3 router markers
+     - 17,429 (53%)
+     - route_full.rst, signoff_full.rst
+   * - Park gates (commit 47d0617), clock tree, 4 threads
+     - 84,176
+     - 4_1 clock tree, repaired
+     - -5.6
+     - -0.48
+     - +14.8
+     - -
+     - -
+     - -
+     - idle_power.rst
+   * - Clock gates from synthesis, level balancing (not in the flow)
+     - 70,364
+     - 4_1 clock tree, stopped at the hold buffer limit
+     - -102.7
+     - -2.37
+     - -21.1
+     - -
+     - -
+     - 14,339 (synthesis)
+     - idle_power.rst
 

@@ -34,3 +34,21 @@ Project checks
    CLOCK pass north edge (hub_*, clk): 702 registers ... spread about the group mean 16.1 ps ... limit 45.5 ps
    CLOCK pass south edge (phy_*, clk): 262 registers ... spread about the group mean 17.8 ps ... limit 45.5 ps
    CLOCK pass east edge (ring_*, ring_clk): 328 registers ... spread about the group mean 3.2 ps ... limit 500.0 ps
+
+Timing and electrical
+---------------------
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1220 s
+   FAIL  electrical   7 of 14 items passed, 1221 s
+         fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+         fail slew/func/SS: 25 pins over; worst _087170_/A1 0.328 ns (at most 0.32), _087179_/A1 0.3279 ns (at most 0.32)
+         fail slew/func/FF: 27 pins over; worst _087170_/A1 0.3407 ns (at most 0.32), _087179_/A1 0.3406 ns (at most 0.32)
+   FAIL  slack        33 of 40 items passed, 1226 s
+         fail hold/func/SS: -0.007629 ns (at least 0), scan_in[8] to u_rx_checker.port_data[7]$_DFF_P_/SI; 1 of 22280 endpoints miss
+         fail hold/func/FF: -0.005932 ns (at least 0), scan_in[8] to u_rx_checker.port_data[7]$_DFF_P_/SI; 1 of 22280 endpoints miss
+         fail pending/*setup/shift/*: nothing fails under the pending row ...: remove the row
+   PASS  corners      11 of 11 items passed, 1228 s
+
+The scan port buffers and the shift SDC of commit 126867f cleared chain 15's port items and the clock gates' test-pin slews of the earlier routed run, so those pending rows were removed. Setup passes in both modes at every corner. Two new misses remain: one hold endpoint, scan_in[8] through its port buffer to the first flop of chain 8, which the port buffer made faster after the flow's hold repair had seen the path, and 25 pins over the slew limit by up to 8 ps at SS (21 ps at FF) on nets that were not read yet.

@@ -27,7 +27,7 @@ The routed figures come from the rebuild of commit 126867f (runs/route_full.rst)
 | SLVT share | at most 35% of cells | 15.88% of logic cells, routed | scripts/check_grid.tcl, runs/signoff_full.rst |
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.04%, M6 18.94% | scripts/check_grid.tcl, runs/signoff_full.rst |
 | No M8 or M9 shape in the GDS | none | none of 28,982,626 shapes on V7, M8, V8 or M9 in the routed GDS | scripts/check_gds_layers.py, runs/signoff_full.rst |
-| Idle power | at most 15% of full load | 44.4% (standard cells at TT, post-tree database of the older RTL) | scripts/idle_power.sh, runs/idle_power.rst |
+| Idle power | at most 15% of full load | 44.4% on the post-tree database of the older RTL; the park gates of commit 47d0617 leave 576 of 10,750 flip-flops on the free clock, not measured yet | scripts/idle_power.sh, runs/idle_power.rst |
 | DRC and LVS | clean | LVS clean on the rebuild's GDS; the router keeps 3 spacing markers (runs/route_full.rst); the kit's DRC deck passed the GDS of the earlier routed run | runs/signoff_full.rst, runs/signoff_routed.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
@@ -92,7 +92,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - Static IR drop: signoff counts the fakeram Liberty power on top of the specification's SRAM figures, about twice the SRAM power that the specification assumes. The floorplan estimate is 17.3 mV at the specification's power and 30.5 mV at signoff's, against 21 mV; denser M5 straps take about a fifth off (runs/ir_grid.rst) and are not in the flow yet. `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures.
 - The router keeps 3 spacing markers (one M3 at a scan-enable leaf net, two M4 at retry SRAM pins), with no ECO stage for them yet.
 - The rebuild was judged by `signoff` with checks still running when this was written (runs/signoff_full.rst lists those that ended). `make signoff` itself stopped at its flow time-out in detailed routing (fixed in the Makefile), so the rebuild was finished with `make finish` and the sign-off commands were started by hand.
-- The layout is one RTL change behind the park gates of commit 47d0617, and the hand-off views (`make views`) have not been written from it.
+- The layout is one RTL change behind the park gates of commit 47d0617, and the hand-off views (`make views`) have not been written from it. RTL freeze is not declared, since the idle share of the park gates is not measured yet. At 48% the RTL of commit 47d0617 gives a core of 221.83 x 147.96 um and a die of 223.99 x 150.12 um (33,626 um2).
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
