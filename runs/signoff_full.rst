@@ -52,3 +52,15 @@ Timing and electrical
    PASS  corners      11 of 11 items passed, 1228 s
 
 The scan port buffers and the shift SDC of commit 126867f cleared chain 15's port items and the clock gates' test-pin slews of the earlier routed run, so those pending rows were removed. Setup passes in both modes at every corner. Two new misses remain: one hold endpoint, scan_in[8] through its port buffer to the first flop of chain 8, which the port buffer made faster after the flow's hold repair had seen the path, and 25 pins over the slew limit by up to 8 ps at SS (21 ps at FF) on nets that were not read yet.
+
+Layout and power
+----------------
+
+.. code-block:: text
+
+   PASS  macros       15 of 15 items passed, 1534 s
+   PASS  power        4 of 4 items passed, 1942 s
+
+Not judged when this record was written: drc, routing, ir, gatesim, rtl, clocks, sdc, constrained, exceptions, goals and record, which were still running. runs/signoff.csv is therefore not committed from this run.
+
+The project's idle-power check on this database printed ``POWER FAIL workload run on the netlist: 0 failed checks`` with the windows found, so its netlist bench ran to the end but the script did not find its pass line; the cause was not read before this record was written, and the static drop check (``scripts/ir_drop.sh``), which follows it, had not run.
