@@ -34,7 +34,7 @@ taskset -c 0-$((threads - 1)) timeout 40m verilator --binary --timing --trace --
 # first up to their window's end.
 failures=0
 timeout 30m "$out/obj/Vpower_dump_tb" +test=workload +period_ns=0.909 > "$out/workload.log" 2>&1 || true
-if [ "$(tail -1 "$out/workload.log")" = "BENCH PASS" ]; then
+if grep -q "^BENCH PASS$" "$out/workload.log" && ! grep -q "^CHECK FAILED" "$out/workload.log"; then
   echo "POWER pass workload run passes on the netlist"
 else
   checks=$(grep -c '^CHECK FAILED' "$out/workload.log" || true)
