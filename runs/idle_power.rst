@@ -74,4 +74,4 @@ Commit 47d0617 moves the transmit arbiter onto ``clk_tx`` and gives the receive 
    worst slack min 14.84
    tns max -477.99
 
-The first ``scripts/idle_power.sh`` run on this database stopped in its Verilator build on 17 input ports driven from inside, the port-net naming fault that commit a1dac72 fixes. It was started again on a copy with ``flow/eco_port_nets.tcl`` applied, and its workload run on the netlist passed (``BENCH PASS``), but the script read only the log's last line, which Verilator's closing report now takes, and so reported ``POWER FAIL workload run on the netlist: 0 failed checks``. Commit-time fix: the script now looks for the pass line and for any failed check in the whole log. Its power windows were still being dumped when this record was written, so the idle share of the gated RTL is not measured yet. Setup after the tree misses by 5.6 ps at SS on 4 threads, where the committed flow runs 8.
+The first ``scripts/idle_power.sh`` run on this database stopped in its Verilator build on 17 input ports driven from inside, the port-net naming fault that commit a1dac72 fixes. It was started again on a copy with ``flow/eco_port_nets.tcl`` applied, and its workload run on the netlist passed (``BENCH PASS``), but the script read only the log's last line, which Verilator's closing report now takes, and so reported ``POWER FAIL workload run on the netlist: 0 failed checks``. The script now looks for the pass line and for any failed check in the whole log. Its power windows were still being dumped when this record was written, so the idle share of the gated RTL is not measured yet. Setup after the tree misses by 5.6 ps at SS on 4 threads, where the committed flow runs 8.
