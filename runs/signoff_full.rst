@@ -61,6 +61,14 @@ Layout and power
    PASS  macros       15 of 15 items passed, 1534 s
    PASS  power        4 of 4 items passed, 1942 s
 
-Not judged when this record was written: drc, routing, ir, gatesim, rtl, clocks, sdc, constrained, exceptions, goals and record, which were still running. runs/signoff.csv is therefore not committed from this run.
+Later in the same run:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 2411 s
+   PASS  constrained  19 of 19 items passed, 2411 s
+   PASS  sdc          23 of 23 items passed, 2413 s
+
+Not judged when this record was written: drc, routing, ir, gatesim, rtl, exceptions, goals and record, which were still running. runs/signoff.csv is therefore not committed from this run.
 
 The project's idle-power check on this database was still building its netlist bench when this record was written, and the static drop check (``scripts/ir_drop.sh``), which follows it, had not run.
