@@ -75,6 +75,10 @@ export HTLL_FUNC_SDC = $(PROJECT_ROOT)/flow/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 15
 export HTLL_SETUP_ITERATIONS = 200
 
+# Placement buffers on nets of up to 140 pins came out of routing 3% over the 0.32 ns
+# slew limit at SS and 7% at FF, so every repair aims 10% below it.
+export SLEW_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
