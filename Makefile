@@ -21,7 +21,7 @@ ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: platform synth floorplan place cts route finish views flow-ci early check-floorplan ir-floorplan timing-place test model signoff
+.PHONY: platform synth floorplan place cts route finish eco views flow-ci early check-floorplan ir-floorplan timing-place test model signoff
 
 # PLATFORM
 platform:
@@ -46,6 +46,13 @@ route: platform
 
 finish: platform
 	$(ORFS) finish
+
+# ECO
+# Mends the hold and slew misses that only the extracted wires show, and reroutes the
+# nets at the router's last markers, then writes the final database and GDS again.
+eco: platform
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) do-6_report do-gds
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session with only that corner's libraries loaded.
@@ -111,6 +118,7 @@ signoff: FLOW_TIMEOUT = 6h
 signoff: platform
 	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/asap7/marimba_htll/$(FLOW_VARIANT))
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	mkdir -p $(dir $(SIGNOFF_STATUS))
 	cd $(ROOT) && { signoff run signoff/marimba_htll.toml --out build/signoff/full -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS); }
 	if [ -f $(ROOT)/checks.mk ]; then $(MAKE) -C $(ROOT) -f checks.mk checks; fi

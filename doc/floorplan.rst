@@ -147,12 +147,25 @@ Clocks
 
 ``clk`` enters at the north centre and ``ring_clk`` on the east edge with the ring ports. The transmit, receive and store clock gates (``htll_clock_gate``, an ``ICGx1`` each) sit in the ``clk`` tree, and ``scan_mode`` holds them open in test.
 
-The tree is not built yet. The plan for it:
+The trees are built by the flow's tree step with ``BUFx12`` buffers only, which gives about 300 ps of insertion at SS.
 
-- The tree for ``clk`` is built from the north centre, with its wires estimated on M5.
-- The SRAM clock pins are taken off the macro tree that the tree builder would make and hung on the register tree afterwards, so that the SRAMs are not clocked ahead of the flops around them and hold repair stays small.
-- The SDC is read again after the tree, so that the port delays count from the mean clock arrival, and timing is repaired after that.
-- Port registers on the north and south edges, about 1,000 of them, must arrive within the port skew bar of the mean arrival.
+- The tree for ``clk`` is built from the north centre, with its wires estimated on M5 (``flow/wire_rc.tcl``), since the platform's clock estimate assumes a far more resistive layer.
+- The SRAM clock pins are taken off the macro tree that the tree builder would make and hung on the register tree afterwards (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). Each SRAM gets a copy of the leaf buffer nearest its pins, so that the SRAMs are not clocked ahead of the flops around them and hold repair stays small.
+- The SDC is read again after the tree, so that the port delays count from the mean clock arrival, and timing is repaired after that: setup first with an iteration limit, then hold with a 15 ps margin.
+- ``scripts/clock_report.tcl`` reports insertion delay and skew per clock, and the spread of the north and south port registers about the mean arrival, against 5% of the period (45.5 ps).
+
+Routing and ECO
+---------------
+
+Signals are routed on M2 to M7 and the clocks on M4 to M7. The global router keeps 45% of M2, 35% of M3 and 25% of the layers above in reserve (``flow/grt_pre.tcl``), because M2 carries every M1 pin access. Only filler cells go in after routing, since decap cells placed then can break spacing to the wires.
+
+The flow repairs against estimated wires and against the port delays of the tree stage, while sign-off reads the SDC afresh over extracted wires. So the routed database goes through one ECO stage, ``make eco`` (``flow/eco.tcl``), which ``make signoff`` runs after the finish stage. It extracts the routed database, reads the functional SDC again with the tree built, and then:
+
+- puts an ``HB1xp67`` delay cell in front of each endpoint with less than 10 ps of hold slack, up to four in series, where the endpoint keeps at least 60 ps of setup slack,
+- gives each buffer that drives a pin over 95% of the 0.32 ns slew limit the next stronger buffer, and puts a ``BUFx6f`` behind any other such driver that has the setup slack for it,
+- routes again the signal nets that the router's last DRC markers name.
+
+Only the new and resized cells are legalized, with every other cell locked. The changed nets lose their wires and are routed again incrementally. The stage then writes the final report, the final database and the GDS anew, and ends with the hold and slew counts that remain.
 
 Scan
 ----

@@ -84,6 +84,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_pre.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Hold and slew are checked again over extracted wires with the SDC read anew, as
+# sign-off does. A hold margin of 10 ps covers the typical corner, which the flow
+# does not load, and the difference between both corners in one session and one each.
+export HTLL_ECO_HOLD_MARGIN = 10
+export HTLL_ECO_SLEW_LIMIT = 320
+export HTLL_ECO_SLEW_MARGIN = 5
+export HTLL_ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+export HTLL_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+
 # FILL
 # Decap cells placed after detailed routing can break spacing to its wires, so only fillers go in.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -1,0 +1,275 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_margin $::env(HTLL_ECO_HOLD_MARGIN)
+set slew_margin $::env(HTLL_ECO_SLEW_MARGIN)
+set delay_cell $::env(HTLL_ECO_DELAY_CELL)
+set setup_reserve 60.0
+set eco_spef $::env(RESULTS_DIR)/6_eco_before.spef
+
+# TIMING AS SIGN-OFF SEES IT
+# The flow's SDC keeps the port delays of the tree stage, and sign-off takes them from
+# the routed clock arrivals, so the SDC is read again over freshly extracted wires.
+define_process_corner -ext_model_index 0 X
+proc ::htll_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(HTLL_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+::htll_extract $eco_spef
+
+# Runs a report and returns its text.
+proc ::htll_report {args} {
+  sta::redirect_string_begin
+  {*}$args
+  return [sta::redirect_string_end]
+}
+
+# Endpoints under the hold margin, worst first, as {pin_name hold_slack setup_slack} in ps.
+proc ::htll_hold_misses {margin} {
+  set misses {}
+  set text [::htll_report report_checks -path_delay min -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $margin -format end]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name required arrival slack]} {
+      set setup [get_property [get_pins $name] slack_max]
+      lappend misses [list $name $slack $setup]
+    }
+  }
+  return $misses
+}
+
+# Load pins over the slew target, as {pin_name slew} in ps.
+proc ::htll_slew_misses {target} {
+  set_max_transition $target [current_design]
+  set misses {}
+  set text [::htll_report report_check_types -max_slew -violators]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      lappend misses [list $name $slew]
+    }
+  }
+  return $misses
+}
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+set slew_target [expr {$::env(HTLL_ECO_SLEW_LIMIT) * (1.0 - $slew_margin / 100.0)}]
+set hold_misses [::htll_hold_misses $hold_margin]
+set slew_misses [::htll_slew_misses $slew_target]
+utl::info FLW 990 [format "eco: %d endpoints under %.1f ps of hold slack, %d pins over %.1f ps of slew" \
+  [llength $hold_misses] $hold_margin [llength $slew_misses] $slew_target]
+
+proc ::htll_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# NETS TO ROUTE AGAIN
+set dirty_nets [dict create]
+proc ::htll_dirty {net} {
+  if {$net eq "NULL" || [$net isSpecial]} return
+  dict set ::dirty_nets [$net getName] $net
+}
+
+# Signal nets at the router's last markers get new wires too.
+set marker_nets 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      ::htll_dirty $net
+      incr marker_nets
+    }
+  }
+}
+utl::info FLW 991 "eco: $marker_nets signal nets at the router's last markers"
+
+if {![llength $hold_misses] && ![llength $slew_misses] && !$marker_nets} {
+  utl::info FLW 992 "eco: nothing to change"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+# Cells that are new or changed; every other cell is held in place while these are legalized.
+set changed {}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+remove_fillers
+global_route -start_incremental
+
+# HOLD
+# A delay cell goes in front of each endpoint under the margin, next to its pin,
+# where the endpoint's setup slack can pay for it. New wires are not extracted yet,
+# so a second round looks again with the cells in.
+set index 0
+set left [dict create]
+for {set round 1} {$round <= 4 && [llength $hold_misses]} {incr round} {
+  foreach miss $hold_misses {
+    lassign $miss name slack setup
+    if {$setup eq "" || $setup < $setup_reserve} {
+      dict set left $name [format "%.1f ps of hold slack, %s ps of setup slack" $slack $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set old_net [$iterm getNet]
+    set box [[$iterm getInst] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -location $location \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    set buffer [::htll_driver [$iterm getNet]]
+    utl::info FLW 994 [format "eco: round %d, %s before %s at %.1f ps of hold and %.1f ps of setup slack" \
+      $round [$buffer getName] $name $slack $setup]
+    ::htll_dirty $old_net
+    lappend changed $buffer
+    incr index
+  }
+  set hold_misses {}
+  foreach miss [::htll_hold_misses $hold_margin] {
+    if {![dict exists $left [lindex $miss 0]]} {
+      lappend hold_misses $miss
+    }
+  }
+}
+dict for {name reason} $left {
+  utl::warn FLW 993 "eco: $name left at $reason"
+}
+
+# SLEW
+# The driver of each pin over the target becomes the next stronger buffer. Where the
+# driver is not a buffer, a buffer next to it takes over the loads, if its setup slack
+# can pay for one.
+set stronger {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set db [ord::get_db]
+set drivers [dict create]
+foreach miss $slew_misses {
+  lassign $miss name slew
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set driver [::htll_driver $net]
+  if {$driver ne "" && ![dict exists $drivers [$driver getName]]} {
+    dict set drivers [$driver getName] [list $driver $net $name $slew]
+  }
+}
+set index 0
+dict for {driver_name entry} $drivers {
+  lassign $entry driver net name slew
+  set master [[$driver getMaster] getName]
+  regsub {_ASAP7_75t_[LRS]+$} $master {_ASAP7_75t_L} flavour
+  if {[dict exists $stronger $flavour]} {
+    regexp {_ASAP7_75t_[LRS]+$} $master suffix
+    set new_master [$db findMaster [string map [list _ASAP7_75t_L $suffix] [dict get $stronger $flavour]]]
+    if {$new_master eq "NULL"} {
+      set new_master [$db findMaster [dict get $stronger $flavour]]
+    }
+    $driver swapMaster $new_master
+    utl::info FLW 996 [format "eco: %s from %s to %s for %s at %.1f ps" \
+      [$driver getName] $master [$new_master getName] $name $slew]
+    lappend changed $driver
+    continue
+  }
+  set sta_net [get_nets -of_objects [get_pins $name]]
+  set output [get_pins -of_objects $sta_net -filter "direction == output"]
+  set setup [get_property $output slack_max]
+  if {$setup eq "" || $setup < $setup_reserve} {
+    utl::warn FLW 995 [format "eco: %s left at %.1f ps, its driver %s has %s ps of setup slack" \
+      $name $slew [$driver getName] $setup]
+    continue
+  }
+  set box [$driver getBBox]
+  set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  insert_buffer -buffer_cell $::env(HTLL_ECO_SLEW_BUFFER) -net $sta_net \
+    -location $location -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  set buffer ""
+  foreach iterm [[[sta::sta_to_db_pin $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  utl::info FLW 996 [format "eco: %s after %s for %s at %.1f ps" [$buffer getName] [$driver getName] $name $slew]
+  ::htll_dirty $net
+  lappend changed $buffer
+  incr index
+}
+
+# LEGALIZATION
+set held {}
+set changed_names [dict create]
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    ::htll_dirty [$iterm getNet]
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ROUTING
+dict for {name net} $dirty_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# RESULT
+::htll_extract $::env(RESULTS_DIR)/6_eco_after.spef
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+utl::info FLW 998 [format "eco: %d endpoints under %.1f ps of hold slack, %d pins over %.1f ps of slew after the ECO" \
+  [llength [::htll_hold_misses $hold_margin]] $hold_margin [llength [::htll_slew_misses $slew_target]] $slew_target]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
