@@ -270,6 +270,8 @@ detailed_route {*}$route_args
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
-utl::info FLW 998 [format "eco: %d endpoints under %.1f ps of hold slack, %d pins over %.1f ps of slew after the ECO" \
-  [llength [::htll_hold_misses $hold_margin]] $hold_margin [llength [::htll_slew_misses $slew_target]] $slew_target]
+utl::info FLW 998 [format "eco: after the ECO %d endpoints under %.1f ps and %d under 0 ps of hold slack, %d pins over %.1f ps and %d over %.1f ps of slew" \
+  [llength [::htll_hold_misses $hold_margin]] $hold_margin [llength [::htll_hold_misses 0]] \
+  [llength [::htll_slew_misses $slew_target]] $slew_target \
+  [llength [::htll_slew_misses $::env(HTLL_ECO_SLEW_LIMIT)]] $::env(HTLL_ECO_SLEW_LIMIT)]
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -46,8 +46,9 @@ It runs the testbench, its coverage and its mutants through `signoff`, the four-
 | `make fourstate` | four-state reset run in Icarus |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
+| `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
 | `make views` | the hand-off views from the final database into build/views/ (below) |
-| `make signoff` | a rebuild from synthesis to GDS, then `signoff run` of every check in both modes, then the project's own checks |
+| `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes, then the project's own checks |
 | `make -f checks.mk checks` | the project's own checks on the final database: scan flush through all 16 chains, GDS layers, grid and SLVT shares, clock report, idle power, static drop with the specification's SRAM powers; each also as its own target (`scan-flush`, `gds-layers`, `grid`, `clock-report`, `idle-power`, `ir-drop`) |
 | `make check-floorplan` | floorplan, pin, macro, grid, scan and SDC checks on the placed database |
 | `make ir-floorplan` | static IR drop on the floorplan database |
