@@ -51,6 +51,7 @@ finish: platform
 # Mends the hold and slew misses that only the extracted wires show, and reroutes the
 # nets at the router's last markers, then writes the final database and GDS again.
 eco: platform
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS) do-6_report do-gds
 

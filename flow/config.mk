@@ -70,6 +70,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HTLL_FUNC_SDC = $(PROJECT_ROOT)/flow/constraints/func.sdc
+export HTLL_SHIFT_SDC = $(PROJECT_ROOT)/flow/constraints/shift.sdc
 # Hold is repaired at both corners together, which differs by a few ps from one
 # corner at a time, and the hub times the block flat with its neighbours.
 export HOLD_SLACK_MARGIN = 15
@@ -92,6 +93,9 @@ export HTLL_ECO_HOLD_MARGIN = 10
 export HTLL_ECO_SLEW_LIMIT = 320
 export HTLL_ECO_SLEW_MARGIN = 5
 export HTLL_ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
+# Shift endpoints are not timed again in the ECO session, so each gets one cell for every
+# 5 ps that it lacks, the smallest step one cell gave on the first ECO (runs/eco_first.rst).
+export HTLL_ECO_CELL_PS = 5
 export HTLL_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 
 # FILL

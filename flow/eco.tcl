@@ -10,37 +10,23 @@ set eco_spef $::env(RESULTS_DIR)/6_eco_before.spef
 
 # TIMING AS SIGN-OFF SEES IT
 # The flow's SDC keeps the port delays of the tree stage, and sign-off takes them from
-# the routed clock arrivals, so the SDC is read again over freshly extracted wires.
+# the routed clock arrivals, so the functional SDC is read again over the extracted
+# wires, with scan_en held low as sign-off holds it. Shift hold comes from the
+# session before this one (flow/eco_shift.tcl).
+source [file join [file dirname [info script]] eco_timing.tcl]
 define_process_corner -ext_model_index 0 X
-proc ::htll_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  source $::env(HTLL_FUNC_SDC)
-  set_propagated_clock [all_clocks]
-}
-::htll_extract $eco_spef
+::htll_read_spef $eco_spef
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+source $::env(HTLL_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
-# Runs a report and returns its text.
-proc ::htll_report {args} {
-  sta::redirect_string_begin
-  {*}$args
-  return [sta::redirect_string_end]
-}
-
-# Endpoints under the hold margin, worst first, as {pin_name hold_slack setup_slack} in ps.
+# Functional endpoints under the hold margin, as {pin_name hold_slack setup_slack} in ps.
 proc ::htll_hold_misses {margin} {
   set misses {}
-  set text [::htll_report report_checks -path_delay min -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $margin -format end]
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name required arrival slack]} {
-      set setup [get_property [get_pins $name] slack_max]
-      lappend misses [list $name $slack $setup]
-    }
+  foreach endpoint [::htll_hold_endpoints $margin] {
+    lassign $endpoint name slack
+    lappend misses [list $name $slack [get_property [get_pins $name] slack_max]]
   }
   return $misses
 }
@@ -63,9 +49,17 @@ report_worst_slack -max
 report_worst_slack -min
 set slew_target [expr {$::env(HTLL_ECO_SLEW_LIMIT) * (1.0 - $slew_margin / 100.0)}]
 set hold_misses [::htll_hold_misses $hold_margin]
+set shift_misses {}
+set file [open $::env(RESULTS_DIR)/6_eco_shift_hold.txt]
+foreach line [split [string trim [read $file]] \n] {
+  if {[llength $line] == 2} {
+    lappend shift_misses $line
+  }
+}
+close $file
 set slew_misses [::htll_slew_misses $slew_target]
-utl::info FLW 990 [format "eco: %d endpoints under %.1f ps of hold slack, %d pins over %.1f ps of slew" \
-  [llength $hold_misses] $hold_margin [llength $slew_misses] $slew_target]
+utl::info FLW 990 [format "eco: %d endpoints under %.1f ps of hold slack in function and %d in shift, %d pins over %.1f ps of slew" \
+  [llength $hold_misses] $hold_margin [llength $shift_misses] [llength $slew_misses] $slew_target]
 
 proc ::htll_driver {net} {
   foreach iterm [$net getITerms] {
@@ -103,7 +97,7 @@ if {[file exists $drc_report]} {
 }
 utl::info FLW 991 "eco: $marker_nets signal nets at the router's last markers"
 
-if {![llength $hold_misses] && ![llength $slew_misses] && !$marker_nets} {
+if {![llength $hold_misses] && ![llength $shift_misses] && ![llength $slew_misses] && !$marker_nets} {
   utl::info FLW 992 "eco: nothing to change"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -126,6 +120,38 @@ global_route -start_incremental
 # so a second round looks again with the cells in.
 set index 0
 set left [dict create]
+proc ::htll_delay_before {name} {
+  global block dbu delay_cell index changed
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set old_net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -location $location \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  set buffer [::htll_driver [$iterm getNet]]
+  ::htll_dirty $old_net
+  lappend changed $buffer
+  incr index
+  return [$buffer getName]
+}
+
+# Shift endpoints cannot be timed again here, so each gets as many cells as its
+# slack needs at the smallest delay seen for one cell.
+foreach miss $shift_misses {
+  lassign $miss name slack
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup eq "" || $setup < $setup_reserve} {
+    dict set left $name [format "%.1f ps of hold slack in shift, %s ps of setup slack" $slack $setup]
+    continue
+  }
+  set count [expr {min(4, max(1, int(ceil(($hold_margin - $slack) / $::env(HTLL_ECO_CELL_PS)))))}]
+  for {set cell 0} {$cell < $count} {incr cell} {
+    set buffer [::htll_delay_before $name]
+  }
+  utl::info FLW 988 [format "eco: %d delay cells up to %s before %s at %.1f ps of hold slack in shift" \
+    $count $buffer $name $slack]
+}
+
 for {set round 1} {$round <= 4 && [llength $hold_misses]} {incr round} {
   foreach miss $hold_misses {
     lassign $miss name slack setup
@@ -133,18 +159,9 @@ for {set round 1} {$round <= 4 && [llength $hold_misses]} {incr round} {
       dict set left $name [format "%.1f ps of hold slack, %s ps of setup slack" $slack $setup]
       continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set old_net [$iterm getNet]
-    set box [[$iterm getInst] getBBox]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -location $location \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    set buffer [::htll_driver [$iterm getNet]]
+    set buffer [::htll_delay_before $name]
     utl::info FLW 994 [format "eco: round %d, %s before %s at %.1f ps of hold and %.1f ps of setup slack" \
-      $round [$buffer getName] $name $slack $setup]
-    ::htll_dirty $old_net
-    lappend changed $buffer
-    incr index
+      $round $buffer $name $slack $setup]
   }
   set hold_misses {}
   foreach miss [::htll_hold_misses $hold_margin] {
@@ -266,12 +283,15 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$route_args
 
 # RESULT
-::htll_extract $::env(RESULTS_DIR)/6_eco_after.spef
+# Extraction drops the router's patches, so the database is written before it.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_after.spef
+::htll_read_spef $::env(RESULTS_DIR)/6_eco_after.spef
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
-utl::info FLW 998 [format "eco: after the ECO %d endpoints under %.1f ps and %d under 0 ps of hold slack, %d pins over %.1f ps and %d over %.1f ps of slew" \
+utl::info FLW 998 [format "eco: after the ECO %d endpoints under %.1f ps and %d under 0 ps of hold slack in function, %d pins over %.1f ps and %d over %.1f ps of slew" \
   [llength [::htll_hold_misses $hold_margin]] $hold_margin [llength [::htll_hold_misses 0]] \
   [llength [::htll_slew_misses $slew_target]] $slew_target \
   [llength [::htll_slew_misses $::env(HTLL_ECO_SLEW_LIMIT)]] $::env(HTLL_ECO_SLEW_LIMIT)]
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
