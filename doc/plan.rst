@@ -186,6 +186,11 @@ Floorplan
 
 The die is a 3:2 rectangle with the long edges north and south, sized so that cells and macros fill 48% of the core after synthesis. The floorplan page derives the sizes, the macro places, the pin order and the power grid.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 47d0617, the last change that the reports called for (the park gates of the transmit arbiter and the receive store, for idle power). Coverage of lines and branches is part of ``make ci``. At 48% this RTL gives a core of 221.832 x 147.960 um and a die of 223.992 x 150.120 um (33,626 um2). A later RTL change needs a reason from a report, a review or a failing test, and the run record that gave the reason.
+
 Verification
 ------------
 

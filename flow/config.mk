@@ -97,6 +97,7 @@ export HTLL_ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # 5 ps that it lacks, the smallest step one cell gave on the first ECO (runs/eco_first.rst).
 export HTLL_ECO_CELL_PS = 5
 export HTLL_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+export HTLL_ECO_ROUTE_ITERATIONS = 20
 
 # FILL
 # Decap cells placed after detailed routing can break spacing to its wires, so only fillers go in.

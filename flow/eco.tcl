@@ -276,11 +276,10 @@ dict for {name net} $dirty_nets {
 }
 utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again"
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
+# The first ECO was down to its last 2 markers, the two that abut a macro, after 3
+# iterations and spent 25 minutes on 60 more.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(HTLL_ECO_ROUTE_ITERATIONS)
 
 # RESULT
 # Extraction drops the router's patches, so the database is written before it.

@@ -157,3 +157,13 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 14,339 (synthesis)
      - idle_power.rst
 
+   * - ECO stage on the final database of the 126867f rebuild, 4 threads
+     - 91,494 nets
+     - 6 final, ECO: 6 delay cells, 3 buffers upsized, 2 added
+     - +20.1 (flow's view)
+     - 0.0
+     - +6.7 (function); -5.9 (signoff, shift, FF)
+     - -
+     - 2 router markers; signoff's routing check failed on 26,790 min-area markers from patches that the stage's extraction dropped
+     - -
+     - eco_first.rst
