@@ -98,6 +98,9 @@ export HTLL_ECO_DELAY_CELL = HB1xp67_ASAP7_75t_R
 export HTLL_ECO_CELL_PS = 5
 export HTLL_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 export HTLL_ECO_ROUTE_ITERATIONS = 20
+# The rebuild of commit ec24a59 ended 26 ps short of setup on an extracted path that
+# the flow had seen met at global route.
+export HTLL_ECO_SETUP_MARGIN = 10
 
 # FILL
 # Decap cells placed after detailed routing can break spacing to its wires, so only fillers go in.

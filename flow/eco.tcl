@@ -97,7 +97,9 @@ if {[file exists $drc_report]} {
 }
 utl::info FLW 991 "eco: $marker_nets signal nets at the router's last markers"
 
-if {![llength $hold_misses] && ![llength $shift_misses] && ![llength $slew_misses] && !$marker_nets} {
+set setup_worst [lindex [::htll_report report_worst_slack -max] end]
+if {$setup_worst >= $::env(HTLL_ECO_SETUP_MARGIN) && ![llength $hold_misses] && ![llength $shift_misses] \
+    && ![llength $slew_misses] && !$marker_nets} {
   utl::info FLW 992 "eco: nothing to change"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -113,6 +115,38 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
 remove_fillers
 global_route -start_incremental
+
+# SETUP
+# Weak drivers on long routed nets can miss setup once extracted. Only sizing and Vt
+# moves are allowed, so every net keeps its pins and its extracted wires stay valid.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $::env(HTLL_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -max_iterations $::env(HTLL_SETUP_ITERATIONS) -repair_tns 100 -verbose
+set vt_swaps 0
+set sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  regsub {_ASAP7_75t_[LRS]+$} $before "" before_cell
+  regsub {_ASAP7_75t_[LRS]+$} $after "" after_cell
+  if {$before_cell eq $after_cell} {
+    incr vt_swaps
+  } else {
+    lappend changed $inst
+    incr sized
+  }
+}
+utl::info FLW 987 "eco: setup repair swapped the Vt of $vt_swaps cells and resized $sized"
+report_worst_slack -max
 
 # HOLD
 # A delay cell goes in front of each endpoint under the margin, next to its pin,
