@@ -229,7 +229,12 @@ set db [ord::get_db]
 set drivers [dict create]
 foreach miss $slew_misses {
   lassign $miss name slew
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  } else {
+    set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+  }
   set driver [::htll_driver $net]
   if {$driver ne "" && ![dict exists $drivers [$driver getName]]} {
     dict set drivers [$driver getName] [list $driver $net $name $slew]
@@ -250,6 +255,10 @@ dict for {driver_name entry} $drivers {
     utl::info FLW 996 [format "eco: %s from %s to %s for %s at %.1f ps" \
       [$driver getName] $master [$new_master getName] $name $slew]
     lappend changed $driver
+    continue
+  }
+  if {![llength [get_pins -quiet $name]]} {
+    utl::warn FLW 986 [format "eco: port %s left at %.1f ps, its driver %s is no buffer" $name $slew [$driver getName]]
     continue
   }
   set sta_net [get_nets -of_objects [get_pins $name]]
