@@ -61,7 +61,7 @@ VIEWS := $(ROOT)/build/views
 VIEW_FILES := marimba_htll.gds marimba_htll.lef marimba_htll.v marimba_htll.sdc \
 	$(foreach corner,slow fast,marimba_htll_$(corner).lib marimba_htll_$(corner).spef)
 
-views:
+views: platform
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/marimba_htll.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/marimba_htll.v
