@@ -167,3 +167,53 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 2 router markers; signoff's routing check failed on 26,790 min-area markers from patches that the stage's extraction dropped
      - -
      - eco_first.rst
+   * - Whole rebuild of commit ec24a59 (park gates, slew margin), detailed placement
+     - 86,681
+     - 3_5 detailed placement, chains stitched
+     - 0.0 (+37.9)
+     - 0.0
+     - -
+     - -
+     - -
+     - 11,192 (stdcells)
+     - route_gated.rst
+   * - Same run, clock tree
+     - 88,806
+     - 4_1 clock tree, repaired
+     - +4.8
+     - 0.0
+     - +13.8
+     - -
+     - -
+     - -
+     - route_gated.rst
+   * - Same run, global route
+     - 95,448
+     - 5_1 global route, repaired
+     - -12.1
+     - -1.81
+     - +15.0
+     - 0
+     - -
+     - 17,440 (53%)
+     - route_gated.rst
+   * - Same run, detailed route and finish
+     - 95,448
+     - 6 final, GDS
+     - -25.9 (signoff, func, SS, 13 endpoints)
+     - -0.18
+     - -5.8 (signoff, shift, FF); -0.7 (signoff, func, FF)
+     - 0
+     - 2 router markers
+     - 17,440 (53%)
+     - route_gated.rst, signoff_gated.rst
+   * - Same run, ECO stage
+     - -
+     - 6 final, ECO: 1 Vt swap, 28 delay cells, 2 slew drivers
+     - +16.0 (flow's view)
+     - 0.0
+     - -1.8 (flow's view, one endpoint)
+     - 0
+     - 2 router markers
+     - -
+     - route_gated.rst, signoff_gated.rst
