@@ -28,3 +28,19 @@ This run had no lock to compare, since the copy stood outside the repository.
            fail all: 83.333 % (at least 85), 25 of 30 caught
 
 The slew margin of commit ec24a59 cleared every slew pin at every corner. Setup missed on 13 endpoints in the receive checker by up to 25.9 ps at SS, on weak drivers of long routed nets. Hold missed on one hub input at FF by 0.7 ps in function, and on chain 15's scan input in shift by 5.8 ps. The ECO stage was run for those.
+
+After the ECO stage
+-------------------
+
+This run ran from the repository (``--record``, 6 jobs) on the database that the ECO stage wrote, with the pending list of commit da32f11, which still held the slew row.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, grid, equiv, crossings, lvs, parasitics, corners
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row marimba_htll:electrical:slew/*: remove the row
+   OPEN  slack        37 of 39 items passed
+           fail hold/func/FF: -0.001817 ns (at least 0), u_rx_store.u_buffers.data_write_pair[94]$_DFF_P_/QN to u_rx_store.u_buffers.u_rx_data_3.u_macro/wdata_in[30]; 1 of 22285 endpoints miss
+           fail hold/shift/FF: -0.001817 ns (at least 0), the same path; 1 of 22281 endpoints miss
+
+Setup now passes in both modes at every corner, and so do the hold paths that failed before. The slew row has since been removed from the pending list. One new hold endpoint misses by 1.8 ps at FF, at a receive SRAM's write data pin, which the ECO stage had judged mended on its unextracted view (runs/route_gated.rst).

@@ -2,33 +2,34 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL, the testbench, the protocol models, the constraints and the flow to GDS are in. A whole rebuild of commit 126867f went from synthesis through detailed routing to GDS (runs/route_full.rst), and `signoff` judged its final database in both modes (runs/signoff_full.rst). The RTL changed once more after that rebuild: the transmit arbiter and the receive store now stop in park (commit 47d0617), which has been taken through the clock tree but not routed. The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). A whole rebuild of it (commit ec24a59, runs/route_gated.rst) went from synthesis through detailed routing to GDS, and the ECO stage of commit ebf419c mended its setup, hold and slew misses on the routed database. `signoff` judged the database before and after the ECO stage in both modes at every corner (runs/signoff_gated.rst). The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Routed layout of the rebuild of commit 126867f (runs/route_full.rst): retry SRAMs in two columns at the west edge, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
+*Routed layout of the rebuild of commit ec24a59 after the ECO stage (runs/route_gated.rst): retry SRAMs in two columns at the west edge, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
 
 ## Targets and results
 
-The routed figures come from the rebuild of commit 126867f (runs/route_full.rst) and from `signoff` on its final database (runs/signoff_full.rst). That layout has the RTL of commit 4b5e9ee, one change behind the park gates of commit 47d0617, whose figures come from its post-tree database (runs/idle_power.rst).
+The layout figures come from the rebuild of commit ec24a59 (runs/route_gated.rst), from `signoff` on its final database (runs/signoff_gated.rst) and from the project's own checks on the database after the ECO stage (runs/checks_gated.rst). Function figures come from the CI run of commit e247c70.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, commit 4b5e9ee |
-| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, commit 4b5e9ee |
-| Core clock, setup | 0.909 ns at SS | WNS 0 after routing in the flow's own report (worst +19.9 ps, rebuild); +0.5 ps at SS from signoff on the earlier routed run | runs/route_full.rst, runs/signoff_routed.rst |
-| Hold | no violation at SS, TT and FF | met, worst +4.8 ps at FF | runs/signoff_routed.rst |
-| Scan shift at 100 MHz | no violation | the earlier routed run missed on chain 15's two ports only (-2.4 ns), which its shift SDC timed against clk; commit 126867f times them against ring_clk, not yet judged on the rebuild | runs/signoff_routed.rst |
-| Port registers about the mean arrival | within the port budgets | spread 16.1 ps north, 17.8 ps south (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/signoff_full.rst |
-| Instances | about 50,000 planned, at most 100,000 | 84,323 after synthesis, 90,897 after global route with 6,416 hold buffers from the tree (signoff's size check passes) | runs/route_full.rst, runs/signoff_full.rst |
-| Outline | 3:2, long edges north and south | core 221.78 x 147.96 um, die 223.94 x 150.12 um (33,617 um2); at the RTL of commit 47d0617 core 221.83 x 147.96 um, die 223.99 x 150.12 um (33,626 um2) | runs/route_full.rst, runs/idle_power.rst |
-| Utilization | 48% at the start | 48.00% of the synthesized netlist, 53% routed | runs/route_full.rst |
-| Static IR drop | 3% per rail (21 mV) | 29.8 mV VDD, 35.9 mV VSS from signoff on the earlier routed run, which adds the fakeram Liberty power to the specification's SRAM figures; floorplan estimate 13.9 and 17.3 mV at the specification's power | runs/signoff_routed.rst, runs/ir_grid.rst |
-| SLVT share | at most 35% of cells | 15.88% of logic cells, routed | scripts/check_grid.tcl, runs/signoff_full.rst |
-| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.04%, M6 18.94% | scripts/check_grid.tcl, runs/signoff_full.rst |
-| No M8 or M9 shape in the GDS | none | none of 28,982,626 shapes on V7, M8, V8 or M9 in the routed GDS | scripts/check_gds_layers.py, runs/signoff_full.rst |
-| Idle power | at most 15% of full load | 44.4% on the post-tree database of the older RTL; the park gates of commit 47d0617 leave 576 of 10,750 flip-flops on the free clock, not measured yet | scripts/idle_power.sh, runs/idle_power.rst |
-| DRC and LVS | clean | LVS clean on the rebuild's GDS; the router keeps 3 spacing markers (runs/route_full.rst); the kit's DRC deck passed the GDS of the earlier routed run | runs/signoff_full.rst, runs/signoff_routed.rst |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit e247c70 |
+| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, CI of commit e247c70 |
+| Coverage | lines and branches at least 90% | lines 98.8%, branches 96.9% | `make test` in CI of commit e247c70 |
+| Core clock, setup | 0.909 ns at SS | met in both modes at every corner after the ECO stage (signoff); -25.9 ps at SS on 13 receive checker endpoints before it | runs/signoff_gated.rst, runs/route_gated.rst |
+| Hold | no violation at SS, TT and FF | after the ECO stage one endpoint at -1.8 ps at FF in both modes, a receive SRAM write data pin (signoff); before it -0.7 ps in function and -5.8 ps in shift at FF | runs/signoff_gated.rst, runs/route_gated.rst |
+| Scan shift at 100 MHz | no violation | setup met in shift; hold as above | runs/signoff_gated.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 31.2 ps about its mean, south 16.6 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/checks_gated.rst |
+| Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,448 after global route with 6,609 hold buffers (signoff's size check passes) | runs/route_gated.rst, runs/signoff_gated.rst |
+| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2) | runs/route_gated.rst |
+| Utilization | 48% at the start | 48.00% of the synthesized netlist, 53% routed | runs/route_gated.rst |
+| Static IR drop | 3% per rail (21 mV) | signoff 28.9 mV VDD, 35.4 mV VSS with the fakeram Liberty power added to the specification's SRAM figures; `scripts/ir_drop.sh` with the specification's figures alone follows the idle-power run and was not finished when this was written (18.3 mV VDD, 21.1 mV VSS on the rebuild of commit 126867f) | runs/signoff_gated.rst, runs/checks_gated.rst |
+| SLVT share | at most 35% of cells | 13.09% of logic cells, routed | scripts/check_grid.tcl, runs/checks_gated.rst |
+| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/checks_gated.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,102,725 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/checks_gated.rst |
+| Idle power | at most 15% of full load | 44.4% on the post-tree database of the RTL before the park gates; the routed database of the frozen RTL was being measured when this was written | scripts/idle_power.sh, runs/checks_gated.rst |
+| DRC and LVS | clean | the kit's DRC deck and LVS pass before the ECO stage; the router's checker keeps 2 M4 spacing markers at the stacked retry SRAMs | runs/signoff_gated.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -70,7 +71,7 @@ Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PA
 | marimba_htll_slow.spef, marimba_htll_fast.spef | extracted parasitics (the kit has one rule set, so the two are equal) |
 | marimba_htll.sdc | functional constraints as read with the built tree |
 
-The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. The views have not been written from a routed database yet.
+The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views` wrote all eight files from the database after the ECO stage of the rebuild of commit ec24a59 (runs/checks_gated.rst).
 
 ## Repository
 
@@ -89,11 +90,11 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Idle power: 44.4% of full load on the routed RTL, where only the transmit and checker clocks stopped in park. Commit 47d0617 also stops the transmit arbiter and gates the receive store, which leaves 576 flip-flops on the free clock; its figure from the post-tree database is in runs/idle_power.rst. Clock gates from synthesis (`HTLL_CLOCK_GATES=1`) left the tree unbalanced and stay off.
-- Static IR drop: signoff counts the fakeram Liberty power on top of the specification's SRAM figures, about twice the SRAM power that the specification assumes. The floorplan estimate is 17.3 mV at the specification's power and 30.5 mV at signoff's, against 21 mV; denser M5 straps take about a fifth off (runs/ir_grid.rst) and are not in the flow yet. `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures.
-- The router keeps 3 spacing markers (one M3 at a scan-enable leaf net, two M4 at retry SRAM pins), with no ECO stage for them yet.
-- The rebuild was judged by `signoff` with checks still running when this was written (runs/signoff_full.rst lists those that ended). `make signoff` itself stopped at its flow time-out in detailed routing (fixed in the Makefile), so the rebuild was finished with `make finish` and the sign-off commands were started by hand.
-- The layout is one RTL change behind the park gates of commit 47d0617, and the hand-off views (`make views`) have not been written from it. RTL freeze is not declared, since the idle share of the park gates is not measured yet. At 48% the RTL of commit 47d0617 gives a core of 221.83 x 147.96 um and a die of 223.99 x 150.12 um (33,626 um2).
+- Idle power: 44.4% of full load on the post-tree database of the RTL before the park gates of commit 47d0617, which leave 576 flip-flops on the free clock. The routed database of the frozen RTL was being measured when this was written (runs/idle_power.rst, runs/checks_gated.rst).
+- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power and reads 4.13% on VDD and 5.06% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone: 18.3 mV on VDD and 21.1 mV on VSS (limit 21.0 mV) on the rebuild of commit 126867f, where it fails on VSS by 0.1 mV; the rebuild of commit ec24a59 was not measured yet. Denser M5 straps took about a fifth off on the floorplan (runs/ir_grid.rst) and are not in the flow yet.
+- Hold after the ECO stage: one endpoint, the write data pin 30 of receive SRAM `u_rx_data_3`, stays 1.8 ps short at FF in both modes. The stage timed its delay cells with their new nets unextracted and called every endpoint mended after one round. A second ECO round has not been run.
+- The router keeps 2 M4 spacing markers where the two retry SRAMs of each column abut, which rerouting cannot clear. A gap between the stacked macros is a floorplan change that has not been tried.
+- The rebuild ran as `make finish` on a clean clone of commit ec24a59, which is what `make signoff` of that commit runs first. The ECO stage was added to `make signoff` afterwards, and it and the sign-off runs were started by hand with the recipe's commands (runs/route_gated.rst).
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
