@@ -148,70 +148,12 @@ foreach inst [$block getInsts] {
 utl::info FLW 987 "eco: setup repair swapped the Vt of $vt_swaps cells and resized $sized"
 report_worst_slack -max
 
-# HOLD
-# A delay cell goes in front of each endpoint under the margin, next to its pin,
-# where the endpoint's setup slack can pay for it. New wires are not extracted yet,
-# so a second round looks again with the cells in.
-set index 0
-set left [dict create]
-proc ::htll_delay_before {name} {
-  global block dbu delay_cell index changed
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  set old_net [$iterm getNet]
-  set box [[$iterm getInst] getBBox]
-  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -location $location \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  set buffer [::htll_driver [$iterm getNet]]
-  ::htll_dirty $old_net
-  lappend changed $buffer
-  incr index
-  return [$buffer getName]
-}
-
-# Shift endpoints cannot be timed again here, so each gets as many cells as its
-# slack needs at the smallest delay seen for one cell.
-foreach miss $shift_misses {
-  lassign $miss name slack
-  set setup [get_property [get_pins $name] slack_max]
-  if {$setup eq "" || $setup < $setup_reserve} {
-    dict set left $name [format "%.1f ps of hold slack in shift, %s ps of setup slack" $slack $setup]
-    continue
-  }
-  set count [expr {min(4, max(1, int(ceil(($hold_margin - $slack) / $::env(HTLL_ECO_CELL_PS)))))}]
-  for {set cell 0} {$cell < $count} {incr cell} {
-    set buffer [::htll_delay_before $name]
-  }
-  utl::info FLW 988 [format "eco: %d delay cells up to %s before %s at %.1f ps of hold slack in shift" \
-    $count $buffer $name $slack]
-}
-
-for {set round 1} {$round <= 4 && [llength $hold_misses]} {incr round} {
-  foreach miss $hold_misses {
-    lassign $miss name slack setup
-    if {$setup eq "" || $setup < $setup_reserve} {
-      dict set left $name [format "%.1f ps of hold slack, %s ps of setup slack" $slack $setup]
-      continue
-    }
-    set buffer [::htll_delay_before $name]
-    utl::info FLW 994 [format "eco: round %d, %s before %s at %.1f ps of hold and %.1f ps of setup slack" \
-      $round $buffer $name $slack $setup]
-  }
-  set hold_misses {}
-  foreach miss [::htll_hold_misses $hold_margin] {
-    if {![dict exists $left [lindex $miss 0]]} {
-      lappend hold_misses $miss
-    }
-  }
-}
-dict for {name reason} $left {
-  utl::warn FLW 993 "eco: $name left at $reason"
-}
-
 # SLEW
 # The driver of each pin over the target becomes the next stronger buffer. Where the
 # driver is not a buffer, a buffer next to it takes over the loads, if its setup slack
-# can pay for one.
+# can pay for one. This comes before hold, since a stronger driver shortens the paths
+# through it: a buffer added here in the rebuild of commit ec24a59 left a receive SRAM's
+# write data pin 1.8 ps short of hold.
 set stronger {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
   BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
@@ -283,6 +225,67 @@ dict for {driver_name entry} $drivers {
   ::htll_dirty $net
   lappend changed $buffer
   incr index
+}
+
+# HOLD
+# A delay cell goes in front of each endpoint under the margin, next to its pin,
+# where the endpoint's setup slack can pay for it. New wires are not extracted yet,
+# so a second round looks again with the cells in.
+set hold_misses [::htll_hold_misses $hold_margin]
+set index 0
+set left [dict create]
+proc ::htll_delay_before {name} {
+  global block dbu delay_cell index changed
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set old_net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -location $location \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  set buffer [::htll_driver [$iterm getNet]]
+  ::htll_dirty $old_net
+  lappend changed $buffer
+  incr index
+  return [$buffer getName]
+}
+
+# Shift endpoints cannot be timed again here, so each gets as many cells as its
+# slack needs at the smallest delay seen for one cell.
+foreach miss $shift_misses {
+  lassign $miss name slack
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup eq "" || $setup < $setup_reserve} {
+    dict set left $name [format "%.1f ps of hold slack in shift, %s ps of setup slack" $slack $setup]
+    continue
+  }
+  set count [expr {min(4, max(1, int(ceil(($hold_margin - $slack) / $::env(HTLL_ECO_CELL_PS)))))}]
+  for {set cell 0} {$cell < $count} {incr cell} {
+    set buffer [::htll_delay_before $name]
+  }
+  utl::info FLW 988 [format "eco: %d delay cells up to %s before %s at %.1f ps of hold slack in shift" \
+    $count $buffer $name $slack]
+}
+
+for {set round 1} {$round <= 4 && [llength $hold_misses]} {incr round} {
+  foreach miss $hold_misses {
+    lassign $miss name slack setup
+    if {$setup eq "" || $setup < $setup_reserve} {
+      dict set left $name [format "%.1f ps of hold slack, %s ps of setup slack" $slack $setup]
+      continue
+    }
+    set buffer [::htll_delay_before $name]
+    utl::info FLW 994 [format "eco: round %d, %s before %s at %.1f ps of hold and %.1f ps of setup slack" \
+      $round $buffer $name $slack $setup]
+  }
+  set hold_misses {}
+  foreach miss [::htll_hold_misses $hold_margin] {
+    if {![dict exists $left [lindex $miss 0]]} {
+      lappend hold_misses $miss
+    }
+  }
+}
+dict for {name reason} $left {
+  utl::warn FLW 993 "eco: $name left at $reason"
 }
 
 # LEGALIZATION
