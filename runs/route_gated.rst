@@ -129,4 +129,6 @@ The ECO stage ran on the run's final database with the scripts of commit ebf419c
    worst slack min -1.82
    eco: after the ECO 2 endpoints under 10.0 ps and 1 under 0 ps of hold slack in function, 0 pins over 304.0 ps and 0 over 320.0 ps of slew
 
-One Vt swap on the checker path took setup from -25.9 to +16.0 ps. Hold took 28 delay cells, 20 for functional endpoints in one round and 8 for the four shift endpoints, and two slew drivers were mended. Detailed routing of the 55 changed nets took 24 minutes. The functional endpoints were timed again in the session with the new nets unextracted, and that view called every one mended after the first round, but after extraction one endpoint is still 1.8 ps short. It needs a second round or a larger margin, which no run has tried yet.
+One Vt swap on the checker path took setup from -25.9 to +16.0 ps. Hold took 28 delay cells, 20 for functional endpoints in one round and 8 for the four shift endpoints, and two slew drivers were mended. Detailed routing of the 55 changed nets took 24 minutes.
+
+One functional endpoint is still 1.8 ps short after extraction: wdata_in[30] of ``u_rx_data_3``, fed from ``data_write_pair[94]`` through ``_087250_``. The slew repair had put ``eco_slew_019087`` (``BUFx6f``) behind that inverter after the hold cells were chosen, and the stronger driver shortened the path. Commit 0f9ec37 runs the slew repair before hold. No run has tried it yet.

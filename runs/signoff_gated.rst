@@ -43,4 +43,4 @@ This run ran from the repository (``--record``, 6 jobs) on the database that the
            fail hold/func/FF: -0.001817 ns (at least 0), u_rx_store.u_buffers.data_write_pair[94]$_DFF_P_/QN to u_rx_store.u_buffers.u_rx_data_3.u_macro/wdata_in[30]; 1 of 22285 endpoints miss
            fail hold/shift/FF: -0.001817 ns (at least 0), the same path; 1 of 22281 endpoints miss
 
-Setup now passes in both modes at every corner, and so do the hold paths that failed before. The slew row has since been removed from the pending list. One new hold endpoint misses by 1.8 ps at FF, at a receive SRAM's write data pin, which the ECO stage had judged mended on its unextracted view (runs/route_gated.rst).
+Setup now passes in both modes at every corner, and so do the hold paths that failed before. The slew row has since been removed from the pending list. One new hold endpoint misses by 1.8 ps at FF, at a receive SRAM's write data pin, through a buffer that the ECO stage's slew repair added after its hold cells were chosen (runs/route_gated.rst).

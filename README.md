@@ -92,7 +92,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 - Idle power: 44.4% of full load on the post-tree database of the RTL before the park gates of commit 47d0617, which leave 576 flip-flops on the free clock. The routed database of the frozen RTL was being measured when this was written (runs/idle_power.rst, runs/checks_gated.rst).
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power and reads 4.13% on VDD and 5.06% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone: 18.3 mV on VDD and 21.1 mV on VSS (limit 21.0 mV) on the rebuild of commit 126867f, where it fails on VSS by 0.1 mV; the rebuild of commit ec24a59 was not measured yet. Denser M5 straps took about a fifth off on the floorplan (runs/ir_grid.rst) and are not in the flow yet.
-- Hold after the ECO stage: one endpoint, the write data pin 30 of receive SRAM `u_rx_data_3`, stays 1.8 ps short at FF in both modes. The stage timed its delay cells with their new nets unextracted and called every endpoint mended after one round. A second ECO round has not been run.
+- Hold after the ECO stage: one endpoint, the write data pin 30 of receive SRAM `u_rx_data_3`, stays 1.8 ps short at FF in both modes. Its path runs through a buffer that the stage's slew repair added after the hold cells had been chosen. Commit 0f9ec37 repairs slew before hold; no run has tried it yet.
 - The router keeps 2 M4 spacing markers where the two retry SRAMs of each column abut, which rerouting cannot clear. A gap between the stacked macros is a floorplan change that has not been tried.
 - The rebuild ran as `make finish` on a clean clone of commit ec24a59, which is what `make signoff` of that commit runs first. The ECO stage was added to `make signoff` afterwards, and it and the sign-off runs were started by hand with the recipe's commands (runs/route_gated.rst).
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
