@@ -75,3 +75,37 @@ Commit 47d0617 moves the transmit arbiter onto ``clk_tx`` and gives the receive 
    tns max -477.99
 
 The first ``scripts/idle_power.sh`` run on this database stopped in its Verilator build on 17 input ports driven from inside, the port-net naming fault that commit a1dac72 fixes. It was started again on a copy with ``flow/eco_port_nets.tcl`` applied, and its workload run on the netlist passed (``BENCH PASS``), but the script read only the log's last line, which Verilator's closing report now takes, and so reported ``POWER FAIL workload run on the netlist: 0 failed checks``. The script now looks for the pass line and for any failed check in the whole log. Its power windows were still being dumped when this record was written, so the idle share of the gated RTL is not measured yet. Setup after the tree misses by 5.6 ps at SS on 4 threads, where the committed flow runs 8.
+
+Routed, frozen RTL
+------------------
+
+``make -f checks.mk idle-power`` (8 threads) ran on the final database of the rebuild of commit ec24a59 after its ECO stage (runs/route_gated.rst), with extracted parasitics. A first attempt on 2 threads was stopped, since its pinned Verilator build had compiled 17 of 263 files in 24 minutes of its 40-minute limit on a loaded machine.
+
+.. code-block:: text
+
+   POWER pass workload run passes on the netlist
+   POWER windows: full load 337.2 to 3067.2 ns, parked 4548.6 to 6368.6 ns
+   POWER load: annotated 325454 of 325454 pins from the dump (100.0%)
+   POWER load: cells_mw 40.900000
+   POWER load: macro_mw 63.800000
+   POWER idle: cells_mw 2.030000
+   POWER idle: macro_mw 1.700000
+   POWER pass idle standard-cell power 2.030 mW is 5.0% of 40.900 mW at full load, limit 15%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Full load, standard cells
+     - Parked, standard cells
+     - Share
+   * - Post-tree, commit 0068677's RTL (two park gates)
+     - 36.80 mW
+     - 16.35 mW
+     - 44.4%
+   * - Routed, frozen RTL of commit 47d0617 (three park gates)
+     - 40.90 mW
+     - 2.03 mW
+     - 5.0%
+
+The target of 15% is met with room, so the RTL freeze stands. The macro figure is what the SRAM Liberty views give, which the check reports but does not count.

@@ -28,7 +28,7 @@ The layout figures come from the rebuild of commit ec24a59 (runs/route_gated.rst
 | SLVT share | at most 35% of cells | 13.09% of logic cells, routed | scripts/check_grid.tcl, runs/checks_gated.rst |
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/checks_gated.rst |
 | No M8 or M9 shape in the GDS | none | none of 29,102,725 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/checks_gated.rst |
-| Idle power | at most 15% of full load | 44.4% on the post-tree database of the RTL before the park gates; the routed database of the frozen RTL was being measured when this was written | scripts/idle_power.sh, runs/checks_gated.rst |
+| Idle power | at most 15% of full load | 5.0% (2.03 of 40.90 mW at TT), routed and extracted, after the ECO stage | scripts/idle_power.sh, runs/idle_power.rst |
 | DRC and LVS | clean | the kit's DRC deck and LVS pass before the ECO stage; the router's checker keeps 2 M4 spacing markers at the stacked retry SRAMs | runs/signoff_gated.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
@@ -90,7 +90,6 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Idle power: 44.4% of full load on the post-tree database of the RTL before the park gates of commit 47d0617, which leave 576 flip-flops on the free clock. The routed database of the frozen RTL was being measured when this was written (runs/idle_power.rst, runs/checks_gated.rst).
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power and reads 4.13% on VDD and 5.06% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone: 18.3 mV on VDD and 21.1 mV on VSS (limit 21.0 mV) on the rebuild of commit 126867f, where it fails on VSS by 0.1 mV; the rebuild of commit ec24a59 was not measured yet. Denser M5 straps took about a fifth off on the floorplan (runs/ir_grid.rst) and are not in the flow yet.
 - Hold after the ECO stage: one endpoint, the write data pin 30 of receive SRAM `u_rx_data_3`, stays 1.8 ps short at FF in both modes. Its path runs through a buffer that the stage's slew repair added after the hold cells had been chosen. Commit 0f9ec37 repairs slew before hold; no run has tried it yet.
 - The router keeps 2 M4 spacing markers where the two retry SRAMs of each column abut, which rerouting cannot clear. A gap between the stacked macros is a floorplan change that has not been tried.
