@@ -51,3 +51,16 @@ Hand-off views
    worst slack min -1.82
 
 The fast view carries the one hold endpoint that the ECO stage left (runs/route_gated.rst).
+
+Static drop with the specification's SRAM powers
+------------------------------------------------
+
+``make -f checks.mk ir-drop`` (8 threads) read the full-load dump of the idle-power run (runs/idle_power.rst):
+
+.. code-block:: text
+
+   IR power: standard cells 40.5 mW from the full-load dump, SRAMs 67.0 mW
+   IR pass VDD worst drop 19.26 mV (2.75% of 0.70 V), limit 21.0 mV, at FILLER_263_2430 (132.3270, 72.0900)
+   IR FAIL VSS worst drop 21.53 mV (3.08% of 0.70 V), limit 21.0 mV, at clkbuf_1_1__f_clk (134.1900, 71.8200)
+
+VSS misses by 0.5 mV, at the clock root's buffers in the middle of the die between the receive SRAM rows. The same script on the rebuild of commit 126867f read 18.33 and 21.11 mV, and with every SRAM power doubled, as a bad input, 26.45 and 32.77 mV, both failing. The M5 straps are the remedy that the floorplan study found (runs/ir_grid.rst); no routed run has them yet.

@@ -24,7 +24,7 @@ The layout figures come from the rebuild of commit ec24a59 (runs/route_gated.rst
 | Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,448 after global route with 6,609 hold buffers (signoff's size check passes) | runs/route_gated.rst, runs/signoff_gated.rst |
 | Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2) | runs/route_gated.rst |
 | Utilization | 48% at the start | 48.00% of the synthesized netlist, 53% routed | runs/route_gated.rst |
-| Static IR drop | 3% per rail (21 mV) | signoff 28.9 mV VDD, 35.4 mV VSS with the fakeram Liberty power added to the specification's SRAM figures; `scripts/ir_drop.sh` with the specification's figures alone follows the idle-power run and was not finished when this was written (18.3 mV VDD, 21.1 mV VSS on the rebuild of commit 126867f) | runs/signoff_gated.rst, runs/checks_gated.rst |
+| Static IR drop | 3% per rail (21 mV) | signoff 28.9 mV VDD, 35.4 mV VSS with the fakeram Liberty power added to the specification's SRAM figures; `scripts/ir_drop.sh` with the specification's figures alone 19.3 mV VDD, 21.5 mV VSS (fails by 0.5 mV) | runs/signoff_gated.rst, runs/checks_gated.rst |
 | SLVT share | at most 35% of cells | 13.09% of logic cells, routed | scripts/check_grid.tcl, runs/checks_gated.rst |
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/checks_gated.rst |
 | No M8 or M9 shape in the GDS | none | none of 29,102,725 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/checks_gated.rst |
@@ -90,7 +90,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power and reads 4.13% on VDD and 5.06% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone: 18.3 mV on VDD and 21.1 mV on VSS (limit 21.0 mV) on the rebuild of commit 126867f, where it fails on VSS by 0.1 mV; the rebuild of commit ec24a59 was not measured yet. Denser M5 straps took about a fifth off on the floorplan (runs/ir_grid.rst) and are not in the flow yet.
+- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power and reads 4.13% on VDD and 5.06% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone: 19.3 mV on VDD and 21.5 mV on VSS (limit 21.0 mV), so VSS fails by 0.5 mV. Denser M5 straps took about a fifth off on the floorplan (runs/ir_grid.rst) and are not in the flow yet.
 - Hold after the ECO stage: one endpoint, the write data pin 30 of receive SRAM `u_rx_data_3`, stays 1.8 ps short at FF in both modes. Its path runs through a buffer that the stage's slew repair added after the hold cells had been chosen. Commit 0f9ec37 repairs slew before hold; no run has tried it yet.
 - The router keeps 2 M4 spacing markers where the two retry SRAMs of each column abut, which rerouting cannot clear. A gap between the stacked macros is a floorplan change that has not been tried.
 - The rebuild ran as `make finish` on a clean clone of commit ec24a59, which is what `make signoff` of that commit runs first. The ECO stage was added to `make signoff` afterwards, and it and the sign-off runs were started by hand with the recipe's commands (runs/route_gated.rst).
