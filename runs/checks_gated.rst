@@ -63,4 +63,4 @@ Static drop with the specification's SRAM powers
    IR pass VDD worst drop 19.26 mV (2.75% of 0.70 V), limit 21.0 mV, at FILLER_263_2430 (132.3270, 72.0900)
    IR FAIL VSS worst drop 21.53 mV (3.08% of 0.70 V), limit 21.0 mV, at clkbuf_1_1__f_clk (134.1900, 71.8200)
 
-VSS misses by 0.5 mV, at the clock root's buffers in the middle of the die between the receive SRAM rows. The same script on the rebuild of commit 126867f read 18.33 and 21.11 mV, and with every SRAM power doubled, as a bad input, 26.45 and 32.77 mV, both failing. The M5 straps are the remedy that the floorplan study found (runs/ir_grid.rst); no routed run has them yet.
+VSS misses by 0.5 mV, at a buffer of the clock root at (134.2, 71.8) um, east of the die centre. The same script on the rebuild of commit 126867f read 18.33 and 21.11 mV, and with every SRAM power doubled, as a bad input, 26.45 and 32.77 mV, both failing. The M5 straps are the remedy that the floorplan study found (runs/ir_grid.rst); no routed run has them yet.
