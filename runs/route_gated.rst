@@ -132,3 +132,27 @@ The ECO stage ran on the run's final database with the scripts of commit ebf419c
 One Vt swap on the checker path took setup from -25.9 to +16.0 ps. Hold took 28 delay cells, 20 for functional endpoints in one round and 8 for the four shift endpoints, and two slew drivers were mended. Detailed routing of the 55 changed nets took 24 minutes.
 
 One functional endpoint is still 1.8 ps short after extraction: wdata_in[30] of ``u_rx_data_3``, fed from ``data_write_pair[94]`` through ``_087250_``. The slew repair had put ``eco_slew_019087`` (``BUFx6f``) behind that inverter after the hold cells were chosen, and the stronger driver shortened the path. Commit 0f9ec37 runs the slew repair before hold. No run has tried it yet.
+
+Second ECO pass
+---------------
+
+To try the mend of the last hold endpoint, the ECO stage of commit 03b7fc7 (slew repair before hold) ran once more, by hand with ``make eco`` on 6 threads, on a copy of the database that the first pass wrote. ``make signoff`` runs the stage once, so this database is not what a rebuild gives.
+
+.. code-block:: text
+
+   eco: shift mode
+   worst slack min 12.58
+   eco: 0 endpoints under 10 ps of hold slack in shift
+   eco: before
+   worst slack max 15.99
+   worst slack min -1.82
+   eco: 2 endpoints under 10.0 ps of hold slack in function and 0 in shift, 0 pins over 304.0 ps of slew
+   eco: round 1, eco_hold_019088 before u_rx_store.u_buffers.u_rx_data_3.u_macro/wdata_in[30] at -1.8 ps of hold and 435.0 ps of setup slack
+   eco: round 1, eco_hold_119089 before u_rx_store.u_buffers.u_rx_data_2.u_macro/wdata_in[30] at 5.2 ps of hold and 532.9 ps of setup slack
+   eco: 6 nets routed again
+   eco: after
+   worst slack max 16.01
+   worst slack min 10.25
+   eco: after the ECO 0 endpoints under 10.0 ps and 0 under 0 ps of hold slack in function, 0 pins over 304.0 ps and 0 over 320.0 ps of slew
+
+Two delay cells closed hold with 10.25 ps to spare in the stage's own view. Detailed routing again kept only the two macro markers, and took 27 minutes, nearly all of it pin access over the whole design.
