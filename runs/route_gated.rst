@@ -155,4 +155,4 @@ To try the mend of the last hold endpoint, the ECO stage of commit 03b7fc7 (slew
    worst slack min 10.25
    eco: after the ECO 0 endpoints under 10.0 ps and 0 under 0 ps of hold slack in function, 0 pins over 304.0 ps and 0 over 320.0 ps of slew
 
-Two delay cells closed hold with 10.25 ps to spare in the stage's own view. Detailed routing again kept only the two macro markers, and took 27 minutes, nearly all of it pin access over the whole design.
+Two delay cells closed hold with 10.25 ps to spare in the stage's own view. Detailed routing went from 64 markers after its first iteration down to the two macro markers, in 27 minutes, 13 of them for pin access over the whole design.
