@@ -217,3 +217,23 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 2 router markers
      - -
      - route_gated.rst, signoff_gated.rst
+   * - Same run, sign-off after the ECO stage
+     - -
+     - 6 final, signed off with misses
+     - met (signoff, both modes, every corner)
+     - 0.0
+     - -1.8 (signoff, FF, one SRAM write data pin)
+     - 0
+     - 2 router markers; kit's DRC deck and LVS pass
+     - -
+     - signoff_gated.rst, checks_gated.rst
+   * - Same run, second ECO pass by hand (commit 03b7fc7's stage)
+     - -
+     - 6 final, ECO: 2 delay cells
+     - +16.0 (flow's view)
+     - 0.0
+     - +10.3 (flow's view)
+     - 0
+     - 2 router markers
+     - -
+     - route_gated.rst
