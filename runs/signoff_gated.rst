@@ -62,5 +62,8 @@ After a second ECO pass
    PASS  electrical   13 of 13 items passed, 497 s
    FAIL  slack        39 of 40 items passed, 499 s
            fail pending/hold/*: nothing fails under the pending row marimba_htll:slack:hold/*: remove the row
+   OPEN  routing      5 of 6 items passed, 1328 s
+           fail rules/Metal_Spacing/M4: 2 (the stacked retry SRAMs)
+   figures: wire_length_um=6.1652e+05 period_ns=0.909 setup_slack_ns=0.016013 hold_slack_ns=0.010252
 
-Setup and hold pass in both modes at every corner there. The pending hold row stays, because it describes the database that ``make signoff`` gives with one ECO pass, and that database was not rebuilt with commit 0f9ec37's order.
+Setup and hold pass in both modes at every corner there, with 16.0 ps and 10.3 ps to spare, and the routing check finds only the two macro markers. The pending hold row stays, because it describes the database that ``make signoff`` gives with one ECO pass, and that database was not rebuilt with commit 0f9ec37's order.
