@@ -72,14 +72,18 @@ foreach {what list count} [list "retry data" $retry_data 4 "retry index" $retry_
 
 # RETRY DATA COLUMNS
 # Two columns of two at the west edge, flush with the north edge, mirrored so that the M4 pins face east into the channel.
-# The top row goes down to the 0.048 um grid that place_macro snaps to, and the row below stays a macro height under it.
+# The top row goes down to the 0.048 um grid that place_macro snaps to.
+# The upper macro's lowest read data pin sits 48 nm above its edge, and with the
+# two macros abutted its M4 wire broke spacing to the lower macro's M4 obstruction
+# in every routed run, so the rows stand a gap apart.
 set retry_channel 10.0
+set retry_gap 1.92
 lassign [macro_size [dict get $retry_data 0]] retry_width retry_height
 dict for {index inst} $retry_data {
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
   set x [expr {$core_left + $column * ($retry_width + $retry_channel)}]
-  set y [expr {floor(($core_top - $retry_height) / 0.048) * 0.048 - $row * $retry_height}]
+  set y [expr {floor(($core_top - $retry_height) / 0.048) * 0.048 - $row * ($retry_height + $retry_gap)}]
   place_fixed $inst $x $y MY
 }
 

@@ -9,12 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Track shares count both rails and the wide-metal spacing on each side of a strap:
-# M5 0.504 um at 5.4 um blocks 28 of 112 tracks (25%), M6 0.544 um at 7.56 um
+# M5 0.504 um at 4.32 um blocks 28 of 90 tracks (31%), M6 0.544 um at 7.56 um
 # blocks 22.5 of 118 (19%), M7 0.544 um at 6.0 um blocks 22.5 of 94 (24%).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 2.196 -pitch 5.4 -offset 1.0
+# A 4.32 um pitch in place of 5.4 um took a tenth off the drop in the floorplan estimate.
+add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 1.656 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.236 -pitch 7.56 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch 6.0 -offset 0.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
