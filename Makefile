@@ -114,7 +114,7 @@ picture:
 SIGNOFF_CORES ?= 4
 SIGNOFF_STATUS := $(ROOT)/build/signoff/full.status
 
-# The rebuild alone takes about three hours on 8 cores.
+# The rebuild alone takes about four hours on 8 cores (runs/route_gated.rst).
 signoff: FLOW_TIMEOUT = 6h
 signoff: platform
 	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/asap7/marimba_htll/$(FLOW_VARIANT))

@@ -14,11 +14,11 @@ The core is sized in the floorplan step from the synthesized area, macros includ
    * - Quantity
      - Value
    * - Synthesized area, cells and macros
-     - 15,023 um2 (9,616 um2 of cells, 5,407 um2 of macros)
+     - 15,755 um2 (10,348 um2 of cells, 5,407 um2 of macros)
    * - Core
-     - 216.65 x 144.45 um (31,296 um2)
+     - 221.832 x 147.960 um (32,822 um2)
    * - Die
-     - 218.81 x 146.61 um
+     - 223.992 x 150.120 um (33,626 um2)
 
 Utilization is 48% of the synthesized netlist. Scan flops, port buffers and repair add to it later, and the floorplan check holds only the synthesized figure to 48 +- 0.5%.
 
@@ -34,10 +34,10 @@ All macros are placed by ``flow/floorplan.tcl``, which finds each one by its mas
      - Place
      - Orientation
    * - ``u_retry_data_0``, ``_1``
-     - first column, flush with the west and north edges, 0 above 1
+     - first column, flush with the west and north edges, 0 above 1 with a 1.92 um gap
      - mirrored, pins east
    * - ``u_retry_data_2``, ``_3``
-     - second column, 10 um east of the first, flush north
+     - second column, 10 um east of the first, flush north, 2 above 3 with the same gap
      - mirrored, pins east
    * - ``u_retry_index``
      - flush with the south edge, 10 um east of the second column
@@ -55,11 +55,13 @@ All macros are placed by ``flow/floorplan.tcl``, which finds each one by its mas
      - south row, east pair
      - back to back
 
-The retry columns are 84 um tall (two macros of 42 um), so they leave :math:`H - 84` = 60.4 um below them, against the 47 um that the plan assumed. The index is 42 um tall and stands beside that space, not under the columns, so the margin stays positive as long as the core is taller than 84 um.
+The retry columns are 85.92 um tall (two macros of 42 um and the gap), so they leave :math:`H - 85.92` = 62.0 um below them, against the 47 um that the plan assumed. The index is 42 um tall and stands beside that space, not under the columns, so the margin stays positive as long as the core is taller than 85.92 um.
+
+The lowest read data pin of a retry SRAM lies 48 nm above its bottom edge. With the two macros of a column abutted, the wire that leaves the upper macro's pin broke M4 spacing to the lower macro's obstruction in every routed run, and no rerouting cleared it. The 1.92 um gap (40 steps of the macro grid) keeps that wire clear, and the halo keeps standard cells out of it.
 
 The 10 um channel between the retry columns takes the east-facing pins of the first column. Each fakeram input needs about five hold buffers at 50 ps of hold, so the channel must hold one column of buffers per pin row. Its rows lose 2 um to the halo on each side, which leaves 6 um of placeable rows.
 
-The receive pairs share the east half, :math:`W/2` wide, with equal channels between the pairs and the half's edges: :math:`(W/2 - 4 \times 8.36) / 3` = 25.0 um, against the 11 um that the plan requires. The north row stands 10.8 um (40 rows) below the north edge and the south row 10.8 um above the south edge, which leaves a band for the hub and PHY port registers. The rows are :math:`H - 2 \times (10.8 + 33.6)` = 55.7 um apart.
+The receive pairs share the east half, :math:`W/2` wide, with equal channels between the pairs and the half's edges: :math:`(W/2 - 4 \times 8.36) / 3` = 25.8 um, against the 11 um that the plan requires. The north row stands 10.8 um (40 rows) below the north edge and the south row 10.8 um above the south edge, which leaves a band for the hub and PHY port registers. The rows are :math:`H - 2 \times (10.8 + 33.6)` = 59.2 um apart.
 
 Every macro has a 2 um halo, cut from the rows by the tap step, so no standard cell touches a macro.
 
@@ -116,8 +118,8 @@ The grid is built by ``flow/pdn.tcl`` and fed from M7 pins at all four edges.
      - rails
    * - M5
      - vertical straps over cells and macros
-     - 0.504, a VDD and VSS pair every 5.4
-     - 25% (28 of 112.5 tracks)
+     - 0.504, a VDD and VSS pair every 4.32
+     - 31% (28 of 90 tracks)
    * - M6
      - horizontal straps to the east and west edges
      - 0.544, a pair every 7.56
@@ -140,7 +142,7 @@ Static drop
 
 ``make ir-floorplan`` measures the drop on the floorplan database with ``analyze_power_grid``, with the M7 pins as the only sources. Each SRAM takes the specification's power (6 mW per ``fakeram_256x64``, 3 mW per ``fakeram7_256x32``, 5 mW per ``fakeregfile_128x64``, 67 mW in all). The standard cells take 38 mW in proportion to their area, spread evenly along the rows, since they are not placed yet. The limit is 3% of 0.7 V, 21 mV per rail.
 
-On the current floorplan the drop is 15.6 mV (2.23%) on VDD and 17.7 mV (2.53%) on VSS, both at the receive SRAMs (17.5 and 16.8 mV on the first floorplan). Each of them draws 5 mW through the M5 straps over its M4 rails, and those reach M6 only every 7.56 um, so the receive rows are where the margin goes first. The cell power is spread evenly in this measurement, so the drop has to be measured again once the cells are placed.
+On the floorplan of commit 8751455 the drop is 12.4 mV (1.77%) on VDD and 15.3 mV (2.19%) on VSS, both at ``u_rx_data_3``. With M5 pairs every 5.4 um it was 15.6 mV and 17.7 mV. Each receive SRAM draws 5 mW through the M5 straps over its M4 rails, and those reach M6 only every 7.56 um, so the receive rows are where the margin goes first. The routed drop with placed cells, measured by ``scripts/ir_drop.sh``, came out about 4 mV higher than this estimate on the 5.4 um grid (runs/ir_grid.rst, runs/checks_gated.rst), which is why the M5 pitch was tightened.
 
 Clocks
 ------
