@@ -153,6 +153,8 @@ dict for {name inst} $macros {
 }
 
 # Retry data: two columns of two at the west edge, flush north, pins east
+# The rows of a column stand apart so that the upper macro's lowest M4 pin keeps spacing to the lower one.
+set retry_gap 1.92
 set columns {}
 for {set index 0} {$index < 4} {incr index} {
   set inst [find_macro "u_retry_data_$index\\M"]
@@ -167,8 +169,8 @@ for {set index 0} {$index < 4} {incr index} {
   if {$column == 0 && ![near $x1 $core_left]} {
     fail "[$inst getName] is not flush with the west edge"
   }
-  if {![near [expr {$core_top - ($row + 1) * ($y2 - $y1)}] $y1]} {
-    fail "[$inst getName] is not in row $row from the north edge"
+  if {![near [expr {$core_top - ($row + 1) * ($y2 - $y1) - $row * $retry_gap}] $y1]} {
+    fail "[$inst getName] is not in row $row from the north edge, [format %.2f $retry_gap] um below the row above"
   }
 }
 if {[dict size $columns] == 2} {
