@@ -324,8 +324,38 @@ utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again"
 global_route -end_incremental
 # The first ECO was down to its last 2 markers, the two that abut a macro, after 3
 # iterations and spent 25 minutes on 60 more.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(HTLL_ECO_ROUTE_ITERATIONS)
+# The router can stop with DRT-1231 on a pin of an untouched cell beside a new one.
+# That pin's net then loses its wires too, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(HTLL_ECO_ROUTE_ITERATIONS)} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    utl::error FLW 981 "eco: detailed route failed: $message"
+  }
+  global_route -start_incremental
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 982 "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 983 "eco: attempt $attempt stopped at $pin, net [$net getName] routed again"
+  }
+  global_route -end_incremental
+}
 
 # RESULT
 # Extraction drops the router's patches, so the database is written before it.
