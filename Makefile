@@ -50,9 +50,13 @@ finish: platform
 # ECO
 # Mends the hold and slew misses that only the extracted wires show, and reroutes the
 # nets at the router's last markers, then writes the final database and GDS again.
+# A try that the router stops with DRT-1231 lists the stopped pins' nets for one more try.
 eco: platform
+	rm -f $(RESULTS)/6_eco_unroute.txt
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco || \
+		{ test -s $(RESULTS)/6_eco_unroute.txt && \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_retry; }
 	$(ORFS) do-6_report do-gds
 
 # HAND-OFF VIEWS

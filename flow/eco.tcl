@@ -314,47 +314,75 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # ROUTING
+# A pin of an untouched cell beside a new one can lose its only access point, and the
+# router then stops with DRT-1231 after it has taken up every wire, so a retry in the
+# same session routes the whole block again. The signal nets of every cell within
+# 0.5 um of a changed one in its row are routed again, and so are the nets of pins
+# that stopped an earlier try, which that try lists in 6_eco_unroute.txt.
+set reach [expr {int(0.5 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        ::htll_dirty $net
+      }
+    }
+    incr neighbours
+  }
+}
+set unroute_file $::env(RESULTS_DIR)/6_eco_unroute.txt
+if {[file exists $unroute_file]} {
+  set file [open $unroute_file]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 982 "eco: net $name of $unroute_file not found"
+    }
+    ::htll_dirty $net
+  }
+  close $file
+}
 dict for {name net} $dirty_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again"
+utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again, [expr {$neighbours - [llength $changed]}] cells beside changed ones"
 global_route -end_incremental
 # The first ECO was down to its last 2 markers, the two that abut a macro, after 3
 # iterations and spent 25 minutes on 60 more.
-# The router can stop with DRT-1231 on a pin of an untouched cell beside a new one.
-# That pin's net then loses its wires too, and the route starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(HTLL_ECO_ROUTE_ITERATIONS)} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || [llength $pins] == 0} {
-    utl::error FLW 981 "eco: detailed route failed: $message"
-  }
-  global_route -start_incremental
-  foreach {match pin} $pins {
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(HTLL_ECO_ROUTE_ITERATIONS)} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  set file [open $unroute_file a]
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     set split [string last / $pin]
     set inst_name [string range $pin 0 [expr {$split - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
-    if {$inst eq "NULL"} {
-      utl::error FLW 982 "eco: no instance for pin $pin"
+    if {$inst ne "NULL"} {
+      puts $file [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    utl::info FLW 983 "eco: attempt $attempt stopped at $pin, net [$net getName] routed again"
   }
-  global_route -end_incremental
+  close $file
+  utl::error FLW 981 "eco: detailed route failed: $message"
 }
 
 # RESULT
