@@ -314,32 +314,37 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # ROUTING
-# A pin of an untouched cell beside a new one can lose its only access point, and the
+# A pin of an untouched cell near a new one can lose its only access point, and the
 # router then stops with DRT-1231 after it has taken up every wire, so a retry in the
-# same session routes the whole block again. The signal nets of every cell within
-# 0.5 um of a changed one in its row are routed again, and so are the nets of pins
-# that stopped an earlier try, which that try lists in 6_eco_unroute.txt.
-set reach [expr {int(0.5 * $dbu)}]
+# same session routes the whole block again. On the rebuild of commit 8751455 it stopped
+# on scan-enable pins in the same row and in rows nearby. The signal nets of every cell
+# within 2 um of a changed one are routed again, and so are the nets of pins that
+# stopped an earlier try, which that try lists in 6_eco_unroute.txt.
+set reach [expr {int(2.0 * $dbu)}]
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-set neighbours 0
+set near [dict create]
 foreach inst $changed {
   set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        ::htll_dirty $net
-      }
+  dict for {row entries} $rows {
+    if {$row < [$box yMin] - $reach || $row > [$box yMax] + $reach} continue
+    foreach entry $entries {
+      lassign $entry x_min x_max other
+      if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+      dict set near [$other getName] $other
     }
-    incr neighbours
+  }
+}
+dict for {name other} $near {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      ::htll_dirty $net
+    }
   }
 }
 set unroute_file $::env(RESULTS_DIR)/6_eco_unroute.txt
@@ -360,7 +365,7 @@ dict for {name net} $dirty_nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again, [expr {$neighbours - [llength $changed]}] cells beside changed ones"
+utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again, with those of [dict size $near] cells near changed ones"
 global_route -end_incremental
 # The first ECO was down to its last 2 markers, the two that abut a macro, after 3
 # iterations and spent 25 minutes on 60 more.
