@@ -237,3 +237,43 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 2 router markers
      - -
      - route_gated.rst
+   * - Retry column gap and M5 on a 4.32 um pitch (commit 8751455), clock tree
+     - 88,778
+     - 4_1 clock tree, repaired
+     - +0.1
+     - 0.0
+     - +13.4
+     - -
+     - -
+     - -
+     - route_gap.rst
+   * - Same run, global route
+     - 95,532
+     - 5_1 global route, repaired
+     - -12.4
+     - -1.47
+     - +14.8
+     - 0
+     - -
+     - 17,446 (53%)
+     - route_gap.rst
+   * - Same run, detailed route and finish
+     - 95,532
+     - 6 final, GDS
+     - met (signoff, both modes, every corner)
+     - 0.0
+     - -5.1 (signoff, shift, FF, one endpoint); function met
+     - 0
+     - 0 router markers; signoff's routing, the kit's DRC deck and LVS pass
+     - 17,446 (53%)
+     - route_gap.rst, signoff_gap.rst
+   * - Same run, ECO stage (commit 2c7adb1's stage, fourth try)
+     - -
+     - 6 final, ECO: 1 Vt swap, delay cells, 1,331 nets routed again
+     - +15.1 (flow's view)
+     - 0.0
+     - +7.7 (flow's view, function)
+     - 0
+     - 0 router markers
+     - -
+     - route_gap.rst

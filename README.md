@@ -2,34 +2,34 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). A whole rebuild of it (commit ec24a59, runs/route_gated.rst) went from synthesis through detailed routing to GDS, and the ECO stage of commit ebf419c mended its setup, hold and slew misses on the routed database. `signoff` judged the database before and after the ECO stage in both modes at every corner (runs/signoff_gated.rst). The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). The latest rebuild (commit 8751455, runs/route_gap.rst) stands the stacked retry SRAMs 1.92 um apart and puts the M5 straps on a 4.32 um pitch. It went from the floorplan to GDS with no router marker, and `signoff` of its database before the ECO stage passed every check in both modes at every corner except one shift hold endpoint (-5.1 ps at FF), the static drop, the mutants and the stale pending rows (runs/signoff_gap.rst). The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Routed layout of the rebuild of commit ec24a59 after the ECO stage (runs/route_gated.rst): retry SRAMs in two columns at the west edge, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
+*Routed layout of the rebuild of commit 8751455 before the ECO stage (runs/route_gap.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
 
 ## Targets and results
 
-The layout figures come from the rebuild of commit ec24a59 (runs/route_gated.rst), from `signoff` on its final database (runs/signoff_gated.rst) and from the project's own checks on the database after the ECO stage (runs/checks_gated.rst). Function figures come from the CI run of commit e247c70.
+The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) and from `signoff` on its database (runs/signoff_gap.rst), where that run gave them, and otherwise from the rebuild of commit ec24a59 (runs/route_gated.rst, runs/signoff_gated.rst, runs/checks_gated.rst), whose RTL and synthesis are the same. Function figures come from the CI run of commit e247c70.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit e247c70 |
 | Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, CI of commit e247c70 |
 | Coverage | lines and branches at least 90% | lines 98.8%, branches 96.9% | `make test` in CI of commit e247c70 |
-| Core clock, setup | 0.909 ns at SS | met in both modes at every corner after the ECO stage (signoff); -25.9 ps at SS on 13 receive checker endpoints before it | runs/signoff_gated.rst, runs/route_gated.rst |
-| Hold | no violation at SS, TT and FF | after the ECO stage one endpoint at -1.8 ps at FF in both modes, a receive SRAM write data pin (signoff); a second ECO pass, run by hand, clears it and signoff's slack check then passes | runs/signoff_gated.rst, runs/route_gated.rst |
-| Scan shift at 100 MHz | no violation | setup met in shift; hold as above | runs/signoff_gated.rst |
-| Port registers about the mean arrival | within the port budgets | north edge 31.2 ps about its mean, south 16.6 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/checks_gated.rst |
-| Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,448 after global route with 6,609 hold buffers (signoff's size check passes) | runs/route_gated.rst, runs/signoff_gated.rst |
-| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2) | runs/route_gated.rst |
-| Utilization | 48% at the start | 48.00% of the synthesized netlist, 53% routed | runs/route_gated.rst |
-| Static IR drop | 3% per rail (21 mV) | signoff 28.9 mV VDD, 35.4 mV VSS with the fakeram Liberty power added to the specification's SRAM figures; `scripts/ir_drop.sh` with the specification's figures alone 19.3 mV VDD, 21.5 mV VSS (fails by 0.5 mV) | runs/signoff_gated.rst, runs/checks_gated.rst |
-| SLVT share | at most 35% of cells | 13.09% of logic cells, routed | scripts/check_grid.tcl, runs/checks_gated.rst |
-| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/checks_gated.rst |
-| No M8 or M9 shape in the GDS | none | none of 29,102,725 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/checks_gated.rst |
-| Idle power | at most 15% of full load | 5.0% (2.03 of 40.90 mW at TT), routed and extracted, after the ECO stage | scripts/idle_power.sh, runs/idle_power.rst |
-| DRC and LVS | clean | the kit's DRC deck and LVS pass after the ECO stage; the router's checker keeps 2 M4 spacing markers at the stacked retry SRAMs | runs/signoff_gated.rst |
+| Core clock, setup | 0.909 ns at SS | met in both modes at every corner before the ECO stage (signoff); +15.1 ps after it in the stage's own view | runs/signoff_gap.rst, runs/route_gap.rst |
+| Hold | no violation at SS, TT and FF | function met before the ECO stage (signoff); shift -5.1 ps at FF on chain 15's scan input, which the stage mended in its own view (+7.7 ps function after it) | runs/signoff_gap.rst, runs/route_gap.rst |
+| Scan shift at 100 MHz | no violation | setup met in shift; hold as above | runs/signoff_gap.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 31.2 ps about its mean, south 16.6 ps (limit 45.5 ps), routed and extracted, commit ec24a59 | scripts/clock_report.tcl, runs/checks_gated.rst |
+| Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,532 after global route with 6,716 hold buffers (signoff's size check passes) | runs/route_gap.rst, runs/signoff_gap.rst |
+| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2) | runs/route_gap.rst |
+| Utilization | 48% at the start | 48.00% of the synthesized netlist, 53% routed | runs/route_gap.rst |
+| Static IR drop | 3% per rail (21 mV) | signoff 25.7 mV VDD, 31.5 mV VSS with the fakeram Liberty power added to the specification's SRAM figures, commit 8751455; `scripts/ir_drop.sh` with the specification's figures alone 19.3 mV VDD, 21.5 mV VSS on the sparser grid of commit ec24a59 (fails by 0.5 mV) | runs/signoff_gap.rst, runs/checks_gated.rst |
+| SLVT share | at most 35% of cells | 13.09% of logic cells, routed, commit ec24a59 | scripts/check_grid.tcl, runs/checks_gated.rst |
+| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94%, on the floorplan of commit 8751455 | scripts/check_grid.tcl, runs/route_gap.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,102,725 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage, commit ec24a59 | scripts/check_gds_layers.py, runs/checks_gated.rst |
+| Idle power | at most 15% of full load | 5.0% (2.03 of 40.90 mW at TT), routed and extracted, after the ECO stage, commit ec24a59 | scripts/idle_power.sh, runs/idle_power.rst |
+| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, before the ECO stage of commit 8751455 | runs/signoff_gap.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -90,10 +90,9 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power and reads 4.13% on VDD and 5.06% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone: 19.3 mV on VDD and 21.5 mV on VSS (limit 21.0 mV), so VSS fails by 0.5 mV. Denser M5 straps took about a fifth off on the floorplan (runs/ir_grid.rst) and are not in the flow yet.
-- Hold after the ECO stage: one endpoint, the write data pin 30 of receive SRAM `u_rx_data_3`, stays 1.8 ps short at FF in both modes. Its path runs through a buffer that the stage's slew repair added after the hold cells had been chosen. Commit 0f9ec37 repairs slew before hold, which no rebuild has tried yet. A second ECO pass, run by hand on a copy, closed it, and signoff's slack and electrical checks pass on that copy (runs/signoff_gated.rst).
-- The router keeps 2 M4 spacing markers where the two retry SRAMs of each column abut, which rerouting cannot clear. A gap between the stacked macros is a floorplan change that has not been tried.
-- The rebuild ran as `make finish` on a clean clone of commit ec24a59, which is what `make signoff` of that commit runs first. The ECO stage was added to `make signoff` afterwards, and it and the sign-off runs were started by hand with the recipe's commands (runs/route_gated.rst). The last full sign-off run (runs/signoff.csv) ended SIGNOFF FAIL only on electrical's pending slew row, since removed, with slack, routing, ir and mutants open as listed.
+- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone. It read 19.3 mV on VDD and 21.5 mV on VSS (limit 21.0 mV) on the 5.4 um M5 pitch of commit ec24a59, and the denser grid of commit 8751455 took a fifth off the floorplan estimate.
+- The ECO stage of the rebuild of commit 8751455 went through only on its fourth try. The router stopped twice with DRT-1231 on scan-enable pins of untouched flops near new delay cells, and a retry in the same session routed the whole block again. Commit 2c7adb1 routes the nets of every cell within 2 um of a changed one again, and `make eco` tries once more with the nets of any stopped pin. That try ran by hand from the list the earlier tries had written, not through `make eco` (runs/route_gap.rst).
+- `make signoff` rebuilds from synthesis. The rebuild of commit 8751455 took the synthesis of the rebuild of commit ec24a59, whose inputs are the same in content, and the ECO stage and sign-off runs were started by hand with the recipe's commands (runs/route_gap.rst). The last full sign-off run from the repository (runs/signoff.csv) is that of commit ec24a59 after its ECO stage.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
