@@ -8,6 +8,8 @@ out=$root/build/checks/power
 threads=${CHECK_THREADS:-4}
 rm -rf "$out"
 mkdir -p "$out"
+# The drop script reads this dump, and only for the same database
+md5sum < "$database" | cut -d' ' -f1 > "$out/database"
 
 for tool in openroad yosys verilator; do
   command -v "$tool" >/dev/null || { echo "POWER FAIL $tool not found"; exit 1; }

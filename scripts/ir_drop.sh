@@ -11,9 +11,11 @@ rm -rf "$out"
 mkdir -p "$out"
 
 command -v openroad >/dev/null || { echo "IR FAIL openroad not found"; exit 1; }
-for file in "$database" "$power/load.vcd" "$power/scope"; do
+for file in "$database" "$power/load.vcd" "$power/scope" "$power/database"; do
   [ -f "$file" ] || { echo "IR FAIL missing $file (run scripts/idle_power.sh on the same database first)"; exit 1; }
 done
+[ "$(md5sum < "$database" | cut -d' ' -f1)" = "$(cat "$power/database")" ] || {
+  echo "IR FAIL the full-load dump in $power is from another database (run scripts/idle_power.sh on this one first)"; exit 1; }
 
 status=0
 cd "$root"
