@@ -142,7 +142,7 @@ Static drop
 
 ``make ir-floorplan`` measures the drop on the floorplan database with ``analyze_power_grid``, with the M7 pins as the only sources. Each SRAM takes the specification's power (6 mW per ``fakeram_256x64``, 3 mW per ``fakeram7_256x32``, 5 mW per ``fakeregfile_128x64``, 67 mW in all). The standard cells take 38 mW in proportion to their area, spread evenly along the rows, since they are not placed yet. The limit is 3% of 0.7 V, 21 mV per rail.
 
-On the floorplan of commit 8751455 the drop is 12.4 mV (1.77%) on VDD and 15.3 mV (2.19%) on VSS, both at ``u_rx_data_3``. With M5 pairs every 5.4 um it was 15.6 mV and 17.7 mV. Each receive SRAM draws 5 mW through the M5 straps over its M4 rails, and those reach M6 only every 7.56 um, so the receive rows are where the margin goes first. The routed drop with placed cells, measured by ``scripts/ir_drop.sh``, came out about 4 mV higher than this estimate on the 5.4 um grid (runs/ir_grid.rst, runs/checks_gated.rst), which is why the M5 pitch was tightened.
+On the floorplan of commit 8751455 the drop is 12.4 mV (1.77%) on VDD and 15.3 mV (2.19%) on VSS, both at ``u_rx_data_3``. An earlier floorplan with M5 pairs every 5.4 um read 15.6 mV and 17.7 mV. Each receive SRAM draws 5 mW through the M5 straps over its M4 rails, and those reach M6 only every 7.56 um, so the receive rows are where the margin goes first. The routed drop with placed cells, measured by ``scripts/ir_drop.sh``, came out about 4 mV higher than this estimate on the 5.4 um grid (runs/ir_grid.rst, runs/checks_gated.rst), which is why the M5 pitch was tightened.
 
 Clocks
 ------

@@ -40,4 +40,4 @@ Static drop
    IR FAIL the full-load dump in .../build/checks/power is from another database (run scripts/idle_power.sh on this one first)
    IR FAIL missing .../build/checks/power/database (run scripts/idle_power.sh on the same database first)
 
-The last valid figures are 19.26 mV on VDD and 21.53 mV on VSS on the 5.4 um M5 pitch of commit ec24a59 (runs/checks_gated.rst), so this check stays open in ``signoff/pending``. The floorplan estimate of commit 8751455 fell by 3.2 mV on VDD and 2.4 mV on VSS against the 5.4 um pitch (doc/floorplan.rst).
+The last valid figures are 19.26 mV on VDD and 21.53 mV on VSS on the 5.4 um M5 pitch of commit ec24a59 (runs/checks_gated.rst), so this check stays open in ``signoff/pending``. The floorplan estimate of commit 8751455 reads 12.4 mV on VDD and 15.3 mV on VSS (doc/floorplan.rst).
