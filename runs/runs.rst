@@ -277,3 +277,13 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers
      - -
      - route_gap.rst
+   * - Same run, signoff after the ECO stage (slack and electrical only)
+     - -
+     - 6 final
+     - met (signoff, both modes, every corner, +15.1)
+     - 0.0
+     - met (signoff, +7.7)
+     - 0
+     - not run
+     - -
+     - signoff_gap.rst

@@ -1,7 +1,7 @@
 Sign-off of the rebuild of commit 8751455
 =========================================
 
-``signoff run signoff/marimba_htll.toml`` judged the database of the rebuild with the retry column gap and the denser M5 straps (runs/route_gap.rst), once as the flow left it and once after the ECO stage.
+``signoff run signoff/marimba_htll.toml`` judged the database of the rebuild with the retry column gap and the denser M5 straps (runs/route_gap.rst), once as the flow left it, in full, and once after the ECO stage, for slack and electrical.
 
 Before the ECO stage
 --------------------
@@ -49,3 +49,17 @@ Signoff's drop fell from 28.9 to 25.7 mV on VDD and from 35.4 to 31.5 mV on VSS 
    * - Drop, VDD and VSS
      - 28.9 and 35.4 mV
      - 25.7 and 31.5 mV
+
+After the ECO stage
+-------------------
+
+``signoff run --only slack,electrical --out build/signoff/eco -j 4`` ran from the repository at commit 77bfea4 on the database of the ECO stage's fourth try, with the pending list that still held the hold row:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 548 s
+   FAIL  slack        39 of 40 items passed, 550 s
+           fail pending/hold/*: nothing fails under the pending row marimba_htll:slack:hold/*: remove the row
+   figures: period_ns=0.909 setup_slack_ns=0.015116 hold_slack_ns=0.0077
+
+Setup and hold met in both modes at every corner, with +15.1 ps of setup and +7.7 ps of hold, and no slew pin was over the limit. The hold row has been removed. The other checks were not run on this database by the time of this record. ``signoff run --only routing,ir`` had been started on it, and the full run with ``--record`` that ``make signoff`` makes has not been run on it.

@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). The latest rebuild (commit 8751455, runs/route_gap.rst) stands the stacked retry SRAMs 1.92 um apart and puts the M5 straps on a 4.32 um pitch. It went from the floorplan to GDS with no router marker, and `signoff` of its database before the ECO stage passed every check in both modes at every corner except one shift hold endpoint (-5.1 ps at FF), the static drop, the mutants and the stale pending rows (runs/signoff_gap.rst). The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). The latest rebuild (commit 8751455, runs/route_gap.rst) stands the stacked retry SRAMs 1.92 um apart and puts the M5 straps on a 4.32 um pitch. It went from the floorplan to GDS with no router marker. `signoff` of its database before the ECO stage passed every check in both modes at every corner except one shift hold endpoint (-5.1 ps at FF), the static drop, the mutants and a stale pending row. After the ECO stage its slack and electrical checks pass, with +15.1 ps of setup and +7.7 ps of hold (runs/signoff_gap.rst). The other checks have not been run on the database after the ECO stage. The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -17,9 +17,9 @@ The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) 
 | Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit e247c70 |
 | Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, CI of commit e247c70 |
 | Coverage | lines and branches at least 90% | lines 98.8%, branches 96.9% | `make test` in CI of commit e247c70 |
-| Core clock, setup | 0.909 ns at SS | met in both modes at every corner before the ECO stage (signoff); +15.1 ps after it in the stage's own view | runs/signoff_gap.rst, runs/route_gap.rst |
-| Hold | no violation at SS, TT and FF | function met before the ECO stage (signoff); shift -5.1 ps at FF on chain 15's scan input, which the stage mended in its own view (+7.7 ps function after it) | runs/signoff_gap.rst, runs/route_gap.rst |
-| Scan shift at 100 MHz | no violation | setup met in shift; hold as above | runs/signoff_gap.rst |
+| Core clock, setup | 0.909 ns at SS | met in both modes at every corner before and after the ECO stage; +15.1 ps after it (signoff) | runs/signoff_gap.rst |
+| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +7.7 ps (signoff); before it, shift missed by 5.1 ps at FF on chain 15's scan input | runs/signoff_gap.rst |
+| Scan shift at 100 MHz | no violation | met after the ECO stage (signoff) | runs/signoff_gap.rst |
 | Port registers about the mean arrival | within the port budgets | north edge 29.1 ps about the clk mean, south 15.5 ps (limit 45.5 ps), routed and extracted, after the ECO stage of commit 8751455 | scripts/clock_report.tcl, runs/checks_gap.rst |
 | Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,532 after global route with 6,716 hold buffers (signoff's size check passes) | runs/route_gap.rst, runs/signoff_gap.rst |
 | Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2) | runs/route_gap.rst |
@@ -29,7 +29,7 @@ The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) 
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94%, routed, commit 8751455 | scripts/check_grid.tcl, runs/checks_gap.rst |
 | No M8 or M9 shape in the GDS | none | none of 29,289,400 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage of commit 8751455 | scripts/check_gds_layers.py, runs/checks_gap.rst |
 | Idle power | at most 15% of full load | 5.0% (2.03 of 40.90 mW at TT), routed and extracted, after the ECO stage, commit ec24a59 | scripts/idle_power.sh, runs/idle_power.rst |
-| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, before the ECO stage of commit 8751455 | runs/signoff_gap.rst |
+| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, before the ECO stage of commit 8751455; after it the router found no marker, and signoff's routing, drc and lvs checks have not been run | runs/signoff_gap.rst, runs/route_gap.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -92,7 +92,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone. It read 19.3 mV on VDD and 21.5 mV on VSS (limit 21.0 mV) on the 5.4 um M5 pitch of commit ec24a59. On the denser grid of commit 8751455 it has no valid figure yet: its run read the full-load dump of the older netlist, which the script now refuses (runs/checks_gap.rst).
 - The ECO stage of the rebuild of commit 8751455 went through only on its fourth try. The router stopped twice with DRT-1231 on scan-enable pins of untouched flops near new delay cells, and a retry in the same session routed the whole block again. Commit 2c7adb1 routes the nets of every cell within 2 um of a changed one again, and `make eco` tries once more with the nets of any stopped pin. That try ran by hand from the list the earlier tries had written, not through `make eco` (runs/route_gap.rst).
-- `make signoff` rebuilds from synthesis. The rebuild of commit 8751455 took the synthesis of the rebuild of commit ec24a59, whose inputs are the same in content, and the ECO stage and sign-off runs were started by hand with the recipe's commands (runs/route_gap.rst). The last full sign-off run from the repository (runs/signoff.csv) is that of commit ec24a59 after its ECO stage.
+- `make signoff` rebuilds from synthesis. The rebuild of commit 8751455 took the synthesis of the rebuild of commit ec24a59, whose inputs are the same in content, and the ECO stage and sign-off runs were started by hand with the recipe's commands (runs/route_gap.rst). Its final database has been judged by `signoff` only for slack and electrical. The full sign-off run before its ECO stage ran in a clone beside the repository, and the last full run with `--record` (runs/signoff.csv) is that of commit ec24a59 after its ECO stage. The `rtl` check of the run before the ECO stage had not ended when these notes were written.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
