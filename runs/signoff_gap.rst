@@ -12,7 +12,7 @@ This run (``--out build/signoff/pre -j 6``, no ``--record``) ran in a clean clon
 
    PASS  lock, size, placement, structure, design, grid, crossings, equiv, lvs, parasitics,
          electrical, corners, power, macros, bench, exceptions, clocks, constrained, sdc,
-         coverage, gatesim, drc
+         coverage, gatesim, drc, rtl, goals, record
    OPEN  slack        37 of 39 items passed, 912 s
            fail hold/shift/TT: -0.003988 ns (at least 0), scan_in[15] to u_ring_node.in_data[0]$_DFF_P_/SI; 1 of 22281 endpoints miss
            fail hold/shift/FF: -0.005086 ns (at least 0), scan_in[15] to u_ring_node.in_data[0]$_DFF_P_/SI; 1 of 22281 endpoints miss
@@ -23,8 +23,10 @@ This run (``--out build/signoff/pre -j 6``, no ``--record``) ran in a clean clon
            fail drop/VSS: 4.5069 % (at most 3), 31.5 mV at u_rx_store.u_buffers.u_rx_data_3.u_macro (150.361, 28.464)
    OPEN  mutants      1 of 2 items passed, 3008 s
            fail all: 83.333 % (at least 85), 25 of 30 caught
+   figures: ... setup_slack_ns=0.007345 hold_slack_ns=-0.005086 timed_endpoints=45557 ...
+   SIGNOFF FAIL marimba_htll (not signed off): 25 passed; failed: routing; open: mutants, ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The routing check found no marker, so the gap cleared the two M4 markers of every earlier routed run, and the check failed only on its stale pending row. Setup met in both modes at every corner, and function had no hold miss. Electrical passed with no slew pin over the limit. The one shift hold miss is chain 15's scan input, as in the rebuild of commit ec24a59, which the ECO stage mends.
+The run took 86 minutes, most of it in the ``rtl`` check (5,132 s), which passed with one compare point resting on random cycles as before. The routing check found no marker, so the gap cleared the two M4 markers of every earlier routed run, and the check failed only on its stale pending row. Setup met in both modes at every corner (+7.3 ps), and function had no hold miss. Electrical passed with no slew pin over the limit. The one shift hold miss is chain 15's scan input, as in the rebuild of commit ec24a59, which the ECO stage mends.
 
 Signoff's drop fell from 28.9 to 25.7 mV on VDD and from 35.4 to 31.5 mV on VSS with the denser M5 straps, and it still counts the fakeram Liberty power on top of the specification's SRAM figures (runs/ir_grid.rst).
 

@@ -92,7 +92,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone. It read 19.3 mV on VDD and 21.5 mV on VSS (limit 21.0 mV) on the 5.4 um M5 pitch of commit ec24a59. On the denser grid of commit 8751455 it has no valid figure yet: its run read the full-load dump of the older netlist, which the script now refuses (runs/checks_gap.rst).
 - The ECO stage of the rebuild of commit 8751455 went through only on its fourth try. The router stopped twice with DRT-1231 on scan-enable pins of untouched flops near new delay cells, and a retry in the same session routed the whole block again. Commit 2c7adb1 routes the nets of every cell within 2 um of a changed one again, and `make eco` tries once more with the nets of any stopped pin. That try ran by hand from the list the earlier tries had written, not through `make eco` (runs/route_gap.rst).
-- `make signoff` rebuilds from synthesis. The rebuild of commit 8751455 took the synthesis of the rebuild of commit ec24a59, whose inputs are the same in content, and the ECO stage and sign-off runs were started by hand with the recipe's commands (runs/route_gap.rst). Its final database has been judged by `signoff` only for slack and electrical. The full sign-off run before its ECO stage ran in a clone beside the repository, and the last full run with `--record` (runs/signoff.csv) is that of commit ec24a59 after its ECO stage. The `rtl` check of the run before the ECO stage had not ended when these notes were written.
+- `make signoff` rebuilds from synthesis. The rebuild of commit 8751455 took the synthesis of the rebuild of commit ec24a59, whose inputs are the same in content, and the ECO stage and sign-off runs were started by hand with the recipe's commands (runs/route_gap.rst). Its final database has been judged by `signoff` only for slack and electrical. The full sign-off run before its ECO stage ran in a clone beside the repository, and the last full run with `--record` (runs/signoff.csv) is that of commit ec24a59 after its ECO stage.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
