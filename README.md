@@ -6,7 +6,7 @@ MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of t
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Routed layout of the rebuild of commit 8751455 before the ECO stage (runs/route_gap.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
+*Routed layout of the rebuild of commit 8751455 after the ECO stage (runs/route_gap.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
 
 ## Targets and results
 
