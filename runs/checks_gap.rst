@@ -1,7 +1,7 @@
 Project checks on the rebuild of commit 8751455
 ===============================================
 
-The project's own checks ran with ``make -f checks.mk NAME CHECK_THREADS=2`` from the repository on the database that the ECO stage wrote (runs/route_gap.rst), with build/flow linked to that rebuild.
+The project's own checks ran from the repository on the database that the ECO stage wrote (runs/route_gap.rst), with build/flow linked to that rebuild. The first pass ran ``make -f checks.mk NAME CHECK_THREADS=2`` for each check; ``scan-flush`` and ``idle-power`` had not ended when the session stopped, and ``ir-drop`` read a stale dump. The second pass, in a later session on the same database, ran ``scan-flush``, ``idle-power`` and then ``ir-drop`` with ``CHECK_THREADS=4``, and ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -15,11 +15,11 @@ The project's own checks ran with ``make -f checks.mk NAME CHECK_THREADS=2`` fro
    * - ``clock-report``
      - pass, north edge 29.1 ps about the clk mean, south 15.5 ps (limit 45.5 ps); clk insertion 266.4 to 310.7 ps, skew 44.3 ps; ring_clk skew 4.7 ps
    * - ``scan-flush``
-     - chains traced, every one of 10,658 scan flops on exactly one chain; the flush simulation had not ended when this record was written
+     - pass, every one of 10,658 scan flops on exactly one chain, each of the 16 chains flushed with 0 bits wrong (second pass, below)
    * - ``idle-power``
-     - had not ended when this record was written
+     - pass, idle standard-cell power 1.993 mW is 4.9% of 40.900 mW at full load (second pass)
    * - ``ir-drop``
-     - no valid result, see below
+     - first pass: no valid result, see below; second pass: pass, 17.14 mV on VDD, 19.50 mV on VSS (limit 21.0 mV)
 
 .. code-block:: text
 
@@ -41,3 +41,35 @@ Static drop
    IR FAIL missing .../build/checks/power/database (run scripts/idle_power.sh on the same database first)
 
 The last valid figures are 19.26 mV on VDD and 21.53 mV on VSS on the 5.4 um M5 pitch of commit ec24a59 (runs/checks_gated.rst), so this check stays open in ``signoff/pending``. The floorplan estimate of commit 8751455 reads 12.4 mV on VDD and 15.3 mV on VSS (doc/floorplan.rst).
+
+Second pass
+-----------
+
+``idle-power`` ran the workload bench on the final netlist, dumped both windows and wrote the database's checksum beside the dump; ``ir-drop`` then took that dump.
+
+.. code-block:: text
+
+   POWER windows: full load 337.2 to 3067.2 ns, parked 4548.6 to 6368.6 ns
+   POWER load: annotated 325603 of 325603 pins from the dump (100.0%)
+   POWER load: cells_mw 40.900000
+   POWER load: macro_mw 63.800000
+   POWER idle: cells_mw 1.993000
+   POWER idle: macro_mw 1.700000
+   POWER pass idle standard-cell power 1.993 mW is 4.9% of 40.900 mW at full load, limit 15%
+   IR power: standard cells 40.5 mW from the full-load dump, SRAMs 67.0 mW
+   IR pass VDD worst drop 17.14 mV (2.45% of 0.70 V), limit 21.0 mV, at clkbuf_4_4_0_clk_rx (132.5160, 71.0100)
+   IR pass VSS worst drop 19.50 mV (2.79% of 0.70 V), limit 21.0 mV, at clkbuf_1_1__f_clk (138.2400, 70.7400)
+   SCAN pass every one of 10658 scan flops is on exactly one chain
+   SCAN pass chain 0 on clk, length 689 (netlist 689), inverting (netlist inverting), 0 of 4182 bits wrong
+   SCAN pass chain 14 on clk, length 686 (netlist 686), non-inverting (netlist non-inverting), 0 of 4185 bits wrong
+   SCAN pass chain 15 on ring_clk, length 326 (netlist 326), non-inverting (netlist non-inverting), 0 of 4545 bits wrong
+   SCAN FLUSH PASS 16 chains, 4871 shift edges each
+
+(Chains 1 to 13 print the same line as chain 0.) The denser M5 grid of this rebuild took the drop on VSS from 21.53 mV on commit ec24a59 (runs/checks_gated.rst) to 19.50 mV, now within the limit. The ``ir-drop`` figures use the specification's SRAM powers (67 mW) only; signoff's own ir check adds the fakeram Liberty power on top and reads higher (runs/signoff_gap.rst).
+
+``make views`` wrote all eight hand-off files from the same database, each timing view in a session with its own corner alone (the log's lines, one line a corner here):
+
+.. code-block:: text
+
+   views: slow corner   worst slack max 16.11   worst slack min 11.50   tns max 0.00
+   views: fast corner   worst slack max 180.35  worst slack min 7.70    tns max 0.00

@@ -24,11 +24,11 @@ The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) 
 | Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,532 after global route with 6,716 hold buffers (signoff's size check passes) | runs/route_gap.rst, runs/signoff_gap.rst |
 | Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2) | runs/route_gap.rst |
 | Utilization | 48% at the start | 48.00% of the synthesized netlist, 53% routed | runs/route_gap.rst |
-| Static IR drop | 3% per rail (21 mV) | signoff 25.7 mV VDD, 31.5 mV VSS with the fakeram Liberty power added to the specification's SRAM figures, commit 8751455; `scripts/ir_drop.sh` with the specification's figures alone 19.3 mV VDD, 21.5 mV VSS on the sparser grid of commit ec24a59 (fails by 0.5 mV), not yet measured on the grid of commit 8751455 | runs/signoff_gap.rst, runs/checks_gated.rst, runs/checks_gap.rst |
+| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 17.1 mV VDD, 19.5 mV VSS, routed, after the ECO stage of commit 8751455 (pass); signoff 25.7 mV VDD, 31.5 mV VSS before that ECO stage, with the fakeram Liberty power added to the specification's SRAM figures (open, `signoff/pending`) | runs/checks_gap.rst, runs/signoff_gap.rst |
 | SLVT share | at most 35% of cells | 13.09% of logic cells, routed, after the ECO stage of commit 8751455 | scripts/check_grid.tcl, runs/checks_gap.rst |
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94%, routed, commit 8751455 | scripts/check_grid.tcl, runs/checks_gap.rst |
 | No M8 or M9 shape in the GDS | none | none of 29,289,400 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage of commit 8751455 | scripts/check_gds_layers.py, runs/checks_gap.rst |
-| Idle power | at most 15% of full load | 5.0% (2.03 of 40.90 mW at TT), routed and extracted, after the ECO stage, commit ec24a59 | scripts/idle_power.sh, runs/idle_power.rst |
+| Idle power | at most 15% of full load | 4.9% (1.993 of 40.900 mW at TT), routed and extracted, after the ECO stage of commit 8751455 | scripts/idle_power.sh, runs/checks_gap.rst |
 | DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, before the ECO stage of commit 8751455; after it the router found no marker, and signoff's routing, drc and lvs checks have not been run | runs/signoff_gap.rst, runs/route_gap.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
@@ -71,7 +71,7 @@ Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PA
 | marimba_htll_slow.spef, marimba_htll_fast.spef | extracted parasitics (the kit has one rule set, so the two are equal) |
 | marimba_htll.sdc | functional constraints as read with the built tree |
 
-The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views` wrote all eight files from the database after the ECO stage of the rebuild of commit ec24a59 (runs/checks_gated.rst).
+The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views` wrote all eight files from the database after the ECO stage of the rebuild of commit 8751455 (runs/checks_gap.rst).
 
 ## Repository
 
@@ -90,7 +90,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone. It read 19.3 mV on VDD and 21.5 mV on VSS (limit 21.0 mV) on the 5.4 um M5 pitch of commit ec24a59. On the denser grid of commit 8751455 it has no valid figure yet: its run read the full-load dump of the older netlist, which the script now refuses (runs/checks_gap.rst).
+- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
 - The ECO stage of the rebuild of commit 8751455 went through only on its fourth try. The router stopped twice with DRT-1231 on scan-enable pins of untouched flops near new delay cells, and a retry in the same session routed the whole block again. Commit 2c7adb1 routes the nets of every cell within 2 um of a changed one again, and `make eco` tries once more with the nets of any stopped pin. That try ran by hand from the list the earlier tries had written, not through `make eco` (runs/route_gap.rst).
 - `make signoff` rebuilds from synthesis. The rebuild of commit 8751455 took the synthesis of the rebuild of commit ec24a59, whose inputs are the same in content, and the ECO stage and sign-off runs were started by hand with the recipe's commands (runs/route_gap.rst). Its final database has been judged by `signoff` only for slack and electrical. The full sign-off run before its ECO stage ran in a clone beside the repository, and the last full run with `--record` (runs/signoff.csv) is that of commit ec24a59 after its ECO stage.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
