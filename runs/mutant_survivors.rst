@@ -55,3 +55,15 @@ Other survivors
 None of these arguments is a proof. The bar of 26 cannot be reached with this draw by a better bench, and the design is not changed to remove a survivor.
 
 On the RTL of commit 47d0617 (park gates) the CI run drew the same five changes as survivors, numbered 10, 14, 18, 22 and 23 there, and again caught 25 of 30.
+
+Longer time-outs
+----------------
+
+To see whether the proofs were cut by their time-out, ``signoff run signoff/marimba_htll.toml --only mutants -j 6`` ran on the RTL and bench of commit b8239fe with ``patience = 4`` added to the configuration, which multiplies every tool's time-out by four. It took 531 s and gave the same verdict, the same five changes as survivors (numbered 10, 14, 18, 22 and 23 in that draw) and the same note:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   note: survivors were not tried for differences that no output uses: the design is too large
+
+The cut is therefore the design's size, not the time allowed, and the setting was not kept.
