@@ -50,13 +50,18 @@ finish: platform
 # ECO
 # Mends the hold and slew misses that only the extracted wires show, and reroutes the
 # nets at the router's last markers, then writes the final database and GDS again.
-# A try that the router stops with DRT-1231 lists the stopped pins' nets for one more try.
+# A try that the router stops with DRT-1231 adds the stopped pins' nets to a list, and
+# the next try, from the same finished database, routes them again too. Each try may stop
+# on one more pin (the rebuild of commit 0d47ed1 stopped on two), so there are three.
+ECO_TRIES := 1 2 3
+
 eco: platform
 	rm -f $(RESULTS)/6_eco_unroute.txt
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco || \
-		{ test -s $(RESULTS)/6_eco_unroute.txt && \
-		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_retry; }
+	for try in $(ECO_TRIES); do \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$try && break; \
+		test $$try != $(lastword $(ECO_TRIES)) && test -s $(RESULTS)/6_eco_unroute.txt || exit 1; \
+	done
 	$(ORFS) do-6_report do-gds
 
 # HAND-OFF VIEWS
