@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). The latest rebuild (commit 8751455, runs/route_gap.rst) stands the stacked retry SRAMs 1.92 um apart and puts the M5 straps on a 4.32 um pitch. It went from the floorplan to GDS with no router marker. `signoff` of its database before the ECO stage passed every check in both modes at every corner except one shift hold endpoint (-5.1 ps at FF), the static drop, the mutants and a stale pending row. After the ECO stage its slack and electrical checks pass, with +15.1 ps of setup and +7.7 ps of hold (runs/signoff_gap.rst). The other checks have not been run on the database after the ECO stage. The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff` on a clean checkout of commit 0d47ed1 rebuilt the block from synthesis to GDS with no router marker, and stopped in the ECO stage when its second routing try ended with DRT-1231. Commit 7b942f3 gives the stage a third try, which routed clean when it ran by hand in that build, with +15.1 ps of setup and +7.7 ps of hold (runs/signoff_clean.rst). `signoff` of that final database, every check but `rtl` and the function checks, and the project's own checks are recorded there; the `rtl` check (85 minutes alone) passed on the database before the ECO stage (runs/signoff_gap.rst), and the function checks in CI of commit b8239fe. No whole `make signoff` has yet run through in one go. The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -91,8 +91,8 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 ## Open items
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
-- The ECO stage of the rebuild of commit 8751455 went through only on its fourth try. The router stopped twice with DRT-1231 on scan-enable pins of untouched flops near new delay cells, and a retry in the same session routed the whole block again. Commit 2c7adb1 routes the nets of every cell within 2 um of a changed one again, and `make eco` tries once more with the nets of any stopped pin. That try ran by hand from the list the earlier tries had written, not through `make eco` (runs/route_gap.rst).
-- `make signoff` rebuilds from synthesis. The rebuild of commit 8751455 took the synthesis of the rebuild of commit ec24a59, whose inputs are the same in content, and the ECO stage and sign-off runs were started by hand with the recipe's commands (runs/route_gap.rst). Its final database has been judged by `signoff` only for slack and electrical. The full sign-off run before its ECO stage ran in a clone beside the repository, and the last full run with `--record` (runs/signoff.csv) is that of commit ec24a59 after its ECO stage.
+- The ECO stage stops on DRT-1231 at scan-enable pins of untouched flops near new delay cells. On the clean rebuild of commit 0d47ed1 the stage's first try stopped on one such pin and its one retry on a second, so `make signoff` stopped there; the third try, with both pins' nets routed again, routed clean (runs/signoff_clean.rst). Commit 7b942f3 makes `make eco` take up to three tries; that loop has been run only with a stand-in for the flow, and its third try ran by hand with the loop's command.
+- `make signoff` has not run through in one go: the clean rebuild took about five hours to the ECO stage on 8 threads, and the sign-off run takes 86 minutes more. The run of its final database left out the `rtl` check, which passed before the ECO stage, and the function checks, which pass in CI. The last full run with `--record` (runs/signoff.csv) is that of commit ec24a59 after its ECO stage.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
