@@ -112,5 +112,40 @@ Sign-off of the final database
    PASS  gatesim      24 of 24 items passed, 1339 s
    PASS  macros       15 of 15 items passed, 1339 s
    PASS  drc          3 of 3 items passed, 1964 s
+   PASS  exceptions   3 of 3 items passed, 1970 s
+   PASS  clocks       16 of 16 items passed, 1970 s
+   PASS  constrained  19 of 19 items passed, 1971 s
+   PASS  sdc          23 of 23 items passed, 1973 s
+   PASS  routing      6 of 6 items passed, 1986 s
+   OPEN  ir           0 of 2 items passed, 2036 s
+           fail drop/VDD: 3.6767 % (at most 3), 25.7 mV at u_rx_store.u_buffers.u_rx_data_3.u_macro (150.361, 28.848)
+           fail drop/VSS: 4.5069 % (at most 3), 31.5 mV at u_rx_store.u_buffers.u_rx_data_3.u_macro (150.361, 28.464)
+   ERROR goals        0 of 1 items passed, 0 s
+           error bench_line_rate_pct: this run measured no figure bench_line_rate_pct; ...
+   PASS  record       14 of 14 items passed, 0 s
+   figures: synth_cells=84163 die_area_um2=33626 core_area_um2=32822 cell_area_um2=11904 wire_length_um=6.1715e+05
+            power_mw=171.86 period_ns=0.909 setup_slack_ns=0.015116 hold_slack_ns=0.0077 timed_endpoints=45557
+   SIGNOFF FAIL marimba_htll (not signed off): 21 passed; failed: goals; open: ir; not applicable: lock, frozen,
+            antenna, rebuilt, levels, faults; not run: design, bench, coverage, mutants, rtl
 
-Setup and hold now pass in both modes at every corner, with no pending row for them, and the kit's DRC deck and LVS pass on the GDS after the ECO stage.
+The run took 34 minutes. Setup and hold pass in both modes at every corner (+15.1 ps, +7.7 ps), with no pending row for them; routing, the kit's DRC deck and LVS pass on the database and GDS after the ECO stage; the record check finds the main figures within 2% of runs/signoff.csv. Signoff's drop is the figure of the pending row, as before the ECO stage. The ``goals`` error comes from the selection of this run: the line-rate figure is printed by the bench's workload run, which ``--only`` left out. It does not judge the design; the goal passed in the full run before the ECO stage (runs/signoff_gap.rst), but it has not been judged on this database.
+
+Project checks
+--------------
+
+``make -f checks.mk checks CHECK_THREADS=4`` ran in the clone on the same database, beside the sign-off run:
+
+.. code-block:: text
+
+   SCAN pass every one of 10658 scan flops is on exactly one chain
+   SCAN FLUSH PASS 16 chains, 4871 shift edges each
+   GDS pass 0 shapes on V7 (75/*), M8 (80/*), V8 (85/*), M9 (90/*) of 29289400 shapes
+   GRID pass M6 supply share 18.94% of 2312 tracks (438.0 tracks taken, 39 wires), limit 20%
+   GRID pass M7 supply share 24.03% of 3466 tracks (833.0 tracks taken, 74 wires), limit 25%
+   GRID pass SLVT 13.09% of 90333 logic cells (11821 SLVT, 18630 LVT, 59882 RVT), 6.84% of all 375546 cells, limit 35%
+   CLOCK pass north edge (hub_*, clk): 704 registers, ... spread ... about the clk mean 29.1 ps; limit 45.5 ps
+   CLOCK pass south edge (phy_*, clk): 262 registers, ... spread ... about the clk mean 15.5 ps; limit 45.5 ps
+   CLOCK pass east edge (ring_*, ring_clk): 328 registers, ... about the ring_clk mean 2.4 ps; limit 500.0 ps
+   POWER pass idle standard-cell power 1.993 mW is 4.9% of 40.900 mW at full load, limit 15%
+
+Every figure equals that of the second pass on the rebuild of commit 8751455 (runs/checks_gap.rst).

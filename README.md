@@ -18,7 +18,7 @@ The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) 
 | Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, CI of commit e247c70 |
 | Coverage | lines and branches at least 90% | lines 98.8%, branches 96.9% | `make test` in CI of commit e247c70 |
 | Core clock, setup | 0.909 ns at SS | met in both modes at every corner before and after the ECO stage; +15.1 ps after it (signoff) | runs/signoff_gap.rst |
-| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +7.7 ps (signoff); before it, shift missed by 5.1 ps at FF on chain 15's scan input | runs/signoff_gap.rst |
+| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +7.7 ps (signoff), on the rebuilds of commits 8751455 and 0d47ed1; before it, shift missed by 5.1 ps at FF on chain 15's scan input | runs/signoff_gap.rst, runs/signoff_clean.rst |
 | Scan shift at 100 MHz | no violation | met after the ECO stage (signoff) | runs/signoff_gap.rst |
 | Port registers about the mean arrival | within the port budgets | north edge 29.1 ps about the clk mean, south 15.5 ps (limit 45.5 ps), routed and extracted, after the ECO stage of commit 8751455 | scripts/clock_report.tcl, runs/checks_gap.rst |
 | Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,532 after global route with 6,716 hold buffers (signoff's size check passes) | runs/route_gap.rst, runs/signoff_gap.rst |
@@ -29,7 +29,7 @@ The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) 
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94%, routed, commit 8751455 | scripts/check_grid.tcl, runs/checks_gap.rst |
 | No M8 or M9 shape in the GDS | none | none of 29,289,400 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage of commit 8751455 | scripts/check_gds_layers.py, runs/checks_gap.rst |
 | Idle power | at most 15% of full load | 4.9% (1.993 of 40.900 mW at TT), routed and extracted, after the ECO stage of commit 8751455 | scripts/idle_power.sh, runs/checks_gap.rst |
-| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, before the ECO stage of commit 8751455; after it the router found no marker, and signoff's routing, drc and lvs checks have not been run | runs/signoff_gap.rst, runs/route_gap.rst |
+| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, after the ECO stage of the clean rebuild of commit 0d47ed1 | runs/signoff_clean.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
