@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff` on a clean checkout of commit 0d47ed1 rebuilt the block from synthesis to GDS with no router marker, and stopped in the ECO stage when its second routing try ended with DRT-1231. Commit 7b942f3 gives the stage a third try, which routed clean when it ran by hand in that build, with +15.1 ps of setup and +7.7 ps of hold (runs/signoff_clean.rst). `signoff` of that final database, every check but `rtl` and the function checks, and the project's own checks are recorded there; the `rtl` check (85 minutes alone) passed on the database before the ECO stage (runs/signoff_gap.rst), and the function checks in CI of commit b8239fe. No whole `make signoff` has yet run through in one go. The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff` on a clean checkout of commit 0d47ed1 rebuilt the block from synthesis to GDS with no router marker, and stopped in the ECO stage when its second routing try ended with DRT-1231. Commit 7b942f3 gives the stage a third try, which routed clean when it ran by hand in that build, with +15.1 ps of setup and +7.7 ps of hold (runs/signoff_clean.rst). `signoff` of that final database, with every check but `rtl` and the function checks, passed 21 checks, among them slack, routing, drc and lvs; the drop stays open as pending, and `goals` had no line-rate figure, since the bench was left out of that run. The project's own checks pass on it (same record); the `rtl` check (85 minutes alone) passed on the database before the ECO stage (runs/signoff_gap.rst), and the function checks in CI of commit b8239fe. No whole `make signoff` has yet run through in one go. The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
