@@ -147,5 +147,8 @@ Project checks
    CLOCK pass south edge (phy_*, clk): 262 registers, ... spread ... about the clk mean 15.5 ps; limit 45.5 ps
    CLOCK pass east edge (ring_*, ring_clk): 328 registers, ... about the ring_clk mean 2.4 ps; limit 500.0 ps
    POWER pass idle standard-cell power 1.993 mW is 4.9% of 40.900 mW at full load, limit 15%
+   IR pass VDD worst drop 17.14 mV (2.45% of 0.70 V), limit 21.0 mV, at clkbuf_4_4_0_clk_rx (132.5160, 71.0100)
+   IR pass VSS worst drop 19.50 mV (2.79% of 0.70 V), limit 21.0 mV, at clkbuf_1_1__f_clk (138.2400, 70.7400)
+   CHECKS PASS scan-flush gds-layers grid clock-report idle-power ir-drop
 
 Every figure equals that of the second pass on the rebuild of commit 8751455 (runs/checks_gap.rst).
