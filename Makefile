@@ -4,6 +4,9 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 FLOW_TIMEOUT ?= 3h
+# Threads of every flow stage. Runs repeat exactly only at one count: the recorded
+# rebuilds ran at 8, and `make signoff` is run at 14 (runs/runs.rst names each run's count).
+FLOW_CORES ?= 8
 WORK_HOME := $(ROOT)/build/flow
 PLATFORM_COPY := $(ROOT)/build/platform/asap7
 RESULTS := $(WORK_HOME)/results/asap7/marimba_htll/$(FLOW_VARIANT)
@@ -16,7 +19,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 # Expanded where it is used, so that a target's own FLOW_TIMEOUT counts.
 ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
+	FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(FLOW_CORES)
 
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads 8 -exit
@@ -52,8 +55,8 @@ finish: platform
 # nets at the router's last markers, then writes the final database and GDS again.
 # A try that the router stops with DRT-1231 adds the stopped pins' nets to a list, and
 # the next try, from the same finished database, routes them again too. Each try may stop
-# on one more pin (the rebuild of commit 0d47ed1 stopped on two), so there are three.
-ECO_TRIES := 1 2 3
+# on one more pin (the rebuild of commit 0d47ed1 stopped on two), so there are five.
+ECO_TRIES := 1 2 3 4 5
 
 eco: platform
 	rm -f $(RESULTS)/6_eco_unroute.txt
@@ -117,19 +120,22 @@ picture:
 		timeout 10m openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # SIGN-OFF
-# A full rebuild from synthesis to GDS; a flow failure stops here. The sign-off run
-# is OPEN or FAIL while items are pending, so the file checks run after it either way,
-# and its exit status is returned last.
+# A full rebuild from synthesis to GDS; a flow failure stops here. The sign-off run and
+# the project's checks then run side by side on the final database, since neither reads
+# the other's output. The sign-off run is OPEN or FAIL while items are pending, so the
+# checks run to their end either way; the target fails if either failed.
 SIGNOFF_CORES ?= 4
 SIGNOFF_STATUS := $(ROOT)/build/signoff/full.status
+CHECKS_STATUS := $(ROOT)/build/signoff/checks.status
 
-# The rebuild alone takes about four hours on 8 cores (runs/route_gated.rst).
+# The rebuild alone took about five hours to the end of the ECO stage on 8 threads (runs/signoff_clean.rst).
 signoff: FLOW_TIMEOUT = 6h
 signoff: platform
 	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/asap7/marimba_htll/$(FLOW_VARIANT))
 	$(ORFS) finish
 	$(MAKE) --no-print-directory eco
-	mkdir -p $(dir $(SIGNOFF_STATUS))
-	cd $(ROOT) && { signoff run signoff/marimba_htll.toml --out build/signoff/full -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS); }
-	if [ -f $(ROOT)/checks.mk ]; then $(MAKE) -C $(ROOT) -f checks.mk checks; fi
-	exit $$(cat $(SIGNOFF_STATUS))
+	mkdir -p $(dir $(SIGNOFF_STATUS)) && rm -f $(SIGNOFF_STATUS) $(CHECKS_STATUS)
+	cd $(ROOT) && { signoff run signoff/marimba_htll.toml --out build/signoff/full -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS); } & \
+	{ if [ -f $(ROOT)/checks.mk ]; then $(MAKE) -C $(ROOT) -f checks.mk checks; fi; echo $$? > $(CHECKS_STATUS); }; \
+	wait
+	test "$$(cat $(CHECKS_STATUS))" = 0 && exit $$(cat $(SIGNOFF_STATUS))
