@@ -307,3 +307,23 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers; the kit's DRC deck and LVS pass (signoff)
      - -
      - signoff_clean.rst
+   * - ``make signoff FLOW_CORES=14`` on a clean checkout of commit faaba57, synthesis to finish
+     - 95,532
+     - 6 final, GDS
+     - +7.43 (flow's view)
+     - 0.0
+     - met in function (flow's view)
+     - 0
+     - 0 router markers
+     - 17,446 (53%)
+     - signoff_make.rst
+   * - Same run, ECO stage, three tries of its loop unattended, then signoff of every check
+     - -
+     - 6 final, ECO: tries 1 and 2 stopped with DRT-1231, try 3 routed 1,331 nets clean
+     - +15.1 (flow's view); met (signoff, both modes, every corner)
+     - 0.0
+     - +7.7 (flow's view); met (signoff, both modes, every corner)
+     - 0
+     - 0 router markers; the kit's DRC deck and LVS pass (signoff)
+     - -
+     - signoff_make.rst

@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff` on a clean checkout of commit 0d47ed1 rebuilt the block from synthesis to GDS with no router marker, and stopped in the ECO stage when its second routing try ended with DRT-1231. Commit 7b942f3 gives the stage a third try, which routed clean when it ran by hand in that build, with +15.1 ps of setup and +7.7 ps of hold (runs/signoff_clean.rst). `signoff` of that final database, with every check but `rtl` and the function checks, passed 21 checks, among them slack, routing, drc and lvs; the drop stays open as pending, and `goals` had no line-rate figure, since the bench was left out of that run. The project's own checks pass on it (same record); the `rtl` check (85 minutes alone) passed on the database before the ECO stage (runs/signoff_gap.rst), and the function checks in CI of commit b8239fe. No whole `make signoff` has yet run through in one go. The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff FLOW_CORES=14 SIGNOFF_CORES=8` ran through in one go on a clean checkout of commit faaba57 (runs/signoff_make.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose third try routed clean unattended (+15.1 ps of setup, +7.7 ps of hold in the flow's view), then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run passed every check that had ended when this was written but `ir` and `mutants`, which stay open as pending: setup and hold in both modes at every corner, routing, drc, lvs, equiv, gatesim, bench and coverage among them; its `rtl` check was still running. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -49,7 +49,7 @@ It runs the testbench, its coverage and its mutants through `signoff`, the four-
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
 | `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
 | `make views` | the hand-off views from the final database into build/views/ (below) |
-| `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes, then the project's own checks |
+| `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes beside the project's own checks; `FLOW_CORES` sets the flow's threads (8 unless given), `SIGNOFF_CORES` the sign-off jobs |
 | `make -f checks.mk checks` | the project's own checks on the final database: scan flush through all 16 chains, GDS layers, grid and SLVT shares, clock report, idle power, static drop with the specification's SRAM powers; each also as its own target (`scan-flush`, `gds-layers`, `grid`, `clock-report`, `idle-power`, `ir-drop`) |
 | `make check-floorplan` | floorplan, pin, macro, grid, scan and SDC checks on the placed database |
 | `make ir-floorplan` | static IR drop on the floorplan database |
@@ -91,8 +91,8 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 ## Open items
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
-- The ECO stage stops on DRT-1231 at scan-enable pins of untouched flops near new delay cells. On the clean rebuild of commit 0d47ed1 the stage's first try stopped on one such pin and its one retry on a second, so `make signoff` stopped there; the third try, with both pins' nets routed again, routed clean (runs/signoff_clean.rst). Commit 7b942f3 makes `make eco` take up to three tries; that loop has been run only with a stand-in for the flow, and its third try ran by hand with the loop's command.
-- `make signoff` has not run through in one go: the clean rebuild took about five hours to the ECO stage on 8 threads, and the sign-off run takes 86 minutes more. The run of its final database left out the `rtl` check, which passed before the ECO stage, and the function checks, which pass in CI. The last full run with `--record` (runs/signoff.csv) is that of commit ec24a59 after its ECO stage.
+- The ECO stage's router stops on DRT-1231 at scan-enable pins of untouched flops near new delay cells, so the stage takes up to five tries, each adding the stopped pins' nets to those it routes again. In `make signoff` of commit faaba57 the first two tries stopped on one such pin each and the third routed clean, unattended; the same pins stopped the rebuild of commit 0d47ed1 (runs/signoff_make.rst, runs/signoff_clean.rst). The two failed tries cost 26 minutes of each rebuild; the cause of the lost access points was not traced further.
+- `make signoff` takes about six hours at 14 flow threads (runs/signoff_make.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`).
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
