@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff FLOW_CORES=14 SIGNOFF_CORES=8` ran through in one go on a clean checkout of commit faaba57 (runs/signoff_make.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose third try routed clean unattended (+15.1 ps of setup, +7.7 ps of hold in the flow's view), then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run passed every check that had ended when this was written but `ir` and `mutants`, which stay open as pending: setup and hold in both modes at every corner, routing, drc, lvs, equiv, gatesim, bench and coverage among them; its `rtl` check was still running. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff FLOW_CORES=14 SIGNOFF_CORES=8` ran in one go on a clean checkout of commit faaba57 (runs/signoff_make.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose third try routed clean unattended (+15.1 ps of setup, +7.7 ps of hold in the flow's view), then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run passed every check that had ended when this was written but `ir` and `mutants`, which stay open as pending: setup and hold in both modes at every corner, routing, drc, lvs, equiv, gatesim, bench and coverage among them; its `rtl` check was still running. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -10,7 +10,7 @@ MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of t
 
 ## Targets and results
 
-The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) and from `signoff` on its database (runs/signoff_gap.rst), where that run gave them, and otherwise from the rebuild of commit ec24a59 (runs/route_gated.rst, runs/signoff_gated.rst, runs/checks_gated.rst), whose RTL and synthesis are the same. Function figures come from the CI run of commit e247c70.
+The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) and from `signoff` on its database (runs/signoff_gap.rst), where that run gave them, and otherwise from the rebuild of commit ec24a59 (runs/route_gated.rst, runs/signoff_gated.rst, runs/checks_gated.rst), whose RTL and synthesis are the same. Function figures come from the CI run of commit e247c70. `make signoff` on a clean checkout of commit faaba57 (runs/signoff_make.rst) measured the same figures again for every project check, for the flow's setup and hold before and after the ECO stage, and for signoff's drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
