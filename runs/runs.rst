@@ -317,7 +317,7 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers
      - 17,446 (53%)
      - signoff_make.rst
-   * - Same run, ECO stage, three tries of its loop unattended, then signoff of every check
+   * - Same run, ECO stage, three tries of its loop unattended, then signoff of every check (SIGNOFF OPEN: drop and mutants pending)
      - -
      - 6 final, ECO: tries 1 and 2 stopped with DRT-1231, try 3 routed 1,331 nets clean
      - +15.1 (flow's view); met (signoff, both modes, every corner)

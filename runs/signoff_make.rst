@@ -95,10 +95,11 @@ The stage then wrote the final report and the GDS again (13 min). From the start
 Sign-off run
 ------------
 
-``signoff run signoff/marimba_htll.toml --out build/signoff/full -j 8`` started on the final database at 21:47. Its checks, in the order they ended:
+``signoff run signoff/marimba_htll.toml --out build/signoff/full -j 8`` started on the final database at 21:47. Its checks, in the order they ended (notes left out):
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 63 s
    PASS  size         2 of 2 items passed, 64 s
@@ -128,30 +129,18 @@ Sign-off run
    PASS  drc          3 of 3 items passed, 2057 s
    OPEN  mutants      1 of 2 items passed, 2137 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  rtl          7 of 7 items passed, 3858 s
+           note: not a full proof: 1 of 34031 compare points rest on 20000 random cycles (u_tx_framer.d_select[2])
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   figures: bench_line_rate_pct=100 bench_ack_latency_cycles=9 ... synth_cells=84163 die_area_um2=33626
+            core_area_um2=32822 cell_area_um2=11904 wire_length_um=6.1715e+05 power_mw=171.86 period_ns=0.909
+            setup_slack_ns=0.015116 hold_slack_ns=0.0077 timed_endpoints=45557 exceptions=15 excepted_endpoints=364
+   SIGNOFF OPEN marimba_htll (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna,
+            rebuilt, levels, faults
 
-The ``rtl`` check (85 minutes alone in earlier runs) and the checks that wait for every other (``goals``, ``record``, ``lock``) were still running when this part of the record was written.
+``lock`` passed at the start (2 of 2 items). The run ended at 22:52, after 65 minutes, most of it in ``rtl``; ``make signoff`` then returned 0, since both open items stand in ``signoff/pending`` and the project checks passed. The block is not signed off: the two open items are the drop, where the limit counts the SRAM power twice (``signoff/pending``), and the mutant score of 25 of 30 against 26 (runs/mutant_survivors.rst). Setup (+15.1 ps) and hold (+7.7 ps) pass in both modes at every corner; routing, the kit's DRC deck and LVS pass on the final database and GDS; ``rtl`` and ``equiv`` match the final netlist to the RTL and to the synthesized netlist, with one compare point on random cycles as in earlier runs; ``goals`` passes with the bench's line rate of 100%; ``record`` finds the main figures within 2% of runs/signoff.csv, so the file was not recorded again.
 
-Project checks
---------------
-
-``make -f checks.mk checks`` (4 threads) ran from the same make, beside the sign-off run, on the final database, and passed in 38 minutes:
-
-.. code-block:: text
-
-   SCAN pass every one of 10658 scan flops is on exactly one chain
-   SCAN FLUSH PASS 16 chains, 4871 shift edges each
-   GDS pass 0 shapes on V7 (75/*), M8 (80/*), V8 (85/*), M9 (90/*) of 29289400 shapes
-   GRID pass M6 supply share 18.94% of 2312 tracks (438.0 tracks taken, 39 wires), limit 20%
-   GRID pass M7 supply share 24.03% of 3466 tracks (833.0 tracks taken, 74 wires), limit 25%
-   GRID pass SLVT 13.09% of 90333 logic cells (11821 SLVT, 18630 LVT, 59882 RVT), 6.84% of all 375546 cells, limit 35%
-   CLOCK clk: 10334 registers, insertion delay 266.4 to 310.7 ps (mean 295.5), skew 44.3 ps, 13 macros at 306.7 to 327.4 ps
-   CLOCK ring_clk: 328 registers, insertion delay 108.6 to 113.3 ps (mean 110.8), skew 4.7 ps
-   CLOCK pass north edge (hub_*, clk): 704 registers, ... about the clk mean 29.1 ps; limit 45.5 ps
-   CLOCK pass south edge (phy_*, clk): 262 registers, ... about the clk mean 15.5 ps; limit 45.5 ps
-   CLOCK pass east edge (ring_*, ring_clk): 328 registers, ... about the ring_clk mean 2.4 ps; limit 500.0 ps
-   POWER pass idle standard-cell power 1.993 mW is 4.9% of 40.900 mW at full load, limit 15%
-   IR pass VDD worst drop 17.14 mV (2.45% of 0.70 V), limit 21.0 mV, at clkbuf_4_4_0_clk_rx (132.5160, 71.0100)
-   IR pass VSS worst drop 19.50 mV (2.79% of 0.70 V), limit 21.0 mV, at clkbuf_1_1__f_clk (138.2400, 70.7400)
-   CHECKS PASS scan-flush gds-layers grid clock-report idle-power ir-drop
-
-Every figure equals that of the clean rebuild of commit 0d47ed1 (runs/signoff_clean.rst).
+From the start of synthesis at 17:42 to the end of the sign-off run at 22:52, ``make signoff`` took 5 hours 10 minutes.

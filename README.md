@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff FLOW_CORES=14 SIGNOFF_CORES=8` ran in one go on a clean checkout of commit faaba57 (runs/signoff_make.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose third try routed clean unattended (+15.1 ps of setup, +7.7 ps of hold in the flow's view), then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run passed every check that had ended when this was written but `ir` and `mutants`, which stay open as pending: setup and hold in both modes at every corner, routing, drc, lvs, equiv, gatesim, bench and coverage among them; its `rtl` check was still running. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff FLOW_CORES=14 SIGNOFF_CORES=8` ran through in one go on a clean checkout of commit faaba57, in 5 hours 10 minutes (runs/signoff_make.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose third try routed clean unattended, then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run ended SIGNOFF OPEN: 27 checks passed, among them lock, rtl, equiv, gatesim, bench, coverage, slack (setup +15.1 ps, hold +7.7 ps in both modes at every corner), routing, drc, lvs, goals and record; `ir` and `mutants` stay open as pending. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -10,7 +10,7 @@ MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of t
 
 ## Targets and results
 
-The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) and from `signoff` on its database (runs/signoff_gap.rst), where that run gave them, and otherwise from the rebuild of commit ec24a59 (runs/route_gated.rst, runs/signoff_gated.rst, runs/checks_gated.rst), whose RTL and synthesis are the same. Function figures come from the CI run of commit e247c70. `make signoff` on a clean checkout of commit faaba57 (runs/signoff_make.rst) measured the same figures again for every project check, for the flow's setup and hold before and after the ECO stage, and for signoff's drop.
+The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) and from `signoff` on its database (runs/signoff_gap.rst), where that run gave them, and otherwise from the rebuild of commit ec24a59 (runs/route_gated.rst, runs/signoff_gated.rst, runs/checks_gated.rst), whose RTL and synthesis are the same. Function figures come from the CI run of commit e247c70. `make signoff` on a clean checkout of commit faaba57 (runs/signoff_make.rst) measured the same figures again for every project check, for the flow's setup and hold before and after the ECO stage, and for signoff's setup slack (+15.1 ps), hold slack (+7.7 ps) and drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -92,7 +92,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
 - The ECO stage's router stops on DRT-1231 at scan-enable pins of untouched flops near new delay cells, so the stage takes up to five tries, each adding the stopped pins' nets to those it routes again. In `make signoff` of commit faaba57 the first two tries stopped on one such pin each and the third routed clean, unattended; the same pins stopped the rebuild of commit 0d47ed1 (runs/signoff_make.rst, runs/signoff_clean.rst). The two failed tries cost 26 minutes of each rebuild; the cause of the lost access points was not traced further.
-- `make signoff` takes about six hours at 14 flow threads (runs/signoff_make.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`).
+- `make signoff` took 5 hours 10 minutes at 14 flow threads (runs/signoff_make.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). None of the five survivors changes a port while the far side keeps the protocol, so a better bench cannot reach the bar with this draw (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work: two nops in an idle word make two CRC dwords. The block is built and tested at 2 only; 3 and 4 build the same receive logic as 2.
