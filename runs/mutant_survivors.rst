@@ -1,15 +1,15 @@
 Mutant survivors
 ================
 
-``signoff run signoff/marimba_htll.toml --only mutants -j 4`` on the RTL and bench of commit 4b5e9ee (unchanged at abea3ee) caught 25 of the 30 mutants drawn over all modules, where 26 are needed, and 20 of 20 in control logic. Its proofs were cut on the whole design, so none of the five survivors was tried for an output difference.
+``signoff run signoff/marimba_htll.toml --only mutants -j 4`` (signoff 1.6d) on the RTL and bench of commit 9198fc8, which are those of commit 47d0617, caught 25 of the 30 mutants drawn over all modules, where 26 are needed, and 20 of 20 in control logic. It took 664 s. The draw and its five survivors are the same as in the CI runs since commit 47d0617.
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 764 s
+   OPEN  mutants      1 of 2 items passed, 664 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
          note: survivors were not tried for differences that no output uses: the design is too large
 
-We read each survivor's change in mutants.csv and in the mutated netlist. None of them changes a port while the far side keeps the protocol, so no bench test was added for this draw.
+The command sets aside a survivor whose only change is a clock gate's test pin rising, or reads of a kit-named RAM that no output uses, and draws another in its place. Two of the five survivors are of these kinds (18 and 23), but that analysis did not run on this design, as the note says. The command therefore cannot judge them here, and the pending row says so with a ``tool:`` reason. The other three are logic that no input of the block reaches.
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +20,62 @@ We read each survivor's change in mutants.csv and in the mutated netlist. None o
    * - 10
      - ``nop_applied`` stuck at 1 in the ``replay_start`` term (htll_reinit.sv:320)
      - never, the term is redundant
-   * - 13
+   * - 14
      - step 118 of ``crc32_shift``, bit 14 of the feedback term into row 21 stuck at 0, in the framer's lane-2 start state
      - never, the step is not selected for any input
    * - 18
      - test enable of ``u_clock_gate_rx`` stuck at 1
-     - not with the far side in protocol
-   * - 23
+     - not with the far side in protocol; a test-pin change, which the command sets aside
+   * - 22
      - input dwords of the realignment stream not marked as packet dwords (htll_tx_framer.sv:338), which only ``framer_idle`` reads
      - not with the far side in protocol
-   * - 24
+   * - 23
      - chip enable of the retry index SRAM stuck high (htll_retry_buffer.sv:165)
-     - never, the extra reads are not used
+     - never, the extra reads are not used; idle RAM reads, which the command sets aside
+
+Output traces
+-------------
+
+To see whether any survivor shows at a port at all under the bench's stimulus, and not only whether a run fails, the bench of that mutants run was built again from its own command line (``mutants/bench0/build.log.cmd``) with one more file. It binds a module into ``marimba_htll`` that writes every output port of the block at each rising edge of ``clk``:
+
+.. code-block:: systemverilog
+
+   module trace_dump (input logic clk, input logic [1023:0] outputs);
+     integer fd;
+     string name;
+     initial begin
+       if (!$value$plusargs("trace_file=%s", name)) name = "trace.txt";
+       fd = $fopen(name, "w");
+     end
+     always @(posedge clk) $fwrite(fd, "%0t %h\n", $time, outputs);
+   endmodule
+
+   bind marimba_htll trace_dump u_trace_dump (
+     .clk     (clk),
+     .outputs ({hub_tx_posted_ready, hub_tx_nonposted_ready, hub_tx_response_ready, hub_rx_command_valid,
+                hub_rx_command_data, hub_rx_command_channel, hub_rx_command_buffer, hub_rx_read_data,
+                hub_rx_read_data_valid, hub_stop_ack, hub_core_ready, phy_tx_valid, phy_tx_data,
+                phy_retrain, phy_park, ring_out_valid, ring_out_data, scan_out})
+   );
+
+All 12 bench runs ran with no mutant and with each survivor on (``+signoff_mutant=N``), with the run's own seed options, and the trace files were compared byte for byte. The unmutated runs wrote 117,892 lines in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs with an output trace equal to the unmutated run
+   * - 10, 14, 18, 22, 23
+     - 12 of 12 each
+   * - 6 (caught, for comparison)
+     - ``test=park`` differs and fails: ``BENCH FAIL 2320955: link not parked after 2000 cycles (far state 6)``
+
+So no survivor moves any output in any core clock cycle of the bench. The trace module and the runs were not kept in the project, since they reuse the command's own build. This is evidence under the bench's stimulus, not a proof.
 
 CRC start state of lane 2
 -------------------------
 
-The framer computes ``start_state(run_length)`` for each lane, and synthesis unrolls ``crc32_shift`` there into 128 bit steps, each behind a mux on ``step < 32 * dwords``. Mutant 13 sits in step 118, which is used only for a run of 4 dwords. A run that ends at lane 2 has ``run_length = 3 - run_start``, so it is 0 to 3 dwords for every value of the 2-bit ``run_start``. The mux select ``118 < 32 * run_length[2]`` is then low for every input, and the changed term never reaches ``run_fixed[2]``. No packet length or lane alignment can catch it.
+The framer computes ``start_state(run_length)`` for each lane, and synthesis unrolls ``crc32_shift`` there into 128 bit steps, each behind a mux on ``step < 32 * dwords``. Mutant 14 sits in step 118, which is used only for a run of 4 dwords. A run that ends at lane 2 has ``run_length = 3 - run_start``, so it is 0 to 3 dwords for every value of the 2-bit ``run_start``. The mux select ``118 < 32 * run_length[2]`` is then low for every input, and the changed term never reaches ``run_fixed[2]``. No packet length or lane alignment can catch it.
 
 We checked this with the change made by hand in a scratch copy, which is not kept:
 
@@ -49,12 +88,12 @@ Other survivors
 
 - **Replay start term (10).** ``state_next`` becomes ``STATE_REPLAY`` from ``STATE_WAIT`` only through the branch that tests ``nop_applied && rx_nop_ack_valid``, and no other assignment gives that state. The condition ``state == STATE_WAIT && state_next == STATE_REPLAY`` in ``replay_start`` therefore already implies ``nop_applied``, so the stuck input changes nothing.
 - **Receive clock gate test pin (18).** ``rx_clock_enable`` is low only in park, where ``rx_enable`` has been low since the drain, which is 15 cycles long. With the gate held open the checker keeps taking clocks in park, but every valid flag, ``dropping``, the ack count and the delineation state are cleared or held by ``rx_enable``. Only unqualified data registers follow ``phy_rx_data``, and the store and reinit controller read those only under their valid flags. After park ``rx_enable`` rises at least five cycles after the gate opens, which refreshes the data registers before any of them is read.
-- **Framer idle (23).** ``queue_packet`` is read only by ``framer_idle``, which goes into ``tx_idle`` together with ``outstanding == 0``. A packet dword in the realignment queue belongs to a packet that the retry buffer has already numbered, and the far side cannot acknowledge it before its CRC dword leaves the queue. ``outstanding`` is therefore never 0 while the queue holds a packet dword. Only a far side that acknowledges packets not yet sent, which the interface does not allow, could make the disconnect nop start a cycle early.
-- **Idle index SRAM reads (24).** ``write`` and ``address`` are unchanged, so the macro only reads in cycles with no access. The index read data is used only in the cycle after a fetch or release read (``fetch_pending``, ``release_pending``). At that edge the macro still returns the data of that read, so the extra reads only cost power.
+- **Framer idle (22).** ``queue_packet`` is read only by ``framer_idle``, which goes into ``tx_idle`` together with ``outstanding == 0``. A packet dword in the realignment queue belongs to a packet that the retry buffer has already numbered, and the far side cannot acknowledge it before its CRC dword leaves the queue. ``outstanding`` is therefore never 0 while the queue holds a packet dword. Only a far side that acknowledges packets not yet sent, which the interface does not allow, could make the disconnect nop start a cycle early.
+- **Idle index SRAM reads (23).** ``write`` and ``address`` are unchanged, so the macro only reads in cycles with no access. The index read data is used only in the cycle after a fetch or release read (``fetch_pending``, ``release_pending``). At that edge the macro still returns the data of that read, so the extra reads only cost power.
 
 None of these arguments is a proof. The bar of 26 cannot be reached with this draw by a better bench, and the design is not changed to remove a survivor.
 
-On the RTL of commit 47d0617 (park gates) the CI run drew the same five changes as survivors, numbered 10, 14, 18, 22 and 23 there, and again caught 25 of 30.
+The RTL of commit 4b5e9ee, before the park gates of commit 47d0617, drew the same five changes as survivors, numbered 10, 13, 18, 23 and 24 there, and also caught 25 of 30.
 
 Longer time-outs
 ----------------
