@@ -178,7 +178,7 @@ Link states
      - ``phy_tx_valid`` low, ``phy_retrain`` high until ``phy_link_up`` falls
    * - 6
      - stopping
-     - nops with the disconnect bit once every packet is acknowledged
+     - nops with the disconnect bit once every packet is acknowledged, then ``phy_tx_valid`` low for the 15-cycle drain before park
    * - 7
      - parked
      - ``phy_tx_valid`` low, ``phy_park`` and ``hub_stop_ack`` high
@@ -209,9 +209,9 @@ Packets that were outstanding at the far side when it initialized are lost and c
 Park
 ....
 
-- While ``hub_stop_req`` is high the block takes no hub packet. Packets taken before ``hub_tx_*_ready`` fell are still sent.
+- While ``hub_stop_req`` is high the block takes no new hub packet. A packet that is partly transferred on a stream when the request rises is taken to its end (hub transmit streams), and every packet taken is still sent.
 - Once every sent packet is acknowledged the block sends nops with the disconnect bit (state 6).
-- When it has sent a disconnect nop and received a good disconnect nop in the same link-up period, it stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports keep working: the hub can still take commands, read data and release buffers.
+- A disconnect nop counts as sent once the PHY has taken its word. When the block has sent a disconnect nop and received a good disconnect nop in the same link-up period, it drains for 15 cycles with ``phy_tx_valid`` low, still in state 6, then stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports keep working: the hub can still take commands, read data and release buffers.
 - When ``hub_stop_req`` falls, ``hub_stop_ack`` and ``phy_park`` fall and the block retrains the link as after a CRC error.
 
 A block whose far side never sends a disconnect nop stays in state 6.
@@ -386,7 +386,7 @@ Hub transmit streams
 
 Each channel has its own stream. A beat is taken in each cycle in which ``valid`` and ``ready`` are both high. A beat holds dwords from lane 0 up. ``end`` marks the lanes where a packet ends, and lanes after the highest marked lane are empty. A beat with no end bit holds four dwords of one packet. A beat carries at most ``PACKET_ENDS`` end bits. The data and end of a beat are held until it is taken.
 
-``ready`` is low while the core is in reset, while ``hub_core_ready`` is low, while ``hub_stop_req`` is high, and while the retry buffer lacks room. The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and two free retry words (a beat cut at a credit limit takes two), counting beats taken but not yet written. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
+``ready`` is low while the core is in reset, while ``hub_core_ready`` is low, and while the retry buffer lacks room. From the second cycle after ``hub_stop_req`` rises it is low while the request stays high, except on a stream whose last taken beat left a packet open. That stream stays ready in every other cycle, room permitting, until the beat that ends the packet has been taken, because the block sees a beat's end bits only in the cycle after it takes the beat. The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and two free retry words (a beat cut at a credit limit takes two), counting beats taken but not yet written. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
 
 ``ready`` can be high from the first cycle of ``hub_core_ready``. When ``hub_core_ready`` falls, the hub drops the rest of any packet that it had partly transferred on a transmit stream, and the first beat taken after ``hub_core_ready`` rises starts a packet. The streams mark only packet ends, so the block cannot tell the rest of an old packet from a new one.
 
@@ -423,7 +423,7 @@ When requests meet on one buffer:
 PHY transmit
 ............
 
-``phy_tx_valid`` is high in every cycle in which the link is up and the block is in state 1, 2, 3, 4 or 6. It is low in reset, while the link is down, while a retrain is requested (state 5) and in park. The PHY takes the word at ``phy_tx_data`` in cycle t + 1 when ``phy_tx_valid`` is high in cycle t + 1 and ``phy_tx_ready`` was high in cycle t. A word that is not taken stays at the port unchanged. The PHY takes at most one word per cycle, and at line rate 8 words in 11.
+``phy_tx_valid`` is high in every cycle in which the link is up and the block is in state 1, 2, 3, 4 or 6. It is low in reset, while the link is down, while a retrain is requested (state 5), in the drain before park and in park. The PHY takes the word at ``phy_tx_data`` in cycle t + 1 when ``phy_tx_valid`` is high in cycle t + 1 and ``phy_tx_ready`` was high in cycle t. A word that is not taken stays at the port unchanged. The PHY takes at most one word per cycle, and at line rate 8 words in 11.
 
 PHY receive and control
 .......................

@@ -37,6 +37,7 @@ module htll_reinit (
   input  logic        tx_nop_sent,
   input  logic        tx_nop_sent_init,
   input  logic        tx_nop_sent_disconnect,
+  input  logic        tx_port_free,
   output logic        ack_valid,
   output logic [7:0]  ack_count,
   output logic [1:0]  tx_mode,
@@ -100,6 +101,7 @@ module htll_reinit (
   logic       init_sent;
   logic       disconnect_seen;
   logic       disconnect_sent;
+  logic       disconnect_taken;       // the PHY has taken the word of a sent disconnect nop
 
   // RECEIVED NOPS
   // The checker reports only nops checked while rx_enable was high, and it decides which
@@ -124,6 +126,12 @@ module htll_reinit (
 
   assign init_sending       = tx_nop_sent && tx_nop_sent_init;
   assign disconnect_sending = tx_nop_sent && tx_nop_sent_disconnect;
+
+  // The drain for park turns the transmitter off, which would withdraw a word that the PHY has not
+  // taken. It therefore waits for the port to be free after the disconnect nop left the framer.
+  logic disconnect_taken_next;
+
+  assign disconnect_taken_next = disconnect_taken || ((disconnect_sent || disconnect_sending) && tx_port_free);
 
   // INIT FLAG
   // A first init nop sets the flag when it was clear so that one init nop answers it.
@@ -201,7 +209,7 @@ module htll_reinit (
             default: begin
               if (!stop_requested) begin
                 state_next = disconnect_sent ? STATE_RETRAIN : STATE_ACTIVE;
-              end else if (disconnect_seen && disconnect_sent) begin
+              end else if (disconnect_seen && disconnect_taken) begin
                 state_next      = STATE_DRAIN;
                 wait_count_next = SETTLE_CYCLES;
               end
@@ -262,6 +270,7 @@ module htll_reinit (
       init_sent        <= 1'b0;
       disconnect_seen  <= 1'b0;
       disconnect_sent  <= 1'b0;
+      disconnect_taken <= 1'b0;
       phy_retrain      <= 1'b0;
       phy_park         <= 1'b0;
       hub_stop_ack     <= 1'b0;
@@ -287,15 +296,17 @@ module htll_reinit (
 
       // Link-up period flags
       if (entering_down || link_coming_up) begin
-        init_seen       <= 1'b0;
-        init_sent       <= 1'b0;
-        disconnect_seen <= 1'b0;
-        disconnect_sent <= 1'b0;
+        init_seen        <= 1'b0;
+        init_sent        <= 1'b0;
+        disconnect_seen  <= 1'b0;
+        disconnect_sent  <= 1'b0;
+        disconnect_taken <= 1'b0;
       end else begin
-        init_seen       <= init_seen_next;
-        init_sent       <= init_sent_next;
-        disconnect_seen <= disconnect_seen || (nop_good && rx_nop_disconnect);
-        disconnect_sent <= disconnect_sent || disconnect_sending;
+        init_seen        <= init_seen_next;
+        init_sent        <= init_sent_next;
+        disconnect_seen  <= disconnect_seen || (nop_good && rx_nop_disconnect);
+        disconnect_sent  <= disconnect_sent || disconnect_sending;
+        disconnect_taken <= disconnect_taken_next;
       end
       init_flag <= init_flag_next;
 

@@ -79,6 +79,7 @@ module htll_tx_arbiter
   logic [2:0][127:0]     hub_data;
   logic [2:0][3:0]       hub_end;
   logic [2:0]            accept;
+  logic [2:0]            packet_unfinished;
   logic [2:0]            hub_seen;
   logic [2:0]            port_busy;
   logic [2:0][2:0]       entering_starts;
@@ -123,6 +124,7 @@ module htll_tx_arbiter
       .port_busy          (port_busy[channel]),
       .entering_starts    (entering_starts[channel]),
       .entering_words     (entering_words[channel]),
+      .packet_unfinished  (packet_unfinished[channel]),
       .head_valid         (head_valid[channel]),
       .head_data          (head_data[channel]),
       .head_end           (head_end[channel]),
@@ -215,7 +217,7 @@ module htll_tx_arbiter
         offers_ahead = 2'(hub_seen[nearer]);
       else if (grant_rotate == farther)
         offers_ahead = 2'(hub_seen[nearer]) + 2'(hub_seen[farther]);
-      accept[channel] = hub_accept &&
+      accept[channel] = (hub_accept || packet_unfinished[channel]) &&
                         (room_grants == 2'd3 || (hub_seen[channel] && offers_ahead < room_grants));
     end
   end

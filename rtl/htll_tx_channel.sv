@@ -20,6 +20,7 @@ module htll_tx_channel
   output logic         port_busy,         // a beat waits in the port register
   output logic [2:0]   entering_starts,   // packet starts of the beat in the port register
   output logic [1:0]   entering_words,    // retry words it may take
+  output logic         packet_unfinished, // a packet is open and no beat can be taken this cycle
 
   // QUEUE HEAD
   output logic         head_valid,
@@ -133,6 +134,12 @@ module htll_tx_channel
     else if (port_valid)
       open_packet <= port_end == 4'b0000;
   end
+
+  // OPEN PACKET UNDER STOP
+  // The rest of an open packet is taken under a stop request. Whether a beat taken in this cycle
+  // ends its packet is known only in the next, so the stream is offered again only after a cycle
+  // with ready low.
+  assign packet_unfinished = (port_valid ? port_end == 4'b0000 : open_packet) && !hub_ready;
 
   // QUEUE
   entry_t [STORE_DEPTH-1:0] store;

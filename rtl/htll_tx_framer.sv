@@ -41,6 +41,7 @@ module htll_tx_framer
 
   // STATUS
   output logic         tx_nop_sent,
+  output logic         tx_port_free,      // no word waits at the PHY port
   output logic [2:0]   tx_packets,
   output logic [2:0]   tx_replayed,
   output logic         framer_idle
@@ -283,8 +284,9 @@ module htll_tx_framer
       ready_q <= phy_tx_ready;
   end
 
-  assign running     = tx_mode != 2'd0;
-  assign port_free   = !phy_tx_valid || ready_q;
+  assign running      = tx_mode != 2'd0;
+  assign port_free    = !phy_tx_valid || ready_q;
+  assign tx_port_free = port_free;
   assign item_usable = e_valid && !(drop_cont && e_cont);
 
   // An urgent nop goes in at most once every NOP_SPACING words while packets wait, because under

@@ -242,6 +242,7 @@ module marimba_htll #(
   logic             tx_idle;
   logic             replay_busy;
   logic             tx_nop_sent;
+  logic             tx_port_free;
   logic [8:0]       tx_dropped;
   logic [2:0]       tx_packets;
   logic [2:0]       tx_replayed;
@@ -360,6 +361,7 @@ module marimba_htll #(
     .phy_tx_valid  (phy_tx_valid),
     .phy_tx_data   (phy_tx_data),
     .tx_nop_sent   (tx_nop_sent),
+    .tx_port_free  (tx_port_free),
     .tx_packets    (tx_packets),
     .tx_replayed   (tx_replayed),
     .framer_idle   (framer_idle)
@@ -458,6 +460,7 @@ module marimba_htll #(
     .tx_nop_sent       (tx_nop_sent),
     .tx_nop_sent_init  (nop_sent_init),
     .tx_nop_sent_disconnect (nop_sent_disconnect),
+    .tx_port_free      (tx_port_free),
     .ack_valid         (ack_valid),
     .ack_count         (ack_count),
     .tx_mode           (tx_mode),
