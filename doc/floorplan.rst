@@ -6,7 +6,7 @@ The block is a 3:2 rectangle with its long edges north and south. The transmit p
 Outline
 -------
 
-The core is sized in the floorplan step from the synthesized area, macros included, at 48% utilization. With the cell and macro area :math:`A`, the core width is :math:`W = \sqrt{1.5 A / 0.48}` and the height :math:`H = W / 1.5`, with the height rounded to whole rows (0.27 um) and the width to whole sites (0.054 um). The core sits 1.08 um (four rows) inside the die on every side.
+The core was sized from the synthesized area of the frozen RTL, macros included, at 48% utilization, and the flow has held that outline since (``HTLL_CORE_SIZE``), so that a later RTL change does not move the die. With the cell and macro area :math:`A`, the core width is :math:`W = \sqrt{1.5 A / 0.48}` and the height :math:`H = W / 1.5`, with the height rounded to whole rows (0.27 um) and the width to whole sites (0.054 um). The core sits 1.08 um (four rows) inside the die on every side.
 
 .. list-table:: Outline from the current synthesis
    :header-rows: 1

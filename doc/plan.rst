@@ -189,7 +189,9 @@ The die is a 3:2 rectangle with the long edges north and south, sized so that ce
 RTL freeze
 ----------
 
-The RTL is frozen at commit 47d0617, the last change that the reports called for (the park gates of the transmit arbiter and the receive store, for idle power). Coverage of lines and branches is part of ``make ci``. At 48% this RTL gives a core of 221.832 x 147.960 um and a die of 223.992 x 150.120 um (33,626 um2). A later RTL change needs a reason from a report, a review or a failing test, and the run record that gave the reason.
+The RTL is frozen at commit 47d0617, the last change that the reports called for (the park gates of the transmit arbiter and the receive store, for idle power). Coverage of lines and branches is part of ``make ci``. At 48% this RTL gives a core of 221.832 x 147.960 um and a die of 223.992 x 150.120 um (33,626 um2). A later RTL change needs a reason from a report, a review or a failing test, and the run record that gave the reason. From the freeze on the flow keeps this outline (``HTLL_CORE_SIZE`` in flow/config.mk) instead of sizing the core again.
+
+One change has been made since, at commit d56c91e: the back-to-back testbench of two blocks found that park could hang in two ways (runs/pair_bench.rst). The drain for park now waits until the PHY has taken the disconnect nop, and a stream keeps taking a packet that is open when ``hub_stop_req`` rises.
 
 Verification
 ------------

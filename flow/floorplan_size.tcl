@@ -1,5 +1,5 @@
-# CORE FROM SYNTHESIZED AREA
-# Sized before scan insertion: the utilization target applies to the synthesized netlist, macros included.
+# CORE OUTLINE
+# Utilization is reported for the synthesized netlist before scan insertion, macros included.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set synth_area 0.0
@@ -21,11 +21,12 @@ if {$site_width == 0} {
   utl::error FLW 901 "floorplan_size: site $::env(PLACE_SITE) not found"
 }
 
-set core_area [expr {$synth_area / ($::env(HTLL_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area * $::env(HTLL_ASPECT))}]
-set core_height [expr {$core_area / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The core was frozen with the RTL at 48% of its synthesized area, so later RTL changes keep the outline
+lassign $::env(HTLL_CORE_SIZE) core_width core_height
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  utl::error FLW 902 "floorplan_size: core $core_width x $core_height um is not on the site grid"
+}
 
 set margin $::env(HTLL_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
