@@ -53,9 +53,10 @@ finish: platform
 # ECO
 # Mends the hold and slew misses that only the extracted wires show, and reroutes the
 # nets at the router's last markers, then writes the final database and GDS again.
-# A try that the router stops with DRT-1231 adds the stopped pins' nets to a list, and
-# the next try, from the same finished database, routes them again too. Each try may stop
-# on one more pin (the rebuild of commit 0d47ed1 stopped on two), so there are five.
+# The stage routes again the nets whose kept wires would stop the router on a pin
+# (runs/eco_pin_access.rst). Should a try still stop with DRT-1231, it adds the stopped
+# pins' nets to a list, and the next try, from the same finished database, routes them
+# again too. Each try may stop on one more pin, so there are five.
 ECO_TRIES := 1 2 3 4 5
 
 eco: platform

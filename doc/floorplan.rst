@@ -170,7 +170,7 @@ The flow repairs against estimated wires and against the port delays of the tree
 
 Hold comes after the slew repair, because a stronger driver shortens the paths through it. New nets are not extracted within the session, so the hold rounds see them without wire load.
 
-Only the new and resized cells are legalized, with every other cell locked. The changed nets lose their wires and are routed again incrementally, and so do the signal nets of every cell within 2 um of a changed one. A pin of an untouched flop near a new delay cell can lose its only access point, and the router then stops with DRT-1231 after it has taken up every wire. The stage then writes that pin's net to ``6_eco_unroute.txt`` and fails, and ``make eco`` runs it once more with that net routed anew as well (runs/route_gap.rst). The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire. The final report, the final database and the GDS are then written anew.
+Only the new and resized cells are legalized, with every other cell locked. The changed nets lose their wires and are routed again incrementally, and so do the signal nets of every cell within 2 um of a changed one. The router's first pass over a routed block works in tiles of 7 by 7 gcells, and makes a pin a terminal of every tile in which a kept wire has a square end on it. The routing stage leaves some wires split into two square-ended pieces at a tile edge, and where that edge crosses the M2 strap of an ``SDFHx1`` scan-enable pin, the tile beyond the edge holds none of the pin's access points. The router would then stop with DRT-1231 after it has taken up every wire, so the nets of such split wires are routed anew as well. Should the router still stop on a pin, the stage writes that pin's net to ``6_eco_unroute.txt`` and fails, and ``make eco`` runs it once more with that net routed anew as well (runs/route_gap.rst). The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire. The final report, the final database and the GDS are then written anew.
 
 Scan
 ----

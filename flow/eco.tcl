@@ -314,12 +314,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # ROUTING
-# A pin of an untouched cell near a new one can lose its only access point, and the
-# router then stops with DRT-1231 after it has taken up every wire, so a retry in the
-# same session routes the whole block again. On the rebuild of commit 8751455 it stopped
-# on scan-enable pins in the same row and in rows nearby. The signal nets of every cell
-# within 2 um of a changed one are routed again, and so are the nets of pins that
-# stopped an earlier try, which that try lists in 6_eco_unroute.txt.
+# The signal nets of every cell within 2 um of a changed one are routed again, and so
+# are the nets of pins that stopped an earlier try, which that try lists in
+# 6_eco_unroute.txt. The router stops with DRT-1231 only after it has taken up every
+# wire, so a retry in the same session would route the whole block again.
 set reach [expr {int(2.0 * $dbu)}]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -347,6 +345,79 @@ dict for {name other} $near {
     }
   }
 }
+
+# Kept wires split on a pin
+# The router's first pass over a routed block takes tiles of 7 by 7 gcells from the
+# origin, and a kept wire with a square end on a pin makes the pin a terminal of that
+# tile. The routing stage leaves some wires split into two square-ended pieces at a tile
+# edge, and where the edge crosses a pin (the M2 strap of an SDFHx1 scan enable), the
+# tile beyond it holds none of the pin's access points, so the router stops with
+# DRT-1231. Such nets are routed again. A wire that only ends on an access point at a
+# tile edge is kept.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set tile_edges_x [dict create]
+set tile_edges_y [dict create]
+for {set index 7} {$index < [llength $grid_x]} {incr index 7} {
+  dict set tile_edges_x [lindex $grid_x $index] 1
+}
+for {set index 7} {$index < [llength $grid_y]} {incr index 7} {
+  dict set tile_edges_y [lindex $grid_y $index] 1
+}
+set decoder [odb::dbWireDecoder]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $dirty_nets [$net getName]]} continue
+  set ends {}
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension == 0 && ([dict exists $tile_edges_x $x] || [dict exists $tile_edges_y $y])} {
+      lappend ends [list $x $y [$decoder getLayer]]
+    }
+  }
+  if {![llength $ends]} continue
+
+  # Points of the wire at each square end
+  set count [dict create]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } else continue
+    set key [list {*}$point [$decoder getLayer]]
+    if {[lsearch -exact $ends $key] >= 0} {
+      dict incr count $key
+    }
+  }
+
+  foreach end $ends {
+    lassign $end x y layer
+    if {[dict get $count $end] < 2} continue
+    set pin ""
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry shape_layer rect
+        if {$shape_layer eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax] \
+            && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+          set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    if {$pin ne ""} {
+      utl::info FLW 983 [format "eco: %s routed again, its wire is split on %s at (%.3f, %.3f) um" \
+        [$net getName] $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      ::htll_dirty $net
+      incr split_nets
+      break
+    }
+  }
+}
+
 set unroute_file $::env(RESULTS_DIR)/6_eco_unroute.txt
 if {[file exists $unroute_file]} {
   set file [open $unroute_file]
@@ -365,7 +436,7 @@ dict for {name net} $dirty_nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again, with those of [dict size $near] cells near changed ones"
+utl::info FLW 997 "eco: [dict size $dirty_nets] nets routed again, with those of [dict size $near] cells near changed ones and $split_nets split on a pin"
 global_route -end_incremental
 # The first ECO was down to its last 2 markers, the two that abut a macro, after 3
 # iterations and spent 25 minutes on 60 more.

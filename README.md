@@ -91,7 +91,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 ## Open items
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
-- The ECO stage's router stops on DRT-1231 at scan-enable pins of untouched flops near new delay cells, so the stage takes up to five tries, each adding the stopped pins' nets to those it routes again. In `make signoff` of commit faaba57 the first two tries stopped on one such pin each and the third routed clean, unattended; the same pins stopped the rebuild of commit 0d47ed1 (runs/signoff_make.rst, runs/signoff_clean.rst). The two failed tries cost 26 minutes of each rebuild; the cause of the lost access points was not traced further.
+- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild since commit 8751455, and in `make signoff` of commit faaba57 the stage took three tries. The cause was traced to scan-enable wires that the routing stage leaves split at the edge of the router's first-pass tile on the pin (runs/eco_pin_access.rst). The ECO script now routes such nets again, and on a copy of that rebuild's database one try routed clean and gave the same database as the third try. A full `make signoff` with the fix has not finished yet; the retry of up to five tries stays as a fallback.
 - `make signoff` took 5 hours 10 minutes at 14 flow threads (runs/signoff_make.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
