@@ -1,7 +1,7 @@
 ECO pin access stops
 ====================
 
-The ECO stage of every full rebuild since commit 8751455 stopped on DRT-1231 in its first routing try, and in ``make signoff`` of commit faaba57 in its second too (runs/signoff_make.rst). Each stop cost 13 minutes at 14 threads. We traced the two stops of that rebuild on its own routed database, with the routing, finish and ECO stages run again at 4 threads in a scratch copy of its build folder.
+The ECO stage of every full rebuild since commit 8751455 stopped on DRT-1231 in its first routing try, and in ``make signoff`` of commit faaba57 in its second too (runs/signoff_make.rst). Each stop cost 13 minutes at 14 threads. We traced the two stops of that rebuild on its own routed database, with its finish and ECO stages run again at 4 threads in a scratch copy of its build folder.
 
 Cause
 -----
