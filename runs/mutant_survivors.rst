@@ -106,3 +106,8 @@ To see whether the proofs were cut by their time-out, ``signoff run signoff/mari
    note: survivors were not tried for differences that no output uses: the design is too large
 
 The cut is therefore the design's size, not the time allowed, and the setting was not kept.
+
+With the back-to-back testbench
+-------------------------------
+
+``signoff run signoff/marimba_htll.toml --only design,bench,coverage,mutants -j 6`` on the RTL of commit d56c91e with both testbenches (the back-to-back one as an extra bench) took 694 s and drew the same 30 changes. It again caught 25 and left the same five survivors. Mutant 29 (``spare_last[1]`` stuck at 1 in the retry buffer's replay output) is now caught only by the back-to-back run ``pair_errors``. The main testbench's ``park_retrain`` caught it before, and after the far-side model's park drain moved that run by a few cycles it no longer does, so the main testbench alone catches 24 of 30 (80%), which is the figure a release would count. This was not answered with a better main-testbench run in this change.

@@ -82,3 +82,11 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# Two copies of the block linked through a PHY model, so each end's far side is the RTL itself
+[[extra_bench]]
+top = "marimba_htll_pair_tb"
+files = ["tb/htll_tb_pkg.sv", "tb/htll_hub_model.sv", "tb/marimba_htll_pair_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=pair_traffic", "+test=pair_errors", "+test=pair_park", "+test=pair_park +ready=eight_in_eleven", "+test=pair_park_open", "+test=pair_reset"]

@@ -49,7 +49,7 @@ module htll_hub_model
   int release_delay_max = 4;
   bit respond = 0;                    // reads and non-posted writes get responses
   bit nonposted_needs_room = 0;       // take a non-posted command only with room for its response
-  bit stop = 0;
+  bit stop = 0;                       // no new packet, but the rest of one begun is given
   bit release_on_last_read = 1;       // release in the cycle of the last read of a buffer now and then
   int serial;
   bit release_after_reset;            // release a buffer in the first cycle of hub_core_ready
@@ -65,6 +65,8 @@ module htll_hub_model
   logic [3:0]  beat_end [3];
   int          partial_dwords [3];           // dwords taken of a packet not yet ended
   int          partial_drops [3];            // partly transferred packets dropped at a core reset
+  int          stop_cycles;                  // cycles in a row with hub_stop_req high
+  int          stop_beats;                   // beats taken from the second cycle after hub_stop_req rose
 
   // RECEIVE STATE
   typedef struct {
@@ -145,7 +147,7 @@ module htll_hub_model
     beat.items.delete();
     while (!full) begin
       if (current[channel] == null) begin
-        if (source.items.size() == 0)
+        if (source.items.size() == 0 || stop)
           full = 1;
         else if (lanes > 0 && (!pack_beats || ends >= PACKET_ENDS || lanes + source.items[0].dwords.size() > 4))
           full = 1;
@@ -233,8 +235,10 @@ module htll_hub_model
     cycle++;
 
     // TRANSMIT
+    stop_cycles = hub_stop_req ? stop_cycles + 1 : 0;
     for (int c = 0; c < 3; c++)
       if (beat_valid[c] && tx_ready(c)) begin
+        stop_beats += stop_cycles > 2;
         issued_handle = issued(SIDE, c);
         foreach (beat_packets[c].items[i]) begin
           issued_handle.items.push_back(beat_packets[c].items[i]);
@@ -247,7 +251,8 @@ module htll_hub_model
     if (!hub_core_ready && core_ready_previous)
       drop_transmit();
     for (int c = 0; c < 3; c++)
-      if (!beat_valid[c] && !stop && (current[c] != null ? $urandom_range(99) >= beat_gap_pct : $urandom_range(99) >= offer_gap_pct))
+      if (!beat_valid[c] && (!stop || current[c] != null) &&
+          (current[c] != null ? $urandom_range(99) >= beat_gap_pct : $urandom_range(99) >= offer_gap_pct))
         build_beat(c);
 
     // COMMAND LANES

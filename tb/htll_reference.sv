@@ -56,6 +56,7 @@ module htll_reference
 );
 
   // LINK STATES
+  localparam int DRAIN_CYCLES = 15;
   localparam int DOWN     = 0;
   localparam int WAIT     = 1;
   localparam int INIT     = 2;
@@ -119,6 +120,7 @@ module htll_reference
   bit     parked;
   bit     disconnect_sent;
   bit     disconnect_seen;
+  int     drain_left;                   // cycles of the drain before park
   bit     nop_sent;
   logic [7:0] last_ack;
   bit         last_nop_init;
@@ -200,7 +202,7 @@ module htll_reference
   endfunction
 
   function automatic bit transmitting();
-    return link_seen && !parked && !retrain_request;
+    return link_seen && !parked && !retrain_request && drain_left == 0;
   endfunction
 
   function automatic int pending_packets();
@@ -276,6 +278,7 @@ module htll_reference
     retrain_request = 0;
     disconnect_sent = 0;
     disconnect_seen = 0;
+    drain_left = 0;
     parked = 0;
     stop = 0;
     link_seen = 0;
@@ -311,6 +314,7 @@ module htll_reference
     init_seen = 0;
     disconnect_sent = 0;
     disconnect_seen = 0;
+    drain_left = 0;
     parked = 0;
     tx_unit.delete();
     tx_unit_disconnect = 0;
@@ -637,10 +641,12 @@ module htll_reference
       phy_retrain <= 0;
       phy_park <= 0;
     end else begin
-      bit room;
-      room = retry_room() && !stop && !hub_stop_req;
+      // Under stop only a stream with a packet open is ready, in every other cycle as the block is.
       for (int c = 0; c < 3; c++)
-        tx_ready_out[c] = room && hub_queue[c].items.size() < 8;
+        if (stop || hub_stop_req)
+          tx_ready_out[c] = retry_room() && hub_queue[c].items.size() < 8 && assembling[c] != null && !tx_ready_out[c];
+        else
+          tx_ready_out[c] = retry_room() && hub_queue[c].items.size() < 8;
       hub_tx_posted_ready <= tx_ready_out[0];
       hub_tx_nonposted_ready <= tx_ready_out[1];
       hub_tx_response_ready <= tx_ready_out[2];
@@ -768,15 +774,21 @@ module htll_reference
         stop = 1;
       if (!hub_stop_req && stop) begin
         stop = 0;
-        if (parked) begin
+        if (parked || drain_left > 0) begin
           parked = 0;
+          drain_left = 0;
           tx_unit.delete();
           word_present = 0;
           request_retrain();
         end
       end
-      if (stop && disconnect_sent && disconnect_seen && !parked) begin
-        parked = 1;
+
+      // drain before park
+      if (drain_left > 0) begin
+        drain_left = retrain_request ? 0 : drain_left - 1;
+        parked = drain_left == 0 && !retrain_request;
+      end else if (stop && disconnect_sent && disconnect_seen && !parked && !retrain_request) begin
+        drain_left = DRAIN_CYCLES;
         word_present = 0;
       end
 

@@ -4,6 +4,9 @@
   bit     link_history [3];
   bit     stop_previous;
   bit     stop_two_back;
+  bit     stream_open [3];              // the last beat taken on the stream left a packet open
+  bit     stream_ready_previous [3];
+  bit     open_ready_check;             // retry room is certain, so an open stream is ready every other cycle
   bit     retrain_previous;
   bit     tx_valid_previous;
   bit     tx_ready_two_back;
@@ -19,6 +22,10 @@
   always @(posedge clk) begin
     automatic bit link_low_long = !link_history[0] && !link_history[1] && !link_history[2];
     automatic bit link_high_long = link_history[0] && link_history[1] && link_history[2];
+    automatic bit stream_valid [3] = '{near_posted_valid, near_nonposted_valid, near_response_valid};
+    automatic bit stream_ready [3] = '{near_posted_ready, near_nonposted_ready, near_response_ready};
+    automatic logic [3:0] stream_end [3] = '{near_posted_end, near_nonposted_end, near_response_end};
+    automatic bit stopped = stop_previous && stop_two_back;
     edges_since_reset = rst_n ? edges_since_reset + 1 : 0;
 
     if (near_reset_done) begin
@@ -43,8 +50,15 @@
       if (!near_core_ready && near_command_valid != 0)
         fail("hub_rx_command_valid high while hub_core_ready is low");
       // Ports are registered at the edge, so an input reaches an output two cycles later at the earliest.
-      if (stop_previous && stop_two_back && (near_posted_ready || near_nonposted_ready || near_response_ready))
-        fail("hub_tx ready high two cycles after hub_stop_req rose");
+      // Ready under stop lets a stream finish its open packet, and it never follows a ready cycle, because
+      // the block cannot yet know whether the beat taken in that cycle ended the packet.
+      for (int c = 0; c < 3; c++)
+        if (stopped && stream_ready[c] && !stream_open[c])
+          fail($sformatf("hub_tx ready of channel %0d high two cycles after hub_stop_req rose, with no packet open on the stream", c));
+        else if (stopped && stream_ready[c] && stream_ready_previous[c])
+          fail($sformatf("hub_tx ready of channel %0d high in two cycles in a row while hub_stop_req is high", c));
+        else if (open_ready_check && stopped && stream_open[c] && !stream_ready[c] && !stream_ready_previous[c])
+          fail($sformatf("hub_tx ready of channel %0d low in two cycles in a row while hub_stop_req is high, with a packet open and room", c));
 
       if (near_tx_valid && link_low_long)
         fail("phy_tx_valid high three cycles after phy_link_up fell");
@@ -105,6 +119,15 @@
         fail($sformatf("%0d dwords outstanding at the design, more than 512 words", dwords));
     end
 
+    // open packets on the hub streams
+    for (int c = 0; c < 3; c++) begin
+      if (stream_valid[c] && stream_ready[c])
+        stream_open[c] = stream_end[c] == 0;
+      if (!near_core_ready)
+        stream_open[c] = 0;
+      stream_ready_previous[c] = stream_ready[c];
+    end
+
     link_history[2] = link_history[1];
     link_history[1] = link_history[0];
     link_history[0] = link_up;
@@ -119,8 +142,8 @@
   end
 
   // PARK EXCHANGE
-  // Each end raises hub_stop_ack only after it has sent a disconnect nop and received a good one in the
-  // same link-up period, and drops it when the link falls.
+  // Each end raises hub_stop_ack only after the PHY has taken a disconnect nop from it and it has
+  // received a good one in the same link-up period, and drops it when the link falls.
   always @(posedge clk) begin
     automatic bit stop_ack [2] = '{near_stop_ack, far_stop_ack};
     link_low_cycles = link_up ? 0 : link_low_cycles + 1;
@@ -136,6 +159,39 @@
     stop_ack_previous = stop_ack;
     if (!rst_n)
       rx_commands = '{0, 0, 0};
+  end
+
+  // DRAIN BEFORE PARK
+  // Checked at the falling edge, after the PHY model has marked the words of the rising edge, so an
+  // exchange seen at the wires in cycle t is seen here from cycle t + 1 on. The drain starts after the
+  // exchange and phy_tx_valid is high in state 6 until then, which leaves it low for exactly 15 cycles
+  // before hub_stop_ack rises.
+  localparam int DRAIN_CYCLES = 15;
+  longint falling_edges;
+  longint exchange_seen [2] = '{-1, -1};
+  int     valid_low_cycles [2];
+  bit     drain_ack_previous [2];
+
+  always @(negedge clk) begin
+    automatic bit stop_ack [2] = '{near_stop_ack, far_stop_ack};
+    automatic bit tx_valid [2] = '{near_tx_valid, far_tx_valid};
+    falling_edges++;
+    for (int side = 0; side < 2; side++) begin
+      if (!(sent_disconnect[side] && got_disconnect[side]))
+        exchange_seen[side] = -1;
+      else if (exchange_seen[side] < 0)
+        exchange_seen[side] = falling_edges;
+      if (stop_ack[side] && !drain_ack_previous[side] && (side == 1 || near_reset_done)) begin
+        if (exchange_seen[side] >= 0 && falling_edges - exchange_seen[side] < longint'(DRAIN_CYCLES))
+          fail($sformatf("%s end raised hub_stop_ack %0d cycles after its disconnect exchange, expected at least %0d for the drain",
+                         end_name(side), falling_edges - exchange_seen[side] + 1, DRAIN_CYCLES + 1));
+        if (valid_low_cycles[side] != DRAIN_CYCLES)
+          fail($sformatf("%s end raised hub_stop_ack after %0d cycles with phy_tx_valid low, expected a drain of %0d",
+                         end_name(side), valid_low_cycles[side], DRAIN_CYCLES));
+      end
+      valid_low_cycles[side] = tx_valid[side] ? 0 : valid_low_cycles[side] + 1;
+      drain_ack_previous[side] = stop_ack[side];
+    end
   end
 
   // PORT TRACE

@@ -791,6 +791,109 @@
         fail($sformatf("the design used %0d of 32 data credits of channel %0d after resume", 32 - far.free_list[c].items.size(), c));
     hub_far.hold_commands = '{0, 0, 0};
     drain();
+    park_in_hub_packets();
+    park_with_disconnect_held();
+  endtask
+
+  // DISCONNECT NOP HELD AT THE PORT
+  // The far end stops first, so the design has a good disconnect nop before it sends its own. The PHY
+  // then takes the design's words one at a time until a disconnect nop waits at the port, and holds it
+  // there. A design that counted that nop as sent would drain and park without the far end ever
+  // receiving one.
+  task automatic park_with_disconnect_held();
+    int waited = 0;
+    hub_far.stop = 1;
+    while (!got_disconnect[0] && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!got_disconnect[0])
+      fail("no disconnect nop reached the design");
+    hold_ready[0] = 1;
+    hub_near.stop = 1;
+    wait_cycles(20);
+
+    // single ready cycles
+    waited = 0;
+    while (!(near_tx_valid && disconnect_lanes(0, near_tx_data) != 0) && waited < 100) begin
+      @(negedge clk);
+      ready_always = 1;
+      hold_ready[0] = 0;
+      @(negedge clk);
+      ready_always = 0;
+      hold_ready[0] = 1;
+      wait_cycles(4);
+      waited++;
+    end
+    if (!(near_tx_valid && disconnect_lanes(0, near_tx_data) != 0))
+      fail("no disconnect nop of the design waited at the port");
+    wait_cycles(100);
+    if (near_stop_ack || sent_disconnect[0])
+      fail($sformatf("the design parked (%0d) or the PHY took its disconnect nop (%0d) while the PHY held the port",
+                     near_stop_ack, sent_disconnect[0]));
+    hold_ready[0] = 0;
+    wait_parked(2000);
+    wait_cycles(100);
+    hub_near.stop = 0;
+    hub_far.stop = 0;
+    wait_active();
+    drain();
+  endtask
+
+  // STOP WITH HUB PACKETS PARTLY TRANSFERRED
+  // Each hub raises its stop request once 1 to 4 beats of a 64-byte packet are taken, on each channel
+  // in turn and then with the hub stalling between beats. The rest of the packet is taken under stop,
+  // and both ends park only after it has reached the other hub.
+  task automatic stop_in_packet(int side, int channel, int beats);
+    int waited = 0;
+    logic [5:0] code = channel == POSTED ? CODE_POSTED_WRITE : channel == NONPOSTED ? CODE_NONPOSTED_WRITE : CODE_READ_RESPONSE;
+    offer(side, code, 15, 3);
+    while ((side == 0 ? hub_near.partial_dwords[channel] : hub_far.partial_dwords[channel]) != 4 * beats && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if ((side == 0 ? hub_near.partial_dwords[channel] : hub_far.partial_dwords[channel]) != 4 * beats)
+      fail($sformatf("the %s end's hub never had %0d beats of a 64-byte packet of channel %0d transferred", end_name(side), beats,
+                     channel));
+    if (side == 0)
+      hub_near.stop = 1;
+    else
+      hub_far.stop = 1;
+  endtask
+
+  task automatic park_in_hub_packets();
+    int beats_before [2] = '{hub_near.stop_beats, hub_far.stop_beats};
+    open_ready_check = 1;
+    for (int round = 0; round < 8; round++) begin
+      int channel = round % 3;
+      int beats = 1 + round % 4;
+      hub_near.beat_gap_pct = round < 4 ? 0 : 50;
+      hub_far.beat_gap_pct = round < 4 ? 0 : 50;
+      fork
+        stop_in_packet(0, channel, beats);
+        stop_in_packet(1, (channel + 1) % 3, beats);
+      join
+      wait_parked(3000);
+      for (int c = 0; c < 3; c++)
+        if (hub_near.partial_dwords[c] != 0 || hub_near.current[c] != null || hub_far.partial_dwords[c] != 0 ||
+            hub_far.current[c] != null)
+          fail($sformatf("a packet of channel %0d still partly transferred in park", c));
+      wait_cycles(200);
+      if (waiting(0, 1) != 0 || waiting(1, 1) != 0)
+        fail($sformatf("%0d packets of the design and %0d of the far end not at the other hub after 200 cycles of park",
+                       waiting(0, 1), waiting(1, 1)));
+      hub_near.stop = 0;
+      hub_far.stop = 0;
+      wait_active();
+      drain();
+    end
+    open_ready_check = 0;
+    hub_near.beat_gap_pct = 0;
+    hub_far.beat_gap_pct = 0;
+    $display("beats taken under hub_stop_req to finish open packets: %0d by the design, %0d by the far end",
+             hub_near.stop_beats - beats_before[0], hub_far.stop_beats - beats_before[1]);
+    if (hub_near.stop_beats == beats_before[0] || hub_far.stop_beats == beats_before[1])
+      fail("no beat of an open packet was taken under hub_stop_req");
   endtask
 
   // TWO HUBS THAT TAKE REQUESTS ONLY WITH ROOM FOR THE RESPONSE
@@ -1038,7 +1141,8 @@
     end
     check_counter(REG_TX_PACKETS, issued_total[0], "TX_PACKETS");
 
-    // the end that parks first loses its last disconnect nops after it has parked
+    // The end that parks first loses its last disconnect nops after it has parked. The link delay of
+    // 20 cycles keeps them in flight through the 15-cycle drain.
     begin
       int lost_before [2];
       lost_before = parked_corruptions;

@@ -79,21 +79,21 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 |---|---|
 | rtl/ | the RTL, one module per file, top `marimba_htll` |
 | models/ | behavioural models of the SRAM macros whose shipped models have wrong or missing ports, and of the clock-gate cell |
-| tb/ | the self-checking testbench and the far-side reference model |
+| tb/ | the self-checking testbench with the far-side reference model, and the back-to-back testbench of two RTL copies |
 | model/ | Murphi models of the link protocol and the ack and retry pipeline |
 | flow/ | ORFS configuration, constraints by mode, floorplan, pin, grid and scan hooks, pin order |
 | scripts/ | the project's own checks (floorplan, four-state run, scan flush, GDS layers, grid and SLVT shares, clock report, idle power) and the layout picture |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | the plan, interface, units, floorplan, protocol models and design review |
 | runs/ | run table, run records and the layout picture |
-| tests/ | benches of the scan flush and power runs; tests/cases/ holds inputs that show the project's own checks failing |
+| tests/ | benches of the scan flush and power runs; tests/cases/ holds inputs that show the project's own checks and the testbenches failing |
 
 ## Open items
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
 - The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild since commit 8751455, and in `make signoff` of commit faaba57 the stage took three tries. The cause was traced to scan-enable wires that the routing stage leaves split at the edge of the router's first-pass tile on the pin (runs/eco_pin_access.rst). The ECO script now routes such nets again, and on a copy of that rebuild's database one try routed clean and gave the same database as the third try. A full `make signoff` with the fix has not finished yet; the retry of up to five tries stays as a fallback.
 - `make signoff` took 5 hours 10 minutes at 14 flow threads (runs/signoff_make.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
-- Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The control-logic draw passes.
+- Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone now catches 24 of the 30, since one mutant that its `park_retrain` run caught before is caught only by the back-to-back testbench since the park change. The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work, although the specification accepts 1 to 4: two nops in an idle word make two CRC dwords. With a 2-dword nop and one packet end per word, the rest of a word after its end needs a fill that belongs to no packet, which both the framer and the receiver's delineation would have to know. No such rule is designed, so the block is built and tested at 2 only, and 3 and 4 build the same receive logic as 2.
-- Two blocks back to back are tested with the bench's far-side reference model as the second block, not with a second copy of the RTL.
+- The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains, one-cycle link drops or skewed `phy_link_up`, and does not check that an open stream is ready in every other cycle under stop (runs/pair_bench.rst).
