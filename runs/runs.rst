@@ -327,3 +327,23 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers; the kit's DRC deck and LVS pass (signoff)
      - -
      - signoff_make.rst
+   * - ``make signoff FLOW_CORES=11`` on a clean checkout of commit 7e2a0d3 (park fix), synthesis to finish
+     - 91,202 (final, signoff's placement check)
+     - 6 final, GDS
+     - +11.99 (flow's view)
+     - 0.0
+     - met in function (flow's view)
+     - 0
+     - 0 router markers
+     - 17,335 (53%)
+     - signoff_park.rst
+   * - Same run, ECO stage of commit 301215e, first try routed clean, then signoff of every check (SIGNOFF OPEN: drop and mutants pending)
+     - -
+     - 6 final, ECO: try 1 routed 1,929 nets clean
+     - +10.07 (flow's view); +9.9 (signoff, both modes, every corner)
+     - 0.0
+     - +9.39 (flow's view); +9.4 (signoff, both modes, every corner)
+     - 0
+     - 0 router markers; the kit's DRC deck and LVS pass (signoff)
+     - -
+     - signoff_park.rst

@@ -2,34 +2,34 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL is frozen at commit 47d0617 (doc/plan.rst). `make signoff FLOW_CORES=14 SIGNOFF_CORES=8` ran through in one go on a clean checkout of commit faaba57, in 5 hours 10 minutes (runs/signoff_make.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose third try routed clean unattended, then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run ended SIGNOFF OPEN: 27 checks passed, among them lock, rtl, equiv, gatesim, bench, coverage, slack (setup +15.1 ps, hold +7.7 ps in both modes at every corner), routing, drc, lvs, goals and record; `ir` and `mutants` stay open as pending. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL was frozen at commit 47d0617 and changed once since, at commit d56c91e, for two ways in which park could hang that the back-to-back testbench of two RTL copies found (doc/plan.rst, runs/pair_bench.rst). `make signoff FLOW_CORES=11 SIGNOFF_CORES=8` of that RTL ran through in one go on a clean checkout of commit 7e2a0d3, moved to commit 301215e for its ECO stage, in 4 hours 16 minutes (runs/signoff_park.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose first try routed clean, then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run ended SIGNOFF OPEN: 27 checks passed, among them lock, rtl, equiv, gatesim, bench, coverage, slack (setup +9.9 ps, hold +9.4 ps in both modes at every corner), routing, drc, lvs, goals and record; `ir` and `mutants` stay open as pending. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Routed layout of the rebuild of commit 8751455 after the ECO stage (runs/route_gap.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
+*Routed layout of the rebuild of commit 7e2a0d3 after the ECO stage (runs/signoff_park.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
 
 ## Targets and results
 
-The layout figures come from the rebuild of commit 8751455 (runs/route_gap.rst) and from `signoff` on its database (runs/signoff_gap.rst), where that run gave them, and otherwise from the rebuild of commit ec24a59 (runs/route_gated.rst, runs/signoff_gated.rst, runs/checks_gated.rst), whose RTL and synthesis are the same. Function figures come from the CI run of commit e247c70. `make signoff` on a clean checkout of commit faaba57 (runs/signoff_make.rst) measured the same figures again for every project check, for the flow's setup and hold before and after the ECO stage, and for signoff's setup slack (+15.1 ps), hold slack (+7.7 ps) and drop.
+The layout figures come from `make signoff` of commit 7e2a0d3 (runs/signoff_park.rst), the first rebuild of the RTL of commit d56c91e. Function figures come from the sign-off runs of the same RTL. Earlier rebuilds of the RTL of commit 47d0617 are recorded in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit e247c70 |
-| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, CI of commit e247c70 |
-| Coverage | lines and branches at least 90% | lines 98.8%, branches 96.9% | `make test` in CI of commit e247c70 |
-| Core clock, setup | 0.909 ns at SS | met in both modes at every corner before and after the ECO stage; +15.1 ps after it (signoff) | runs/signoff_gap.rst |
-| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +7.7 ps (signoff), on the rebuilds of commits 8751455 and 0d47ed1; before it, shift missed by 5.1 ps at FF on chain 15's scan input | runs/signoff_gap.rst, runs/signoff_clean.rst |
-| Scan shift at 100 MHz | no violation | met after the ECO stage (signoff) | runs/signoff_gap.rst |
-| Port registers about the mean arrival | within the port budgets | north edge 29.1 ps about the clk mean, south 15.5 ps (limit 45.5 ps), routed and extracted, after the ECO stage of commit 8751455 | scripts/clock_report.tcl, runs/checks_gap.rst |
-| Instances | about 50,000 planned, at most 100,000 | 84,176 after synthesis, 95,532 after global route with 6,716 hold buffers (signoff's size check passes) | runs/route_gap.rst, runs/signoff_gap.rst |
-| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2) | runs/route_gap.rst |
-| Utilization | 48% at the start | 48.00% of the synthesized netlist, 53% routed | runs/route_gap.rst |
-| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 17.1 mV VDD, 19.5 mV VSS, routed, after the ECO stage of commit 8751455 (pass); signoff 25.7 mV VDD, 31.5 mV VSS before that ECO stage, with the fakeram Liberty power added to the specification's SRAM figures (open, `signoff/pending`) | runs/checks_gap.rst, runs/signoff_gap.rst |
-| SLVT share | at most 35% of cells | 13.09% of logic cells, routed, after the ECO stage of commit 8751455 | scripts/check_grid.tcl, runs/checks_gap.rst |
-| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94%, routed, commit 8751455 | scripts/check_grid.tcl, runs/checks_gap.rst |
-| No M8 or M9 shape in the GDS | none | none of 29,289,400 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage of commit 8751455 | scripts/check_gds_layers.py, runs/checks_gap.rst |
-| Idle power | at most 15% of full load | 4.9% (1.993 of 40.900 mW at TT), routed and extracted, after the ECO stage of commit 8751455 | scripts/idle_power.sh, runs/checks_gap.rst |
-| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, after the ECO stage of the clean rebuild of commit 0d47ed1 | runs/signoff_clean.rst |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, runs/signoff_park.rst |
+| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, runs/signoff_park.rst |
+| Coverage | lines and branches at least 90% | lines 98.8%, branches 96.9% (the main testbench alone gives the same) | `signoff` coverage with both testbenches, runs/pair_bench.rst |
+| Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +9.9 ps after the ECO stage (signoff) | runs/signoff_park.rst |
+| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +9.4 ps (signoff) | runs/signoff_park.rst |
+| Scan shift at 100 MHz | no violation | met in shift mode at every corner (signoff) | runs/signoff_park.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 21.9 ps about its mean, south 18.2 ps (limit 45.5 ps), routed and extracted, after the ECO stage | scripts/clock_report.tcl, runs/signoff_park.rst |
+| Instances | about 50,000 planned, at most 100,000 | 84,312 after synthesis, 91,202 placed (signoff's size check passes) | runs/signoff_park.rst |
+| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2), frozen with the RTL | runs/signoff_park.rst |
+| Utilization | 48% at the start | 48.00% of the synthesized netlist at the freeze, 48.03% with the park fix | runs/route_gap.rst, runs/signoff_park.rst |
+| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 17.0 mV VDD, 19.3 mV VSS, routed, after the ECO stage (pass); signoff 25.8 mV VDD, 31.5 mV VSS, with the fakeram Liberty power added to the specification's SRAM figures (open, `signoff/pending`) | runs/signoff_park.rst |
+| SLVT share | at most 35% of cells | 11.73% of logic cells, routed, after the ECO stage | scripts/check_grid.tcl, runs/signoff_park.rst |
+| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/signoff_park.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,411,157 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/signoff_park.rst |
+| Idle power | at most 15% of full load | 4.8% (1.977 of 40.800 mW at TT), routed and extracted, after the ECO stage | scripts/idle_power.sh, runs/signoff_park.rst |
+| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, after the ECO stage | runs/signoff_park.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -91,8 +91,8 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 ## Open items
 
 - Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
-- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild since commit 8751455, and in `make signoff` of commit faaba57 the stage took three tries. The cause was traced to scan-enable wires that the routing stage leaves split at the edge of the router's first-pass tile on the pin (runs/eco_pin_access.rst). The ECO script now routes such nets again, and on a copy of that rebuild's database one try routed clean and gave the same database as the third try. A full `make signoff` with the fix has not finished yet; the retry of up to five tries stays as a fallback.
-- `make signoff` took 5 hours 10 minutes at 14 flow threads (runs/signoff_make.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
+- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57. The cause was traced to wires that the routing stage leaves split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst), and the ECO script now routes such nets again. On a copy of the faaba57 database one try then routed clean and gave the database of its third try. In `make signoff` of commit 7e2a0d3 no wire was split on a pin and the first try routed clean, so the check has not yet met a split wire in a full run. The retry of up to five tries stays as a fallback.
+- `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone now catches 24 of the 30, since one mutant that its `park_retrain` run caught before is caught only by the back-to-back testbench since the park change. The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
 - `PACKET_ENDS` = 1 does not work, although the specification accepts 1 to 4: two nops in an idle word make two CRC dwords. With a 2-dword nop and one packet end per word, the rest of a word after its end needs a fill that belongs to no packet, which both the framer and the receiver's delineation would have to know. No such rule is designed, so the block is built and tested at 2 only, and 3 and 4 build the same receive logic as 2.
