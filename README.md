@@ -16,7 +16,7 @@ The layout figures come from `make signoff` of commit 7e2a0d3 (runs/signoff_park
 |---|---|---|---|
 | Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, runs/signoff_park.rst |
 | Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, runs/signoff_park.rst |
-| Coverage | lines and branches at least 90% | lines 98.8%, branches 96.9% (the main testbench alone gives the same) | `signoff` coverage with both testbenches, runs/pair_bench.rst |
+| Coverage | lines and branches at least 90% | lines 98.9%, branches 97.3% with both testbenches; 98.8% and 96.9% with the main testbench alone | `signoff` coverage with both testbenches, runs/pair_bench.rst |
 | Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +9.9 ps after the ECO stage (signoff) | runs/signoff_park.rst |
 | Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +9.4 ps (signoff) | runs/signoff_park.rst |
 | Scan shift at 100 MHz | no violation | met in shift mode at every corner (signoff) | runs/signoff_park.rst |
