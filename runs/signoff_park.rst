@@ -90,4 +90,4 @@ Project checks
 Not checked here
 ----------------
 
-The hand-off views (``make views``) were not written from this database. The back-to-back testbench's gate-level runs were not made, and the clock tree stage's setup report was not read.
+The hand-off views (``make views``) were not written from this database, and the clock tree stage's setup report was not read. ``signoff run signoff/marimba_htll.toml --only gatesim -j 4`` on this database with the configuration of commit 3d58028, which adds the back-to-back testbench as an extra bench, passed 24 of 24 items in 413 s, the same items as without it: the gate-level simulations run the main testbench only, so the back-to-back runs have not been made on a netlist.
