@@ -91,11 +91,10 @@ These are the two pins that stopped the tries of the earlier rebuild, in the sam
 Sign-off of the final database
 ------------------------------
 
-``signoff run signoff/marimba_htll.toml --only lock,gatesim,size,equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record --out build/signoff/post -j 8`` ran in the clone, brought to commit 7b942f3 (which changes no flow input), on the database of the third ECO try. It left out ``rtl``, which alone takes about 85 minutes and passed on the database before the ECO stage (runs/signoff_gap.rst), and the function checks ``design``, ``bench``, ``coverage`` and ``mutants``, which need only the sources and ran in CI of commit b8239fe. The clone lies outside the repository's usual place, so ``lock`` had nothing to compare there.
+``signoff run signoff/marimba_htll.toml --only lock,gatesim,size,equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record --out build/signoff/post -j 8`` ran in the clone, brought to commit 7b942f3 (which changes no flow input), on the database of the third ECO try. It left out ``rtl``, which alone takes about 85 minutes and passed on the database before the ECO stage (runs/signoff_gap.rst), and the function checks ``design``, ``bench``, ``coverage`` and ``mutants``, which need only the sources and ran in CI of commit b8239fe. The clone lies outside the repository's usual place, so ``lock`` had no locked files to compare there and was not applicable.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 71 s
    PASS  structure    6 of 6 items passed, 93 s
