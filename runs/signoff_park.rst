@@ -87,7 +87,35 @@ Project checks
    IR pass VDD worst drop 17.01 mV (2.43% of 0.70 V), limit 21.0 mV, at clkbuf_4_7_0_clk_rx (149.2020, 72.0900)
    IR pass VSS worst drop 19.33 mV (2.76% of 0.70 V), limit 21.0 mV, at FILLER_261_2465 (134.2440, 71.8200)
 
+Hand-off views
+--------------
+
+``make views`` ran on this database in a later session, from a checkout of commit 99c9c63, whose Makefile and flow scripts are those of the run. It took 6 minutes and wrote all eight files, each timing view in an OpenROAD session of its own with only its corner's libraries loaded (the log's lines):
+
+.. code-block:: text
+
+   views: slow corner   worst slack max 11.99   worst slack min 20.72   tns max 0.00
+   views: fast corner   worst slack max 160.57  worst slack min 9.39    tns max 0.00
+
+The two timing models differ as they should: the first entry of ``phy_tx_valid``'s rising clock-to-output table reads 419.6 ps in the slow view and 249.9 ps in the fast one. The views were not loaded into a top-level session.
+
+Clock tree stage
+----------------
+
+The tree stage's report (``4_cts_final.rpt``) gives a worst setup slack of -231 ps, led by ``phy_rx_data[29]`` into ``u_rx_checker.port_data[29]`` at -337 ps. The flow writes that report before our post-tree hook, so it times the port budgets against the clock before the tree. The stage's log shows the rest:
+
+.. code-block:: text
+
+   worst slack max -147.67          after the tree, SDC sourced again
+   worst slack min -42.54
+   cts: after repair
+   worst slack max 1.78
+   worst slack min 13.93
+   tns max 0.00
+
+Setup repair took 38 s and hold repair 159 s. The report's figure is therefore not the state that global routing started from.
+
 Not checked here
 ----------------
 
-The hand-off views (``make views``) were not written from this database, and the clock tree stage's setup report was not read. ``signoff run signoff/marimba_htll.toml --only gatesim -j 4`` on this database with the configuration of commit 3d58028, which adds the back-to-back testbench as an extra bench, passed 24 of 24 items in 413 s, the same items as without it: the gate-level simulations run the main testbench only, so the back-to-back runs have not been made on a netlist.
+``signoff run signoff/marimba_htll.toml --only gatesim -j 4`` on this database with the configuration of commit 3d58028, which adds the back-to-back testbench as an extra bench, passed 24 of 24 items in 413 s, the same items as without it: the gate-level simulations run the main testbench only, so the back-to-back runs have not been made on a netlist.
