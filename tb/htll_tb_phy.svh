@@ -7,6 +7,9 @@
   int           down_delay;                    // cycles of a retrain request before the link goes down
   int           retrain_cycles;
   bit           hold_ready [2];                // ready low in every cycle
+  int           burst_max [2];                 // ready also low in bursts of 2 to this many cycles, 0 for none
+  int           burst_left [2];                // cycles left in the current burst or gap
+  bit           burst_low [2];
   bit           force_down;
   int           quiet_cycles;
   bit           ready_previous [2];
@@ -478,11 +481,23 @@
       far_rx_data <= flight_data[0][far_slot];
     end
 
+    // ready bursts, each after a gap of 6 to 14 cycles
+    for (int d = 0; d < 2; d++)
+      if (burst_max[d] == 0) begin
+        burst_low[d] = 0;
+        burst_left[d] = 0;
+      end else if (burst_left[d] > 0) begin
+        burst_left[d]--;
+      end else begin
+        burst_low[d] = !burst_low[d];
+        burst_left[d] = burst_low[d] ? $urandom_range(burst_max[d], 2) - 1 : $urandom_range(14, 6) - 1;
+      end
+
     // ready for the next cycle
     ready_previous[0] = near_tx_ready;
     ready_previous[1] = far_tx_ready;
-    near_tx_ready <= ready_pattern(0, cycle + 1) && !hold_ready[0];
-    far_tx_ready <= ready_pattern(1, cycle + 1) && !hold_ready[1];
+    near_tx_ready <= ready_pattern(0, cycle + 1) && !hold_ready[0] && !burst_low[0];
+    far_tx_ready <= ready_pattern(1, cycle + 1) && !hold_ready[1] && !burst_low[1];
 
     // link up rule
     retrain = (near_retrain && near_reset_done) || far_retrain;

@@ -362,11 +362,53 @@
     far.rotation_check = 0;
     drain();
     retrains_in_hub_packets();
+    replay_short_packets();
     if (far.crc_errors != corruptions[0])
       fail($sformatf("far end saw %0d bad packets for %0d corrupted words", far.crc_errors, corruptions[0]));
     check_counter(REG_CRC_ERRORS, corruptions[1], "CRC_ERRORS");
     check_counter(REG_RETRAINS, link_falls, "RETRAINS");
     check_counter(REG_TX_PACKETS, issued_total[0], "TX_PACKETS");
+  endtask
+
+  // SHORT PACKETS REPLAYED WITH READY LOW IN BURSTS
+  // The PHY holds ready low for up to eight cycles at a time during each replay, so the framer stops
+  // taking beats and the retry buffer parks pieces of one or two dwords behind its held replay beat.
+  // Such pieces are packets of one or two dwords and the tails of 5-, 6-, 9- and 10-dword packets.
+  // The far end ignores the packets until the error, so every one of them is replayed.
+  localparam int SHORT_LENGTHS [6] = '{1, 2, 5, 6, 9, 10};
+
+  task automatic replay_short_packets();
+    logic [31:0] replayed_before, replayed_after;
+    int          offered = 0;
+    ring_read(REG_REPLAYED, replayed_before);
+    for (int round = 0; round < 4; round++) begin
+      int waited = 0;
+      hub_near.pack_beats = round % 2;
+      far.ignore_packets = 1;
+      while (offered < 40 * (round + 1)) begin
+        int channel, length;
+        channel = $urandom_range(2);
+        length = SHORT_LENGTHS[$urandom_range(5)];
+        if (channel != POSTED || length != 2) begin
+          offer_length(0, channel, length);
+          offered++;
+        end
+      end
+      while (hub_near.offered() > 0 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(100);
+      far.ignore_packets = 0;
+      burst_max[0] = 8;
+      inject(0, CORRUPT_ANY);
+      burst_max[0] = 0;
+      drain();
+    end
+    ring_read(REG_REPLAYED, replayed_after);
+    if (replayed_after[15:0] - replayed_before[15:0] != 16'(offered))
+      fail($sformatf("%0d packets replayed with ready low in bursts, expected %0d", replayed_after[15:0] - replayed_before[15:0],
+                     offered));
   endtask
 
   // SEQUENCE WRAP WITH EVERY CODE AND RANDOM READY
