@@ -111,3 +111,23 @@ With the back-to-back testbench
 -------------------------------
 
 ``signoff run signoff/marimba_htll.toml --only design,bench,coverage,mutants -j 6`` on the RTL of commit d56c91e with both testbenches (the back-to-back one as an extra bench) took 694 s and drew the same 30 changes. It again caught 25 and left the same five survivors. Mutant 29 (``spare_last[1]`` stuck at 1 in the retry buffer's replay output) is now caught only by the back-to-back run ``pair_errors``. The main testbench's ``park_retrain`` caught it before, and after the far-side model's park drain moved that run by a few cycles it no longer does, so the main testbench alone catches 24 of 30 (80%), which is the figure a release would count. This was not answered with a better main-testbench run in this change.
+
+Short pieces replayed behind a held output
+------------------------------------------
+
+Mutant 29 changes only a piece that the retry buffer parks in its spare register, which happens when a new piece is emitted while the replay beat is held. Its effect shows only for pieces of one or two dwords. The 8-in-11 ready pattern leaves the framer enough slack, so a replay rarely holds its beat there. The ``crc_errors`` run therefore ends with a replay of short packets in which the PHY model holds ready low for 2 to 8 cycles after every 6 to 14 cycles. The far end ignores 40 packets of 1, 2, 5, 6, 9 or 10 dwords before their CRC, a word toward it is corrupted, and every one of the packets is replayed, in four rounds with and without packed hub beats. ``REPLAYED`` must grow by the 160 packets offered. The run grows from 8540 to 12419 cycles, and the other eleven runs are unchanged.
+
+With mutant 29 on, the run fails in the first round:
+
+.. code-block:: text
+
+   BENCH FAIL 7997535: near end sent unknown code 110001 at lane 2 of 0830337bb6f82c317ff4ccf9c002a942
+
+``signoff run signoff/marimba_htll.toml --only design,bench,coverage,mutants -j 4`` on the bench of commit 93bbcb8 passed design, bench and coverage, and drew the same 30 changes. It caught 25, left the same five survivors, and named ``crc_errors`` as the run that catches mutant 29. Every catching run is now a main-testbench run, so the main testbench alone catches 25 of 30 (83.3%). The control draw caught 20 of 20. The six back-to-back runs passed on the unmutated design.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 632 s
+   PASS  coverage     3 of 3 items passed, 678 s
+   OPEN  mutants      1 of 2 items passed, 1003 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
