@@ -118,4 +118,4 @@ Setup repair took 38 s and hold repair 159 s. The report's figure is therefore n
 Not checked here
 ----------------
 
-``signoff run signoff/marimba_htll.toml --only gatesim -j 4`` on this database with the configuration of commit 3d58028, which adds the back-to-back testbench as an extra bench, passed 24 of 24 items in 413 s, the same items as without it: the gate-level simulations run the main testbench only, so the back-to-back runs have not been made on a netlist.
+``signoff run signoff/marimba_htll.toml --only gatesim -j 4`` on this database with the configuration of commit 3d58028, which adds the back-to-back testbench as an extra bench, passed 24 of 24 items in 413 s, the same items as without it: the gate-level simulations run the main testbench only, so the back-to-back runs have not been made on a netlist. After the main testbench's ``crc_errors`` run gained its replay of short packets with ready held low in bursts (commit 93bbcb8), ``signoff run signoff/marimba_htll.toml --only gatesim -j 4`` on this database with the configuration of commit 0528e49 passed 24 of 24 items again, in 538 s.
