@@ -131,3 +131,17 @@ With mutant 29 on, the run fails in the first round:
    PASS  coverage     3 of 3 items passed, 678 s
    OPEN  mutants      1 of 2 items passed, 1003 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Retry with signoff 1.6d
+-----------------------
+
+``signoff run signoff/marimba_htll.toml --only mutants -j 6`` ran again on commit b7986c0 with signoff 1.6d. It took 657 s, drew the same 30 changes and gave the same verdict, with the size note unchanged:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 657 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+         note: survivors were not tried for differences that no output uses: the design is too large
+         note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+The pending row stays as it was.
