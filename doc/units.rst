@@ -395,6 +395,8 @@ Reinit controller
 
 ``htll_reinit`` holds the link state and the init flag, registers ``phy_link_up`` and ``hub_stop_req``, drives ``phy_retrain``, ``phy_park``, ``hub_stop_ack`` and ``hub_core_ready``, passes the received nop fields on to the transmit path and drives the clock-gate enables. Its signals to the checker, the store, the transmit path and the nop builder are listed with those units.
 
+The credit cut is made in the first cycle of state 0. The checker's last nop report of the old link-up period arrives one cycle after ``rx_enable`` falls, in state 0, and its freed counts are not added. Because the cut needs no wait, the receiver is on again from the cycle after ``phy_link_up`` rises, even after a drop of one cycle, and no nop of the new period is missed. One cycle of ``rx_enable`` low clears every stage of the checker, and ``rx_flush`` follows it by a cycle.
+
 .. list-table:: Reinit controller to the registers and the clock gates
    :header-rows: 1
 

@@ -83,10 +83,6 @@ module htll_reinit (
   // nop report) with margin, for the drain before the clocks stop.
   localparam logic [3:0] SETTLE_CYCLES = 4'd15;
 
-  // The checker reports its last nop one cycle after rx_enable falls and the credit add
-  // follows a cycle later, so the cut waits that long. It must stay short, because the
-  // link can come up again soon after a core reset and the receiver must then be on.
-  localparam logic [3:0] FLUSH_CYCLES = 4'd4;
 
   state_t     state;
   state_t     state_next;
@@ -159,9 +155,13 @@ module htll_reinit (
   end
 
   // CREDIT CUT
+  // The cut is made in the first cycle of link down, and the checker's last report of the
+  // old period, one cycle after rx_enable falls, adds no credit. The receiver is then on
+  // again from the cycle after link up, however short the drop was, so the far side's
+  // first nops of the new period are never missed.
   logic cut_now;
 
-  assign cut_now = state == STATE_DOWN && !credits_cleared && wait_count == 4'd0;
+  assign cut_now = state == STATE_DOWN && !credits_cleared;
 
   // STATE MACHINE
   always_comb begin
@@ -237,10 +237,6 @@ module htll_reinit (
 
       default: state_next = STATE_RETRAIN;
     endcase
-
-    // The flush before the credit cut starts as the link goes down
-    if (state_next == STATE_DOWN && state != STATE_DOWN)
-      wait_count_next = FLUSH_CYCLES;
 
     // Nothing moves until the registered inputs are valid
     if (!hub_core_ready) begin
@@ -324,7 +320,7 @@ module htll_reinit (
       // Received nop fields
       ack_valid        <= nop_applied && rx_nop_ack_valid;
       ack_count        <= rx_nop_ack;
-      credit_add_valid <= nop_applied || nop_first_init;
+      credit_add_valid <= (nop_applied || nop_first_init) && state != STATE_DOWN;
       credit_add       <= rx_nop_freed;
       credit_clear     <= nop_first_init || cut_now;
       tx_clear         <= nop_first_init;

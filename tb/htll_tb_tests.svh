@@ -1043,8 +1043,18 @@
     offer(0, CODE_FLUSH, 0, 100);
     offer(0, CODE_TARGET_DONE, 0, 70);
     wait_cycles(1500);
-    $display("after a one-cycle link drop the design used %0d posted data, %0d non-posted command and %0d response command credits",
-             32 - far.free_list[POSTED].items.size(), far.command_used[NONPOSTED], far.command_used[RESPONSE]);
+    // Every credit of the three classes must come back, so the design fills them all
+    begin
+      int used [3];
+      used[0] = 32 - far.free_list[POSTED].items.size();
+      used[1] = far.command_used[NONPOSTED];
+      used[2] = far.command_used[RESPONSE];
+      $display("after a one-cycle link drop the design used %0d posted data, %0d non-posted command and %0d response command credits",
+               used[0], used[1], used[2]);
+      if (used[0] != class_size(1) || used[1] != class_size(2) || used[2] != class_size(4))
+        fail($sformatf("credits lost across the one-cycle link drop: %0d, %0d and %0d used, expected %0d, %0d and %0d",
+                       used[0], used[1], used[2], class_size(1), class_size(2), class_size(4)));
+    end
     hub_far.hold_commands = '{0, 0, 0};
     drain();
 
