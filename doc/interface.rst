@@ -3,7 +3,7 @@ Interface
 
 ``marimba_htll`` connects the hub's 128-bit packet streams to the PHY of one x16 HyperTransport 3 link in retry mode. The hub side and the PHY side both run on ``clk``. The register ring runs on ``ring_clk``. This page gives what is seen at the ports and registers, with every number a testbench needs. The protocol follows HyperTransport 3 retry mode as far as this block needs it. The background for acknowledge, retry and credit schemes is "RapidIO: An Embedded System Component Network Architecture", sections "Flow Control" and "Error Recovery".
 
-The one parameter is ``PACKET_ENDS`` (1 to 4, 2 as built), the number of packet ends that one 128-bit word may carry at each port.
+The one parameter is ``PACKET_ENDS`` (1 to 4, 2 as built), the number of packet ends that one 128-bit word may carry at each port. A packet is at least two dwords on the link, so a word never holds more than two ends, and 3 and 4 behave as 2. At 1 the link also carries fill and lengthened nops (section "Link words at one packet end"). Both ends of a link must be built with the same setting.
 
 Conventions
 -----------
@@ -104,13 +104,183 @@ A nop is one dword and its CRC. It is not sequenced and is never replayed.
      - freed response command slots
    * - 27:26
      - freed response data buffers
-   * - 31:28
+   * - 29:28
+     - extra dwords of a lengthened nop, 0 to 2 (zero unless ``PACKET_ENDS`` is 1)
+   * - 31:30
      - zero
 
 Link words
 ..........
 
 On the link each word is filled from lane 0 up with packets and their CRC dwords, back to back and across word boundaries, with channels mixed. Every dword belongs to a packet, so the transmitter fills every slot that has no sequenced packet with nops. A word carries at most ``PACKET_ENDS`` CRC dwords. After the link comes up the first valid word in each direction starts a packet at lane 0.
+
+Link words at one packet end
+............................
+
+With ``PACKET_ENDS`` = 1 a word carries at most one CRC dword, whether of a packet or of a nop. Two kinds of dword make that possible: fill, which belongs to no packet, and the extra dwords of a lengthened nop. Neither exists at 2 or more, where the fill value is an unknown code and bits 29:28 of a nop are zero and not looked at.
+
+A fill dword is exactly ``5A5A5A5F``. It has no CRC and no sequence number, is not counted, and is never stored or replayed. Its bits 5:0 (``011111``) are not a command code and differ from every code in the table in at least three bits, so an error of one or two bits in a command dword never turns it into fill. Fill is recognized only where a packet would start. Inside a packet the same value is ordinary data.
+
+Fill stands directly after a packet end in the same word and fills every lane from there to lane 3. The receiver takes each of the following as a bad packet, in order after the packet that ended before it. It drops it and everything after it, counts it in ``CRC_ERRORS`` and requests a retrain, as for a CRC mismatch:
+
+- a second CRC dword in one word,
+- fill at lane 0 of a word, which is then an unknown code,
+- fill followed by any other value in a later lane of the same word,
+- a nop whose bits 29:28 are 3.
+
+A nop may have one or two extra dwords between its nop dword and its CRC. Bits 29:28 of the nop dword give their number, and the CRC covers all of them. A lengthened nop carries freed counts of 4 bits per class (0 to 15): bits 1:0 of each count stand in the nop dword and bits 3:2 in the first extra dword. Init, disconnect and ack count are read from the nop dword as usual.
+
+.. list-table:: Extra dwords of a lengthened nop
+   :header-rows: 1
+
+   * - Dword
+     - Bits
+     - Content
+   * - first extra
+     - 11:0
+     - bits 3:2 of the six freed counts, class k in bits 2k+1:2k, in the order of the nop dword
+   * - first extra
+     - 31:12
+     - zero
+   * - second extra
+     - 31:0
+     - zero
+
+The receiver reads only bits 11:0 of the first extra dword. The zero bits and the second extra dword are covered by the CRC but not checked.
+
+The block places units as follows at 1. Every rule keeps one end per word, and a unit that starts at lane k > 0 always follows an end at lane k - 1.
+
+- A packet of five or more dwords with its CRC (16 bytes and more) cannot end in the word it starts in, so it follows the unit before it directly. A 4-dword unit never ends in a word where another unit ends either.
+- A nop that the block places ahead of waiting packet dwords has the shortest length that keeps its end out of a word that already holds one: 2 dwords when it starts at lane 0 or lane 3, 4 at lane 1 and 3 at lane 2. The last two end at lane 0 of the next word.
+- A nop that completes a word for which no packet dword is ready has 4 dwords wherever it starts.
+- A packet of 2 or 3 dwords with its CRC that would end in the word where the unit before it ends is preceded by fill from the lane after that end to lane 3, and starts at lane 0 of the next word. The block sends fill nowhere else.
+
+So every nop that the block sends at 1 has 4 dwords or the shortest length for its lane. The receiver accepts any nop of 2 to 4 dwords, and fill wherever it is allowed above.
+
+The retry buffer keeps packets as the hub gave them, without CRC, fill or nops. A replay frames the packets again by the same rules, so fill and nops may fall in other places than when the packets were first sent.
+
+Line rate at one packet end
+...........................
+
+The framer takes at most one hub beat for each word that the PHY takes, and at 1 a beat holds at most one packet end with nothing after it. A packet of d dwords therefore arrives as ceil(d / 4) beats carrying d + 1 dwords with its CRC. Where that is less than four dwords a beat, the words the packets leave short are completed by 4-dword nops. Where it is more, the link is the limit and packets wait. The table gives the steady state with packets of one size offered in both directions and no nop sent for news. The figures are per word taken, so they hold for the PHY taking 8 words in 11.
+
+.. list-table:: Steady state at one packet end per word
+   :header-rows: 1
+
+   * - Packet (bytes)
+     - Dwords with CRC
+     - Beats
+     - Dwords a beat
+     - Period (words)
+     - Packets in the period
+     - 4-dword nops in the period
+   * - 16
+     - 5
+     - 1
+     - 5.00
+     - 5
+     - 4
+     - 0 (link bound)
+   * - 20
+     - 6
+     - 2
+     - 3.00
+     - 4
+     - 2
+     - 1
+   * - 24
+     - 7
+     - 2
+     - 3.50
+     - 8
+     - 4
+     - 1
+   * - 28
+     - 8
+     - 2
+     - 4.00
+     - 2
+     - 1
+     - 0
+   * - 32
+     - 9
+     - 2
+     - 4.50
+     - 9
+     - 4
+     - 0 (link bound)
+   * - 36
+     - 10
+     - 3
+     - 3.33
+     - 6
+     - 2
+     - 1
+   * - 40
+     - 11
+     - 3
+     - 3.67
+     - 12
+     - 4
+     - 1
+   * - 44
+     - 12
+     - 3
+     - 4.00
+     - 3
+     - 1
+     - 0
+   * - 48
+     - 13
+     - 3
+     - 4.33
+     - 13
+     - 4
+     - 0 (link bound)
+   * - 52
+     - 14
+     - 4
+     - 3.50
+     - 8
+     - 2
+     - 1
+   * - 56
+     - 15
+     - 4
+     - 3.75
+     - 16
+     - 4
+     - 1
+   * - 60
+     - 16
+     - 4
+     - 4.00
+     - 4
+     - 1
+     - 0
+   * - 64
+     - 17
+     - 4
+     - 4.25
+     - 17
+     - 4
+     - 0 (link bound)
+
+With 20-byte packets, for example, the four words of a period read as below (P packet dword, E packet CRC, N nop dword, n nop CRC). Each word holds one end and no fill.
+
+::
+
+    PPPP PENN NnPP PPPE
+
+No size from 16 to 64 bytes needs fill, because every packet has five dwords or more with its CRC and every nop has the length given above. Nops sent for news come in addition, at most one every three words while packets wait, and take the shortest length for their lane. At the link-bound sizes they replace packet dwords. With 16-byte packets the packets leave one word in five without an end, and once a nop goes in every third word the pattern settles to the one below, where each nop ends in such a word.
+
+::
+
+    NnPP PPEP PPPE
+
+Packets whose ends all fall in one lane (28, 44 and 60 bytes) take a 4-dword nop when the end before it is at lane 0, and a 2-dword nop at lane 3, with no fill in either case.
+
+Every word is then made of packet dwords and nop dwords only, so ``line_rate_pct`` stays at least 99 as long as the nops carry news. A nop sent for news carries it by definition. A completing nop comes at most once every four words (20 bytes) and follows at least two packets of the far end since the last one, each of which gives a new ack count, a freed command slot and a freed data buffer. When the packet taken in a word leaves it short, the block puts the nop with news after that packet as the word's completing nop, not ahead of it, so one nop serves both. These figures are derived by hand and have not been measured. Packets of 68 and 72 bytes behave as 52 and 56.
 
 Sequencing and acknowledgement
 ..............................
@@ -145,7 +315,7 @@ The receiver has six buffer classes. Each has a fixed size.
    * - response data buffers
      - 32
 
-A sequenced packet needs one command credit of its channel, and one data credit of its channel if it carries data. A replayed packet takes credit as a new one. The transmitter's credits are cleared when the link goes down, after the receiver has flushed. They grow by the freed counts of every good nop received after the link comes up. The far side's nops after link up advertise every slot and buffer that is not allocated, at most three per class per nop, and then each slot or buffer that is freed. So at every instant the transmitter's credits of a class plus the far side's allocated entries of that class never exceed the class size.
+A sequenced packet needs one command credit of its channel, and one data credit of its channel if it carries data. A replayed packet takes credit as a new one. The transmitter's credits are cleared when the link goes down, after the receiver has flushed. They grow by the freed counts of every good nop received after the link comes up. The far side's nops after link up advertise every slot and buffer that is not allocated, at most three per class per nop (15 in a lengthened nop at ``PACKET_ENDS`` = 1), and then each slot or buffer that is freed. So at every instant the transmitter's credits of a class plus the far side's allocated entries of that class never exceed the class size.
 
 A command slot is allocated when the packet's first command dword is accepted and freed when the hub takes the command. A data buffer is allocated when the packet's command is accepted and freed when the hub releases it.
 
@@ -223,6 +393,7 @@ Latency and rate
 
 - Ack latency: a packet whose CRC dword arrives at ``phy_rx_data`` in cycle t has its count in a nop whose first word is at ``phy_tx_data`` with ``phy_tx_valid`` high no later than cycle t + 11, when the transmitter is not in the middle of another packet and the PHY takes 8 words in 11 in any phase.
 - Line rate: with 8-byte packets (a 4-byte command and its CRC) offered in both directions and the PHY taking 8 words in 11, at least 99% of the words taken by the PHY carry 16 bytes of sequenced packets or of nops that return a new ack count or freed buffers. A nop that carries nothing new counts as empty. The workload run of the testbench prints this figure as ``FIGURE line_rate_pct``.
+- Line rate at ``PACKET_ENDS`` = 1: the same figure, with packets of one size from 16 to 64 bytes offered in both directions, is at least 99% at every size in 4-byte steps. Fill counts as empty.
 
 Ports
 -----
@@ -492,7 +663,7 @@ All registers are 32 bits in the core clock domain. A write to a read-only regis
    * - ``0x00C``
      - ``CRC_ERRORS``
      - counter
-     - bad packets received (CRC or code)
+     - bad packets received (CRC or code, and at ``PACKET_ENDS`` = 1 the cases of section "Link words at one packet end")
    * - ``0x010``
      - ``RETRAINS``
      - counter
