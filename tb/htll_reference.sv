@@ -149,6 +149,7 @@ module htll_reference
   // RECEIVE
   logic [31:0] rx_unit [$];
   int          rx_need;
+  int          rx_fill_lane;             // lane where fill began in the last word, 0 for none
   logic [7:0]  ack;
 
   // RECEIVE STORE
@@ -265,6 +266,7 @@ module htll_reference
     tx_unit.delete();
     rx_unit.delete();
     rx_need = 0;
+    rx_fill_lane = 0;
     word_present = 0;
     word_disconnect = 0;
     tx_unit_disconnect = 0;
@@ -327,6 +329,7 @@ module htll_reference
     dropping = 0;
     rx_unit.delete();
     rx_need = 0;
+    rx_fill_lane = 0;
     for (int i = 0; i < 6; i++)
       unadvertised[i] = free_entries(i);
     first_word_taken_cycle = -1;
@@ -372,10 +375,21 @@ module htll_reference
     commands.items.push_back(entry);
   endtask
 
-  task automatic good_nop(logic [31:0] dword);
+  // A lengthened nop carries bits 3:2 of each count in its first extra dword
+  function automatic int nop_freed(logic [31:0] dword, logic [31:0] extra, int class_index);
+    if (PACKET_ENDS == 1 && dword[29:28] != 0)
+      return int'({extra[2 * class_index +: 2], dword[16 + 2 * class_index +: 2]});
+    return int'(dword[16 + 2 * class_index +: 2]);
+  endfunction
+
+  task automatic good_nop(logic [31:0] dword, logic [31:0] extra = 0);
     logic [7:0] distance;
-    if (check_peer && dword[31:28] != 0)
+    if (PACKET_ENDS == 1) begin
+      if (check_peer && dword[31:30] != 0)
+        violation($sformatf("nop %h has bits 31:30 set", dword));
+    end else if (check_peer && dword[31:28] != 0) begin
       violation($sformatf("nop %h has bits 31:28 set", dword));
+    end
     if (dword[6] && !init_seen) begin
       init_seen = 1;
       init_dropped += retry.size();
@@ -385,7 +399,7 @@ module htll_reference
       ack = 0;
       reported_ack = 0;
       for (int i = 0; i < 6; i++)
-        credit[i] = dword[16 + 2 * i +: 2];
+        credit[i] = nop_freed(dword, extra, i);
       if (!init_flag) begin
         init_flag = 1;
         init_sent = 0;
@@ -394,7 +408,7 @@ module htll_reference
       end
     end else if (dword[6]) begin
       for (int i = 0; i < 6; i++)
-        credit[i] += dword[16 + 2 * i +: 2];
+        credit[i] += nop_freed(dword, extra, i);
     end else if (!(init_flag && !init_seen)) begin
       distance = dword[15:8] - oldest_seq();
       if (distance > retry.size()) begin
@@ -412,7 +426,7 @@ module htll_reference
         end
         sent = sent > distance ? sent - distance : 0;
         for (int i = 0; i < 6; i++)
-          credit[i] += dword[16 + 2 * i +: 2];
+          credit[i] += nop_freed(dword, extra, i);
       end
     end
     if (dword[7])
@@ -423,7 +437,15 @@ module htll_reference
   task automatic good_packet();
     packet item;
     if (rx_unit[0][5:0] == CODE_NOP) begin
-      good_nop(rx_unit[0]);
+      if (rx_unit.size() > 2) begin
+        if (check_peer && rx_unit[1][31:12] != 0)
+          violation($sformatf("first extra dword %h of a nop has bits 31:12 set", rx_unit[1]));
+        if (check_peer && rx_unit.size() > 3 && rx_unit[2] != 0)
+          violation($sformatf("second extra dword %h of a nop is not zero", rx_unit[2]));
+        good_nop(rx_unit[0], rx_unit[1]);
+      end else begin
+        good_nop(rx_unit[0]);
+      end
       return;
     end
     if (check_peer && cycle < first_word_taken_cycle + 2 * link_latency + 1)
@@ -452,6 +474,30 @@ module htll_reference
     store_packet(item);
   endtask
 
+  // Shortest nop at one packet end per word that ends in the next word from this lane
+  function automatic int nop_length_for(int lane);
+    return lane == 1 ? 4 : lane == 2 ? 3 : 2;
+  endfunction
+
+  // At one packet end per word fill must run from directly after an end to lane 3
+  function automatic bit fill_to_end(logic [127:0] word, int lane);
+    for (int rest = lane; rest < 4; rest++)
+      if (word[32 * rest +: 32] != FILL_DWORD)
+        return 0;
+    return 1;
+  endfunction
+
+  // The sender rules: fill only ahead of a packet that would otherwise end beside the end before it,
+  // and nops of 4 dwords or of the shortest length for their lane.
+  function automatic void check_sender_unit(int lane, logic [31:0] dword, int length);
+    if (!check_peer || PACKET_ENDS != 1)
+      return;
+    if (lane == 0 && rx_fill_lane > 0 && (dword[5:0] == CODE_NOP || rx_fill_lane + length > 4))
+      violation($sformatf("fill from lane %0d ahead of %h, which needed none", rx_fill_lane, dword));
+    if (dword[5:0] == CODE_NOP && length != 4 && length != nop_length_for(lane))
+      violation($sformatf("nop %h of %0d dwords at lane %0d", dword, length, lane));
+  endfunction
+
   task automatic receive_word(logic [127:0] word);
     int ends = 0;
     for (int index = 0; index < 4; index++) begin
@@ -459,17 +505,37 @@ module htll_reference
       if (dropping)
         return;
       if (rx_need == 0) begin
+        if (PACKET_ENDS == 1 && ends > 0 && dword == FILL_DWORD) begin
+          if (!fill_to_end(word, index))
+            bad_packet();
+          rx_fill_lane = index;
+          return;
+        end
         if (!code_known(dword[5:0])) begin
           bad_packet();
           return;
         end
         rx_need = packet_length(dword) + 1;
+        if (PACKET_ENDS == 1 && dword[5:0] == CODE_NOP) begin
+          if (dword[29:28] == 2'd3) begin
+            bad_packet();
+            return;
+          end
+          rx_need += int'(dword[29:28]);
+        end
+        check_sender_unit(index, dword, rx_need);
+        if (index == 0)
+          rx_fill_lane = 0;
       end
       rx_unit.push_back(dword);
       if (rx_unit.size() == rx_need) begin
         ends++;
         if (check_peer && ends > PACKET_ENDS)
           violation($sformatf("word %h carries more than %0d packet ends", word, PACKET_ENDS));
+        if (PACKET_ENDS == 1 && ends > 1) begin
+          bad_packet();
+          return;
+        end
         if (crc_of(rx_unit, rx_need - 1) != dword) begin
           bad_packet();
           return;
@@ -486,28 +552,38 @@ module htll_reference
     return credit[2 * item.channel] > 0 && (!item.has_data() || credit[2 * item.channel + 1] > 0);
   endfunction
 
-  task automatic load_packet(packet item);
+  task automatic load_packet(packet item, int lane);
     credit[2 * item.channel]--;
     if (item.has_data())
       credit[2 * item.channel + 1]--;
+    if (PACKET_ENDS == 1 && lane > 0 && lane + item.dwords.size() + 1 <= 4)
+      repeat (4 - lane)
+        tx_unit.push_back(FILL_DWORD);
     foreach (item.dwords[i])
       tx_unit.push_back(item.dwords[i]);
     tx_unit.push_back(crc_of(item.dwords, item.dwords.size()));
   endtask
 
-  task automatic load_nop();
+  // A nop of more than 2 dwords exists only at one packet end per word and carries 4-bit freed counts
+  task automatic load_nop(int length = 2);
     logic [1:0]  freed [6];
     logic [31:0] dword;
+    logic [31:0] extra;
     logic [31:0] unit [$];
+    int          limit = length > 2 ? 15 : 3;
     bit disconnect = disconnect_ready();
     if (init_flag && !init_sent)
       for (int i = 0; i < 6; i++)
         unadvertised[i] = free_entries(i);
+    extra = 0;
     for (int i = 0; i < 6; i++) begin
-      freed[i] = unadvertised[i] > 3 ? 2'd3 : 2'(unadvertised[i]);
-      unadvertised[i] -= freed[i];
+      automatic int count = unadvertised[i] > limit ? limit : unadvertised[i];
+      freed[i] = 2'(count);
+      extra[2 * i +: 2] = 2'(count >> 2);
+      unadvertised[i] -= count;
     end
     dword = nop_dword(init_flag, disconnect, reported_ack, freed);
+    dword[29:28] = 2'(length - 2);
     if (stale_ack_once && nop_sent && !init_flag && !last_nop_init) begin
       dword[15:8] = last_ack - 8'd1;
       stale_ack_once = 0;
@@ -523,18 +599,24 @@ module htll_reference
         init_flag = 0;
     end
     unit.push_back(dword);
-    tx_unit.push_back(dword);
-    tx_unit.push_back(crc_of(unit, 1));
+    if (length > 2)
+      unit.push_back(extra);
+    if (length > 3)
+      unit.push_back(32'h0);
+    foreach (unit[i])
+      tx_unit.push_back(unit[i]);
+    tx_unit.push_back(crc_of(unit, unit.size()));
     tx_unit_disconnect = disconnect;
   endtask
 
   task automatic start_unit(int index, int ends, ref bit nop_in_word);
     bit may_send = heard && !init_flag && !hold_packets;
+    bit news_due = has_news() && !nop_in_word && words_since_nop >= nop_spacing;
     int length;
-    if (may_send && !(has_news() && !nop_in_word && words_since_nop >= nop_spacing)) begin
+    if (may_send && !news_due) begin
       if (sent < retry.size()) begin
         if (has_credit(retry[sent])) begin
-          load_packet(retry[sent]);
+          load_packet(retry[sent], index);
           sent++;
           replayed++;
         end
@@ -549,13 +631,20 @@ module htll_reference
             sent++;
             tx_packets++;
             round_robin = channel;
-            load_packet(item);
+            load_packet(item, index);
           end
         end
       end
     end
+    // At one packet end per word a nop for news takes the shortest length for its lane and any
+    // other nop takes 4 dwords, which never ends beside another end.
     if (tx_unit.size() == 0) begin
-      load_nop();
+      if (PACKET_ENDS != 1)
+        load_nop();
+      else if (news_due)
+        load_nop(nop_length_for(index));
+      else
+        load_nop(4);
       nop_in_word = 1;
       words_since_nop = 0;
     end

@@ -69,6 +69,9 @@ package htll_tb_pkg;
     return ~state;
   endfunction
 
+  // FILL DWORD AT ONE PACKET END PER WORD
+  localparam logic [31:0] FILL_DWORD = 32'h5A5A5A5F;
+
   // NOP DWORD
   function automatic logic [31:0] nop_dword(bit init, bit disconnect, logic [7:0] ack, logic [1:0] freed [6]);
     return {4'h0, freed[5], freed[4], freed[3], freed[2], freed[1], freed[0], ack, disconnect, init, CODE_NOP};
