@@ -119,3 +119,30 @@ A second reading of the plan found the cases below. Each got a bench case that c
      - medium
      - The hub drops the rest of a partly transferred packet when ``hub_core_ready`` falls (interface page). The streams now take beats from the first cycle of ``hub_core_ready``, which the bench found one cycle late.
      - ``core_reset`` (9 partial packets dropped, a beat offered in the first cycle of ``hub_core_ready``)
+
+A third reading covered the link format at ``PACKET_ENDS`` = 1, which the RTL does not yet implement. The fixes below are in the interface page ("Link words at one packet end") and the units page ("One packet end per word"). The far-end model of the testbench follows them. None of the tests has run on the design, since the RTL at 1 is not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 20
+     - Packet 8 waits in the combining register for packet 9, the hub goes idle and packet 8 takes a bit error. Replay reads row 4 from the SRAM, which holds the previous lap's packet 8. At 1 every even packet that is the last before an idle hub waits this way.
+     - high
+     - Held already: the retry buffer forwards the held entry to the release read and to the replay fetch. No change at 1.
+     - ``crc_errors`` at 1 with an error on the last packet before the hub goes idle, with an even sequence number, and an ack of it before its odd partner exists (not run)
+   * - 21
+     - A fill recognized by its command code lets one bit error turn a 4-byte command into fill. Its CRC dword is then parsed as a header, the next packet is counted in its place and the acks stay one low inside the window, so a later replay duplicates a packet.
+     - high
+     - Fill is the exact value ``5A5A5A5F``, at least three bits from every command code, valid only directly after an end and in every lane to the end of that word. Anything else is a bad packet.
+     - ``crc_errors`` at 1 with single-bit errors on every bit of a short command that follows fill and on the fill dwords, each ending in a retrain and an in-order replay with nothing lost or duplicated (not run)
+   * - 22
+     - With 28-byte packets every end falls in one lane, so after the first nop every later nop needs two fill dwords, and ``line_rate_pct`` reads 86% to 95% depending on the channel mix.
+     - high
+     - A nop at 1 has one or two extra dwords where its end would otherwise fall beside another end, and a nop that completes a short word has 4 dwords. No size from 16 bytes needs fill.
+     - ``workload`` at 1 for packet sizes from 16 to 64 bytes in 4-byte steps, each printing ``line_rate_pct`` of at least 99 (not run, needs a packet size argument)

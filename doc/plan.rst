@@ -45,7 +45,7 @@ Targets
 Size
 ----
 
-``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets. Only 2 has been synthesized so far (73,730 instances at the first synthesis, 78,598 with ABC's area script, 84,182 with the retimed transmit path and the GIA mapping script, runs/). With 1 the idle fill does not work, since two nops in a word make two CRC dwords, and 3 or 4 build the same receive logic as 2 because a packet is at least two dwords.
+``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets. Only 2 has been synthesized so far (73,730 instances at the first synthesis, 78,598 with ABC's area script, 84,182 with the retimed transmit path and the GIA mapping script, runs/). At 1 the link needs fill and lengthened nops, which are specified (interface page, "Link words at one packet end") but not yet built, and 3 or 4 build the same receive logic as 2 because a packet is at least two dwords.
 
 The memories are 13 macros, 5,407 um2 in all.
 

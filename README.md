@@ -95,5 +95,5 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes.
 - After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
-- `PACKET_ENDS` = 1 does not work, although the specification accepts 1 to 4: two nops in an idle word make two CRC dwords. With a 2-dword nop and one packet end per word, the rest of a word after its end needs a fill that belongs to no packet, which both the framer and the receiver's delineation would have to know. No such rule is designed, so the block is built and tested at 2 only, and 3 and 4 build the same receive logic as 2.
+- `PACKET_ENDS` = 1 does not work yet, although the specification accepts 1 to 4. A word at 1 holds one packet end, so the link needs fill after an end and nops of 3 or 4 dwords. Both are now specified (doc/interface.rst, "Link words at one packet end"), the unit changes are planned (doc/units.rst, "One packet end per word") and the far-end model follows them, but the RTL is not written. The block is built and tested at 2 only, and 3 and 4 build the same receive logic as 2.
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains, one-cycle link drops or skewed `phy_link_up`, and does not check that an open stream is ready in every other cycle under stop (runs/pair_bench.rst).
