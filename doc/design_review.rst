@@ -146,3 +146,50 @@ A third reading covered the link format at ``PACKET_ENDS`` = 1, which the RTL do
      - high
      - A nop at 1 has one or two extra dwords where its end would otherwise fall beside another end, and a nop that completes a short word has 4 dwords. No size from 16 bytes needs fill.
      - ``workload`` at 1 for packet sizes from 16 to 64 bytes in 4-byte steps, each printing ``line_rate_pct`` of at least 99 (not run, needs a packet size argument)
+
+A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requirements, the plan and the earlier rows. The placement rules were followed word by word for packet sizes from 12 to 72 bytes, at 8 words in 11 and with nops for news, and gave one end per word, no fill and a settled ``line_rate_pct`` above 99.9 at every size. Single-bit errors on fill, on a short command after fill and on the length field of a nop all end in a bad packet, and the held even entry of row 20 needs no change. The rows below are gaps in the definitions and in the tests. None of them has run, since the RTL at 1 is not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 23
+     - The sign-off goal reads one ``FIGURE line_rate_pct`` from the workload run, which the plan defines with 8-byte packets. At 1 two such packets never share a word, so every word holds fill and the figure reads near 0. The interface page gives another figure at 1, but no rule says which one the run prints.
+     - medium
+     - At 1 the workload runs the size sweep and prints ``line_rate_pct`` as the lowest figure of the sweep, with each size's figure beside it. The interface page and the plan's sign-off section say so. The goal stays at 99.
+     - ``workload`` at 1 printing the lowest figure as ``line_rate_pct``, and a mutant that sends fill ahead of every packet failing it
+   * - 24
+     - The figure at 2 counts the CRC in the packet size (8 bytes is a command and its CRC), the table at 1 does not (16 bytes is five dwords with the CRC). Counted as at 2, "from 16-byte packets" includes 12-byte packets, and the link carries packets up to 72 bytes (a 64-byte posted write with its 8-byte command). The sweep from 16 to 64 bytes leaves out 12, 68 and 72 bytes. They hold when worked by hand, but nothing checks them.
+     - medium
+     - Give every packet size on the interface page in one way, and sweep at 1 from 12 to 72 bytes without the CRC.
+     - ``workload`` at 1 for 12 to 72 bytes in 4-byte steps, each ``line_rate_pct`` at least 99, with assertion ``one_end_per_word`` on
+   * - 25
+     - At 1 every packet from 16 bytes takes a data buffer, since no packet without data is longer than 8 bytes. At 16 bytes on one channel, two packets in three words at 8 words in 11 use the 32 buffers in 66 cycles, so the credit loop must close within that. At 2 the 8-byte packets use only command slots. The line-rate derivation leaves credits out, and neither the channel mix nor the hub's release delay under which the figure holds is stated.
+     - low
+     - State on the interface page that the workload at 1 offers packets on all three channels with the hub model's release delay, and give the credit loop in cycles beside the table.
+     - ``workload`` at 1 counting cycles in which the arbiter holds a packet for data credit in the measured window, which must be zero
+   * - 26
+     - The new sentence "3 and 4 behave as 2" is not true at the hub port or in the arbiter. A hub beat carries no CRC, so at 3 or 4 it may hold three or four 4-byte commands, and the room check reserves ``PACKET_ENDS`` sequence numbers per ready channel and 4 per port register. The equivalence run of the units page covers only 2. The arbiter row also says that word room binds first from 16 bytes, but from 16 to 32 bytes a packet takes one or two retry words, so 255 sequence numbers bind first.
+     - low
+     - The interface page says that the link format at 3 and 4 is that of 2 and that a hub beat may carry up to ``PACKET_ENDS`` ends. The equivalence run compares the netlists at 2, 3 and 4 with those of the current RTL. The arbiter row says that the sequence limit binds up to 32 bytes and costs no rate while fewer than 255 packets are outstanding.
+     - equivalence of the netlists at 2, 3 and 4 before and after the RTL at 1, ``retry_room`` at 1 with 16-byte packets and the far end holding its acks
+   * - 27
+     - The bench's line-rate monitor finds news in a nop from bits 27:16 and the ack count only. A lengthened nop that frees 4, 8 or 12 of a class with the ack unchanged has zero there and is counted empty. The monitor also takes fill as a lost packet boundary and every nop as 2 dwords.
+     - low
+     - At 1 the monitor reads the nop length from bits 29:28, counts fill as empty without losing delineation, and finds news in bits 11:0 of the first extra dword as well.
+     - a directed case at 1 with a lengthened nop that frees 4 data buffers and repeats the ack count, counted as news
+   * - 28
+     - A disconnect nop counts as sent "once the PHY has taken its word". At 1 a nop of 3 or 4 dwords, or a completing nop from lane 1, ends in the next word, and the drain before park turns the transmitter off and drops the queue. Which of the two words counts is not stated.
+     - low
+     - A nop counts as sent once the PHY has taken the word that holds its CRC dword. The interface page says so for every setting.
+     - ``park`` at 1 with the last disconnect nop starting at lanes 1 to 3, at each of the 11 PHY phases, the far end parking every time
+   * - 29
+     - At 1 the insertion stage chains ``use_urgent``, ``urgent_length``, ``start_lane``, ``fill_before``, ``item_fits`` and ``use_item`` into ``pipe_enable``, which stalls every transmit stage and drives ``beat_take``. The transmit path was retimed for 0.909 ns without this chain, and the units page lists only the receive delineation as a timing risk at 1.
+     - low
+     - Decode the four start-lane cases from the registered ``queue_count`` and ``e_count`` in parallel, so that ``use_urgent`` only selects among them, and list the stage beside the delineation loop.
+     - synthesis at 1 with setup met at SS on the framer's paths to ``pipe_enable`` and ``beat_take``
