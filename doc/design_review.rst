@@ -159,7 +159,7 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - Fix
      - Test or run
    * - 23
-     - The sign-off goal reads one ``FIGURE line_rate_pct`` from the workload run, which the plan defines with 8-byte packets. At 1 two such packets never share a word, so every word holds fill and the figure reads near 0. The interface page gives another figure at 1, but no rule says which one the run prints.
+     - The sign-off goal reads one ``FIGURE line_rate_pct`` from the workload run, which the plan defines with 8-byte packets. At 1 a word that holds a nop end cannot also hold the end of such a packet, so at least every other word holds fill and the figure reads 50 at best. The interface page gives another figure at 1, but no rule says which one the run prints.
      - medium
      - At 1 the workload runs the size sweep and prints ``line_rate_pct`` as the lowest figure of the sweep, with each size's figure beside it. The interface page and the plan's sign-off section say so. The goal stays at 99.
      - ``workload`` at 1 printing the lowest figure as ``line_rate_pct``, and a mutant that sends fill ahead of every packet failing it
@@ -184,7 +184,7 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - At 1 the monitor reads the nop length from bits 29:28, counts fill as empty without losing delineation, and finds news in bits 11:0 of the first extra dword as well.
      - a directed case at 1 with a lengthened nop that frees 4 data buffers and repeats the ack count, counted as news
    * - 28
-     - A disconnect nop counts as sent "once the PHY has taken its word". At 1 a nop of 3 or 4 dwords, or a completing nop from lane 1, ends in the next word, and the drain before park turns the transmitter off and drops the queue. Which of the two words counts is not stated.
+     - A disconnect nop counts as sent "once the PHY has taken its word". At 1 every nop of 3 or 4 dwords that starts after lane 0 ends in the next word, and the drain before park turns the transmitter off and drops the queue. Which of the two words counts is not stated.
      - low
      - A nop counts as sent once the PHY has taken the word that holds its CRC dword. The interface page says so for every setting.
      - ``park`` at 1 with the last disconnect nop starting at lanes 1 to 3, at each of the 11 PHY phases, the far end parking every time
