@@ -24,7 +24,7 @@ ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: platform synth floorplan place cts route finish eco views flow-ci early check-floorplan ir-floorplan timing-place test model signoff
+.PHONY: platform synth floorplan place cts route finish eco views sizes flow-ci early check-floorplan ir-floorplan timing-place test model signoff
 
 # PLATFORM
 platform:
@@ -82,6 +82,20 @@ views: platform
 	$(foreach corner,slow fast,$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views_corner.tcl \
 		RUN_LOG_NAME_STEM=views_$(corner) HTLL_VIEWS=$(VIEWS) HTLL_VIEW_CORNER=$(corner) HTLL_FUNC_SDC=$(ROOT)/flow/constraints/func.sdc &&) true
 	cd $(VIEWS) && for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+
+# UNIT SIZES
+# The flow's own synthesis, with each instance u_* of the top kept as a module, in a
+# work folder of its own for each PACKET_ENDS. Yosys runs on one thread.
+PACKET_ENDS ?= 2
+
+sizes: WORK_HOME = $(ROOT)/build/sizes
+sizes: FLOW_VARIANT = ends_$(PACKET_ENDS)
+sizes: FLOW_CORES = 1
+sizes: FLOW_TIMEOUT = 1h
+sizes: platform
+	$(ORFS) VERILOG_TOP_PARAMS="PACKET_ENDS $(PACKET_ENDS)" SYNTH_CANONICALIZE_TCL=$(ROOT)/flow/keep_units.tcl \
+		do-yosys-canonicalize do-yosys
+	$(ORFS) VERILOG_TOP_PARAMS="PACKET_ENDS $(PACKET_ENDS)" run-yosys RUN_YOSYS_ARGS="-q -c $(ROOT)/scripts/unit_sizes.tcl"
 
 # CONTINUOUS INTEGRATION
 flow-ci: platform
