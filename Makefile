@@ -22,9 +22,9 @@ ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(FLOW_CORES)
 
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
-	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads 8 -exit
+	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: platform synth floorplan place cts route finish eco views sizes flow-ci early check-floorplan ir-floorplan timing-place test model signoff
+.PHONY: platform synth floorplan place cts route finish eco views sizes flow-ci early check-floorplan ir-floorplan timing-place test fourstate model ci ci-function ci-fourstate ci-flow picture signoff
 
 # PLATFORM
 platform:
@@ -103,7 +103,7 @@ flow-ci: platform
 	$(MAKE) --no-print-directory check-floorplan
 
 early:
-	signoff run signoff/marimba_htll.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/marimba_htll.toml --early $(RESULTS)/3_3_place_gp.odb -j $(FLOW_CORES)
 
 check-floorplan:
 	$(OPENROAD_SESSION) scripts/check_floorplan.tcl
@@ -120,14 +120,48 @@ model:
 
 # FUNCTION
 # The sign-off command judges the bench, its coverage and its mutants; the four-state run is the project's own
+TEST_JOBS ?= 6
+
 test:
-	signoff run signoff/marimba_htll.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 6
+	signoff run signoff/marimba_htll.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j $(TEST_JOBS)
 
 fourstate:
 	scripts/fourstate.sh
 
 # CONTINUOUS INTEGRATION
-ci: test fourstate flow-ci early
+# The function checks, the four-state run and the flow through global placement with its
+# checks run side by side, each into its own log in build/ci/. Their threads add up to 15:
+# 6 sign-off jobs, 1 for Icarus and 8 for the flow. Every part runs to its end, and the
+# target fails if any of them failed.
+CI_PARTS := function fourstate flow
+CI_LOGS := $(ROOT)/build/ci
+
+ci-function:
+	$(MAKE) --no-print-directory test TEST_JOBS=6
+
+ci-fourstate: fourstate
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci FLOW_CORES=8
+	$(MAKE) --no-print-directory early FLOW_CORES=8
+
+ci:
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	for part in $(CI_PARTS); do \
+		{ start=$$(date +%s); \
+		  $(MAKE) --no-print-directory ci-$$part > $(CI_LOGS)/$$part.log 2>&1; \
+		  echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$part.status; } & \
+	done; \
+	wait
+	@failed=""; \
+	for part in $(CI_PARTS); do \
+		status=missing; seconds=0; \
+		if [ -s $(CI_LOGS)/$$part.status ]; then read status seconds < $(CI_LOGS)/$$part.status; fi; \
+		echo "ci: $$part exit $$status after $$seconds s, log build/ci/$$part.log"; \
+		if [ "$$status" != 0 ]; then failed="$$failed $$part"; tail -n 40 $(CI_LOGS)/$$part.log; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS $(CI_PARTS)"
 
 # LAYOUT PICTURE
 picture:
