@@ -24,7 +24,7 @@ ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: platform synth floorplan place cts route finish eco views sizes flow-ci early check-floorplan ir-floorplan timing-place test fourstate model ci ci-function ci-fourstate ci-flow picture signoff
+.PHONY: platform synth floorplan place cts route finish eco views sizes flow-ci early check-floorplan ir-floorplan timing-place test fourstate model ci ci-function ci-fourstate ci-flow picture picture-grid signoff
 
 # PLATFORM
 platform:
@@ -163,10 +163,28 @@ ci:
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS $(CI_PARTS)"
 
-# LAYOUT PICTURE
+# LAYOUT PICTURES
+# OpenROAD's viewer draws offscreen. A failed write only warns, so the picture is drawn
+# into build/ and copied once it exists.
+PICTURE_DB ?= $(RESULTS)/6_final.odb
+PICTURE ?= $(ROOT)/runs/layout.png
+PICTURE_WIDTH ?= 800
+PICTURE_SESSION = cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE=$(ROOT)/build/picture.png timeout 10m openroad -no_init -no_splash -gui -threads 1 -exit
+
 picture:
-	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DB=$(RESULTS)/3_3_place_gp.odb PICTURE=$(ROOT)/runs/layout.png \
-		timeout 10m openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	rm -f $(ROOT)/build/picture.png
+	$(PICTURE_SESSION) scripts/layout_picture.tcl
+	test -s $(ROOT)/build/picture.png
+	cp $(ROOT)/build/picture.png $(PICTURE)
+
+# The M6 and M7 straps, whose track shares the specification caps, over the macros
+picture-grid: PICTURE = $(ROOT)/runs/layout_grid.png
+picture-grid:
+	rm -f $(ROOT)/build/picture.png
+	$(PICTURE_SESSION) scripts/grid_picture.tcl
+	test -s $(ROOT)/build/picture.png
+	cp $(ROOT)/build/picture.png $(PICTURE)
 
 # SIGN-OFF
 # A full rebuild from synthesis to GDS; a flow failure stops here. The sign-off run and
