@@ -347,3 +347,8 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers; the kit's DRC deck and LVS pass (signoff)
      - -
      - signoff_park.rst
+
+Pictures
+--------
+
+``layout_placed.png`` shows the detailed placement (``3_5_place_dp.odb``) of a ``make place`` run of commit 370d2cb at 8 threads, drawn by ``make picture PICTURE_DB=<that database> PICTURE=runs/layout_placed.png`` of commit c9b2237. Only the cells whose names carry a unit are coloured: the registers and other named cells, about 11,200. The 65,568 cells that synthesis numbers (``_12345_``) have lost their unit and stay dark. ``layout.png`` in the README is still the routed picture of the 7e2a0d3 rebuild, drawn by the earlier script, because no final database has been built since the new script.
