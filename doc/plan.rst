@@ -45,7 +45,112 @@ Targets
 Size
 ----
 
-``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets. Only 2 has been synthesized so far (73,730 instances at the first synthesis, 78,598 with ABC's area script, 84,182 with the retimed transmit path and the GIA mapping script, runs/). With 1 the idle fill does not work, since two nops in a word make two CRC dwords, and 3 or 4 build the same receive logic as 2 because a packet is at least two dwords.
+``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets.
+
+The requirements estimate about 50,000 instances. The flow's synthesis at 2 of the RTL with the park fix gives 84,312 cells (runs/signoff_park.rst), so we plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Placement buffering brought the same run to 91,202 placed instances. Nothing is added or cut to move these figures.
+
+.. list-table:: Size by unit at ``PACKET_ENDS`` = 2
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Cell area (um2)
+     - Macros
+     - Macro area (um2)
+   * - ``u_rx_store``
+     - 22,622
+     - 2,629.3
+     - 8
+     - 2,201.5
+   * - ``u_tx_arbiter``
+     - 22,076
+     - 2,734.8
+     - 0
+     - 0
+   * - ``u_tx_framer``
+     - 15,628
+     - 1,929.1
+     - 0
+     - 0
+   * - ``u_rx_checker``
+     - 10,168
+     - 1,405.3
+     - 0
+     - 0
+   * - ``u_retry_buffer``
+     - 9,847
+     - 1,169.8
+     - 5
+     - 3,095.9
+   * - ``u_nop_builder``
+     - 1,741
+     - 222.3
+     - 0
+     - 0
+   * - ``u_ring_node``
+     - 1,515
+     - 208.5
+     - 0
+     - 0
+   * - ``u_registers``
+     - 1,477
+     - 193.5
+     - 0
+     - 0
+   * - ``u_reinit``
+     - 348
+     - 43.7
+     - 0
+     - 0
+   * - ``u_reset_sync_core``, ``u_reset_sync_ring``
+     - 16
+     - 2.2
+     - 0
+     - 0
+   * - ``u_clock_gate_tx``, ``_rx``, ``_store``
+     - 3
+     - 0.8
+     - 0
+     - 0
+   * - top level (port buffers, tie cell)
+     - 17
+     - 1.2
+     - 0
+     - 0
+   * - Total
+     - 85,458
+     - 10,540.5
+     - 13
+     - 5,297.4
+
+The table is the output of ``make sizes PACKET_ENDS=2`` with the scripts of commit bfb532c on the RTL of commit 370d2cb (build/sizes/reports/asap7/marimba_htll/ends_2/synth_units.txt). The target runs the flow's own synthesis steps (slang front end, SS Liberty, the flow's don't-use list and our ABC mapping script) with every instance ``u_*`` of the top kept as a module, and takes areas from Liberty. It gives 85,471 instances and 15,838 um2 in all. The flat synthesis of the same commit in the flow gave 84,325 cells and 15,655 um2 by the same Liberty areas, so the unit view is 1,146 instances (1.4%) and 182 um2 (1.2%) larger. The cause is the kept unit ports, across which nothing is optimized:
+
+- constants that enter a unit, and unit outputs that no other unit reads, keep their logic,
+- ABC maps each unit on its own,
+- every unit gets its own tie cells (11 in the unit view, 2 in the flat netlist).
+
+Each unit's figure is therefore slightly above its share of the flat netlist. The flat netlist cannot be split by unit for a direct comparison, because synthesis numbers most of its cells without a unit name. Note that the floorplan reports 15,765 um2 for the flat netlist, since it counts the SRAMs at their LEF outlines (5,407 um2) and not at their Liberty areas (5,297 um2). The recorded 84,312 cells of commit 7e2a0d3 and the 84,325 of commit 370d2cb come from the same synthesis inputs, and we have not traced the difference of 13.
+
+.. list-table:: Total size by ``PACKET_ENDS`` (unit view)
+   :header-rows: 1
+
+   * - ``PACKET_ENDS``
+     - Instances
+     - Area with macros (um2)
+   * - 1 (current RTL, to be replaced)
+     - 84,878
+     - 15,786.5
+   * - 2
+     - 85,471
+     - 15,837.8
+   * - 3
+     - 85,587
+     - 15,848.7
+   * - 4
+     - 85,548
+     - 15,838.8
+
+Each row is one run of ``make sizes PACKET_ENDS=N`` on the same scripts and RTL as the table above. With 1 the idle fill does not work, since two nops in a word make two CRC dwords, and that setting is being redesigned, so its figure is that of the current RTL and will be replaced. At 3 and 4 the netlists of the receive checker, receive store, framer, retry buffer and nop builder are identical to those at 2, line for line, as the receive logic should be because a packet is at least two dwords. The transmit arbiter is not. Its retry room check reserves ``PACKET_ENDS`` sequence numbers for each beat it may take and ``PACKET_ENDS`` + 1 (at most 4) for a beat held in a port register, and these products add 116 cells at 3 and 77 at 4.
 
 The memories are 13 macros, 5,407 um2 in all.
 

@@ -6,7 +6,7 @@ MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of t
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Routed layout of the rebuild of commit 7e2a0d3 after the ECO stage (runs/signoff_park.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge.*
+*Routed layout of the rebuild of commit 7e2a0d3 after the ECO stage (runs/signoff_park.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge. It was drawn by the earlier picture script. runs/layout_placed.png shows the SRAM names and the units at placement of commit 370d2cb (runs/runs.rst, "Pictures"), and `make picture` will redraw this picture in that form from the next final database.*
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ The layout figures come from `make signoff` of commit 7e2a0d3 (runs/signoff_park
 | Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +9.4 ps (signoff) | runs/signoff_park.rst |
 | Scan shift at 100 MHz | no violation | met in shift mode at every corner (signoff) | runs/signoff_park.rst |
 | Port registers about the mean arrival | within the port budgets | north edge 21.9 ps about its mean, south 18.2 ps (limit 45.5 ps), routed and extracted, after the ECO stage | scripts/clock_report.tcl, runs/signoff_park.rst |
-| Instances | about 50,000 planned, at most 100,000 | 84,312 after synthesis, 91,202 placed (signoff's size check passes) | runs/signoff_park.rst |
+| Instances | about 85,000 planned (the requirements estimated 50,000), at most 100,000 | 84,312 after synthesis, 91,202 placed (signoff's size check passes) | runs/signoff_park.rst |
 | Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2), frozen with the RTL | runs/signoff_park.rst |
 | Utilization | 48% at the start | 48.00% of the synthesized netlist at the freeze, 48.03% with the park fix | runs/route_gap.rst, runs/signoff_park.rst |
 | Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 17.0 mV VDD, 19.3 mV VSS, routed, after the ECO stage (pass); signoff 25.8 mV VDD, 31.5 mV VSS, with the fakeram Liberty power added to the specification's SRAM figures (open, `signoff/pending`) | runs/signoff_park.rst |
@@ -33,17 +33,32 @@ The layout figures come from `make signoff` of commit 7e2a0d3 (runs/signoff_park
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
+### Size by unit
+
+`make sizes PACKET_ENDS=2` synthesizes the RTL as the flow does but keeps every unit `u_*` as a module, and writes cells and area per unit into build/sizes/. On the RTL of commit 370d2cb it gives 85,471 instances and 15,838 um2 with the 13 SRAMs, 1.4% more instances than the flat synthesis (84,325), because nothing is optimized across the kept unit ports. The plan page (section "Size") has the whole table and the totals at `PACKET_ENDS` 1, 3 and 4.
+
+| Unit | Cells | Cell area (um2) | SRAMs |
+|---|---|---|---|
+| `u_rx_store` | 22,622 | 2,629 | 8 (2,202 um2) |
+| `u_tx_arbiter` | 22,076 | 2,735 | |
+| `u_tx_framer` | 15,628 | 1,929 | |
+| `u_rx_checker` | 10,168 | 1,405 | |
+| `u_retry_buffer` | 9,847 | 1,170 | 5 (3,096 um2) |
+| other units and top level | 5,117 | 672 | |
+
 ## Using it
 
 The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs the testbench, its coverage and its mutants through `signoff`, the four-state reset run, the flow through global placement with the floorplan and scan check, and the early sign-off of the placed database. Other targets:
+It runs three parts side by side, each with its thread count pinned, 15 in all: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), and the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. The side-by-side CI has not yet been timed in a full run. Its length is set by the longest part: the flow took about 33 minutes to global placement at 11 threads and the mutants about 37 minutes at 8 jobs (runs/signoff_park.rst), so CI is expected to stay well above its aim of 20 minutes.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
-| `make test` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make test` | `signoff run --only lock,design,bench,coverage,mutants` (`TEST_JOBS` jobs, 6 unless given) |
 | `make fourstate` | four-state reset run in Icarus |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
@@ -54,7 +69,9 @@ It runs the testbench, its coverage and its mutants through `signoff`, the four-
 | `make check-floorplan` | floorplan, pin, macro, grid, scan and SDC checks on the placed database |
 | `make ir-floorplan` | static IR drop on the floorplan database |
 | `make early` | `signoff run --early` on the placed database |
-| `make picture` | the layout picture in runs/ |
+| `make sizes PACKET_ENDS=2` | synthesis with the units kept as modules, and a table of cells and area per unit and of the SRAMs in build/sizes/reports/ (about 8 minutes on one thread; one setting at a time, since each run sets up the platform copy again) |
+| `make picture` | the layout picture runs/layout.png from the final database (`PICTURE_DB` and `PICTURE` override the database and the file): SRAMs outlined and named, registers coloured by unit, grid and wires hidden |
+| `make picture-grid` | the M6 and M7 power straps over the SRAM outlines, runs/layout_grid.png |
 
 Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs the block off), OpenROAD and OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog, KLayout's Python module, and rumur for `make model`. The stack set-up script (`flow/setup_stack.tcl`) copies the asap7 platform into build/ and removes M8, M9 and their vias at build time, so nothing of the kit is kept in the repository. `make platform` also links ORFS's scripts into build/orfs_scripts with our ABC mapping script in place of the speed script, because both stock scripts stop yosys-abc on this netlist (runs/synth_abc.rst).
 
