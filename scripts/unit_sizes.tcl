@@ -5,9 +5,10 @@ set top $::env(DESIGN_NAME)
 set netlist $::env(RESULTS_DIR)/1_2_yosys.v
 set table_file $::env(REPORTS_DIR)/synth_units.txt
 set stat_file $::env(REPORTS_DIR)/synth_units.json
+file mkdir $::env(REPORTS_DIR)
 
 # PACKET_ENDS OF THIS RUN
-if { ![dict exists $::env(VERILOG_TOP_PARAMS) PACKET_ENDS] } {
+if { ![info exists ::env(VERILOG_TOP_PARAMS)] || ![dict exists $::env(VERILOG_TOP_PARAMS) PACKET_ENDS] } {
   error "unit_sizes: PACKET_ENDS is not among the top parameters of this run"
 }
 set packet_ends [dict get $::env(VERILOG_TOP_PARAMS) PACKET_ENDS]
