@@ -123,7 +123,7 @@ The requirements estimate about 50,000 instances. The flow's synthesis at 2 of t
      - 13
      - 5,297.4
 
-The table is the output of ``make sizes PACKET_ENDS=2`` with the scripts of commit bfb532c on the RTL of commit 370d2cb (build/sizes/reports/asap7/marimba_htll/ends_2/synth_units.txt). The target runs the flow's own synthesis steps (slang front end, SS Liberty, the flow's don't-use list and our ABC mapping script) with every instance ``u_*`` of the top kept as a module, and takes areas from Liberty. It gives 85,471 instances and 15,838 um2 in all. The flat synthesis of the same commit in the flow gave 84,325 cells and 15,655 um2 by the same Liberty areas, so the unit view is 1,146 instances (1.4%) and 182 um2 (1.2%) larger. The cause is the kept unit ports, across which nothing is optimized:
+The table is the output of ``make sizes PACKET_ENDS=2`` with the scripts of commit bfb532c on the RTL of commit 370d2cb (runs/unit_sizes.rst). The target runs the flow's own synthesis steps (slang front end, SS Liberty, the flow's don't-use list and our ABC mapping script) with every instance ``u_*`` of the top kept as a module, and takes areas from Liberty. It gives 85,471 instances and 15,838 um2 in all. The flat synthesis of the same commit in the flow gave 84,325 cells and 15,655 um2 by the same Liberty areas, so the unit view is 1,146 instances (1.4%) and 182 um2 (1.2%) larger. The cause is the kept unit ports, across which nothing is optimized:
 
 - constants that enter a unit, and unit outputs that no other unit reads, keep their logic,
 - ABC maps each unit on its own,

@@ -347,6 +347,16 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers; the kit's DRC deck and LVS pass (signoff)
      - -
      - signoff_park.rst
+   * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
+     - 85,471
+     - 1 synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,541 (cells), 15,838 with macros
+     - unit_sizes.rst
 
 Pictures
 --------

@@ -1,0 +1,25 @@
+CI parts side by side
+=====================
+
+``make ci`` ran its parts one after another: the function checks through ``signoff`` (6 jobs), the four-state run, and the flow through global placement with its floorplan check and the early sign-off. The parts read nothing of each other's output, so the target now starts all three at once and waits for them. Threads are pinned per part: 6 sign-off jobs, 1 for Icarus and 8 for the flow stages, the floorplan check and the early sign-off, 15 in all. Each part writes build/ci/PART.log and a status file with its exit code and time. Every part runs to its end, and the target fails when any status is not 0 or is missing.
+
+Failing part
+------------
+
+The full CI was not run, because the machine was shared with a placement run. In a scratch clone of commit fd9dbc5 the function part was replaced by a 20 s stand-in that passes, and the flow part was given a bad flag (``flow-ci FLOW_CORES=8 --no-such-flag``). The four-state run was the real one. The flow part failed first, and the two parts that passed later did not hide it:
+
+.. code-block:: text
+
+   ci: function exit 0 after 20 s, log build/ci/function.log
+   ci: fourstate exit 0 after 33 s, log build/ci/fourstate.log
+   ci: flow exit 2 after 0 s, log build/ci/flow.log
+   CI FAIL: flow
+
+``sh .ci/run`` in the same clone returned 2. With the stand-in made to fail after 20 s and the flow part replaced by one that passes at once, ``make ci`` returned 2 with ``CI FAIL: function``, and with all three passing it returned 0 with ``CI PASS function fourstate flow``.
+
+Not checked
+-----------
+
+- The time of a full CI run. The flow took about 33 minutes to global placement at 11 threads and the mutants about 37 minutes at 8 jobs (signoff_park.rst), so at 8 and 6 it will take longer than that and stay above the aim of 20 minutes.
+- Whether ``signoff`` holds each of its jobs to one core, and the threads of Verilator builds inside it.
+- Running the function checks and the flow on one machine at once. They write to different folders (build/signoff/test, build/signoff/marimba_htll.early, build/flow, build/fourstate).
