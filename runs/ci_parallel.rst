@@ -17,6 +17,16 @@ The full CI was not run, because the machine was shared with a placement run. In
 
 ``sh .ci/run`` in the same clone returned 2. With the stand-in made to fail after 20 s and the flow part replaced by one that passes at once, ``make ci`` returned 2 with ``CI FAIL: function``, and with all three passing it returned 0 with ``CI PASS function fourstate flow``.
 
+Pinned threads
+--------------
+
+The flow part's two checks ran with the thread count given to them, on copies of the synthesized and globally placed databases of the ``make place`` run of commit 370d2cb (runs.rst, "Pictures"), at 4 threads because the machine was shared:
+
+.. code-block:: text
+
+   make early FLOW_CORES=4            SIGNOFF PARTIAL marimba_htll (not signed off): 5 passed    2 min 0 s, 4 min 40 s of CPU
+   make check-floorplan FLOW_CORES=4  check_floorplan: 0 failures in 3_3_place_gp.odb            1 min 33 s
+
 Not checked
 -----------
 

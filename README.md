@@ -99,7 +99,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 | tb/ | the self-checking testbench with the far-side reference model, and the back-to-back testbench of two RTL copies |
 | model/ | Murphi models of the link protocol and the ack and retry pipeline |
 | flow/ | ORFS configuration, constraints by mode, floorplan, pin, grid and scan hooks, pin order |
-| scripts/ | the project's own checks (floorplan, four-state run, scan flush, GDS layers, grid and SLVT shares, clock report, idle power) and the layout picture |
+| scripts/ | the project's own checks (floorplan, four-state run, scan flush, GDS layers, grid and SLVT shares, clock report, idle power), the unit size table and the layout pictures |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | the plan, interface, units, floorplan, protocol models and design review |
 | runs/ | run table, run records and the layout picture |
