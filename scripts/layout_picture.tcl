@@ -11,21 +11,54 @@ gui::set_display_controls "Misc/Labels" visible true
 
 # CELLS BY UNIT
 # A unit is the first level of an instance name. Synthesis numbers the cells that ABC
-# maps (_12345_) without their unit, so only registers and other named cells are coloured.
-# The larger units get a highlight group each, by cell count.
-set members {}
+# maps (_12345_) without their unit, and the flow adds buffers outside any unit, so such a
+# cell takes the unit of the nearest named cell or SRAM that it drives. This is an estimate
+# at unit boundaries, where logic that one unit computes for the next is drawn in the next.
+set unit_of {}
+set frontier {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
   set name [$inst getName]
   set dot [string first . $name]
   if { $dot > 0 && [string match u_* $name] } {
-    dict lappend members [string range $name 0 [expr { $dot - 1 }]] $name
+    dict set unit_of $name [string range $name 0 [expr { $dot - 1 }]]
+    lappend frontier $inst
   }
 }
-if { [dict size $members] == 0 } {
+if { [dict size $unit_of] == 0 } {
   error "layout_picture: no cell of a unit u_* in $::env(PICTURE_DB)"
+}
+
+while { [llength $frontier] > 0 } {
+  set next {}
+  foreach inst $frontier {
+    set unit [dict get $unit_of [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        if { ![$source isOutputSignal] || [dict exists $unit_of [$driver getName]] } {
+          continue
+        }
+        if { [[$driver getMaster] getType] ne "CORE" } {
+          continue
+        }
+        dict set unit_of [$driver getName] $unit
+        lappend next $driver
+      }
+    }
+  }
+  set frontier $next
+}
+
+set members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $unit_of $name] && ![[$inst getMaster] isBlock] } {
+    dict lappend members [dict get $unit_of $name] $name
+  }
 }
 set units {}
 dict for {unit names} $members {
