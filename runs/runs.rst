@@ -361,4 +361,4 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
 Pictures
 --------
 
-``layout_placed.png`` shows the detailed placement (``3_5_place_dp.odb``) of a ``make place`` run of commit 370d2cb at 8 threads, drawn by ``make picture PICTURE_DB=<that database> PICTURE=runs/layout_placed.png`` of commit c9b2237. Only the cells whose names carry a unit are coloured: the registers and other named cells, about 11,200. The 65,568 cells that synthesis numbers (``_12345_``) have lost their unit and stay dark. ``layout.png`` in the README is still the routed picture of the 7e2a0d3 rebuild, drawn by the earlier script, because no final database has been built since the new script.
+``layout_placed.png`` shows the detailed placement (``3_5_place_dp.odb``) of a ``make place`` run of commit 370d2cb at 8 threads, drawn by ``make picture PICTURE_DB=<that database> PICTURE=runs/layout_placed.png`` of commit 913f0cb. Only about 10,700 of the 81,500 placed logic cells carry their unit in their name, the registers and other named cells. The cells that synthesis numbers (``_12345_``) and the flow's buffers take the unit of the nearest named cell or SRAM that they drive, which colours 78,000 of them. Logic that one unit computes for the next is therefore drawn in the next, and the unit edges in the picture are estimates. The transmit arbiter fills the north-west between the retry columns and the receive store, the framer and retry buffer the south-west, the receive store the north-east around its SRAM pairs and the receive checker the south-east near the PHY receive pins. ``layout.png`` in the README is still the routed picture of the 7e2a0d3 rebuild, drawn by the earlier script, because no final database has been built since the new script.

@@ -70,7 +70,7 @@ Other targets:
 | `make ir-floorplan` | static IR drop on the floorplan database |
 | `make early` | `signoff run --early` on the placed database |
 | `make sizes PACKET_ENDS=2` | synthesis with the units kept as modules, and a table of cells and area per unit and of the SRAMs in build/sizes/reports/ (about 8 minutes on one thread; one setting at a time, since each run sets up the platform copy again) |
-| `make picture` | the layout picture runs/layout.png from the final database (`PICTURE_DB` and `PICTURE` override the database and the file): SRAMs outlined and named, registers coloured by unit, grid and wires hidden |
+| `make picture` | the layout picture runs/layout.png from the final database (`PICTURE_DB` and `PICTURE` override the database and the file): SRAMs outlined and named, cells coloured by unit (unnamed cells by the unit they drive), grid and wires hidden |
 | `make picture-grid` | the M6 and M7 power straps over the SRAM outlines, runs/layout_grid.png |
 
 Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs the block off), OpenROAD and OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog, KLayout's Python module, and rumur for `make model`. The stack set-up script (`flow/setup_stack.tcl`) copies the asap7 platform into build/ and removes M8, M9 and their vias at build time, so nothing of the kit is kept in the repository. `make platform` also links ORFS's scripts into build/orfs_scripts with our ABC mapping script in place of the speed script, because both stock scripts stop yosys-abc on this netlist (runs/synth_abc.rst).
@@ -102,7 +102,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 | scripts/ | the project's own checks (floorplan, four-state run, scan flush, GDS layers, grid and SLVT shares, clock report, idle power), the unit size table and the layout pictures |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | the plan, interface, units, floorplan, protocol models and design review |
-| runs/ | run table, run records and the layout picture |
+| runs/ | run table, run records and the layout pictures |
 | tests/ | benches of the scan flush and power runs; tests/cases/ holds inputs that show the project's own checks and the testbenches failing |
 
 ## Open items
