@@ -272,30 +272,30 @@
   endtask
 
   // LINK-UP PERIODS
-  task automatic link_rose();
-    for (int s = 0; s < 2; s++) begin
-      tracking[s] = reset_done[s] && rst_n[s];
-      sent_init[s] = 0;
-      got_init[s] = 0;
-      sent_disconnect[s] = 0;
-      got_disconnect[s] = 0;
-      sent_plain[s] = 0;
-      got_plain[s] = 0;
-      replay_started[s] = 0;
-      for (int k = 0; k < 6; k++) begin
-        granted[s][k] = 0;
-        consumed[s][k] = 0;
-      end
-      take_count[s] = 0;
-      take_lost[s] = 0;
-      watch_count[s] = 0;
-      watch_stopped[s] = 0;
+  // A side's period starts when its own phy_link_up rises. Words of the far side reach it only once
+  // both sides are up, so its transmit and receive views both start there.
+  task automatic link_rose(int s);
+    tracking[s] = reset_done[s] && rst_n[s];
+    sent_init[s] = 0;
+    got_init[s] = 0;
+    sent_disconnect[s] = 0;
+    got_disconnect[s] = 0;
+    sent_plain[s] = 0;
+    got_plain[s] = 0;
+    replay_started[s] = 0;
+    for (int k = 0; k < 6; k++) begin
+      granted[s][k] = 0;
+      consumed[s][k] = 0;
     end
+    take_count[s] = 0;
+    take_lost[s] = 0;
+    watch_count[s] = 0;
+    watch_stopped[s] = 0;
   endtask
 
   // both sides past initialization
   function automatic bit link_settled();
-    return link_up && tracking[0] && tracking[1] && got_plain[0] && got_plain[1] && sent_plain[0] && sent_plain[1] &&
+    return link_up == 2'b11 && tracking[0] && tracking[1] && got_plain[0] && got_plain[1] && sent_plain[0] && sent_plain[1] &&
            !init_flag[0] && !init_flag[1];
   endfunction
 
@@ -327,7 +327,7 @@
   // PORT RULES OF EACH SIDE
   bit           reset_at_edge [2] = '{0, 0};
   int           edges_since_reset [2] = '{0, 0};
-  bit           link_history [3] = '{0, 0, 0};
+  bit           link_history [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
   bit           stop_previous [2] = '{0, 0};
   bit           stop_two_back [2] = '{0, 0};
   bit           stream_open [2][3];             // the last beat taken on the stream left a packet open
@@ -338,19 +338,19 @@
   bit           tx_ready_two_back [2] = '{0, 0};
   logic [127:0] tx_data_previous [2];
   bit           stop_ack_previous [2] = '{0, 0};
-  int           link_low_cycles = 0;
+  int           link_low_cycles [2] = '{0, 0};
 
   always @(posedge clk) begin
-    automatic bit link_low_long = !link_history[0] && !link_history[1] && !link_history[2];
-    automatic bit link_high_long = link_history[0] && link_history[1] && link_history[2];
-    link_low_cycles = link_up ? 0 : link_low_cycles + 1;
     for (int s = 0; s < 2; s++) begin
+      automatic bit link_low_long = !link_history[s][0] && !link_history[s][1] && !link_history[s][2];
+      automatic bit link_high_long = link_history[s][0] && link_history[s][1] && link_history[s][2];
       automatic bit any_ready = posted_ready[s] || nonposted_ready[s] || response_ready[s];
       automatic bit stream_valid [3] = '{posted_valid[s], nonposted_valid[s], response_valid[s]};
       automatic bit stream_ready [3] = '{posted_ready[s], nonposted_ready[s], response_ready[s]};
       automatic logic [3:0] stream_end [3] = '{posted_end[s], nonposted_end[s], response_end[s]};
       automatic bit stopped = stop_previous[s] && stop_two_back[s];
       edges_since_reset[s] = rst_n[s] ? edges_since_reset[s] + 1 : 0;
+      link_low_cycles[s] = link_up[s] ? 0 : link_low_cycles[s] + 1;
       if (reset_done[s]) begin
         if (reset_at_edge[s]) begin
           if (any_ready || command_valid[s] != 0 || read_data_valid[s])
@@ -384,7 +384,7 @@
           fail($sformatf("%s: phy_park high while hub_stop_req is low", side_name(s)));
         if (tx_valid[s] && retrain[s])
           fail($sformatf("%s: phy_tx_valid high while phy_retrain is high", side_name(s)));
-        if (tx_valid_previous[s] && !tx_ready_two_back[s] && tx_valid[s] && link_history[0] && tx_data[s] != tx_data_previous[s])
+        if (tx_valid_previous[s] && !tx_ready_two_back[s] && tx_valid[s] && link_history[s][0] && tx_data[s] != tx_data_previous[s])
           fail($sformatf("%s: phy_tx_data changed before it was taken (%h to %h)", side_name(s), tx_data_previous[s], tx_data[s]));
         if (retrain[s] && link_low_long && !reset_at_edge[s])
           fail($sformatf("%s: phy_retrain high while phy_link_up has been low for three cycles", side_name(s)));
@@ -395,8 +395,8 @@
         if (stop_ack[s] && !stop_ack_previous[s] && !(tracking[s] && sent_disconnect[s] && got_disconnect[s]))
           fail($sformatf("%s raised hub_stop_ack with a disconnect nop sent %0d and a good one received %0d in this link-up period",
                          side_name(s), sent_disconnect[s], got_disconnect[s]));
-        if (stop_ack[s] && link_low_cycles > 4)
-          fail($sformatf("%s holds hub_stop_ack %0d cycles after phy_link_up fell", side_name(s), link_low_cycles));
+        if (stop_ack[s] && link_low_cycles[s] > 4)
+          fail($sformatf("%s holds hub_stop_ack %0d cycles after phy_link_up fell", side_name(s), link_low_cycles[s]));
       end
       for (int c = 0; c < 3; c++) begin
         if (stream_valid[c] && stream_ready[c])
@@ -414,10 +414,10 @@
       tx_ready_one_back[s] = tx_ready[s];
       stop_ack_previous[s] = stop_ack[s];
       reset_at_edge[s] = !rst_n[s];
+      link_history[s][2] = link_history[s][1];
+      link_history[s][1] = link_history[s][0];
+      link_history[s][0] = link_up[s];
     end
-    link_history[2] = link_history[1];
-    link_history[1] = link_history[0];
-    link_history[0] = link_up;
   end
 
   // DRAIN BEFORE PARK

@@ -1,12 +1,36 @@
   // PHY MODEL
   // Direction d carries the words that side d transmits.
   longint       cycle = 0;
-  int           link_falls = 0;
+  int           link_falls = 0;                 // times the link stopped being up at both sides
+  int           side_falls [2] = '{0, 0};       // falls of each side's phy_link_up
   bit           force_down = 0;                 // the PHY takes the link down by itself, as a wake in park
   int           down_delay = 1;                 // cycles of a retrain request before the link goes down
   int           up_delay = 16;                  // quiet cycles before the link comes up
   int           retrain_cycles = 0;
   int           quiet_cycles = 0;
+
+  // LINK SKEW
+  // The PHY state goes down and comes up as one, and each side's phy_link_up follows it. At each edge
+  // one side follows at once and the other skew cycles later. Words cross only while both sides are up,
+  // so a side whose far side is down sees its ready held low. A test can also hold one side's link
+  // down by itself for a short drop, and it comes up again at the first cycle it is let go.
+  int           skew = 0;
+  int           fall_lead = -1;                 // side that goes down first, drawn at each fall when negative
+  int           rise_lead = -1;
+  bit           phy_up = 0;
+  bit           side_state [2] = '{0, 0};       // PHY state as each side follows it
+  longint       follow_at [2] = '{0, 0};        // first cycle in which the side follows the PHY state
+  bit           link_hold [2] = '{0, 0};
+
+  initial
+    void'($value$plusargs("skew=%d", skew));
+
+  task automatic schedule_edge(int lead);
+    if (lead < 0)
+      lead = skew > 0 ? $urandom_range(1) : 0;
+    follow_at[lead] = cycle;
+    follow_at[1 - lead] = cycle + skew;
+  endtask
 
   // READY PATTERNS
   localparam int READY_EIGHT_IN_ELEVEN = 0;
@@ -81,7 +105,7 @@
   task automatic set_link_delay(int direction, int delay);
     if (delay < 2 || delay >= FLIGHT_SLOTS)
       fail($sformatf("link delay %0d outside 2 to %0d", delay, FLIGHT_SLOTS - 1));
-    else if (link_up)
+    else if (link_up != 2'b00)
       fail("link delay changed while the link is up");
     else
       link_delay[direction] = delay;
@@ -167,21 +191,25 @@
   always @(posedge clk) begin
     bit taken [2];
     bit any_retrain;
+    bit link_next [2];
+    bit any_fall;
     cycle++;
+    any_fall = 0;
 
     // words at the receive ports
     for (int s = 0; s < 2; s++)
-      if (rx_valid[s] && link_up)
+      if (rx_valid[s] && link_up[s])
         watch_word(s, rx_data[s]);
 
-    // words taken from each side
+    // words taken from each side, lost when the far side is down
     for (int d = 0; d < 2; d++) begin
       automatic logic [127:0] word = tx_data[d];
-      taken[d] = link_up && tx_valid[d] && ready_previous[d] && reset_done[d];
+      taken[d] = link_up[d] && tx_valid[d] && ready_previous[d] && reset_done[d];
       if (taken[d]) begin
         automatic bit first;
         automatic bit sequenced;
-        automatic int lane = corrupt_kind[d] != CORRUPT_NONE ? lane_of_kind(d, word, corrupt_kind[d], first, sequenced) : -1;
+        automatic int lane = corrupt_kind[d] != CORRUPT_NONE && link_up[1 - d] ?
+                             lane_of_kind(d, word, corrupt_kind[d], first, sequenced) : -1;
         take_word(d, word);
         if (lane >= 0) begin
           automatic int bit_index = flip_bit(first);
@@ -193,44 +221,63 @@
           sequenced_corruptions[d] += sequenced;
         end
       end
-      flight_valid[d][flight_head[d]] = taken[d];
+      flight_valid[d][flight_head[d]] = taken[d] && link_up[1 - d];
       flight_data[d][flight_head[d]] = word;
       flight_head[d] = (flight_head[d] + 1) % FLIGHT_SLOTS;
     end
 
+    // PHY state: down on a retrain request, up when quiet
+    any_retrain = (retrain[0] && reset_done[0]) || (retrain[1] && reset_done[1]);
+    retrain_cycles = any_retrain ? retrain_cycles + 1 : 0;
+    if (phy_up) begin
+      if (retrain_cycles > down_delay || force_down) begin
+        phy_up = 0;
+        schedule_edge(fall_lead);
+        $display("PHY %0t: link down (retrain %b, forced %0d)", $realtime, retrain, force_down);
+        quiet_cycles = 0;
+      end
+    end else begin
+      quiet_cycles = (any_retrain || force_down || link_up != 2'b00) ? 0 : quiet_cycles + 1;
+      if (quiet_cycles >= up_delay) begin
+        phy_up = 1;
+        schedule_edge(rise_lead);
+      end
+    end
+
+    // each side's link
+    for (int s = 0; s < 2; s++) begin
+      if (cycle >= follow_at[s])
+        side_state[s] = phy_up;
+      link_next[s] = side_state[s] && !link_hold[s];
+      if (link_up[s] && !link_next[s]) begin
+        side_falls[s]++;
+        any_fall = 1;
+      end
+    end
+    if (link_up == 2'b11 && !(link_next[0] && link_next[1]))
+      link_falls++;
+    if (any_fall)
+      for (int d = 0; d < 2; d++)
+        for (int slot = 0; slot < FLIGHT_SLOTS; slot++)
+          flight_valid[d][slot] = 0;
+
     // deliver after the link delay
     for (int d = 0; d < 2; d++) begin
       automatic int slot = (flight_head[d] - link_delay[d] + FLIGHT_SLOTS) % FLIGHT_SLOTS;
-      rx_valid[1 - d] <= flight_valid[d][slot] && link_up;
+      rx_valid[1 - d] <= flight_valid[d][slot] && link_next[1 - d];
       rx_data[1 - d] <= flight_data[d][slot];
     end
 
-    // ready for the next cycle
+    // ready for the next cycle, low while the far side is down
     for (int s = 0; s < 2; s++) begin
       ready_previous[s] = tx_ready[s];
-      tx_ready[s] <= next_ready(s);
+      tx_ready[s] <= next_ready(s) && (link_next[1 - s] || !link_next[s]);
     end
 
-    // link down on a retrain request, up when quiet
-    any_retrain = (retrain[0] && reset_done[0]) || (retrain[1] && reset_done[1]);
-    retrain_cycles = any_retrain ? retrain_cycles + 1 : 0;
-    if (link_up) begin
-      if (retrain_cycles > down_delay || force_down) begin
-        link_up <= 0;
-        link_falls++;
-        $display("PHY %0t: link down (retrain %b, forced %0d)", $realtime, retrain, force_down);
-        quiet_cycles = 0;
-        for (int d = 0; d < 2; d++)
-          for (int slot = 0; slot < FLIGHT_SLOTS; slot++)
-            flight_valid[d][slot] = 0;
-        rx_valid <= 2'b00;
-      end
-    end else begin
-      quiet_cycles = (any_retrain || force_down) ? 0 : quiet_cycles + 1;
-      if (quiet_cycles >= up_delay) begin
-        link_up <= 1;
-        link_rose();
-      end
+    for (int s = 0; s < 2; s++) begin
+      if (link_next[s] && !link_up[s])
+        link_rose(s);
+      link_up[s] <= link_next[s];
     end
   end
 

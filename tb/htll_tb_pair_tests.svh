@@ -117,7 +117,7 @@
       waited++;
     end
     if (!link_settled())
-      fail($sformatf("link not settled %0d cycles %s (link %0d, init flags %0d %0d, plain nops received %0d %0d)", limit, when,
+      fail($sformatf("link not settled %0d cycles %s (link %b, init flags %0d %0d, plain nops received %0d %0d)", limit, when,
                      link_up, init_flag[0], init_flag[1], got_plain[0], got_plain[1]));
     wait_cycles(40);
   endtask
@@ -175,7 +175,7 @@
     @(negedge clk);
     rst_n = 2'b11;
     ring_rst_n = 1;
-    falls_at_reset = '{link_falls, link_falls};
+    falls_at_reset = '{side_falls[0], side_falls[1]};
     wait_settled("after the first reset");
   endtask
 
@@ -187,11 +187,11 @@
     int     waited = 0;
     longint falls = link_falls;
     if (at_rise) begin
-      while (link_up && waited < 4000) begin
+      while (link_up == 2'b11 && waited < 4000) begin
         @(posedge clk);
         waited++;
       end
-      while (!link_up && waited < 4000) begin
+      while (link_up != 2'b11 && waited < 4000) begin
         @(posedge clk);
         waited++;
       end
@@ -216,7 +216,7 @@
     check_counter(side, REG_TX_PACKETS, issued_total[side], "TX_PACKETS");
     check_counter(side, REG_RX_PACKETS, issued_total[1 - side], "RX_PACKETS");
     check_counter(side, REG_CRC_ERRORS, watch_bad[side], "CRC_ERRORS");
-    check_counter(side, REG_RETRAINS, link_falls - falls_at_reset[side], "RETRAINS");
+    check_counter(side, REG_RETRAINS, side_falls[side] - falls_at_reset[side], "RETRAINS");
     check_counter(side, REG_INIT_DROPPED, 0, "INIT_DROPPED");
     check_counter(side, REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
     check_counter(side, REG_RELEASE_DROPPED, 0, "RELEASE_DROPPED");
@@ -567,7 +567,7 @@
     wait_cycles(10 + $urandom_range(50));
     @(negedge clk);
     rst_n[side] = 1;
-    falls_at_reset[side] = link_falls;
+    falls_at_reset[side] = side_falls[side];
 
     // loss window of the reset side
     waited = 0;
@@ -582,7 +582,7 @@
     // loss window of the other side, to the next link rise
     wait_fall(falls, $sformatf("after the core reset of %s", side_name(side)));
     waited = 0;
-    while (!link_up && waited < 3000) begin
+    while (link_up != 2'b11 && waited < 3000) begin
       @(negedge clk);
       waited++;
     end
@@ -613,10 +613,10 @@
     check_counter(side, REG_TX_PACKETS, issued_total[side] - issued_at_reset[side], "TX_PACKETS");
     check_counter(side, REG_RX_PACKETS, watch_good[side] - good_at_reset[side], "RX_PACKETS");
     check_counter(side, REG_CRC_ERRORS, 0, "CRC_ERRORS");
-    check_counter(side, REG_RETRAINS, link_falls - falls_at_reset[side], "RETRAINS");
+    check_counter(side, REG_RETRAINS, side_falls[side] - falls_at_reset[side], "RETRAINS");
     check_counter(side, REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
     check_counter(side, REG_RELEASE_DROPPED, 0, "RELEASE_DROPPED");
-    check_counter(other, REG_RETRAINS, link_falls - falls_at_reset[other], "RETRAINS");
+    check_counter(other, REG_RETRAINS, side_falls[other] - falls_at_reset[other], "RETRAINS");
     check_counter(other, REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
   endtask
 

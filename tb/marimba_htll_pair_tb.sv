@@ -61,7 +61,7 @@ module marimba_htll_pair_tb;
   // PHY PORTS, ONE ENTRY PER SIDE
   logic [1:0]         rx_valid, tx_ready, tx_valid, retrain, park;
   logic [1:0][127:0]  rx_data, tx_data;
-  logic               link_up = 0;
+  logic [1:0]         link_up = 2'b00;
 
   // RING, FROM THE MASTER THROUGH DUT AND PEER
   logic               ring_in_valid, ring_mid_valid, ring_out_valid;
@@ -105,7 +105,7 @@ module marimba_htll_pair_tb;
     .phy_tx_ready           (tx_ready[0]),
     .phy_tx_valid           (tx_valid[0]),
     .phy_tx_data            (tx_data[0]),
-    .phy_link_up            (link_up),
+    .phy_link_up            (link_up[0]),
     .phy_retrain            (retrain[0]),
     .phy_park               (park[0]),
     .ring_clk               (ring_clk),
@@ -157,7 +157,7 @@ module marimba_htll_pair_tb;
     .phy_tx_ready           (tx_ready[1]),
     .phy_tx_valid           (tx_valid[1]),
     .phy_tx_data            (tx_data[1]),
-    .phy_link_up            (link_up),
+    .phy_link_up            (link_up[1]),
     .phy_retrain            (retrain[1]),
     .phy_park               (park[1]),
     .ring_clk               (ring_clk),
