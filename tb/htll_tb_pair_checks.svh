@@ -22,6 +22,7 @@
   bit           watch_stopped [2] = '{0, 0};
   int           watch_bad [2] = '{0, 0};        // bad packets seen at each side's port
   longint       watch_good [2] = '{0, 0};       // good non-nop packets at each side's port while tracked
+  longint       port_packets [2][6] = '{'{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}}; // of them, by receive class
 
   // TRANSMITTER VIEW OF EACH SIDE
   // A side is tracked from a link rise at which it is out of reset, until its next core reset.
@@ -264,8 +265,12 @@
         if (watch_first[side][5:0] == CODE_NOP) begin
           nop_received(side, watch_first[side]);
         end else if (tracking[side]) begin
+          automatic int channel = code_channel(watch_first[side][5:0]);
           watch_good[side]++;
           arrived_keys[command_of(watch_dwords[side])] = 1;
+          port_packets[side][2 * channel]++;
+          if (code_has_data(watch_first[side][5:0]))
+            port_packets[side][2 * channel + 1]++;
         end
       end
     end

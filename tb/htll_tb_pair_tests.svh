@@ -162,9 +162,9 @@
   endtask
 
   // RESETS
-  task automatic bring_up();
+  task automatic bring_up(int delay = 0);
     for (int d = 0; d < 2; d++)
-      set_link_delay(d, 2 + $urandom_range(6));
+      set_link_delay(d, delay > 0 ? delay : 2 + $urandom_range(6));
     up_delay = 8 + $urandom_range(32);
     down_delay = $urandom_range(3);
     $display("link delay %0d toward peer, %0d toward dut; link up after %0d quiet cycles, down after %0d of retrain",
@@ -631,6 +631,157 @@
     check_idle_credit("after core resets");
   endtask
 
+  // SHORT LINK DROPS
+  // The PHY holds each side's phy_link_up low by itself. Both sides are down together for the given
+  // number of cycles, and either edge can be skewed with one side ahead.
+  task automatic drop_link(int cycles, int fall_skew, int fall_first, int rise_skew, int rise_first);
+    @(negedge clk);
+    link_hold[fall_first] = 1;
+    repeat (fall_skew) @(negedge clk);
+    link_hold[1 - fall_first] = 1;
+    repeat (cycles) @(negedge clk);
+    link_hold[rise_first] = 0;
+    repeat (rise_skew) @(negedge clk);
+    link_hold[1 - rise_first] = 0;
+  endtask
+
+  // CREDIT READ
+  // Both hubs hold their commands, so neither store frees a slot or a buffer, and each hub offers on
+  // every channel 32 packets with data and then 4 more packets without data than the command slots
+  // left. A transmitter with its full credit sends exactly the far side's class sizes, and the first
+  // packet it holds back stops its channel. Fewer packets at the far port means lost credit. The hubs
+  // give one packet per beat, because the block starts a beat's new packets only with credit for all
+  // of them, so two packets in the last beat would leave one credit unused.
+  localparam logic [5:0] DATA_CODES [3] = '{CODE_POSTED_WRITE, CODE_NONPOSTED_WRITE, CODE_READ_RESPONSE};
+  localparam logic [5:0] BARE_CODES [3] = '{CODE_FENCE, CODE_FLUSH, CODE_TARGET_DONE};
+
+  int credit_reads = 0;
+  int credit_misses = 0;
+
+  task automatic read_credits(string when);
+    longint at_start [2][6] = port_packets;
+    longint total [2];
+    int     still = 0;
+    int     waited = 0;
+    bit     packing [2] = '{hub_dut.pack_beats, hub_peer.pack_beats};
+    hub_dut.pack_beats = 0;
+    hub_peer.pack_beats = 0;
+    hold_commands(0, 1);
+    hold_commands(1, 1);
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 3; c++) begin
+        offer(s, DATA_CODES[c], 0, class_size(2 * c + 1));
+        offer(s, BARE_CODES[c], 0, class_size(2 * c) - class_size(2 * c + 1) + 4);
+      end
+
+    // until no packet has arrived for 200 cycles
+    total = '{0, 0};
+    while (still < 200 && waited < 4000) begin
+      longint now [2] = '{0, 0};
+      @(posedge clk);
+      waited++;
+      for (int s = 0; s < 2; s++)
+        for (int k = 0; k < 6; k += 2)
+          now[s] += port_packets[s][k];
+      still = now == total ? still + 1 : 0;
+      total = now;
+    end
+
+    credit_reads++;
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < 6; k++) begin
+        automatic longint used = port_packets[1 - s][k] - at_start[1 - s][k];
+        if (used != class_size(k)) begin
+          credit_misses++;
+          fail($sformatf("%s sent %0d packets of class %0d with the far hub holding its commands %s, expected its full credit of %0d",
+                         side_name(s), used, k, when, class_size(k)));
+        end
+      end
+    hold_commands(0, 0);
+    hold_commands(1, 0);
+    drain($sformatf("after the credit read %s", when));
+    hub_dut.pack_beats = packing[0];
+    hub_peer.pack_beats = packing[1];
+  endtask
+
+  // Each drop is followed by traffic both ways, a drain of every packet and a credit read. Drops of 1
+  // to 6 cycles are made on an idle link and under traffic, first with both sides together and then
+  // with the edges skewed in turn: the fall alone, the rise alone, both with one side ahead, and
+  // both with the other side ahead at the rise.
+  task automatic test_pair_drops();
+    int drop_skew = skew > 0 ? skew : 4;
+    int index = 0;
+    watchdog_cycles = 90000;
+    set_ready(0, $urandom_range(3));
+    set_ready(1, $urandom_range(3));
+    bring_up(2);
+    randomize_hubs();
+    for (int pass = 0; pass < 2; pass++)
+      for (int cycles = 1; cycles <= 6; cycles++)
+        for (int busy = 0; busy < 2; busy++) begin
+          int     first = index % 2;
+          int     fall_skew = 0;
+          int     rise_skew = 0;
+          int     rise_first = first;
+          longint delivered_before [2];
+          int     failures_before;
+          int     misses_before;
+          int     falls_before;
+          int     bad_before;
+          string  when;
+          if (pass == 1) begin
+            case ((index / 2) % 4)
+              0: fall_skew = drop_skew;
+              1: rise_skew = drop_skew;
+              2: begin
+                fall_skew = drop_skew;
+                rise_skew = drop_skew;
+              end
+              default: begin
+                fall_skew = drop_skew;
+                rise_skew = drop_skew;
+                rise_first = 1 - first;
+              end
+            endcase
+          end
+          when = $sformatf("after a %0d-cycle drop %s, fall skew %0d from %s, rise skew %0d from %s", cycles,
+                           busy ? "under traffic" : "on an idle link", fall_skew, side_name(first), rise_skew,
+                           side_name(rise_first));
+          index++;
+
+          if (busy) begin
+            load = '{1, 1};
+            wait_cycles(100 + $urandom_range(200));
+          end else begin
+            wait_cycles(50 + $urandom_range(50));
+          end
+          $display("DROP %0t: %s", $realtime, when);
+          failures_before = failures;
+          misses_before = credit_misses;
+          falls_before = link_falls;
+          bad_before = watch_bad[0] + watch_bad[1];
+          drop_link(cycles, fall_skew, first, rise_skew, rise_first);
+          wait_settled(when);
+
+          // traffic resumes
+          delivered_before = '{delivered[0], delivered[1]};
+          load = '{1, 1};
+          wait_cycles(200);
+          if (delivered[0] == delivered_before[0] || delivered[1] == delivered_before[1])
+            fail($sformatf("traffic did not resume %s: %0d packets from dut and %0d from peer delivered in 200 cycles", when,
+                           delivered[0] - delivered_before[0], delivered[1] - delivered_before[1]));
+          drain(when);
+          read_credits(when);
+          $display("DROP %0t: %0d failed checks, %0d classes short of full credit, %0d bad packets received, %0d retrains",
+                   $realtime, failures - failures_before, credit_misses - misses_before,
+                   watch_bad[0] + watch_bad[1] - bad_before, link_falls - falls_before - 1);
+        end
+    $display("credit reads %0d, classes short of full credit %0d", credit_reads, credit_misses);
+    check_idle_credit("after the drops");
+    for (int s = 0; s < 2; s++)
+      check_counters_whole_run(s);
+  endtask
+
   initial begin
     $display("test %s seed %0d", test, seed);
     case (test)
@@ -639,6 +790,7 @@
       "pair_park":    test_pair_park();
       "pair_park_open": test_pair_park_open();
       "pair_reset":   test_pair_reset();
+      "pair_drops":   test_pair_drops();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
