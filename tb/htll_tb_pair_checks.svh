@@ -57,6 +57,38 @@
     return nop[16 + 2 * class_index +: 2];
   endfunction
 
+  // RETRY ROOM
+  // Packets that a side's hub has given and that are not yet acknowledged, or dropped by an
+  // initialization, hold the side's retry room. Acks are counted 16 cycles late, since the block frees
+  // room some cycles after a nop reaches its port. With at most 40 packets held, of at most six words
+  // each, the room for a beat is certain.
+  localparam int ACK_LAG      = 16;
+  localparam int ROOM_PACKETS = 40;
+  longint       acked_total [2] = '{0, 0};
+  longint       acked_history [2][ACK_LAG];
+  int           history_slot = 0;
+
+  function automatic longint packets_held(int side);
+    return issued_total[side] - acked_history[side][history_slot];
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!rst_n[s]) begin
+        acked_total[s] = issued_total[s];
+        for (int i = 0; i < ACK_LAG; i++)
+          acked_history[s][i] = issued_total[s];
+      end
+      acked_history[s][history_slot] = acked_total[s];
+    end
+    history_slot = (history_slot + 1) % ACK_LAG;
+  end
+
+  initial
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < ACK_LAG; i++)
+        acked_history[s][i] = 0;
+
   // CREDITS
   task automatic check_credit_bound(int side, string when);
     for (int k = 0; k < 6; k++)
@@ -78,8 +110,10 @@
     if (distance > window)
       fail($sformatf("%s received ack count %0d outside its window %0d to %0d", side_name(side), ack, seq_oldest[side],
                      seq_high[side]));
-    else
+    else begin
+      acked_total[side] += distance;
       seq_oldest[side] = ack;
+    end
   endtask
 
   // good nop at a receive port
@@ -95,6 +129,7 @@
           granted[side][k] = 0;
           consumed[side][k] = 0;
         end
+        acked_total[side] += 8'(seq_high[side] - seq_oldest[side]);
         seq_next[side] = 0;
         seq_oldest[side] = 0;
         seq_high[side] = 0;
@@ -343,6 +378,8 @@
   bit           tx_ready_two_back [2] = '{0, 0};
   logic [127:0] tx_data_previous [2];
   bit           stop_ack_previous [2] = '{0, 0};
+  bit           core_ready_previous [2] = '{0, 0};
+  int           open_checks [2] = '{0, 0};     // cycles in which an open stream's ready was checked
   int           link_low_cycles [2] = '{0, 0};
 
   always @(posedge clk) begin
@@ -354,6 +391,7 @@
       automatic bit stream_ready [3] = '{posted_ready[s], nonposted_ready[s], response_ready[s]};
       automatic logic [3:0] stream_end [3] = '{posted_end[s], nonposted_end[s], response_end[s]};
       automatic bit stopped = stop_previous[s] && stop_two_back[s];
+      automatic bit room = tracking[s] && core_ready[s] && core_ready_previous[s] && packets_held(s) <= ROOM_PACKETS;
       edges_since_reset[s] = rst_n[s] ? edges_since_reset[s] + 1 : 0;
       link_low_cycles[s] = link_up[s] ? 0 : link_low_cycles[s] + 1;
       if (reset_done[s]) begin
@@ -371,13 +409,19 @@
           fail($sformatf("%s: hub_tx ready or hub_rx_command_valid high while hub_core_ready is low", side_name(s)));
         // Ports are registered at the edge, so an input reaches an output two cycles later at the earliest.
         // Ready under stop lets a stream finish its open packet, and it never follows a ready cycle,
-        // because the block cannot yet know whether the beat taken in that cycle ended the packet.
-        for (int c = 0; c < 3; c++)
+        // because the block cannot yet know whether the beat taken in that cycle ended the packet. With
+        // retry room it is high in every other cycle until the packet ends.
+        for (int c = 0; c < 3; c++) begin
           if (stopped && stream_ready[c] && !stream_open[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d high two cycles after hub_stop_req rose, with no packet open on the stream",
                            side_name(s), c));
           else if (stopped && stream_ready[c] && stream_ready_previous[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d high in two cycles in a row while hub_stop_req is high", side_name(s), c));
+          else if (stopped && stream_open[s][c] && room && !stream_ready[c] && !stream_ready_previous[s][c])
+            fail($sformatf("%s: hub_tx ready of channel %0d low in two cycles in a row while hub_stop_req is high, with a packet open and %0d packets held",
+                           side_name(s), c, packets_held(s)));
+          open_checks[s] += stopped && stream_open[s][c] && room;
+        end
 
         if (tx_valid[s] && link_low_long)
           fail($sformatf("%s: phy_tx_valid high three cycles after phy_link_up fell", side_name(s)));
@@ -418,6 +462,7 @@
       tx_ready_two_back[s] = tx_ready_one_back[s];
       tx_ready_one_back[s] = tx_ready[s];
       stop_ack_previous[s] = stop_ack[s];
+      core_ready_previous[s] = core_ready[s];
       reset_at_edge[s] = !rst_n[s];
       link_history[s][2] = link_history[s][1];
       link_history[s][1] = link_history[s][0];

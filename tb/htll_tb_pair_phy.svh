@@ -3,6 +3,7 @@
   longint       cycle = 0;
   int           link_falls = 0;                 // times the link stopped being up at both sides
   int           side_falls [2] = '{0, 0};       // falls of each side's phy_link_up
+  int           phy_falls = 0;                  // falls of the PHY state, on a retrain or forced
   bit           force_down = 0;                 // the PHY takes the link down by itself, as a wake in park
   int           down_delay = 1;                 // cycles of a retrain request before the link goes down
   int           up_delay = 16;                  // quiet cycles before the link comes up
@@ -11,9 +12,10 @@
 
   // LINK SKEW
   // The PHY state goes down and comes up as one, and each side's phy_link_up follows it. At each edge
-  // one side follows at once and the other skew cycles later. Words cross only while both sides are up,
-  // so a side whose far side is down sees its ready held low. A test can also hold one side's link
-  // down by itself for a short drop, and it comes up again at the first cycle it is let go.
+  // one side follows at once and the other skew cycles later. A test can also hold one side's link
+  // down by itself for a short drop, and it comes up again at the first cycle it is let go. Words cross
+  // only on an up path: it breaks when either side falls, and is up again once both sides have been
+  // down since the break and are up.
   int           skew = 0;
   int           fall_lead = -1;                 // side that goes down first, drawn at each fall when negative
   int           rise_lead = -1;
@@ -21,6 +23,8 @@
   bit           side_state [2] = '{0, 0};       // PHY state as each side follows it
   longint       follow_at [2] = '{0, 0};        // first cycle in which the side follows the PHY state
   bit           link_hold [2] = '{0, 0};
+  bit           path_up = 0;
+  bit           down_since_break [2] = '{1, 1};
 
   initial
     void'($value$plusargs("skew=%d", skew));
@@ -208,7 +212,7 @@
       if (taken[d]) begin
         automatic bit first;
         automatic bit sequenced;
-        automatic int lane = corrupt_kind[d] != CORRUPT_NONE && link_up[1 - d] ?
+        automatic int lane = corrupt_kind[d] != CORRUPT_NONE && path_up ?
                              lane_of_kind(d, word, corrupt_kind[d], first, sequenced) : -1;
         take_word(d, word);
         if (lane >= 0) begin
@@ -221,7 +225,7 @@
           sequenced_corruptions[d] += sequenced;
         end
       end
-      flight_valid[d][flight_head[d]] = taken[d] && link_up[1 - d];
+      flight_valid[d][flight_head[d]] = taken[d] && path_up;
       flight_data[d][flight_head[d]] = word;
       flight_head[d] = (flight_head[d] + 1) % FLIGHT_SLOTS;
     end
@@ -232,6 +236,7 @@
     if (phy_up) begin
       if (retrain_cycles > down_delay || force_down) begin
         phy_up = 0;
+        phy_falls++;
         schedule_edge(fall_lead);
         $display("PHY %0t: link down (retrain %b, forced %0d)", $realtime, retrain, force_down);
         quiet_cycles = 0;
@@ -261,6 +266,17 @@
         for (int slot = 0; slot < FLIGHT_SLOTS; slot++)
           flight_valid[d][slot] = 0;
 
+    // path
+    for (int s = 0; s < 2; s++)
+      if (!link_next[s]) begin
+        down_since_break[s] = 1;
+        path_up = 0;
+      end
+    if (!path_up && link_next[0] && link_next[1] && down_since_break[0] && down_since_break[1]) begin
+      path_up = 1;
+      down_since_break = '{0, 0};
+    end
+
     // deliver after the link delay
     for (int d = 0; d < 2; d++) begin
       automatic int slot = (flight_head[d] - link_delay[d] + FLIGHT_SLOTS) % FLIGHT_SLOTS;
@@ -268,10 +284,13 @@
       rx_data[1 - d] <= flight_data[d][slot];
     end
 
-    // ready for the next cycle, low while the far side is down
+    // ready for the next cycle
+    // Ready is low while the path is down and in the first cycle after the side's own link rises, so the
+    // PHY takes no word of a side in its first two cycles of link up. The block sees a fall two cycles
+    // late, and after a drop of one or two cycles its port still holds words of the old stream then.
     for (int s = 0; s < 2; s++) begin
       ready_previous[s] = tx_ready[s];
-      tx_ready[s] <= next_ready(s) && (link_next[1 - s] || !link_next[s]);
+      tx_ready[s] <= next_ready(s) && link_up[s] && link_next[s] && path_up;
     end
 
     for (int s = 0; s < 2; s++) begin

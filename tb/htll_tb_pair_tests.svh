@@ -16,6 +16,7 @@
     $display("FIGURE cycles %0d", cycle);
     $display("packets given: dut %0d, peer %0d; delivered: from dut %0d, from peer %0d; lost: from dut %0d, from peer %0d",
              issued_total[0], issued_total[1], delivered[0], delivered[1], lost[0], lost[1]);
+    $display("open streams checked under hub_stop_req: %0d cycles at dut, %0d at peer", open_checks[0], open_checks[1]);
     $display("link falls %0d; corrupted words toward peer %0d, toward dut %0d; replayed packets on the wire: dut %0d, peer %0d",
              link_falls, corruptions[0], corruptions[1], replays_seen[0], replays_seen[1]);
     if (failures == 0)
@@ -632,17 +633,16 @@
   endtask
 
   // SHORT LINK DROPS
-  // The PHY holds each side's phy_link_up low by itself. Both sides are down together for the given
-  // number of cycles, and either edge can be skewed with one side ahead.
-  task automatic drop_link(int cycles, int fall_skew, int fall_first, int rise_skew, int rise_first);
+  // The PHY holds each side's phy_link_up low by itself for the given number of cycles, the second side
+  // from skew cycles after the first.
+  task automatic drop_link(int cycles, int skew_cycles, int first);
+    for (int k = 0; k < skew_cycles + cycles; k++) begin
+      @(negedge clk);
+      link_hold[first] = k < cycles;
+      link_hold[1 - first] = k >= skew_cycles;
+    end
     @(negedge clk);
-    link_hold[fall_first] = 1;
-    repeat (fall_skew) @(negedge clk);
-    link_hold[1 - fall_first] = 1;
-    repeat (cycles) @(negedge clk);
-    link_hold[rise_first] = 0;
-    repeat (rise_skew) @(negedge clk);
-    link_hold[1 - rise_first] = 0;
+    link_hold = '{0, 0};
   endtask
 
   // CREDIT READ
@@ -687,14 +687,20 @@
       total = now;
     end
 
+    // A short data class stops its channel, and the command class is then not read.
     credit_reads++;
     for (int s = 0; s < 2; s++)
-      for (int k = 0; k < 6; k++) begin
-        automatic longint used = port_packets[1 - s][k] - at_start[1 - s][k];
-        if (used != class_size(k)) begin
+      for (int c = 0; c < 3; c++) begin
+        automatic longint commands = port_packets[1 - s][2 * c] - at_start[1 - s][2 * c];
+        automatic longint with_data = port_packets[1 - s][2 * c + 1] - at_start[1 - s][2 * c + 1];
+        if (with_data != class_size(2 * c + 1)) begin
           credit_misses++;
-          fail($sformatf("%s sent %0d packets of class %0d with the far hub holding its commands %s, expected its full credit of %0d",
-                         side_name(s), used, k, when, class_size(k)));
+          fail($sformatf("%s sent %0d packets with data on channel %0d with the far hub holding its commands %s, expected its full credit of %0d",
+                         side_name(s), with_data, c, when, class_size(2 * c + 1)));
+        end else if (commands != class_size(2 * c)) begin
+          credit_misses++;
+          fail($sformatf("%s sent %0d packets on channel %0d with the far hub holding its commands %s, expected its full credit of %0d",
+                         side_name(s), commands, c, when, class_size(2 * c)));
         end
       end
     hold_commands(0, 0);
@@ -705,12 +711,14 @@
   endtask
 
   // Each drop is followed by traffic both ways, a drain of every packet and a credit read. Drops of 1
-  // to 6 cycles are made on an idle link and under traffic, first with both sides together and then
-  // with the edges skewed in turn: the fall alone, the rise alone, both with one side ahead, and
-  // both with the other side ahead at the rise.
+  // to 6 cycles are made on an idle link and under traffic, first at both sides together and then with
+  // the second side skewed, dut and peer taking turns to go first. With a skew longer than the drop the
+  // first side is up again, its transmitter waiting for the path, when the second side drops. Its first
+  // nops then reach the second side just after that side's short drop, while the receiver there can
+  // still be off for its credit flush. The default skew of 6 cycles and a link delay of 2 cycles make
+  // this happen after drops of 1 and 2 cycles.
   task automatic test_pair_drops();
-    int drop_skew = skew > 0 ? skew : 4;
-    int index = 0;
+    int drop_skew = skew > 0 ? skew : 6;
     watchdog_cycles = 90000;
     set_ready(0, $urandom_range(3));
     set_ready(1, $urandom_range(3));
@@ -719,35 +727,16 @@
     for (int pass = 0; pass < 2; pass++)
       for (int cycles = 1; cycles <= 6; cycles++)
         for (int busy = 0; busy < 2; busy++) begin
-          int     first = index % 2;
-          int     fall_skew = 0;
-          int     rise_skew = 0;
-          int     rise_first = first;
+          int     first = (cycles + busy) % 2;
+          int     skew_cycles = pass == 0 ? 0 : drop_skew;
           longint delivered_before [2];
           int     failures_before;
           int     misses_before;
           int     falls_before;
           int     bad_before;
           string  when;
-          if (pass == 1) begin
-            case ((index / 2) % 4)
-              0: fall_skew = drop_skew;
-              1: rise_skew = drop_skew;
-              2: begin
-                fall_skew = drop_skew;
-                rise_skew = drop_skew;
-              end
-              default: begin
-                fall_skew = drop_skew;
-                rise_skew = drop_skew;
-                rise_first = 1 - first;
-              end
-            endcase
-          end
-          when = $sformatf("after a %0d-cycle drop %s, fall skew %0d from %s, rise skew %0d from %s", cycles,
-                           busy ? "under traffic" : "on an idle link", fall_skew, side_name(first), rise_skew,
-                           side_name(rise_first));
-          index++;
+          string  load_name = busy ? "under traffic" : "on an idle link";
+          when = $sformatf("after a %0d-cycle drop %s, %s first by %0d cycles", cycles, load_name, side_name(first), skew_cycles);
 
           if (busy) begin
             load = '{1, 1};
@@ -758,9 +747,9 @@
           $display("DROP %0t: %s", $realtime, when);
           failures_before = failures;
           misses_before = credit_misses;
-          falls_before = link_falls;
+          falls_before = phy_falls;
           bad_before = watch_bad[0] + watch_bad[1];
-          drop_link(cycles, fall_skew, first, rise_skew, rise_first);
+          drop_link(cycles, skew_cycles, first);
           wait_settled(when);
 
           // traffic resumes
@@ -772,11 +761,11 @@
                            delivered[0] - delivered_before[0], delivered[1] - delivered_before[1]));
           drain(when);
           read_credits(when);
-          $display("DROP %0t: %0d failed checks, %0d classes short of full credit, %0d bad packets received, %0d retrains",
+          $display("DROP %0t: %0d failed checks, %0d channels short of full credit, %0d bad packets received, %0d retrains",
                    $realtime, failures - failures_before, credit_misses - misses_before,
-                   watch_bad[0] + watch_bad[1] - bad_before, link_falls - falls_before - 1);
+                   watch_bad[0] + watch_bad[1] - bad_before, phy_falls - falls_before);
         end
-    $display("credit reads %0d, classes short of full credit %0d", credit_reads, credit_misses);
+    $display("credit reads %0d, channels short of full credit %0d", credit_reads, credit_misses);
     check_idle_credit("after the drops");
     for (int s = 0; s < 2; s++)
       check_counters_whole_run(s);
