@@ -312,8 +312,8 @@
   endtask
 
   // LINK-UP PERIODS
-  // A side's period starts when its own phy_link_up rises. Words of the far side reach it only once
-  // both sides are up, so its transmit and receive views both start there.
+  // A side's period starts when its own phy_link_up rises. Words of the far side reach it only on an up
+  // path, which needs both sides up, so its transmit and receive views both start there.
   task automatic link_rose(int s);
     tracking[s] = reset_done[s] && rst_n[s];
     sent_init[s] = 0;

@@ -1,7 +1,7 @@
   // PHY MODEL
   // Direction d carries the words that side d transmits.
   longint       cycle = 0;
-  int           link_falls = 0;                 // times the link stopped being up at both sides
+  int           link_falls = 0;                 // times the link stopped being up at both sides, twice for a drop skewed past its length
   int           side_falls [2] = '{0, 0};       // falls of each side's phy_link_up
   int           phy_falls = 0;                  // falls of the PHY state, on a retrain or forced
   bit           force_down = 0;                 // the PHY takes the link down by itself, as a wake in park
@@ -17,8 +17,6 @@
   // only on an up path: it breaks when either side falls, and is up again once both sides have been
   // down since the break and are up.
   int           skew = 0;
-  int           fall_lead = -1;                 // side that goes down first, drawn at each fall when negative
-  int           rise_lead = -1;
   bit           phy_up = 0;
   bit           side_state [2] = '{0, 0};       // PHY state as each side follows it
   longint       follow_at [2] = '{0, 0};        // first cycle in which the side follows the PHY state
@@ -29,9 +27,8 @@
   initial
     void'($value$plusargs("skew=%d", skew));
 
-  task automatic schedule_edge(int lead);
-    if (lead < 0)
-      lead = skew > 0 ? $urandom_range(1) : 0;
+  task automatic schedule_edge();
+    int lead = skew > 0 ? $urandom_range(1) : 0;
     follow_at[lead] = cycle;
     follow_at[1 - lead] = cycle + skew;
   endtask
@@ -205,7 +202,7 @@
       if (rx_valid[s] && link_up[s])
         watch_word(s, rx_data[s]);
 
-    // words taken from each side, lost when the far side is down
+    // words taken from each side, lost while the path is down
     for (int d = 0; d < 2; d++) begin
       automatic logic [127:0] word = tx_data[d];
       taken[d] = link_up[d] && tx_valid[d] && ready_previous[d] && reset_done[d];
@@ -237,7 +234,7 @@
       if (retrain_cycles > down_delay || force_down) begin
         phy_up = 0;
         phy_falls++;
-        schedule_edge(fall_lead);
+        schedule_edge();
         $display("PHY %0t: link down (retrain %b, forced %0d)", $realtime, retrain, force_down);
         quiet_cycles = 0;
       end
@@ -245,7 +242,7 @@
       quiet_cycles = (any_retrain || force_down || link_up != 2'b00) ? 0 : quiet_cycles + 1;
       if (quiet_cycles >= up_delay) begin
         phy_up = 1;
-        schedule_edge(rise_lead);
+        schedule_edge();
       end
     end
 
