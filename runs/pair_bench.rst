@@ -1,7 +1,7 @@
 Back-to-back testbench
 ======================
 
-Until now each end of the link was tested only against the testbench's far-side reference model. The back-to-back testbench (``marimba_htll_pair_tb``) links two copies of the RTL, ``dut`` and ``peer``, through a PHY model with 2 to 8 cycles of latency each way, ready patterns of 8 in 11, always, random (60 to 95%) and bursts with gaps of up to 6 cycles, the link rule of the interface page (down on both sides while either holds ``phy_retrain``) and single-bit errors injected into words in flight. A hub model at each end scoreboards every packet end to end, and checks at the wires follow each transmitter's sequence numbers, credits, acks, replays and park exchange. Its six runs take about 3.5 s together and run in ``signoff`` as an extra bench, so coverage and mutants count them.
+Until now each end of the link was tested only against the testbench's far-side reference model. The back-to-back testbench (``marimba_htll_pair_tb``) links two copies of the RTL, ``dut`` and ``peer``, through a PHY model with 2 to 8 cycles of latency each way, ready patterns of 8 in 11, always, random (60 to 95%) and bursts with gaps of up to 6 cycles, the link rule of the interface page (down on both sides while either holds ``phy_retrain``) and single-bit errors injected into words in flight. A hub model at each end scoreboards every packet end to end, and checks at the wires follow each transmitter's sequence numbers, credits, acks, replays and park exchange. Its first six runs took about 3.5 s together. The bench now has 12 runs, which take about 9 s, and they run in ``signoff`` as an extra bench, so coverage and mutants count them (see "Skewed links and short drops").
 
 Two park faults
 ---------------
@@ -68,10 +68,125 @@ The patch tests/cases/pair_replay_off_by_one.patch starts a replay one sequence 
      - fails in ``park``
      - passes
 
+Skewed links and short drops
+----------------------------
+
+The PHY model now drives ``phy_link_up`` of each side on its own. Both follow one PHY state, which goes down while either side has held ``phy_retrain`` and comes up after the quiet time, and ``+skew=N`` makes one side follow each edge N cycles after the other. The side that goes first is drawn at each edge. A test can also hold one side's link low by itself for a short drop, and that side comes up again in the first cycle after it is let go. Words cross only on an up path, which breaks when either side falls and is up again once both sides have been down since the break and are up. The PHY takes no word of a side in its first two cycles of link up, for the reason given under "Words of the old stream". At commit 2c3541a, which added the skew, the six earlier runs printed the same logs at skew 0 as before, and all five tests passed at skews 1, 2, 3 and 5. Holding ready low while the path is down (commit d23f4bc) moves the four runs that retrain by a few cycles, and all six still pass.
+
+The new run ``+test=pair_drops`` sets a link delay of 2 cycles each way and makes 24 drops: 1 to 6 cycles, each on an idle link and under traffic, first at both sides together and then with the second side ``+skew`` cycles after the first (6 unless given), dut and peer taking turns to go first. After each drop the link must settle, traffic must flow both ways within 200 cycles, every packet must reach the other hub exactly once and in order, and then both transmitters' credits are read.
+
+The credit read is done at the ports. Both hubs hold their commands, so neither store frees a slot or a buffer, and each hub offers on every channel 32 packets with data followed by more packets without data than the command slots left. A transmitter with full credit sends exactly the far side's class sizes (96, 96 and 64 packets, 32 of them with data), and the first packet it holds back stops its channel. A short data class therefore hides its channel's command class, which is then not read. The hubs give one packet per beat during the read, because the block starts a beat's new packets only with credit for all of them. The bench's own credit count cannot see a lost nop, since it counts every nop that reaches the port, including those that the receiver drops.
+
+An open hub stream under stop is now checked in every pair run. From the second cycle after ``hub_stop_req`` rises, a stream whose last taken beat left a packet open must not have ready low in two cycles in a row. The check applies while the side has at most 40 packets held, which is the packets its hub has given less those acknowledged (counted 16 cycles late) or dropped by an initialization. At most 40 packets of at most six words each leave retry room for a beat beyond doubt.
+
+Results
+.......
+
+Runs on the RTL of commit d56c91e with the bench of commit 3ad03f4, whose logs equal those of commit d23f4bc, built with ``verilator --binary --timing -j 4 --build-jobs 4 --timescale 1ns/1ps`` from the files of design.json, models/ and the extra bench, top ``marimba_htll_pair_tb``, each run with ``+period_ns=0.909``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cycles
+   * - ``+test=pair_traffic``, ``pair_errors``, ``pair_park``, ``pair_park +ready=eight_in_eleven``, ``pair_park_open``, ``pair_reset``
+     - pass
+     - 8,648, 7,286, 8,022, 8,022, 3,277, 7,860
+   * - ``+test=pair_drops``
+     - fail: after the 1-cycle drop under traffic with dut first by 6 cycles, peer sends 93 packets on the posted channel, 31 with data on the non-posted channel and 63 on the response channel
+     - 33,758
+   * - ``+test=pair_drops +skew=2``
+     - pass, 24 credit reads in full
+     - 33,956
+   * - ``+test=pair_drops +skew=8``
+     - fail: after the 1-cycle drop on an idle link with peer first, dut sends 29 packets with data on each channel, and after the 1-cycle drop under traffic with dut first, peer sends 30, 29 and 28
+     - 34,000
+   * - ``+test=pair_traffic +skew=2``, ``+test=pair_errors +skew=3``
+     - pass
+     - 8,670, 6,714
+   * - ``+test=pair_park_open +skew=1``
+     - fail: ``peer: hub_tx ready of channel 0 low in two cycles in a row while hub_stop_req is high, with a packet open and 26 packets held``
+     - 3,306
+
+The drop runs take 1.6 s each and the others under 0.6 s. Every drop run delivered all packets, exactly once and in order, and the short credit reads are its only failures.
+
+Credit lost after a short drop
+..............................
+
+Every credit read short of full comes after a drop of 1 or 2 cycles at the second side, when the first side has been up again for a while. With both sides together no drop loses credit, because both blocks run their 4-cycle credit flush in step and each receiver is on before the far side's first nops arrive. With the skew, the first side has finished its flush and its transmitter waits for the path. Its first nops after the path comes up carry the advertisement that it reloaded at link up. They reach the second side with a 2-cycle delay while its receiver is still off for its flush, and are dropped there. This is the open item in the README, reached here with two RTL copies.
+
+A scratch copy of the bench printed each nop with freed counts that reached a port while that block's receiver was off. It reads the block's internal state, so it was not kept. With ``+test=pair_drops`` every short read matched such nops exactly:
+
+::
+
+   NOPLOST 17270 peer nop 01632300 at the port with its receiver off, link 11, state 0
+   NOPLOST 17271 peer nop 00102300 at the port with its receiver off, link 11, state 0
+   CHECK FAILED 16496935: peer sent 93 packets on channel 0 with the far hub holding its commands after a 1-cycle drop under traffic, dut first by 6 cycles, expected its full credit of 96
+   CHECK FAILED 16496935: peer sent 31 packets with data on channel 1 with the far hub holding its commands after a 1-cycle drop under traffic, dut first by 6 cycles, expected its full credit of 32
+   CHECK FAILED 16496935: peer sent 63 packets on channel 2 with the far hub holding its commands after a 1-cycle drop under traffic, dut first by 6 cycles, expected its full credit of 64
+
+The two nops free 3 posted command slots, 3 non-posted command slots, 1 non-posted data buffer and 1 response command slot, which is the shortfall read. With ``+skew=8`` the idle case lost one nop that frees 3 of every class (``0fffd000``), and dut then sent 29 packets with data on each channel. The same bench gives, with the skew as the only change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew
+     - Drops that lose credit
+   * - 0, 2, 3, 4
+     - none
+   * - 5
+     - 1 and 2 cycles under traffic
+   * - 6 (the default)
+     - 1 cycle under traffic
+   * - 8
+     - 1 cycle idle and 1 cycle under traffic
+
+Words of the old stream
+.......................
+
+The block samples ``phy_link_up`` at its port and can keep ``phy_tx_valid`` high for two cycles after the link falls. After a drop of 1 or 2 cycles those words are still at the port once the link is up again, and they continue the old stream. At commit 085b6bc the PHY took words from the first cycle of link up, and the first word after such a drop did not start a packet at lane 0, for example ``BENCH FAIL 1477385: dut sent unknown code 111101 at lane 0 of 44c2416082e359ee1c06bde90d8ac7fd where a packet starts``. With the 2-cycle link delay these words reached the far receiver while it was still off for its flush, so the blocks did not notice them. In an earlier working copy with a 7-cycle delay, which was not kept, they reached a receiver that was on, which counted a bad packet and requested a retrain. The interface page asks for the first valid word after link up to start a packet at lane 0, and a block with registered ports cannot meet that after a 1-cycle drop. We therefore let the PHY model take no word in a side's first two cycles of link up, and list the missing rule as a gap. A receiver that comes on sooner after a short drop will meet these words unless the PHY holds them back.
+
+Open stream not ready under stop
+................................
+
+In ``+test=pair_park_open +skew=1`` the hub of peer raises ``hub_stop_req`` with one beat of a 64-byte write taken, and the posted stream stays not ready for 19 cycles with 16 to 26 packets held. A scratch copy of the bench that printed the channel's queue showed its 6 beats full of earlier beats waiting for peer's PHY, whose ready comes in bursts, while credit stood at 89 command slots and 26 data buffers. The interface page makes ready depend on retry room only, so the RTL and the page disagree here. Either the page should name the queue or the queue should keep room for an open packet. The check met an open stream under stop in 4 cycles at each side in ``pair_park_open`` and in 2 and 21 cycles in this run, so it is applied in few cycles.
+
+Checks seen to fail
+...................
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Check
+     - Result
+   * - The RTL of commit d56c91e
+     - credit read
+     - fails in ``pair_drops`` and ``pair_drops +skew=8`` as above
+   * - tests/cases/pair_no_reload_at_link_up.patch (no advertisement reload at link up)
+     - traffic resumes, credit read
+     - ``+test=pair_drops +skew=2`` fails with ``traffic did not resume after a 1-cycle drop on an idle link, peer first by 0 cycles: 0 packets from dut and 0 from peer delivered in 200 cycles``, then reads no credit anywhere and stops at the watchdog
+   * - tests/cases/pair_open_stream_every_third.patch (open stream offered every third cycle)
+     - open stream under stop
+     - ``+test=pair_park_open`` fails with ``dut: hub_tx ready of channel 0 low in two cycles in a row while hub_stop_req is high, with a packet open and 23 packets held``, and ``pair_park`` passes
+
+The patch of the nop builder stays usable once the reinit controller is changed, whereas the RTL of commit d56c91e will no longer show the credit loss then.
+
+Sign-off runs
+.............
+
+``signoff run signoff/marimba_htll.toml --only design,bench -j 4`` on commit 79c9d9d passed design (14 of 14 items) and bench (16 of 16 items, 154 s). The bench check runs the main testbench only, so none of the back-to-back runs is judged there.
+
+``signoff run signoff/marimba_htll.toml --only coverage -j 4`` on the same commit ran the 12 main and the 12 back-to-back runs and ended in an error, because a run failed (``run test=pair_drops of marimba_htll_pair_tb does not pass``). Its back-to-back logs show 9 passes and the three failures above, with the same first failures. No coverage figure was produced. Mutants, which needs every run to pass with no mutant on, was not run. Both checks will fail until the credit flush and the open-stream rule are settled.
+
 Gaps
 ----
 
-- The back-to-back testbench does not check that an open stream is ready in every other cycle, since retry room is not certain in its runs. The main testbench checks it in its park run only.
+- The interface page has no rule that keeps the PHY from taking words in the first cycles after a short drop, and it does not name the 6-beat queue of each hub stream, which can hold an open stream not ready under stop.
+- The open-stream check applies only while at most 40 packets are held, and it met an open stream under stop in few cycles. The main testbench checks it in its park run only.
 - The block takes most of an open packet in the two cycles before it sees the stop request, so few beats are taken under stop: 5 in the main testbench's park run and 2 per side in ``pair_park_open``.
 - The drain's start is inferred from the wires: the 15 cycles are shorter than two ring cycles, so the state register cannot be read during it.
-- Ack latency, line rate, an ack count outside the window, retrains by ``CONTROL``, one-cycle link drops and ``phy_link_up`` skewed between the two ends are not exercised by the back-to-back testbench.
+- The drops are made by the PHY on its own. Skewed retrains come only from CRC errors and park in ``pair_errors +skew=3`` and ``pair_park_open +skew=1``, and core resets have not been run with a skew.
+- The credit read has not been run on a reinit controller that keeps the far side's first nops, since none exists yet.
+- Ack latency, line rate, an ack count outside the window and retrains by ``CONTROL`` are not exercised by the back-to-back testbench.

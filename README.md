@@ -94,6 +94,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57. The cause was traced to wires that the routing stage leaves split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst), and the ECO script now routes such nets again. On a copy of the faaba57 database one try then routed clean and gave the database of its third try. In `make signoff` of commit 7e2a0d3 no wire was split on a pin and the first try routed clean, so the check has not yet met a split wire in a full run. The retry of up to five tries stays as a fallback.
 - `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes.
-- After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing.
+- After a one-cycle drop of `phy_link_up` the block keeps its receiver off for its 4-cycle credit flush, so nops that the far side sends at once are missed and their freed counts are lost until the next retrain. The bench's `retrain_credits` run shows it and prints it without failing. The back-to-back runs `pair_drops` and `pair_drops +skew=8` fail on it: where one end's drop of 1 or 2 cycles starts 5 to 8 cycles after the other end's, some of its credit reads come up short, each by exactly the freed counts of the far side's nops that its receiver dropped (runs/pair_bench.rst).
+- In the back-to-back run `pair_park_open +skew=1` an open hub stream under stop stays not ready for 19 cycles with retry room to spare, because its 6-beat queue is full of earlier beats waiting for the PHY. The interface page makes this ready depend on retry room only, and does not name the queue. With this run and the two drop runs failing, `signoff` coverage stops on the failed runs and mutants cannot pass (runs/pair_bench.rst).
 - `PACKET_ENDS` = 1 does not work, although the specification accepts 1 to 4: two nops in an idle word make two CRC dwords. With a 2-dword nop and one packet end per word, the rest of a word after its end needs a fill that belongs to no packet, which both the framer and the receiver's delineation would have to know. No such rule is designed, so the block is built and tested at 2 only, and 3 and 4 build the same receive logic as 2.
-- The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains, one-cycle link drops or skewed `phy_link_up`, and does not check that an open stream is ready in every other cycle under stop (runs/pair_bench.rst).
+- The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
