@@ -22,6 +22,7 @@
   bit           watch_stopped [2] = '{0, 0};
   int           watch_bad [2] = '{0, 0};        // bad packets seen at each side's port
   longint       watch_good [2] = '{0, 0};       // good non-nop packets at each side's port while tracked
+  longint       port_packets [2][6] = '{'{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}}; // of them, by receive class
 
   // TRANSMITTER VIEW OF EACH SIDE
   // A side is tracked from a link rise at which it is out of reset, until its next core reset.
@@ -56,6 +57,38 @@
     return nop[16 + 2 * class_index +: 2];
   endfunction
 
+  // RETRY ROOM
+  // Packets that a side's hub has given and that are not yet acknowledged, or dropped by an
+  // initialization, hold the side's retry room. Acks are counted 16 cycles late, since the block frees
+  // room some cycles after a nop reaches its port. With at most 40 packets held, of at most six words
+  // each, the room for a beat is certain.
+  localparam int ACK_LAG      = 16;
+  localparam int ROOM_PACKETS = 40;
+  longint       acked_total [2] = '{0, 0};
+  longint       acked_history [2][ACK_LAG];
+  int           history_slot = 0;
+
+  function automatic longint packets_held(int side);
+    return issued_total[side] - acked_history[side][history_slot];
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!rst_n[s]) begin
+        acked_total[s] = issued_total[s];
+        for (int i = 0; i < ACK_LAG; i++)
+          acked_history[s][i] = issued_total[s];
+      end
+      acked_history[s][history_slot] = acked_total[s];
+    end
+    history_slot = (history_slot + 1) % ACK_LAG;
+  end
+
+  initial
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < ACK_LAG; i++)
+        acked_history[s][i] = 0;
+
   // CREDITS
   task automatic check_credit_bound(int side, string when);
     for (int k = 0; k < 6; k++)
@@ -77,8 +110,10 @@
     if (distance > window)
       fail($sformatf("%s received ack count %0d outside its window %0d to %0d", side_name(side), ack, seq_oldest[side],
                      seq_high[side]));
-    else
+    else begin
+      acked_total[side] += distance;
       seq_oldest[side] = ack;
+    end
   endtask
 
   // good nop at a receive port
@@ -94,6 +129,7 @@
           granted[side][k] = 0;
           consumed[side][k] = 0;
         end
+        acked_total[side] += 8'(seq_high[side] - seq_oldest[side]);
         seq_next[side] = 0;
         seq_oldest[side] = 0;
         seq_high[side] = 0;
@@ -264,38 +300,42 @@
         if (watch_first[side][5:0] == CODE_NOP) begin
           nop_received(side, watch_first[side]);
         end else if (tracking[side]) begin
+          automatic int channel = code_channel(watch_first[side][5:0]);
           watch_good[side]++;
           arrived_keys[command_of(watch_dwords[side])] = 1;
+          port_packets[side][2 * channel]++;
+          if (code_has_data(watch_first[side][5:0]))
+            port_packets[side][2 * channel + 1]++;
         end
       end
     end
   endtask
 
   // LINK-UP PERIODS
-  task automatic link_rose();
-    for (int s = 0; s < 2; s++) begin
-      tracking[s] = reset_done[s] && rst_n[s];
-      sent_init[s] = 0;
-      got_init[s] = 0;
-      sent_disconnect[s] = 0;
-      got_disconnect[s] = 0;
-      sent_plain[s] = 0;
-      got_plain[s] = 0;
-      replay_started[s] = 0;
-      for (int k = 0; k < 6; k++) begin
-        granted[s][k] = 0;
-        consumed[s][k] = 0;
-      end
-      take_count[s] = 0;
-      take_lost[s] = 0;
-      watch_count[s] = 0;
-      watch_stopped[s] = 0;
+  // A side's period starts when its own phy_link_up rises. Words of the far side reach it only on an up
+  // path, which needs both sides up, so its transmit and receive views both start there.
+  task automatic link_rose(int s);
+    tracking[s] = reset_done[s] && rst_n[s];
+    sent_init[s] = 0;
+    got_init[s] = 0;
+    sent_disconnect[s] = 0;
+    got_disconnect[s] = 0;
+    sent_plain[s] = 0;
+    got_plain[s] = 0;
+    replay_started[s] = 0;
+    for (int k = 0; k < 6; k++) begin
+      granted[s][k] = 0;
+      consumed[s][k] = 0;
     end
+    take_count[s] = 0;
+    take_lost[s] = 0;
+    watch_count[s] = 0;
+    watch_stopped[s] = 0;
   endtask
 
   // both sides past initialization
   function automatic bit link_settled();
-    return link_up && tracking[0] && tracking[1] && got_plain[0] && got_plain[1] && sent_plain[0] && sent_plain[1] &&
+    return link_up == 2'b11 && tracking[0] && tracking[1] && got_plain[0] && got_plain[1] && sent_plain[0] && sent_plain[1] &&
            !init_flag[0] && !init_flag[1];
   endfunction
 
@@ -327,7 +367,7 @@
   // PORT RULES OF EACH SIDE
   bit           reset_at_edge [2] = '{0, 0};
   int           edges_since_reset [2] = '{0, 0};
-  bit           link_history [3] = '{0, 0, 0};
+  bit           link_history [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
   bit           stop_previous [2] = '{0, 0};
   bit           stop_two_back [2] = '{0, 0};
   bit           stream_open [2][3];             // the last beat taken on the stream left a packet open
@@ -338,19 +378,22 @@
   bit           tx_ready_two_back [2] = '{0, 0};
   logic [127:0] tx_data_previous [2];
   bit           stop_ack_previous [2] = '{0, 0};
-  int           link_low_cycles = 0;
+  bit           core_ready_previous [2] = '{0, 0};
+  int           open_checks [2] = '{0, 0};     // cycles in which an open stream's ready was checked
+  int           link_low_cycles [2] = '{0, 0};
 
   always @(posedge clk) begin
-    automatic bit link_low_long = !link_history[0] && !link_history[1] && !link_history[2];
-    automatic bit link_high_long = link_history[0] && link_history[1] && link_history[2];
-    link_low_cycles = link_up ? 0 : link_low_cycles + 1;
     for (int s = 0; s < 2; s++) begin
+      automatic bit link_low_long = !link_history[s][0] && !link_history[s][1] && !link_history[s][2];
+      automatic bit link_high_long = link_history[s][0] && link_history[s][1] && link_history[s][2];
       automatic bit any_ready = posted_ready[s] || nonposted_ready[s] || response_ready[s];
       automatic bit stream_valid [3] = '{posted_valid[s], nonposted_valid[s], response_valid[s]};
       automatic bit stream_ready [3] = '{posted_ready[s], nonposted_ready[s], response_ready[s]};
       automatic logic [3:0] stream_end [3] = '{posted_end[s], nonposted_end[s], response_end[s]};
       automatic bit stopped = stop_previous[s] && stop_two_back[s];
+      automatic bit room = tracking[s] && core_ready[s] && core_ready_previous[s] && packets_held(s) <= ROOM_PACKETS;
       edges_since_reset[s] = rst_n[s] ? edges_since_reset[s] + 1 : 0;
+      link_low_cycles[s] = link_up[s] ? 0 : link_low_cycles[s] + 1;
       if (reset_done[s]) begin
         if (reset_at_edge[s]) begin
           if (any_ready || command_valid[s] != 0 || read_data_valid[s])
@@ -366,13 +409,19 @@
           fail($sformatf("%s: hub_tx ready or hub_rx_command_valid high while hub_core_ready is low", side_name(s)));
         // Ports are registered at the edge, so an input reaches an output two cycles later at the earliest.
         // Ready under stop lets a stream finish its open packet, and it never follows a ready cycle,
-        // because the block cannot yet know whether the beat taken in that cycle ended the packet.
-        for (int c = 0; c < 3; c++)
+        // because the block cannot yet know whether the beat taken in that cycle ended the packet. With
+        // retry room it is high in every other cycle until the packet ends.
+        for (int c = 0; c < 3; c++) begin
           if (stopped && stream_ready[c] && !stream_open[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d high two cycles after hub_stop_req rose, with no packet open on the stream",
                            side_name(s), c));
           else if (stopped && stream_ready[c] && stream_ready_previous[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d high in two cycles in a row while hub_stop_req is high", side_name(s), c));
+          else if (stopped && stream_open[s][c] && room && !stream_ready[c] && !stream_ready_previous[s][c])
+            fail($sformatf("%s: hub_tx ready of channel %0d low in two cycles in a row while hub_stop_req is high, with a packet open and %0d packets held",
+                           side_name(s), c, packets_held(s)));
+          open_checks[s] += stopped && stream_open[s][c] && room;
+        end
 
         if (tx_valid[s] && link_low_long)
           fail($sformatf("%s: phy_tx_valid high three cycles after phy_link_up fell", side_name(s)));
@@ -384,7 +433,7 @@
           fail($sformatf("%s: phy_park high while hub_stop_req is low", side_name(s)));
         if (tx_valid[s] && retrain[s])
           fail($sformatf("%s: phy_tx_valid high while phy_retrain is high", side_name(s)));
-        if (tx_valid_previous[s] && !tx_ready_two_back[s] && tx_valid[s] && link_history[0] && tx_data[s] != tx_data_previous[s])
+        if (tx_valid_previous[s] && !tx_ready_two_back[s] && tx_valid[s] && link_history[s][0] && tx_data[s] != tx_data_previous[s])
           fail($sformatf("%s: phy_tx_data changed before it was taken (%h to %h)", side_name(s), tx_data_previous[s], tx_data[s]));
         if (retrain[s] && link_low_long && !reset_at_edge[s])
           fail($sformatf("%s: phy_retrain high while phy_link_up has been low for three cycles", side_name(s)));
@@ -395,8 +444,8 @@
         if (stop_ack[s] && !stop_ack_previous[s] && !(tracking[s] && sent_disconnect[s] && got_disconnect[s]))
           fail($sformatf("%s raised hub_stop_ack with a disconnect nop sent %0d and a good one received %0d in this link-up period",
                          side_name(s), sent_disconnect[s], got_disconnect[s]));
-        if (stop_ack[s] && link_low_cycles > 4)
-          fail($sformatf("%s holds hub_stop_ack %0d cycles after phy_link_up fell", side_name(s), link_low_cycles));
+        if (stop_ack[s] && link_low_cycles[s] > 4)
+          fail($sformatf("%s holds hub_stop_ack %0d cycles after phy_link_up fell", side_name(s), link_low_cycles[s]));
       end
       for (int c = 0; c < 3; c++) begin
         if (stream_valid[c] && stream_ready[c])
@@ -413,11 +462,12 @@
       tx_ready_two_back[s] = tx_ready_one_back[s];
       tx_ready_one_back[s] = tx_ready[s];
       stop_ack_previous[s] = stop_ack[s];
+      core_ready_previous[s] = core_ready[s];
       reset_at_edge[s] = !rst_n[s];
+      link_history[s][2] = link_history[s][1];
+      link_history[s][1] = link_history[s][0];
+      link_history[s][0] = link_up[s];
     end
-    link_history[2] = link_history[1];
-    link_history[1] = link_history[0];
-    link_history[0] = link_up;
   end
 
   // DRAIN BEFORE PARK

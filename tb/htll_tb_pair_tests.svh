@@ -16,6 +16,7 @@
     $display("FIGURE cycles %0d", cycle);
     $display("packets given: dut %0d, peer %0d; delivered: from dut %0d, from peer %0d; lost: from dut %0d, from peer %0d",
              issued_total[0], issued_total[1], delivered[0], delivered[1], lost[0], lost[1]);
+    $display("open streams checked under hub_stop_req: %0d cycles at dut, %0d at peer", open_checks[0], open_checks[1]);
     $display("link falls %0d; corrupted words toward peer %0d, toward dut %0d; replayed packets on the wire: dut %0d, peer %0d",
              link_falls, corruptions[0], corruptions[1], replays_seen[0], replays_seen[1]);
     if (failures == 0)
@@ -117,7 +118,7 @@
       waited++;
     end
     if (!link_settled())
-      fail($sformatf("link not settled %0d cycles %s (link %0d, init flags %0d %0d, plain nops received %0d %0d)", limit, when,
+      fail($sformatf("link not settled %0d cycles %s (link %b, init flags %0d %0d, plain nops received %0d %0d)", limit, when,
                      link_up, init_flag[0], init_flag[1], got_plain[0], got_plain[1]));
     wait_cycles(40);
   endtask
@@ -162,9 +163,9 @@
   endtask
 
   // RESETS
-  task automatic bring_up();
+  task automatic bring_up(int delay = 0);
     for (int d = 0; d < 2; d++)
-      set_link_delay(d, 2 + $urandom_range(6));
+      set_link_delay(d, delay > 0 ? delay : 2 + $urandom_range(6));
     up_delay = 8 + $urandom_range(32);
     down_delay = $urandom_range(3);
     $display("link delay %0d toward peer, %0d toward dut; link up after %0d quiet cycles, down after %0d of retrain",
@@ -175,7 +176,7 @@
     @(negedge clk);
     rst_n = 2'b11;
     ring_rst_n = 1;
-    falls_at_reset = '{link_falls, link_falls};
+    falls_at_reset = '{side_falls[0], side_falls[1]};
     wait_settled("after the first reset");
   endtask
 
@@ -187,11 +188,11 @@
     int     waited = 0;
     longint falls = link_falls;
     if (at_rise) begin
-      while (link_up && waited < 4000) begin
+      while (link_up == 2'b11 && waited < 4000) begin
         @(posedge clk);
         waited++;
       end
-      while (!link_up && waited < 4000) begin
+      while (link_up != 2'b11 && waited < 4000) begin
         @(posedge clk);
         waited++;
       end
@@ -216,7 +217,7 @@
     check_counter(side, REG_TX_PACKETS, issued_total[side], "TX_PACKETS");
     check_counter(side, REG_RX_PACKETS, issued_total[1 - side], "RX_PACKETS");
     check_counter(side, REG_CRC_ERRORS, watch_bad[side], "CRC_ERRORS");
-    check_counter(side, REG_RETRAINS, link_falls - falls_at_reset[side], "RETRAINS");
+    check_counter(side, REG_RETRAINS, side_falls[side] - falls_at_reset[side], "RETRAINS");
     check_counter(side, REG_INIT_DROPPED, 0, "INIT_DROPPED");
     check_counter(side, REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
     check_counter(side, REG_RELEASE_DROPPED, 0, "RELEASE_DROPPED");
@@ -567,7 +568,7 @@
     wait_cycles(10 + $urandom_range(50));
     @(negedge clk);
     rst_n[side] = 1;
-    falls_at_reset[side] = link_falls;
+    falls_at_reset[side] = side_falls[side];
 
     // loss window of the reset side
     waited = 0;
@@ -582,7 +583,7 @@
     // loss window of the other side, to the next link rise
     wait_fall(falls, $sformatf("after the core reset of %s", side_name(side)));
     waited = 0;
-    while (!link_up && waited < 3000) begin
+    while (link_up != 2'b11 && waited < 3000) begin
       @(negedge clk);
       waited++;
     end
@@ -613,10 +614,10 @@
     check_counter(side, REG_TX_PACKETS, issued_total[side] - issued_at_reset[side], "TX_PACKETS");
     check_counter(side, REG_RX_PACKETS, watch_good[side] - good_at_reset[side], "RX_PACKETS");
     check_counter(side, REG_CRC_ERRORS, 0, "CRC_ERRORS");
-    check_counter(side, REG_RETRAINS, link_falls - falls_at_reset[side], "RETRAINS");
+    check_counter(side, REG_RETRAINS, side_falls[side] - falls_at_reset[side], "RETRAINS");
     check_counter(side, REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
     check_counter(side, REG_RELEASE_DROPPED, 0, "RELEASE_DROPPED");
-    check_counter(other, REG_RETRAINS, link_falls - falls_at_reset[other], "RETRAINS");
+    check_counter(other, REG_RETRAINS, side_falls[other] - falls_at_reset[other], "RETRAINS");
     check_counter(other, REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
   endtask
 
@@ -631,6 +632,145 @@
     check_idle_credit("after core resets");
   endtask
 
+  // SHORT LINK DROPS
+  // The PHY holds each side's phy_link_up low by itself for the given number of cycles, the second side
+  // from skew cycles after the first.
+  task automatic drop_link(int cycles, int skew_cycles, int first);
+    for (int k = 0; k < skew_cycles + cycles; k++) begin
+      @(negedge clk);
+      link_hold[first] = k < cycles;
+      link_hold[1 - first] = k >= skew_cycles;
+    end
+    @(negedge clk);
+    link_hold = '{0, 0};
+  endtask
+
+  // CREDIT READ
+  // Both hubs hold their commands, so neither store frees a slot or a buffer, and each hub offers on
+  // every channel 32 packets with data and then 4 more packets without data than the command slots
+  // left. A transmitter with its full credit sends exactly the far side's class sizes, and the first
+  // packet it holds back stops its channel. Fewer packets at the far port means lost credit. The hubs
+  // give one packet per beat, because the block starts a beat's new packets only with credit for all
+  // of them, so two packets in the last beat would leave one credit unused.
+  localparam logic [5:0] DATA_CODES [3] = '{CODE_POSTED_WRITE, CODE_NONPOSTED_WRITE, CODE_READ_RESPONSE};
+  localparam logic [5:0] BARE_CODES [3] = '{CODE_FENCE, CODE_FLUSH, CODE_TARGET_DONE};
+
+  int credit_reads = 0;
+  int credit_misses = 0;
+
+  task automatic read_credits(string when);
+    longint at_start [2][6] = port_packets;
+    longint total [2];
+    int     still = 0;
+    int     waited = 0;
+    bit     packing [2] = '{hub_dut.pack_beats, hub_peer.pack_beats};
+    hub_dut.pack_beats = 0;
+    hub_peer.pack_beats = 0;
+    hold_commands(0, 1);
+    hold_commands(1, 1);
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 3; c++) begin
+        offer(s, DATA_CODES[c], 0, class_size(2 * c + 1));
+        offer(s, BARE_CODES[c], 0, class_size(2 * c) - class_size(2 * c + 1) + 4);
+      end
+
+    // until no packet has arrived for 200 cycles
+    total = '{0, 0};
+    while (still < 200 && waited < 4000) begin
+      longint now [2] = '{0, 0};
+      @(posedge clk);
+      waited++;
+      for (int s = 0; s < 2; s++)
+        for (int k = 0; k < 6; k += 2)
+          now[s] += port_packets[s][k];
+      still = now == total ? still + 1 : 0;
+      total = now;
+    end
+
+    // A short data class stops its channel, and the command class is then not read.
+    credit_reads++;
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 3; c++) begin
+        automatic longint commands = port_packets[1 - s][2 * c] - at_start[1 - s][2 * c];
+        automatic longint with_data = port_packets[1 - s][2 * c + 1] - at_start[1 - s][2 * c + 1];
+        if (with_data != class_size(2 * c + 1)) begin
+          credit_misses++;
+          fail($sformatf("%s sent %0d packets with data on channel %0d with the far hub holding its commands %s, expected its full credit of %0d",
+                         side_name(s), with_data, c, when, class_size(2 * c + 1)));
+        end else if (commands != class_size(2 * c)) begin
+          credit_misses++;
+          fail($sformatf("%s sent %0d packets on channel %0d with the far hub holding its commands %s, expected its full credit of %0d",
+                         side_name(s), commands, c, when, class_size(2 * c)));
+        end
+      end
+    hold_commands(0, 0);
+    hold_commands(1, 0);
+    drain($sformatf("after the credit read %s", when));
+    hub_dut.pack_beats = packing[0];
+    hub_peer.pack_beats = packing[1];
+  endtask
+
+  // Each drop is followed by traffic both ways, a drain of every packet and a credit read. Drops of 1
+  // to 6 cycles are made on an idle link and under traffic, first at both sides together and then with
+  // the second side skewed, dut and peer taking turns to go first. With a skew longer than the drop the
+  // first side is up again, its transmitter waiting for the path, when the second side drops. Its first
+  // nops then reach the second side just after that side's short drop, while the receiver there can
+  // still be off for its credit flush. The default skew of 6 cycles and a link delay of 2 cycles make
+  // this happen after drops of 1 and 2 cycles.
+  task automatic test_pair_drops();
+    int drop_skew = skew > 0 ? skew : 6;
+    watchdog_cycles = 90000;
+    set_ready(0, $urandom_range(3));
+    set_ready(1, $urandom_range(3));
+    bring_up(2);
+    randomize_hubs();
+    for (int pass = 0; pass < 2; pass++)
+      for (int cycles = 1; cycles <= 6; cycles++)
+        for (int busy = 0; busy < 2; busy++) begin
+          int     first = (cycles + busy) % 2;
+          int     skew_cycles = pass == 0 ? 0 : drop_skew;
+          longint delivered_before [2];
+          int     failures_before;
+          int     misses_before;
+          int     falls_before;
+          int     bad_before;
+          string  when;
+          string  load_name = busy ? "under traffic" : "on an idle link";
+          when = $sformatf("after a %0d-cycle drop %s, %s first by %0d cycles", cycles, load_name, side_name(first), skew_cycles);
+
+          if (busy) begin
+            load = '{1, 1};
+            wait_cycles(100 + $urandom_range(200));
+          end else begin
+            wait_cycles(50 + $urandom_range(50));
+          end
+          $display("DROP %0t: %s", $realtime, when);
+          failures_before = failures;
+          misses_before = credit_misses;
+          falls_before = phy_falls;
+          bad_before = watch_bad[0] + watch_bad[1];
+          drop_link(cycles, skew_cycles, first);
+          wait_settled(when);
+
+          // traffic resumes
+          delivered_before = '{delivered[0], delivered[1]};
+          load = '{1, 1};
+          wait_cycles(200);
+          if (delivered[0] == delivered_before[0] || delivered[1] == delivered_before[1])
+            fail($sformatf("traffic did not resume %s: %0d packets from dut and %0d from peer delivered in 200 cycles", when,
+                           delivered[0] - delivered_before[0], delivered[1] - delivered_before[1]));
+          drain(when);
+          read_credits(when);
+          $display("DROP %0t: %0d failed checks, %0d channels short of full credit, %0d bad packets received, %0d retrains",
+                   $realtime, failures - failures_before, credit_misses - misses_before,
+                   watch_bad[0] + watch_bad[1] - bad_before, phy_falls - falls_before);
+        end
+    $display("credit reads %0d, channels short of full credit %0d", credit_reads, credit_misses);
+    check_idle_credit("after the drops");
+    for (int s = 0; s < 2; s++)
+      check_counters_whole_run(s);
+  endtask
+
   initial begin
     $display("test %s seed %0d", test, seed);
     case (test)
@@ -639,6 +779,7 @@
       "pair_park":    test_pair_park();
       "pair_park_open": test_pair_park_open();
       "pair_reset":   test_pair_reset();
+      "pair_drops":   test_pair_drops();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
