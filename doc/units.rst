@@ -395,7 +395,7 @@ Reinit controller
 
 ``htll_reinit`` holds the link state and the init flag, registers ``phy_link_up`` and ``hub_stop_req``, drives ``phy_retrain``, ``phy_park``, ``hub_stop_ack`` and ``hub_core_ready``, passes the received nop fields on to the transmit path and drives the clock-gate enables. Its signals to the checker, the store, the transmit path and the nop builder are listed with those units.
 
-The credit cut is made in the first cycle of state 0. The checker's last nop report of the old link-up period arrives one cycle after ``rx_enable`` falls, in state 0, and its freed counts are not added. Because the cut needs no wait, the receiver is on again from the cycle after ``phy_link_up`` rises, even after a drop of one cycle, and no nop of the new period is missed. One cycle of ``rx_enable`` low clears every stage of the checker, and ``rx_flush`` follows it by a cycle.
+The credit cut is made in the first cycle of state 0. The checker's last nop report of the old link-up period arrives in that cycle, one cycle after ``rx_enable`` falls, and its freed counts are not added. The transmit side stays off for four more cycles, because items that have already taken a sequence number in the framer are dropped only while ``tx_mode`` is off. The receiver does not wait for that flush. It is on again from the cycle after ``phy_link_up`` rises, in state 0 too, so after a drop of one cycle no nop of the new period is missed. A nop received in state 0 adds its credits and releases retry entries, an init nop sets the init flag, and a CRC error or an ack count outside the window leads to state 5. The first good nop that gives the far side's count for the replay is one received in state 1, since the far side sends nops until it has heard ours. A fall of the link while the receiver is on in state 0 starts the flush and the cut again. One cycle of ``rx_enable`` low clears every stage of the checker, and ``rx_flush`` follows it by a cycle.
 
 .. list-table:: Reinit controller to the registers and the clock gates
    :header-rows: 1

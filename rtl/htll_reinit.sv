@@ -83,6 +83,9 @@ module htll_reinit (
   // nop report) with margin, for the drain before the clocks stop.
   localparam logic [3:0] SETTLE_CYCLES = 4'd15;
 
+  // Items already past the framer's sequence stage are dropped only while tx_mode is off, so
+  // the transmit side stays off this long after every fall of the link, however short.
+  localparam logic [3:0] FLUSH_CYCLES = 4'd4;
 
   state_t     state;
   state_t     state_next;
@@ -91,7 +94,7 @@ module htll_reinit (
   logic [3:0] wait_count_next;
 
   // LINK-UP PERIOD FLAGS
-  logic       receiving;              // receive path enabled since link up
+  logic       receiving;              // receive path enabled since link up, in state 0 too
   logic       credits_cleared;        // cut done for this link-down period
   logic       init_seen;
   logic       init_sent;
@@ -156,12 +159,15 @@ module htll_reinit (
 
   // CREDIT CUT
   // The cut is made in the first cycle of link down, and the checker's last report of the
-  // old period, one cycle after rx_enable falls, adds no credit. The receiver is then on
-  // again from the cycle after link up, however short the drop was, so the far side's
-  // first nops of the new period are never missed.
+  // old period, one cycle after rx_enable falls, adds no credit. The receiver is on again
+  // from the cycle after link up while the transmit side may still be flushing, so the far
+  // side's first nops of the new period are never missed. A fall of the link while the
+  // receiver is on in state 0 starts the flush and the cut again.
   logic cut_now;
+  logic restart_down;
 
-  assign cut_now = state == STATE_DOWN && !credits_cleared;
+  assign cut_now      = state == STATE_DOWN && !credits_cleared;
+  assign restart_down = state == STATE_DOWN && receiving && !link_up;
 
   // STATE MACHINE
   always_comb begin
@@ -170,7 +176,9 @@ module htll_reinit (
 
     case (state)
       STATE_DOWN: begin
-        if (link_up && (credits_cleared || cut_now))
+        if (receiving && fault)
+          state_next = STATE_RETRAIN;
+        else if (link_up && credits_cleared && wait_count == 4'd0)
           state_next = init_flag ? STATE_INIT : STATE_WAIT;
       end
 
@@ -238,6 +246,10 @@ module htll_reinit (
       default: state_next = STATE_RETRAIN;
     endcase
 
+    // The flush of the transmit side starts as the link goes down
+    if ((state_next == STATE_DOWN && state != STATE_DOWN) || restart_down)
+      wait_count_next = FLUSH_CYCLES;
+
     // Nothing moves until the registered inputs are valid
     if (!hub_core_ready) begin
       state_next      = state;
@@ -249,7 +261,7 @@ module htll_reinit (
   logic link_coming_up;
 
   assign entering_down  = state_next == STATE_DOWN && state != STATE_DOWN;
-  assign link_coming_up = state == STATE_DOWN && state_next != STATE_DOWN;
+  assign link_coming_up = state == STATE_DOWN && (state_next == STATE_WAIT || state_next == STATE_INIT);
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -291,28 +303,33 @@ module htll_reinit (
       wait_count     <= wait_count_next;
 
       // Link-up period flags
-      if (entering_down || link_coming_up) begin
-        init_seen        <= 1'b0;
+      // Sent nops are reported up to two cycles late, and none is formed in state 0. Received
+      // nops of the new period can arrive in state 0, the old period's last one at the cut.
+      if (entering_down || link_coming_up || restart_down) begin
         init_sent        <= 1'b0;
-        disconnect_seen  <= 1'b0;
         disconnect_sent  <= 1'b0;
         disconnect_taken <= 1'b0;
       end else begin
-        init_seen        <= init_seen_next;
         init_sent        <= init_sent_next;
-        disconnect_seen  <= disconnect_seen || (nop_good && rx_nop_disconnect);
         disconnect_sent  <= disconnect_sent || disconnect_sending;
         disconnect_taken <= disconnect_taken_next;
+      end
+      if (entering_down || cut_now) begin
+        init_seen        <= 1'b0;
+        disconnect_seen  <= 1'b0;
+      end else begin
+        init_seen        <= init_seen_next;
+        disconnect_seen  <= disconnect_seen || (nop_good && rx_nop_disconnect);
       end
       init_flag <= init_flag_next;
 
       // Receive path on from link up to link down or park
-      if (link_coming_up)
+      if (link_coming_up || (state == STATE_DOWN && link_up && credits_cleared))
         receiving <= 1'b1;
-      else if (entering_down || state_next == STATE_DRAIN)
+      else if (entering_down || restart_down || state_next == STATE_DRAIN)
         receiving <= 1'b0;
 
-      if (entering_down)
+      if (entering_down || restart_down)
         credits_cleared <= 1'b0;
       else if (cut_now)
         credits_cleared <= 1'b1;
@@ -320,7 +337,7 @@ module htll_reinit (
       // Received nop fields
       ack_valid        <= nop_applied && rx_nop_ack_valid;
       ack_count        <= rx_nop_ack;
-      credit_add_valid <= (nop_applied || nop_first_init) && state != STATE_DOWN;
+      credit_add_valid <= (nop_applied || nop_first_init) && !cut_now;
       credit_add       <= rx_nop_freed;
       credit_clear     <= nop_first_init || cut_now;
       tx_clear         <= nop_first_init;
@@ -365,7 +382,7 @@ module htll_reinit (
 
   // ASSERTIONS
   logic reset_seen;                   // reset was high at the previous edge
-  logic credits_frozen;               // between the link-down cut and the next link up
+  logic credits_frozen;               // between the link-down cut and the receiver turning on
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -373,7 +390,7 @@ module htll_reinit (
       credits_frozen <= 1'b0;
     end else begin
       reset_seen <= 1'b0;
-      if (link_coming_up)
+      if (receiving)
         credits_frozen <= 1'b0;
       else if (cut_now)
         credits_frozen <= 1'b1;
