@@ -190,3 +190,12 @@ Gaps
 - The drops are made by the PHY on its own. Skewed retrains come only from CRC errors and park in ``pair_errors +skew=3`` and ``pair_park_open +skew=1``, and core resets have not been run with a skew.
 - The credit read has not been run on a reinit controller that keeps the far side's first nops, since none exists yet.
 - Ack latency, line rate, an ack count outside the window and retrains by ``CONTROL`` are not exercised by the back-to-back testbench.
+
+Runs with the receiver on after link up
+---------------------------------------
+
+Commit 34880fb moved the credit cut to the first cycle of link down and ended state 0 at once, so the receiver was on from the cycle after link up. ``pair_drops`` then failed in a new way: at skew 2 ``peer sent 0000000034007b02 as sequence number 234, which was first sent as ad2d5fcf67807a6c``, and at skews 6 and 8 a side sent a packet before its first good nop of the link-up period. With ``tx_mode`` off for one cycle only, items that had taken a sequence number in the framer before the drop left after it. Commit cd8c44c keeps the four-cycle transmit flush in state 0 and turns only the receiver on from the cycle after link up, so nops received in state 0 add their credits.
+
+The open-stream check failed in ``pair_park_open +skew=1`` because the stream's queue of six beats was full while peer's PHY held ready low in bursts. The interface page now names that queue with the retry room, and the check applies only when the channel's queue had room in both cycles that set the two ready values. The check reads the queue's room inside each block (``fits_after_pop`` or ``fits_after_hold`` of the channel), so it is only for RTL runs.
+
+All 12 back-to-back runs pass on the RTL of commit cd8c44c with the bench of this change, built as above. With tests/cases/pair_open_stream_every_third.patch the open-stream check still fails in ``pair_park_open`` (``dut: hub_tx ready of channel 0 low in two cycles in a row ... 23 packets held``) and in ``pair_park_open +skew=1``. With tests/cases/reinit_late_receiver.patch, which restores the receiver that waits for the flush, ``retrain_credits`` of the main bench fails (``20, 84 and 52 used, expected 32, 96 and 64``). A second fall of the link while the receiver is on in state 0 is handled in the RTL (the flush and the cut start again) but no run was seen to make one.
