@@ -1689,7 +1689,8 @@
       "deadlock":        test_deadlock();
       "retrain_credits": test_retrain_credits();
       "random":          test_random();
-      "init_order":      test_init_order();
+      "init_order":      begin test_init_order(); test_ack_window(); end
+      "ack_window":      begin bring_up(); test_ack_window(); end
       "park_retrain":    test_park_retrain();
       default:           fail($sformatf("unknown test %s", test));
     endcase

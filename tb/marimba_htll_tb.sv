@@ -264,5 +264,6 @@ module marimba_htll_tb;
   `include "htll_tb_checks.svh"
   `include "htll_tb_ring.svh"
   `include "htll_tb_tests.svh"
+  `include "htll_tb_ack_window.svh"
 
 endmodule
