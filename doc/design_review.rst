@@ -46,7 +46,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - After ``rst_n`` alone the block counts from 0 while the far side keeps its count, so about 117 stale packets reach the hub and X is replayed.
      - high
      - Link initialization with an init bit in nops, and an ack outside the window forces it.
-     - ``core_reset`` (``rst_n`` of each end pulsed mid-traffic, no stale or duplicate packet at either hub), ``init_order``, the four-state run (``phy_tx_valid`` after the reset)
+     - ``core_reset`` (``rst_n`` of each end pulsed mid-traffic, no stale or duplicate packet at either hub), ``init_order`` (its ``ack_window`` phase gives an ack count past the next sequence number and checks the retrain, ``STATUS``, the counters and the traffic after), the four-state run (``phy_tx_valid`` after the reset)
    * - 8
      - The hub keeps buffer 5 across a core reset and releases it, freeing a live buffer and giving 33 credits for 32 buffers.
      - high

@@ -145,3 +145,89 @@ Retry with signoff 1.6d
          note: control: 100.0% by the design's own bench alone, which is what binds at a release
 
 The pending row stays as it was.
+
+Ack window phase
+----------------
+
+The main testbench has a new phase, ``ack_window`` (tb/htll_tb_ack_window.svh), which runs at the end of ``init_order`` and also alone as ``+test=ack_window``. It does not have a run of its own in design.json, because the design check allows at most 12 runs. A trial design.json with a 13th entry failed it:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 17 s
+         fail bench/runs: 13 runs (at most 12)
+
+The phase has two parts.
+
+- **Ack count past the next sequence number.** The far end ignores five fences, so they stay outstanding at the design, and its nops then report an ack count three past the design's next sequence number. From the edge that samples the nop's CRC dword the bench checks every edge until the link falls: ``phy_retrain`` must rise within 11 cycles (the ack path's budget, since the interface page gives no figure), and ``phy_retrain`` stays high while ``phy_tx_valid``, ``phy_park`` and ``hub_stop_ack`` stay low. The PHY model keeps the link up for 600 cycles of the request, so ``STATUS`` can be read in state 5 and must read ``0x55`` (init flag set). After the single link fall both ends must initialize, and the design must send no sequenced packet until new ones are offered. It then must read ``STATUS`` ``0x14``. Across the event ``INIT_DROPPED`` must grow by 5, ``RETRAINS`` by 1 and ``TX_PACKETS`` by 5, while ``CRC_ERRORS``, ``RELEASE_DROPPED``, ``RX_OVERFLOW``, ``RX_PACKETS`` and ``REPLAYED`` must not change. The far end must drop nothing. Mixed traffic in both directions follows, and exactly the five held fences may be lost. The scoreboard checks that every other packet arrives once and in order, and the far end must hold full credit afterwards.
+- **Ack of a packet still in the framer.** The far end stops first. The design's PHY holds ready low, its hub gives one packet and then raises ``hub_stop_req``, and the far end's nops then acknowledge that packet before it has left the design. That count lies inside the window, because the packet took its sequence number when the hub gave it (``TX_PACKETS``), so the design releases it and must still send it once. The PHY then takes one word every nine cycles. A packet of 4, 8, 12 or 16 dwords ends at lane 3, so its last beat gives five dwords with the CRC and one of them waits in the framer after the acknowledgement. Each of the eight rounds must end with both ends parked, the packet received, no link fall and ``STATUS`` ``0x37``, and the resume must replay nothing.
+
+A new check runs in every run of the main testbench. No word that the PHY takes from the design may carry both a disconnect nop and a dword of a sequenced packet. This rests on ``tx_idle`` as the units page defines it (the framer holds no packet dword), not on the interface page, which gives no timing for the first disconnect nop.
+
+An out-of-window ack cannot reach the framer-idle logic. The window error leaves the oldest sequence number as it is, and the retrain turns the framer off, which empties its queue. Only an accepted ack of a packet that has its number but is not yet sent makes ``outstanding`` zero while a packet dword waits, and that is the second part.
+
+Results on the tree of commit cdb2fbc, with the bench built by hand (``verilator --binary --timing --timescale 1ns/1ps`` with the files and include folders of design.json's bench and design and the models in models/, top ``marimba_htll_tb``, ``-j 4 --build-jobs 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=ack_window``
+     - ``+test=init_order``
+   * - unchanged
+     - BENCH PASS, ``phy_retrain`` 9 cycles after the nop
+     - BENCH PASS, 38,814 cycles (30,486 before)
+   * - tests/cases/framer_idle_queue_unmarked.patch
+     - ``BENCH FAIL 4551365: the design sent a disconnect nop in a word with a sequenced packet (00005080a0a14797000050802b1e20c3)``, in all eight rounds
+     - ``BENCH FAIL 32221735: the design sent a disconnect nop in a word with a sequenced packet (00004580ba4c260c00004580e456f28a)``
+   * - tests/cases/ack_window_accepts_all.patch
+     - ``BENCH FAIL 754845: phy_retrain still low 12 cycles after a nop with an ack count outside the window``
+     - fails first in the older stale-ack phase with ``no initialization after an ack count outside the window (1 sent, 5000 cycles)``, then in the new phase, and stops on the retry buffer's ``release_order`` assertion
+
+The first patch clears the packet mark of every dword that enters the realignment queue from the packing stage. The second makes the retry buffer accept every ack count. Both were applied to scratch copies outside the repository.
+
+``signoff run signoff/marimba_htll.toml --only design,bench,coverage -j 4 --out build/function`` on the same tree passed all three checks: all 12 runs pass, and coverage reads lines 98.927% and branches 97.308% with both testbenches (98.8% and 96.9% with the main testbench alone).
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 290 s
+   PASS  coverage     3 of 3 items passed, 312 s
+
+Mutants with the ack window phase
+---------------------------------
+
+``signoff run signoff/marimba_htll.toml --only mutants -j 4 --out build/mutants`` on the tree of commit cdb2fbc took 614 s. It drew the same 30 changes and again caught 25 of 30 (83.3%, at least 85% needed), with the same five survivors. The control draw caught 20 of 20.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 614 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+         note: survivors were not tried for differences that no output uses: the design is too large
+
+The new phase does not catch mutant 22, because the drawn change is narrower than the hand patch above and than the description in the first table. The command's mutated netlist shows it. The mutant clears only ``stream_packet[6]`` in the branch that takes dword 6 of the stream from the packing stage (the mux whose select is ``6 < queue_count``). With mutant 22 on (``+signoff_mutant=22``), the command's own bench build printed the same trace of the design's link and hub transmit ports (``+trace_from=0 +trace_to=9000``) for ``+test=ack_window`` as with no mutant, in every cycle, and ``init_order`` passed.
+
+What remains of each survivor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change as drawn
+     - Why no input reaches it
+   * - 10
+     - ``nop_applied`` stuck at 1 in ``replay_start`` (htll_reinit.sv:331)
+     - ``state_next`` is ``STATE_REPLAY`` in a cycle with ``state == STATE_WAIT`` only through the branch that tests ``nop_applied && rx_nop_ack_valid``, which also needs the registered link-up, no fault, no init reply and ``hub_core_ready``. The term is therefore implied for every value of the inputs and registers. A Yosys ``equiv_make`` and ``equiv_simple`` run of the module against a copy with the change (``equiv_status -assert``) proved the two equal. The same run failed, as it should, with ``state == STATE_WAIT`` taken out of the term instead.
+   * - 14
+     - bit 14 of row 21 of the feedback term stuck at 0 in step 118 of ``crc32_shift``, in lane 2's start state
+     - The command's mutated netlist selects step 118 with ``118 < 32 * run_length``, where lane 2's ``run_length`` is the 3-bit ``2 - run_start + 1`` of the 2-bit ``run_start``. The four values of ``run_start`` give 3, 2, 1 and 0, so the select is low for every input. Replayed packets pass the same packing stage, and bit errors on the link do not reach the transmit CRC. An equivalence run of the whole framer in Yosys did not finish in 15 minutes and proves nothing.
+   * - 18
+     - test enable of ``u_clock_gate_rx`` stuck at 1
+     - a clock gate's test pin, which the command sets aside when its analysis can run; it does not run at this size
+   * - 22
+     - ``stream_packet[6]`` low when dword 6 comes from the packing stage (htll_tx_framer.sv:340)
+     - The packing stage gives input only with ``queue_count`` below 4. Its dwords are an optional urgent nop of two dwords and then the item, whose every dword is a packet dword. If dword 6 is an item dword, dword 5 is one too and keeps its mark. After an emit the two sit in ``queue[1]`` and ``queue[2]``, and the next emit takes both, so ``queue_packet`` is never zero while the unmarked dword waits. ``queue_packet`` is read only by ``framer_idle``.
+   * - 23
+     - chip enable of the retry index SRAM stuck high
+     - idle RAM reads, which the command sets aside when its analysis can run; it does not run at this size
+
+So 10, 14 and 22 change no output under any input, 18 and 23 are of the kinds that the command sets aside, and the bar of 26 cannot be met with this draw by a better bench. The argument for 22 and 14 is a reading of the RTL and the netlist, not a machine proof.
