@@ -154,6 +154,7 @@ The trees are built by the flow's tree step with ``BUFx12`` buffers only, which 
 - The tree for ``clk`` is built from the north centre, with its wires estimated on M5 (``flow/wire_rc.tcl``), since the platform's clock estimate assumes a far more resistive layer.
 - The SRAM clock pins are taken off the macro tree that the tree builder would make and hung on the register tree afterwards (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). Each SRAM gets a copy of the leaf buffer nearest its pins, so that the SRAMs are not clocked ahead of the flops around them and hold repair stays small.
 - The SDC is read again after the tree, so that the port delays count from the mean clock arrival, and timing is repaired after that: setup first with an iteration limit, then hold with a 15 ps margin.
+- The flow writes its own stage report, ``4_cts_final.rpt``, before that hook runs, so it times the port budgets against the clock before the tree and shows a large negative slack that no later stage sees. The state that global routing starts from is in ``4_cts_after_repair.rpt`` in the same reports folder, written by the hook after the repair: worst setup and hold slack, total negative slack at both, clock skew and the worst setup and hold path.
 - ``scripts/clock_report.tcl`` reports insertion delay and skew per clock, and the spread of the north and south port registers about the mean arrival, against 5% of the period (45.5 ps).
 
 Routing and ECO

@@ -121,3 +121,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+
+# REPORT AFTER REPAIR
+# The flow writes 4_cts_final.rpt before this hook, against the clock before the tree,
+# so global routing starts from the state in this report instead.
+set report $::env(REPORTS_DIR)/4_cts_after_repair.rpt
+set handle [open $report w]
+puts $handle "Clock tree stage after the repair of flow/cts_post.tcl: SDC read again with the tree built, placement parasitics"
+close $handle
+report_worst_slack -max -digits 2 >> $report
+report_worst_slack -min -digits 2 >> $report
+report_tns -max -digits 2 >> $report
+report_tns -min -digits 2 >> $report
+report_clock_skew -digits 2 >> $report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input net fanout} -digits 2 >> $report
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap input net fanout} -digits 2 >> $report
+puts "cts: after-repair report in $report"
