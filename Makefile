@@ -24,7 +24,7 @@ ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: platform synth floorplan place cts route finish eco views flow-ci early check-floorplan ir-floorplan timing-place test model signoff
+.PHONY: platform synth floorplan place cts route finish eco views views-check flow-ci early check-floorplan ir-floorplan timing-place test model signoff
 
 # PLATFORM
 platform:
@@ -82,6 +82,38 @@ views: platform
 	$(foreach corner,slow fast,$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views_corner.tcl \
 		RUN_LOG_NAME_STEM=views_$(corner) HTLL_VIEWS=$(VIEWS) HTLL_VIEW_CORNER=$(corner) HTLL_FUNC_SDC=$(ROOT)/flow/constraints/func.sdc &&) true
 	cd $(VIEWS) && for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+
+# HAND-OFF VIEW CHECK
+# The abstract and each timing model are loaded under a top netlist of one instance, as
+# the hub top reads them, and held to the RTL, the pin order and the block's own timing
+# of the final database at the same corner. Every session runs even after a failure.
+VIEWS_CHECK := $(ROOT)/build/views_check
+VIEWS_DB ?= $(RESULTS)/6_final.odb
+VIEWS_CHECK_CORES ?= 4
+VIEWS_SESSION = $(ORFS) run HTLL_VIEWS=$(VIEWS) HTLL_VIEWS_CHECK=$(VIEWS_CHECK) HTLL_VIEWS_DB=$(VIEWS_DB) \
+	HTLL_RTL_TOP=$(ROOT)/rtl/marimba_htll.sv
+
+views-check: FLOW_CORES = $(VIEWS_CHECK_CORES)
+views-check: platform
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	@failed=""; \
+	for corner in slow fast; do \
+	  for side in top block; do \
+	    session=$${side}_$$corner; \
+	    layout=$$(test $$corner = slow && echo 1 || echo 0); \
+	    $(VIEWS_SESSION) RUN_SCRIPT=$(ROOT)/scripts/views_$$side.tcl RUN_LOG_NAME_STEM=views_check_$$session \
+	      HTLL_VIEW_CORNER=$$corner HTLL_VIEWS_LAYOUT=$$layout > $(VIEWS_CHECK)/$$session.log 2>&1; \
+	    status=$$?; \
+	    grep '^VIEWS ' $(VIEWS_CHECK)/$$session.log; \
+	    if [ $$status != 0 ]; then \
+	      echo "VIEWS FAIL $$session: session exited with $$status ($(VIEWS_CHECK)/$$session.log)"; \
+	      failed="$$failed $$session"; \
+	    fi; \
+	  done; \
+	done; \
+	tclsh $(ROOT)/scripts/views_compare.tcl $(VIEWS_CHECK) || failed="$$failed compare"; \
+	if [ -n "$$failed" ]; then echo "VIEWS CHECK FAIL:$$failed"; exit 1; fi; \
+	echo "VIEWS CHECK PASS"
 
 # CONTINUOUS INTEGRATION
 flow-ci: platform
