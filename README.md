@@ -49,6 +49,7 @@ It runs the testbench, its coverage and its mutants through `signoff`, the four-
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
 | `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
 | `make views` | the hand-off views from the final database into build/views/ (below) |
+| `make views-check` | loads the abstract and both timing models under a one-instance top netlist and checks pins, layers, size and port timing against the RTL, the pin order and the block's own timing of the final database (doc/integration.rst) |
 | `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes beside the project's own checks; `FLOW_CORES` sets the flow's threads (8 unless given), `SIGNOFF_CORES` the sign-off jobs |
 | `make -f checks.mk checks` | the project's own checks on the final database: scan flush through all 16 chains, GDS layers, grid and SLVT shares, clock report, idle power, static drop with the specification's SRAM powers; each also as its own target (`scan-flush`, `gds-layers`, `grid`, `clock-report`, `idle-power`, `ir-drop`) |
 | `make check-floorplan` | floorplan, pin, macro, grid, scan and SDC checks on the placed database |
