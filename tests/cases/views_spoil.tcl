@@ -83,14 +83,19 @@ switch $case {
     write_text $lef $text
   }
   lib_timing {
-    # slow setup of phy_rx_valid 5 ps up, slow clock-to-output of phy_tx_data[5] 20 ps up, fast hold of hub_stop_req 5 ps up
+    # setup, hold and clock-to-output of one port each per corner
     set path $target_dir/marimba_htll_slow.lib
     set text [read_text $path]
     set text [shift_group $text phy_rx_valid setup_rising 5.0]
+    set text [shift_group $text phy_link_up hold_rising 5.0]
     set text [shift_group $text {phy_tx_data[5]} rising_edge 20.0]
     write_text $path $text
     set path $target_dir/marimba_htll_fast.lib
-    write_text $path [shift_group [read_text $path] hub_stop_req hold_rising 5.0]
+    set text [read_text $path]
+    set text [shift_group $text hub_tx_posted_valid setup_rising 5.0]
+    set text [shift_group $text hub_stop_req hold_rising 5.0]
+    set text [shift_group $text {hub_rx_read_data[0]} rising_edge 20.0]
+    write_text $path $text
   }
   spef_missing {
     # no fast SPEF
