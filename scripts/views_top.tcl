@@ -232,11 +232,9 @@ if {$layout} {
 # and no input drivers, so that each arc is read as the model holds it. In ideal clock mode
 # OpenSTA moves every check by the model's clock tree path, which the hub's timing after its
 # own tree does not.
-set kept 0
 foreach line [split [read_text $sdc] "\n"] {
   if {[regexp {^(create_clock|set_load)\s} $line]} {
     eval $line
-    incr kept
   }
 }
 if {![llength [get_clocks -quiet clk]]} {
