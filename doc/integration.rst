@@ -53,7 +53,25 @@ Timing models
 
 The models are written by OpenROAD's ``write_timing_model``. Every setup and hold value includes the block's own clock insertion, and the clock pin carries that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The hub must time the block with propagated clocks. In ideal clock mode OpenSTA shifts every check of the model by the clock tree path, so the figures no longer match the block.
 
-The tool writes the models without the SDC's timing derates. The hub's derate of its own cells also scales the models' clock-to-output arcs, which covers most of the OCV on outputs, but it leaves the setup and hold values as written. On views written from a clock tree database for the development of the check, the models were up to 31.6 ps optimistic on setup and 23.9 ps on hold at SS against the block timed with its 5% OCV. Until the views carry that margin, the hub must add it to its own checks at the block's ports. The figure of the final database is in the record of the run that checks its views.
+The tool writes the models without the SDC's timing derates. The hub's derate of its own cells also scales the models' clock-to-output arcs, which covers most of the OCV on outputs, but it leaves the setup and hold values as written. Until the views carry that margin, the hub must add it to its own checks at the block's ports. On outputs whose port net also has a large load inside the block (``hub_core_ready``, ``hub_stop_ack``, ``phy_park`` among them) the models' clock-to-output is optimistic as well, without OCV.
+
+.. list-table:: Largest optimism of the models against the block's own timing
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - Input setup, with the 5% OCV
+     - 31.6
+     - 18.8
+   * - Input hold, with the 5% OCV
+     - 23.9
+     - 14.1
+   * - Clock-to-output, without OCV
+     - 18.6
+     - 19.6
+
+These figures come from ``make views-check`` on development views written from a clock tree database with placement parasitics (runs/views_check.rst). They are estimates of the effect, not of the hand-off views, and will be replaced by the figures of the final database.
 
 Placement of the four copies
 ----------------------------

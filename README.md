@@ -74,6 +74,8 @@ Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PA
 
 The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views` wrote all eight files in 6 minutes from the database after the ECO stage of the rebuild of commit 7e2a0d3 (runs/signoff_park.rst). The slow view's clock-to-output for `phy_tx_valid` starts at 419.6 ps and the fast view's at 249.9 ps.
 
+`make views-check` loads the abstract and both models under a top netlist of one instance and checks them against the RTL, the pin order and the block's own timing. It has run only on development views written from a clock tree database (runs/views_check.rst), where it passes layers, pins and size and fails because the models carry no OCV and are optimistic on a few outputs.
+
 ## Repository
 
 | Path | Contents |
@@ -96,4 +98,5 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes.
 - `PACKET_ENDS` = 1 does not work yet, although the specification accepts 1 to 4. A word at 1 holds one packet end, so the link needs fill after an end and nops of 3 or 4 dwords. Both are now specified (doc/interface.rst, "Link words at one packet end"), the unit changes are planned (doc/units.rst, "One packet end per word") and the far-end model follows them, but the RTL is not written. The block is built and tested at 2 only, and 3 and 4 build the same receive logic as 2.
+- The timing models are written without the SDC's derates, so their setup and hold values miss the block's 5% OCV (up to 31.6 ps of setup and 23.9 ps of hold at SS on development views), and a few outputs with a large load inside the block have an optimistic clock-to-output. `make views-check` fails on both, and doc/integration.rst tells the hub what to add until the views carry the margin.
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains, one-cycle link drops or skewed `phy_link_up`, and does not check that an open stream is ready in every other cycle under stop (runs/pair_bench.rst).
