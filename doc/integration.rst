@@ -80,7 +80,7 @@ Placement of the four copies
 - The south edge abuts the copy's own PHY. The PHY's pins must face the block's ``phy_*`` pins, which lie on M3 and M5 at the positions of the abstract.
 - The north edge faces the hub's stream logic and the east edge carries the ring and scan pins on M4, so neither may abut another block. The copies therefore stand side by side in one row, north edges aligned, with a routing channel between the east edge of one copy and the west edge of the next. The width of that channel is set by the hub's ring and scan wiring and its own east-west routes, since nothing can pass over a copy.
 - The west edge has no signal pin. It may abut only a neighbour with no M6 shape at the boundary, because the block's M6 straps end on the west and east edges as supply pins.
-- The origin of each copy must be a multiple of 1.728 um in x and 4.32 um in y from the hub's origin. These are the least common multiples of the 0.054 um site and the 0.036, 0.048 and 0.064 um track pitches in x, and of the 0.27 um row and the same track pitches in y, so the block's sites, rows, tracks and pins then fall on the hub's own. The step in y is 16 rows, which also keeps the row orientation.
+- The origin of each copy must be a multiple of 1.728 um in x and 8.64 um in y from the hub's origin. These are the least common multiples of the 0.054 um site and the 0.036, 0.048 and 0.064 um track pitches in x, and of the 0.27 um row and the same track pitches in y, so the block's sites, rows, tracks and pins then fall on the hub's own. The step in y is 32 rows, which also keeps the row orientation.
 
 Routing over the block
 ----------------------
