@@ -53,7 +53,7 @@ Timing models
 
 The models are written by OpenROAD's ``write_timing_model``. Every setup and hold value includes the block's own clock insertion, and the clock pin carries that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The hub must time the block with propagated clocks. In ideal clock mode OpenSTA shifts every check of the model by the clock tree path, so the figures no longer match the block.
 
-The tool writes the models without the SDC's timing derates. The hub's derate of its own cells also scales the models' clock-to-output arcs, which covers most of the OCV on outputs, but it leaves the setup and hold values as written. Until the views carry that margin, the hub must add it to its own checks at the block's ports. On outputs whose port net also has a large load inside the block (``hub_core_ready``, ``hub_stop_ack``, ``phy_park`` among them) the models' clock-to-output is optimistic as well, without OCV.
+The tool writes the models without the SDC's timing derates. The hub's derate of its own cells also scales the models' clock-to-output arcs, which covers most of the OCV on outputs, but it leaves the setup and hold values as written. Until the views carry that margin, the hub must add it to its own checks at the block's ports. Clock uncertainty on each copy's clock pin does this, for example ``set_clock_uncertainty -setup 32 [get_pins u_htll/clk]`` and ``set_clock_uncertainty -hold 24 [get_pins u_htll/clk]`` with the figures below. In a top-level session with the slow model this took exactly 32 ps of setup slack and 24 ps of hold slack from ``phy_rx_valid`` and left the clock-to-output paths unchanged. On outputs whose port net also has a large load inside the block (``hub_core_ready``, ``hub_stop_ack``, ``phy_park`` among them) the models' clock-to-output is optimistic as well, without OCV.
 
 .. list-table:: Largest optimism of the models against the block's own timing
    :header-rows: 1
