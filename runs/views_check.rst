@@ -6,7 +6,7 @@ Hand-off view check and the tree stage report
 Development views
 -----------------
 
-We took that rebuild's placed database (``3_place.odb`` and ``3_place.sdc``, commit 7a7c263) into our own build folder and ran its clock tree stage again at 4 threads. Its ``4_1_cts.odb`` was copied to ``6_final.odb`` of a flow variant ``dev``, and ``make views FLOW_VARIANT=dev FLOW_CORES=4`` wrote the abstract. The database has no wires, so extraction found nothing and ``views_corner.tcl`` stopped at ``read_spef``. The two timing views were then written by a scratch copy of ``flow/views_corner.tcl``, not committed, in which extraction is replaced by ``estimate_parasitics -placement -spef_file``. These views share the final views' format and the block's tree, but their SPEF holds placement estimates, so none of their timing figures describes the hand-off.
+We copied that rebuild's placed database (``3_place.odb`` and ``3_place.sdc``) into a build folder of commit 4784c6d and ran the clock tree stage again at 4 threads. The rebuild's checkout has since been removed, so its commit is not recorded here. Its ``4_1_cts.odb`` was copied to ``6_final.odb`` of a flow variant ``dev``, and ``make views FLOW_VARIANT=dev FLOW_CORES=4`` wrote the abstract. The database has no wires, so extraction found nothing and ``views_corner.tcl`` stopped at ``read_spef``. The two timing views were then written by a scratch copy of ``flow/views_corner.tcl``, not committed, in which extraction is replaced by ``estimate_parasitics -placement -spef_file``. These views share the final views' format and the block's tree, but their SPEF holds placement estimates, so none of their timing figures describes the hand-off.
 
 ``make views-check FLOW_VARIANT=dev`` of commit 76e7806 took 6 minutes 23 seconds at 4 threads, with at most 1.2 GB resident, and failed with 7 checks passed and 8 failed (lines shortened):
 
