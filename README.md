@@ -64,6 +64,7 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
 | `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
 | `make views` | the hand-off views from the final database into build/views/ (below) |
+| `make views-check` | loads the abstract and both timing models under a one-instance top netlist and checks pins, layers, size and port timing against the RTL, the pin order and the block's own timing of the final database (doc/integration.rst) |
 | `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes beside the project's own checks; `FLOW_CORES` sets the flow's threads (8 unless given), `SIGNOFF_CORES` the sign-off jobs |
 | `make -f checks.mk checks` | the project's own checks on the final database: scan flush through all 16 chains, GDS layers, grid and SLVT shares, clock report, idle power, static drop with the specification's SRAM powers; each also as its own target (`scan-flush`, `gds-layers`, `grid`, `clock-report`, `idle-power`, `ir-drop`) |
 | `make check-floorplan` | floorplan, pin, macro, grid, scan and SDC checks on the placed database |
@@ -90,6 +91,8 @@ Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PA
 
 The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views` wrote all eight files in 6 minutes from the database after the ECO stage of the rebuild of commit 7e2a0d3 (runs/signoff_park.rst). The slow view's clock-to-output for `phy_tx_valid` starts at 419.6 ps and the fast view's at 249.9 ps.
 
+`make views-check` loads the abstract and both models under a top netlist of one instance and checks them against the RTL, the pin order and the block's own timing. It has run only on development views written from a clock tree database (runs/views_check.rst), where it passes layers, pins and size and fails because the models carry no OCV and are optimistic on a few outputs.
+
 ## Repository
 
 | Path | Contents |
@@ -112,4 +115,5 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
 - `PACKET_ENDS` = 1 does not work yet, although the specification accepts 1 to 4. A word at 1 holds one packet end, so the link needs fill after an end and nops of 3 or 4 dwords. Both are now specified (doc/interface.rst, "Link words at one packet end"), the unit changes are planned (doc/units.rst, "One packet end per word") and the far-end model follows them, but the RTL is not written. The block is built and tested at 2 only, and 3 and 4 build the same receive logic as 2.
+- The timing models are written without the SDC's derates, so their setup and hold values miss the block's 5% OCV (up to 31.6 ps of setup and 23.9 ps of hold at SS on development views), and a few outputs with a large load inside the block have an optimistic clock-to-output. `make views-check` fails on both, and doc/integration.rst tells the hub what to add until the views carry the margin.
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
