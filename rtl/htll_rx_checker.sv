@@ -44,10 +44,22 @@ module htll_rx_checker
   output logic [1:0][63:0]  rx_end_command
 );
 
+  // A nop with a length field of 3 is bad at one packet end per word
+  function automatic logic bad_nop_length(input logic [5:0] code, input logic [1:0] extra);
+    return PACKET_ENDS == 1 && code == CMD_NOP && extra == 2'd3;
+  endfunction
+
+  // A lengthened nop carries its first extra dword as a long command carries its address
+  function automatic logic long_nop(input logic [5:0] code, input logic [1:0] extra);
+    return PACKET_ENDS == 1 && code == CMD_NOP && extra != 2'd0;
+  endfunction
+
   // Unknown codes take the shortest length so that delineation goes on, since the packet is bad anyway
   function automatic logic [4:0] link_length(input logic [31:0] first_dword);
     if (!known_command(first_dword[5:0]))
       return 5'd2;
+    if (PACKET_ENDS == 1 && first_dword[5:0] == CMD_NOP && !bad_nop_length(first_dword[5:0], first_dword[NOP_EXTRA_LSB +: 2]))
+      return 5'd2 + 5'(first_dword[NOP_EXTRA_LSB +: 2]);
     return packet_dwords(first_dword) + 5'd1;
   endfunction
 
@@ -81,14 +93,28 @@ module htll_rx_checker
       lane_length[lane] = link_length(port_lane[lane]);
   end
 
+  // FILL AT ONE PACKET END PER WORD
+  // A lane on fill starts nothing, so the next word starts a packet at lane 0
+  logic [3:0] lane_fill;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      lane_fill[lane] = PACKET_ENDS == 1 && port_lane[lane] == FILL_DWORD;
+  end
+
   // Start lanes are resolved from every lane in parallel, so the loop below is one select
   always_comb begin
     remaining_from[3] = lane_length[3] - 5'd1;
     remaining_from[2] = lane_length[2] - 5'd2;
+    for (int lane = 2; lane < 4; lane++)
+      if (PACKET_ENDS == 1 && lane_fill[lane])
+        remaining_from[lane] = 5'd0;
     if (lane_length[1] == 5'd2)
       remaining_from[1] = remaining_from[3];
     else
       remaining_from[1] = lane_length[1] - 5'd3;
+    if (PACKET_ENDS == 1 && lane_fill[1])
+      remaining_from[1] = 5'd0;
     if (lane_length[0] == 5'd2)
       remaining_from[0] = remaining_from[2];
     else if (lane_length[0] == 5'd3)
@@ -127,6 +153,8 @@ module htll_rx_checker
     end
     seg1_valid = end0_valid && end0_lane != 2'd3;
     seg1_lane = end0_lane + 2'd1;
+    if (PACKET_ENDS == 1 && lane_fill[seg1_lane])
+      seg1_valid = 1'b0;
     seg1_after = {1'b0, lane_length[seg1_lane]} + {4'd0, seg1_lane};
     end1_valid = seg1_valid && seg1_after <= 6'd4;
     end1_lane = seg1_after[1:0] - 2'd1;
@@ -206,6 +234,28 @@ module htll_rx_checker
   logic [3:0][1:0] stage1_lane_owner;
   logic [3:0][4:0] stage1_lane_index;
   logic [31:0]  stage1_seg1_first;
+  logic         stage1_fill_broken;    // fill after the first end that does not run to lane 3
+
+  // Fill is valid only directly after an end and only when it runs to lane 3
+  if (PACKET_ENDS == 1) begin : one_end_fill
+    logic [3:0] fill_to_end;
+
+    always_comb begin
+      fill_to_end[3] = lane_fill[3];
+      fill_to_end[2] = lane_fill[2] && lane_fill[3];
+      fill_to_end[1] = lane_fill[1] && lane_fill[2] && lane_fill[3];
+      fill_to_end[0] = &lane_fill;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        stage1_fill_broken <= 1'b0;
+      else
+        stage1_fill_broken <= end0_valid && end0_lane != 2'd3 && lane_fill[seg1_lane] && !fill_to_end[seg1_lane];
+    end
+  end else begin : more_ends_fill
+    assign stage1_fill_broken = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -268,6 +318,10 @@ module htll_rx_checker
     for (int segment = 0; segment < 3; segment++) begin
       segment_known[segment] = known_command(segment_first[segment][5:0]);
       segment_long[segment] = long_command(segment_first[segment][5:0]);
+      if (bad_nop_length(segment_first[segment][5:0], segment_first[segment][NOP_EXTRA_LSB +: 2]))
+        segment_known[segment] = 1'b0;
+      if (long_nop(segment_first[segment][5:0], segment_first[segment][NOP_EXTRA_LSB +: 2]))
+        segment_long[segment] = 1'b1;
       segment_data[segment] = command_has_data(segment_first[segment][5:0]);
       segment_count[segment] = segment_first[segment][COUNT_LSB +: 4];
       segment_channel[segment] = command_channel(segment_first[segment][5:0]);
@@ -448,6 +502,10 @@ module htll_rx_checker
       stage2_valid <= stage1_valid & rx_enable;
       stage2_end_valid <= {stage1_end1_valid & segment_present[1], stage1_end0_valid} & {2{stage1_valid & rx_enable}};
       stage2_end_excess <= PACKET_ENDS < 2 && stage1_end1_valid && segment_present[1];
+      if (PACKET_ENDS == 1 && stage1_fill_broken && stage1_valid && rx_enable) begin
+        stage2_end_valid[1] <= 1'b1;
+        stage2_end_excess <= 1'b1;
+      end
       rx_flush <= !rx_enable;
       rx_segment_allocate <= segment_present & segment_new & segment_buffer & {3{rx_enable}};
       rx_carry_load <= stage1_valid & rx_enable & carry_new;
@@ -610,6 +668,13 @@ module htll_rx_checker
           {2'b00, end_freed[0] ? stage3_end_command[0][NOP_FREED_LSB + 2 * class_index +: 2] : 2'b00}
         + {2'b00, end_freed[1] ? stage3_end_command[1][NOP_FREED_LSB + 2 * class_index +: 2] : 2'b00};
     end
+
+    // Counts of 4 bits, with bits 3:2 in the first extra dword. Slot 1 never holds a good packet here.
+    if (PACKET_ENDS == 1)
+      for (int class_index = 0; class_index < 6; class_index++)
+        nop_freed[4 * class_index +: 4] =
+            end_freed[0] ? {stage3_end_command[0][32 + 2 * class_index +: 2],
+                            stage3_end_command[0][NOP_FREED_LSB + 2 * class_index +: 2]} : 4'd0;
   end
 
   always_ff @(posedge clk) begin

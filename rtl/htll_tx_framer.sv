@@ -56,6 +56,24 @@ module htll_tx_framer
     return crc32_shift(32'hFFFFFFFF, dwords);
   endfunction
 
+  // Nop dword with its length field set, for a nop of 2 + extra dwords
+  function automatic logic [31:0] long_nop(input logic [31:0] dword, input logic [1:0] extra);
+    logic [31:0] lengthened;
+    lengthened = dword;
+    lengthened[NOP_EXTRA_LSB +: 2] = extra;
+    return lengthened;
+  endfunction
+
+  // CRC of that nop with zero extra dwords
+  function automatic logic [31:0] long_nop_crc(input logic [31:0] dword, input logic [1:0] extra);
+    logic [31:0] state;
+    state = crc32_dword(32'hFFFFFFFF, long_nop(dword, extra));
+    for (int index = 0; index < 2; index++)
+      if (2'(index) < extra)
+        state = crc32_dword(state, 32'h0);
+    return ~state;
+  endfunction
+
   localparam int NOP_SPACING = 3;
 
   logic pipe_enable;
@@ -276,6 +294,7 @@ module htll_tx_framer
   logic [9:0][31:0] input_dword;
   logic [9:0]       input_packet;
   logic [3:0][31:0] fill_dword;
+  logic             nop_tail;            // the queue holds the end of a nop already in a sent word
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -286,7 +305,7 @@ module htll_tx_framer
 
   assign running      = tx_mode != 2'd0;
   assign port_free    = !phy_tx_valid || ready_q;
-  assign tx_port_free = port_free;
+  assign tx_port_free = port_free && !(PACKET_ENDS == 1 && nop_tail);
   assign item_usable = e_valid && !(drop_cont && e_cont);
 
   // An urgent nop goes in at most once every NOP_SPACING words while packets wait, because under
@@ -294,12 +313,88 @@ module htll_tx_framer
   // the packet rate. The wait adds at most two words to the ack path.
   assign nop_due = nop_gap >= 2'(NOP_SPACING - 1) || !item_usable;
 
+  // LANE DECODE AT ONE PACKET END PER WORD
+  // Both placements, with and without the nop for news, are decoded from registers, so that
+  // use_urgent only selects between them and stays off the path to pipe_enable.
+  logic             news_after_item;     // the nop for news completes the word after the item
+  logic [3:0]       plain_offset;        // fill ahead of the item
+  logic [3:0]       urgent_offset;       // nop for news and fill ahead of the item
+  logic [6:0][31:0] urgent_lead;
+
+  if (PACKET_ENDS == 1) begin : one_end
+    logic       short_packet;            // the item is a whole packet of 2 or 3 dwords
+    logic [1:0] urgent_extra;
+    logic [2:0] urgent_length;
+    logic [2:0] urgent_lane;             // lane of the item after the nop
+    logic [2:0] urgent_fill;
+    logic [2:0] plain_fill;
+
+    always_comb begin
+      short_packet = item_usable && !e_cont && !e_open && e_count <= 4'd3;
+
+      news_after_item = item_usable && !e_open && 4'(queue_count) + e_count < 4'd4
+                        && (e_cont || queue_count == 3'd0);
+
+      plain_fill = 3'd0;
+      if (short_packet && queue_count != 3'd0 && 4'(queue_count) + e_count <= 4'd4)
+        plain_fill = 3'd4 - queue_count;
+      plain_offset = 4'(plain_fill);
+
+      case (queue_count[1:0])
+        2'd1:    urgent_extra = 2'd2;
+        2'd2:    urgent_extra = 2'd1;
+        default: urgent_extra = 2'd0;
+      endcase
+      urgent_length = 3'd2 + 3'(urgent_extra);
+      urgent_lane   = queue_count == 3'd0 ? 3'd2 : 3'd1;
+      urgent_fill   = 3'd0;
+      if (short_packet && 4'(urgent_lane) + e_count <= 4'd4)
+        urgent_fill = 3'd4 - urgent_lane;
+      urgent_offset = 4'(urgent_length) + 4'(urgent_fill);
+
+      for (int index = 0; index < 7; index++)
+        urgent_lead[index] = FILL_DWORD;
+      urgent_lead[0] = long_nop(nop_dword, urgent_extra);
+      case (urgent_extra)
+        2'd2: begin
+          urgent_lead[1] = 32'h0;
+          urgent_lead[2] = 32'h0;
+          urgent_lead[3] = long_nop_crc(nop_dword, 2'd2);
+        end
+        2'd1: begin
+          urgent_lead[1] = 32'h0;
+          urgent_lead[2] = long_nop_crc(nop_dword, 2'd1);
+        end
+        default:
+          urgent_lead[1] = nop_crc;
+      endcase
+    end
+
+    // The word that holds a nop's CRC must be taken before the nop counts as sent
+    always_ff @(posedge clk) begin
+      if (reset || !running)
+        nop_tail <= 1'b0;
+      else if (port_free)
+        nop_tail <= emit && ((use_urgent && queue_count != 3'd0) || (fill_count != 4'd0 && total != 4'd0));
+    end
+  end else begin : more_ends
+    assign news_after_item = 1'b0;
+    assign plain_offset    = 4'd0;
+    assign urgent_offset   = 4'd0;
+    assign urgent_lead     = '0;
+    assign nop_tail        = 1'b0;
+  end
+
   always_comb begin
     use_urgent = running && port_free && queue_count < 3'd4 && nop_urgent && nop_due && !queue_mid;
+    if (PACKET_ENDS == 1 && news_after_item)
+      use_urgent = 1'b0;
 
     // The item follows an urgent nop in the same word when the queue can hold the rest. At one
-    // packet end per word the nop and the item would put two CRC dwords in one word.
+    // packet end per word the nop, any fill and the item always fit in 11 dwords.
     item_fits = !use_urgent || (PACKET_ENDS > 1 && 4'(queue_count) + 4'd2 + e_count <= 4'd11);
+    if (PACKET_ENDS == 1)
+      item_fits = 1'b1;
     use_item  = running && port_free && queue_count < 3'd4 && item_usable && item_fits;
 
     item_offset  = use_urgent ? 4'd2 : 4'd0;
@@ -308,6 +403,12 @@ module htll_tx_framer
     if (use_urgent) begin
       input_dword[0] = nop_dword;
       input_dword[1] = nop_crc;
+    end
+    if (PACKET_ENDS == 1) begin
+      item_offset = use_urgent ? urgent_offset : plain_offset;
+      for (int index = 0; index < 7; index++)
+        if (4'(index) < item_offset)
+          input_dword[index] = use_urgent ? urgent_lead[index] : FILL_DWORD;
     end
     for (int index = 0; index < 8; index++) begin
       if (use_item && 4'(index) < e_count) begin
@@ -329,6 +430,16 @@ module htll_tx_framer
     fill_count    = 4'd0;
     if (total < 4'd4 && !mid_after)
       fill_count = total <= 4'd1 ? 4'd4 : 4'd2;
+
+    // One nop of 4 dwords completes the word wherever it starts
+    if (PACKET_ENDS == 1) begin
+      fill_dword[0] = long_nop(full_nop_fill ? nop_dword : filler_dword, 2'd2);
+      fill_dword[1] = 32'h0;
+      fill_dword[2] = 32'h0;
+      fill_dword[3] = full_nop_fill ? long_nop_crc(nop_dword, 2'd2) : long_nop_crc(filler_dword, 2'd2);
+      if (fill_count != 4'd0)
+        fill_count = 4'd4;
+    end
     stream_count = total + fill_count;
 
     for (int index = 0; index < 12; index++) begin
