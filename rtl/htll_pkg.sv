@@ -38,10 +38,6 @@ package htll_pkg;
   localparam int NOP_DISCONNECT_BIT = 7;
   localparam int NOP_ACK_LSB        = 8;
   localparam int NOP_FREED_LSB      = 16;
-  localparam int NOP_EXTRA_LSB      = 28;   // extra dwords of a lengthened nop
-
-  // FILL AFTER A PACKET END
-  localparam logic [31:0] FILL_DWORD = 32'h5A5A5A5F;
 
   // COMMAND DWORD FIELDS
   localparam int COUNT_LSB = 22;
@@ -107,6 +103,10 @@ package htll_pkg;
       result[bit_index] = ^(crc & reach[bit_index]);
     return result;
   endfunction
+
+  // ONE PACKET END PER WORD
+  localparam int          NOP_EXTRA_LSB = 28;             // extra dwords of a lengthened nop
+  localparam logic [31:0] FILL_DWORD    = 32'h5A5A5A5F;   // after an end, to the end of the word
 
   /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_on UNUSEDPARAM */

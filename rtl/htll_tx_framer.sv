@@ -294,7 +294,6 @@ module htll_tx_framer
   logic [9:0][31:0] input_dword;
   logic [9:0]       input_packet;
   logic [3:0][31:0] fill_dword;
-  logic             nop_tail;            // the queue holds the end of a nop already in a sent word
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -305,7 +304,6 @@ module htll_tx_framer
 
   assign running      = tx_mode != 2'd0;
   assign port_free    = !phy_tx_valid || ready_q;
-  assign tx_port_free = port_free && !(PACKET_ENDS == 1 && nop_tail);
   assign item_usable = e_valid && !(drop_cont && e_cont);
 
   // An urgent nop goes in at most once every NOP_SPACING words while packets wait, because under
@@ -370,19 +368,40 @@ module htll_tx_framer
       endcase
     end
 
-    // The word that holds a nop's CRC must be taken before the nop counts as sent
+    // DISCONNECT NOP TAKEN
+    // A nop of 3 or 4 dwords can end in the word after its first dword, and the drain for park
+    // would withdraw that word. The port therefore reports free for the drain only once the PHY
+    // takes a word that holds the CRC of a disconnect nop. Every nop of one cycle carries the
+    // same disconnect bit, which filler_dword shows.
+    logic nop_end_here;                  // a nop placed now ends in the emitted word
+    logic nop_end_next;                  // ... or in the queue
+    logic queue_disconnect;              // the queue holds the CRC of a disconnect nop
+    logic port_disconnect;               // the word at the port holds one
+    logic disconnect_done;
+
+    assign nop_end_here = (use_urgent && queue_count == 3'd0) || (fill_count != 4'd0 && total == 4'd0);
+    assign nop_end_next = (use_urgent && queue_count != 3'd0) || (fill_count != 4'd0 && total != 4'd0);
+
     always_ff @(posedge clk) begin
-      if (reset || !running)
-        nop_tail <= 1'b0;
-      else if (port_free)
-        nop_tail <= emit && ((use_urgent && queue_count != 3'd0) || (fill_count != 4'd0 && total != 4'd0));
+      if (reset || !running) begin
+        queue_disconnect <= 1'b0;
+        port_disconnect  <= 1'b0;
+        disconnect_done  <= 1'b0;
+      end else if (port_free) begin
+        port_disconnect  <= emit && (queue_disconnect || (filler_dword[NOP_DISCONNECT_BIT] && nop_end_here));
+        queue_disconnect <= emit && filler_dword[NOP_DISCONNECT_BIT] && nop_end_next;
+        if (phy_tx_valid && port_disconnect)
+          disconnect_done <= 1'b1;
+      end
     end
+
+    assign tx_port_free = port_free && (disconnect_done || (phy_tx_valid && port_disconnect));
   end else begin : more_ends
     assign news_after_item = 1'b0;
     assign plain_offset    = 4'd0;
     assign urgent_offset   = 4'd0;
     assign urgent_lead     = '0;
-    assign nop_tail        = 1'b0;
+    assign tx_port_free    = port_free;
   end
 
   always_comb begin
