@@ -517,7 +517,7 @@ Registers and ring node
 One packet end per word
 -----------------------
 
-At ``PACKET_ENDS`` = 1 the link carries fill and lengthened nops (interface page, "Link words at one packet end"). Every change below sits in a branch on ``PACKET_ENDS == 1``, either a generate block or a condition on the constant, so the logic built at 2, 3 and 4 stays exactly as it is. New ports exist at every setting and are tied to constants at 2 and more. We will check this with an equivalence run of the synthesized netlist at 2 against that of the current RTL, once the RTL is written. Nothing here has been written or run yet.
+At ``PACKET_ENDS`` = 1 the link carries fill and lengthened nops (interface page, "Link words at one packet end"). Every change below sits in a branch on ``PACKET_ENDS == 1``, either a generate block or a condition on the constant, so the logic built at 2, 3 and 4 stays exactly as it is. No unit gains a port, and the nop builder, the retry buffer, the arbiter and the top level are unchanged.
 
 .. list-table:: Changes at one packet end per word
    :header-rows: 1
@@ -528,43 +528,46 @@ At ``PACKET_ENDS`` = 1 the link carries fill and lengthened nops (interface page
      - Logic
    * - ``htll_tx_framer``
      - Start lane of each unit
-     - ``start_lane``, the stream position after the queue and any nop ahead of the item, taken modulo 4. A unit at lane k > 0 always follows an end, so no end flag per queued dword is needed.
+     - The stream position after the queue, ``queue_count`` (below 4 whenever a unit starts). A unit at lane k > 0 always follows an end, so no end flag per queued dword is needed.
+   * - ``htll_tx_framer``
+     - Both placements decoded from registers
+     - Block ``one_end`` decodes from ``queue_count``, ``e_count``, ``e_cont`` and ``e_open`` the offset of the item without the nop for news (``plain_offset``, fill only) and with it (``urgent_offset``, with ``urgent_lead`` holding the nop and any fill). ``use_urgent`` only selects between them, and ``use_item`` does not depend on it, so ``pipe_enable`` and ``beat_take`` see no part of the nop decision.
    * - ``htll_tx_framer``
      - Nop ahead of the item: shortest length
-     - ``urgent_length`` from ``queue_count[1:0]``: 2, 4, 3 and 2 dwords for lanes 0 to 3. The stream takes the nop dword with bits 29:28 set, the extra dwords and ``nop_crc_3`` or ``nop_crc_4``.
+     - 2, 4, 3 and 2 dwords for lanes 0 to 3 from ``queue_count[1:0]``. The nop dword takes bits 29:28 (``long_nop``), the extra dwords are zero and the CRC comes from ``long_nop_crc``.
    * - ``htll_tx_framer``
      - Nop that completes a word: 4 dwords
-     - ``fill_count`` is 4 whenever ``total`` is below 4 outside a packet, never 2, and ``fill_dword`` holds the 4-dword full nop, or the filler when the full nop already went in ahead of the item.
+     - ``fill_count`` is 4 whenever ``total`` is below 4 outside a packet. ``fill_dword`` holds the full nop of 4 dwords, or the filler nop when the full nop already went in ahead of the item.
    * - ``htll_tx_framer``
      - The nop with news goes after a short item
-     - ``use_urgent`` is held back when the usable item, placed without the nop, would leave the word short and need no fill (``queue_count + e_count`` below 4, with ``e_cont`` or ``queue_count`` of 0). The full nop then becomes the completing nop (``full_nop_fill``) in the same word, so the ack path is not longer.
+     - ``news_after_item`` holds ``use_urgent`` back when the usable item, placed without the nop, would leave the word short and need no fill (``queue_count + e_count`` below 4, with ``e_cont`` or ``queue_count`` of 0, and ``e_open`` low). The full nop then becomes the completing nop in the same word.
    * - ``htll_tx_framer``
      - Fill ahead of a short packet
-     - ``fill_before`` when the item starts a packet and ends it (``!e_cont``, ``e_ends`` = 1), ``e_count`` is 2 or 3 and ``start_lane + e_count`` is 4 or less with ``start_lane`` above 0. The stream then takes ``5A5A5A5F`` from ``start_lane`` to the word boundary and the item after it.
+     - When the item starts and ends a packet of 2 or 3 dwords with its CRC, and its start lane k > 0 gives k + ``e_count`` of 4 or less, ``5A5A5A5F`` goes from lane k to lane 3 and the item starts the next word.
    * - ``htll_tx_framer``
      - An item may follow a nop in the same word
-     - ``item_fits`` at 1 becomes ``queue_count + urgent_length + fill + e_count <= 11``, in place of the present rule that keeps the item out of a word with an urgent nop. The stream stays within 11 dwords: a nop ahead of the item ends by position 4, and fill runs at most to position 7 ahead of at most 3 dwords.
+     - ``item_fits`` is always true. The queue and the nop fill at most 5 positions, and fill runs at most to position 8 ahead of at most 3 dwords, so the stream stays within 11 dwords (assertion ``queue_limit``).
    * - ``htll_tx_framer``
-     - Report a lengthened full nop
-     - ``nop_taken_wide`` beside ``nop_taken`` when the full nop went out with extra dwords. The assertion ``one_end_per_word`` checks each emitted word, from end flags kept beside ``queue_packet`` for simulation only.
+     - Lengthened nop CRCs
+     - ``long_nop_crc`` forms the CRC of a nop of 3 or 4 dwords from the builder's registered ``nop_dword`` or ``filler_dword``, one XOR tree each, ahead of the stream select.
+   * - ``htll_tx_framer``
+     - Drain for park
+     - A nop of 3 or 4 dwords can end in the word after its nop dword. ``tx_port_free`` is therefore high for the drain only once the PHY takes a word that holds the CRC of a disconnect nop (``queue_disconnect``, ``port_disconnect``, ``disconnect_done``). The disconnect bit is read from ``filler_dword``, which every nop of the cycle shares.
    * - ``htll_nop_builder``
-     - Gains ``PACKET_ENDS``. Offers the lengthened nops with their CRCs
-     - ``offered_wide``, the offered counts plus up to 12 more from ``pending`` (15 a class at most), gives ``nop_wide_dword`` (bits 1:0 of each count) and ``nop_extra`` (bits 3:2). ``nop_crc_3``, ``nop_crc_4``, ``filler_crc_3`` and ``filler_crc_4`` include the length field and the extra dwords. They are linear in the same flops as ``nop_crc``, so each is one XOR tree from registers and ``nop_taken`` only selects, as today.
-   * - ``htll_nop_builder``
-     - Bookkeeping of a wide take
-     - On ``nop_taken_wide`` the extra counts come off ``pending`` in the same update, and ``sent_offered`` keeps the wide counts, so the reload on the first init nop takes off what the far side adds.
+     - No change
+     - The block sends every lengthened nop with bits 3:2 of each freed count at zero, so a nop frees at most 3 per class, as at 2. The 4-bit counts of the far side are read by the checker.
    * - ``htll_rx_checker``
      - Nop length from bits 29:28
-     - ``link_length`` gives a nop 2 + bits 29:28 dwords. The value 3 makes ``known_command`` false for the segment, so it is bad with the shortest length, as an unknown code is now.
+     - ``link_length`` gives a nop 2 + bits 29:28 dwords. The value 3 makes ``segment_known`` false for the segment (``bad_nop_length``), so it is bad with the shortest length, as an unknown code is now.
    * - ``htll_rx_checker``
      - Fill after the end
-     - ``lane_fill`` (the lane equals ``5A5A5A5F``) and ``fill_to_end`` (every lane from it to lane 3 does) from the port register, beside ``lane_length``. ``seg1_valid`` is low when segment 1 starts on fill, so there is no second end, no running segment and ``next_remaining`` is 0. ``remaining_from`` gives 0 for a lane on fill.
+     - ``lane_fill`` (the lane equals ``5A5A5A5F``) from the port register, beside ``lane_length``. Segment 1 is not valid when it starts on fill, so there is no second end and no running segment. ``remaining_from`` gives 0 for a lane on fill.
    * - ``htll_rx_checker``
      - Broken fill and a second end are bad
-     - ``stage2_end_excess`` is set by a second end, as now, and also by fill at the start of segment 1 without ``fill_to_end``. For the fill case slot 1 is made valid, so ``end_bad[1]`` falls after the packet of slot 0. Fill at lane 0 needs nothing new, since ``011111`` is an unknown code.
+     - ``stage2_end_excess`` is set by a second end, as before, and also by ``stage1_fill_broken``, fill at the start of segment 1 that does not run to lane 3 (``fill_to_end``). Slot 1 is then made valid, so ``end_bad[1]`` falls after the packet of slot 0. Fill at lane 0 needs nothing new, since ``011111`` is an unknown code.
    * - ``htll_rx_checker``
      - First extra dword of a nop
-     - A lengthened nop counts as a long command, so ``end_command`` carries the first extra dword as its upper dword, from ``seg0_second`` or ``carry_second`` when it lands in the next word.
+     - A lengthened nop counts as a long command (``long_nop``), so ``end_command`` carries the first extra dword as its upper dword, from ``seg0_second`` or ``carry_second`` when it lands in the next word.
    * - ``htll_rx_checker``
      - 4-bit freed counts
      - ``nop_freed`` of class k is bits 2k+1:2k of the upper command dword over bits 17+2k:16+2k of the nop dword, from slot 0 only, since slot 1 never holds a good packet at 1.
@@ -574,11 +577,15 @@ At ``PACKET_ENDS`` = 1 the link carries fill and lengthened nops (interface page
    * - ``htll_tx_arbiter``
      - No change
      - ``MERGED_ENDS`` is 1, so no beats merge. No beat is trimmed, because a beat with an end holds nothing after it. ``BEAT_STARTS`` is 2, one more than a beat can hold, which holds back one sequence number per beat in a port register. The word room binds first at every size from 16 bytes, so this costs no rate.
-   * - ``marimba_htll``
-     - Wiring
-     - ``PACKET_ENDS`` to the nop builder, and ``nop_wide_dword``, ``nop_extra``, the four long CRCs and ``nop_taken_wide`` between the builder and the framer.
+   * - ``htll_pkg``
+     - Format constants
+     - ``NOP_EXTRA_LSB`` and ``FILL_DWORD`` stand at the end of the package.
 
-The delineation loop is on the list of timing risks. At 1 the fill compare runs in parallel with the length decode from the port register and adds one select in ``remaining_from``. Only a synthesis at 1 will show its cost.
+The plan had the nop builder offer 4-bit counts in lengthened nops (``nop_wide_dword``, ``nop_extra``, the four long CRCs and ``nop_taken_wide``). That needs new ports between the builder and the framer, so we left it out and send bits 3:2 as zero, which the format allows. The credit return at 1 is then at most 3 per class per nop, as at 2. The assertion ``one_end_per_word`` in the framer was not written either. The far-end model of the testbench checks every word the block sends for a second end.
+
+The delineation loop and the framer's insertion stage are on the list of timing risks. At 1 the fill compare runs in parallel with the length decode from the port register and adds one select in ``remaining_from``, and the lengthened nop CRCs add an XOR tree ahead of the transmit stream select. Neither has been timed, since only synthesis has run at 1 (runs/packet_ends_one.rst).
+
+The netlist at 2 is not identical to that of the RTL before the change, because Yosys maps the same logic differently once source lines move. Blank lines alone gave another mapping. The two netlists were proved equivalent instead, with every flop, clock gate and macro cut into ports (runs/packet_ends_one.rst).
 
 The bench's PHY monitors in ``tb/htll_tb_phy.svh`` also delineate the link and must learn the two rules at 1 before the bench can run at that setting. The far-end model ``htll_reference`` already follows them.
 
