@@ -108,6 +108,58 @@ The project's bench cannot run at 1 yet, because its PHY monitors take fill for 
 
 The workload and deadlock checks need two ends in one word and belong to 2. The retrain_credits failure is a gap in the format at 1. A one-cycle drop of ``phy_link_up`` lets the PHY take one or two words that the design put at its port before it saw the drop, because the ports are registered. At 2 an idle word holds whole nops, so such a word starts a nop at lane 0. At 1 an idle stream at a start lane above 0 never returns to lane 0, since every nop from lane k > 0 ends in the next word, so the stale word starts inside a nop. The far end takes it as a bad packet and retrains, and during the test's 40 cycles of short drops the retrains repeat. The credits come back in full afterwards (32, 96 and 64). The format would need either fill ahead of a nop to realign an idle stream, or a PHY that drops what it takes in the first cycle after link up.
 
+Line rate at 1
+..............
+
+The bench has no packet size argument, so the scratch copy gained a sweep run. It offers packets of one size on all three channels at both ends, with the far end's nops for news at most every three words as in the workload, lets each size settle for 600 cycles and then counts the design's words for 2,200 cycles as the workload does. Sizes are without the CRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet (bytes)
+     - ``line_rate_pct``
+     - Packets a word
+     - Nops a word
+   * - 12
+     - 100.00
+     - 0.67
+     - 0.33
+   * - 16
+     - 100.00
+     - 0.67
+     - 0.33
+   * - 20
+     - 100.00
+     - 0.41
+     - 0.40
+   * - 24
+     - 100.00
+     - 0.50
+     - 0.25
+   * - 28
+     - 100.00
+     - 0.34
+     - 0.33
+   * - 32
+     - 100.00
+     - 0.33
+     - 0.33
+   * - 36 to 64
+     - 100.00
+     - 0.20 to 0.29
+     - 0.20 to 0.29
+   * - 68
+     - 99.88
+     - 0.20
+     - 0.18
+
+No fill was sent at any size, and every word held at most one end. Nops for news go in every three words here, so the packet rates are below the steady state of the interface page's table, which has no nop for news, and were not compared with it. Without the far end's spacing the far-end model sends a nop in every word, its packets stall for lack of news from the design, and 20 bytes read 80.12.
+
+Merge with main
+...............
+
+Main has moved on to commit 5da4e25, which changes ``htll_reinit`` (commit cd8c44c). The merge with commit 207bc1c has no conflict in rtl/. Its netlist at 2 (84,055 cells) and that of 5da4e25 (84,269 cells) are equivalent by ``scripts/netlist_cec.sh`` in 2.0 s. The bench has not been run on the merge.
+
 Not run or unchecked
 --------------------
 

@@ -94,5 +94,5 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57. The cause was traced to wires that the routing stage leaves split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst), and the ECO script now routes such nets again. On a copy of the faaba57 database one try then routed clean and gave the database of its third try. In `make signoff` of commit 7e2a0d3 no wire was split on a pin and the first try routed clean, so the check has not yet met a split wire in a full run. The retry of up to five tries stays as a fallback.
 - `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes.
-- `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). The project's bench cannot yet run at 1, since its PHY monitors do not know fill or lengthened nops. On a scratch copy that does, 9 of the 12 runs pass at 1 with no violation found by the far-end model. Two fail on checks that need two ends in one word, and retrain_credits fails because a one-cycle link drop lets the PHY take a stale word that starts inside a nop, a gap in the format at 1. Timing at 1 has not been run.
+- `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). The project's bench cannot yet run at 1, since its PHY monitors do not know fill or lengthened nops. On a scratch copy that does, 9 of the 12 runs pass at 1 with no violation found by the far-end model, and a sweep of packet sizes from 12 to 68 bytes reads `line_rate_pct` of at least 99.88 with no fill sent. Two fail on checks that need two ends in one word, and retrain_credits fails because a one-cycle link drop lets the PHY take a stale word that starts inside a nop, a gap in the format at 1. Timing at 1 has not been run.
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains, one-cycle link drops or skewed `phy_link_up`, and does not check that an open stream is ready in every other cycle under stop (runs/pair_bench.rst).
