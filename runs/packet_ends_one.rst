@@ -39,7 +39,7 @@ So we proved the two netlists equivalent. ``scripts/netlist_cec.sh`` cuts every 
    scripts/netlist_cec.sh base.v fbba078.v   CEC pass Networks are equivalent.  Time =     2.52 sec
    same, one AND2 changed to OR2 in fbba078  Networks are NOT EQUIVALENT.  Time =     0.04 sec
 
-The physical-design run of commit 3bb85ca therefore holds the logic of commit fbba078 at 2, but a rebuild from fbba078 would place another netlist. The same holds for any later edit of these files, comments included.
+The synthesis of commit e6830a2, whose RTL is that of fbba078, gave the same netlist as fbba078 byte for byte. The physical-design run of commit 3bb85ca therefore holds the logic of commit fbba078 at 2, but a rebuild from fbba078 would place another netlist. The same holds for any later edit of these files, comments included.
 
 Netlist at 1, 3 and 4
 ---------------------
@@ -158,7 +158,7 @@ No fill was sent at any size, and every word held at most one end. Nops for news
 Merge with main
 ...............
 
-Main has moved on to commit 5da4e25, which changes ``htll_reinit`` (commit cd8c44c). The merge with commit 207bc1c has no conflict in rtl/. Its netlist at 2 (84,055 cells) and that of 5da4e25 (84,269 cells) are equivalent by ``scripts/netlist_cec.sh`` in 2.0 s. The bench has not been run on the merge.
+Main has moved on to commit 5da4e25, which changes ``htll_reinit`` (commit cd8c44c). The merge with commit 207bc1c has no conflict in rtl/. Its netlist at 2 (84,055 cells) and that of 5da4e25 (84,269 cells) are equivalent by ``scripts/netlist_cec.sh`` in 2.0 s. The main bench at 2 has not been run on the merge. The scratch bench at 1 on the merged RTL passes crc_errors, park and random with seed 5, and workload fails as above. retrain_credits now fails only because the link fell twice: the stale word still makes the far end retrain once, and the four-cycle transmit flush of cd8c44c stops the repeats.
 
 Not run or unchecked
 --------------------
