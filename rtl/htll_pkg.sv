@@ -104,6 +104,10 @@ package htll_pkg;
     return result;
   endfunction
 
+  // ONE PACKET END PER WORD
+  localparam int          NOP_EXTRA_LSB = 28;             // extra dwords of a lengthened nop
+  localparam logic [31:0] FILL_DWORD    = 32'h5A5A5A5F;   // after an end, to the end of the word
+
   /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_on UNUSEDPARAM */
 
