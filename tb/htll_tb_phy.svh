@@ -14,6 +14,8 @@
   int           quiet_cycles;
   bit           ready_previous [2];
   int           corrupt_kind [2];              // one of the kinds below
+  int           corrupt_bit [2] = '{12, 12};
+  logic [31:0]  corrupted_dword [2];           // the last corrupted dword as sent
   int           corruptions [2];
   int           link_falls;
 
@@ -44,9 +46,38 @@
   localparam int CORRUPT_DATA    = 3;
   localparam int CORRUPT_COMMAND = 4;
   localparam int CORRUPT_DISCONNECT = 5;
+  localparam int CORRUPT_FILL    = 6;          // a fill dword, lane chosen by the bit number
+  localparam int CORRUPT_AFTER_FILL = 7;       // the command at lane 0 after a word that ended in fill
 
   function automatic bit ready_pattern(int side, longint at);
     return ready_always || ((at + phase[side]) * 8) % 11 < 8;
+  endfunction
+
+  // LINK UNITS
+  // At one packet end per word a nop may carry one or two extra dwords (bits 29:28), and fill stands
+  // directly after an end and runs to lane 3. Returns 0 for a first dword that starts no unit.
+  function automatic int unit_length(logic [31:0] first);
+    if (!code_known(first[5:0]))
+      return 0;
+    if (PACKET_ENDS == 1 && first[5:0] == CODE_NOP)
+      return first[29:28] == 2'd3 ? 0 : packet_length(first) + 1 + int'(first[29:28]);
+    return packet_length(first) + 1;
+  endfunction
+
+  // Only asked where a unit would start, so a lane above 0 follows an end in the same word.
+  function automatic bit fill_at(logic [127:0] word, int lane);
+    return PACKET_ENDS == 1 && lane > 0 && word[32 * lane +: 32] == FILL_DWORD;
+  endfunction
+
+  function automatic bit fill_to_end(logic [127:0] word, int lane);
+    for (int rest = lane; rest < 4; rest++)
+      if (word[32 * rest +: 32] != FILL_DWORD)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int shortest_nop(int lane);
+    return lane == 1 ? 4 : lane == 2 ? 3 : 2;
   endfunction
 
   // STREAM MONITORS
@@ -54,6 +85,7 @@
   int           monitor_count [2];
   bit           monitor_nop [2];
   bit           monitor_useful [2];
+  bit           monitor_pending [2];           // a lengthened nop whose news is in its first extra dword
   bit           monitor_data [2];
   int           monitor_command [2];
   int           monitor_last_ack [2];
@@ -64,6 +96,12 @@
   bit           measure_rate;
   longint       rate_words;
   longint       rate_full_words;
+  bit           rate_held;                     // a word that ends in a lengthened nop waits for the next
+  bit           rate_held_measured;
+  int           rate_held_useful;
+  int           rate_held_waiting;
+  longint       fill_words [2];                // words taken with fill, by direction
+  longint       lengthened_nops [2];
 
   // ack latency
   bit           probe_armed;
@@ -93,6 +131,7 @@
   int           take_command [2];
   logic [31:0]  take_first [2];
   bit           take_lost [2];
+  int           take_fill_lane [2];            // lane where fill began in the last word taken, 0 for none
   int           disconnect_takes [2];
 
   // LINK EXCHANGES
@@ -145,6 +184,8 @@
       take_count[d] = 0;
       take_need[d] = 0;
       take_lost[d] = 0;
+      take_fill_lane[d] = 0;
+      monitor_pending[d] = 0;
       disconnect_takes[d] = 0;
       sent_init[d] = 0;
       init_done[d] = 0;
@@ -155,6 +196,7 @@
       watch_count[d] = 0;
       watch_stopped[d] = 0;
     end
+    rate_held = 0;
   endtask
 
   // Classifies each dword of a word taken by the PHY; returns the first lane of the kind.
@@ -166,10 +208,12 @@
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] dword = word[32 * lane +: 32];
       bit start = count == 0;
+      if (start && fill_at(word, lane))
+        return kind == CORRUPT_FILL ? lane + corrupt_bit[direction] % (4 - lane) : -1;
       if (start) begin
-        if (!code_known(dword[5:0]))
+        if (unit_length(dword) == 0)
           return kind == CORRUPT_ANY ? lane : -1;
-        need = packet_length(dword) + 1;
+        need = unit_length(dword);
         data = code_has_data(dword[5:0]);
         command_length = command_dwords(dword[5:0]);
       end
@@ -179,6 +223,7 @@
         CORRUPT_DATA:    if (data && count >= command_length && count < need - 1) return lane;
         CORRUPT_COMMAND: if (start && dword[5:0] != CODE_NOP) return lane;
         CORRUPT_DISCONNECT: if (start && dword[5:0] == CODE_NOP && dword[7]) return lane;
+        CORRUPT_AFTER_FILL: if (start && lane == 0 && take_fill_lane[direction] > 0 && dword[5:0] != CODE_NOP) return lane;
         default:         ;
       endcase
       count++;
@@ -197,9 +242,9 @@
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] dword = word[32 * lane +: 32];
       if (count == 0) begin
-        if (!code_known(dword[5:0]))
+        if (fill_at(word, lane) || unit_length(dword) == 0)
           return lanes;
-        need = packet_length(dword) + 1;
+        need = unit_length(dword);
         lanes[lane] = dword[5:0] == CODE_NOP && dword[7];
       end
       count++;
@@ -209,27 +254,70 @@
     return lanes;
   endfunction
 
+  // The sender's placement at one packet end per word: fill only ahead of a packet that would
+  // otherwise end beside the end before it, and nops of 4 dwords or of the shortest length for their lane.
+  function automatic void check_unit_start(int direction, int lane, logic [31:0] dword);
+    int length = unit_length(dword);
+    if (lane == 0 && take_fill_lane[direction] > 0 && (dword[5:0] == CODE_NOP || take_fill_lane[direction] + length > 4))
+      fail($sformatf("%s end sent fill from lane %0d ahead of %h, which needed none", end_name(direction),
+                     take_fill_lane[direction], dword));
+    if (lane == 0)
+      take_fill_lane[direction] = 0;
+    if (dword[5:0] == CODE_NOP) begin
+      lengthened_nops[direction] += length > 2;
+      if (dword[31:30] != 0)
+        fail($sformatf("%s end sent nop %h with bits 31:30 set", end_name(direction), dword));
+      if (length != 4 && length != shortest_nop(lane))
+        fail($sformatf("%s end sent a nop of %0d dwords at lane %0d (%h)", end_name(direction), length, lane, dword));
+    end
+  endfunction
+
   // Advances the framing of a direction over a taken word, with the word as sent.
   task automatic take_word(int direction, logic [127:0] word);
+    int ends = 0;
     if (take_lost[direction])
       return;
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] dword = word[32 * lane +: 32];
+      if (take_count[direction] == 0 && fill_at(word, lane)) begin
+        if (!fill_to_end(word, lane)) begin
+          take_lost[direction] = 1;
+          fail($sformatf("%s end sent fill from lane %0d that does not run to lane 3 in %h", end_name(direction), lane, word));
+        end
+        take_fill_lane[direction] = lane;
+        fill_words[direction]++;
+        return;
+      end
       if (take_count[direction] == 0) begin
         if (!code_known(dword[5:0])) begin
           take_lost[direction] = 1;
           fail($sformatf("%s end sent unknown code %b at lane %0d of %h", end_name(direction), dword[5:0], lane, word));
           return;
         end
-        take_need[direction] = packet_length(dword) + 1;
+        if (unit_length(dword) == 0) begin
+          take_lost[direction] = 1;
+          fail($sformatf("%s end sent nop %h with bits 29:28 of 3", end_name(direction), dword));
+          return;
+        end
+        take_need[direction] = unit_length(dword);
         take_data[direction] = code_has_data(dword[5:0]);
         take_command[direction] = command_dwords(dword[5:0]);
         take_first[direction] = dword;
+        if (PACKET_ENDS == 1)
+          check_unit_start(direction, lane, dword);
+      end else if (PACKET_ENDS == 1 && take_first[direction][5:0] == CODE_NOP) begin
+        if (take_count[direction] == 1 && take_need[direction] > 2 && dword[31:12] != 0)
+          fail($sformatf("%s end sent a nop whose first extra dword %h has bits 31:12 set", end_name(direction), dword));
+        if (take_count[direction] == 2 && take_need[direction] > 3 && dword != 0)
+          fail($sformatf("%s end sent a nop whose second extra dword %h is not zero", end_name(direction), dword));
       end
       take_count[direction]++;
       if (take_count[direction] == take_need[direction]) begin
         automatic logic [31:0] first = take_first[direction];
         take_count[direction] = 0;
+        ends++;
+        if (PACKET_ENDS == 1 && ends > 1)
+          fail($sformatf("%s end sent %0d packet ends in word %h", end_name(direction), ends, word));
         if (first[5:0] == CODE_NOP && first[6]) begin
           if (init_done[direction])
             fail($sformatf("%s end sent an init nop after it had finished initializing in this link-up period",
@@ -257,19 +345,28 @@
     bit          first_data [3][4];
     int          data_dwords [3];
     int          ended_entry [3];
+    int          ends;
     data_dwords = '{0, 0, 0};
     ended_entry = '{-1, -1, -1};
+    ends = 0;
     if (watch_stopped[side])
       return;
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] dword = word[32 * lane +: 32];
       logic [31:0] first;
-      if (watch_count[side] == 0) begin
-        if (!code_known(dword[5:0])) begin
+      if (watch_count[side] == 0 && fill_at(word, lane)) begin
+        if (!fill_to_end(word, lane)) begin
           watch_stopped[side] = 1;
           return;
         end
-        watch_need[side] = packet_length(dword) + 1;
+        break;
+      end
+      if (watch_count[side] == 0) begin
+        if (unit_length(dword) == 0) begin
+          watch_stopped[side] = 1;
+          return;
+        end
+        watch_need[side] = unit_length(dword);
         watch_first[side] = dword;
         watch_crc[side] = 32'hFFFFFFFF;
         watch_packets[side]++;
@@ -287,6 +384,11 @@
       watch_count[side]++;
       if (watch_count[side] == watch_need[side]) begin
         watch_count[side] = 0;
+        ends++;
+        if (PACKET_ENDS == 1 && ends > 1) begin
+          watch_stopped[side] = 1;
+          return;
+        end
         if (~watch_crc[side] != dword) begin
           watch_stopped[side] = 1;
           return;
@@ -362,23 +464,34 @@
     end
   endtask
 
+  // Fill counts as empty. A lengthened nop that starts at lane 3 has its news in the next word, so
+  // the rate of that word is settled with the next one.
   task automatic monitor_word(int direction, logic [127:0] word, longint appear);
     int useful = 0;
+    int waiting = 0;                           // lanes of a lengthened nop whose news is not yet known
     if (monitor_lost[direction])
       return;
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] dword = word[32 * lane +: 32];
-      if (monitor_count[direction] == 0) begin
-        if (!code_known(dword[5:0])) begin
+      if (monitor_count[direction] == 0 && fill_at(word, lane)) begin
+        if (!fill_to_end(word, lane)) begin
           monitor_lost[direction] = 1;
           return;
         end
-        monitor_need[direction] = packet_length(dword) + 1;
+        break;
+      end
+      if (monitor_count[direction] == 0) begin
+        if (unit_length(dword) == 0) begin
+          monitor_lost[direction] = 1;
+          return;
+        end
+        monitor_need[direction] = unit_length(dword);
         monitor_nop[direction] = dword[5:0] == CODE_NOP;
         monitor_data[direction] = code_has_data(dword[5:0]);
         monitor_command[direction] = command_dwords(dword[5:0]);
         monitor_useful[direction] = 1;
         if (monitor_nop[direction]) begin
+          monitor_pending[direction] = monitor_need[direction] > 2;
           monitor_useful[direction] = monitor_last_ack[direction] < 0 || monitor_last_ack[direction] != int'(dword[15:8]) ||
                                       dword[27:16] != 0;
           monitor_last_ack[direction] = int'(dword[15:8]);
@@ -392,9 +505,25 @@
             near_last_ack = int'(dword[15:8]);
           end
         end
+      end else if (monitor_pending[direction] && monitor_count[direction] == 1) begin
+        // bits 3:2 of the freed counts
+        monitor_pending[direction] = 0;
+        monitor_useful[direction] |= dword[11:0] != 0;
+        useful += monitor_useful[direction] ? waiting : 0;
+        waiting = 0;
+        if (direction == 0 && rate_held) begin
+          rate_held = 0;
+          if (rate_held_measured) begin
+            rate_words++;
+            rate_full_words += rate_held_useful + (monitor_useful[direction] ? rate_held_waiting : 0) == 4;
+          end
+        end
       end
       monitor_count[direction]++;
-      useful += monitor_useful[direction];
+      if (monitor_pending[direction])
+        waiting++;
+      else
+        useful += monitor_useful[direction];
       if (monitor_count[direction] == monitor_need[direction]) begin
         monitor_count[direction] = 0;
         monitor_packets[direction] += !monitor_nop[direction];
@@ -406,7 +535,12 @@
         end
       end
     end
-    if (direction == 0 && measure_rate) begin
+    if (direction == 0 && waiting > 0) begin
+      rate_held = 1;
+      rate_held_measured = measure_rate;
+      rate_held_useful = useful;
+      rate_held_waiting = waiting;
+    end else if (direction == 0 && measure_rate) begin
       rate_words++;
       rate_full_words += useful == 4;
     end
@@ -457,10 +591,11 @@
         disconnect = disconnect_lanes(d, word[d]);
         take_word(d, word[d]);
         if (lane >= 0) begin
-          word[d][32 * lane + 12] = ~word[d][32 * lane + 12];
+          corrupted_dword[d] = word[d][32 * lane +: 32];
+          word[d][32 * lane + corrupt_bit[d]] = ~word[d][32 * lane + corrupt_bit[d]];
           corrupt_kind[d] = CORRUPT_NONE;
           corruptions[d]++;
-          $display("PHY %0t: bit %0d of lane %0d flipped toward the %s end", $realtime, 12, lane, d == 0 ? "far" : "near");
+          $display("PHY %0t: bit %0d of lane %0d flipped toward the %s end", $realtime, corrupt_bit[d], lane, d == 0 ? "far" : "near");
         end
       end
       flight_valid[d][flight_head[d]] = taken[d];

@@ -1,9 +1,11 @@
 // Self-checking testbench of the link layer against a far-end model over a PHY model.
 
-module marimba_htll_tb;
+module marimba_htll_tb
   import htll_tb_pkg::*;
+#(
+  parameter int PACKET_ENDS = 2
+);
 
-  localparam int PACKET_ENDS = 2;
   localparam int LINK_LATENCY = 2;
 
   // CLOCKS AND RESETS
@@ -67,7 +69,13 @@ module marimba_htll_tb;
   logic [15:0]  scan_out;
   logic         link_up = 0;
 
-  marimba_htll dut (
+  // NEAR_MODEL puts a second far-end model in the design's place, which checks the testbench at a
+  // setting that the RTL does not yet implement.
+`ifdef NEAR_MODEL
+  htll_reference #(.PACKET_ENDS(PACKET_ENDS)) dut (
+`else
+  marimba_htll #(.PACKET_ENDS(PACKET_ENDS)) dut (
+`endif
     .clk                    (clk),
     .rst_n                  (rst_n),
     .hub_tx_posted_valid    (near_posted_valid),
