@@ -6,7 +6,11 @@
   bit     load_near;
   bit     load_far;
   bit     load_mixed;
+  int     packet_bytes;                 // workload packets of one size on every channel, 0 for 8-byte packets
   longint watchdog_cycles = 60000;
+
+  initial
+    void'($value$plusargs("packet_bytes=%d", packet_bytes));
 
   // The far end sends at least five packets in three words, 1.2 a cycle at 8 words in 11, which needs
   // two commands in at least a fifth of the cycles that give one.
@@ -45,6 +49,10 @@
   task automatic top_up(int side);
     for (int c = 0; c < 3; c++) begin
       int depth = side == 0 ? hub_near.offer[c].items.size() : hub_far.offer[c].items.size();
+      while (packet_bytes > 0 && depth < 6) begin
+        offer_length(side, c, packet_bytes / 4);
+        depth++;
+      end
       while (depth < 6) begin
         logic [5:0] code = load_mixed ? ALL_CODES[$urandom_range(6)] : SHORT_CODES[c];
         if (code_channel(code) == c) begin
@@ -289,11 +297,12 @@
 
     // Two commands in one cycle: the far end sends two 8-byte packets in most words, so with the hub
     // always ready the design must give two commands in a large share of the cycles it gives any.
+    // At one end per word the far end sends at most one packet a word, so pairs are not required.
     $display("hub took two commands in %0d of %0d cycles with a command under load (far end: %0d of %0d)",
              pair_cycles, take_cycles, hub_far.pair_cycles, hub_far.take_cycles);
-    if (hub_near.pair_cycles == 0)
+    if (hub_near.pair_cycles == 0 && PACKET_ENDS > 1)
       fail("the hub never took two commands in one cycle");
-    if (pair_cycles < take_cycles * MIN_PAIR_PCT / 100)
+    if (pair_cycles < take_cycles * MIN_PAIR_PCT / 100 && PACKET_ENDS > 1)
       fail($sformatf("the hub took two commands in %0d of %0d cycles under load, below %0d%%", pair_cycles, take_cycles,
                      MIN_PAIR_PCT));
 
@@ -331,6 +340,49 @@
     $display("FIGURE idle_end_ns %0.1f", idle_end);
     if (rate_words == 0 || 100.0 * rate_full_words / rate_words < 99.0)
       fail($sformatf("line rate %0d of %0d words, below 99%%", rate_full_words, rate_words));
+  endtask
+
+  // WORKLOAD OF ONE PACKET SIZE
+  // Posted and non-posted writes and read responses of packet_bytes each, in both directions. Ack
+  // latency is bounded with the design idle only, since under traffic the probe may meet the design
+  // in the middle of a long packet.
+  task automatic test_workload_size();
+    int latency_idle;
+    if (packet_bytes < 16 || packet_bytes > 64 || packet_bytes % 4 != 0) begin
+      fail($sformatf("packet size %0d bytes outside 16 to 64 in steps of 4", packet_bytes));
+      return;
+    end
+    far.nop_spacing = 3;
+    credit_check = 1;
+    bring_up();
+    load_near = 1;
+    load_far = 1;
+    wait_cycles(300);
+    measure_rate = 1;
+    wait_cycles(3000);
+    measure_rate = 0;
+    drain();
+
+    measure_ack_latency("when idle");
+    latency_idle = ack_latency_max;
+    drain();
+    ack_latency_max = -1;
+    load_near = 1;
+    measure_ack_latency("under packet traffic");
+    drain();
+    check_counter(REG_TX_PACKETS, issued_total[0], "TX_PACKETS");
+    check_counter(REG_RX_PACKETS, issued_total[1], "RX_PACKETS");
+
+    $display("words taken with fill: %0d from the design, %0d from the far end; lengthened nops: %0d and %0d",
+             fill_words[0], fill_words[1], lengthened_nops[0], lengthened_nops[1]);
+    $display("FIGURE packet_bytes %0d", packet_bytes);
+    $display("FIGURE line_rate_pct %0.2f", rate_words == 0 ? 0.0 : 100.0 * rate_full_words / rate_words);
+    $display("FIGURE ack_latency_cycles %0d", latency_idle);
+    $display("FIGURE ack_latency_busy_cycles %0d", ack_latency_max);
+    if (rate_words == 0 || 100.0 * rate_full_words / rate_words < 99.0)
+      fail($sformatf("line rate %0d of %0d words with %0d-byte packets, below 99%%", rate_full_words, rate_words, packet_bytes));
+    if (latency_idle > 11)
+      fail($sformatf("ack latency %0d cycles with the design idle, more than 11", latency_idle));
   endtask
 
   // CRC ERRORS ON DATA PACKETS AND NOPS IN BOTH DIRECTIONS
@@ -1404,7 +1456,10 @@
     same = pair_words_same_parity - same;
     $display("command pairs: %0d words with a posted and a non-posted command into full queues, %0d with both entries of one parity",
              pairs, same);
-    if (pairs == 0 || same == 0 || same == pairs)
+    // A word at one end per word carries one command at most, so no pair can form.
+    if (PACKET_ENDS == 1 && pairs != 0)
+      fail($sformatf("%0d words with two commands at one packet end per word", pairs));
+    else if (PACKET_ENDS > 1 && (pairs == 0 || same == 0 || same == pairs))
       fail("the command pairs did not cover entries of equal and of different parity");
     check_counter(REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
   endtask
@@ -1533,6 +1588,9 @@
     late_after_stale = late_inits[1];
     falls = link_falls;
     loss_open = '{1, 1};
+`ifdef NEAR_MODEL
+    dut.check_peer = 0;                 // the model in the design's place would report the stale count
+`endif
     far.stale_ack_once = 1;
     while (!(link_falls > falls && link_up && init_done[0] && init_done[1]) && waited < 5000) begin
       @(posedge clk);
@@ -1540,6 +1598,9 @@
     end
     if (far.stale_acks_sent == 0 || !(init_done[0] && init_done[1]))
       fail($sformatf("no initialization after an ack count outside the window (%0d sent, %0d cycles)", far.stale_acks_sent, waited));
+`ifdef NEAR_MODEL
+    dut.check_peer = 1;
+`endif
     loss_open = '{0, 0};
     allow_loss();
     wait_cycles(300);
@@ -1668,6 +1729,142 @@
       fail($sformatf("far end saw %0d bad packets after core resets in the middle of hub packets", far.crc_errors - far_errors));
   endtask
 
+  // SINGLE-BIT ERRORS AROUND FILL
+  // At one end per word 8-byte packets put fill after most ends. Every bit of the command after a
+  // fill, and every bit of a fill dword, is flipped in turn in each direction. Each error must end in
+  // a retrain and a replay, and the scoreboard sees every packet once and in order.
+  task automatic test_fill_errors();
+    int missed = 0;
+    if (PACKET_ENDS != 1) begin
+      fail($sformatf("fill exists only at PACKET_ENDS = 1, not at %0d", PACKET_ENDS));
+      return;
+    end
+    watchdog_cycles = 200000;
+    credit_check = 1;
+    bring_up();
+    load_near = 1;
+    load_far = 1;
+    wait_cycles(300);
+    for (int direction = 0; direction < 2; direction++)
+      for (int kind = CORRUPT_FILL; kind <= CORRUPT_AFTER_FILL; kind++)
+        for (int position = 0; position < 32; position++) begin
+          longint      falls = link_falls;
+          logic [31:0] replayed_before, replayed_after;
+          if (direction == 0)
+            ring_read(REG_REPLAYED, replayed_before);
+          else
+            replayed_before = far.replayed;
+          corrupt_bit[direction] = position;
+          inject(direction, kind, 100);
+          if (direction == 0)
+            ring_read(REG_REPLAYED, replayed_after);
+          else
+            replayed_after = far.replayed;
+          if (link_falls == falls || replayed_after[15:0] == replayed_before[15:0]) begin
+            missed++;
+            fail($sformatf("bit %0d of %s %h toward the %s end: %0d link falls, %0d packets replayed", position,
+                           kind == CORRUPT_FILL ? "fill" : "the command after fill", corrupted_dword[direction],
+                           end_name(1 - direction), link_falls - falls, replayed_after[15:0] - replayed_before[15:0]));
+          end
+        end
+    corrupt_bit = '{12, 12};
+    drain();
+    $display("bit errors around fill: %0d of 128 without a retrain and a replay", missed);
+    if (far.crc_errors != corruptions[0])
+      fail($sformatf("far end saw %0d bad packets for %0d corrupted words", far.crc_errors, corruptions[0]));
+    check_counter(REG_CRC_ERRORS, corruptions[1], "CRC_ERRORS");
+    check_counter(REG_RETRAINS, link_falls, "RETRAINS");
+    check_counter(REG_TX_PACKETS, issued_total[0], "TX_PACKETS");
+    check_counter(REG_RX_PACKETS, issued_total[1], "RX_PACKETS");
+  endtask
+
+  // LAST PACKET BEFORE AN IDLE HUB, WITH AN EVEN SEQUENCE NUMBER
+  // After a lap of sequence numbers every retry index row holds an older packet. The design sends one
+  // packet with an even number and its hub goes idle, so the packet has no odd partner. The far end's
+  // ack of it reaches the design before the next packet is offered. In every second round the packet's
+  // command is corrupted first, so it is replayed while it still has no partner. Then the far end
+  // holds its acks while 64-byte writes fill the retry buffer, which shows that each lone packet
+  // freed its own words.
+  localparam int LONE_LENGTHS [6] = '{1, 17, 2, 9, 6, 13};
+
+  task automatic send_lone_even(int round, bit corrupt, output bit done);
+    int          channel = round % 3;
+    int          waited = 0;
+    int          errors = far.crc_errors;
+    logic [7:0]  sequence_number;
+    logic [31:0] first;
+    logic [31:0] replayed_before, replayed_after;
+    packet_queue queue;
+    if (far.ack[0]) begin
+      offer(0, CODE_FENCE, 0, 1);
+      drain();
+    end
+    sequence_number = far.ack;
+    ring_read(REG_REPLAYED, replayed_before);
+    if (corrupt)
+      corrupt_kind[0] = CORRUPT_COMMAND;
+    offer_length(0, channel, LONE_LENGTHS[round % 6]);
+    queue = hub_near.offer[channel];
+    first = queue.items[queue.items.size() - 1].dwords[0];
+    while (corrupt_kind[0] != CORRUPT_NONE && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (corrupt && (corrupt_kind[0] != CORRUPT_NONE || corrupted_dword[0] != first))
+      fail($sformatf("round %0d: the lone packet %h was not the one corrupted (%h)", round, first, corrupted_dword[0]));
+    corrupt_kind[0] = CORRUPT_NONE;
+    wait_active(3000);
+    waited = 0;
+    while (monitor_last_ack[1] != int'(sequence_number + 8'd1) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (monitor_last_ack[1] != int'(sequence_number + 8'd1))
+      fail($sformatf("round %0d: no ack of packet %0d reached the design", round, sequence_number));
+    wait_cycles(200);
+    ring_read(REG_REPLAYED, replayed_after);
+    done = far.crc_errors == errors + int'(corrupt) && replayed_after[15:0] == replayed_before[15:0] + 16'(corrupt) &&
+           far.ack == sequence_number + 8'd1 && monitor_last_ack[1] == int'(sequence_number + 8'd1);
+    if (!done)
+      fail($sformatf("round %0d: packet %0d gave %0d bad packets and %0d replays, and the far end now expects %0d",
+                     round, sequence_number, far.crc_errors - errors, replayed_after[15:0] - replayed_before[15:0], far.ack));
+    if (corrupt)
+      $display("round %0d: packet %0d of %0d dwords on channel %0d corrupted, replayed and acknowledged with the hub idle", round,
+               sequence_number, LONE_LENGTHS[round % 6], channel);
+    else
+      $display("round %0d: packet %0d of %0d dwords on channel %0d acknowledged with the hub idle", round, sequence_number,
+               LONE_LENGTHS[round % 6], channel);
+  endtask
+
+  task automatic test_idle_even();
+    int rounds = 0;
+    bit done;
+    room_check = 1;
+    credit_check = 1;
+    bring_up();
+    offer_mixed(0, 300);
+    offer_mixed(1, 100);
+    drain(40000);
+    for (int round = 0; round < 12; round++) begin
+      send_lone_even(round, round % 2, done);
+      rounds += done;
+    end
+
+    // retry room after the lone packets
+    outstanding_max = 0;
+    outstanding_dwords_max = 0;
+    far.ignore_packets = 1;
+    offer(0, CODE_POSTED_WRITE, 15, 200);
+    wait_stalled("64-byte writes after the lone even packets");
+    if (outstanding_dwords_max < 1800)
+      fail($sformatf("the design stopped at %0d outstanding dwords, expected about 2048", outstanding_dwords_max));
+    far.ignore_packets = 0;
+    inject(0, CORRUPT_ANY);
+    drain(30000);
+    $display("lone even packets acknowledged with the hub idle: %0d of 12, 6 of them corrupted and replayed first", rounds);
+    check_counter(REG_TX_PACKETS, issued_total[0], "TX_PACKETS");
+  endtask
+
   // RANDOM MIX
   task automatic test_random();
     bring_up();
@@ -1689,7 +1886,7 @@
 
   initial begin
     case (test)
-      "workload":        test_workload();
+      "workload":        if (packet_bytes > 0) test_workload_size(); else test_workload();
       "crc_errors":      test_crc_errors();
       "wrap":            test_wrap();
       "retry_room":      test_retry_room();
@@ -1701,6 +1898,8 @@
       "random":          test_random();
       "init_order":      test_init_order();
       "park_retrain":    test_park_retrain();
+      "fill_errors":     test_fill_errors();
+      "idle_even":       test_idle_even();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
