@@ -1761,10 +1761,13 @@
           else
             replayed_after = far.replayed;
           if (link_falls == falls || replayed_after[15:0] == replayed_before[15:0]) begin
+            string what = "the command after fill";
+            if (kind == CORRUPT_FILL)
+              what = "fill";
             missed++;
-            fail($sformatf("bit %0d of %s %h toward the %s end: %0d link falls, %0d packets replayed", position,
-                           kind == CORRUPT_FILL ? "fill" : "the command after fill", corrupted_dword[direction],
-                           end_name(1 - direction), link_falls - falls, replayed_after[15:0] - replayed_before[15:0]));
+            fail($sformatf("bit %0d of %s %h toward the %s end: %0d link falls, %0d packets replayed", position, what,
+                           corrupted_dword[direction], end_name(1 - direction), link_falls - falls,
+                           replayed_after[15:0] - replayed_before[15:0]));
           end
         end
     corrupt_bit = '{12, 12};
