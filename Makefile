@@ -24,7 +24,7 @@ ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: platform synth floorplan place cts route finish eco views flow-ci early check-floorplan ir-floorplan timing-place test model signoff
+.PHONY: platform synth floorplan place cts route finish eco views flow-ci early check-floorplan ir-floorplan timing-place test model signoff bench-ends
 
 # PLATFORM
 platform:
@@ -111,6 +111,13 @@ test:
 
 fourstate:
 	scripts/fourstate.sh
+
+# The main testbench at the other PACKET_ENDS settings; BENCH_ENDS_NEAR=model runs it against the far-end model alone
+BENCH_ENDS ?= 1 2 3 4
+BENCH_ENDS_NEAR ?= design
+
+bench-ends:
+	BENCH_NEAR=$(BENCH_ENDS_NEAR) scripts/bench_ends.sh $(BENCH_ENDS)
 
 # CONTINUOUS INTEGRATION
 ci: test fourstate flow-ci early

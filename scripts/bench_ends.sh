@@ -1,0 +1,87 @@
+#!/bin/sh
+# Usage: scripts/bench_ends.sh [PACKET_ENDS ...], default 1 2 3 4; BENCH_NEAR=model puts the far-end model in the design's place
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+near=${BENCH_NEAR:-design}
+settings=${*:-1 2 3 4}
+threads=4
+out=$root/build/bench_ends/$near
+mkdir -p "$out"
+
+command -v verilator >/dev/null || { echo "BENCH ENDS FAIL verilator not found"; exit 1; }
+command -v python3 >/dev/null || { echo "BENCH ENDS FAIL python3 not found"; exit 1; }
+
+# SOURCES
+if [ "$near" = model ]; then
+  define=+define+NEAR_MODEL
+  sources=$(cd "$root" && python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
+else
+  define=
+  sources=$(cd "$root" && python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+  sources="$sources $(cd "$root" && ls models/*.v)"
+fi
+runs_main=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+summary=$out/summary.txt
+printf '%-8s %-38s %-6s %-15s %s\n' ends run result line_rate_pct ack_latency > "$summary"
+failed=0
+
+for ends in $settings; do
+  dir=$out/ends$ends
+  rm -rf "$dir"
+  mkdir -p "$dir"
+
+  # RUN LIST
+  # The main list, the lone even packet at every setting, and at one end per word the size sweep
+  # and the bit errors around fill.
+  printf '%s\n' "$runs_main" "+test=idle_even" > "$dir/runs.txt"
+  if [ "$ends" = 1 ]; then
+    for bytes in $(seq 16 4 64); do
+      echo "+test=workload +packet_bytes=$bytes" >> "$dir/runs.txt"
+    done
+    echo "+test=fill_errors" >> "$dir/runs.txt"
+  fi
+
+  # BUILD
+  # Most of the build is one C++ file of the testbench's tests, which takes about 7 minutes to
+  # compile optimized and 1.5 minutes at -O0, so it is compiled at -O0; the runs are about 3 times slower.
+  built=1
+  (cd "$root" && taskset -c 0-$((threads - 1)) timeout 40m verilator --binary --timing --assert -j "$threads" \
+    --build-jobs "$threads" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module marimba_htll_tb -GPACKET_ENDS="$ends" $define -Itb -Mdir "$dir/obj" $sources) \
+    > "$dir/build.log" 2>&1 || built=0
+  if [ "$built" = 0 ]; then
+    tail -20 "$dir/build.log"
+    echo "BENCH ENDS FAIL build at PACKET_ENDS=$ends"
+  fi
+
+  # RUNS
+  index=0
+  while read -r args; do
+    index=$((index + 1))
+    log=$dir/run$index.log
+    result=FAIL
+    if [ "$built" = 1 ]; then
+      status=0
+      timeout 10m "$dir/obj/Vmarimba_htll_tb" $args > "$log" 2>&1 || status=$?
+      if [ "$status" -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log"; then
+        result=PASS
+      fi
+    else
+      echo "no build" > "$log"
+    fi
+    [ "$result" = PASS ] || failed=$((failed + 1))
+    rate=$(sed -n 's/^FIGURE line_rate_pct //p' "$log")
+    latency=$(sed -n 's/^FIGURE ack_latency_cycles //p' "$log")
+    printf '%-8s %-38s %-6s %-15s %s\n' "$ends" "$args" "$result" "${rate:--}" "${latency:--}" >> "$summary"
+    [ "$result" = PASS ] || grep -m 1 '^BENCH FAIL' "$log" || true
+  done < "$dir/runs.txt"
+done
+
+cat "$summary"
+total=$(($(wc -l < "$summary") - 1))
+if [ "$failed" -ne 0 ]; then
+  echo "BENCH ENDS FAIL $failed of $total runs ($near at PACKET_ENDS $settings)"
+  exit 1
+fi
+echo "BENCH ENDS PASS $total runs ($near at PACKET_ENDS $settings)"
