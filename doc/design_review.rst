@@ -120,7 +120,7 @@ A second reading of the plan found the cases below. Each got a bench case that c
      - The hub drops the rest of a partly transferred packet when ``hub_core_ready`` falls (interface page). The streams now take beats from the first cycle of ``hub_core_ready``, which the bench found one cycle late.
      - ``core_reset`` (9 partial packets dropped, a beat offered in the first cycle of ``hub_core_ready``)
 
-A third reading covered the link format at ``PACKET_ENDS`` = 1, which the RTL does not yet implement. The fixes below are in the interface page ("Link words at one packet end") and the units page ("One packet end per word"). The far-end model of the testbench follows them. None of the tests has run on the design, since the RTL at 1 is not written.
+A third reading covered the link format at ``PACKET_ENDS`` = 1, which the RTL does not yet implement. The fixes below are in the interface page ("Link words at one packet end") and the units page ("One packet end per word"). The far-end model of the testbench follows them. The tests are written and run by ``make bench-ends`` (runs/bench_ends.rst). At 1 they have run only against the far-end model in the design's place, since the RTL at 1 is not written.
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +135,14 @@ A third reading covered the link format at ``PACKET_ENDS`` = 1, which the RTL do
      - Packet 8 waits in the combining register for packet 9, the hub goes idle and packet 8 takes a bit error. Replay reads row 4 from the SRAM, which holds the previous lap's packet 8. At 1 every even packet that is the last before an idle hub waits this way.
      - high
      - Held already: the retry buffer forwards the held entry to the release read and to the replay fetch. No change at 1.
-     - ``crc_errors`` at 1 with an error on the last packet before the hub goes idle, with an even sequence number, and an ack of it before its odd partner exists (not run)
+     - ``idle_even`` at every setting (12 lone even packets after a lap, each acknowledged before its odd partner, 6 corrupted and replayed first, then the retry buffer filled with acks held). Passes on the design at 2, 3 and 4, fails with tests/cases/retry_replay_stale_row.patch, not run on the design at 1
    * - 21
      - A fill recognized by its command code lets one bit error turn a 4-byte command into fill. Its CRC dword is then parsed as a header, the next packet is counted in its place and the acks stay one low inside the window, so a later replay duplicates a packet.
      - high
      - Fill is the exact value ``5A5A5A5F``, at least three bits from every command code, valid only directly after an end and in every lane to the end of that word. Anything else is a bad packet.
-     - ``crc_errors`` at 1 with single-bit errors on every bit of a short command that follows fill and on the fill dwords, each ending in a retrain and an in-order replay with nothing lost or duplicated (not run)
+     - ``fill_errors`` at 1 (every bit of the command after a fill and of a fill dword in each direction, 128 errors, each with a link fall and a replay, nothing lost or duplicated). Fails with tests/cases/reference_fill_by_code.patch, not run on the design
    * - 22
      - With 28-byte packets every end falls in one lane, so after the first nop every later nop needs two fill dwords, and ``line_rate_pct`` reads 86% to 95% depending on the channel mix.
      - high
      - A nop at 1 has one or two extra dwords where its end would otherwise fall beside another end, and a nop that completes a short word has 4 dwords. No size from 16 bytes needs fill.
-     - ``workload`` at 1 for packet sizes from 16 to 64 bytes in 4-byte steps, each printing ``line_rate_pct`` of at least 99 (not run, needs a packet size argument)
+     - ``workload +packet_bytes=N`` at 1 for N from 16 to 64 in 4-byte steps, each printing ``line_rate_pct`` and failing below 99. Not run on the design

@@ -1,0 +1,206 @@
+Main testbench at every PACKET_ENDS setting
+===========================================
+
+The main testbench now takes ``PACKET_ENDS`` as a parameter of its top module (``-GPACKET_ENDS=N`` at build time) and passes it to the design, the far-end model and both hub models. At 1 its PHY monitors read the link as the interface page defines it ("Link words at one packet end"): a nop's length includes the extra dwords given by bits 29:28, and fill is recognized only as ``5A5A5A5F`` where a unit would start after an end, running to lane 3. The receive watch stops where the receiver must take a bad packet (a second end in a word, broken fill, a nop with bits 29:28 of 3, fill at lane 0).
+
+Every word that the PHY takes from either end is checked at 1 against the placement rules:
+
+- at most one end per word,
+- fill only directly after an end, in every lane to lane 3, and only ahead of a packet of 2 or 3 dwords with its CRC that would otherwise end beside that end,
+- nops of 4 dwords or of the shortest length for their lane (2 at lanes 0 and 3, 4 at lane 1, 3 at lane 2), with bits 31:30 zero, bits 31:12 of the first extra dword zero and the second extra dword zero.
+
+The line rate keeps the workload's definition. A word counts as full when all four dwords belong to sequenced packets or to nops that carry a new ack count or a freed count. Fill counts as empty. The news of a lengthened nop includes bits 3:2 of its freed counts in the first extra dword, so a word that ends in the nop dword of such a nop is counted once the next word has been seen.
+
+New runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - What it checks
+   * - ``+test=workload +packet_bytes=N``
+     - 1 (N from 16 to 64 in steps of 4)
+     - posted and non-posted writes and read responses of N bytes offered in both directions, ``FIGURE line_rate_pct`` at least 99, ``FIGURE ack_latency_cycles`` with the design idle at most 11, ``FIGURE ack_latency_busy_cycles`` under N-byte traffic printed only, since the probe may meet a long packet
+   * - ``+test=fill_errors``
+     - 1
+     - with 8-byte packets each way, a single-bit error on every bit of the command after a fill and of a fill dword, in each direction (128 errors), each followed by a link fall and a replay, and at the end nothing lost or delivered twice, ``CRC_ERRORS`` and ``RETRAINS`` as counted
+   * - ``+test=idle_even``
+     - every setting
+     - a lap of 300 packets, then 12 lone packets with an even sequence number and the hub idle, each acknowledged at the design's port before its odd partner is offered, every second one corrupted and replayed first (exactly one bad packet and one replay each), then 64-byte writes with acks held until at least 1,800 dwords are outstanding and a replay
+
+The 8-byte ``workload`` still runs at 1. It prints its line rate without the 99% bound, which at 1 holds from 16-byte packets only (plan, size parameter), and it drops the two-commands-a-cycle share, since the far end sends at most one packet a word. ``deadlock`` at 1 expects no word with a posted and a non-posted command.
+
+No existing run does exactly what row 20 of the design review asks. ``init_order`` (1 and 3 fences) and the last part of ``crc_errors`` (40 short packets a round) stop their hub with packets outstanding, which can leave an even packet without a partner. In both the far end ignores the packets until the error, and the error is injected into the next word taken, which is a nop, because the design is idle by then. The lone packet is never corrupted itself, and its ack comes only after the replay. ``retry_room`` corrupts a nop after the design has stalled, and ``random`` corrupts words under load. ``idle_even`` was written for the row.
+
+``idle_even`` is not in the bench list of design.json, because the plan keeps the main testbench to twelve runs, so ``signoff``'s bench, coverage and mutants do not see it.
+
+Running it
+----------
+
+``make bench-ends`` runs ``scripts/bench_ends.sh``. For each setting in ``BENCH_ENDS`` (1 2 3 4 unless given) it builds the main testbench with Verilator at 4 threads, runs the bench list of design.json and ``idle_even``, and at 1 also the size sweep and ``fill_errors``. It prints a table of run, result, line rate and ack latency into build/bench_ends/, and fails if a build fails or a run does not print ``BENCH PASS``. ``BENCH_ENDS_NEAR=model`` builds the testbench with a second far-end model in the design's place (``NEAR_MODEL``), which checks the testbench at a setting that the RTL does not implement.
+
+Most of a build is one C++ file of the testbench's tests. Optimized it took 7 minutes 25 s, at ``-O0`` about 2 minutes, so the script compiles at ``-O0`` and the runs take about three times longer. At 2 the 12 logs of the bench list from commit 7c4f087, built this way, are identical to those of commit 7a7c263 built optimized, before any of these changes (Verilator's closing report lines left out).
+
+Results
+-------
+
+``make bench-ends`` on commit 7c4f087 (design in place):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Runs
+     - Passed
+     - Line rate, ack latency (``workload``)
+   * - 1
+     - 27
+     - 0
+     - none printed
+   * - 2
+     - 13
+     - 13
+     - 100.00%, 9 cycles
+   * - 3
+     - 13
+     - 10
+     - 100.00%, 9 cycles
+   * - 4
+     - 13
+     - 13
+     - 100.00%, 9 cycles
+
+At 1 every run fails from its first words, because the RTL still frames as at 2::
+
+   CHECK FAILED 25025: near end sent a nop of 2 dwords at lane 2 (00000040)
+   CHECK FAILED 25025: near end sent 2 packet ends in word ba50872100000040ba50872100000040
+
+At 3 three runs fail on the design. The hub model gives up to three ends a beat at 3 and four at 4, and the arbiter's room rule multiplies by ``PACKET_ENDS``, so 3 builds different transmit timing from 2 and 4:
+
+.. code-block:: text
+
+   retry_room       CHECK FAILED 18501665: channel 1 sent 0 of 750 packets while all three were busy, below 25%
+   retrain_credits  CHECK FAILED 796705: hub 0: buffer 0 of channel 0 given again while the hub holds it
+                    CHECK FAILED 894075: far end holds 27 data credits of channel 0 while the design holds at least 6 of 32
+   init_order       CHECK FAILED 1664845: the design used 63 of 64 response command credits
+                    CHECK FAILED 17041115: no initialization after an ack count outside the window (1 sent, 5000 cycles)
+
+With paced acks the shares were 408, 0 and 342 packets at 3, against 250, 250 and 250 at 2. 64 response credits are 21 beats of three target-done packets and one over, which the design never sent.
+
+To see whether these depend on the random stream, ``retrain_credits``, ``init_order`` and ``retry_room`` were run again with ``+seed=2``, 3 and 4 on the builds of each setting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Passed
+     - Failures
+   * - 2
+     - 9 of 9
+     -
+   * - 3
+     - 0 of 9
+     - ``credits lost across the one-cycle link drop: 32, 96 and 63 used, expected 32, 96 and 64``, ``the design used 63 of 64 response command credits``, one channel with no packets in ``retry_room``
+   * - 4
+     - 8 of 9
+     - ``init_order +seed=2``: ``no initialization after an ack count outside the window (1 sent, 5000 cycles)``
+
+The misses at 3 repeat with every seed. The one at 4 is the second of the ``init_order`` failures at 3. These are failures of the design or of the testbench at those settings, not yet traced, and stay listed as misses.
+
+With the far-end model in the design's place, ``BENCH_NEAR=model scripts/bench_ends.sh 1 2`` (the same as ``make bench-ends BENCH_ENDS_NEAR=model BENCH_ENDS="1 2"``) on commit 4037cd4 passed all 40 runs, 27 at 1 and 13 at 2. At 1 that covers the whole bench list, ``idle_even``, ``fill_errors`` (0 of 128 errors without a retrain and a replay) and the sweep below. The model in the design's place sent no fill in the sweep. The far end sent 21 or 22 words with fill a run, and its only packets shorter than 16 bytes there are the 22 ack-latency probes, which are 8-byte fences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet (bytes)
+     - 16
+     - 20
+     - 24
+     - 28
+     - 32
+     - 36
+     - 40
+     - 44
+     - 48
+     - 52
+     - 56
+     - 60
+     - 64
+   * - ``line_rate_pct``
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+     - 100.00
+   * - Ack latency idle, busy (cycles)
+     - 2, 3
+     - 2, 3
+     - 2, 3
+     - 1, 3
+     - 2, 4
+     - 1, 4
+     - 2, 4
+     - 2, 4
+     - 2, 5
+     - 2, 4
+     - 2, 6
+     - 2, 4
+     - 2, 5
+   * - Lengthened nops sent by the model in the design's place
+     - 3150
+     - 2983
+     - 2099
+     - 2267
+     - 2305
+     - 1491
+     - 1416
+     - 1695
+     - 1663
+     - 1075
+     - 1185
+     - 1465
+     - 1441
+
+These figures check the testbench, not the design. The model places a nop for news whenever it has news and packets wait, where the block sends at most one every three words, and its ack path is a few cycles long. Two runs needed changes to run against the model. In ``init_order`` the model in the design's place would report the far end's deliberate stale ack count as a broken rule, so its peer checks are off while that count is in flight. In ``deadlock`` at 1 no word can hold two commands, which is now what the run expects there.
+
+Checks seen to fail
+-------------------
+
+Each patch was applied to a copy of commit c68b38d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch (tests/cases/)
+     - Build
+     - Result
+   * - ``reference_fill_by_code.patch`` (fill taken by its code)
+     - model at 1
+     - ``fill_errors`` fails: 52 of 128 errors without a retrain and a replay, first ``bit 6 of fill 5a5a5a5f toward the far end: 0 link falls, 0 packets replayed``
+   * - ``reference_fill_ahead_of_long.patch`` (fill ahead of packets of up to 6 dwords)
+     - model at 1
+     - ``workload +packet_bytes=20`` fails: ``near end sent fill from lane 1 ahead of 7080018c, which needed none``, line rate 81.71%
+   * - ``retry_replay_stale_row.patch`` (replay fetch reads the SRAM row while its even entry is held)
+     - design at 2
+     - ``idle_even`` stops in round 1, the first corrupted lone packet, on the retry buffer's assertion ``replay_written_words``. With the assertions off (``+verilator+noassert``) the scoreboard fails in the same round: ``hub 1 took command 0000000030000bf3 on channel 2 that was never issued or was already taken``, a read response of the previous lap replayed in place of a 68-byte non-posted write
+
+Not run or not checked
+----------------------
+
+- No run passes on the design at 1, since the RTL at 1 is not written, and every figure of the design at 1 waits for it. The figures at 1 above come from the far-end model, whose framer is not the block's, so they check the testbench, not the line rate of the design.
+- ``fill_errors`` needs fill from the design. If the block's nops for news fill most gaps behind 8-byte packets, an error kind may not be found within 4,000 cycles, and the run then fails with ``no word of kind 6 found``.
+- The transmit check cannot tell a nop that completes a word from a nop placed for news, so it accepts 4 dwords or the shortest length at any lane.
+- As at 2, the line rate does not count the init and disconnect bits of a nop as news.
+- The misses at 3 and the ``init_order +seed=2`` miss at 4 are not traced to the design or the testbench.
+- Only the ``-O0`` builds of the script were run at 1, 3 and 4.
+- ``signoff`` was not run. design.json is unchanged, so its bench list, coverage and mutants are as before and do not include the new runs.
