@@ -87,7 +87,7 @@ At 3 three runs fail on the design. The hub model gives up to three ends a beat 
    init_order       CHECK FAILED 1664845: the design used 63 of 64 response command credits
                     CHECK FAILED 17041115: no initialization after an ack count outside the window (1 sent, 5000 cycles)
 
-With paced acks the shares were 408, 0 and 342 packets at 3, against 250, 250 and 250 at 2. 64 response credits are 21 beats of three target-done packets and one over, which the design never sent.
+With paced acks the shares were 408, 0 and 342 packets at 3, against 250, 250 and 250 at 2. In ``init_order`` the hub offers 70 target-done packets against 64 response credits, which at 3 are 21 beats of three packets and one over. The port trace (``+trace_from=1800 +trace_to=1804``) shows the response stream ready with no beat offered, so the design had taken every beat, yet it sent 63 packets and never the one that the last credit allows. It looks as if a beat of three packets is not cut at the credit limit, which no run meets at 2 or 4, where 64 and 96 credits divide into whole beats.
 
 To see whether these depend on the random stream, ``retrain_credits``, ``init_order`` and ``retry_room`` were run again with ``+seed=2``, 3 and 4 on the builds of each setting:
 
@@ -202,5 +202,6 @@ Not run or not checked
 - The transmit check cannot tell a nop that completes a word from a nop placed for news, so it accepts 4 dwords or the shortest length at any lane.
 - As at 2, the line rate does not count the init and disconnect bits of a nop as news.
 - The misses at 3 and the ``init_order +seed=2`` miss at 4 are not traced to the design or the testbench.
+- No run at 4 cuts a beat of three or four packets at a credit limit.
 - Only the ``-O0`` builds of the script were run at 1, 3 and 4.
 - ``signoff`` was not run. design.json is unchanged, so its bench list, coverage and mutants are as before and do not include the new runs.
