@@ -32,9 +32,9 @@ for ends in $settings; do
   mkdir -p "$dir"
 
   # RUN LIST
-  # The main list, the lone even packet at every setting, and at one end per word the size sweep
-  # and the bit errors around fill.
-  printf '%s\n' "$runs_main" "+test=idle_even" > "$dir/runs.txt"
+  # The main list, the lone even packet and the beats cut at the credit limit at every setting, and
+  # at one end per word the size sweep and the bit errors around fill.
+  printf '%s\n' "$runs_main" "+test=idle_even" "+test=beat_cut" > "$dir/runs.txt"
   if [ "$ends" = 1 ]; then
     for bytes in $(seq 16 4 64); do
       echo "+test=workload +packet_bytes=$bytes" >> "$dir/runs.txt"

@@ -1870,6 +1870,36 @@
     check_counter(REG_TX_PACKETS, issued_total[0], "TX_PACKETS");
   endtask
 
+  // BEATS CUT AT THE CREDIT LIMIT
+  // With the far end's commands held, 1 or 2 lead packets and then a run of 4-byte commands use up
+  // every command credit of each channel. The lead makes the last credits fall inside a beat of
+  // PACKET_ENDS packets at every setting, so the design must send the first packets of that beat.
+  localparam logic [5:0] CUT_CODES [3] = '{CODE_FENCE, CODE_FLUSH, CODE_TARGET_DONE};
+
+  task automatic test_beat_cut();
+    credit_check = 1;
+    bring_up();
+    for (int lead = 1; lead <= 2; lead++) begin
+      hub_far.hold_commands = '{1, 1, 1};
+      for (int c = 0; c < 3; c++)
+        offer(0, CUT_CODES[c], 0, lead);
+      wait_cycles(200);
+      for (int c = 0; c < 3; c++)
+        offer(0, CUT_CODES[c], 0, class_size(2 * c) + 6 - lead);
+      wait_cycles(1500);
+      for (int c = 0; c < 3; c++) begin
+        $display("lead %0d: the design used %0d of %0d command credits of channel %0d", lead, far.command_used[c],
+                 class_size(2 * c), c);
+        if (far.command_used[c] != class_size(2 * c))
+          fail($sformatf("the design used %0d of %0d command credits of channel %0d after a lead of %0d", far.command_used[c],
+                         class_size(2 * c), c, lead));
+      end
+      hub_far.hold_commands = '{0, 0, 0};
+      drain();
+    end
+    check_counter(REG_TX_PACKETS, issued_total[0], "TX_PACKETS");
+  endtask
+
   // RANDOM MIX
   task automatic test_random();
     bring_up();
@@ -1905,6 +1935,7 @@
       "park_retrain":    test_park_retrain();
       "fill_errors":     test_fill_errors();
       "idle_even":       test_idle_even();
+      "beat_cut":        test_beat_cut();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
