@@ -29,6 +29,9 @@ New runs
    * - ``+test=idle_even``
      - every setting
      - a lap of 300 packets, then 12 lone packets with an even sequence number and the hub idle, each acknowledged at the design's port before its odd partner is offered, every second one corrupted and replayed first (exactly one bad packet and one replay each), then 64-byte writes with acks held until at least 1,800 dwords are outstanding and a replay
+   * - ``+test=beat_cut``
+     - every setting
+     - with the far hub's commands held, 1 or 2 lead packets on each channel and then 4-byte commands up to 6 more than the channel's command credits, so that the last credit falls inside a beat of ``PACKET_ENDS`` packets, and every command credit (96, 96, 64) must be used
 
 The 8-byte ``workload`` still runs at 1. It prints its line rate without the 99% bound, which at 1 holds from 16-byte packets only (plan, size parameter), and it drops the two-commands-a-cycle share, since the far end sends at most one packet a word. ``deadlock`` at 1 expects no word with a posted and a non-posted command.
 
@@ -39,14 +42,14 @@ No existing run does exactly what row 20 of the design review asks. ``init_order
 Running it
 ----------
 
-``make bench-ends`` runs ``scripts/bench_ends.sh``. For each setting in ``BENCH_ENDS`` (1 2 3 4 unless given) it builds the main testbench with Verilator at 4 threads, runs the bench list of design.json and ``idle_even``, and at 1 also the size sweep and ``fill_errors``. It prints a table of run, result, line rate and ack latency into build/bench_ends/, and fails if a build fails or a run does not print ``BENCH PASS``. ``BENCH_ENDS_NEAR=model`` builds the testbench with a second far-end model in the design's place (``NEAR_MODEL``), which checks the testbench at a setting that the RTL does not implement.
+``make bench-ends`` runs ``scripts/bench_ends.sh``. For each setting in ``BENCH_ENDS`` (1 2 3 4 unless given) it builds the main testbench with Verilator at 4 threads, runs the bench list of design.json, ``idle_even`` and ``beat_cut``, and at 1 also the size sweep and ``fill_errors``. It prints a table of run, result, line rate and ack latency into build/bench_ends/, and fails if a build fails or a run does not print ``BENCH PASS``. ``BENCH_ENDS_NEAR=model`` builds the testbench with a second far-end model in the design's place (``NEAR_MODEL``), which checks the testbench at a setting that the RTL does not implement.
 
 Most of a build is one C++ file of the testbench's tests. Optimized it took 7 minutes 25 s, at ``-O0`` about 2 minutes, so the script compiles at ``-O0`` and the runs take about three times longer. At 2 the 12 logs of the bench list from commit 7c4f087, built this way, are identical to those of commit 7a7c263 built optimized, before any of these changes (Verilator's closing report lines left out).
 
 Results
 -------
 
-``make bench-ends`` on commit 7c4f087 (design in place):
+``make bench-ends`` on commit 7c4f087 (design in place), before ``beat_cut`` was added:
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +110,34 @@ To see whether these depend on the random stream, ``retrain_credits``, ``init_or
      - 8 of 9
      - ``init_order +seed=2``: ``no initialization after an ack count outside the window (1 sent, 5000 cycles)``
 
-The misses at 3 repeat with every seed. The one at 4 is the second of the ``init_order`` failures at 3. These are failures of the design or of the testbench at those settings, not yet traced, and stay listed as misses.
+The misses at 3 repeat with every seed. The one at 4 is the second of the ``init_order`` failures at 3.
 
-With the far-end model in the design's place, ``BENCH_NEAR=model scripts/bench_ends.sh 1 2`` (the same as ``make bench-ends BENCH_ENDS_NEAR=model BENCH_ENDS="1 2"``) on commit 4037cd4 passed all 40 runs, 27 at 1 and 13 at 2. At 1 that covers the whole bench list, ``idle_even``, ``fill_errors`` (0 of 128 errors without a retrain and a replay) and the sweep below. The model in the design's place sent no fill in the sweep. The far end sent 21 or 22 words with fill a run, and its only packets shorter than 16 bytes there are the 22 ack-latency probes, which are 8-byte fences.
+Beats cut at the credit limit
+.............................
+
+The trace above led to ``beat_cut``. ``make bench-ends BENCH_ENDS="3 2 4"`` on commit f091a89 gave the same results as before for every other run, and ``beat_cut`` failed at every setting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Command credits used after a lead of 1 (posted, non-posted, response)
+     - After a lead of 2
+   * - 2
+     - 95, 95, 63
+     - 96, 96, 64
+   * - 3
+     - 94, 94, 64
+     - 95, 95, 62
+   * - 4
+     - 93, 93, 61
+     - 94, 94, 62
+
+Every count is the largest whole number of beats that the credits allow, so the design holds a beat until all its packets have credit (``credit_ok`` in ``htll_tx_arbiter`` compares the credits with every command of the head beat). Up to ``PACKET_ENDS`` - 1 credits of a channel then stay unused while the far hub holds its commands. The interface page picks a channel "per packet" among those with "the credit to send it" and speaks of "a beat cut at a credit limit", so we take this as a miss of the design at every setting. The existing runs at 2 never end a credit run inside a beat, because ``retrain_credits`` and ``init_order`` fill 96 and 64 slots with beats of two. At 3 the same rule gives the 63 of 64 response credits of ``init_order`` and of ``retrain_credits`` with seeds 2 to 4. Either the arbiter must send the packets that have credit, or the interface must say that a beat waits for credit for all its packets.
+
+The starved channel of ``retry_room`` at 3, the data of a posted write read two dwords off after a retrain in ``retrain_credits`` at 3 with the default seed (``read word 0 dword 2 of code 101100 serial 331 ... is 83168df2``, the value expected at dword 0), and ``init_order +seed=2`` at 4 (no initialization after an ack count outside the window) are not traced to the design or the testbench. All of these stay listed as misses.
+
+With the far-end model in the design's place, ``make bench-ends BENCH_ENDS_NEAR=model BENCH_ENDS="1 2"`` on commit f091a89 passed all 42 runs, 28 at 1 and 14 at 2. At 1 that covers the whole bench list, ``idle_even``, ``beat_cut``, ``fill_errors`` (0 of 128 errors without a retrain and a replay) and the sweep below. The model takes credit per packet, so ``beat_cut`` used every credit at both settings. The same runs on commit 4037cd4, before ``beat_cut``, gave the same figures. The model in the design's place sent no fill in the sweep. The far end sent 21 or 22 words with fill a run, and its only packets shorter than 16 bytes there are the 22 ack-latency probes, which are 8-byte fences.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +229,6 @@ Not run or not checked
 - ``fill_errors`` needs fill from the design. If the block's nops for news fill most gaps behind 8-byte packets, an error kind may not be found within 4,000 cycles, and the run then fails with ``no word of kind 6 found``.
 - The transmit check cannot tell a nop that completes a word from a nop placed for news, so it accepts 4 dwords or the shortest length at any lane.
 - As at 2, the line rate does not count the init and disconnect bits of a nop as news.
-- The misses at 3 and the ``init_order +seed=2`` miss at 4 are not traced to the design or the testbench.
-- No run at 4 cuts a beat of three or four packets at a credit limit.
+- The misses at 3 other than the credit limit, and the ``init_order +seed=2`` miss at 4, are not traced to the design or the testbench.
 - Only the ``-O0`` builds of the script were run at 1, 3 and 4.
 - ``signoff`` was not run. design.json is unchanged, so its bench list, coverage and mutants are as before and do not include the new runs.

@@ -45,7 +45,7 @@ It runs the testbench, its coverage and its mutants through `signoff`, the four-
 |---|---|
 | `make test` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state reset run in Icarus |
-| `make bench-ends` | the main testbench built at `PACKET_ENDS` 1, 2, 3 and 4 with its bench list and `idle_even`, and at 1 the size sweep and `fill_errors` (runs/bench_ends.rst); `BENCH_ENDS_NEAR=model` runs it against the far-end model in the design's place |
+| `make bench-ends` | the main testbench built at `PACKET_ENDS` 1, 2, 3 and 4 with its bench list, `idle_even` and `beat_cut`, and at 1 the size sweep and `fill_errors` (runs/bench_ends.rst); `BENCH_ENDS_NEAR=model` runs it against the far-end model in the design's place |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
 | `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
@@ -96,5 +96,6 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes.
 - `PACKET_ENDS` = 1 does not work yet, although the specification accepts 1 to 4. A word at 1 holds one packet end, so the link needs fill after an end and nops of 3 or 4 dwords. Both are now specified (doc/interface.rst, "Link words at one packet end"), the unit changes are planned (doc/units.rst, "One packet end per word"), and the far-end model and the main testbench follow them, but the RTL is not written. `make bench-ends` fails every run at 1 on the design, and its runs at 1 pass only against the far-end model in the design's place (runs/bench_ends.rst).
-- At `PACKET_ENDS` = 3 the main testbench fails `retry_room`, `retrain_credits` and `init_order` on the design with every seed tried (a channel starved, a data buffer given twice, a response credit never used). At 4 its runs pass, but `init_order +seed=2` fails as at 3. At 2 every run passes (runs/bench_ends.rst). None of these misses has been traced yet.
+- The block holds a hub beat until every packet in it has credit, so up to `PACKET_ENDS` - 1 command credits of a channel stay unused while the far hub holds its commands, where the interface page picks per packet. `beat_cut` shows it at 2, 3 and 4 (95 of 96 posted credits at 2), and at 3 it also fails `init_order` and `retrain_credits` (runs/bench_ends.rst).
+- At `PACKET_ENDS` = 3 `retry_room` starves a channel, and `retrain_credits` with the default seed reads a posted write two dwords off after a retrain. At 4 `init_order +seed=2` fails to initialize after an ack count outside the window. These are not traced yet. The 12 runs of the bench list pass at 2 and, with the default seeds, at 4 (runs/bench_ends.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains, one-cycle link drops or skewed `phy_link_up`, and does not check that an open stream is ready in every other cycle under stop (runs/pair_bench.rst).
