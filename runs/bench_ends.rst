@@ -33,23 +33,23 @@ New runs
      - every setting
      - with the far hub's commands held, 1 or 2 lead packets on each channel and then 4-byte commands up to 6 more than the channel's command credits, so that the last credit falls inside a beat of ``PACKET_ENDS`` packets, and every command credit (96, 96, 64) must be used
 
-The 8-byte ``workload`` still runs at 1. It prints its line rate without the 99% bound, which at 1 holds from 16-byte packets only (plan, size parameter), and it drops the two-commands-a-cycle share, since the far end sends at most one packet a word. ``deadlock`` at 1 expects no word with a posted and a non-posted command.
+The 8-byte ``workload`` still runs at 1. It prints its line rate without the 99% bound, which at 1 holds from 16-byte packets only (plan, "Size"), and it drops the two-commands-a-cycle share, since the far end sends at most one packet a word. ``deadlock`` at 1 expects no word with a posted and a non-posted command.
 
 No existing run does exactly what row 20 of the design review asks. ``init_order`` (1 and 3 fences) and the last part of ``crc_errors`` (40 short packets a round) stop their hub with packets outstanding, which can leave an even packet without a partner. In both the far end ignores the packets until the error, and the error is injected into the next word taken, which is a nop, because the design is idle by then. The lone packet is never corrupted itself, and its ack comes only after the replay. ``retry_room`` corrupts a nop after the design has stalled, and ``random`` corrupts words under load. ``idle_even`` was written for the row.
 
-``idle_even`` is not in the bench list of design.json, because the plan keeps the main testbench to twelve runs, so ``signoff``'s bench, coverage and mutants do not see it.
+The new runs are not in the bench list of design.json, because the plan keeps the main testbench to twelve runs, so ``signoff``'s bench, coverage and mutants do not see them.
 
 Running it
 ----------
 
 ``make bench-ends`` runs ``scripts/bench_ends.sh``. For each setting in ``BENCH_ENDS`` (1 2 3 4 unless given) it builds the main testbench with Verilator at 4 threads, runs the bench list of design.json, ``idle_even`` and ``beat_cut``, and at 1 also the size sweep and ``fill_errors``. It prints a table of run, result, line rate and ack latency into build/bench_ends/, and fails if a build fails or a run does not print ``BENCH PASS``. ``BENCH_ENDS_NEAR=model`` builds the testbench with a second far-end model in the design's place (``NEAR_MODEL``), which checks the testbench at a setting that the RTL does not implement.
 
-Most of a build is one C++ file of the testbench's tests. Optimized it took 7 minutes 25 s, at ``-O0`` about 2 minutes, so the script compiles at ``-O0`` and the runs take about three times longer. At 2 the 12 logs of the bench list from commit 7c4f087, built this way, are identical to those of commit 7a7c263 built optimized, before any of these changes (Verilator's closing report lines left out).
+Most of a build is one C++ file of the testbench's tests. Optimized it took 7 minutes 25 s, at ``-O0`` about 2 minutes, so the script compiles at ``-O0`` and the runs take about three times longer. At 2 the 12 logs of the bench list from commits 7c4f087 and 5bb19a5, built this way, are identical to those of commit 7a7c263 built optimized, before any of these changes (Verilator's closing report lines left out).
 
 Results
 -------
 
-``make bench-ends`` on commit 7c4f087 (design in place), before ``beat_cut`` was added:
+``make bench-ends`` on commit 5bb19a5, with the design in place, took 29 minutes and ended ``BENCH ENDS FAIL 34 of 70 runs (design at PACKET_ENDS 1 2 3 4)``:
 
 .. list-table::
    :header-rows: 1
@@ -57,25 +57,32 @@ Results
    * - Setting
      - Runs
      - Passed
+     - Failed
      - Line rate, ack latency (``workload``)
    * - 1
-     - 27
+     - 28
      - 0
+     - all
      - none printed
    * - 2
+     - 14
      - 13
-     - 13
+     - ``beat_cut``
      - 100.00%, 9 cycles
    * - 3
-     - 13
+     - 14
      - 10
+     - ``retry_room``, ``retrain_credits``, ``init_order``, ``beat_cut``
      - 100.00%, 9 cycles
    * - 4
+     - 14
      - 13
-     - 13
+     - ``beat_cut``
      - 100.00%, 9 cycles
 
-At 1 every run fails from its first words, because the RTL still frames as at 2::
+The same target on commit 7c4f087, before ``beat_cut`` existed, gave the same results for every other run.
+
+At 1 every run fails from its first words, because the RTL still frames as at 2. 27 runs stop first on the lines below, and ``init_order`` first on ``the far end sent no init nop while the design was held``::
 
    CHECK FAILED 25025: near end sent a nop of 2 dwords at lane 2 (00000040)
    CHECK FAILED 25025: near end sent 2 packet ends in word ba50872100000040ba50872100000040
@@ -90,7 +97,7 @@ At 3 three runs fail on the design. The hub model gives up to three ends a beat 
    init_order       CHECK FAILED 1664845: the design used 63 of 64 response command credits
                     CHECK FAILED 17041115: no initialization after an ack count outside the window (1 sent, 5000 cycles)
 
-With paced acks the shares were 408, 0 and 342 packets at 3, against 250, 250 and 250 at 2. In ``init_order`` the hub offers 70 target-done packets against 64 response credits, which at 3 are 21 beats of three packets and one over. The port trace (``+trace_from=1800 +trace_to=1804``) shows the response stream ready with no beat offered, so the design had taken every beat, yet it sent 63 packets and never the one that the last credit allows. It looks as if a beat of three packets is not cut at the credit limit, which no run meets at 2 or 4, where 64 and 96 credits divide into whole beats.
+With paced acks the shares were 408, 0 and 342 packets at 3, against 250, 250 and 250 at 2. In ``init_order`` the hub offers 70 target-done packets against 64 response credits, which at 3 are 21 beats of three packets and one over. The port trace (``+trace_from=1800 +trace_to=1804``) shows the response stream ready with no beat offered, so the design had taken every beat, yet it sent 63 packets and never the one that the last credit allows. It looks as if a beat of three packets is not cut at the credit limit, which the next section confirms.
 
 To see whether these depend on the random stream, ``retrain_credits``, ``init_order`` and ``retry_room`` were run again with ``+seed=2``, 3 and 4 on the builds of each setting:
 
@@ -115,7 +122,7 @@ The misses at 3 repeat with every seed. The one at 4 is the second of the ``init
 Beats cut at the credit limit
 .............................
 
-The trace above led to ``beat_cut``. ``make bench-ends BENCH_ENDS="3 2 4"`` on commit f091a89 gave the same results as before for every other run, and ``beat_cut`` failed at every setting:
+The trace above led to ``beat_cut``, which fails at every setting above 1 (``make bench-ends BENCH_ENDS="3 2 4"`` on commit f091a89 and the full target on commit 5bb19a5 agree):
 
 .. list-table::
    :header-rows: 1
