@@ -150,7 +150,7 @@ module htll_reference
   logic [31:0] rx_unit [$];
   int          rx_need;
   int          rx_fill_lane;             // lane where fill began in the last word, 0 for none
-  string       rx_sender_issue;          // a broken sender rule, reported once the unit's CRC is good
+  string       rx_sender_fault;          // a broken sender rule, reported once the unit's CRC is good
   logic [7:0]  ack;
 
   // RECEIVE STORE
@@ -492,13 +492,13 @@ module htll_reference
   // and nops of 4 dwords or of the shortest length for their lane. A bit error can make a command
   // look like any other unit, so a broken rule counts only once the unit's CRC has matched.
   function automatic void check_sender_unit(int lane, logic [31:0] dword, int length);
-    rx_sender_issue = "";
+    rx_sender_fault = "";
     if (!check_peer || PACKET_ENDS != 1)
       return;
     if (lane == 0 && rx_fill_lane > 0 && (dword[5:0] == CODE_NOP || rx_fill_lane + length > 4))
-      rx_sender_issue = $sformatf("fill from lane %0d ahead of %h, which needed none", rx_fill_lane, dword);
+      rx_sender_fault = $sformatf("fill from lane %0d ahead of %h, which needed none", rx_fill_lane, dword);
     if (dword[5:0] == CODE_NOP && length != 4 && length != nop_length_for(lane))
-      rx_sender_issue = $sformatf("nop %h of %0d dwords at lane %0d", dword, length, lane);
+      rx_sender_fault = $sformatf("nop %h of %0d dwords at lane %0d", dword, length, lane);
   endfunction
 
   task automatic receive_word(logic [127:0] word);
@@ -545,8 +545,8 @@ module htll_reference
           bad_packet();
           return;
         end
-        if (rx_sender_issue != "")
-          violation(rx_sender_issue);
+        if (rx_sender_fault != "")
+          violation(rx_sender_fault);
         good_packet();
         rx_unit.delete();
         rx_need = 0;
