@@ -142,7 +142,12 @@ The trace above led to ``beat_cut``, which fails at every setting above 1 (``mak
 
 Every count is the largest whole number of beats that the credits allow, so the design holds a beat until all its packets have credit (``credit_ok`` in ``htll_tx_arbiter`` compares the credits with every command of the head beat). Up to ``PACKET_ENDS`` - 1 credits of a channel then stay unused while the far hub holds its commands. The interface page picks a channel "per packet" among those with "the credit to send it" and speaks of "a beat cut at a credit limit", so we take this as a miss of the design at every setting. The existing runs at 2 never end a credit run inside a beat, because ``retrain_credits`` and ``init_order`` fill 96 and 64 slots with beats of two. At 3 the same rule gives the 63 of 64 response credits of ``init_order`` and of ``retrain_credits`` with seeds 2 to 4. Either the arbiter must send the packets that have credit, or the interface must say that a beat waits for credit for all its packets.
 
-The starved channel of ``retry_room`` at 3, the data of a posted write read two dwords off after a retrain in ``retrain_credits`` at 3 with the default seed (``read word 0 dword 2 of code 101100 serial 331 ... is 83168df2``, the value expected at dword 0), and ``init_order +seed=2`` at 4 (no initialization after an ack count outside the window) are not traced to the design or the testbench. All of these stay listed as misses.
+Testbench fault in retrain_credits
+..................................
+
+With the default seed ``retrain_credits`` at 3 also read the data of a posted write two dwords off after a retrain (``read word 0 dword 2 of code 101100 serial 331 ... is 83168df2``, the value expected at dword 0) and saw buffer 0 given while the hub held it. A probe showed that when the run releases posted buffer 0 with the link down, the hub already has a release of that buffer queued. The block freed the buffer on the first release and gave it to a new packet, and the hub's queued release then freed it under the hub. At 2 the timing never met this. Commit 585ff0c makes that release drop the hub's own queued release and reads of the buffer. ``retrain_credits`` at 3 then fails with seeds 1 to 4 on the credit limit alone (``32, 96 and 63 used, expected 32, 96 and 64``), and at 2 its log and that of ``workload`` are unchanged. ``make bench-ends BENCH_ENDS="3 2"`` on commit 585ff0c ended ``BENCH ENDS FAIL 5 of 28 runs``: at 3 the same four runs fail, ``retrain_credits`` now first on the credit limit, at 2 only ``beat_cut``, and the 12 logs at 2 are again identical to those of commit 7a7c263. The setting 4 and the model were not run again after this commit.
+
+The starved channel of ``retry_room`` at 3 and ``init_order +seed=2`` at 4 (no initialization after an ack count outside the window) are not traced to the design or the testbench. These and the credit limit stay listed as misses.
 
 With the far-end model in the design's place, ``make bench-ends BENCH_ENDS_NEAR=model BENCH_ENDS="1 2"`` on commit f091a89 passed all 42 runs, 28 at 1 and 14 at 2. At 1 that covers the whole bench list, ``idle_even``, ``beat_cut``, ``fill_errors`` (0 of 128 errors without a retrain and a replay) and the sweep below. The model takes credit per packet, so ``beat_cut`` used every credit at both settings. The same runs on commit 4037cd4, before ``beat_cut``, gave the same figures. The model in the design's place sent no fill in the sweep. The far end sent 21 or 22 words with fill a run, and its only packets shorter than 16 bytes there are the 22 ack-latency probes, which are 8-byte fences.
 
