@@ -187,22 +187,6 @@ module htll_hub_model
     end
   endtask
 
-  // Releases a buffer now and forgets its reads and its queued release, so that the hub never
-  // releases it a second time after the block has given it to a new packet.
-  task automatic release_now(int channel, int buffer);
-    release_t item;
-    for (int i = jobs.size() - 1; i >= 0; i--)
-      if (jobs[i].channel == channel && jobs[i].buffer == buffer)
-        jobs.delete(i);
-    for (int i = releases.size() - 1; i >= 0; i--)
-      if (releases[i].channel == channel && releases[i].buffer == buffer)
-        releases.delete(i);
-    item.when = cycle;
-    item.channel = channel;
-    item.buffer = buffer;
-    releases.push_front(item);
-  endtask
-
   task automatic drop_handles();
     jobs.delete();
     flights.delete();

@@ -1047,7 +1047,7 @@
         @(posedge clk);
         waited++;
       end
-      hub_near.release_now(POSTED, 0);
+      hub_near.releases.push_back('{cycle, POSTED, 0});
     end
     wait_active();
     wait_cycles(300);
