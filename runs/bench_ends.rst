@@ -145,7 +145,9 @@ Every count is the largest whole number of beats that the credits allow, so the 
 Testbench fault in retrain_credits
 ..................................
 
-With the default seed ``retrain_credits`` at 3 also read the data of a posted write two dwords off after a retrain (``read word 0 dword 2 of code 101100 serial 331 ... is 83168df2``, the value expected at dword 0) and saw buffer 0 given while the hub held it. A probe showed that when the run releases posted buffer 0 with the link down, the hub already has a release of that buffer queued. The block freed the buffer on the first release and gave it to a new packet, and the hub's queued release then freed it under the hub. At 2 the timing never met this. Commit 585ff0c makes that release drop the hub's own queued release and reads of the buffer. ``retrain_credits`` at 3 then fails with seeds 1 to 4 on the credit limit alone (``32, 96 and 63 used, expected 32, 96 and 64``), and at 2 its log and that of ``workload`` are unchanged. ``make bench-ends BENCH_ENDS="3 2"`` on commit 585ff0c ended ``BENCH ENDS FAIL 5 of 28 runs``: at 3 the same four runs fail, ``retrain_credits`` now first on the credit limit, at 2 only ``beat_cut``, and the 12 logs at 2 are again identical to those of commit 7a7c263. The setting 4 and the model were not run again after this commit.
+With the default seed ``retrain_credits`` at 3 also read the data of a posted write two dwords off after a retrain (``read word 0 dword 2 of code 101100 serial 331 ... is 83168df2``, the value expected at dword 0) and saw buffer 0 given while the hub held it. A probe showed that when the run releases posted buffer 0 with the link down, the hub already has a release of that buffer queued. The block freed the buffer on the first release and gave it to a new packet, and the hub's queued release then freed it under the hub. At 2 the timing never met this, so the failure is a fault of the testbench.
+
+Commit 585ff0c made that release drop the hub's own queued release and reads of the buffer. ``make bench-ends BENCH_ENDS="3 2"`` on it ended ``BENCH ENDS FAIL 5 of 28 runs``, with ``retrain_credits`` at 3 failing on the credit limit alone (``32, 96 and 63 used, expected 32, 96 and 64``, seeds 1 to 4) and the 12 logs at 2 unchanged, and the model passed 42 of 42 runs at 1 and 2. At 4, however, ``retrain_credits`` stopped on ``Null pointer dereferenced`` in the hub model, because a read already issued for the dropped job had no packet left to compare with. A guard that skips such reads let ``retrain_credits`` pass at 4 and fail at 3 on the credit limit alone, but changed the timing of 8 of the 12 runs at 2 (all still passing) for a reason not yet found, so it was not committed. Commit 164ecc2 reverts 585ff0c, the testbench is again as on commit a957374, and the fault remains.
 
 The starved channel of ``retry_room`` at 3 and ``init_order +seed=2`` at 4 (no initialization after an ack count outside the window) are not traced to the design or the testbench. These and the credit limit stay listed as misses.
 
@@ -241,6 +243,7 @@ Not run or not checked
 - ``fill_errors`` needs fill from the design. If the block's nops for news fill most gaps behind 8-byte packets, an error kind may not be found within 4,000 cycles, and the run then fails with ``no word of kind 6 found``.
 - The transmit check cannot tell a nop that completes a word from a nop placed for news, so it accepts 4 dwords or the shortest length at any lane.
 - As at 2, the line rate does not count the init and disconnect bits of a nop as news.
-- The misses at 3 other than the credit limit, and the ``init_order +seed=2`` miss at 4, are not traced to the design or the testbench.
+- ``retrain_credits`` releases posted buffer 0 while the link is down even when the hub has its own release of that buffer queued. Where the block gives the buffer to a new packet in between, as at 3 with the default seed, the hub reads and releases a buffer it no longer owns.
+- The starved channel of ``retry_room`` at 3 and the ``init_order +seed=2`` miss at 4 are not traced to the design or the testbench.
 - Only the ``-O0`` builds of the script were run at 1, 3 and 4.
 - ``signoff`` was not run. design.json is unchanged, so its bench list, coverage and mutants are as before and do not include the new runs.

@@ -97,5 +97,5 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, a `tool:` row). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes.
 - `PACKET_ENDS` = 1 does not work yet, although the specification accepts 1 to 4. A word at 1 holds one packet end, so the link needs fill after an end and nops of 3 or 4 dwords. Both are now specified (doc/interface.rst, "Link words at one packet end"), the unit changes are planned (doc/units.rst, "One packet end per word"), and the far-end model and the main testbench follow them, but the RTL is not written. `make bench-ends` fails every run at 1 on the design, and its runs at 1 pass only against the far-end model in the design's place (runs/bench_ends.rst).
 - The block holds a hub beat until every packet in it has credit, so up to `PACKET_ENDS` - 1 command credits of a channel stay unused while the far hub holds its commands, where the interface page picks per packet. `beat_cut` shows it at 2, 3 and 4 (95 of 96 posted credits at 2), and at 3 it also fails `init_order` and `retrain_credits` (runs/bench_ends.rst).
-- At `PACKET_ENDS` = 3 `retry_room` starves a channel, and at 4 `init_order +seed=2` fails to initialize after an ack count outside the window. Neither is traced yet. The 12 runs of the bench list pass at 2 and, with the default seeds, at 4 (runs/bench_ends.rst).
+- At `PACKET_ENDS` = 3 `retry_room` starves a channel, and at 4 `init_order +seed=2` fails to initialize after an ack count outside the window. Neither is traced yet. `retrain_credits` at 3 also fails on a fault of the testbench, a second release of a buffer that the block has meanwhile given to a new packet (runs/bench_ends.rst). The 12 runs of the bench list pass at 2 and, with the default seeds, at 4 (runs/bench_ends.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains, one-cycle link drops or skewed `phy_link_up`, and does not check that an open stream is ready in every other cycle under stop (runs/pair_bench.rst).
