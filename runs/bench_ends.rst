@@ -247,3 +247,42 @@ Not run or not checked
 - The starved channel of ``retry_room`` at 3 and the ``init_order +seed=2`` miss at 4 are not traced to the design or the testbench.
 - Only the ``-O0`` builds of the script were run at 1, 3 and 4.
 - ``signoff`` was not run. design.json is unchanged, so its bench list, coverage and mutants are as before and do not include the new runs.
+
+The design at 1
+---------------
+
+``make bench-ends BENCH_ENDS=1`` on commit b0425e5, the first with the RTL at 1 and this testbench together, passed 25 of 28 runs (``BENCH ENDS FAIL 3 of 28 runs (design at PACKET_ENDS 1)``, Verilator at ``-O0``, 4 jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at 1
+     - Result
+     - ``line_rate_pct``
+     - Ack latency (cycles)
+   * - ``workload +packet_bytes=N``, N from 16 to 64 in 4-byte steps (13 runs)
+     - pass
+     - 100.00 at every size
+     - 8
+   * - ``workload`` (8-byte packets)
+     - pass, no bound at 1
+     - 33.36
+     - 8
+   * - ``crc_errors``, ``wrap``, ``retry_room``, ``core_reset``, ``ring``, ``park``, ``deadlock``, ``random +seed=5``, ``park_retrain``, ``idle_even``, ``beat_cut``
+     - pass
+     - 
+     - 
+   * - ``retrain_credits``
+     - fail: ``the one-cycle link drop did not happen``
+     - 
+     - 
+   * - ``init_order``
+     - fail: ``no nop with ack count 67 reached the design``
+     - 
+     - 
+   * - ``fill_errors``
+     - fail: ``no word of kind 6 found toward the near end``
+     - 
+     - 
+
+The three misses stand as listed misses and are not traced yet. ``retrain_credits`` at 1 meets the word that the block's registered port still holds when a one-cycle drop ends: at 2 that word begins with a whole nop, at 1 an idle stream does not return to lane 0, so the far end sees a word that starts inside a nop and retrains. The back-to-back bench's PHY takes no word of a side in its first two cycles of link up for this reason, and the main bench's PHY does not yet. ``fill_errors`` needs fill from the design, which here fills the gaps with nops, as the item above warned. Because of these misses, and those at 2, 3 and 4 in the first run above (``beat_cut`` at 2 to 4, three runs at 3), ``make bench-ends`` fails and is not part of ``make ci``.
