@@ -372,8 +372,6 @@
   bit           stop_two_back [2] = '{0, 0};
   bit           stream_open [2][3];             // the last beat taken on the stream left a packet open
   bit           stream_ready_previous [2][3];
-  bit           queue_room_previous [2][3];      // queue room in the cycle before, and the one before that
-  bit           queue_room_two_back [2][3];
   bit           retrain_previous [2] = '{0, 0};
   bit           tx_valid_previous [2] = '{0, 0};
   bit           tx_ready_one_back [2] = '{0, 0};
@@ -419,8 +417,7 @@
                            side_name(s), c));
           else if (stopped && stream_ready[c] && stream_ready_previous[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d high in two cycles in a row while hub_stop_req is high", side_name(s), c));
-          else if (stopped && stream_open[s][c] && room && queue_room_previous[s][c] && queue_room_two_back[s][c] &&
-                   !stream_ready[c] && !stream_ready_previous[s][c])
+          else if (stopped && stream_open[s][c] && room && !stream_ready[c] && !stream_ready_previous[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d low in two cycles in a row while hub_stop_req is high, with a packet open and %0d packets held",
                            side_name(s), c, packets_held(s)));
           open_checks[s] += stopped && stream_open[s][c] && room;
@@ -456,8 +453,6 @@
         if (!core_ready[s])
           stream_open[s][c] = 0;
         stream_ready_previous[s][c] = stream_ready[c];
-        queue_room_two_back[s][c] = queue_room_previous[s][c];
-        queue_room_previous[s][c] = queue_room[s][c];
       end
       stop_two_back[s] = stop_previous[s];
       stop_previous[s] = stop_req[s];

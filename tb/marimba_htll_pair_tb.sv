@@ -246,19 +246,6 @@ module marimba_htll_pair_tb;
     return "peer";
   endfunction
 
-  // STREAM QUEUES IN THE BLOCKS
-  // Ready under stop waits for room in the stream's queue, which fills while its beats cannot leave
-  logic [2:0] queue_room [2];
-
-  for (genvar channel = 0; channel < 3; channel++) begin : g_queue_room
-    assign queue_room[0][channel] = dut.u_tx_arbiter.g_channel[channel].u_channel.pop ?
-                                    dut.u_tx_arbiter.g_channel[channel].u_channel.fits_after_pop :
-                                    dut.u_tx_arbiter.g_channel[channel].u_channel.fits_after_hold;
-    assign queue_room[1][channel] = peer.u_tx_arbiter.g_channel[channel].u_channel.pop ?
-                                    peer.u_tx_arbiter.g_channel[channel].u_channel.fits_after_pop :
-                                    peer.u_tx_arbiter.g_channel[channel].u_channel.fits_after_hold;
-  end
-
   `include "htll_tb_pair_phy.svh"
   `include "htll_tb_pair_checks.svh"
   `include "htll_tb_pair_ring.svh"

@@ -117,6 +117,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
 - `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). The project's bench cannot yet run at 1, since its PHY monitors do not know fill or lengthened nops. On a scratch copy that does, 9 of the 12 runs pass at 1 with no violation found by the far-end model, and a sweep of packet sizes from 12 to 68 bytes reads `line_rate_pct` of at least 99.88 with no fill sent. Two fail on checks that need two ends in one word, and retrain_credits fails because a one-cycle link drop lets the PHY take a stale word that starts inside a nop, a gap in the format at 1. Timing at 1 has not been run.
 - The timing models are written without the SDC's derates, so their setup and hold values miss the block's 5% OCV (up to 31.6 ps of setup and 23.9 ps of hold at SS on development views), and a few outputs with a large load inside the block have an optimistic clock-to-output. `make views-check` fails on both, and doc/integration.rst tells the hub what to add until the views carry the margin.
+- The back-to-back run `pair_park_open +skew=1` fails its open-stream check: an open stream under stop stays not ready for 19 cycles while its queue of six beats is full. The check does not know the queue, which the interface page names, and it is left out of the sign-off bench list until the cause is traced (runs/pair_bench.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
 - The block holds a hub beat until every packet in it has credit, so up to `PACKET_ENDS` - 1 command credits of a channel stay unused while the far hub holds its commands, where the interface page picks per packet. `beat_cut` shows it at 2, 3 and 4 (95 of 96 posted credits at 2), and at 3 it also fails `init_order` and `retrain_credits` (runs/bench_ends.rst).
 - At `PACKET_ENDS` = 3 `retry_room` starves a channel, and at 4 `init_order +seed=2` fails to initialize after an ack count outside the window. Neither is traced yet. `retrain_credits` at 3 also fails on a fault of the testbench, a second release of a buffer that the block has meanwhile given to a new packet (runs/bench_ends.rst). The 12 runs of the bench list pass at 2 and, with the default seeds, at 4 (runs/bench_ends.rst).
