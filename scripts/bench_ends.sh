@@ -16,7 +16,7 @@ if [ "$near" = model ]; then
   define=+define+NEAR_MODEL
   sources=$(cd "$root" && python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 else
-  define=
+  define=+define+BENCH_ENDS
   sources=$(cd "$root" && python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
   sources="$sources $(cd "$root" && ls models/*.v)"
 fi

@@ -71,10 +71,14 @@ module marimba_htll_tb
 
   // NEAR_MODEL puts a second far-end model in the design's place, which checks the testbench at a
   // setting that the RTL does not yet implement.
+  // BENCH_ENDS builds the design at the bench's setting. Without it the design keeps its own default
+  // of 2, since the sign-off runs take the design as it stands.
 `ifdef NEAR_MODEL
   htll_reference #(.PACKET_ENDS(PACKET_ENDS)) dut (
-`else
+`elsif BENCH_ENDS
   marimba_htll #(.PACKET_ENDS(PACKET_ENDS)) dut (
+`else
+  marimba_htll dut (
 `endif
     .clk                    (clk),
     .rst_n                  (rst_n),
