@@ -2,34 +2,34 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL was frozen at commit 47d0617 and changed once since, at commit d56c91e, for two ways in which park could hang that the back-to-back testbench of two RTL copies found (doc/plan.rst, runs/pair_bench.rst). `make signoff FLOW_CORES=11 SIGNOFF_CORES=8` of that RTL ran through in one go on a clean checkout of commit 7e2a0d3, moved to commit 301215e for its ECO stage, in 4 hours 16 minutes (runs/signoff_park.rst): the rebuild from synthesis to GDS with no router marker, the ECO stage, whose first try routed clean, then `signoff` of every check in both modes and at every corner, beside the project's own checks. The sign-off run ended SIGNOFF OPEN: 27 checks passed, among them lock, rtl, equiv, gatesim, bench, coverage, slack (setup +9.9 ps, hold +9.4 ps in both modes at every corner), routing, drc, lvs, goals and record; `ir` and `mutants` stay open as pending. The project's checks all passed (same record). The open items stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL was frozen at commit 47d0617 and has changed since for park (commit d56c91e), for the receiver after a short drop of `phy_link_up` (commit cd8c44c, runs/pair_bench.rst) and for the link format at `PACKET_ENDS` = 1 (commit 1fa97e5, logic that folds away at 2). `make signoff FLOW_CORES=11 SIGNOFF_CORES=8` of commit 544ab34, whose RTL is that of cd8c44c, ran through on a clean checkout (runs/signoff_closure.rst): the flow to GDS in 1 hour 51 minutes, the ECO stage, whose first try stopped on DRT-1231 and whose second try from the same database routed clean, then `signoff` of every check in both modes at every corner beside the project's own checks, which all passed. The sign-off run ended SIGNOFF FAIL with 24 checks passed, among them slack (setup +10.5 ps, hold +9.9 ps in both modes at every corner), drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals. What failed is listed in `signoff/pending`: 14 pins of one net 2.3 ps over the slew limit at FF, power and ir, which `signoff` cannot run with the locked SRAM figure of 0 mW, the record's power figure for the same reason, and mutants (25 of 30, 26 needed). The netlist of the final RTL at 2 is proved equivalent to that run's, but it is not the same text, so a clean run of the final commit is still to be made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Routed layout of the rebuild of commit 7e2a0d3 after the ECO stage (runs/signoff_park.rst): retry SRAMs in two columns at the west edge, each column's rows 1.92 um apart, receive SRAM pairs in two rows in the east half, hub pins on the north edge, PHY pins on the south edge, ring and scan pins on the east edge. It was drawn by the earlier picture script. runs/layout_placed.png shows the SRAM names and the units at placement of commit 370d2cb (runs/runs.rst, "Pictures"), and `make picture` will redraw this picture in that form from the next final database.*
+*Final layout of the run of commit 544ab34 (runs/signoff_closure.rst), standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture`: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the same database (`make picture-grid`).*
 
 ## Targets and results
 
-The layout figures come from `make signoff` of commit 7e2a0d3 (runs/signoff_park.rst), the first rebuild of the RTL of commit d56c91e. Function figures come from the sign-off runs of the same RTL. Earlier rebuilds of the RTL of commit 47d0617 are recorded in runs/runs.rst.
+The layout figures come from `make signoff` of commit 544ab34 (runs/signoff_closure.rst), the rebuild of the RTL of commit cd8c44c. Function figures come from the same run. Earlier rebuilds are recorded in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, runs/signoff_park.rst |
-| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, runs/signoff_park.rst |
-| Coverage | lines and branches at least 90% | lines 98.9%, branches 97.3% with both testbenches; 98.8% and 96.9% with the main testbench alone | `signoff` coverage with both testbenches, runs/pair_bench.rst |
-| Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +9.9 ps after the ECO stage (signoff) | runs/signoff_park.rst |
-| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +9.4 ps (signoff) | runs/signoff_park.rst |
-| Scan shift at 100 MHz | no violation | met in shift mode at every corner (signoff) | runs/signoff_park.rst |
-| Port registers about the mean arrival | within the port budgets | north edge 21.9 ps about its mean, south 18.2 ps (limit 45.5 ps), routed and extracted, after the ECO stage | scripts/clock_report.tcl, runs/signoff_park.rst |
-| Instances | about 85,000 planned (the requirements estimated 50,000), at most 100,000 | 84,312 after synthesis, 91,202 placed (signoff's size check passes) | runs/signoff_park.rst |
-| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2), frozen with the RTL | runs/signoff_park.rst |
-| Utilization | 48% at the start | 48.00% of the synthesized netlist at the freeze, 48.03% with the park fix | runs/route_gap.rst, runs/signoff_park.rst |
-| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 17.0 mV VDD, 19.3 mV VSS, routed, after the ECO stage (pass); signoff 25.8 mV VDD, 31.5 mV VSS, with the fakeram Liberty power added to the specification's SRAM figures (open, `signoff/pending`) | runs/signoff_park.rst |
-| SLVT share | at most 35% of cells | 11.73% of logic cells, routed, after the ECO stage | scripts/check_grid.tcl, runs/signoff_park.rst |
-| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/signoff_park.rst |
-| No M8 or M9 shape in the GDS | none | none of 29,411,157 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/signoff_park.rst |
-| Idle power | at most 15% of full load | 4.8% (1.977 of 40.800 mW at TT), routed and extracted, after the ECO stage | scripts/idle_power.sh, runs/signoff_park.rst |
-| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, after the ECO stage | runs/signoff_park.rst |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, runs/signoff_closure.rst |
+| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, runs/signoff_closure.rst |
+| Coverage | lines and branches at least 90% | lines 98.8%, branches 97.2% with both testbenches; 98.7% and 96.8% with the main testbench alone | `signoff` coverage, runs/signoff_closure.rst |
+| Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +10.5 ps after the ECO stage (signoff) | runs/signoff_closure.rst |
+| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +9.9 ps (signoff) | runs/signoff_closure.rst |
+| Scan shift at 100 MHz | no violation | met in shift mode at every corner (signoff) | runs/signoff_closure.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 31.7 ps about its mean, south 20.0 ps (limit 45.5 ps), routed and extracted, after the ECO stage | scripts/clock_report.tcl, runs/signoff_closure.rst |
+| Instances | about 85,000 planned (the requirements estimated 50,000), at most 100,000 | 84,269 after synthesis, 91,331 placed (signoff's size check passes) | runs/signoff_closure.rst |
+| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2, the goal's bound), frozen with the RTL | runs/signoff_closure.rst |
+| Utilization | 48% at the start | 48.00% of the synthesized netlist at the freeze, 48.03% with the park fix; 53.2% placed after buffering and repair (signoff) | runs/route_gap.rst, runs/signoff_park.rst, runs/signoff_closure.rst |
+| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 16.9 mV VDD, 19.6 mV VSS, routed, after the ECO stage (pass); `signoff` ir not run, since it stops on the locked SRAM power of 0 mW (`signoff/pending`) | runs/signoff_closure.rst |
+| SLVT share | at most 35% of cells | 11.27% of logic cells, routed, after the ECO stage | scripts/check_grid.tcl, runs/signoff_closure.rst |
+| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/signoff_closure.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,176,190 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/signoff_closure.rst |
+| Idle power | at most 15% of full load | 4.8% (1.995 of 41.300 mW at TT), routed and extracted, after the ECO stage | scripts/idle_power.sh, runs/signoff_closure.rst |
+| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, after the ECO stage | runs/signoff_closure.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -111,11 +111,12 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Static IR drop: signoff adds the fakeram Liberty power to the specification's SRAM figures, which the limits give as the whole SRAM power, so it counts about twice the SRAM power. On the rebuild of commit 8751455 before its ECO stage it reads 3.68% on VDD and 4.51% on VSS against 3% (`signoff/pending`). `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures alone, and reads 17.1 mV on VDD and 19.5 mV on VSS (limit 21.0 mV) after the ECO stage of commit 8751455 (runs/checks_gap.rst).
-- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57. The cause was traced to wires that the routing stage leaves split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst), and the ECO script now routes such nets again. On a copy of the faaba57 database one try then routed clean and gave the database of its third try. In `make signoff` of commit 7e2a0d3 no wire was split on a pin and the first try routed clean, so the check has not yet met a split wire in a full run. The retry of up to five tries stays as a fallback.
-- `make signoff` took 4 hours 16 minutes at 11 flow threads (runs/signoff_park.rst), longer than CI's limit, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
+- Power and static IR drop: the locked limits give the two smaller SRAMs an added power of 0 mW, since their Liberty power already reaches the specification's 3 and 5 mW, and `signoff` 1.6d stops on a macro power that is not above zero, so its power and ir checks do not run, and its record check cannot measure the recorded power again (`tool:` rows in `signoff/pending`). As the smallest check of our own, `scripts/ir_drop.sh` measures the routed database of commit 544ab34 with the specification's SRAM figures and reads 16.9 mV on VDD and 19.6 mV on VSS against 21.0 mV (runs/signoff_closure.rst). It stays in `make -f checks.mk checks` until `signoff` can judge the drop. That leaves about 4 mV of VDD and 1.4 mV of VSS for the hub's own grid (doc/integration.rst).
+- Slew at FF: in the run of commit 544ab34, 14 load pins of one net (a BUFx24 with 122 loads) are up to 2.3 ps over the 320 ps limit at FF after the ECO stage routed 4,006 nets again. The ECO's slew repair has no step for a net whose driver is already the largest buffer. Splitting such a net in the ECO stage, or a fanout cap at placement, is the planned fix (`signoff/pending`, runs/signoff_closure.rst).
+- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57, because the routing stage leaves some wires split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst). In the run of commit 544ab34 the first try stopped on DRT-1231 at a scan-enable pin, and the second try, which routes that net again, routed clean (runs/signoff_closure.rst).
+- `make signoff` took 4 hours 16 minutes at 11 flow threads in the run of commit 7e2a0d3 and 2 hours 33 minutes in that of commit 544ab34, longer than CI's limit either way, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
-- `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). The project's bench cannot yet run at 1, since its PHY monitors do not know fill or lengthened nops. On a scratch copy that does, 9 of the 12 runs pass at 1 with no violation found by the far-end model, and a sweep of packet sizes from 12 to 68 bytes reads `line_rate_pct` of at least 99.88 with no fill sent. Two fail on checks that need two ends in one word, and retrain_credits fails because a one-cycle link drop lets the PHY take a stale word that starts inside a nop, a gap in the format at 1. Timing at 1 has not been run.
+- `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). `make bench-ends BENCH_ENDS=1` on commit b0425e5 passed 25 of 28 runs: `line_rate_pct` is 100.00 at every packet size from 16 to 64 bytes with an ack latency of 8 cycles, and `retrain_credits`, `init_order` and `fill_errors` fail (runs/bench_ends.rst). `retrain_credits` meets the word that the registered port still holds when a one-cycle drop ends, which at 1 starts inside a nop. The back-to-back bench's PHY takes no word in the first two cycles of link up for this reason, the main bench's PHY does not yet, and the interface page does not yet state it. With these misses and `beat_cut` at 2 to 4, `make bench-ends` fails, so it is not part of `make ci`. Timing at 1 has not been run.
 - The timing models are written without the SDC's derates, so their setup and hold values miss the block's 5% OCV (up to 31.6 ps of setup and 23.9 ps of hold at SS on development views), and a few outputs with a large load inside the block have an optimistic clock-to-output. `make views-check` fails on both, and doc/integration.rst tells the hub what to add until the views carry the margin.
 - The back-to-back run `pair_park_open +skew=1` fails its open-stream check: an open stream under stop stays not ready for 19 cycles while its queue of six beats is full. The check does not know the queue, which the interface page names, and it is left out of the sign-off bench list until the cause is traced (runs/pair_bench.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
