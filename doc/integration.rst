@@ -106,14 +106,14 @@ The specification's static drop of 3% per rail (21 mV of 0.7 V) is the total fro
      - Left for the hub
    * - VDD
      - 21.0 mV
-     - PLACEHOLDER: fill in from the ``ir`` result of the closure run
-     - 21.0 mV less the block's figure
+     - 16.9 mV
+     - 4.1 mV
    * - VSS
      - 21.0 mV
-     - PLACEHOLDER: fill in from the ``ir`` result of the closure run
-     - 21.0 mV less the block's figure
+     - 19.6 mV
+     - 1.4 mV
 
-The last recorded figures show how little is left. On ``make signoff`` of commit 7e2a0d3 (runs/signoff_park.rst), ``scripts/ir_drop.sh`` with the specification's SRAM powers read 17.0 mV on VDD and 19.3 mV on VSS, which would leave 4.0 mV and 1.7 mV for the hub. Sign-off's own ``ir`` check, which adds the SRAM Liberty power, read 25.8 mV and 31.5 mV and leaves nothing.
+The block's figures come from ``scripts/ir_drop.sh`` with the specification's SRAM powers on the routed database of ``make signoff`` of commit 544ab34 (runs/signoff_closure.rst). Sign-off's own ``ir`` check did not run there, because it stops on the SRAM power of 0 mW that the locked limits give the two smaller SRAMs, so these are the project's figures, not the sign-off command's. The VSS share left for the hub is small, and the hub's grid over the block should be planned with it.
 
 Clocks
 ------
@@ -122,7 +122,7 @@ Clocks
 - ``ring_clk`` is the 100 MHz ring clock, asynchronous to ``clk``, and enters on M4 on the east edge with the ring ports. The only crossing inside the block is the register handshake, bounded in the constraints to one core period.
 - In scan shift both clocks run at 100 MHz.
 
-The port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The hub must therefore balance the clocks of its own registers at the north edge, and the PHY those at the south edge, against that arrival: the block's clock pin must see the edge earlier than those registers by the block's insertion delay. The figures below are from the clock report of ``make signoff`` of commit 7e2a0d3 (runs/signoff_park.rst), at SS with extracted wires, and will be replaced by those of the closure run.
+The port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The hub must therefore balance the clocks of its own registers at the north edge, and the PHY those at the south edge, against that arrival: the block's clock pin must see the edge earlier than those registers by the block's insertion delay. The figures below are from the clock report of ``make signoff`` of commit 544ab34 (runs/signoff_closure.rst), at SS with extracted wires.
 
 .. list-table:: Insertion delay of ``clk`` to the port registers
    :header-rows: 1
@@ -133,14 +133,14 @@ The port budgets count from the mean clock arrival at the block's port registers
      - Mean (ps)
    * - North (``hub_*``, ``clk``)
      - 704
-     - 279.2 to 316.4
-     - 301.1
+     - 267.0 to 313.0
+     - 298.7
    * - South (``phy_*``)
      - 262
-     - 287.6 to 316.1
-     - 297.8
+     - 281.1 to 313.2
+     - 293.1
 
-The spread about the mean, 21.9 ps at the north edge and 18.2 ps at the south edge, is inside the block's budgets (limit 45.5 ps), so the hub balances against the mean alone.
+The spread about the mean, 31.7 ps at the north edge and 20.0 ps at the south edge, is inside the block's budgets (limit 45.5 ps), so the hub balances against the mean alone.
 
 Port budgets
 ------------
