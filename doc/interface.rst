@@ -601,6 +601,7 @@ PHY receive and control
 
 - ``phy_rx_valid`` qualifies ``phy_rx_data`` in each cycle. Words arrive in order.
 - ``phy_link_up`` is a level. While it is low the block ignores ``phy_rx_*`` and ``phy_tx_valid`` is low.
+- The block sees a fall of ``phy_link_up`` two cycles late, through its port registers, so after a drop of one or two cycles its transmit port can still hold a word of the old stream. The PHY must therefore hold ``phy_tx_ready`` low in the first cycle after ``phy_link_up`` rises, so that it takes no word in the first two cycles of link up.
 - ``phy_retrain`` is raised on a CRC error, after a core reset, on a ``CONTROL`` write, on an ack count outside the window and when ``hub_stop_req`` falls after park. It stays high until ``phy_link_up`` is low, and is low when ``phy_link_up`` is already low.
 - The PHY is expected to take the link down on both sides while either side holds ``phy_retrain``, and to raise ``phy_link_up`` on both sides once neither does. It keeps ``phy_link_up`` high in its low-power state while ``phy_park`` is high.
 - A fall of ``phy_link_up`` in park ends the park: ``hub_stop_ack`` and ``phy_park`` fall, and the block parks again after the exchange if ``hub_stop_req`` is still high.
