@@ -347,6 +347,26 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers; the kit's DRC deck and LVS pass (signoff)
      - -
      - signoff_park.rst
+   * - ``make signoff FLOW_CORES=11 SIGNOFF_CORES=8`` on a clean checkout of commit 544ab34 (receiver on after a short drop), synthesis to finish
+     - 84,269 (synthesis), 91,331 (signoff's placement check)
+     - 6 final, GDS
+     - +1.18 at global route, +1.13 before the ECO stage (flow's view)
+     - 0.0
+     - +0.89 before the ECO stage (flow's view)
+     - 0
+     - 0 router markers
+     - 11,932 (53.2%)
+     - signoff_closure.rst
+   * - Same run, ECO stage, try 1 stopped with DRT-1231, try 2 routed 4,006 nets clean, then signoff of every check (SIGNOFF FAIL: FF slew on one net, power and ir stopped by the 0 mW SRAM figure, mutants bench build, record)
+     - -
+     - 6 final, ECO
+     - +10.51 (flow's view); +10.5 (signoff, both modes, every corner)
+     - 0.0
+     - +9.57 (flow's view); +9.9 (signoff, both modes, every corner)
+     - 0
+     - 0 router markers; the kit's DRC deck and LVS pass (signoff)
+     - -
+     - signoff_closure.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
      - 85,471
      - 1 synthesis
