@@ -27,9 +27,22 @@ The flow part's two checks ran with the thread count given to them, on copies of
    make early FLOW_CORES=4            SIGNOFF PARTIAL marimba_htll (not signed off): 5 passed    2 min 0 s, 4 min 40 s of CPU
    make check-floorplan FLOW_CORES=4  check_floorplan: 0 failures in 3_3_place_gp.odb            1 min 33 s
 
+Full run
+--------
+
+``.ci/run`` on a clean clone of commit 79ee289, with an empty HOME, passed in 1,180 s (19 min 40 s), against about 51 to 56 minutes for the serial CI before. The machine had the end of a sign-off run's checks beside it for part of the time.
+
+.. code-block:: text
+
+   ci: function exit 0 after 553 s, log build/ci/function.log
+   ci: fourstate exit 0 after 27 s, log build/ci/fourstate.log
+   ci: flow exit 0 after 1180 s, log build/ci/flow.log
+   CI PASS function fourstate flow
+
+The flow part through global placement and the early sign-off binds the time. The function part ended ``OPEN mutants`` with 25 of 30 caught, which the pending list holds, and ``make bench-ends`` is not part of CI (runs/bench_ends.rst).
+
 Not checked
 -----------
 
-- The time of a full CI run. The flow took about 33 minutes to global placement at 11 threads and the mutants about 37 minutes at 8 jobs (signoff_park.rst), so at 8 and 6 it will take longer than that and stay above the aim of 20 minutes.
 - Whether ``signoff`` holds each of its jobs to one core, and the threads of Verilator builds inside it.
 - Running the function checks and the flow on one machine at once. They write to different folders (build/signoff/test, build/signoff/marimba_htll.early, build/flow, build/fourstate).
