@@ -52,7 +52,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs three parts side by side, each with its thread count pinned, 15 in all: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), and the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. The side-by-side CI has not yet been timed in a full run. Its length is set by the longest part: the flow took about 33 minutes to global placement at 11 threads and the mutants about 37 minutes at 8 jobs (runs/signoff_park.rst), so CI is expected to stay well above its aim of 20 minutes. On a clean clone of commit 79ee289 CI passed in 19 min 40 s, bound by the flow part (runs/ci_parallel.rst).
+It runs three parts side by side, each with its thread count pinned, 15 in all: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), and the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit 79ee289 CI passed in 19 min 40 s, bound by the flow part (runs/ci_parallel.rst).
 
 Other targets:
 
