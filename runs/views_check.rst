@@ -86,3 +86,22 @@ Not run
 - ``make views`` and ``make views-check`` on a final database after the ECO stage.
 - Pin access to the abstract by a router at the hub level. The abstract's obstructions cover the pin shapes.
 - The GDS and the netlist of the views are not checked by ``make views-check``.
+
+On the final database of commit 544ab34
+---------------------------------------
+
+``make views FLOW_CORES=4`` and then ``make views-check`` ran from a checkout of commit e1a1f54 on copies of the final files of the clean run of commit 544ab34 (runs/signoff_closure.rst). ``make views`` wrote all eight files (``views: fast corner worst slack max 168.19 worst slack min 9.86``). ``make views-check`` ended ``VIEWS CHECK FAIL: compare``:
+
+.. code-block:: text
+
+   VIEWS PASS layers: LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP, none above M7
+   VIEWS PASS pins: 1129 RTL port bits are pins of the abstract on the edge, span and layer of the pin order
+   VIEWS PASS size: abstract 223.992 x 150.120 um, as the final database's die and the frozen outline
+   VIEWS PASS slow setup: 552 ports within 1 ps or 1% of the block without OCV, largest difference +0.00 ps at phy_rx_data[104]
+   VIEWS FAIL slow setup OCV: 552 of 552 ports off ..., largest difference -29.99 ps at hub_tx_nonposted_valid
+   VIEWS PASS slow hold: 552 ports within 1 ps or 1% of the block without OCV, largest difference +0.00 ps at phy_rx_data[127]
+   VIEWS FAIL slow hold OCV: 552 of 552 ports off ..., largest difference -23.58 ps at hub_tx_posted_data[101]
+   VIEWS FAIL slow output: 3 of 409 ports off against the block without OCV, largest difference -6.18 ps at hub_rx_read_data[65]
+   VIEWS FAIL fast output: 10 of 409 ports off against the block without OCV, largest difference -7.37 ps at hub_stop_ack
+
+The abstract and the timing models without derates agree with the block, as on the development views. The models carry no OCV, so every input's setup and hold is off by up to 30 ps at SS, and 3 outputs at SS and 10 at FF are up to 7.4 ps optimistic. Both are open items of the views, not of the check.
