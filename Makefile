@@ -59,13 +59,29 @@ finish: platform
 # again too. Each try may stop on one more pin, so there are five.
 ECO_TRIES := 1 2 3 4 5
 
+#
+# A second pass starts from the first pass's routed and extracted result and mends only
+# what is still over a limit (margins of 0), since routing in the first pass can lengthen
+# wires of nets it did not change. Where the first pass found nothing to change, it
+# extracted nothing, and the second pass has nothing to look at.
+ECO_PASS2 := HTLL_ECO_PASS=2 HTLL_ECO_HOLD_MARGIN=0 HTLL_ECO_SLEW_MARGIN=0 HTLL_ECO_SETUP_MARGIN=0
+
 eco: platform
-	rm -f $(RESULTS)/6_eco_unroute.txt
+	rm -f $(RESULTS)/6_eco_unroute.txt $(RESULTS)/6_eco_after.spef $(RESULTS)/6_eco_pass1.*
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift
 	for try in $(ECO_TRIES); do \
 		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$try && break; \
 		test $$try != $(lastword $(ECO_TRIES)) && test -s $(RESULTS)/6_eco_unroute.txt || exit 1; \
 	done
+	if [ -f $(RESULTS)/6_eco_after.spef ]; then \
+		cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_eco_pass1.odb; \
+		mv $(RESULTS)/6_eco_after.spef $(RESULTS)/6_eco_pass1.spef; \
+		rm -f $(RESULTS)/6_eco_unroute.txt; \
+		for try in $(ECO_TRIES); do \
+			$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_pass2_$$try $(ECO_PASS2) && break; \
+			test $$try != $(lastword $(ECO_TRIES)) && test -s $(RESULTS)/6_eco_unroute.txt || exit 1; \
+		done; \
+	fi
 	$(ORFS) do-6_report do-gds
 
 # HAND-OFF VIEWS

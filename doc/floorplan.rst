@@ -162,16 +162,18 @@ Routing and ECO
 
 Signals are routed on M2 to M7 and the clocks on M4 to M7. The global router keeps 45% of M2, 35% of M3 and 25% of the layers above in reserve (``flow/grt_pre.tcl``), because M2 carries every M1 pin access. Only filler cells go in after routing, since decap cells placed then can break spacing to the wires.
 
-The flow repairs against estimated wires and against the port delays of the tree stage, while sign-off reads the SDC afresh over extracted wires. So the routed database goes through one ECO stage, ``make eco`` (``flow/eco.tcl``), which ``make signoff`` runs after the finish stage. A first session extracts the routed database and lists the endpoints under 10 ps of hold slack in shift, with the shift SDC read over the extracted wires. OpenSTA cannot replace an input delay given with a reference pin, and the two modes time chain 15's scan ports on different clocks, so each mode needs a session of its own. The ECO session then reads the same SPEF and the functional SDC, with ``scan_en`` held low as sign-off holds it, and in this order:
+The flow repairs against estimated wires and against the port delays of the tree stage, while sign-off reads the SDC afresh over extracted wires. So the routed database goes through an ECO stage, ``make eco`` (``flow/eco.tcl``), which ``make signoff`` runs after the finish stage. A first session extracts the routed database and lists the endpoints under 10 ps of hold slack in shift, with the shift SDC read over the extracted wires. OpenSTA cannot replace an input delay given with a reference pin, and the two modes time chain 15's scan ports on different clocks, so each mode needs a session of its own. The ECO session then reads the same SPEF and the functional SDC, with ``scan_en`` held low as sign-off holds it, and in this order:
 
 - repairs setup with a 10 ps margin by sizing and Vt moves only, so that every net keeps its pins and its extracted wires,
-- gives each buffer that drives a pin over 95% of the 0.32 ns slew limit the next stronger buffer, and puts a ``BUFx6f`` behind any other such driver that has the setup slack for it,
+- gives each buffer that drives a pin over 95% of the 0.32 ns slew limit the next stronger buffer, gives a ``BUFx24``, the largest, a twin of the same cell on the same input that takes the loads beyond the middle of the net along its longer side, and puts a ``BUFx6f`` behind any other such driver that has the setup slack for it,
 - puts ``HB1xp67`` delay cells in front of each endpoint with less than 10 ps of hold slack, where the endpoint keeps at least 60 ps of setup slack in function. A functional endpoint gets one cell a round, timed again after each, for up to four rounds. A shift endpoint gets one cell for every 5 ps that it lacks, up to four, since it is not timed again in this session,
 - routes again the signal nets that the router's last DRC markers name.
 
 Hold comes after the slew repair, because a stronger driver shortens the paths through it. New nets are not extracted within the session, so the hold rounds see them without wire load.
 
-Only the new and resized cells are legalized, with every other cell locked. The changed nets lose their wires and are routed again incrementally, and so do the signal nets of every cell within 2 um of a changed one. The router's first pass over a routed block works in tiles of 7 by 7 gcells, and makes a pin a terminal of every tile in which a kept wire has a square end on it. The routing stage leaves some wires split into two square-ended pieces at a tile edge, and where that edge crosses the M2 strap of an ``SDFHx1`` scan-enable pin, the tile beyond the edge holds none of the pin's access points. The router would then stop with DRT-1231 after it has taken up every wire, so the nets of such split wires are routed anew as well. Should the router still stop on a pin, the stage writes that pin's net to ``6_eco_unroute.txt`` and fails, and ``make eco`` runs it once more with that net routed anew as well (runs/route_gap.rst). The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire. The final report, the final database and the GDS are then written anew.
+Only the new and resized cells are legalized, with every other cell locked. The changed nets lose their wires and are routed again incrementally, and so do the signal nets of every cell within 2 um of a changed one. The router's first pass over a routed block works in tiles of 7 by 7 gcells, and makes a pin a terminal of every tile in which a kept wire has a square end on it. The routing stage leaves some wires split into two square-ended pieces at a tile edge, and where that edge crosses the M2 strap of an ``SDFHx1`` scan-enable pin, the tile beyond the edge holds none of the pin's access points. The router would then stop with DRT-1231 after it has taken up every wire, so the nets of such split wires are routed anew as well. Should the router still stop on a pin, the stage writes that pin's net to ``6_eco_unroute.txt`` and fails, and ``make eco`` runs it once more with that net routed anew as well (runs/route_gap.rst). The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire.
+
+Routing in the first pass can lengthen the wires of nets it did not change. In the rebuild of commit 544ab34 one net of 122 loads, driven by a ``BUFx24`` from the retry buffer's index queue head, came out 2.3 ps over the slew limit at FF after the ECO had routed 4,006 nets again (runs/signoff_closure.rst). So a second pass starts from the first pass's database and extracted wires, with margins of 0, and changes only what is still over a limit. Where the first pass found nothing to change, the second does not run. The final report, the final database and the GDS are then written anew.
 
 Scan
 ----

@@ -1,12 +1,26 @@
+# PASSES
+# Pass 1 starts from the finished database. Pass 2 starts from pass 1's result, with the
+# wires that pass 1 extracted, and mends only what is still over a limit: the routing of
+# pass 1 can lengthen wires of nets it did not change (runs/signoff_closure.rst: one net
+# of 122 loads went 2.3 ps over the slew limit). The Makefile gives pass 2 its margins of 0.
+set pass [expr {[info exists ::env(HTLL_ECO_PASS)] ? $::env(HTLL_ECO_PASS) : 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+if {$pass == 1} {
+  load_design 6_final.odb 6_final.sdc
+  set eco_spef $::env(RESULTS_DIR)/6_eco_before.spef
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+} else {
+  load_design 6_eco_pass1.odb 6_final.sdc
+  set eco_spef $::env(RESULTS_DIR)/6_eco_pass1.spef
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+}
+utl::info FLW 980 "eco: pass $pass"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set hold_margin $::env(HTLL_ECO_HOLD_MARGIN)
 set slew_margin $::env(HTLL_ECO_SLEW_MARGIN)
 set delay_cell $::env(HTLL_ECO_DELAY_CELL)
 set setup_reserve 60.0
-set eco_spef $::env(RESULTS_DIR)/6_eco_before.spef
 
 # TIMING AS SIGN-OFF SEES IT
 # The flow's SDC keeps the port delays of the tree stage, and sign-off takes them from
@@ -49,14 +63,17 @@ report_worst_slack -max
 report_worst_slack -min
 set slew_target [expr {$::env(HTLL_ECO_SLEW_LIMIT) * (1.0 - $slew_margin / 100.0)}]
 set hold_misses [::htll_hold_misses $hold_margin]
+# Shift hold comes from the finished database, so pass 1 has mended it.
 set shift_misses {}
-set file [open $::env(RESULTS_DIR)/6_eco_shift_hold.txt]
-foreach line [split [string trim [read $file]] \n] {
-  if {[llength $line] == 2} {
-    lappend shift_misses $line
+if {$pass == 1} {
+  set file [open $::env(RESULTS_DIR)/6_eco_shift_hold.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] == 2} {
+      lappend shift_misses $line
+    }
   }
+  close $file
 }
-close $file
 set slew_misses [::htll_slew_misses $slew_target]
 utl::info FLW 990 [format "eco: %d endpoints under %.1f ps of hold slack in function and %d in shift, %d pins over %.1f ps of slew" \
   [llength $hold_misses] $hold_margin [llength $shift_misses] [llength $slew_misses] $slew_target]
@@ -79,7 +96,6 @@ proc ::htll_dirty {net} {
 
 # Signal nets at the router's last markers get new wires too.
 set marker_nets 0
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {[file exists $drc_report]} {
   set file [open $drc_report]
   set text [read $file]
@@ -149,8 +165,8 @@ utl::info FLW 987 "eco: setup repair swapped the Vt of $vt_swaps cells and resiz
 report_worst_slack -max
 
 # SLEW
-# The driver of each pin over the target becomes the next stronger buffer. Where the
-# driver is not a buffer, a buffer next to it takes over the loads, if its setup slack
+# The driver of each pin over the target becomes the next stronger buffer, and the largest
+# buffer gets a twin that takes part of its loads (below). Where the driver is not a buffer, a buffer next to it takes over the loads, if its setup slack
 # can pay for one. This comes before hold, since a stronger driver shortens the paths
 # through it: a buffer added here in the rebuild of commit ec24a59 left a receive SRAM's
 # write data pin 1.8 ps short of hold.
@@ -182,6 +198,60 @@ foreach miss $slew_misses {
     dict set drivers [$driver getName] [list $driver $net $name $slew]
   }
 }
+# A buffer that is already the largest gets a twin: a buffer of the same cell, driven
+# by the same net and placed among the loads that lie beyond the middle of the net
+# along its longer side, takes those loads. No stage is added to the paths.
+proc ::htll_split_loads {driver net} {
+  global block changed
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set middle [lindex [expr {$axis == 1 ? $xs : $ys}] [expr {[llength $loads] / 2}]]
+  set driver_box [$driver getBBox]
+  set driver_at [expr {$axis == 1 ? [$driver_box xMin] : [$driver_box yMin]}]
+  set far {}
+  foreach load $loads {
+    set at [lindex $load $axis]
+    if {($driver_at < $middle && $at >= $middle) || ($driver_at >= $middle && $at < $middle)} {
+      lappend far $load
+    }
+  }
+  set input_net ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_split_*]]
+  set clone [odb::dbInst_create $block [$driver getMaster] eco_split_$index]
+  set new_net [odb::dbNet_create $block eco_split_net_$index]
+  [$clone findITerm A] connect $input_net
+  [$clone findITerm Y] connect $new_net
+  set x 0
+  set y 0
+  foreach load $far {
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $new_net
+    incr x $load_x
+    incr y $load_y
+  }
+  $clone setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  ::htll_dirty $net
+  ::htll_dirty $new_net
+  ::htll_dirty $input_net
+  lappend changed $clone
+  return [list $clone [llength $far] [llength $loads]]
+}
+
 set index 0
 dict for {driver_name entry} $drivers {
   lassign $entry driver net name slew
@@ -197,6 +267,12 @@ dict for {driver_name entry} $drivers {
     utl::info FLW 996 [format "eco: %s from %s to %s for %s at %.1f ps" \
       [$driver getName] $master [$new_master getName] $name $slew]
     lappend changed $driver
+    continue
+  }
+  if {[string match BUF* $master]} {
+    lassign [::htll_split_loads $driver $net] clone moved loads
+    utl::info FLW 979 [format "eco: %s beside %s, the largest buffer, takes %d of its %d loads for %s at %.1f ps" \
+      [$clone getName] [$driver getName] $moved $loads $name $slew]
     continue
   }
   if {![llength [get_pins -quiet $name]]} {

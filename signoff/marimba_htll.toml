@@ -91,3 +91,66 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=pair_traffic", "+test=pair_errors", "+test=pair_park", "+test=pair_park +ready=eight_in_eleven", "+test=pair_park_open", "+test=pair_reset",
             "+test=pair_drops", "+test=pair_drops +skew=2", "+test=pair_drops +skew=8", "+test=pair_traffic +skew=2", "+test=pair_errors +skew=3"]
+
+# FAULTS
+# Bad inputs of tests/cases/, planted again in a copy by the release run. A bench case
+# runs the whole bench again (13 minutes), so three of the seven stand for the rest
+# (runs/release.rst). The database cases rebuild the platform copy first, since its
+# Liberty files are not copied.
+[[fault]]
+patch = "tests/cases/reinit_late_receiver.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/cases/retry_replay_stale_row.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/cases/pair_replay_off_by_one.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/cases/fourstate_no_park_reset.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL"
+release = true
+
+[[fault]]
+name = "grid_doubled_straps"
+build = "make platform && scripts/spoil_db.sh tests/cases/check_grid_doubled_straps.tcl"
+command = "make -f checks.mk grid"
+says = "GRID FAIL"
+release = true
+
+[[fault]]
+name = "clock_late_phy_clock"
+build = "make platform && scripts/spoil_db.sh tests/cases/clock_report_late_phy_clock.tcl"
+command = "make -f checks.mk clock-report"
+says = "CLOCK FAIL"
+needs = ["build/flow/results/asap7/marimba_htll/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "make platform && scripts/spoil_db.sh tests/cases/scan_flush_enable_tied_low.tcl"
+command = "make -f checks.mk scan-flush"
+says = "SCAN FLUSH FAIL"
+release = true
+
+[[fault]]
+name = "idle_gates_open"
+build = "make platform && scripts/spoil_db.sh tests/cases/idle_power_gates_open.tcl"
+command = "make -f checks.mk idle-power"
+says = "POWER FAIL"
+needs = ["build/flow/results/asap7/marimba_htll/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "gds_m8_strap"
+build = "make platform && python3 tests/cases/gds_layers_m8_strap.py build/flow/results/asap7/marimba_htll/base/6_final.gds"
+command = "make -f checks.mk gds-layers"
+says = "GDS FAIL"
+release = true
