@@ -95,8 +95,8 @@ plusargs = ["+test=pair_traffic", "+test=pair_errors", "+test=pair_park", "+test
 # FAULTS
 # Bad inputs of tests/cases/, planted again in a copy by the release run. A bench case
 # runs the whole bench again (13 minutes), so three of the seven stand for the rest
-# (runs/release.rst). The database cases rebuild the platform copy first, since its
-# Liberty files are not copied.
+# (runs/release.rst). A copy of the build lacks the platform's large Liberty files
+# while keeping its digest, so the database checks set the platform copy up anew.
 [[fault]]
 patch = "tests/cases/reinit_late_receiver.patch"
 fails = "bench"
@@ -113,44 +113,44 @@ fails = "bench"
 release = true
 
 [[fault]]
-patch = "tests/cases/fourstate_no_park_reset.patch"
+patch = "tests/cases/fourstate_no_state_reset.patch"
 command = "make fourstate"
 says = "FOURSTATE FAIL"
 release = true
 
 [[fault]]
 name = "grid_doubled_straps"
-build = "make platform && scripts/spoil_db.sh tests/cases/check_grid_doubled_straps.tcl"
-command = "make -f checks.mk grid"
+build = "scripts/spoil_db.sh tests/cases/check_grid_doubled_straps.tcl"
+command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk grid"
 says = "GRID FAIL"
 release = true
 
 [[fault]]
 name = "clock_late_phy_clock"
-build = "make platform && scripts/spoil_db.sh tests/cases/clock_report_late_phy_clock.tcl"
-command = "make -f checks.mk clock-report"
+build = "scripts/spoil_db.sh tests/cases/clock_report_late_phy_clock.tcl"
+command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk clock-report"
 says = "CLOCK FAIL"
 needs = ["build/flow/results/asap7/marimba_htll/base/6_final.spef"]
 release = true
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "make platform && scripts/spoil_db.sh tests/cases/scan_flush_enable_tied_low.tcl"
-command = "make -f checks.mk scan-flush"
+build = "scripts/spoil_db.sh tests/cases/scan_flush_enable_tied_low.tcl"
+command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk scan-flush"
 says = "SCAN FLUSH FAIL"
 release = true
 
 [[fault]]
 name = "idle_gates_open"
-build = "make platform && scripts/spoil_db.sh tests/cases/idle_power_gates_open.tcl"
-command = "make -f checks.mk idle-power"
+build = "scripts/spoil_db.sh tests/cases/idle_power_gates_open.tcl"
+command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk idle-power"
 says = "POWER FAIL"
 needs = ["build/flow/results/asap7/marimba_htll/base/6_final.spef"]
 release = true
 
 [[fault]]
 name = "gds_m8_strap"
-build = "make platform && python3 tests/cases/gds_layers_m8_strap.py build/flow/results/asap7/marimba_htll/base/6_final.gds"
-command = "make -f checks.mk gds-layers"
+build = "python3 tests/cases/gds_layers_m8_strap.py build/flow/results/asap7/marimba_htll/base/6_final.gds"
+command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk gds-layers"
 says = "GDS FAIL"
 release = true
