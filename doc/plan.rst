@@ -3,7 +3,7 @@ MARIMBA-HTLL plan
 
 MARIMBA-HTLL is the retry-mode link layer for one x16 HyperTransport 3 port of the server I/O hub. It frames the hub's transmit packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, ``marimba_htll``, in ASAP7 on a seven-layer stack (M1 to M7). The hub places four copies.
 
-What is seen at the ports and registers, with the link format, is specified in the interface page. The signals between units are fixed in the units page. This page gives the plan: targets, data flow, pipelines, memories, clocks, resets and floorplan.
+What is seen at the ports and registers, with the link format, is specified in the interface page. The signals between units are fixed in the units page.
 
 Targets
 -------
@@ -47,7 +47,7 @@ Size
 
 ``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets, and the link needs fill and lengthened nops (interface page, "Link words at one packet end").
 
-The requirements estimate about 50,000 instances. The flow's synthesis at 2 of the RTL with the park fix gives 84,312 cells (runs/signoff_park.rst), so we plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Placement buffering brought the same run to 91,202 placed instances. Nothing is added or cut to move these figures.
+The requirements estimate about 50,000 instances. In the last full rebuild, ``make signoff`` of commit 544ab34, the flow's synthesis at 2 gave 84,269 cells and placement buffering brought them to 91,331 placed instances (runs/signoff_closure.rst). We therefore plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Nothing is added or cut to move these figures.
 
 .. list-table:: Size by unit at ``PACKET_ENDS`` = 2
    :header-rows: 1
@@ -129,7 +129,7 @@ The table is the output of ``make sizes PACKET_ENDS=2`` with the scripts of comm
 - ABC maps each unit on its own,
 - every unit gets its own tie cells (11 in the unit view, 2 in the flat netlist).
 
-Each unit's figure is therefore slightly above its share of the flat netlist. The flat netlist cannot be split by unit for a direct comparison, because synthesis numbers most of its cells without a unit name. Note that the floorplan reports 15,765 um2 for the flat netlist, since it counts the SRAMs at their LEF outlines (5,407 um2) and not at their Liberty areas (5,297 um2). The recorded 84,312 cells of commit 7e2a0d3 and the 84,325 of commit 370d2cb come from the same synthesis inputs, and we have not traced the difference of 13.
+Each unit's figure is therefore slightly above its share of the flat netlist. The flat netlist cannot be split by unit for a direct comparison, because synthesis numbers most of its cells without a unit name. Note that the floorplan reports 15,765 um2 for the flat netlist (rebuild of commit 7e2a0d3, runs/signoff_park.rst), since it counts the SRAMs at their LEF outlines (5,407 um2) and not at their Liberty areas (5,297 um2). The recorded 84,312 cells of commit 7e2a0d3 and the 84,325 of commit 370d2cb come from the same synthesis inputs, and we have not traced the difference of 13.
 
 .. list-table:: Total size by ``PACKET_ENDS`` (unit view)
    :header-rows: 1
