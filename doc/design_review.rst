@@ -40,7 +40,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
    * - 6
      - With 509 words used a 64-byte write overwrites the oldest packet. With 254 packets outstanding a two-packet beat makes 256 and the ack count wraps.
      - high
-     - Take a beat only with ``PACKET_ENDS`` free sequence numbers and six free words per packet that can start in it, at most 255 outstanding.
+     - Take a beat only with ``PACKET_ENDS`` free sequence numbers and six free words per packet that can start in it, at most 255 outstanding. The RTL has since kept each hub beat in a retry word of its own and reserves two words per beat (plan, "Retry room").
      - ``retry_room`` (far side holds acks while 8-byte packets and 64-byte writes are offered, then a corrupted word and replay with the data compared), assertions in ``htll_retry_buffer``
    * - 7
      - After ``rst_n`` alone the block counts from 0 while the far side keeps its count, so about 117 stale packets reach the hub and X is replayed.

@@ -101,8 +101,8 @@ cycle.
 
 Left out of the pipeline model:
 
-- Packet length. Each packet is one entry, so the six-words-per-packet room rule
-  is not checked.
+- Packet length. Each packet is one entry, so the retry word room rule is not
+  checked.
 - Other PHY not-ready patterns than the one above.
 - The receive side of the PHY pattern. Receive words do not stall the pipeline.
 
