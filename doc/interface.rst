@@ -3,7 +3,7 @@ Interface
 
 ``marimba_htll`` connects the hub's 128-bit packet streams to the PHY of one x16 HyperTransport 3 link in retry mode. The hub side and the PHY side both run on ``clk``. The register ring runs on ``ring_clk``. This page gives what is seen at the ports and registers, with every number a testbench needs. The protocol follows HyperTransport 3 retry mode as far as this block needs it. The background for acknowledge, retry and credit schemes is "RapidIO: An Embedded System Component Network Architecture", sections "Flow Control" and "Error Recovery".
 
-The one parameter is ``PACKET_ENDS`` (1 to 4, 2 as built), the number of packet ends that one 128-bit word may carry at each port. A packet is at least two dwords on the link, so a word never holds more than two ends, and 3 and 4 behave as 2. At 1 the link also carries fill and lengthened nops (section "Link words at one packet end"). Both ends of a link must be built with the same setting.
+The one parameter is ``PACKET_ENDS`` (1 to 4, 2 as built), the number of packet ends that one 128-bit word may carry at each port. A packet is at least two dwords on the link, so a word never holds more than two ends, and the link format at 3 and 4 is that of 2. A hub beat carries no CRC, so at 3 and 4 it may hold up to ``PACKET_ENDS`` ends (section "Hub transmit streams"). At 1 the link also carries fill and lengthened nops (section "Link words at one packet end"). Both ends of a link must be built with the same setting.
 
 Conventions
 -----------
@@ -280,7 +280,9 @@ No size from 16 to 64 bytes needs fill, because every packet has five dwords or 
 
 Packets whose ends all fall in one lane (28, 44 and 60 bytes) take a 4-dword nop when the end before it is at lane 0, and a 2-dword nop at lane 3, with no fill in either case.
 
-Every word is then made of packet dwords and nop dwords only, so ``line_rate_pct`` stays at least 99 as long as the nops carry news. A nop sent for news carries it by definition. A completing nop comes at most once every four words (20 bytes) and follows at least two packets of the far end since the last one, each of which gives a new ack count, a freed command slot and a freed data buffer. When the packet taken in a word leaves it short, the block puts the nop with news after that packet as the word's completing nop, not ahead of it, so one nop serves both. These figures are derived by hand and have not been measured. Packets of 68 and 72 bytes behave as 52 and 56.
+Every word is then made of packet dwords and nop dwords only, so ``line_rate_pct`` stays at least 99 as long as the nops carry news. A nop sent for news carries it by definition. A completing nop comes at most once every four words (20 bytes) and follows at least two packets of the far end since the last one, each of which gives a new ack count, a freed command slot and a freed data buffer. When the packet taken in a word leaves it short, the block puts the nop with news after that packet as the word's completing nop, not ahead of it, so one nop serves both. Packets of 68 and 72 bytes behave as 52 and 56.
+
+The table is derived by hand for traffic with no nop sent for news, and that case has not been measured. With the bench's nops for news, ``make bench-ends BENCH_ENDS=1`` on commit b0425e5 read ``line_rate_pct`` 100.00 at every size from 16 to 64 bytes (runs/bench_ends.rst). A scratch sweep on the RTL of commit fbba078 read 100.00 from 12 to 64 bytes and 99.88 at 68 bytes (runs/packet_ends_one.rst). No run has used 72-byte packets.
 
 Sequencing and acknowledgement
 ..............................
@@ -381,7 +383,7 @@ Park
 
 - While ``hub_stop_req`` is high the block takes no new hub packet. A packet that is partly transferred on a stream when the request rises is taken to its end (hub transmit streams), and every packet taken is still sent.
 - Once every sent packet is acknowledged the block sends nops with the disconnect bit (state 6).
-- A disconnect nop counts as sent once the PHY has taken its word. When the block has sent a disconnect nop and received a good disconnect nop in the same link-up period, it drains for 15 cycles with ``phy_tx_valid`` low, still in state 6, then stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports keep working: the hub can still take commands, read data and release buffers.
+- A disconnect nop counts as sent once the PHY has taken its word. At ``PACKET_ENDS`` = 1, where a nop of 3 or 4 dwords can end in the word after its nop dword, this is the word that holds its CRC dword. When the block has sent a disconnect nop and received a good disconnect nop in the same link-up period, it drains for 15 cycles with ``phy_tx_valid`` low, still in state 6, then stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports keep working: the hub can still take commands, read data and release buffers.
 - When ``hub_stop_req`` falls, ``hub_stop_ack`` and ``phy_park`` fall and the block retrains the link as after a CRC error.
 
 A block whose far side never sends a disconnect nop stays in state 6.
@@ -557,7 +559,9 @@ Hub transmit streams
 
 Each channel has its own stream. A beat is taken in each cycle in which ``valid`` and ``ready`` are both high. A beat holds dwords from lane 0 up. ``end`` marks the lanes where a packet ends, and lanes after the highest marked lane are empty. A beat with no end bit holds four dwords of one packet. A beat carries at most ``PACKET_ENDS`` end bits. The data and end of a beat are held until it is taken.
 
-``ready`` is low while the core is in reset, while ``hub_core_ready`` is low, while the retry buffer lacks room, and while the stream's own queue of six beats in the block is full. The queue fills only while its beats cannot leave, for lack of far-side credit or because the PHY holds ``phy_tx_ready`` low. From the second cycle after ``hub_stop_req`` rises it is low while the request stays high, except on a stream whose last taken beat left a packet open. That stream stays ready in every other cycle, with room in the retry buffer and in its queue, until the beat that ends the packet has been taken, because the block sees a beat's end bits only in the cycle after it takes the beat. The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and two free retry words (a beat cut at a credit limit takes two), counting beats taken but not yet written. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
+``ready`` is low while the core is in reset, while ``hub_core_ready`` is low, while the retry buffer lacks room, and while the stream's own queue of six beats in the block is full. The queue fills only while its beats cannot leave, for lack of far-side credit or because the PHY holds ``phy_tx_ready`` low. From the second cycle after ``hub_stop_req`` rises it is low while the request stays high, except on a stream whose last taken beat left a packet open. That stream stays ready in every other cycle, with room in the retry buffer and in its queue, until the beat that ends the packet has been taken, because the block sees a beat's end bits only in the cycle after it takes the beat.
+
+The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and two free retry words (a beat cut at a credit limit takes two), counting beats taken but not yet written. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
 
 ``ready`` can be high from the first cycle of ``hub_core_ready``. When ``hub_core_ready`` falls, the hub drops the rest of any packet that it had partly transferred on a transmit stream, and the first beat taken after ``hub_core_ready`` rises starts a packet. The streams mark only packet ends, so the block cannot tell the rest of an old packet from a new one.
 
