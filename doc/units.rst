@@ -576,18 +576,18 @@ At ``PACKET_ENDS`` = 1 the link carries fill and lengthened nops (interface page
      - A beat holds at most one packet start at 1, so ``start_count`` is at most 1 (assertion ``starts_limit``) and at most one index row is pushed a beat. Fill is never written. A replay passes through the framer again, which places fill and nops anew. The even entry now waits in the combining register until the next beat that starts a packet, so ``release_from_combine`` and ``fetch_bypass`` serve every even packet that is the last before the hub goes idle.
    * - ``htll_tx_arbiter``
      - No change
-     - ``MERGED_ENDS`` is 1, so no beats merge. No beat is trimmed, because a beat with an end holds nothing after it. ``BEAT_STARTS`` is 2, one more than a beat can hold, which holds back one sequence number per beat in a port register. The word room binds first at every size from 16 bytes, so this costs no rate.
+     - ``MERGED_ENDS`` is 1, so no beats merge. No beat is trimmed, because a beat with an end holds nothing after it. ``BEAT_STARTS`` is 2, one more than a beat can hold, which holds back one sequence number per beat in a port register. Up to 32-byte packets the 255 sequence numbers bind before the 512 retry words, and from 36 bytes the words bind first. The number held back costs no rate while fewer than 255 packets are outstanding.
    * - ``htll_pkg``
      - Format constants
      - ``NOP_EXTRA_LSB`` and ``FILL_DWORD`` stand at the end of the package.
 
 The plan had the nop builder offer 4-bit counts in lengthened nops (``nop_wide_dword``, ``nop_extra``, the four long CRCs and ``nop_taken_wide``). That needs new ports between the builder and the framer, so we left it out and send bits 3:2 as zero, which the format allows. The credit return at 1 is then at most 3 per class per nop, as at 2. The assertion ``one_end_per_word`` in the framer was not written either. The far-end model of the testbench checks every word the block sends for a second end.
 
-The delineation loop and the framer's insertion stage are on the list of timing risks. At 1 the fill compare runs in parallel with the length decode from the port register and adds one select in ``remaining_from``, and the lengthened nop CRCs add an XOR tree ahead of the transmit stream select. Neither has been timed, since only synthesis has run at 1 (runs/packet_ends_one.rst).
+The delineation loop and the framer's insertion stage are on the list of timing risks. At 1 the fill compare runs in parallel with the length decode from the port register and adds one select in ``remaining_from``, and the lengthened nop CRCs add an XOR tree ahead of the transmit stream select. Neither has been timed, since the flow has run only synthesis at 1 (runs/packet_ends_one.rst).
 
 The netlist at 2 is not identical to that of the RTL before the change, because Yosys maps the same logic differently once source lines move. Blank lines alone gave another mapping. The two netlists were proved equivalent instead, with every flop, clock gate and macro cut into ports (runs/packet_ends_one.rst).
 
-The bench's PHY monitors in ``tb/htll_tb_phy.svh`` also delineate the link and must learn the two rules at 1 before the bench can run at that setting. The far-end model ``htll_reference`` already follows them.
+The bench's PHY monitors in ``tb/htll_tb_phy.svh`` and the far-end model ``htll_reference`` delineate the link by the same rules at 1, and ``make bench-ends`` runs the main testbench at that setting (runs/bench_ends.rst).
 
 Shared modules
 --------------
