@@ -66,7 +66,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Static IR drop about 29 mV per rail with the stock M5 and 25% of M7, about 45 mV with the receive SRAMs in one row, against 21 mV.
      - high
      - M5 straps at about a quarter of M5 tracks, M6 and M7 at their full shares, M7 pins on all four edges, heavy SRAMs near fed edges.
-     - ``make ir-floorplan`` (``analyze_power_grid`` on the floorplan), signoff ``ir`` at TT
+     - ``make ir-floorplan`` (``analyze_power_grid`` on the floorplan). Signoff's ``ir`` check does not run while the locked SRAM power is 0 mW, so ``scripts/ir_drop.sh`` stands in (16.9 mV VDD and 19.6 mV VSS in the run of commit 544ab34, runs/signoff_closure.rst)
    * - 12
      - Four receive SRAM pairs in one row leave 5 to 8 um channels for about 300 nets and 800 hold buffers each.
      - medium
@@ -120,7 +120,7 @@ A second reading of the plan found the cases below. Each got a bench case that c
      - The hub drops the rest of a partly transferred packet when ``hub_core_ready`` falls (interface page). The streams now take beats from the first cycle of ``hub_core_ready``, which the bench found one cycle late.
      - ``core_reset`` (9 partial packets dropped, a beat offered in the first cycle of ``hub_core_ready``)
 
-A third reading covered the link format at ``PACKET_ENDS`` = 1, which the RTL does not yet implement. The fixes below are in the interface page ("Link words at one packet end") and the units page ("One packet end per word"). The far-end model of the testbench follows them. The tests are written and run by ``make bench-ends`` (runs/bench_ends.rst). At 1 they have run only against the far-end model in the design's place, since the RTL at 1 is not written.
+A third reading covered the link format at ``PACKET_ENDS`` = 1 before the RTL at 1 was written. The fixes below are in the interface page ("Link words at one packet end") and the units page ("One packet end per word"), and both the RTL and the far-end model of the testbench follow them. The tests are run by ``make bench-ends`` (runs/bench_ends.rst).
 
 .. list-table::
    :header-rows: 1
@@ -135,19 +135,19 @@ A third reading covered the link format at ``PACKET_ENDS`` = 1, which the RTL do
      - Packet 8 waits in the combining register for packet 9, the hub goes idle and packet 8 takes a bit error. Replay reads row 4 from the SRAM, which holds the previous lap's packet 8. At 1 every even packet that is the last before an idle hub waits this way.
      - high
      - Held already: the retry buffer forwards the held entry to the release read and to the replay fetch. No change at 1.
-     - ``idle_even`` at every setting (12 lone even packets after a lap, each acknowledged before its odd partner, 6 corrupted and replayed first, then the retry buffer filled with acks held). Passes on the design at 2, 3 and 4, fails with tests/cases/retry_replay_stale_row.patch, not run on the design at 1
+     - ``idle_even`` at every setting (12 lone even packets after a lap, each acknowledged before its odd partner, 6 corrupted and replayed first, then the retry buffer filled with acks held). Passes on the design at 1 (commit b0425e5) and at 2, 3 and 4, and fails with tests/cases/retry_replay_stale_row.patch (runs/bench_ends.rst)
    * - 21
      - A fill recognized by its command code lets one bit error turn a 4-byte command into fill. Its CRC dword is then parsed as a header, the next packet is counted in its place and the acks stay one low inside the window, so a later replay duplicates a packet.
      - high
      - Fill is the exact value ``5A5A5A5F``, at least three bits from every command code, valid only directly after an end and in every lane to the end of that word. Anything else is a bad packet.
-     - ``fill_errors`` at 1 (every bit of the command after a fill and of a fill dword in each direction, 128 errors, each with a link fall and a replay, nothing lost or duplicated). Fails with tests/cases/reference_fill_by_code.patch, not run on the design
+     - ``fill_errors`` at 1 (every bit of the command after a fill and of a fill dword in each direction, 128 errors, each with a link fall and a replay, nothing lost or duplicated). Fails with tests/cases/reference_fill_by_code.patch against the far-end model. On the design at 1 (commit b0425e5) it fails with ``no word of kind 6 found toward the near end``, because the design fills the gaps with nops and the run finds no fill to corrupt (runs/bench_ends.rst)
    * - 22
      - With 28-byte packets every end falls in one lane, so after the first nop every later nop needs two fill dwords, and ``line_rate_pct`` reads 86% to 95% depending on the channel mix.
      - high
      - A nop at 1 has one or two extra dwords where its end would otherwise fall beside another end, and a nop that completes a short word has 4 dwords. No size from 16 bytes needs fill.
-     - ``workload +packet_bytes=N`` at 1 for N from 16 to 64 in 4-byte steps, each printing ``line_rate_pct`` and failing below 99. Not run on the design
+     - ``workload +packet_bytes=N`` at 1 for N from 16 to 64 in 4-byte steps, each printing ``line_rate_pct`` and failing below 99. Passes on the design at 1 (commit b0425e5) with 100.00 at every size (runs/bench_ends.rst)
 
-A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requirements, the plan and the earlier rows. The placement rules were followed word by word for packet sizes from 12 to 72 bytes, at 8 words in 11 and with nops for news, and gave one end per word, no fill and a settled ``line_rate_pct`` above 99.9 at every size. Single-bit errors on fill, on a short command after fill and on the length field of a nop all end in a bad packet, and the held even entry of row 20 needs no change. The rows below are gaps in the definitions and in the tests. None of them has run, since the RTL at 1 is not written.
+A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requirements, the plan and the earlier rows. The placement rules were followed word by word for packet sizes from 12 to 72 bytes, at 8 words in 11 and with nops for news, and gave one end per word, no fill and a settled ``line_rate_pct`` above 99.9 at every size. Single-bit errors on fill, on a short command after fill and on the length field of a nop all end in a bad packet, and the held even entry of row 20 needs no change. The rows below are gaps in the definitions and in the tests, found before the RTL at 1 was written. Their state on the RTL and testbench of commit b0425e5 follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,13 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - low
      - Decode the four start-lane cases from the registered ``queue_count`` and ``e_count`` in parallel, so that ``use_urgent`` only selects among them, and list the stage beside the delineation loop.
      - synthesis at 1 with setup met at SS on the framer's paths to ``pipe_enable`` and ``beat_take``
+
+The state of rows 23 to 29 on commit b0425e5 is taken from runs/bench_ends.rst and runs/packet_ends_one.rst. A test that neither record describes is given as not run.
+
+- Row 23 was not done as written. The size sweep runs as 13 separate runs, ``workload +packet_bytes=N``, each failing below 99, and the 8-byte ``workload`` at 1 prints its figure without the bound (33.36). The interface page gives the figure at 1 per packet size.
+- Row 24 is open. The bench sweeps 16 to 64 bytes. A scratch sweep covered 12 to 68 bytes, and no run has used 72-byte packets. The assertion ``one_end_per_word`` was not written. The far-end model checks every word the block sends for a second end instead.
+- Row 25 is open. The interface page states neither the channel mix nor the hub's release delay, and no recorded run counts cycles in which the arbiter holds a packet for data credit.
+- Row 26 is done on the pages. The interface page gives the link format at 3 and 4 as that of 2 and lets a hub beat carry up to ``PACKET_ENDS`` ends, and the units page gives the sequence limit up to 32 bytes. The netlist at 2 was proved equivalent to that before the RTL at 1. At 3 and 4 the netlists before and after the RTL at 1 have not been compared. ``retry_room`` passes at 1 with its own 8-byte packets and 64-byte writes, and has not run with 16-byte packets.
+- Row 27 is done in the bench. Its monitor reads the nop length from bits 29:28, counts fill as empty and finds news in the first extra dword. The directed case has not been run.
+- Row 28 is done in the framer at 1 and stated on the interface page for that setting. ``park`` passes on the design at 1. The directed case with the last disconnect nop at lanes 1 to 3 and every PHY phase has not been run.
+- Row 29 is done in the framer (units page, "Both placements decoded from registers"). Timing at 1 has not been run.
