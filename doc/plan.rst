@@ -296,12 +296,19 @@ RTL freeze
 
 The RTL is frozen at commit 47d0617, the last change that the reports called for (the park gates of the transmit arbiter and the receive store, for idle power). Coverage of lines and branches is part of ``make ci``. At 48% this RTL gives a core of 221.832 x 147.960 um and a die of 223.992 x 150.120 um (33,626 um2). A later RTL change needs a reason from a report, a review or a failing test, and the run record that gave the reason. From the freeze on the flow keeps this outline (``HTLL_CORE_SIZE`` in flow/config.mk) instead of sizing the core again.
 
-One change has been made since, at commit d56c91e: the back-to-back testbench of two blocks found that park could hang in two ways (runs/pair_bench.rst). The drain for park now waits until the PHY has taken the disconnect nop, and a stream keeps taking a packet that is open when ``hub_stop_req`` rises.
+Three changes have been made since.
+
+- Commit d56c91e fixes two ways in which park could hang, both found by the back-to-back testbench (runs/pair_bench.rst). The drain for park now waits until the PHY has taken the disconnect nop, and a stream keeps taking a packet that is open when ``hub_stop_req`` rises.
+- Commit cd8c44c turns the receiver on from the cycle after link up, so that the far side's first nops after a short drop of ``phy_link_up`` add their credits. The transmit side keeps its four-cycle flush after every fall of the link (runs/pair_bench.rst, "Runs with the receiver on after link up").
+- Commit 1fa97e5 adds the link format at ``PACKET_ENDS`` = 1 to the framer and the receive checker (units page, "One packet end per word"). The added logic folds away at 2, and the netlist at 2 is proved equivalent to that before the change, though not identical (runs/packet_ends_one.rst).
+
+The last full rebuild, ``make signoff`` of commit 544ab34, holds the RTL of commit cd8c44c (runs/signoff_closure.rst).
 
 Verification
 ------------
 
 - The link protocol is model-checked in Murphi before the RTL of the framer, checker and reinit controller (``make model``). The protocol model page records what the models found and what had to be decided.
 - The reference model of the link layer is the far-side model of the testbench, written from the interface page. It is a second link end with its own retry buffer, acks and credits, and it checks everything it receives.
-- The self-checking top-level testbench runs under Verilator with at most twelve runs. The workload run measures line rate and ack latency and gives the activity for power.
+- The self-checking top-level testbench runs under Verilator with at most twelve runs. The workload run measures line rate and ack latency and gives the activity for power. ``make bench-ends`` builds it at each ``PACKET_ENDS`` setting with a few more runs (runs/bench_ends.rst).
+- The back-to-back testbench links two copies of the RTL through a PHY model and runs in ``signoff`` as an extra bench (runs/pair_bench.rst).
 - Sign-off is the installed ``signoff`` command, configured in signoff/marimba_htll.toml.
