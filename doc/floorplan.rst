@@ -1,14 +1,16 @@
 Floorplan, power grid and clocks
 ================================
 
-The block is a 3:2 rectangle with its long edges north and south. The transmit path runs down the west half from the hub ports on the north edge to the PHY ports on the south edge, and the receive path runs up the east half. The retry SRAMs stand at the west edge, the receive SRAMs in the east half, and the register ring and scan ports on the east edge. Every size below is computed by the flow scripts from the synthesized netlist, so a new synthesis moves the figures but not the rules.
+The block is a 3:2 rectangle with its long edges north and south. The transmit path runs down the west half from the hub ports on the north edge to the PHY ports on the south edge, and the receive path runs up the east half. The retry SRAMs stand at the west edge, the receive SRAMs in the east half, and the register ring and scan ports on the east edge. The outline was computed by the flow scripts from the synthesized netlist of the frozen RTL and has been held since. Every other size below follows from the outline by the rules given here.
 
 Outline
 -------
 
 The core was sized from the synthesized area of the frozen RTL, macros included, at 48% utilization, and the flow has held that outline since (``HTLL_CORE_SIZE``), so that a later RTL change does not move the die. With the cell and macro area :math:`A`, the core width is :math:`W = \sqrt{1.5 A / 0.48}` and the height :math:`H = W / 1.5`, with the height rounded to whole rows (0.27 um) and the width to whole sites (0.054 um). The core sits 1.08 um (four rows) inside the die on every side.
 
-.. list-table:: Outline from the current synthesis
+The outline was set by the floorplan of the rebuild of commit ec24a59, the first of the frozen RTL, at 48.00% (runs/route_gated.rst). That record gives 15,645 um2 after synthesis, with the macros at their Liberty areas (5,297 um2). The floorplan counts the macros at their LEF outlines instead, which gives the area in the table.
+
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - Quantity
@@ -98,7 +100,7 @@ Signal pins are placed by ``flow/pins.tcl`` from the committed pin order file, `
      - M4
      - ``ring_*``
 
-The 402 hub transmit pins share 98 um of the north edge, one pin per 0.24 um, or one per 0.48 um on each of M3 and M5.
+The 402 hub transmit pins share 100.8 um of the north edge (0.45 of the die width), one pin per 0.25 um, or one per 0.50 um on each of M3 and M5.
 
 Power grid
 ----------
@@ -129,7 +131,7 @@ The grid is built by ``flow/pdn.tcl`` and fed from M7 pins at all four edges.
      - 0.544, a pair every 6.0
      - 24% (22.5 of 94 tracks)
 
-A track counts as taken when a minimum-width wire on it would break the spacing to a strap: a 0.544 um strap with its 0.072 um wide-metal spacing on each side and half a wire takes 0.72 um, or 11.25 tracks of 0.064 um. Both rails count. M6 stays under the specification's 20% and M7 under its 25%.
+A track counts as taken when a minimum-width wire on it would break the spacing to a strap. A 0.544 um strap with its 0.072 um wide-metal spacing on each side and half a wire takes 0.72 um, or 11.25 tracks of 0.064 um. Both rails count. M6 stays under the specification's 20% and M7 under its 25%. ``scripts/check_grid.tcl`` counts the tracks of the whole routed block and reads 18.94% on M6 and 24.03% on M7 in the run of commit 544ab34 (runs/signoff_closure.rst).
 
 The M1 rails are doubled on M2 and join M5 through a via stack (V2 to V4) at every strap crossing.
 
@@ -142,14 +144,14 @@ Static drop
 
 ``make ir-floorplan`` measures the drop on the floorplan database with ``analyze_power_grid``, with the M7 pins as the only sources. Each SRAM takes the specification's power (6 mW per ``fakeram_256x64``, 3 mW per ``fakeram7_256x32``, 5 mW per ``fakeregfile_128x64``, 67 mW in all). The standard cells take 38 mW in proportion to their area, spread evenly along the rows, since they are not placed yet. The limit is 3% of 0.7 V, 21 mV per rail.
 
-On the floorplan of commit 8751455 the drop is 12.4 mV (1.77%) on VDD and 15.3 mV (2.19%) on VSS, both at ``u_rx_data_3``. An earlier floorplan with M5 pairs every 5.4 um read 15.6 mV and 17.7 mV. Each receive SRAM draws 5 mW through the M5 straps over its M4 rails, and those reach M6 only every 7.56 um, so the receive rows are where the margin goes first. The routed drop with placed cells, measured by ``scripts/ir_drop.sh``, came out about 4 mV higher than this estimate on the 5.4 um grid (runs/ir_grid.rst, runs/checks_gated.rst), which is why the M5 pitch was tightened.
+On the floorplan of commit 8751455 the drop is 12.4 mV (1.77%) on VDD and 15.3 mV (2.19%) on VSS, both at ``u_rx_data_3`` (runs/route_gap.rst). An earlier floorplan with M5 pairs every 5.4 um read 15.6 mV and 17.7 mV (runs/ir_floorplan.rst). Each receive SRAM draws 5 mW through the M5 straps over its M4 rails, and those reach M6 only every 7.56 um, so the receive rows are where the margin goes first. The routed drop with placed cells, measured by ``scripts/ir_drop.sh``, came out about 4 mV higher than this estimate on the 5.4 um grid (runs/ir_grid.rst, runs/checks_gated.rst), which is why the M5 pitch was tightened. On the 4.32 um grid the routed drop in the run of commit 544ab34 is 16.9 mV on VDD and 19.6 mV on VSS (runs/signoff_closure.rst), again about 4 mV above the floorplan estimate.
 
 Clocks
 ------
 
 ``clk`` enters at the north centre and ``ring_clk`` on the east edge with the ring ports. The transmit, receive and store clock gates (``htll_clock_gate``, an ``ICGx1`` each) sit in the ``clk`` tree, and ``scan_mode`` holds them open in test.
 
-The trees are built by the flow's tree step with ``BUFx12`` buffers only, which gives about 300 ps of insertion at SS.
+The trees are built by the flow's tree step with ``BUFx12`` buffers only. In the run of commit 544ab34 the insertion delay of ``clk`` at SS is 267.0 to 316.7 ps over its registers, with a mean of 296.2 ps (runs/signoff_closure.rst).
 
 - The tree for ``clk`` is built from the north centre, with its wires estimated on M5 (``flow/wire_rc.tcl``), since the platform's clock estimate assumes a far more resistive layer.
 - The SRAM clock pins are taken off the macro tree that the tree builder would make and hung on the register tree afterwards (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). Each SRAM gets a copy of the leaf buffer nearest its pins, so that the SRAMs are not clocked ahead of the flops around them and hold repair stays small.
@@ -171,9 +173,13 @@ The flow repairs against estimated wires and against the port delays of the tree
 
 Hold comes after the slew repair, because a stronger driver shortens the paths through it. New nets are not extracted within the session, so the hold rounds see them without wire load.
 
-Only the new and resized cells are legalized, with every other cell locked. The changed nets lose their wires and are routed again incrementally, and so do the signal nets of every cell within 2 um of a changed one. The router's first pass over a routed block works in tiles of 7 by 7 gcells, and makes a pin a terminal of every tile in which a kept wire has a square end on it. The routing stage leaves some wires split into two square-ended pieces at a tile edge, and where that edge crosses the M2 strap of an ``SDFHx1`` scan-enable pin, the tile beyond the edge holds none of the pin's access points. The router would then stop with DRT-1231 after it has taken up every wire, so the nets of such split wires are routed anew as well. Should the router still stop on a pin, the stage writes that pin's net to ``6_eco_unroute.txt`` and fails, and ``make eco`` runs it once more with that net routed anew as well (runs/route_gap.rst). The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire.
+Only the new and resized cells are legalized, with every other cell locked. The changed nets lose their wires and are routed again incrementally, and so do the signal nets of every cell within 2 um of a changed one.
 
-Routing in the first pass can lengthen the wires of nets it did not change. In the rebuild of commit 544ab34 one net of 122 loads, driven by a ``BUFx24`` from the retry buffer's index queue head, came out 2.3 ps over the slew limit at FF after the ECO had routed 4,006 nets again (runs/signoff_closure.rst). So a second pass starts from the first pass's database and extracted wires, with margins of 0, and changes only what is still over a limit. Where the first pass found nothing to change, the second does not run. The final report, the final database and the GDS are then written anew.
+The router's first pass over a routed block works in tiles of 7 by 7 gcells. It makes a pin a terminal of every tile in which a kept wire has a square end on that pin. The routing stage leaves some wires split into two square-ended pieces at a tile edge. Where such an edge crosses the M2 strap of an ``SDFHx1`` scan-enable pin, the tile beyond the edge holds none of the pin's access points, and the router stops with DRT-1231 after it has taken up every wire. The stage therefore routes the nets of such split wires anew as well (runs/eco_pin_access.rst). Should the router still stop on a pin, the stage writes that pin's net to ``6_eco_unroute.txt`` and fails. ``make eco`` then runs it once more with that net routed anew (runs/route_gap.rst), up to five tries. In the run of commit 544ab34 the first try stopped on one scan-enable pin and the second routed clean (runs/signoff_closure.rst).
+
+The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire.
+
+Routing in the first pass can lengthen the wires of nets it did not change. In the rebuild of commit 544ab34 one net of 122 loads, driven by a ``BUFx24`` from the retry buffer's index queue head, came out 2.3 ps over the slew limit at FF after the ECO had routed 4,006 nets again (runs/signoff_closure.rst). A second pass therefore starts from the first pass's database and extracted wires, with margins of 0, and changes only what is still over a limit. Where the first pass found nothing to change, the second does not run. The final report, the final database and the GDS are then written anew. The second pass has run only alone, on a copy of the routed database of commit 544ab34. There it gave the ``BUFx24`` a twin that took 61 of its 122 loads, and left no pin over the slew limit (runs/eco_split.rst). No full rebuild with the second pass is recorded yet.
 
 Scan
 ----
