@@ -179,7 +179,7 @@ The router's first pass over a routed block works in tiles of 7 by 7 gcells. It 
 
 The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire.
 
-Routing in the first pass can lengthen the wires of nets it did not change. In the rebuild of commit 544ab34 one net of 122 loads, driven by a ``BUFx24`` from the retry buffer's index queue head, came out 2.3 ps over the slew limit at FF after the ECO had routed 4,006 nets again (runs/signoff_closure.rst). A second pass therefore starts from the first pass's database and extracted wires, with margins of 0, and changes only what is still over a limit. Where the first pass found nothing to change, the second does not run. The final report, the final database and the GDS are then written anew. The second pass has run only alone, on a copy of the routed database of commit 544ab34. There it gave the ``BUFx24`` a twin that took 61 of its 122 loads, and left no pin over the slew limit (runs/eco_split.rst). No full rebuild with the second pass is recorded yet.
+Routing in the first pass can lengthen the wires of nets it did not change. In the rebuild of commit 544ab34 one net of 122 loads, driven by a ``BUFx24`` from the retry buffer's index queue head, came out 2.3 ps over the slew limit at FF after the ECO had routed 4,006 nets again (runs/signoff_closure.rst). A second pass therefore starts from the first pass's database and extracted wires, with margins of 0, and changes only what is still over a limit. Where the first pass found nothing to change, the second does not run. The final report, the final database and the GDS are then written anew. The second pass was first tested alone, on a copy of the routed database of commit 544ab34. There it gave the ``BUFx24`` a twin that took 61 of its 122 loads, and left no pin over the slew limit (runs/eco_split.rst).
 
 Scan
 ----
