@@ -53,7 +53,9 @@ Timing models
 
 The models are written by OpenROAD's ``write_timing_model``. Every setup and hold value includes the block's own clock insertion, and the clock pin carries that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The hub must time the block with propagated clocks. In ideal clock mode OpenSTA shifts every check of the model by the clock tree path, so the figures no longer match the block.
 
-The tool writes the models without the SDC's timing derates. The hub's derate of its own cells also scales the models' clock-to-output arcs, which covers most of the OCV on outputs, but it leaves the setup and hold values as written. Until the views carry that margin, the hub must add it to its own checks at the block's ports. Clock uncertainty on each copy's clock pin does this, for example ``set_clock_uncertainty -setup 32 [get_pins u_htll/clk]`` and ``set_clock_uncertainty -hold 24 [get_pins u_htll/clk]`` with the figures below. In a top-level session with the slow model this took exactly 32 ps of setup slack and 24 ps of hold slack from ``phy_rx_valid`` and left the clock-to-output paths unchanged. On outputs whose port net also has a large load inside the block (``hub_core_ready``, ``hub_stop_ack``, ``phy_park`` among them) the models' clock-to-output is optimistic as well, without OCV.
+The tool writes the models without the SDC's timing derates. The hub's derate of its own cells also scales the models' clock-to-output arcs, which covers most of the OCV on outputs, but it leaves the setup and hold values as written. Until the views carry that margin, the hub must add it to its own checks at the block's ports. Clock uncertainty on each copy's clock pin does this, for example ``set_clock_uncertainty -setup 32 [get_pins u_htll/clk]`` and ``set_clock_uncertainty -hold 24 [get_pins u_htll/clk]``, which cover the figures below. With the slow development model in a top-level OpenROAD session (commit 0e9d492, not kept as a run record), these commands took exactly 32 ps of setup slack and 24 ps of hold slack from ``phy_rx_valid`` and left the clock-to-output paths unchanged.
+
+On outputs whose port net also has a large load inside the block (``hub_stop_ack`` and ``hub_rx_read_data[65]`` among them) the models' clock-to-output is optimistic as well, without OCV.
 
 .. list-table:: Largest optimism of the models against the block's own timing
    :header-rows: 1
@@ -62,16 +64,16 @@ The tool writes the models without the SDC's timing derates. The hub's derate of
      - SS (ps)
      - FF (ps)
    * - Input setup, with the 5% OCV
-     - 31.6
-     - 18.8
+     - 30.0
+     - 18.8 (development views)
    * - Input hold, with the 5% OCV
-     - 23.9
-     - 14.1
+     - 23.6
+     - 14.1 (development views)
    * - Clock-to-output, without OCV
-     - 18.6
-     - 19.6
+     - 6.2 (3 outputs)
+     - 7.4 (10 outputs)
 
-These figures come from ``make views-check`` on development views written from a clock tree database with placement parasitics (runs/views_check.rst). They are estimates of the effect, not of the hand-off views, and will be replaced by the figures of the final database.
+The figures come from ``make views-check`` on the views of the final database of ``make signoff`` of commit 544ab34 (runs/views_check.rst, "On the final database of commit 544ab34"). That record does not give the FF input figures with OCV, so the table gives those of the development views, which were written from a clock tree database with placement parasitics (same record).
 
 Placement of the four copies
 ----------------------------
@@ -145,7 +147,7 @@ The spread about the mean, 31.7 ps at the north edge and 20.0 ps at the south ed
 Port budgets
 ------------
 
-Every port is registered at the block edge. The block meets the budgets below with the specification's uncertainty (27 ps setup, 8 ps hold) and 5% OCV.
+Every port is registered at the block edge. The block meets the budgets below with the specification's uncertainty (27 ps setup, 8 ps hold) and 5% OCV. In ``make signoff`` of commit 544ab34 the worst slack was +10.5 ps for setup and +9.9 ps for hold, in both modes at every corner (runs/signoff_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,7 @@ PHY
 ---
 
 - ``phy_tx_ready`` and the 8-in-11 pattern are the PHY's. The block expects words in order in each direction.
+- The PHY must hold ``phy_tx_ready`` low in the first cycle after ``phy_link_up`` rises, so that it takes no word in the first two cycles of link up. After a drop of one or two cycles the block's port can still hold a word of the old stream (interface page, "PHY receive and control").
 - The PHY must take the link down on both sides while either side holds ``phy_retrain``, and raise ``phy_link_up`` once neither does. It keeps ``phy_link_up`` high while ``phy_park`` is high.
 
 Hub
