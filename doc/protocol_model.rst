@@ -11,7 +11,7 @@ Architecture", section "Error Recovery", with nops in place of control symbols.
 Running
 -------
 
-``make -C model`` builds and runs both models, then runs every rule variant
+``make model`` (``make -C model``) builds and runs both models, then runs every rule variant
 listed in ``tests/cases/model_rule_variants.txt``. Each verifier is generated with
 ``rumur --threads 4 --pack-state off --deadlock-detection stuck``, compiled with
 ``gcc -O2 -mcx16`` and cut off after 300 s. Output goes to ``build/model/``.
@@ -106,8 +106,12 @@ Left out of the pipeline model:
 - Other PHY not-ready patterns than the one above.
 - The receive side of the PHY pattern. Receive words do not stall the pipeline.
 
-Results of the last run
------------------------
+Results
+-------
+
+The figures below were taken when the models were added, at commit f69caf9. No
+run record in runs/ holds them. The models have changed since only in a comment
+(commit d6abae0), and the run has not been repeated.
 
 =================  ===============  ====================  ==========
 Model              States           Rules fired           Time
