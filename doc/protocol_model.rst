@@ -111,7 +111,7 @@ Results
 
 The figures below were taken when the models were added, at commit f69caf9. No
 run record in runs/ holds them. The models have changed since only in a comment
-(commit d6abae0), and the run has not been repeated.
+(commit d6abae0), and no later run is recorded.
 
 =================  ===============  ====================  ==========
 Model              States           Rules fired           Time
