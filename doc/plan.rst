@@ -272,7 +272,7 @@ The whole transmit path can stop, because nothing moves it in park. From the sta
 
 The store must keep serving the hub in park: command takes, reads, releases, and the freed counts they give for later nops. Its write side cannot move in park, since only the checker feeds it. So the store has one gate, open outside park and for as long as a hub transfer is in flight (units page). Its port registers stay on ``clk``, so a request at the ports opens the gate one cycle before the logic behind the port register needs the clock.
 
-The only crossing is the register handshake: a toggle request from the ring node and a toggle acknowledge back, each through a two-stage synchronizer, with the address, data and status held stable by the sender until the other side has seen the toggle. The constraints bound both directions by ``set_max_delay`` of one core period.
+The only crossing is the register handshake. The ring node toggles a request and the registers toggle an acknowledge back, each through a two-stage synchronizer. The sender holds the address, data and status stable until the other side has seen the toggle. The constraints bound both directions by ``set_max_delay`` of one core period.
 
 Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer. Every other flip-flop resets synchronously, since no ASAP7 scan flop has an asynchronous reset. ``scan_mode`` bypasses the reset synchronizers.
 

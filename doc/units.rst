@@ -209,7 +209,7 @@ Transmit path
    * - ``hub_accept``
      - in (arbiter)
      - 1
-     - beats may be taken (core ready, no stop request); under a stop request a stream whose last taken beat left a packet open is still accepted in each cycle after one with ready low
+     - beats may be taken (core ready, no stop request). Under a stop request a stream whose last taken beat left a packet open is still accepted in each cycle after one with ready low
    * - ``credit_add_valid``, ``credit_add``
      - in (arbiter)
      - 1, 24
@@ -253,7 +253,7 @@ Transmit path
    * - ``tx_port_free``
      - out (framer)
      - 1
-     - no word waits at the PHY port (``phy_tx_valid`` low, or ``phy_tx_ready`` was high in the previous cycle); reinit starts the drain for park only once the port has been free since a disconnect nop was sent
+     - no word waits at the PHY port (``phy_tx_valid`` low, or ``phy_tx_ready`` was high in the previous cycle). Reinit starts the drain for park only once the port has been free since a disconnect nop was sent
    * - ``tx_dropped``
      - out (retry buffer)
      - 9
