@@ -199,7 +199,7 @@ The state of rows 23 to 29 on commit b0425e5 is taken from runs/bench_ends.rst a
 - Row 23 was not done as written. The size sweep runs as 13 separate runs, ``workload +packet_bytes=N``, each failing below 99, and the 8-byte ``workload`` at 1 prints its figure without the bound (33.36). The interface page gives the figure at 1 per packet size.
 - Row 24 is open. The bench sweeps 16 to 64 bytes. A scratch sweep covered 12 to 68 bytes, and no run has used 72-byte packets. The assertion ``one_end_per_word`` was not written. The far-end model checks every word the block sends for a second end instead.
 - Row 25 is open. The interface page states neither the channel mix nor the hub's release delay, and no recorded run counts cycles in which the arbiter holds a packet for data credit.
-- Row 26 is done on the pages. The interface page gives the link format at 3 and 4 as that of 2 and lets a hub beat carry up to ``PACKET_ENDS`` ends, and the units page gives the sequence limit up to 32 bytes. The netlist at 2 was proved equivalent to that before the RTL at 1. At 3 and 4 the netlists before and after the RTL at 1 have not been compared. ``retry_room`` passes at 1 with its own 8-byte packets and 64-byte writes, and has not run with 16-byte packets.
+- Row 26 is done on the pages. The interface page gives the link format at 3 and 4 as that of 2 and lets a hub beat carry up to ``PACKET_ENDS`` ends, and the units page gives the sequence limit up to 32 bytes. The netlist at 2 was proved equivalent to that before the RTL at 1. At 3 and 4 the netlists before and after the RTL at 1 have not been compared. ``retry_room`` passes at 1, but no run with 16-byte packets and the far end holding its acks is recorded.
 - Row 27 is done in the bench. Its monitor reads the nop length from bits 29:28, counts fill as empty and finds news in the first extra dword. The directed case has not been run.
 - Row 28 is done in the framer at 1 and stated on the interface page for that setting. ``park`` passes on the design at 1. The directed case with the last disconnect nop at lanes 1 to 3 and every PHY phase has not been run.
 - Row 29 is done in the framer (units page, "Both placements decoded from registers"). Timing at 1 has not been run.
