@@ -32,16 +32,16 @@ reset either end at any time, and raise and release ``hub_stop_req`` on both hub
 
 Sizes used:
 
-============================  =====
-Item                          Value
-============================  =====
-Sequence modulus              4
-Retry buffer entries          2
-Command slots per channel     1
-Words in flight per direction 2
-Requests per end              1
-Faults per run                2
-============================  =====
+===============================  =====
+Item                             Value
+===============================  =====
+Sequence modulus                 4
+Retry buffer entries             2
+Command slots per channel        1
+Words in flight per direction    2
+Requests per end                 1
+Faults per run                   2
+===============================  =====
 
 A fault is a CRC error, a core reset or a stop request. The rule ``end of faults``
 sets the budget to zero, so the liveness checks also cover the fault-free
