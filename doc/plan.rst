@@ -3,7 +3,7 @@ MARIMBA-HTLL plan
 
 MARIMBA-HTLL is the retry-mode link layer for one x16 HyperTransport 3 port of the server I/O hub. It frames the hub's transmit packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, ``marimba_htll``, in ASAP7 on a seven-layer stack (M1 to M7). The hub places four copies.
 
-What is seen at the ports and registers, with the link format, is specified in the interface page. The signals between units are fixed in the units page. This page gives the plan: targets, data flow, pipelines, memories, clocks, resets and floorplan.
+What is seen at the ports and registers, with the link format, is specified in the interface page. The signals between units are fixed in the units page.
 
 Targets
 -------
@@ -47,7 +47,7 @@ Size
 
 ``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets, and the link needs fill and lengthened nops (interface page, "Link words at one packet end").
 
-The requirements estimate about 50,000 instances. The flow's synthesis at 2 of the RTL with the park fix gives 84,312 cells (runs/signoff_park.rst), so we plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Placement buffering brought the same run to 91,202 placed instances. Nothing is added or cut to move these figures.
+The requirements estimate about 50,000 instances. In the last full rebuild, ``make signoff`` of commit 544ab34, the flow's synthesis at 2 gave 84,269 cells and placement buffering brought them to 91,331 placed instances (runs/signoff_closure.rst). We therefore plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Nothing is added or cut to move these figures.
 
 .. list-table:: Size by unit at ``PACKET_ENDS`` = 2
    :header-rows: 1
@@ -129,7 +129,7 @@ The table is the output of ``make sizes PACKET_ENDS=2`` with the scripts of comm
 - ABC maps each unit on its own,
 - every unit gets its own tie cells (11 in the unit view, 2 in the flat netlist).
 
-Each unit's figure is therefore slightly above its share of the flat netlist. The flat netlist cannot be split by unit for a direct comparison, because synthesis numbers most of its cells without a unit name. Note that the floorplan reports 15,765 um2 for the flat netlist, since it counts the SRAMs at their LEF outlines (5,407 um2) and not at their Liberty areas (5,297 um2). The recorded 84,312 cells of commit 7e2a0d3 and the 84,325 of commit 370d2cb come from the same synthesis inputs, and we have not traced the difference of 13.
+Each unit's figure is therefore slightly above its share of the flat netlist. The flat netlist cannot be split by unit for a direct comparison, because synthesis numbers most of its cells without a unit name. Note that the floorplan reports 15,765 um2 for the flat netlist (rebuild of commit 7e2a0d3, runs/signoff_park.rst), since it counts the SRAMs at their LEF outlines (5,407 um2) and not at their Liberty areas (5,297 um2). The recorded 84,312 cells of commit 7e2a0d3 and the 84,325 of commit 370d2cb come from the same synthesis inputs, and we have not traced the difference of 13.
 
 .. list-table:: Total size by ``PACKET_ENDS`` (unit view)
    :header-rows: 1
@@ -192,7 +192,7 @@ Receive: the checker registers the PHY word, delineates up to ``PACKET_ENDS`` pa
 Retry room
 ..........
 
-The framer takes a hub beat only while the retry buffer keeps room for it, counting packets already past arbitration. A beat needs ``PACKET_ENDS`` free sequence numbers and six free words for each packet that can start in it, because a 64-byte write starting at dword 3 spans six words. At most 255 packets and 512 words are outstanding. With 256 outstanding the far side's count would wrap to the oldest number and nothing would be released.
+The arbiter takes a hub beat only while the retry buffer keeps room for it, counting beats already taken but not yet written. The retry buffer keeps each hub beat in a 128-bit word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and two free words, because a beat cut at a credit limit takes two. At most 255 packets and 512 words are outstanding. With 256 outstanding the far side's count would wrap to the oldest number and nothing would be released.
 
 Index
 .....
@@ -272,7 +272,7 @@ The whole transmit path can stop, because nothing moves it in park. From the sta
 
 The store must keep serving the hub in park: command takes, reads, releases, and the freed counts they give for later nops. Its write side cannot move in park, since only the checker feeds it. So the store has one gate, open outside park and for as long as a hub transfer is in flight (units page). Its port registers stay on ``clk``, so a request at the ports opens the gate one cycle before the logic behind the port register needs the clock.
 
-The only crossing is the register handshake: a toggle request from the ring node and a toggle acknowledge back, each through a two-stage synchronizer, with the address, data and status held stable by the sender until the other side has seen the toggle. The constraints bound both directions by ``set_max_delay`` of one core period.
+The only crossing is the register handshake. The ring node toggles a request and the registers toggle an acknowledge back, each through a two-stage synchronizer. The sender holds the address, data and status stable until the other side has seen the toggle. The constraints bound both directions by ``set_max_delay`` of one core period.
 
 Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer. Every other flip-flop resets synchronously, since no ASAP7 scan flop has an asynchronous reset. ``scan_mode`` bypasses the reset synchronizers.
 
@@ -296,12 +296,19 @@ RTL freeze
 
 The RTL is frozen at commit 47d0617, the last change that the reports called for (the park gates of the transmit arbiter and the receive store, for idle power). Coverage of lines and branches is part of ``make ci``. At 48% this RTL gives a core of 221.832 x 147.960 um and a die of 223.992 x 150.120 um (33,626 um2). A later RTL change needs a reason from a report, a review or a failing test, and the run record that gave the reason. From the freeze on the flow keeps this outline (``HTLL_CORE_SIZE`` in flow/config.mk) instead of sizing the core again.
 
-One change has been made since, at commit d56c91e: the back-to-back testbench of two blocks found that park could hang in two ways (runs/pair_bench.rst). The drain for park now waits until the PHY has taken the disconnect nop, and a stream keeps taking a packet that is open when ``hub_stop_req`` rises.
+Three changes have been made since.
+
+- Commit d56c91e fixes two ways in which park could hang, both found by the back-to-back testbench (runs/pair_bench.rst). The drain for park now waits until the PHY has taken the disconnect nop, and a stream keeps taking a packet that is open when ``hub_stop_req`` rises.
+- Commit cd8c44c turns the receiver on from the cycle after link up, so that the far side's first nops after a short drop of ``phy_link_up`` add their credits. The transmit side keeps its four-cycle flush after every fall of the link (runs/pair_bench.rst, "Runs with the receiver on after link up").
+- Commit 1fa97e5 adds the link format at ``PACKET_ENDS`` = 1 to the framer and the receive checker (units page, "One packet end per word"). The added logic folds away at 2, and the netlist at 2 is proved equivalent to that before the change, though not identical (runs/packet_ends_one.rst).
+
+The last full rebuild, ``make signoff`` of commit 544ab34, holds the RTL of commit cd8c44c (runs/signoff_closure.rst).
 
 Verification
 ------------
 
 - The link protocol is model-checked in Murphi before the RTL of the framer, checker and reinit controller (``make model``). The protocol model page records what the models found and what had to be decided.
 - The reference model of the link layer is the far-side model of the testbench, written from the interface page. It is a second link end with its own retry buffer, acks and credits, and it checks everything it receives.
-- The self-checking top-level testbench runs under Verilator with at most twelve runs. The workload run measures line rate and ack latency and gives the activity for power.
+- The self-checking top-level testbench runs under Verilator with at most twelve runs. The workload run measures line rate and ack latency and gives the activity for power. ``make bench-ends`` builds it at each ``PACKET_ENDS`` setting with a few more runs (runs/bench_ends.rst).
+- The back-to-back testbench links two copies of the RTL through a PHY model and runs in ``signoff`` as an extra bench (runs/pair_bench.rst).
 - Sign-off is the installed ``signoff`` command, configured in signoff/marimba_htll.toml.

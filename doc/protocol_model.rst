@@ -11,7 +11,7 @@ Architecture", section "Error Recovery", with nops in place of control symbols.
 Running
 -------
 
-``make -C model`` builds and runs both models, then runs every rule variant
+``make model`` (``make -C model``) builds and runs both models, then runs every rule variant
 listed in ``tests/cases/model_rule_variants.txt``. Each verifier is generated with
 ``rumur --threads 4 --pack-state off --deadlock-detection stuck``, compiled with
 ``gcc -O2 -mcx16`` and cut off after 300 s. Output goes to ``build/model/``.
@@ -32,16 +32,16 @@ reset either end at any time, and raise and release ``hub_stop_req`` on both hub
 
 Sizes used:
 
-============================  =====
-Item                          Value
-============================  =====
-Sequence modulus              4
-Retry buffer entries          2
-Command slots per channel     1
-Words in flight per direction 2
-Requests per end              1
-Faults per run                2
-============================  =====
+===============================  =====
+Item                             Value
+===============================  =====
+Sequence modulus                 4
+Retry buffer entries             2
+Command slots per channel        1
+Words in flight per direction    2
+Requests per end                 1
+Faults per run                   2
+===============================  =====
 
 A fault is a CRC error, a core reset or a stop request. The rule ``end of faults``
 sets the budget to zero, so the liveness checks also cover the fault-free
@@ -101,13 +101,17 @@ cycle.
 
 Left out of the pipeline model:
 
-- Packet length. Each packet is one entry, so the six-words-per-packet room rule
-  is not checked.
+- Packet length. Each packet is one entry, so the retry word room rule is not
+  checked.
 - Other PHY not-ready patterns than the one above.
 - The receive side of the PHY pattern. Receive words do not stall the pipeline.
 
-Results of the last run
------------------------
+Results
+-------
+
+The figures below were taken when the models were added, at commit f69caf9. No
+run record in runs/ holds them. The models have changed since only in a comment
+(commit d6abae0), and no later run is recorded.
 
 =================  ===============  ====================  ==========
 Model              States           Rules fired           Time
