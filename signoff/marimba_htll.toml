@@ -120,14 +120,14 @@ release = true
 
 [[fault]]
 name = "grid_doubled_straps"
-build = "scripts/spoil_db.sh tests/cases/check_grid_doubled_straps.tcl"
+build = "rm -f build/platform/asap7/.stack_digest && make platform && scripts/spoil_db.sh tests/cases/check_grid_doubled_straps.tcl"
 command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk grid"
 says = "GRID FAIL"
 release = true
 
 [[fault]]
 name = "clock_late_phy_clock"
-build = "scripts/spoil_db.sh tests/cases/clock_report_late_phy_clock.tcl"
+build = "rm -f build/platform/asap7/.stack_digest && make platform && scripts/spoil_db.sh tests/cases/clock_report_late_phy_clock.tcl"
 command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk clock-report"
 says = "CLOCK FAIL"
 needs = ["build/flow/results/asap7/marimba_htll/base/6_final.spef"]
@@ -135,14 +135,14 @@ release = true
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "scripts/spoil_db.sh tests/cases/scan_flush_enable_tied_low.tcl"
+build = "rm -f build/platform/asap7/.stack_digest && make platform && scripts/spoil_db.sh tests/cases/scan_flush_enable_tied_low.tcl"
 command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk scan-flush"
 says = "SCAN FLUSH FAIL"
 release = true
 
 [[fault]]
 name = "idle_gates_open"
-build = "scripts/spoil_db.sh tests/cases/idle_power_gates_open.tcl"
+build = "rm -f build/platform/asap7/.stack_digest && make platform && scripts/spoil_db.sh tests/cases/idle_power_gates_open.tcl"
 command = "rm -f build/platform/asap7/.stack_digest && make platform && make -f checks.mk idle-power"
 says = "POWER FAIL"
 needs = ["build/flow/results/asap7/marimba_htll/base/6_final.spef"]

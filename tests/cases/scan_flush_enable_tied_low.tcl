@@ -1,11 +1,21 @@
 # The first flop of chain 5 gets its scan enable from a tie-low cell, so it captures
 # its functional input in shift. The chain still traces, and only the flush shows it.
+# The port may reach the flop through buffers.
 set block [ord::get_db_block]
 set first ""
-foreach iterm [[[$block findBTerm "scan_in\[5\]"] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+set net [[$block findBTerm "scan_in\[5\]"] getNet]
+for {set stage 0} {$stage < 8 && $first eq ""} {incr stage} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first [$iterm getInst]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
   }
+  if {$next eq ""} break
+  set net $next
 }
 if {$first eq ""} {
   error "no flop on scan_in\[5\]"
