@@ -70,17 +70,22 @@ eco: platform
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session with only that corner's libraries loaded.
+# write_timing_model leaves out the SDC's derates, so a second session loads the raw model
+# alone under a one-instance top and moves its port tables onto the block's derated timing.
 VIEWS := $(ROOT)/build/views
+VIEWS_WORK := $(ROOT)/build/views_work
 VIEW_FILES := marimba_htll.gds marimba_htll.lef marimba_htll.v marimba_htll.sdc \
 	$(foreach corner,slow fast,marimba_htll_$(corner).lib marimba_htll_$(corner).spef)
+VIEWS_RUN = $(ORFS) run HTLL_VIEWS=$(VIEWS) HTLL_VIEWS_WORK=$(VIEWS_WORK) HTLL_FUNC_SDC=$(ROOT)/flow/constraints/func.sdc
 
 views: platform
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/marimba_htll.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/marimba_htll.v
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout HTLL_VIEWS=$(VIEWS)
-	$(foreach corner,slow fast,$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/views_corner.tcl \
-		RUN_LOG_NAME_STEM=views_$(corner) HTLL_VIEWS=$(VIEWS) HTLL_VIEW_CORNER=$(corner) HTLL_FUNC_SDC=$(ROOT)/flow/constraints/func.sdc &&) true
+	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
+	$(foreach corner,slow fast,\
+		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/views_corner.tcl RUN_LOG_NAME_STEM=views_$(corner) HTLL_VIEW_CORNER=$(corner) && \
+		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/views_shift.tcl RUN_LOG_NAME_STEM=views_shift_$(corner) HTLL_VIEW_CORNER=$(corner) &&) true
 	cd $(VIEWS) && for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
 
 # UNIT SIZES

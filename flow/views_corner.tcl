@@ -1,5 +1,8 @@
+source [file join [file dirname [info script]] views_ports.tcl]
+
 set corner $::env(HTLL_VIEW_CORNER)
 set views $::env(HTLL_VIEWS)
+set work $::env(HTLL_VIEWS_WORK)
 
 # ONE CORNER
 # With several corners loaded, write_timing_model gives every view the slow
@@ -37,7 +40,9 @@ source $sdc
 read_spef $views/marimba_htll_$corner.spef
 
 # VIEWS
-write_timing_model -library_name marimba_htll_$corner -cell_name marimba_htll $views/marimba_htll_$corner.lib
+# The model is written without the SDC's derates. views_shift.tcl adds them from the
+# block's own timing below.
+write_timing_model -library_name marimba_htll_$corner -cell_name marimba_htll $work/marimba_htll_${corner}_raw.lib
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/marimba_htll.sdc
 }
@@ -45,3 +50,6 @@ puts "views: $corner corner"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# BLOCK TIMING WITH OCV
+views_edge_arcs $work/block_$corner.txt

@@ -47,8 +47,8 @@ set outputs [::views_timed_ports output]
 ::views_port_arcs $inputs $outputs $result
 
 # WITHOUT OCV
-# The models are written without the SDC's derates, so a second set of figures without them
-# tells a model fault from a missing derate.
+# The models' clock-to-output arcs leave the OCV to the hub's derate, so they are also held
+# to figures without the derates.
 unset_timing_derate
 ::views_port_arcs $inputs $outputs $::env(HTLL_VIEWS_CHECK)/block_${corner}_raw.txt
 set block [ord::get_db_block]

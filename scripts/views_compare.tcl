@@ -79,17 +79,24 @@ proc compare_arcs {model block kind} {
   return [list $misses $worst $worst_port]
 }
 
-# The models are written without the SDC's derates. Each arc is checked twice: against the
-# block timed the same way, which shows a model fault, and against the block timed with the
-# function SDC's OCV, which is what the hub's timing must meet.
+# Each arc is checked twice, with the model as written and with the model derated as the hub
+# derates its cells. A setup or hold value of the model must hold the block's OCV on its own,
+# since no cell derate reaches it, so both of its lines are held to the block timed with the
+# function SDC's OCV. A clock-to-output arc takes its OCV from the hub's derate, so as written
+# it is held to the block without OCV.
 foreach corner {slow fast} {
   set model [read_arcs $check_dir/model_$corner.txt]
   set block [read_arcs $check_dir/block_$corner.txt]
   set model_raw [read_arcs $check_dir/model_${corner}_raw.txt]
   set block_raw [read_arcs $check_dir/block_${corner}_raw.txt]
   foreach {kind label} {setup "input setup" hold "input hold" output "clock-to-output"} {
+    if {$kind eq "output"} {
+      set raw_reference [list $block_raw "the block without OCV, the model as written"]
+    } else {
+      set raw_reference [list $block "the block with the function SDC's OCV, the model as written"]
+    }
     foreach {check model_arcs block_arcs condition} [list \
-        "$corner $kind" $model_raw $block_raw "the block without OCV" \
+        "$corner $kind" $model_raw {*}$raw_reference \
         "$corner $kind OCV" $model $block "the block with the function SDC's OCV, the model derated as the hub derates it"] {
       if {![dict exists $block_arcs $kind]} {
         fail $check "the block timing has no $label figure"
