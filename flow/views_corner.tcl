@@ -40,8 +40,6 @@ source $sdc
 read_spef $views/marimba_htll_$corner.spef
 
 # VIEWS
-# The model is written without the SDC's derates. views_shift.tcl adds them from the
-# block's own timing below.
 write_timing_model -library_name marimba_htll_$corner -cell_name marimba_htll $work/marimba_htll_${corner}_raw.lib
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/marimba_htll.sdc
@@ -52,4 +50,8 @@ report_worst_slack -min
 report_tns
 
 # BLOCK TIMING WITH OCV
+# write_timing_model times the block without the derates and leaves those arrivals in
+# place, which puts the clock-to-output figures up to 34 ps low. Reading the SPEF again
+# makes the block be timed afresh before it is measured.
+read_spef $views/marimba_htll_$corner.spef
 views_edge_arcs $work/block_$corner.txt
