@@ -20,7 +20,7 @@ Hand-off views
    * - ``marimba_htll.v``
      - final netlist
    * - ``marimba_htll_slow.lib``, ``marimba_htll_fast.lib``
-     - timing models at SS and FF
+     - timing models at SS and FF, with the block's OCV in their setup and hold values
    * - ``marimba_htll_slow.spef``, ``marimba_htll_fast.spef``
      - extracted parasitics (the kit has one rule set, so the two are equal)
    * - ``marimba_htll.sdc``
@@ -41,8 +41,10 @@ The hub also needs two files from the repository: the pin order, ``flow/pin_orde
      - every RTL port bit is a pin of the abstract on the edge, span and layer that the pin order gives it, and the abstract has no other signal pin
    * - ``size``
      - the abstract, the final database's die and the frozen outline have the same size
-   * - ``setup``, ``hold``, ``output`` per corner
-     - each PHY and hub port's setup, hold or clock-to-output figure in the model is within 1 ps or 1% of the block timed with the function SDC less its derates, the conditions under which the model is written
+   * - ``setup``, ``hold`` per corner
+     - each PHY and hub port's setup or hold figure in the model is within 1 ps or 1% of the block timed with the full function SDC
+   * - ``output`` per corner
+     - each PHY and hub port's clock-to-output figure in the model is within 1 ps or 1% of the block timed with the function SDC less its derates
    * - the same with ``OCV``
      - as above against the block timed with the full function SDC, with the model derated by the specification's 5% as the hub derates its cells
 
@@ -51,27 +53,31 @@ A missing file, a session that stops or a line that the check cannot read is a f
 Timing models
 -------------
 
-The models are written by OpenROAD's ``write_timing_model``. Every setup and hold value includes the block's own clock insertion, and the clock pin carries that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The hub must time the block with propagated clocks. In ideal clock mode OpenSTA shifts every check of the model by the clock tree path, so the figures no longer match the block.
+The models are written by OpenROAD's ``write_timing_model`` and then corrected by ``make views``. Every setup and hold value includes the block's own clock insertion, and the clock pin carries that insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The hub must time the block with propagated clocks. In ideal clock mode OpenSTA shifts every check of the model by the clock tree path, so the figures no longer match the block.
 
-The tool writes the models without the SDC's timing derates. The hub's derate of its own cells also scales the models' clock-to-output arcs, which covers most of the OCV on outputs, but it leaves the setup and hold values as written. Until the views carry that margin, the hub must add it to its own checks at the block's ports. Clock uncertainty on each copy's clock pin does this, for example ``set_clock_uncertainty -setup 32 [get_pins u_htll/clk]`` and ``set_clock_uncertainty -hold 24 [get_pins u_htll/clk]`` with the figures below. In a top-level session with the slow model this took exactly 32 ps of setup slack and 24 ps of hold slack from ``phy_rx_valid`` and left the clock-to-output paths unchanged. On outputs whose port net also has a large load inside the block (``hub_core_ready``, ``hub_stop_ack``, ``phy_park`` among them) the models' clock-to-output is optimistic as well, without OCV.
+The tool leaves out the SDC's derates, and on an output whose port net also has a large load inside the block (``hub_stop_ack``, ``hub_rx_read_data[65]``, ``hub_rx_command_valid[0]`` among them) its clock-to-output table misses that load. We therefore time the block again with the function SDC, load the written model alone under a one-instance top with the hub's 5% derates, and move each PHY and hub port's tables by the difference. Rise and fall tables are moved separately, each by one amount over the whole table.
 
-.. list-table:: Largest optimism of the models against the block's own timing
+- Setup and hold values carry the block's OCV in full. No cell derate reaches a check value, so the hub adds no margin of its own at these ports.
+- Clock-to-output tables leave the OCV to the hub. They are moved so that the hub's late cell derate of 5% gives the block's derated figure, so the hub must derate the block's arcs as it derates its own cells.
+- The ``ring_*``, ``scan_*`` and reset ports are not moved and carry no OCV.
+
+.. list-table:: Largest move of the models' tables, all towards pessimism
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - FF (ps)
-   * - Input setup, with the 5% OCV
-     - 31.6
-     - 18.8
-   * - Input hold, with the 5% OCV
-     - 23.9
-     - 14.1
-   * - Clock-to-output, without OCV
-     - 18.6
-     - 19.6
+   * - Input setup
+     - 30.0
+     - 19.4
+   * - Input hold
+     - 23.7
+     - 13.6
+   * - Clock-to-output
+     - 6.2
+     - 7.4
 
-These figures come from ``make views-check`` on development views written from a clock tree database with placement parasitics (runs/views_check.rst). They are estimates of the effect, not of the hand-off views, and will be replaced by the figures of the final database.
+These figures come from ``make views`` of commit 967ed7a on the final database of the clean run of commit 544ab34 (runs/views_check.rst). Setup and hold values are scalars, so the move holds at any slew. Clock-to-output tables are indexed by load only, and at FF without derates the moved model was 0.06 to 5.9 ps pessimistic against the block at 2 fF and 0.2 to 36 ps at 40 fF. The models hold one clock-to-output table, the late one, for both early and late timing, so the hub's hold checks at the block's outputs rest on the block's own budget of 0 ps minimum output delay.
 
 Placement of the four copies
 ----------------------------

@@ -105,3 +105,71 @@ On the final database of commit 544ab34
    VIEWS FAIL fast output: 10 of 409 ports off against the block without OCV, largest difference -7.37 ps at hub_stop_ack
 
 The abstract and the timing models without derates agree with the block, as on the development views. The models carry no OCV, so every input's setup and hold is off by up to 30 ps at SS, and 3 outputs at SS and 10 at FF are up to 7.4 ps optimistic. Both are open items of the views, not of the check.
+
+The models with OCV and the internal port loads
+-----------------------------------------------
+
+``make views`` now corrects each timing model after ``write_timing_model``. The corner session times the block again with the function SDC's derates, per port and per data edge, and a second session loads the written model alone under a one-instance top with the hub's 5% derates and moves each PHY and hub port's rise and fall tables by the difference (doc/integration.rst, "Timing models"). Setup and hold values take the whole OCV. A clock-to-output shift is divided by the late cell derate, since the hub's derate scales that arc.
+
+``write_timing_model`` times the block without the derates and leaves those arrivals in the session. The first version measured the block after it and read every clock-to-output up to 34 ps low, so the output tables moved by up to -29 ps. The corner session now reads the SPEF again before it measures. The raw models of that run are byte-identical to the views of the run before the change.
+
+The check's lines for the model as written held setup and hold to the block without OCV. No cell derate reaches a check value, so a model that carries the OCV can no longer meet that. Those two lines now hold the model as written to the block with the function SDC's OCV. The ``output`` lines and every ``OCV`` line are unchanged, with the same tolerance.
+
+``make views FLOW_CORES=4`` of commit 967ed7a took 11 minutes at 4 threads with at most 1.9 GB resident, on links to the final files of the clean run of commit 544ab34 (runs/signoff_closure.rst), and moved every table towards pessimism:
+
+.. code-block:: text
+
+   views: slow setup moved in 1104 tables, largest +29.99 ps at hub_tx_nonposted_valid rise
+   views: slow hold moved in 1104 tables, largest +23.69 ps at hub_rx_read_word[1] fall
+   views: slow output moved in 818 tables, largest +6.18 ps at hub_rx_read_data[65] rise
+   views: fast setup moved in 1104 tables, largest +19.38 ps at hub_tx_nonposted_valid fall
+   views: fast hold moved in 1104 tables, largest +13.62 ps at hub_tx_posted_data[101] fall
+   views: fast output moved in 818 tables, largest +7.37 ps at hub_stop_ack fall
+
+``make views-check VIEWS_CHECK_CORES=4`` then passed in 8 minutes 38 seconds, ending ``VIEWS CHECK PASS``:
+
+.. code-block:: text
+
+   VIEWS PASS slow setup: 552 ports within 1 ps or 1% of the block with the function SDC's OCV, the model as written, largest difference +0.00 ps at phy_rx_data[117]
+   VIEWS PASS slow hold OCV: 552 ports within 1 ps or 1% of the block with the function SDC's OCV, the model derated as the hub derates it, largest difference +0.00 ps at hub_tx_posted_end[0]
+   VIEWS PASS fast output: 409 ports within 1 ps or 1% of the block without OCV, the model as written, largest difference +0.00 ps at phy_retrain
+   VIEWS PASS fast output OCV: 409 ports within 1 ps or 1% of the block with the function SDC's OCV, the model derated as the hub derates it, largest difference -0.00 ps at hub_rx_command_data[96]
+
+The views of the same database before the change, checked with commit 1b236e3, failed as in the section above.
+
+.. list-table:: Largest difference of the models against the block (ps)
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``slow setup OCV``
+     - -29.99, 552 of 552 off
+     - +0.00, all within
+   * - ``slow hold OCV``
+     - -23.58, 552 of 552 off
+     - +0.00, all within
+   * - ``slow output``
+     - -6.18, 3 of 409 off
+     - -0.00, all within
+   * - ``fast setup OCV``
+     - -19.38, 552 of 552 off
+     - +0.00, all within
+   * - ``fast hold OCV``
+     - -13.62, 552 of 552 off
+     - -0.00, all within
+   * - ``fast output``
+     - -7.37, 10 of 409 off
+     - +0.00, all within
+
+Layers, pins, size and the other lines passed before and after. A bad input still fails: ``tests/cases/views_spoil.tcl lib_timing`` on the new views, checked with ``VIEWS`` and ``VIEWS_CHECK`` set to its own folders, took 8 minutes 41 seconds and ended ``VIEWS CHECK FAIL: compare`` with every timing line failing at the spoiled port alone, for example:
+
+.. code-block:: text
+
+   VIEWS FAIL slow setup: 1 of 552 ports off against the block with the function SDC's OCV, the model as written, largest difference +5.00 ps at phy_rx_valid, ...
+   VIEWS FAIL slow output OCV: 1 of 409 ports off against the block with the function SDC's OCV, the model derated as the hub derates it, largest difference +21.00 ps at phy_tx_data[5], ...
+   VIEWS FAIL fast hold: 1 of 552 ports off against the block with the function SDC's OCV, the model as written, largest difference +5.00 ps at hub_stop_req, ...
+
+A scratch session, not committed, also timed the block at FF without derates with 2 fF and 40 fF on every PHY and hub output, against the moved FF model at the same loads. The model was 0.06 to 5.9 ps pessimistic at 2 fF and 0.2 to 36 ps at 40 fF, and optimistic on no output.
+
+Not run on these views: the other spoiled cases (``lef_m8``, ``lef_pins``, ``lef_size``, ``spef_missing`` and the unparsed pin order), whose checks this change does not touch, the load sweep at SS and with derates, and any timing of the ``ring_*``, ``scan_*`` and reset ports, whose tables are not moved.

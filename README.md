@@ -117,7 +117,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - `make signoff` took 4 hours 16 minutes at 11 flow threads in the run of commit 7e2a0d3 and 2 hours 33 minutes in that of commit 544ab34, longer than CI's limit either way, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
 - `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). `make bench-ends BENCH_ENDS=1` on commit b0425e5 passed 25 of 28 runs: `line_rate_pct` is 100.00 at every packet size from 16 to 64 bytes with an ack latency of 8 cycles, and `retrain_credits`, `init_order` and `fill_errors` fail (runs/bench_ends.rst). `retrain_credits` meets the word that the registered port still holds when a one-cycle drop ends, which at 1 starts inside a nop. The back-to-back bench's PHY takes no word in the first two cycles of link up for this reason, the main bench's PHY does not yet, and the interface page does not yet state it. With these misses and `beat_cut` at 2 to 4, `make bench-ends` fails, so it is not part of `make ci`. Timing at 1 has not been run.
-- The timing models are written without the SDC's derates, so their setup and hold values miss the block's 5% OCV (up to 31.6 ps of setup and 23.9 ps of hold at SS on development views), and a few outputs with a large load inside the block have an optimistic clock-to-output. `make views-check` fails on both, and doc/integration.rst tells the hub what to add until the views carry the margin.
+- The timing models now carry the block's OCV in their setup and hold values, and their clock-to-output tables include the load inside the block on each port net. `make views` times the block with the function SDC's derates and moves each PHY and hub port's tables onto it, up to 30.0 ps of setup and 23.7 ps of hold at SS and 7.4 ps of clock-to-output at FF, and `make views-check` passed on those views of commit 967ed7a from the final database of commit 544ab34 (runs/views_check.rst). The hub must still derate the block's clock-to-output arcs as its own cells. The `ring_*`, `scan_*` and reset ports are not corrected, and the models' clock-to-output is the late one only (doc/integration.rst).
 - The back-to-back run `pair_park_open +skew=1` fails its open-stream check: an open stream under stop stays not ready for 19 cycles while its queue of six beats is full. The check does not know the queue, which the interface page names, and it is left out of the sign-off bench list until the cause is traced (runs/pair_bench.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
 - The block holds a hub beat until every packet in it has credit, so up to `PACKET_ENDS` - 1 command credits of a channel stay unused while the far hub holds its commands, where the interface page picks per packet. `beat_cut` shows it at 2, 3 and 4 (95 of 96 posted credits at 2), and at 3 it also fails `init_order` and `retrain_credits` (runs/bench_ends.rst).
