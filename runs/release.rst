@@ -16,7 +16,7 @@ The bad inputs of tests/cases/ are entered as ``[[fault]]`` entries of ``signoff
    * - ``tests/cases/reinit_late_receiver.patch``
      - receiver off for the flush after link down
      - ``bench`` (``retrain_credits``)
-     - first try, 558 s for five entries
+     - first try, 558 s for all nine entries
    * - ``tests/cases/retry_replay_stale_row.patch``
      - replay reads a stale index row
      - ``bench`` (``idle_even``)
