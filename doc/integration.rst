@@ -68,16 +68,16 @@ The tool leaves out the SDC's derates, and on an output whose port net also has 
      - SS (ps)
      - FF (ps)
    * - Input setup
-     - 30.0
-     - 19.4
+     - 31.6
+     - 20.9
    * - Input hold
-     - 23.7
-     - 13.6
+     - 25.3
+     - 14.3
    * - Clock-to-output
-     - 6.2
-     - 7.4
+     - 5.4
+     - 6.8
 
-These figures come from ``make views`` of commit 967ed7a on the final database of the clean run of commit 544ab34 (runs/views_check.rst). Setup and hold values are scalars, so the move holds at any slew. Clock-to-output tables are indexed by load only, and at FF without derates the moved model was 0.06 to 5.9 ps pessimistic against the block at 2 fF and 0.2 to 36 ps at 40 fF. The models hold one clock-to-output table, the late one, for both early and late timing, so the hub's hold checks at the block's outputs rest on the block's own budget of 0 ps minimum output delay.
+These figures come from ``make views`` of commit 5e3cfc6 on the final database of the release run, the clean ``make signoff`` of commit b59f69f (runs/views_check.rst, runs/release.rst). Setup and hold values are scalars, so the move holds at any slew. Clock-to-output tables are indexed by load only, and at FF without derates the moved model was 0.06 to 5.9 ps pessimistic against the block at 2 fF and 0.2 to 36 ps at 40 fF. The models hold one clock-to-output table, the late one, for both early and late timing, so the hub's hold checks at the block's outputs rest on the block's own budget of 0 ps minimum output delay.
 
 Placement of the four copies
 ----------------------------

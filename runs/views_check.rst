@@ -173,3 +173,28 @@ Layers, pins, size and the other lines passed before and after. A bad input stil
 A scratch session, not committed, also timed the block at FF without derates with 2 fF and 40 fF on every PHY and hub output, against the moved FF model at the same loads. The model was 0.06 to 5.9 ps pessimistic at 2 fF and 0.2 to 36 ps at 40 fF, and optimistic on no output.
 
 Not run on these views: the other spoiled cases (``lef_m8``, ``lef_pins``, ``lef_size``, ``spef_missing`` and the unparsed pin order), whose checks this change does not touch, the load sweep at SS and with derates, and any timing of the ``ring_*``, ``scan_*`` and reset ports, whose tables are not moved.
+
+On the release database
+-----------------------
+
+``make views FLOW_CORES=4`` and ``make views-check VIEWS_CHECK_CORES=4`` of commit 5e3cfc6 ran on a copy of the final database of the clean ``make signoff`` of commit b59f69f (runs/release.rst), beside that run's sign-off and a second flow run. The views took 16 minutes and the check 13. The largest moves of the tables were:
+
+.. code-block:: text
+
+   views: slow setup moved in 1104 tables, largest +31.59 ps at hub_tx_response_valid rise
+   views: slow hold moved in 1104 tables, largest +25.34 ps at hub_rx_read_word[0] fall
+   views: slow output moved in 818 tables, largest +5.39 ps at hub_stop_ack fall
+   views: fast setup moved in 1104 tables, largest +20.94 ps at hub_tx_nonposted_valid fall
+   views: fast hold moved in 1104 tables, largest +14.27 ps at hub_tx_posted_data[47] fall
+   views: fast output moved in 818 tables, largest +6.80 ps at hub_stop_ack fall
+
+All 15 lines passed, and the check ended ``VIEWS CHECK PASS``, with every timing line within 0.00 ps, for example:
+
+.. code-block:: text
+
+   VIEWS PASS size: abstract 223.992 x 150.120 um, as the final database's die and the frozen outline
+   VIEWS PASS slow setup OCV: 552 ports within 1 ps or 1% of the block with the function SDC's OCV, the model derated as the hub derates it, largest difference +0.00 ps at phy_rx_data[112]
+   VIEWS PASS fast output OCV: 409 ports within 1 ps or 1% of the block with the function SDC's OCV, the model derated as the hub derates it, largest difference -0.00 ps at phy_tx_data[3]
+   VIEWS CHECK PASS
+
+No bad input was run again on these views.

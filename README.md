@@ -112,11 +112,10 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 ## Open items
 
 - Power and static IR drop: the locked limits give the two smaller SRAMs an added power of 0 mW, since their Liberty power already reaches the specification's 3 and 5 mW, and `signoff` 1.6d stops on a macro power that is not above zero, so its power and ir checks do not run, and its record check cannot measure the recorded power again (`tool:` rows in `signoff/pending`). As the smallest check of our own, `scripts/ir_drop.sh` measures the routed database of commit 544ab34 with the specification's SRAM figures and reads 16.9 mV on VDD and 19.6 mV on VSS against 21.0 mV (runs/signoff_closure.rst). It stays in `make -f checks.mk checks` until `signoff` can judge the drop. That leaves about 4 mV of VDD and 1.4 mV of VSS for the hub's own grid (doc/integration.rst).
-- Slew at FF: in the run of commit 544ab34, 14 load pins of one net (a BUFx24 with 122 loads) are up to 2.3 ps over the 320 ps limit at FF after the ECO stage routed 4,006 nets again. The ECO's slew repair has no step for a net whose driver is already the largest buffer. Splitting such a net in the ECO stage, or a fanout cap at placement, is the planned fix (`signoff/pending`, runs/signoff_closure.rst).
 - The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57, because the routing stage leaves some wires split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst). In the run of commit 544ab34 the first try stopped on DRT-1231 at a scan-enable pin, and the second try, which routes that net again, routed clean (runs/signoff_closure.rst).
 - `make signoff` took 4 hours 16 minutes at 11 flow threads in the run of commit 7e2a0d3 and 2 hours 33 minutes in that of commit 544ab34, longer than CI's limit either way, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
-- `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). `make bench-ends BENCH_ENDS=1` on commit b0425e5 passed 25 of 28 runs: `line_rate_pct` is 100.00 at every packet size from 16 to 64 bytes with an ack latency of 8 cycles, and `retrain_credits`, `init_order` and `fill_errors` fail (runs/bench_ends.rst). `retrain_credits` meets the word that the registered port still holds when a one-cycle drop ends, which at 1 starts inside a nop. The back-to-back bench's PHY takes no word in the first two cycles of link up for this reason, the main bench's PHY does not yet, and the interface page does not yet state it. With these misses and `beat_cut` at 2 to 4, `make bench-ends` fails, so it is not part of `make ci`. Timing at 1 has not been run.
+- `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). `make bench-ends BENCH_ENDS=1` on commit b0425e5 passed 25 of 28 runs: `line_rate_pct` is 100.00 at every packet size from 16 to 64 bytes with an ack latency of 8 cycles, and `retrain_credits`, `init_order` and `fill_errors` fail (runs/bench_ends.rst). `retrain_credits` meets the word that the registered port still holds when a one-cycle drop ends, which at 1 starts inside a nop. The interface page states that the PHY takes no word in the first two cycles after link up, and the back-to-back bench's PHY keeps to it, but the main bench's PHY does not yet. With these misses and `beat_cut` at 2 to 4, `make bench-ends` fails, so it is not part of `make ci`. Timing at 1 has not been run.
 - The timing models now carry the block's OCV in their setup and hold values, and their clock-to-output tables include the load inside the block on each port net. `make views` times the block with the function SDC's derates and moves each PHY and hub port's tables onto it, up to 30.0 ps of setup and 23.7 ps of hold at SS and 7.4 ps of clock-to-output at FF, and `make views-check` passed on those views of commit 967ed7a from the final database of commit 544ab34 (runs/views_check.rst). The hub must still derate the block's clock-to-output arcs as its own cells. The `ring_*`, `scan_*` and reset ports are not corrected, and the models' clock-to-output is the late one only (doc/integration.rst).
 - The back-to-back run `pair_park_open +skew=1` fails its open-stream check: an open stream under stop stays not ready for 19 cycles while its queue of six beats is full. The check does not know the queue, which the interface page names, and it is left out of the sign-off bench list until the cause is traced (runs/pair_bench.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
