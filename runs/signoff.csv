@@ -18,4 +18,4 @@ marimba_htll,power_mw,171.783
 marimba_htll,setup_slack_ns,0.015989
 marimba_htll,synth_cells,84163
 marimba_htll,timed_endpoints,45557
-marimba_htll,wire_length_um,633311
+marimba_htll,wire_length_um,620068
