@@ -367,6 +367,26 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers; the kit's DRC deck and LVS pass (signoff)
      - -
      - signoff_closure.rst
+   * - ``make signoff FLOW_CORES=10 SIGNOFF_CORES=5`` on a clean checkout of commit b59f69f (the release build), synthesis to finish
+     - 84,042 (synthesis), 86,736 placed
+     - 6 final, GDS
+     - -2.13 at global route, -23.50 extracted before the ECO stage (flow's view)
+     - 0.0
+     - +2.94 extracted before the ECO stage (flow's view)
+     - 0
+     - 0 router markers
+     - 11,923 (53.2%)
+     - release.rst
+   * - Same run, ECO stage, first pass routed 1,486 nets clean, second pass found nothing over a limit, then signoff of every check (SIGNOFF FAIL: record's wire length, renewed after; mutants, power and ir open)
+     - 95,909 with taps
+     - 6 final, ECO
+     - +15.12 (flow's view); +15.1 (signoff, both modes, every corner)
+     - 0.0
+     - +10.35 (flow's view); +10.4 (signoff, both modes, every corner)
+     - 0
+     - 0 router markers; the kit's DRC deck and LVS pass (signoff)
+     - -
+     - release.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
      - 85,471
      - 1 synthesis
@@ -381,4 +401,4 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
 Pictures
 --------
 
-``layout_placed.png`` shows the detailed placement (``3_5_place_dp.odb``) of a ``make place`` run of commit 370d2cb at 8 threads, drawn by ``make picture PICTURE_DB=<that database> PICTURE=runs/layout_placed.png`` of commit 913f0cb. Only about 10,700 of the 81,500 placed logic cells carry their unit in their name, the registers and other named cells. The cells that synthesis numbers (``_12345_``) and the flow's buffers take the unit of the nearest named cell or SRAM that they drive, which colours 78,000 of them. Logic that one unit computes for the next is therefore drawn in the next, and the unit edges in the picture are estimates. The transmit arbiter fills the north-west between the retry columns and the receive store, the framer and retry buffer the south-west, the receive store the north-east around its SRAM pairs and the receive checker the south-east near the PHY receive pins. ``layout.png`` in the README is still the routed picture of the 7e2a0d3 rebuild, drawn by the earlier script, because no final database has been built since the new script.
+``layout_placed.png`` shows the detailed placement (``3_5_place_dp.odb``) of a ``make place`` run of commit 370d2cb at 8 threads, drawn by ``make picture PICTURE_DB=<that database> PICTURE=runs/layout_placed.png`` of commit 913f0cb. Only about 10,700 of the 81,500 placed logic cells carry their unit in their name, the registers and other named cells. The cells that synthesis numbers (``_12345_``) and the flow's buffers take the unit of the nearest named cell or SRAM that they drive, which colours 78,000 of them. Logic that one unit computes for the next is therefore drawn in the next, and the unit edges in the picture are estimates. The transmit arbiter fills the north-west between the retry columns and the receive store, the framer and retry buffer the south-west, the receive store the north-east around its SRAM pairs and the receive checker the south-east near the PHY receive pins. ``layout.png`` and ``layout_grid.png`` are drawn by ``make picture`` and ``make picture-grid`` of commit 5e3cfc6 from the final database of the release build, the clean run of commit b59f69f (release.rst).
