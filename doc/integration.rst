@@ -112,14 +112,14 @@ The specification's static drop of 3% per rail (21 mV of 0.7 V) is the total fro
      - Left for the hub
    * - VDD
      - 21.0 mV
-     - 16.9 mV
-     - 4.1 mV
+     - 16.8 mV
+     - 4.2 mV
    * - VSS
      - 21.0 mV
-     - 19.6 mV
-     - 1.4 mV
+     - 19.2 mV
+     - 1.8 mV
 
-The block's figures come from ``scripts/ir_drop.sh`` with the specification's SRAM powers on the routed database of ``make signoff`` of commit 544ab34 (runs/signoff_closure.rst). Sign-off's own ``ir`` check did not run there, because it stops on the SRAM power of 0 mW that the locked limits give the two smaller SRAMs, so these are the project's figures, not the sign-off command's. The VSS share left for the hub is small, and the hub's grid over the block should be planned with it.
+The block's figures come from ``scripts/ir_drop.sh`` with the specification's SRAM powers on the routed database of the release build, ``make signoff`` of commit b59f69f (runs/release.rst). Sign-off's own ``ir`` check did not run there, because it stops on the SRAM power of 0 mW that the locked limits give the two smaller SRAMs, so these are the project's figures, not the sign-off command's. The VSS share left for the hub is small, and the hub's grid over the block should be planned with it.
 
 Clocks
 ------
@@ -128,7 +128,7 @@ Clocks
 - ``ring_clk`` is the 100 MHz ring clock, asynchronous to ``clk``, and enters on M4 on the east edge with the ring ports. The only crossing inside the block is the register handshake, bounded in the constraints to one core period.
 - In scan shift both clocks run at 100 MHz.
 
-The port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The hub must therefore balance the clocks of its own registers at the north edge, and the PHY those at the south edge, against that arrival: the block's clock pin must see the edge earlier than those registers by the block's insertion delay. The figures below are from the clock report of ``make signoff`` of commit 544ab34 (runs/signoff_closure.rst), at SS with extracted wires.
+The port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The hub must therefore balance the clocks of its own registers at the north edge, and the PHY those at the south edge, against that arrival: the block's clock pin must see the edge earlier than those registers by the block's insertion delay. The figures below are from the clock report of the release build, ``make signoff`` of commit b59f69f (runs/release.rst), at SS with extracted wires.
 
 .. list-table:: Insertion delay of ``clk`` to the port registers
    :header-rows: 1
@@ -139,19 +139,19 @@ The port budgets count from the mean clock arrival at the block's port registers
      - Mean (ps)
    * - North (``hub_*``, ``clk``)
      - 704
-     - 267.0 to 313.0
-     - 298.7
+     - 280.6 to 317.3
+     - 301.8
    * - South (``phy_*``)
      - 262
-     - 281.1 to 313.2
-     - 293.1
+     - 286.8 to 313.8
+     - 296.2
 
-The spread about the mean, 31.7 ps at the north edge and 20.0 ps at the south edge, is inside the block's budgets (limit 45.5 ps), so the hub balances against the mean alone.
+The spread about the mean, 21.3 ps at the north edge and 17.6 ps at the south edge, is inside the block's budgets (limit 45.5 ps), so the hub balances against the mean alone.
 
 Port budgets
 ------------
 
-Every port is registered at the block edge. The block meets the budgets below with the specification's uncertainty (27 ps setup, 8 ps hold) and 5% OCV. In ``make signoff`` of commit 544ab34 the worst slack was +10.5 ps for setup and +9.9 ps for hold, in both modes at every corner (runs/signoff_closure.rst).
+Every port is registered at the block edge. The block meets the budgets below with the specification's uncertainty (27 ps setup, 8 ps hold) and 5% OCV. In the release build, ``make signoff`` of commit b59f69f, the worst slack was +15.1 ps for setup and +10.4 ps for hold, in both modes at every corner (runs/release.rst).
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ Size
 
 ``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets, and the link needs fill and lengthened nops (interface page, "Link words at one packet end").
 
-The requirements estimate about 50,000 instances. In the last full rebuild, ``make signoff`` of commit 544ab34, the flow's synthesis at 2 gave 84,269 cells and placement buffering brought them to 91,331 placed instances (runs/signoff_closure.rst). We therefore plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Nothing is added or cut to move these figures.
+The requirements estimate about 50,000 instances. In the release build, ``make signoff`` of commit b59f69f, the flow's synthesis at 2 gave 84,042 cells, placement buffering brought them to 86,736 placed instances, and the final database holds 95,909 with taps, tree and repair buffers (runs/release.rst). We therefore plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Nothing is added or cut to move these figures.
 
 .. list-table:: Size by unit at ``PACKET_ENDS`` = 2
    :header-rows: 1
@@ -302,7 +302,7 @@ Three changes have been made since.
 - Commit cd8c44c turns the receiver on from the cycle after link up, so that the far side's first nops after a short drop of ``phy_link_up`` add their credits. The transmit side keeps its four-cycle flush after every fall of the link (runs/pair_bench.rst, "Runs with the receiver on after link up").
 - Commit 1fa97e5 adds the link format at ``PACKET_ENDS`` = 1 to the framer and the receive checker (units page, "One packet end per word"). The added logic folds away at 2, and the netlist at 2 is proved equivalent to that before the change, though not identical (runs/packet_ends_one.rst).
 
-The last full rebuild, ``make signoff`` of commit 544ab34, holds the RTL of commit cd8c44c (runs/signoff_closure.rst).
+The release build, ``make signoff`` of commit b59f69f, holds the RTL of commit cd8c44c with the logic of commit 1fa97e5 that folds away at 2 (runs/release.rst).
 
 Verification
 ------------

@@ -2,34 +2,36 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The RTL was frozen at commit 47d0617 and has changed since for park (commit d56c91e), for the receiver after a short drop of `phy_link_up` (commit cd8c44c, runs/pair_bench.rst) and for the link format at `PACKET_ENDS` = 1 (commit 1fa97e5, logic that folds away at 2). `make signoff FLOW_CORES=11 SIGNOFF_CORES=8` of commit 544ab34, whose RTL is that of cd8c44c, ran through on a clean checkout (runs/signoff_closure.rst): the flow to GDS in 1 hour 51 minutes, the ECO stage, whose first try stopped on DRT-1231 and whose second try from the same database routed clean, then `signoff` of every check in both modes at every corner beside the project's own checks, which all passed. The sign-off run ended SIGNOFF FAIL with 24 checks passed, among them slack (setup +10.5 ps, hold +9.9 ps in both modes at every corner), drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals. What failed is listed in `signoff/pending`: 14 pins of one net 2.3 ps over the slew limit at FF, power and ir, which `signoff` cannot run with the locked SRAM figure of 0 mW, the record's power figure for the same reason, and mutants (25 of 30, 26 needed). The netlist of the final RTL at 2 is proved equivalent to that run's, but it is not the same text, so a clean run of the final commit is still to be made.
+**Status: not signed off.** Release 1.0 is the RTL of commit cd8c44c with the `PACKET_ENDS` = 1 logic of commit 1fa97e5, built by `make signoff FLOW_CORES=10 SIGNOFF_CORES=5` from a clean checkout of commit b59f69f (runs/release.rst). Every check of `signoff` that can run on this design passes in both modes at every corner, among them slack (setup +15.1 ps, hold +10.4 ps), electrical, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals, and so do the project's own checks. Four items stay open in `signoff/pending`: mutants (25 of 30 caught, 26 needed), power and ir, which `signoff` cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The project's own drop check stands in for ir and passes (16.8 mV VDD, 19.2 mV VSS against 21 mV). The release verdict of `signoff run --release` is in the Release section below.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Final layout of the run of commit 544ab34 (runs/signoff_closure.rst), standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture`: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the same database (`make picture-grid`).*
+*Final layout of the release build, the clean run of commit b59f69f (runs/release.rst), standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture`: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the same database (`make picture-grid`).*
 
 ## Targets and results
 
-The layout figures come from `make signoff` of commit 544ab34 (runs/signoff_closure.rst), the rebuild of the RTL of commit cd8c44c. Function figures come from the same run. Earlier rebuilds are recorded in runs/runs.rst.
+Every figure comes from the release build, `make signoff` of commit b59f69f on a clean checkout (runs/release.rst), unless the row names another run. Earlier rebuilds are recorded in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, runs/signoff_closure.rst |
-| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, runs/signoff_closure.rst |
-| Coverage | lines and branches at least 90% | lines 98.8%, branches 97.2% with both testbenches; 98.7% and 96.8% with the main testbench alone | `signoff` coverage, runs/signoff_closure.rst |
-| Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +10.5 ps after the ECO stage (signoff) | runs/signoff_closure.rst |
-| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +9.9 ps (signoff) | runs/signoff_closure.rst |
-| Scan shift at 100 MHz | no violation | met in shift mode at every corner (signoff) | runs/signoff_closure.rst |
-| Port registers about the mean arrival | within the port budgets | north edge 31.7 ps about its mean, south 20.0 ps (limit 45.5 ps), routed and extracted, after the ECO stage | scripts/clock_report.tcl, runs/signoff_closure.rst |
-| Instances | about 85,000 planned (the requirements estimated 50,000), at most 100,000 | 84,269 after synthesis, 91,331 placed (signoff's size check passes) | runs/signoff_closure.rst |
-| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2, the goal's bound), frozen with the RTL | runs/signoff_closure.rst |
-| Utilization | 48% at the start | 48.00% of the synthesized netlist at the freeze, 48.03% with the park fix; 53.2% placed after buffering and repair (signoff) | runs/route_gap.rst, runs/signoff_park.rst, runs/signoff_closure.rst |
-| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 16.9 mV VDD, 19.6 mV VSS, routed, after the ECO stage (pass); `signoff` ir not run, since it stops on the locked SRAM power of 0 mW (`signoff/pending`) | runs/signoff_closure.rst |
-| SLVT share | at most 35% of cells | 11.27% of logic cells, routed, after the ECO stage | scripts/check_grid.tcl, runs/signoff_closure.rst |
-| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/signoff_closure.rst |
-| No M8 or M9 shape in the GDS | none | none of 29,176,190 shapes on V7, M8, V8 or M9 in the GDS after the ECO stage | scripts/check_gds_layers.py, runs/signoff_closure.rst |
-| Idle power | at most 15% of full load | 4.8% (1.995 of 41.300 mW at TT), routed and extracted, after the ECO stage | scripts/idle_power.sh, runs/signoff_closure.rst |
-| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker, after the ECO stage | runs/signoff_closure.rst |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, runs/release.rst |
+| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, runs/release.rst |
+| Coverage | lines and branches at least 90% | lines 98.66%, branches 96.99% | `signoff` coverage, runs/release.rst |
+| Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +15.1 ps after the ECO stage (signoff) | runs/release.rst |
+| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +10.4 ps (signoff) | runs/release.rst |
+| Scan shift at 100 MHz | no violation | met in shift mode at every corner, setup +704 ps at SS (signoff) | runs/release.rst |
+| Slew and capacitance | Liberty limits | worst slew 319.5 ps of 320 at FF, worst load 14.58 fF of 23.04 (signoff) | runs/release.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 21.3 ps about its mean, south 17.6 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/release.rst |
+| Instances | about 85,000 planned (the requirements estimated 50,000), at most 100,000 | 84,042 after synthesis, 86,736 placed, 95,909 in the final database with taps and repair buffers (signoff's size check passes) | runs/release.rst |
+| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2, the goal's bound), frozen with the RTL | runs/release.rst |
+| Utilization | 48% at the start | 48.00% of the synthesized netlist at the freeze; 50.6% placed and 53.2% final after buffering and repair | runs/route_gap.rst, runs/release.rst |
+| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 16.8 mV VDD, 19.2 mV VSS, routed, after the ECO stage (pass); `signoff` ir not run, since it stops on the locked SRAM power of 0 mW (`signoff/pending`) | runs/release.rst |
+| SLVT share | at most 35% of cells | 13.71% of logic cells | scripts/check_grid.tcl, runs/release.rst |
+| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/release.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,362,281 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/release.rst |
+| Idle power | at most 15% of full load | 5.0% (2.040 of 41.100 mW at TT), routed and extracted | scripts/idle_power.sh, runs/release.rst |
+| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker | runs/release.rst |
+| Hand-off views | read back as the hub reads them | `make views-check` passes on the views of the final database | runs/views_check.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -90,9 +92,9 @@ Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PA
 | marimba_htll_slow.spef, marimba_htll_fast.spef | extracted parasitics (the kit has one rule set, so the two are equal) |
 | marimba_htll.sdc | functional constraints as read with the built tree |
 
-The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views` wrote all eight files in 6 minutes from the database after the ECO stage of the rebuild of commit 7e2a0d3 (runs/signoff_park.rst). The slow view's clock-to-output for `phy_tx_valid` starts at 419.6 ps and the fast view's at 249.9 ps.
+The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views FLOW_CORES=4` wrote all eight files in 16 minutes from the final database of the release build (runs/views_check.rst, "On the release database"). Each timing model is written without the SDC's derates and then moved onto the block's derated timing, port by port (doc/integration.rst, "Timing models").
 
-`make views-check` loads the abstract and both models under a top netlist of one instance and checks them against the RTL, the pin order and the block's own timing. It has run only on development views written from a clock tree database (runs/views_check.rst), where it passes layers, pins and size and fails because the models carry no OCV and are optimistic on a few outputs.
+`make views-check` loads the abstract and both models under a top netlist of one instance and checks them against the RTL, the pin order and the block's own timing. On the views of the release build all 15 of its lines pass, every timing line within 0.00 ps (runs/views_check.rst).
 
 ## Repository
 
@@ -111,12 +113,12 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Power and static IR drop: the locked limits give the two smaller SRAMs an added power of 0 mW, since their Liberty power already reaches the specification's 3 and 5 mW, and `signoff` 1.6d stops on a macro power that is not above zero, so its power and ir checks do not run, and its record check cannot measure the recorded power again (`tool:` rows in `signoff/pending`). As the smallest check of our own, `scripts/ir_drop.sh` measures the routed database of commit 544ab34 with the specification's SRAM figures and reads 16.9 mV on VDD and 19.6 mV on VSS against 21.0 mV (runs/signoff_closure.rst). It stays in `make -f checks.mk checks` until `signoff` can judge the drop. That leaves about 4 mV of VDD and 1.4 mV of VSS for the hub's own grid (doc/integration.rst).
-- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57, because the routing stage leaves some wires split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst). In the run of commit 544ab34 the first try stopped on DRT-1231 at a scan-enable pin, and the second try, which routes that net again, routed clean (runs/signoff_closure.rst).
-- `make signoff` took 4 hours 16 minutes at 11 flow threads in the run of commit 7e2a0d3 and 2 hours 33 minutes in that of commit 544ab34, longer than CI's limit either way, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
+- Power and static IR drop: the locked limits give the two smaller SRAMs an added power of 0 mW, since their Liberty power already reaches the specification's 3 and 5 mW, and `signoff` 1.6d stops on a macro power that is not above zero, so its power and ir checks do not run, and its record check cannot measure the recorded power again (`tool:` rows in `signoff/pending`). The check was tried again on the release build with signoff 1.6d and stopped with the same message. As the smallest check of our own, `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures and reads 16.8 mV on VDD and 19.2 mV on VSS against 21.0 mV on the release build (runs/release.rst). It stays in `make -f checks.mk checks` until `signoff` can judge the drop. That leaves about 4 mV of VDD and 1.8 mV of VSS for the hub's own grid (doc/integration.rst).
+- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57, because the routing stage leaves some wires split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst). In the run of commit 544ab34 the first try stopped on DRT-1231 at a scan-enable pin, and the second try, which routes that net again, routed clean (runs/signoff_closure.rst). In the release build the first try routed clean (runs/release.rst).
+- `make signoff` took 4 hours 16 minutes at 11 flow threads in the run of commit 7e2a0d3, 2 hours 33 minutes in that of commit 544ab34 and 2 hours 46 minutes at 10 flow threads in the release build, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
 - `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). `make bench-ends BENCH_ENDS=1` on commit b0425e5 passed 25 of 28 runs: `line_rate_pct` is 100.00 at every packet size from 16 to 64 bytes with an ack latency of 8 cycles, and `retrain_credits`, `init_order` and `fill_errors` fail (runs/bench_ends.rst). `retrain_credits` meets the word that the registered port still holds when a one-cycle drop ends, which at 1 starts inside a nop. The interface page states that the PHY takes no word in the first two cycles after link up, and the back-to-back bench's PHY keeps to it, but the main bench's PHY does not yet. With these misses and `beat_cut` at 2 to 4, `make bench-ends` fails, so it is not part of `make ci`. Timing at 1 has not been run.
-- The timing models now carry the block's OCV in their setup and hold values, and their clock-to-output tables include the load inside the block on each port net. `make views` times the block with the function SDC's derates and moves each PHY and hub port's tables onto it, up to 30.0 ps of setup and 23.7 ps of hold at SS and 7.4 ps of clock-to-output at FF, and `make views-check` passed on those views of commit 967ed7a from the final database of commit 544ab34 (runs/views_check.rst). The hub must still derate the block's clock-to-output arcs as its own cells. The `ring_*`, `scan_*` and reset ports are not corrected, and the models' clock-to-output is the late one only (doc/integration.rst).
+- The timing models now carry the block's OCV in their setup and hold values, and their clock-to-output tables include the load inside the block on each port net. `make views` times the block with the function SDC's derates and moves each PHY and hub port's tables onto it, up to 31.6 ps of setup and 25.3 ps of hold at SS and 6.8 ps of clock-to-output at FF on the release build, and `make views-check` passed on those views (runs/views_check.rst). The hub must still derate the block's clock-to-output arcs as its own cells. The `ring_*`, `scan_*` and reset ports are not corrected, and the models' clock-to-output is the late one only (doc/integration.rst).
 - The back-to-back run `pair_park_open +skew=1` fails its open-stream check: an open stream under stop stays not ready for 19 cycles while its queue of six beats is full. The check does not know the queue, which the interface page names, and it is left out of the sign-off bench list until the cause is traced (runs/pair_bench.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
 - The block holds a hub beat until every packet in it has credit, so up to `PACKET_ENDS` - 1 command credits of a channel stay unused while the far hub holds its commands, where the interface page picks per packet. `beat_cut` shows it at 2, 3 and 4 (95 of 96 posted credits at 2), and at 3 it also fails `init_order` and `retrain_credits` (runs/bench_ends.rst).
