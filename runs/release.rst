@@ -160,3 +160,38 @@ Not entered:
 - The views check cases (``tests/cases/views_spoil.tcl``, ``tests/cases/views_pin_order_unparsed.cfg``), since ``make views`` and ``make views-check`` together take about 20 minutes and the views are not part of the sign-off run (runs/views_check.rst).
 - The floorplan check case (``tests/cases/check_floorplan_rotated_macro.tcl``), which reads the placed database, and the Murphi rule variants (``tests/cases/model_rule_variants.txt``), which need the ``rumur`` package.
 - The reference model patches for the link format at ``PACKET_ENDS`` = 1, which belong to ``make bench-ends`` and not to the sign-off bench.
+
+Second clean run
+----------------
+
+A second ``make signoff FLOW_CORES=10 SIGNOFF_CORES=5`` ran on a clean checkout of commit 6382dc8, whose synthesis, flow, ECO and check files are those of commit b59f69f and of the release commit. It started 74 minutes after the first, shared the machine with it and with the release run, and took 3 hours 4 minutes. Its ECO stage printed the same lines as the first run's, and its sign-off ended the same way, SIGNOFF FAIL on the record's wire length against the old ``runs/signoff.csv`` of that commit, with mutants, power and ir open. The project's checks printed the same lines.
+
+We compared the two runs' ``report.json``: the verdicts, every check's status and item text, and every one of the 93 figures are equal, except the build folder's path in four item texts and the time of the RTL simulation (4.0 s against 3.5 s). The README's figures therefore hold for both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (b59f69f)
+     - Second run (6382dc8)
+   * - Setup slack, function, SS
+     - 15.118 ps
+     - 15.118 ps
+   * - Hold slack, FF
+     - 10.352 ps
+     - 10.352 ps
+   * - Cells after synthesis
+     - 84,042
+     - 84,042
+   * - Placed cells (signoff)
+     - 91,199
+     - 91,199
+   * - Cell area
+     - 11,923.1 um2
+     - 11,923.1 um2
+   * - Coverage, lines and branches
+     - 98.66%, 96.99%
+     - 98.66%, 96.99%
+   * - Static drop, VDD and VSS (own check)
+     - 16.79 mV, 19.22 mV
+     - 16.79 mV, 19.22 mV
