@@ -195,3 +195,8 @@ We compared the two runs' ``report.json``: the verdicts, every check's status an
    * - Static drop, VDD and VSS (own check)
      - 16.79 mV, 19.22 mV
      - 16.79 mV, 19.22 mV
+
+Release run
+-----------
+
+``signoff run signoff/marimba_htll.toml --release -j 8`` ran from a checkout of the release files on the build of the first clean run. Its first try was stopped by the kernel's out-of-memory killer 73 minutes in (``Out of memory: Killed process 9540 (python3)``, 14.1 GB resident), while the second clean run's sign-off and the fault copies shared the machine's 47 GB. By then 25 checks had passed, mutants had failed on its 25 of 30 (the release bars allow no open row), power and ir had stopped on the SRAM power of 0 mW as in the other runs, and seven of the nine faults had made their checks fail again (the three bench faults, the four-state run, grid, GDS layers and clock report), while scan flush and idle power were still running on their clean copies. The try gave no verdict.
