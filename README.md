@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** Release 1.0 is the RTL of commit cd8c44c with the `PACKET_ENDS` = 1 logic of commit 1fa97e5, built by `make signoff FLOW_CORES=10 SIGNOFF_CORES=5` from a clean checkout of commit b59f69f (runs/release.rst). Every check of `signoff` that can run on this design passes in both modes at every corner, among them slack (setup +15.1 ps, hold +10.4 ps), electrical, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals, and so do the project's own checks. Four items stay open in `signoff/pending`: mutants (25 of 30 caught, 26 needed), power and ir, which `signoff` cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The project's own drop check stands in for ir and passes (16.8 mV VDD, 19.2 mV VSS against 21 mV). The release verdict of `signoff run --release` is in the Release section below.
+**Status: not signed off.** Release 1.0 is the RTL of commit cd8c44c with the `PACKET_ENDS` = 1 logic of commit 1fa97e5, built by `make signoff FLOW_CORES=10 SIGNOFF_CORES=5` from a clean checkout of commit b59f69f (runs/release.rst). Every check of `signoff` that can run on this design passes in both modes at every corner, among them slack (setup +15.1 ps, hold +10.4 ps), electrical, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals, and so do the project's own checks. Four items stay open in `signoff/pending`: mutants (25 of 30 caught, 26 needed), power and ir, which `signoff` cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The project's own drop check stands in for ir and passes (16.8 mV VDD, 19.2 mV VSS against 21 mV). The Release section below gives the release run.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -47,6 +47,24 @@ Figures that rest on the SRAM Liberty views, which are typical only, are estimat
 | `u_rx_checker` | 10,168 | 1,405 | |
 | `u_retry_buffer` | 9,847 | 1,170 | 5 (3,096 um2) |
 | other units and top level | 5,117 | 672 | |
+
+## Release 1.0
+
+Release 1.0 is the design, flow and check files of commit b59f69f, which later commits change only in the views scripts, the release faults and the documents (runs/release.rst). Its figures are those of the targets table, from one clean `make signoff` of that commit.
+
+- Signed off by `signoff`: nothing, since its verdict is not SIGNOFF PASS. The clean run ended SIGNOFF FAIL on the record's wire length alone, which was renewed in `runs/signoff.csv`, and `signoff run --release` of the release files on the same build gave no verdict in its first try, which the out-of-memory killer stopped with 25 checks passed and seven of the nine release faults caught (runs/release.rst). Its bars allow no open item, so with the rows of `signoff/pending` it cannot pass.
+- Passed in `signoff`: 25 checks, among them lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals.
+- Open (`signoff/pending`): mutants at 25 of 30 caught with 26 needed, power and ir, which `signoff` 1.6d cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The open items below give each figure and cause.
+- Passed in the project's own checks: scan flush of all 16 chains, GDS layers, grid and SLVT shares, clock arrival at the port registers, idle power, and static drop with the specification's SRAM figures (the stand-in for ir), as well as `make views-check` on the release views.
+
+To rebuild the release on a clean checkout:
+
+    ln -s /path/to/a/cache/folder build      # optional, keeps the checkout small
+    make signoff FLOW_CORES=10 SIGNOFF_CORES=5
+    make views FLOW_CORES=4 && make views-check VIEWS_CHECK_CORES=4
+    signoff run signoff/marimba_htll.toml --release --out build/signoff/release -j 8
+
+Runs repeat exactly only at the same `FLOW_CORES`. A second clean `make signoff` of the same files is compared with these figures in runs/release.rst.
 
 ## Using it
 
