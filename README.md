@@ -64,7 +64,7 @@ To rebuild the release on a clean checkout:
     make views FLOW_CORES=4 && make views-check VIEWS_CHECK_CORES=4
     signoff run signoff/marimba_htll.toml --release --out build/signoff/release -j 8
 
-Runs repeat exactly only at the same `FLOW_CORES`. A second clean `make signoff` of the same files is compared with these figures in runs/release.rst.
+Runs repeat exactly only at the same `FLOW_CORES`. A second clean `make signoff` at 10 threads, of commit 6382dc8 with the same design, flow and check files, repeated every figure of the table and every sign-off item (runs/release.rst, "Second clean run").
 
 ## Using it
 
