@@ -41,6 +41,11 @@ Full run
 
 The flow part through global placement and the early sign-off binds the time. The function part ended ``OPEN mutants`` with 25 of 30 caught, which the pending list holds, and ``make bench-ends`` is not part of CI (runs/bench_ends.rst).
 
+Release commit
+--------------
+
+``.ci/run`` on a clean clone of commit 6382dc8, with an empty ``HOME``, passed in 1,348 s (22 min 28 s) while two flow runs of the release build shared the machine. The parts ended with exit 0: function after 587 s, four-state after 32 s and flow after 1,348 s. Later commits change only documents, run records, ``runs/signoff.csv`` and the layout pictures.
+
 Not checked
 -----------
 
