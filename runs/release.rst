@@ -201,4 +201,4 @@ Release run
 
 ``signoff run signoff/marimba_htll.toml --release -j 8`` ran from a checkout of the release files on the build of the first clean run. Its first try was stopped by the kernel's out-of-memory killer 73 minutes in (``Out of memory: Killed process 9540 (python3)``, 14.1 GB resident), while the second clean run's sign-off and the fault copies shared the machine's 47 GB. By then 25 checks had passed, mutants had failed on its 25 of 30 (the release bars allow no open row), power and ir had stopped on the SRAM power of 0 mW as in the other runs, and seven of the nine faults had made their checks fail again (the three bench faults, the four-state run, grid, GDS layers and clock report), while scan flush and idle power were still running on their clean copies. The try gave no verdict.
 
-A second try with 12 jobs on the quiet machine started at the same files. After 48 minutes every check had run: 25 passed as in the clean run, mutants failed on its 25 of 30, and power and ir stopped on the SRAM power of 0 mW. Eight of the nine faults had made their checks fail again (the three bench faults, ``FOURSTATE FAIL 58 unknown control outputs``, ``GRID FAIL M7 supply share 48.04%``, ``GDS FAIL 75/0 V7: 2 shapes``, ``CLOCK FAIL north edge ... arrival 280.6 to 470.8 ps`` and ``SCAN FAIL chain 5``), and idle power was still on its clean copy. We stopped the try there, at the end of the session's time for runs, so it also gave no verdict. With mutants failing and the three ``tool:`` rows open, the release verdict cannot be a pass, and a full release run is still to be made on a machine with nothing else running.
+A second try with 12 jobs on the quiet machine started at the same files. After 48 minutes every check had run: 25 passed as in the clean run, mutants failed on its 25 of 30, and power and ir stopped on the SRAM power of 0 mW. Eight of the nine faults had made their checks fail again (the three bench faults, ``FOURSTATE FAIL 58 unknown control outputs``, ``GRID FAIL M7 supply share 48.04%``, ``GDS FAIL 75/0 V7: 2 shapes``, ``CLOCK FAIL north edge ... arrival 280.6 to 470.8 ps`` and ``SCAN FAIL chain 5``), and idle power was still on its clean copy. We stopped the try there, before its end, so it also gave no verdict. With mutants failing and the three ``tool:`` rows open, the release verdict cannot be a pass, and a full release run is still to be made on a machine with nothing else running.

@@ -52,7 +52,7 @@ Figures that rest on the SRAM Liberty views, which are typical only, are estimat
 
 Release 1.0 is the design, flow and check files of commit b59f69f, which later commits change only in the views scripts, the release faults and the documents (runs/release.rst). Its figures are those of the targets table, from one clean `make signoff` of that commit.
 
-- Signed off by `signoff`: nothing, since its verdict is not SIGNOFF PASS. The clean run ended SIGNOFF FAIL on the record's wire length alone, which was renewed in `runs/signoff.csv`, and `signoff run --release` of the release files on the same build gave no verdict: the out-of-memory killer stopped the first try, and the second was stopped at the end of the session's run time after every check had run (25 passed, mutants failed, power and ir stopped) and eight of the nine release faults had failed again, with idle power still running (runs/release.rst). Its bars allow no open item, so with the rows of `signoff/pending` it cannot pass.
+- Signed off by `signoff`: nothing, since its verdict is not SIGNOFF PASS. The clean run ended SIGNOFF FAIL on the record's wire length alone, which was renewed in `runs/signoff.csv`, and `signoff run --release` of the release files on the same build gave no verdict: the out-of-memory killer stopped the first try, and the second was stopped before its end, after every check had run (25 passed, mutants failed, power and ir stopped) and eight of the nine release faults had failed again, with idle power still running (runs/release.rst). Its bars allow no open item, so with the rows of `signoff/pending` it cannot pass.
 - Passed in `signoff`: 25 checks, among them lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals.
 - Open (`signoff/pending`): mutants at 25 of 30 caught with 26 needed, power and ir, which `signoff` 1.6d cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The open items below give each figure and cause.
 - Passed in the project's own checks: scan flush of all 16 chains, GDS layers, grid and SLVT shares, clock arrival at the port registers, idle power, and static drop with the specification's SRAM figures (the stand-in for ir), as well as `make views-check` on the release views.
