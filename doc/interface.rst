@@ -561,13 +561,13 @@ Each channel has its own stream. A beat is taken in each cycle in which ``valid`
 
 ``ready`` is low while the core is in reset, while ``hub_core_ready`` is low, while the retry buffer lacks room, and while the stream's own queue of six beats in the block is full. The queue fills only while its beats cannot leave, for lack of far-side credit or because the PHY holds ``phy_tx_ready`` low. From the second cycle after ``hub_stop_req`` rises it is low while the request stays high, except on a stream whose last taken beat left a packet open. That stream stays ready in every other cycle, with room in the retry buffer and in its queue, until the beat that ends the packet has been taken, because the block sees a beat's end bits only in the cycle after it takes the beat.
 
-The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and two free retry words (a beat cut at a credit limit takes two), counting beats taken but not yet written. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
+The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and ``PACKET_ENDS`` free retry words, at least two, counting beats taken but not yet written. A beat cut at a credit limit takes one word for each part. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
 
 ``ready`` can be high from the first cycle of ``hub_core_ready``. When ``hub_core_ready`` falls, the hub drops the rest of any packet that it had partly transferred on a transmit stream, and the first beat taken after ``hub_core_ready`` rises starts a packet. The streams mark only packet ends, so the block cannot tell the rest of an old packet from a new one.
 
 The block starts a packet on the link only once all its beats have been taken. Once started, a packet is written whole to the retry buffer even if the link goes down meanwhile, and a replay starts only after its last word is written. A retrain in the middle of a packet therefore replays the whole packet.
 
-Packets of one channel are sent on the link in the order the hub gave them. Between channels the order is free. The block picks a channel per packet by round robin among the channels that have a packet and the credit to send it.
+Packets of one channel are sent on the link in the order the hub gave them. Between channels the order is free. The block picks a channel per packet by round robin among the channels that have a packet and the credit to send it. Where a beat holds more packets than its channel has credit for, the block cuts the beat after its first packet and sends that packet alone, so every credit can be used.
 
 Hub receive commands
 ....................

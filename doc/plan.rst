@@ -192,7 +192,7 @@ Receive: the checker registers the PHY word, delineates up to ``PACKET_ENDS`` pa
 Retry room
 ..........
 
-The arbiter takes a hub beat only while the retry buffer keeps room for it, counting beats already taken but not yet written. The retry buffer keeps each hub beat in a 128-bit word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and two free words, because a beat cut at a credit limit takes two. At most 255 packets and 512 words are outstanding. With 256 outstanding the far side's count would wrap to the oldest number and nothing would be released.
+The arbiter takes a hub beat only while the retry buffer keeps room for it, counting beats already taken but not yet written. The retry buffer keeps each hub beat in a 128-bit word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and ``PACKET_ENDS`` free words, at least two, because a beat can be cut at each of its packet ends when credit runs short, and each part then takes a word. At most 255 packets and 512 words are outstanding. With 256 outstanding the far side's count would wrap to the oldest number and nothing would be released.
 
 Index
 .....

@@ -83,7 +83,7 @@ module htll_tx_arbiter
   logic [2:0]            hub_seen;
   logic [2:0]            port_busy;
   logic [2:0][2:0]       entering_starts;
-  logic [2:0][1:0]       entering_words;
+  logic [2:0][2:0]       entering_words;
   logic [2:0]            head_valid;
   logic [2:0][127:0]     head_data;
   logic [2:0][3:0]       head_end;
@@ -96,6 +96,8 @@ module htll_tx_arbiter
   logic [2:0][2:0]       data_commands;
   logic [2:0][2:0]       ends;
   logic [2:0][1:0]       first_end;
+  logic [2:0]            first_data;
+  logic [2:0][2:0]       spare_words;
   logic [2:0]            pop;
   logic [2:0]            trim;
   logic [1:0]            trim_first;
@@ -137,6 +139,8 @@ module htll_tx_arbiter
       .head_data_commands (data_commands[channel]),
       .head_ends          (ends[channel]),
       .head_first_end     (first_end[channel]),
+      .head_first_data    (first_data[channel]),
+      .head_spare_words   (spare_words[channel]),
       .pop                (pop[channel]),
       .trim               (trim[channel]),
       .trim_first         (trim_first)
@@ -149,21 +153,22 @@ module htll_tx_arbiter
   // retry_words two cycles after that. The room registers use retry_packets and retry_words one
   // cycle late, so a leaving beat stays in the flight counts for three cycles, and acks free room
   // one cycle late. Each queued beat takes one retry word, a merge saves one and a trim costs one,
-  // so a beat whose head can be trimmed is counted at two words until it leaves whole.
+  // so a beat is counted at one word for each part that cuts at its ends can separate until it
+  // leaves whole. Lanes after a beat's last end are empty, so that is at most PACKET_ENDS words.
   //
   // The six words for each packet that can start in a beat bound a packed store, where a 64-byte
-  // write starting at dword 3 spans six words. This store takes one word for every beat, two when
-  // the beat is trimmed, and a packet is started on the link only once its last beat is queued.
-  // So a beat needs two free words, counted over the words written and owed by beats taken.
+  // write starting at dword 3 spans six words. This store takes one word for every piece of a
+  // beat, and a packet is started on the link only once its last beat is queued. So a beat needs
+  // BEAT_WORDS free words, counted over the words written and owed by beats taken.
   //
-  // Every ready channel is assumed to take a beat in this cycle with PACKET_ENDS starts and two
-  // words. A beat in a port register is counted at the most it can hold, because its own counts
+  // Every ready channel is assumed to take a beat in this cycle with PACKET_ENDS starts and
+  // BEAT_WORDS words. A beat in a port register is counted at the most it can hold, because its own counts
   // are summed and registered only as it leaves, and the counts of beats that left the port
   // registers in the last cycle are added exactly. The room registers hold everything older.
   // Leaving beats and savings are summed a cycle ahead, which holds room back by a cycle.
   localparam int SEQ_LIMIT   = 255;
   localparam int WORD_LIMIT  = 512;
-  localparam int BEAT_WORDS  = 2;
+  localparam int BEAT_WORDS  = PACKET_ENDS < 2 ? 2 : PACKET_ENDS;
   localparam int BEAT_STARTS = PACKET_ENDS < 4 ? PACKET_ENDS + 1 : 4;
 
   logic [8:0]         seq_in_flight;
@@ -172,11 +177,11 @@ module htll_tx_arbiter
   logic [2:0][2:0]    left_starts_delay;
   logic               left_word;
   logic [1:0]         left_word_delay;
-  logic [1:0]         word_saved;
-  logic [1:0]         word_saved_delay;
-  logic [2:0]         word_returned;      // words that leave the flight count
+  logic [2:0]         word_saved;
+  logic [2:0]         word_saved_delay;
+  logic [3:0]         word_returned;      // words that leave the flight count
   logic [4:0]         entered_starts_sum; // counts of the beats that left the port registers
-  logic [2:0]         entered_words_sum;
+  logic [3:0]         entered_words_sum;
   logic [1:0]         port_count;
   logic [1:0]         ready_count;
   logic signed [11:0] seq_room;           // sequence numbers not outstanding or in flight
@@ -225,19 +230,19 @@ module htll_tx_arbiter
   always_ff @(posedge clk) begin
     if (reset) begin
       entered_starts_sum <= 5'd0;
-      entered_words_sum  <= 3'd0;
+      entered_words_sum  <= 4'd0;
       seq_in_flight      <= 9'd0;
       words_in_flight    <= 10'd0;
       seq_room           <= 12'(SEQ_LIMIT);
       word_room          <= 12'(WORD_LIMIT);
       left_starts_delay  <= '0;
       left_word_delay    <= 2'b00;
-      word_saved_delay   <= 2'd0;
-      word_returned      <= 3'd0;
+      word_saved_delay   <= 3'd0;
+      word_returned      <= 4'd0;
       grant_rotate       <= 2'd0;
     end else begin
       entered_starts_sum <= 5'(entering_starts[0]) + 5'(entering_starts[1]) + 5'(entering_starts[2]);
-      entered_words_sum  <= 3'(entering_words[0]) + 3'(entering_words[1]) + 3'(entering_words[2]);
+      entered_words_sum  <= 4'(entering_words[0]) + 4'(entering_words[1]) + 4'(entering_words[2]);
       seq_in_flight      <= seq_in_flight + 9'(entered_starts_sum) - 9'(left_starts_delay[2]);
       words_in_flight    <= words_in_flight + 10'(entered_words_sum) - 10'(word_returned);
       seq_room           <= 12'(SEQ_LIMIT) - 12'(retry_packets) - 12'(seq_in_flight) -
@@ -247,7 +252,7 @@ module htll_tx_arbiter
       left_starts_delay  <= {left_starts_delay[1:0], left_starts};
       left_word_delay    <= {left_word_delay[0], left_word};
       word_saved_delay   <= word_saved;
-      word_returned      <= 3'(left_word_delay[1]) + 3'(word_saved_delay);
+      word_returned      <= 4'(left_word_delay[1]) + 4'(word_saved_delay);
       grant_rotate       <= next_channel(grant_rotate);
     end
   end
@@ -258,12 +263,17 @@ module htll_tx_arbiter
   logic [2:0][7:0] command_credit;
   logic [2:0][7:0] data_credit;
   logic [2:0]      credit_ok;
+  logic [2:0]      cut_ok;                // the first packet of the head can be cut off and sent
   logic            replay_credit_ok;
 
   always_comb begin
-    for (int channel = 0; channel < 3; channel++)
+    for (int channel = 0; channel < 3; channel++) begin
       credit_ok[channel] = command_credit[channel] >= 8'(commands[channel]) &&
                            data_credit[channel] >= 8'(data_commands[channel]);
+      cut_ok[channel]    = command_credit[channel] != 8'd0 &&
+                           (!first_data[channel] || data_credit[channel] != 8'd0) &&
+                           commands[channel] >= 3'd2;
+    end
     replay_credit_ok = command_credit[replay_beat_channel] != 8'd0 &&
                        (!replay_beat_has_data || data_credit[replay_beat_channel] != 8'd0);
   end
@@ -307,7 +317,6 @@ module htll_tx_arbiter
   logic [2:0]      merge_of;
   logic [2:0][1:0] second_of;
   logic [2:0][1:0] merged_last_of;
-  logic [2:0]      saved_of;
 
   always_comb begin
     for (int first = 0; first < 3; first++)
@@ -318,10 +327,10 @@ module htll_tx_arbiter
       second_base[channel] = head_valid[channel] && !head_cont[channel] && head_end[channel] != 4'b0000 &&
                              credit_ok[channel] && can_start;
       new_ok[channel]      = head_valid[channel] && !head_cont[channel] && head_complete[channel] &&
-                             credit_ok[channel] && can_start && !in_progress;
-      all_of[channel]      = !progress_new || commands[channel] == 3'd0 || (credit_ok[channel] && can_start);
+                             (credit_ok[channel] || cut_ok[channel]) && can_start && !in_progress;
+      all_of[channel]      = progress_new ? commands[channel] == 3'd0 || (credit_ok[channel] && can_start) :
+                                            credit_ok[channel];
       last_of[channel]     = all_of[channel] ? head_last[channel] : first_end[channel];
-      saved_of[channel]    = all_of[channel] && head_cont[channel] && commands[channel] != 3'd0;
     end
 
     // A second channel's closed beat merges behind a closed first beat, nearest channel first
@@ -526,12 +535,14 @@ module htll_tx_arbiter
   // CREDIT COUNTERS
   logic [2:0]      granted;              // the whole head of the channel went out
   logic [2:0]      replay_granted;
+  logic [2:0]      cut_granted;          // the first packet of the head went out alone
   logic [2:0][7:0] command_added;
   logic [2:0][7:0] data_added;
   logic [2:0][7:0] command_after_head;
   logic [2:0][7:0] data_after_head;
   logic [2:0][7:0] command_after_replay;
   logic [2:0][7:0] data_after_replay;
+  logic [2:0][7:0] data_after_cut;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
@@ -543,10 +554,13 @@ module htll_tx_arbiter
       data_after_head[channel]      = data_added[channel] - 8'(data_commands[channel]);
       command_after_replay[channel] = command_added[channel] - 8'd1;
       data_after_replay[channel]    = data_added[channel] - 8'(replay_beat_has_data);
+      data_after_cut[channel]       = data_added[channel] - 8'(first_data[channel]);
       granted[channel]              = load && first_valid && !first_replay &&
                                       ((first_pick[channel] && first_all) || second_pick[channel]);
       replay_granted[channel]       = load && first_valid && first_replay && replay_beat_start &&
                                       replay_beat_channel == 2'(channel);
+      cut_granted[channel]          = load && first_valid && !first_replay && first_pick[channel] &&
+                                      !first_all && !head_cont[channel];
     end
   end
 
@@ -556,12 +570,14 @@ module htll_tx_arbiter
   logic [2:0] keep_added;
   logic [2:0] take_head;
   logic [2:0] take_replay;
+  logic [2:0] take_cut;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       take_head[channel]   = !credit_clear && granted[channel];
       take_replay[channel] = !credit_clear && !granted[channel] && replay_granted[channel];
-      keep_added[channel]  = !credit_clear && !granted[channel] && !replay_granted[channel];
+      take_cut[channel]    = !credit_clear && !granted[channel] && !replay_granted[channel] && cut_granted[channel];
+      keep_added[channel]  = !credit_clear && !granted[channel] && !replay_granted[channel] && !cut_granted[channel];
     end
   end
 
@@ -576,10 +592,11 @@ module htll_tx_arbiter
           data_credit[channel]    <= credit_add_valid ? 8'(credit_add[8 * channel + 4 +: 4]) : 8'd0;
         end else begin
           command_credit[channel] <= ({8{take_head[channel]}} & command_after_head[channel]) |
-                                     ({8{take_replay[channel]}} & command_after_replay[channel]) |
+                                     ({8{take_replay[channel] | take_cut[channel]}} & command_after_replay[channel]) |
                                      ({8{keep_added[channel]}} & command_added[channel]);
           data_credit[channel]    <= ({8{take_head[channel]}} & data_after_head[channel]) |
                                      ({8{take_replay[channel]}} & data_after_replay[channel]) |
+                                     ({8{take_cut[channel]}} & data_after_cut[channel]) |
                                      ({8{keep_added[channel]}} & data_added[channel]);
         end
       end
@@ -587,10 +604,18 @@ module htll_tx_arbiter
   end
 
   // WORDS SAVED
-  // A merge writes two queued beats as one word. A head that could have been trimmed was counted
-  // at two words and leaves whole as one.
-  assign word_saved = 2'(load && first_valid && !first_replay && second_valid) +
-                      2'(load && first_valid && !first_replay && (first_pick & saved_of) != 3'b000);
+  // A merge writes two queued beats as one word. A head that leaves whole gives back the words
+  // that were counted for pieces it was not cut into.
+  logic       leaves_new;
+  logic [2:0] first_spare;
+  logic [2:0] second_spare;
+
+  assign leaves_new   = load && first_valid && !first_replay;
+  assign first_spare  = spare_words[first_channel];
+  assign second_spare = spare_words[second_channel];
+  assign word_saved   = 3'(leaves_new && second_valid) +
+                        (leaves_new && first_all ? first_spare : 3'd0) +
+                        (leaves_new && second_valid ? second_spare : 3'd0);
 
   // STATUS
   assign hub_packet_open = in_progress && !progress_replay;
@@ -601,6 +626,8 @@ module htll_tx_arbiter
     if (!reset) begin
       credit_overdraw: assert (!(load && first_valid && !first_replay && first_all) || credit_ok[first_channel] ||
                                commands[first_channel] == 3'd0);
+      cut_overdraw: assert (!(load && first_valid && !first_replay && !first_all && !head_cont[first_channel]) ||
+                            cut_ok[first_channel]);
       progress_order: assert (!(in_progress && !progress_replay && load && first_valid) || !first_replay);
     end
   end

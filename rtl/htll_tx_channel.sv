@@ -19,7 +19,7 @@ module htll_tx_channel
   output logic         hub_seen,          // hub_valid registered
   output logic         port_busy,         // a beat waits in the port register
   output logic [2:0]   entering_starts,   // packet starts of the beat in the port register
-  output logic [1:0]   entering_words,    // retry words it may take
+  output logic [2:0]   entering_words,    // retry words it may take
   output logic         packet_unfinished, // a packet is open and no beat can be taken this cycle
 
   // QUEUE HEAD
@@ -35,6 +35,8 @@ module htll_tx_channel
   output logic [2:0]   head_data_commands,
   output logic [2:0]   head_ends,         // ends at or after head_first
   output logic [1:0]   head_first_end,    // lowest end lane, or head_last without an end
+  output logic         head_first_data,   // the packet starting at head_first carries data
+  output logic [2:0]   head_spare_words,  // retry words counted for the head beyond those it still needs
   input  logic         pop,
   input  logic         trim,              // lanes up to trim_first - 1 taken, rest kept
   input  logic [1:0]   trim_first
@@ -60,6 +62,8 @@ module htll_tx_channel
     logic [2:0]   data_commands;
     logic [2:0]   end_count;
     logic [1:0]   first_end;
+    logic [3:0]   data_starts;
+    logic         first_data;
   } entry_t;
 
   // PORT REGISTER
@@ -91,7 +95,7 @@ module htll_tx_channel
   logic       open_packet;                // last queued beat left its packet open
   logic [3:0] port_data_start;
   entry_t     port_entry;
-  logic       port_trimmable;             // a packet ends and new ones start after it
+  logic [2:0] port_pieces;                // parts that cuts at its ends can separate
 
   always_comb begin
     port_entry.data = port_data;
@@ -118,15 +122,22 @@ module htll_tx_channel
     for (int lane = 0; lane < 4; lane++)
       port_data_start[lane] = port_entry.starts[lane] && command_has_data(port_data[32 * lane +: 6]);
 
+    port_entry.data_starts = port_data_start;
+    port_entry.first_data  = 1'b0;
+    for (int lane = 3; lane >= 0; lane--)
+      if (port_entry.starts[lane])
+        port_entry.first_data = port_data_start[lane];
+
     port_entry.commands      = count_lanes(port_entry.starts);
     port_entry.data_commands = count_lanes(port_data_start);
     port_entry.end_count     = count_lanes(port_end);
-    port_trimmable           = open_packet && port_entry.starts != 4'b0000;
+    port_pieces              = port_entry.commands + 3'(open_packet);
   end
 
   assign port_busy       = port_valid;
   assign entering_starts = port_valid ? port_entry.commands : 3'd0;
-  assign entering_words  = port_valid ? 2'd1 + {1'b0, port_trimmable} : 2'd0;
+
+  assign entering_words = port_valid ? port_pieces : 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -191,18 +202,36 @@ module htll_tx_channel
   end
 
   // The next head is chosen from registers, and the late pop only enables the load.
-  // A trim only cuts the end of a continued packet, so the starts after it are all kept.
-  entry_t next_head;
-  logic   head_load;
+  // A trim takes the lanes up to the lowest end, either the end of a continued packet or a
+  // whole packet cut off at a credit limit. The counts of what stays are prepared from the head.
+  entry_t     next_head;
+  logic       head_load;
+  logic       trimmed_start;              // the trimmed lanes hold a packet start
+  logic [1:0] kept_first;                 // lowest lane that stays
+  logic [1:0] kept_first_end;
 
   assign next_head = stored != 3'd0 ? store[read_pointer] : port_entry;
   assign head_load = head_free && (stored != 3'd0 || port_valid);
 
+  always_comb begin
+    trimmed_start  = !head_cont;
+    kept_first     = head.first_end + 2'd1;
+    kept_first_end = head.last;
+    for (int lane = 3; lane >= 1; lane--)
+      if (head.ends[lane] && 2'(lane) > head.first_end)
+        kept_first_end = 2'(lane);
+  end
+
   always_ff @(posedge clk) begin
-    if (head_load)
+    if (head_load) begin
       head <= next_head;
-    else if (trim)
-      head.end_count <= head.end_count - 3'd1;
+    end else if (trim) begin
+      head.end_count     <= head.end_count - 3'd1;
+      head.commands      <= head.commands - 3'(trimmed_start);
+      head.data_commands <= head.data_commands - 3'(trimmed_start && head.first_data);
+      head.first_end     <= kept_first_end;
+      head.first_data    <= head.data_starts[kept_first];
+    end
   end
 
   assign head_data          = head.data;
@@ -214,6 +243,11 @@ module htll_tx_channel
   assign head_data_commands = head.data_commands;
   assign head_ends          = head.end_count;
   assign head_first_end     = head.first_end;
+  assign head_first_data    = head.first_data;
+
+  // A beat is counted at one retry word for each part it can be cut into. The parts still queued
+  // beyond the one word that the head takes when it leaves whole are spare.
+  assign head_spare_words = head.commands + 3'(head_cont) - 3'd1;
 
   // CLOSED BEATS
   logic [3:0] closed_beats;                 // queued beats that end a packet
