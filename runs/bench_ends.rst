@@ -286,3 +286,38 @@ The design at 1
      - 
 
 The three misses stand as listed misses and are not traced yet. ``retrain_credits`` at 1 meets the word that the block's registered port still holds when a one-cycle drop ends: at 2 that word begins with a whole nop, at 1 an idle stream does not return to lane 0, so the far end sees a word that starts inside a nop and retrains. The back-to-back bench's PHY takes no word of a side in its first two cycles of link up for this reason, and the main bench's PHY does not yet. ``fill_errors`` needs fill from the design, which here fills the gaps with nops, as the item above warned. Because of these misses, and those at 2, 3 and 4 in the first run above (``beat_cut`` at 2 to 4, three runs at 3), ``make bench-ends`` fails and is not part of ``make ci``.
+
+Beats cut at the credit limit, fixed
+------------------------------------
+
+Commit 77f7d7e changes ``htll_tx_arbiter`` and ``htll_tx_channel`` so that a head beat whose packets do not all have credit is cut after its first packet. That packet leaves as a beat of its own and takes its credit, and the rest of the beat stays as the head with its command, data-command and end counts reduced (units page, "Transmit path"). Lanes after a beat's last end are empty, so a beat falls into at most ``PACKET_ENDS`` parts. Each queued beat is now counted at one retry word per part, and a head that leaves whole gives the words of the parts it was not cut into back. At 1 and 2 that is the two words of before, so the retry room rule is unchanged there. At 3 and 4 a beat needs three and four words.
+
+The bench list of design.json with ``beat_cut`` and ``idle_even`` was run on builds of commit 77f7d7e at every setting (the script's Verilator command at ``-O0``, 3 threads, runs 3 at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Runs
+     - Failed
+     - ``beat_cut``, credits used after a lead of 1 and 2
+   * - 1
+     - 28 (with the size sweep and ``fill_errors``)
+     - ``retrain_credits``, ``init_order``, ``fill_errors``, as before
+     - 96, 96, 64 both times
+   * - 2
+     - 14
+     - none
+     - 96, 96, 64 both times
+   * - 3
+     - 14
+     - ``retry_room`` (channel 1 sent 0 of 748 packets), ``retrain_credits`` (the double release of the testbench)
+     - 96, 96, 64 both times
+   * - 4
+     - 14
+     - none
+     - 96, 96, 64 both times
+
+At 2 the workload still gives a line rate of 100.00% and an ack latency of 9 cycles. At 3 ``init_order`` now passes, since its 63 of 64 response credits were the same limit.
+
+``tests/cases/arbiter_cut_without_credit.patch`` lets the arbiter cut any head of two packets whether or not the first has credit. On a build at 2 ``beat_cut`` fails on the assertion ``cut_overdraw`` (``Assertion failed in marimba_htll_tb.dut.u_tx_arbiter.cut_overdraw``), and with ``+verilator+noassert`` on the far-end model (``packet on channel 1 beyond the advertised credit``).

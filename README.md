@@ -139,5 +139,5 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - The timing models now carry the block's OCV in their setup and hold values, and their clock-to-output tables include the load inside the block on each port net. `make views` times the block with the function SDC's derates and moves each PHY and hub port's tables onto it, up to 31.6 ps of setup and 25.3 ps of hold at SS and 6.8 ps of clock-to-output at FF on the release build, and `make views-check` passed on those views (runs/views_check.rst). The hub must still derate the block's clock-to-output arcs as its own cells. The `ring_*`, `scan_*` and reset ports are not corrected, and the models' clock-to-output is the late one only (doc/integration.rst).
 - The back-to-back run `pair_park_open +skew=1` fails its open-stream check: an open stream under stop stays not ready for 19 cycles while its queue of six beats is full. The check does not know the queue, which the interface page names, and it is left out of the sign-off bench list until the cause is traced (runs/pair_bench.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
-- The block holds a hub beat until every packet in it has credit, so up to `PACKET_ENDS` - 1 command credits of a channel stay unused while the far hub holds its commands, where the interface page picks per packet. `beat_cut` shows it at 2, 3 and 4 (95 of 96 posted credits at 2), and at 3 it also fails `init_order` and `retrain_credits` (runs/bench_ends.rst).
+- A hub beat whose packets do not all have credit is cut after its first packet, so every command credit is used (commit 77f7d7e). `beat_cut` passes at 1 to 4 (96, 96 and 64 credits used), and at 3 `init_order` now passes (runs/bench_ends.rst, "Beats cut at the credit limit, fixed").
 - At `PACKET_ENDS` = 3 `retry_room` starves a channel, and at 4 `init_order +seed=2` fails to initialize after an ack count outside the window. Neither is traced yet. `retrain_credits` at 3 also fails on a fault of the testbench, a second release of a buffer that the block has meanwhile given to a new packet (runs/bench_ends.rst). The 12 runs of the bench list pass at 2 and, with the default seeds, at 4 (runs/bench_ends.rst).
