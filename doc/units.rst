@@ -82,6 +82,10 @@ The first good init nop after ``rx_enable`` rises is found in the compare stage.
      - out
      - 8, 1
      - ack count of the last of them without the init bit, and whether there was one
+   * - ``rx_nop_ack_first``, ``rx_nop_ack_pair``
+     - out
+     - 8, 1
+     - ack count of the first of two nops that both carried one, and whether there were two
    * - ``rx_nop_first_init``
      - out
      - 1
@@ -230,6 +234,10 @@ Transmit path
      - in (retry buffer)
      - 1, 8
      - release retry entries before ``ack_count``
+   * - ``ack_first``, ``ack_pair``
+     - in (retry buffer)
+     - 8, 1
+     - the earlier count when two nops of one word carried one. The pair is taken only if that count lies in the window and ``ack_count`` is at or after it, as if the two nops had come one after the other
    * - ``tx_clear``
      - in (retry buffer)
      - 1

@@ -15,6 +15,8 @@ module htll_reinit (
   input  logic        rx_nop_valid,
   input  logic [7:0]  rx_nop_ack,
   input  logic        rx_nop_ack_valid,
+  input  logic [7:0]  rx_nop_ack_first,
+  input  logic        rx_nop_ack_pair,
   input  logic        rx_nop_first_init,
   input  logic        rx_nop_disconnect,
   input  logic [23:0] rx_nop_freed,
@@ -40,6 +42,8 @@ module htll_reinit (
   input  logic        tx_port_free,
   output logic        ack_valid,
   output logic [7:0]  ack_count,
+  output logic [7:0]  ack_first,
+  output logic        ack_pair,
   output logic [1:0]  tx_mode,
   output logic        replay_start,
   output logic [7:0]  replay_seq,
@@ -287,6 +291,8 @@ module htll_reinit (
       credit_clear     <= 1'b0;
       ack_valid        <= 1'b0;
       ack_count        <= 8'd0;
+      ack_first        <= 8'd0;
+      ack_pair         <= 1'b0;
       tx_mode          <= TX_OFF;
       replay_start     <= 1'b0;
       replay_seq       <= 8'd0;
@@ -337,6 +343,8 @@ module htll_reinit (
       // Received nop fields
       ack_valid        <= nop_applied && rx_nop_ack_valid;
       ack_count        <= rx_nop_ack;
+      ack_first        <= rx_nop_ack_first;
+      ack_pair         <= rx_nop_ack_pair;
       credit_add_valid <= (nop_applied || nop_first_init) && !cut_now;
       credit_add       <= rx_nop_freed;
       credit_clear     <= nop_first_init || cut_now;

@@ -17,6 +17,8 @@ module htll_retry_buffer
   // ACKS AND INITIALIZATION
   input  logic         ack_valid,
   input  logic [7:0]   ack_count,
+  input  logic [7:0]   ack_first,          // earlier count of a word with two nops
+  input  logic         ack_pair,
   output logic         ack_window_error,
   input  logic         tx_clear,
   output logic [8:0]   tx_dropped,
@@ -179,12 +181,16 @@ module htll_retry_buffer
 
   // ACKS
   logic [7:0] ack_distance;
+  logic [7:0] first_distance;
   logic [7:0] outstanding;
   logic       ack_accepted;
 
-  assign outstanding  = next_seq - oldest;
-  assign ack_distance = ack_count - oldest;
-  assign ack_accepted = ack_valid && ack_distance <= outstanding;
+  // With two nops in a word the earlier count must lie in the window and the later one at or after
+  // it, as if the two were taken one after the other.
+  assign outstanding    = next_seq - oldest;
+  assign ack_distance   = ack_count - oldest;
+  assign first_distance = ack_first - oldest;
+  assign ack_accepted   = ack_valid && ack_distance <= outstanding && (!ack_pair || first_distance <= ack_distance);
 
   always_ff @(posedge clk) begin
     if (reset) begin

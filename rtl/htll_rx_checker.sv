@@ -19,6 +19,8 @@ module htll_rx_checker
   output logic              rx_nop_valid,
   output logic [7:0]        rx_nop_ack,
   output logic              rx_nop_ack_valid,      // a good nop without the init bit carried the ack
+  output logic [7:0]        rx_nop_ack_first,      // ack count of the earlier nop when two carried one
+  output logic              rx_nop_ack_pair,
   output logic              rx_nop_first_init,     // the first good init nop since rx_enable rose
   output logic              rx_nop_disconnect,
   output logic [23:0]       rx_nop_freed,
@@ -685,6 +687,8 @@ module htll_rx_checker
       rx_nop_valid <= 1'b0;
       rx_nop_ack <= 8'd0;
       rx_nop_ack_valid <= 1'b0;
+      rx_nop_ack_first <= 8'd0;
+      rx_nop_ack_pair <= 1'b0;
       rx_nop_first_init <= 1'b0;
       rx_nop_disconnect <= 1'b0;
       rx_nop_freed <= 24'd0;
@@ -699,6 +703,8 @@ module htll_rx_checker
       rx_nop_valid <= end_good_nop != 2'b00;
       rx_nop_ack <= nop_ack;
       rx_nop_ack_valid <= end_acked != 2'b00;
+      rx_nop_ack_first <= stage3_end_command[0][NOP_ACK_LSB +: 8];
+      rx_nop_ack_pair <= end_acked == 2'b11;
       rx_nop_first_init <= end_first_init != 2'b00;
       rx_nop_disconnect <= |(end_good_nop & {stage3_end_command[1][NOP_DISCONNECT_BIT], stage3_end_command[0][NOP_DISCONNECT_BIT]});
       rx_nop_freed <= nop_freed;

@@ -227,6 +227,19 @@ module htll_tx_arbiter
     end
   end
 
+  // Scarce room restarts its rotation after the last channel served. A rotation that stepped every
+  // cycle would hand a room that opens every third cycle to the same channel each time.
+  logic [2:0] room_served;
+  logic [1:0] rotate_next;
+
+  always_comb begin
+    room_served = room_grants == 2'd3 ? 3'b000 : accept & hub_seen;
+    rotate_next = grant_rotate;
+    for (int offset = 0; offset < 3; offset++)
+      if (room_served[(int'(grant_rotate) + offset) % 3])
+        rotate_next = next_channel(2'((int'(grant_rotate) + offset) % 3));
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       entered_starts_sum <= 5'd0;
@@ -253,7 +266,7 @@ module htll_tx_arbiter
       left_word_delay    <= {left_word_delay[0], left_word};
       word_saved_delay   <= word_saved;
       word_returned      <= 4'(left_word_delay[1]) + 4'(word_saved_delay);
-      grant_rotate       <= next_channel(grant_rotate);
+      grant_rotate       <= rotate_next;
     end
   end
 

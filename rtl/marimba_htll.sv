@@ -127,6 +127,8 @@ module marimba_htll #(
   logic             rx_nop_valid;
   logic [7:0]       rx_nop_ack;
   logic             rx_nop_ack_valid;
+  logic [7:0]       rx_nop_ack_first;
+  logic             rx_nop_ack_pair;
   logic             rx_nop_first_init;
   logic             rx_nop_disconnect;
   logic [23:0]      rx_nop_freed;
@@ -165,6 +167,8 @@ module marimba_htll #(
     .rx_nop_valid        (rx_nop_valid),
     .rx_nop_ack          (rx_nop_ack),
     .rx_nop_ack_valid    (rx_nop_ack_valid),
+    .rx_nop_ack_first    (rx_nop_ack_first),
+    .rx_nop_ack_pair     (rx_nop_ack_pair),
     .rx_nop_first_init   (rx_nop_first_init),
     .rx_nop_disconnect   (rx_nop_disconnect),
     .rx_nop_freed        (rx_nop_freed),
@@ -237,6 +241,8 @@ module marimba_htll #(
   logic [7:0]       replay_seq;
   logic             ack_valid;
   logic [7:0]       ack_count;
+  logic [7:0]       ack_first;
+  logic             ack_pair;
   logic             tx_clear;
   logic             ack_window_error;
   logic             tx_idle;
@@ -379,6 +385,8 @@ module marimba_htll #(
     .write_stall          (write_stall),
     .ack_valid            (ack_valid),
     .ack_count            (ack_count),
+    .ack_first            (ack_first),
+    .ack_pair             (ack_pair),
     .ack_window_error     (ack_window_error),
     .tx_clear             (tx_clear),
     .tx_dropped           (tx_dropped),
@@ -444,6 +452,8 @@ module marimba_htll #(
     .rx_nop_valid      (rx_nop_valid),
     .rx_nop_ack        (rx_nop_ack),
     .rx_nop_ack_valid  (rx_nop_ack_valid),
+    .rx_nop_ack_first  (rx_nop_ack_first),
+    .rx_nop_ack_pair   (rx_nop_ack_pair),
     .rx_nop_first_init (rx_nop_first_init),
     .rx_nop_disconnect (rx_nop_disconnect),
     .rx_nop_freed      (rx_nop_freed),
@@ -463,6 +473,8 @@ module marimba_htll #(
     .tx_port_free      (tx_port_free),
     .ack_valid         (ack_valid),
     .ack_count         (ack_count),
+    .ack_first         (ack_first),
+    .ack_pair          (ack_pair),
     .tx_mode           (tx_mode),
     .replay_start      (replay_start),
     .replay_seq        (replay_seq),
