@@ -40,7 +40,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
    * - 6
      - With 509 words used a 64-byte write overwrites the oldest packet. With 254 packets outstanding a two-packet beat makes 256 and the ack count wraps.
      - high
-     - Take a beat only with ``PACKET_ENDS`` free sequence numbers and six free words per packet that can start in it, at most 255 outstanding. The RTL has since kept each hub beat in a retry word of its own and reserves two words per beat (plan, "Retry room").
+     - Take a beat only with ``PACKET_ENDS`` free sequence numbers and six free words per packet that can start in it, at most 255 outstanding. The RTL has since kept each hub beat in a retry word of its own and reserves ``PACKET_ENDS`` retry words per beat, at least two, (plan, "Retry room").
      - ``retry_room`` (far side holds acks while 8-byte packets and 64-byte writes are offered, then a corrupted word and replay with the data compared), assertions in ``htll_retry_buffer``
    * - 7
      - After ``rst_n`` alone the block counts from 0 while the far side keeps its count, so about 117 stale packets reach the hub and X is replayed.
@@ -193,6 +193,21 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - low
      - Decode the four start-lane cases from the registered ``queue_count`` and ``e_count`` in parallel, so that ``use_urgent`` only selects among them, and list the stage beside the delineation loop.
      - synthesis at 1 with setup met at SS on the framer's paths to ``pipe_enable`` and ``beat_take``
+   * - 30
+     - With the far hub holding its commands, a beat of ``PACKET_ENDS`` short packets waits until every packet in it has credit, so up to ``PACKET_ENDS`` - 1 command credits of a channel stay unused. With a far side that advertises fewer credits of a class than a beat holds packets, the beat would never leave.
+     - high
+     - A head whose first packet has credit but whose other packets do not is cut after the first packet's end, and the check repeats on the rest. A beat is counted at one retry word per part, ``PACKET_ENDS`` words and at least two (units page, "Transmit path").
+     - ``beat_cut`` at 1 to 4 (every command credit used after a lead of 1 and of 2), assertion ``cut_overdraw``, ``tests/cases/arbiter_cut_without_credit.patch``
+   * - 31
+     - At ``PACKET_ENDS`` = 3 with acks paced, room for one beat opens about every sixth cycle, a multiple of the three-cycle rotation that shares scarce room, so one channel sent 0 of 748 packets in ``retry_room`` while it held credit.
+     - medium
+     - The rotation moves only when scarce room is given, to the channel after the last one served.
+     - ``retry_room`` at 3 with seeds 1 and 2
+   * - 32
+     - A word that ends two good nops passes only the later ack count to the window check. A stale count in the first nop followed by a count inside the window in the second is taken without initialization, at every setting from 2 on (``init_order +seed=2`` at 4).
+     - medium
+     - The checker passes the earlier count too, and the pair is taken only if the earlier count lies in the window and the later one is at or after it.
+     - ``init_order`` with seeds 2 and 3 at 2, 3 and 4
 
 The state of rows 23 to 29 on commit b0425e5 is taken from runs/bench_ends.rst and runs/packet_ends_one.rst. A test that neither record describes is given as not run.
 

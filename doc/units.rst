@@ -335,7 +335,7 @@ Transmit path
      - 1, 1
      - no beat held or in flight, for ``tx_idle``
 
-The arbiter checks credit against the head beat of each channel. A head whose packets all have credit leaves whole, and can take a second channel's head into the same word. Where only the first packet has credit, the head is cut after that packet's end: the packet leaves alone as a beat of its own, its credit is taken, and the rest stays as the head with its counts of commands, data commands and ends reduced. A head that continues an open packet is cut the same way after the continuation. Lanes after a beat's last end are empty, so a beat falls into at most ``PACKET_ENDS`` parts, and it is counted at one retry word for each part while it is queued. A head that leaves whole gives back the words of the parts it was not cut into. The assertions ``credit_overdraw`` and ``cut_overdraw`` check that no packet leaves without credit.
+The arbiter checks credit against the head beat of each channel. A head whose packets all have credit leaves whole, and can take a second channel's head into the same word. Where the first packet has credit but the whole head does not, the head is cut after that packet's end: the packet leaves alone as a beat of its own, its credit is taken, and the rest stays as the head with its counts of commands, data commands and ends reduced. The same check then applies to the rest. A head that continues an open packet is cut the same way after the continuation. Lanes after a beat's last end are empty, so a beat falls into at most ``PACKET_ENDS`` parts, and it is counted at one retry word for each part while it is queued. A head that leaves whole gives back the words of the parts it was not cut into. The assertions ``credit_overdraw`` and ``cut_overdraw`` check that no packet leaves without credit.
 
 Nop interface
 .............

@@ -290,7 +290,7 @@ The three misses stand as listed misses and are not traced yet. ``retrain_credit
 Beats cut at the credit limit, fixed
 ------------------------------------
 
-Commit 77f7d7e changes ``htll_tx_arbiter`` and ``htll_tx_channel`` so that a head beat whose packets do not all have credit is cut after its first packet. That packet leaves as a beat of its own and takes its credit, and the rest of the beat stays as the head with its command, data-command and end counts reduced (units page, "Transmit path"). Lanes after a beat's last end are empty, so a beat falls into at most ``PACKET_ENDS`` parts. Each queued beat is now counted at one retry word per part, and a head that leaves whole gives the words of the parts it was not cut into back. At 1 and 2 that is the two words of before, so the retry room rule is unchanged there. At 3 and 4 a beat needs three and four words.
+Commit 77f7d7e changes ``htll_tx_arbiter`` and ``htll_tx_channel`` so that a head beat whose packets do not all have credit is cut after its first packet. That packet leaves as a beat of its own and takes its credit, and the rest of the beat stays as the head with its command, data-command and end counts reduced (units page, "Transmit path"). Lanes after a beat's last end are empty, so a beat falls into at most ``PACKET_ENDS`` parts. Each queued beat is now counted at one retry word per part, and a head that leaves whole gives the words of the parts it was not cut into back. At 1 and 2 a beat still needs two free words, as before, although at 2 a queued beat of two whole packets is now counted at two words instead of one until it leaves. At 3 and 4 a beat needs three and four words.
 
 The bench list of design.json with ``beat_cut`` and ``idle_even`` was run on builds of commit 77f7d7e at every setting (the script's Verilator command at ``-O0``, 3 threads, runs 3 at a time):
 
