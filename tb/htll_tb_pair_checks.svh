@@ -89,6 +89,84 @@
       for (int i = 0; i < ACK_LAG; i++)
         acked_history[s][i] = 0;
 
+  // HUB QUEUE BOUND
+  // A stream's queue of six beats is inside the block, so it is bounded from the ports. Positions count
+  // the dwords of each channel as its hub gives them. A beat taken at the hub port has left the queue
+  // once the PHY has taken a dword of its channel at or past the beat's last position, because the
+  // packets of one channel leave in the hub's order. Replays stay behind the furthest position.
+  localparam int QUEUE_BEATS = 6;
+  int           hub_position [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+  int           sent_position [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+  number_queue  beat_ends [2][3];               // position after each taken beat that may be queued
+  int           packet_starts [logic [64:0]];   // position of each packet's first dword, by side and command
+  bit           hub_open [2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+  int           hub_start [2][3];
+  logic [31:0]  hub_first [2][3];
+  int           hub_seen [2][3];
+  int           take_start [2] = '{-1, -1};     // position of the packet that the PHY is taking
+
+  function automatic number_queue beat_queue(int side, int channel);
+    if (beat_ends[side][channel] == null)
+      beat_ends[side][channel] = new();
+    return beat_ends[side][channel];
+  endfunction
+
+  // beat taken at a hub port
+  task automatic hub_beat_taken(int side, int channel, logic [127:0] data, logic [3:0] ends);
+    number_queue queue = beat_queue(side, channel);
+    int lanes = 4;
+    for (int lane = 0; lane < 4; lane++)
+      if (ends[lane])
+        lanes = lane + 1;
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [31:0] dword = data[32 * lane +: 32];
+      if (!hub_open[side][channel]) begin
+        hub_start[side][channel] = hub_position[side][channel];
+        hub_first[side][channel] = dword;
+        hub_seen[side][channel] = 0;
+      end
+      hub_seen[side][channel]++;
+      if (hub_seen[side][channel] == command_dwords(hub_first[side][channel][5:0]))
+        packet_starts[{side[0], hub_seen[side][channel] == 2 ? dword : 32'h0, hub_first[side][channel]}] =
+          hub_start[side][channel];
+      hub_position[side][channel]++;
+      hub_open[side][channel] = !ends[lane];
+    end
+    queue.items.push_back(hub_position[side][channel]);
+  endtask
+
+  // the block's queues are empty in reset
+  task automatic hub_queues_cleared(int side);
+    for (int c = 0; c < 3; c++) begin
+      number_queue queue = beat_queue(side, c);
+      queue.items.delete();
+      hub_open[side][c] = 0;
+    end
+  endtask
+
+  // dword of a packet taken by the PHY, counted once the packet's command is known
+  task automatic sent_dword(int side);
+    logic [5:0] code = take_first[side][5:0];
+    int channel = code_channel(code);
+    if (channel < 0)
+      return;
+    if (take_count[side] == command_dwords(code)) begin
+      logic [64:0] key = {side[0], command_of(take_dwords[side])};
+      take_start[side] = packet_starts.exists(key) ? packet_starts[key] : -1;
+    end
+    if (take_count[side] >= command_dwords(code) && take_start[side] >= 0 &&
+        take_start[side] + take_count[side] > sent_position[side][channel])
+      sent_position[side][channel] = take_start[side] + take_count[side];
+  endtask
+
+  // beats that may still be in the queue
+  function automatic int queue_bound(int side, int channel);
+    number_queue queue = beat_queue(side, channel);
+    while (queue.items.size() > 0 && queue.items[0] <= sent_position[side][channel])
+      void'(queue.items.pop_front());
+    return queue.items.size();
+  endfunction
+
   // CREDITS
   task automatic check_credit_bound(int side, string when);
     for (int k = 0; k < 6; k++)
@@ -258,6 +336,7 @@
         take_dwords[side][take_count[side]] = dword;
         take_crc[side] = crc_step(take_crc[side], dword);
         take_count[side]++;
+        sent_dword(side);
       end else begin
         ends++;
         if (~take_crc[side] != dword)
@@ -380,6 +459,7 @@
   bit           stop_ack_previous [2] = '{0, 0};
   bit           core_ready_previous [2] = '{0, 0};
   int           open_checks [2] = '{0, 0};     // cycles in which an open stream's ready was checked
+  int           open_full [2] = '{0, 0};       // cycles not checked, since the stream's queue may be full
   int           link_low_cycles [2] = '{0, 0};
 
   always @(posedge clk) begin
@@ -390,6 +470,7 @@
       automatic bit stream_valid [3] = '{posted_valid[s], nonposted_valid[s], response_valid[s]};
       automatic bit stream_ready [3] = '{posted_ready[s], nonposted_ready[s], response_ready[s]};
       automatic logic [3:0] stream_end [3] = '{posted_end[s], nonposted_end[s], response_end[s]};
+      automatic logic [127:0] stream_data [3] = '{posted_data[s], nonposted_data[s], response_data[s]};
       automatic bit stopped = stop_previous[s] && stop_two_back[s];
       automatic bit room = tracking[s] && core_ready[s] && core_ready_previous[s] && packets_held(s) <= ROOM_PACKETS;
       edges_since_reset[s] = rst_n[s] ? edges_since_reset[s] + 1 : 0;
@@ -410,17 +491,21 @@
         // Ports are registered at the edge, so an input reaches an output two cycles later at the earliest.
         // Ready under stop lets a stream finish its open packet, and it never follows a ready cycle,
         // because the block cannot yet know whether the beat taken in that cycle ended the packet. With
-        // retry room it is high in every other cycle until the packet ends.
+        // retry room it is high in every other cycle until the packet ends. It stays low a second cycle
+        // only while the stream's queue of six beats may be full.
         for (int c = 0; c < 3; c++) begin
+          automatic int queued = queue_bound(s, c);
+          automatic bit applies = stopped && stream_open[s][c] && room;
           if (stopped && stream_ready[c] && !stream_open[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d high two cycles after hub_stop_req rose, with no packet open on the stream",
                            side_name(s), c));
           else if (stopped && stream_ready[c] && stream_ready_previous[s][c])
             fail($sformatf("%s: hub_tx ready of channel %0d high in two cycles in a row while hub_stop_req is high", side_name(s), c));
-          else if (stopped && stream_open[s][c] && room && !stream_ready[c] && !stream_ready_previous[s][c])
-            fail($sformatf("%s: hub_tx ready of channel %0d low in two cycles in a row while hub_stop_req is high, with a packet open and %0d packets held",
-                           side_name(s), c, packets_held(s)));
-          open_checks[s] += stopped && stream_open[s][c] && room;
+          else if (applies && queued < QUEUE_BEATS && !stream_ready[c] && !stream_ready_previous[s][c])
+            fail($sformatf("%s: hub_tx ready of channel %0d low in two cycles in a row while hub_stop_req is high, with a packet open, %0d packets held and at most %0d beats queued",
+                           side_name(s), c, packets_held(s), queued));
+          open_checks[s] += applies && queued < QUEUE_BEATS;
+          open_full[s] += applies && queued >= QUEUE_BEATS;
         end
 
         if (tx_valid[s] && link_low_long)
@@ -447,9 +532,13 @@
         if (stop_ack[s] && link_low_cycles[s] > 4)
           fail($sformatf("%s holds hub_stop_ack %0d cycles after phy_link_up fell", side_name(s), link_low_cycles[s]));
       end
+      if (!rst_n[s] || !core_ready[s])
+        hub_queues_cleared(s);
       for (int c = 0; c < 3; c++) begin
         if (stream_valid[c] && stream_ready[c])
           stream_open[s][c] = stream_end[c] == 0;
+        if (reset_done[s] && rst_n[s] && core_ready[s] && stream_valid[c] && stream_ready[c])
+          hub_beat_taken(s, c, stream_data[c], stream_end[c]);
         if (!core_ready[s])
           stream_open[s][c] = 0;
         stream_ready_previous[s][c] = stream_ready[c];

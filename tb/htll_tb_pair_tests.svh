@@ -16,7 +16,8 @@
     $display("FIGURE cycles %0d", cycle);
     $display("packets given: dut %0d, peer %0d; delivered: from dut %0d, from peer %0d; lost: from dut %0d, from peer %0d",
              issued_total[0], issued_total[1], delivered[0], delivered[1], lost[0], lost[1]);
-    $display("open streams checked under hub_stop_req: %0d cycles at dut, %0d at peer", open_checks[0], open_checks[1]);
+    $display("open streams checked under hub_stop_req: %0d cycles at dut, %0d at peer; not checked with the queue possibly full: %0d and %0d",
+             open_checks[0], open_checks[1], open_full[0], open_full[1]);
     $display("link falls %0d; corrupted words toward peer %0d, toward dut %0d; replayed packets on the wire: dut %0d, peer %0d",
              link_falls, corruptions[0], corruptions[1], replays_seen[0], replays_seen[1]);
     if (failures == 0)
