@@ -199,3 +199,66 @@ Commit 34880fb moved the credit cut to the first cycle of link down and ended st
 The open-stream check fails in ``pair_park_open +skew=1`` because the stream's queue of six beats is full while peer's PHY holds ready in bursts. The interface page now names that queue with the retry room. A version of the check that read the queue's room inside each block passed all 12 runs, but the sign-off command's mutant runs use a flattened netlist, where that hierarchy does not exist, and their bench build stopped (``Can't find definition of 'u_tx_arbiter'``). A port-only version, made only after 16 cycles in a row of ``phy_tx_ready`` high, still failed this run in the same cycle, so the cause is not only the PHY's bursts, and it was not kept. The check is therefore as first written, stricter than the interface page, and ``pair_park_open +skew=1`` is a listed miss that is taken out of the sign-off bench list so that the other runs gate CI. It is run by hand with ``+test=pair_park_open +skew=1`` on the pair bench.
 
 The 11 listed back-to-back runs pass on the RTL of commit 1fa97e5 with the bench of commit 372830b, built as above, and ``pair_park_open +skew=1`` fails. With tests/cases/pair_open_stream_every_third.patch the open-stream check still fails in ``pair_park_open`` (``dut: hub_tx ready of channel 0 low in two cycles in a row ... 23 packets held``) and in ``pair_park_open +skew=1``. With tests/cases/reinit_late_receiver.patch, which restores the receiver that waits for the flush, ``retrain_credits`` of the main bench fails (``20, 84 and 52 used, expected 32, 96 and 64``). A second fall of the link while the receiver is on in state 0 is handled in the RTL (the flush and the cut start again) but no run was seen to make one.
+
+Open-stream check bounded by the queue
+--------------------------------------
+
+The interface page now lets an open stream's ready stay low under stop while its queue of six beats in the block is full. The check did not know the queue, and in ``+test=pair_park_open +skew=1`` peer's posted queue held six beats of earlier packets from cycle 570 to 588, with 89 command slots and 26 data buffers of credit. Those beats waited while the link carried peer's non-posted and response packets and while peer's PHY held ready low in bursts, so ready stayed low for 19 cycles. The RTL follows the page's ready rule here, and the check was wrong.
+
+The check now bounds each stream's queue from the ports alone. The bench counts the dwords of each channel in the order the hub gives them, and keeps the position at which every taken beat ends. A beat has left the queue once the PHY has taken a dword of the same channel at or past that position, since a channel's packets leave in the hub's order and replays never pass the furthest position. The beats not yet known to have left are an upper bound on the queue. Ready low in two cycles in a row on an open stream fails while that bound is below six, and the cycles with a possibly full queue are counted apart in the run summary. The bound is cleared in reset and while ``hub_core_ready`` is low, and every other check is unchanged.
+
+A scratch copy of the bench that also read each block's queue compared the two in every cycle of ``pair_park_open +skew=1``. The bound was never below the queue, equal to it in 10,020 of 19,776 samples and above it by at most 6 beats (1.16 on average). It was not kept, because it reads the design's hierarchy.
+
+The page also says that the queue fills only for lack of far-side credit or while the PHY holds ``phy_tx_ready`` low. The RTL does not meet that sentence. In ``+test=pair_park_open +seed=1 +ready=always`` the same scratch copy showed peer's posted queue full from cycle 1962 to 1966 with ``phy_tx_ready`` high throughout and 94 command slots and 27 data buffers of credit, while the link carried non-posted and response packets. The queue also fills whenever the hub gives beats faster than the link's one word per cycle can carry them. The check follows the ready rule and does not test this sentence, so the page should add the link's own rate and the other channels' packets as a reason.
+
+Results
+.......
+
+Runs on the RTL of commit f3bfa35 with the bench of commit 16465c7, built as above but with ``-j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style``. The patched copies were built the same way. Apart from the summary line of the open-stream check and the failure lines, every log of the 12 runs is the same as with the bench of commit f3bfa35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Bench of commit f3bfa35
+     - Bench of commit 16465c7
+   * - The 11 runs of the sign-off bench list
+     - 11 pass
+     - 11 pass, cycles unchanged (8,648 to 33,956)
+   * - ``+test=pair_park_open +skew=1``
+     - fail, ``BENCH FAIL 520065: peer: hub_tx ready of channel 0 low in two cycles in a row while hub_stop_req is high, with a packet open and 26 packets held``
+     - pass, 3,306 cycles, ``open streams checked under hub_stop_req: 2 cycles at dut, 0 at peer; not checked with the queue possibly full: 0 and 21``
+   * - ``pair_park_open`` at skews 0, 1, 2, 3 and 5, seeds 1 to 20, each with its drawn ready pattern and with the four forced ones (500 runs)
+     - 256 fail, all on this check (50, 49, 49, 59 and 49 per skew)
+     - 500 pass, the check applied in 778 cycles and set aside in 4,085
+   * - The six tests at skews 0, 1, 2, 3 and 5, seeds 1 to 5 (150 runs)
+     - 135 pass, 15 of the 25 ``pair_park_open`` runs fail on this check
+     - 150 pass
+
+Checks seen to fail
+...................
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - 12 runs above
+     - 500 ``pair_park_open`` runs
+   * - tests/cases/pair_open_stream_framer_stall.patch (an open stream under stop is not accepted while the framer holds back the arbiter's beat)
+     - ``pair_park_open`` fails with ``dut: hub_tx ready of channel 0 low in two cycles in a row while hub_stop_req is high, with a packet open, 23 packets held and at most 5 beats queued``, the other 11 pass
+     - 85 fail
+   * - tests/cases/pair_open_stream_every_third.patch
+     - ``pair_park_open`` and ``pair_park_open +skew=1`` fail on the check (``dut: ... 23 packets held and at most 4 beats queued`` and ``dut: ... 32 packets held and at most 4 beats queued``), the other 10 pass
+     - 287 fail
+   * - Queue counted as full at five of its six beats, in a scratch copy that was not kept
+     - 12 pass
+     - 70 fail, each with ``at most 5 beats queued``
+
+Every failure in these runs was the open-stream check. A queue counted full at four beats was also tried and was not kept, because a packet of five beats can then never be queued whole and every one of the 12 runs stalls with packets not delivered.
+
+Not run
+.......
+
+The sign-off command was not run, so the coverage and mutant figures have not been renewed with this bench, and its build on the mutant netlist has not been tried, though the bench reads only ports. The main testbench, whose own open-stream check is unchanged, was not run. ``pair_park_open +skew=1`` stays outside the sign-off bench list.
+
+The check sets aside every cycle in which the queue may be full, 4,085 of 4,863 in the 500 runs, so it is applied in few cycles, and in ``pair_park_open +skew=1`` in none at peer. The bound can lie up to six beats above the queue, so a queue one beat short is seen only in some runs. The page's sentence on why the queue fills is not checked.
