@@ -559,7 +559,7 @@ Hub transmit streams
 
 Each channel has its own stream. A beat is taken in each cycle in which ``valid`` and ``ready`` are both high. A beat holds dwords from lane 0 up. ``end`` marks the lanes where a packet ends, and lanes after the highest marked lane are empty. A beat with no end bit holds four dwords of one packet. A beat carries at most ``PACKET_ENDS`` end bits. The data and end of a beat are held until it is taken.
 
-``ready`` is low while the core is in reset, while ``hub_core_ready`` is low, while the retry buffer lacks room, and while the stream's own queue of six beats in the block is full. The queue fills only while its beats cannot leave, for lack of far-side credit or because the PHY holds ``phy_tx_ready`` low. From the second cycle after ``hub_stop_req`` rises it is low while the request stays high, except on a stream whose last taken beat left a packet open. That stream stays ready in every other cycle, with room in the retry buffer and in its queue, until the beat that ends the packet has been taken, because the block sees a beat's end bits only in the cycle after it takes the beat.
+``ready`` is low while the core is in reset, while ``hub_core_ready`` is low, while the retry buffer lacks room, and while the stream's own queue of six beats in the block is full. The queue fills only while its beats cannot leave, for lack of far-side credit, because the PHY holds ``phy_tx_ready`` low, or because the link is busy with the other channels' packets, nops and replays. From the second cycle after ``hub_stop_req`` rises it is low while the request stays high, except on a stream whose last taken beat left a packet open. That stream stays ready in every other cycle, with room in the retry buffer and in its queue, until the beat that ends the packet has been taken, because the block sees a beat's end bits only in the cycle after it takes the beat.
 
 The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and ``PACKET_ENDS`` free retry words, at least two, counting beats taken but not yet written. A beat cut at a credit limit takes one word for each part. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
 

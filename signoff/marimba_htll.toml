@@ -90,7 +90,8 @@ files = ["tb/htll_tb_pkg.sv", "tb/htll_hub_model.sv", "tb/marimba_htll_pair_tb.s
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=pair_traffic", "+test=pair_errors", "+test=pair_park", "+test=pair_park +ready=eight_in_eleven", "+test=pair_park_open", "+test=pair_reset",
-            "+test=pair_drops", "+test=pair_drops +skew=2", "+test=pair_drops +skew=8", "+test=pair_traffic +skew=2", "+test=pair_errors +skew=3"]
+            "+test=pair_drops", "+test=pair_drops +skew=2", "+test=pair_drops +skew=8", "+test=pair_traffic +skew=2", "+test=pair_errors +skew=3",
+            "+test=pair_park_open +skew=1", "+test=pair_park_open +skew=3"]
 
 # FAULTS
 # Bad inputs of tests/cases/, planted again in a copy by the release run. A bench case
