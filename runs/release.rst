@@ -202,3 +202,12 @@ Release run
 ``signoff run signoff/marimba_htll.toml --release -j 8`` ran from a checkout of the release files on the build of the first clean run. Its first try was stopped by the kernel's out-of-memory killer 73 minutes in (``Out of memory: Killed process 9540 (python3)``, 14.1 GB resident), while the second clean run's sign-off and the fault copies shared the machine's 47 GB. By then 25 checks had passed, mutants had failed on its 25 of 30 (the release bars allow no open row), power and ir had stopped on the SRAM power of 0 mW as in the other runs, and seven of the nine faults had made their checks fail again (the three bench faults, the four-state run, grid, GDS layers and clock report), while scan flush and idle power were still running on their clean copies. The try gave no verdict.
 
 A second try with 12 jobs on the quiet machine started at the same files. After 48 minutes every check had run: 25 passed as in the clean run, mutants failed on its 25 of 30, and power and ir stopped on the SRAM power of 0 mW. Eight of the nine faults had made their checks fail again (the three bench faults, ``FOURSTATE FAIL 58 unknown control outputs``, ``GRID FAIL M7 supply share 48.04%``, ``GDS FAIL 75/0 V7: 2 shapes``, ``CLOCK FAIL north edge ... arrival 280.6 to 470.8 ps`` and ``SCAN FAIL chain 5``), and idle power was still on its clean copy. We stopped the try there, before its end, so it also gave no verdict. With mutants failing and the three ``tool:`` rows open, the release verdict cannot be a pass, and a full release run is still to be made on a machine with nothing else running.
+
+A third try, ``signoff run signoff/marimba_htll.toml --release --out build/signoff/release3 -j 10``, ran to its end from a checkout of commit f3bfa35 (the release files with later records only) on the same build. It shared the machine with bench runs and, from its 18th minute, with a flow run. It took 95 minutes, 61 of them in the faults, and ended::
+
+   PASS  faults       9 of 9 items passed, 3661 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: power_mw [open: tool: ...]
+   SIGNOFF FAIL marimba_htll (not signed off): 26 passed; failed: mutants, power, ir, record; not applicable: frozen, antenna, rebuilt, levels
+
+Every check except those of the four open rows passed, with the figures of the clean run (setup +15.1 ps, hold +10.4 ps, 84,042 synthesized cells, wire length 620,070 um), and all nine faults made their checks fail again, idle power among them (``POWER FAIL idle standard-cell power 29.121 mW is 70.9% of 41.100 mW at full load``). This is the release verdict of the release build: SIGNOFF FAIL on mutants (25 of 30), power and ir (the locked SRAM power of 0 mW that ``signoff`` 1.6d refuses), and the record's power figure for the same reason.

@@ -1,10 +1,10 @@
-#!/bin/sh
+#!/bin/bash
 # Usage: scripts/bench_ends.sh [PACKET_ENDS ...], default 1 2 3 4; BENCH_NEAR=model puts the far-end model in the design's place
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 near=${BENCH_NEAR:-design}
 settings=${*:-1 2 3 4}
-threads=4
+jobs=${BENCH_ENDS_JOBS:-4}
 out=$root/build/bench_ends/$near
 mkdir -p "$out"
 
@@ -22,18 +22,13 @@ else
 fi
 runs_main=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
-summary=$out/summary.txt
-printf '%-8s %-38s %-6s %-15s %s\n' ends run result line_rate_pct ack_latency > "$summary"
-failed=0
-
+# RUN LISTS
+# The main list, the lone even packet and the beats cut at the credit limit at every setting, and
+# at one end per word the size sweep and the bit errors around fill.
 for ends in $settings; do
   dir=$out/ends$ends
   rm -rf "$dir"
   mkdir -p "$dir"
-
-  # RUN LIST
-  # The main list, the lone even packet and the beats cut at the credit limit at every setting, and
-  # at one end per word the size sweep and the bit errors around fill.
   printf '%s\n' "$runs_main" "+test=idle_even" "+test=beat_cut" > "$dir/runs.txt"
   if [ "$ends" = 1 ]; then
     for bytes in $(seq 16 4 64); do
@@ -41,42 +36,96 @@ for ends in $settings; do
     done
     echo "+test=fill_errors" >> "$dir/runs.txt"
   fi
+done
 
-  # BUILD
-  # Most of the build is one C++ file of the testbench's tests, which takes about 7 minutes to
-  # compile optimized and 1.5 minutes at -O0, so it is compiled at -O0; the runs are about 3 times slower.
-  built=1
-  (cd "$root" && taskset -c 0-$((threads - 1)) timeout 40m verilator --binary --timing --assert -j "$threads" \
-    --build-jobs "$threads" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
+# BUILDS
+# Most of a build is one C++ file of the testbench's tests, which takes about 7 minutes to compile
+# optimized and 2 minutes at -O0, so it is compiled at -O0 and the settings are built side by
+# side, one compile job each.
+build_one() {
+  ends=$1
+  dir=$out/ends$ends
+  (cd "$root" && timeout 40m verilator --binary --timing --assert -j 1 --build-jobs 1 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module marimba_htll_tb -GPACKET_ENDS="$ends" $define -Itb -Mdir "$dir/obj" $sources) \
-    > "$dir/build.log" 2>&1 || built=0
-  if [ "$built" = 0 ]; then
+    > "$dir/build.log" 2>&1
+  echo $? > "$dir/build.status"
+}
+
+running=0
+for ends in $settings; do
+  build_one "$ends" &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait
+    running=0
+  fi
+done
+wait
+
+for ends in $settings; do
+  dir=$out/ends$ends
+  if [ "$(cat "$dir/build.status" 2>/dev/null)" != 0 ]; then
     tail -20 "$dir/build.log"
     echo "BENCH ENDS FAIL build at PACKET_ENDS=$ends"
   fi
+done
 
-  # RUNS
+# RUNS
+# Every run of every setting goes into one queue, taken by $jobs runs at a time.
+queue=$out/queue.txt
+: > "$queue"
+for ends in $settings; do
   index=0
   while read -r args; do
     index=$((index + 1))
-    log=$dir/run$index.log
-    result=FAIL
-    if [ "$built" = 1 ]; then
-      status=0
-      timeout 10m "$dir/obj/Vmarimba_htll_tb" $args > "$log" 2>&1 || status=$?
-      if [ "$status" -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log"; then
-        result=PASS
-      fi
-    else
-      echo "no build" > "$log"
-    fi
-    [ "$result" = PASS ] || failed=$((failed + 1))
-    rate=$(sed -n 's/^FIGURE line_rate_pct //p' "$log")
-    latency=$(sed -n 's/^FIGURE ack_latency_cycles //p' "$log")
-    printf '%-8s %-38s %-6s %-15s %s\n' "$ends" "$args" "$result" "${rate:--}" "${latency:--}" >> "$summary"
-    [ "$result" = PASS ] || grep -m 1 '^BENCH FAIL' "$log" || true
-  done < "$dir/runs.txt"
+    echo "$ends $index $args" >> "$queue"
+  done < "$out/ends$ends/runs.txt"
 done
+
+run_one() {
+  ends=$1
+  index=$2
+  shift 2
+  dir=$out/ends$ends
+  log=$dir/run$index.log
+  if [ "$(cat "$dir/build.status" 2>/dev/null)" = 0 ]; then
+    timeout 15m "$dir/obj/Vmarimba_htll_tb" "$@" > "$log" 2>&1
+    echo $? > "$dir/run$index.status"
+  else
+    echo "no build" > "$log"
+    echo 1 > "$dir/run$index.status"
+  fi
+}
+
+running=0
+while read -r ends index args; do
+  run_one "$ends" "$index" $args &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+done < "$queue"
+wait
+
+# SUMMARY
+summary=$out/summary.txt
+printf '%-8s %-38s %-6s %-15s %s\n' ends run result line_rate_pct ack_latency > "$summary"
+failed=0
+while read -r ends index args; do
+  dir=$out/ends$ends
+  log=$dir/run$index.log
+  result=FAIL
+  if [ "$(cat "$dir/run$index.status" 2>/dev/null)" = 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^BENCH FAIL' "$log"; then
+    result=PASS
+  fi
+  [ "$result" = PASS ] || failed=$((failed + 1))
+  rate=$(sed -n 's/^FIGURE line_rate_pct //p' "$log")
+  latency=$(sed -n 's/^FIGURE ack_latency_cycles //p' "$log")
+  printf '%-8s %-38s %-6s %-15s %s\n' "$ends" "$args" "$result" "${rate:--}" "${latency:--}" >> "$summary"
+  [ "$result" = PASS ] || grep -m 1 '^BENCH FAIL' "$log" || true
+done < "$queue"
 
 cat "$summary"
 total=$(($(wc -l < "$summary") - 1))
