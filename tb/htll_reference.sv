@@ -79,6 +79,9 @@ module htll_reference
   bit         rotation_check;           // busy channels of one-packet beats must take turns
   bit         stale_ack_once;           // the next nop repeats the count before the last one sent, outside the window
   int         stale_acks_sent;
+  bit         pair_acks_once;           // the next non-init word of two nops carries these counts
+  logic [7:0] pair_acks [2];
+  bit         pair_second;
   int         last_channel = -1;
 
   // RULES BROKEN BY THE FAR END
@@ -572,7 +575,7 @@ module htll_reference
   endtask
 
   // A nop of more than 2 dwords exists only at one packet end per word and carries 4-bit freed counts
-  task automatic load_nop(int length = 2);
+  task automatic load_nop(int length = 2, int lane = -1);
     logic [1:0]  freed [6];
     logic [31:0] dword;
     logic [31:0] extra;
@@ -596,6 +599,17 @@ module htll_reference
       stale_ack_once = 0;
       stale_acks_sent++;
       $display("%m %0t: nop with ack count %0d after %0d", $realtime, dword[15:8], last_ack);
+    end
+    if (pair_acks_once && lane == 0 && !init_flag) begin
+      dword[15:8] = pair_acks[0];
+      pair_acks_once = 0;
+      pair_second = 1;
+    end else if (pair_second) begin
+      pair_second = 0;
+      if (lane == 2)
+        dword[15:8] = pair_acks[1];
+      $display("%m %0t: nops with ack counts %0d and %0d, reported count %0d", $realtime, pair_acks[0], dword[15:8],
+               reported_ack);
     end
     nop_sent = 1;
     last_ack = dword[15:8];
@@ -647,7 +661,7 @@ module htll_reference
     // other nop takes 4 dwords, which never ends beside another end.
     if (tx_unit.size() == 0) begin
       if (PACKET_ENDS != 1)
-        load_nop();
+        load_nop(2, index);
       else if (news_due)
         load_nop(nop_length_for(index));
       else

@@ -1931,8 +1931,8 @@
       "deadlock":        test_deadlock();
       "retrain_credits": test_retrain_credits();
       "random":          test_random();
-      "init_order":      begin test_init_order(); test_ack_window(); end
-      "ack_window":      begin bring_up(); test_ack_window(); end
+      "init_order":      begin test_init_order(); test_ack_window(); test_ack_pair(); end
+      "ack_window":      begin bring_up(); test_ack_window(); test_ack_pair(); end
       "park_retrain":    test_park_retrain();
       "fill_errors":     test_fill_errors();
       "idle_even":       test_idle_even();
