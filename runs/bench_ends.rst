@@ -321,3 +321,86 @@ The bench list of design.json with ``beat_cut`` and ``idle_even`` was run on bui
 At 2 the workload still gives a line rate of 100.00% and an ack latency of 9 cycles. At 3 ``init_order`` now passes, since its 63 of 64 response credits were the same limit.
 
 ``tests/cases/arbiter_cut_without_credit.patch`` lets the arbiter cut any head of two packets whether or not the first has credit. On a build at 2 ``beat_cut`` fails on the assertion ``cut_overdraw`` (``Assertion failed in marimba_htll_tb.dut.u_tx_arbiter.cut_overdraw``), and with ``+verilator+noassert`` on the far-end model (``packet on channel 1 beyond the advertised credit``).
+
+Two nops in one word
+--------------------
+
+The receive path takes a word that ends two good nops as one ack update. Commit 94f0e54 passes the earlier count to the window check as well, and the pair is taken only if the earlier count lies in the window and the later one is at or after it. No run at 2 had put a stale count in the first nop of a word, so we added a directed phase, ``test_ack_pair`` (tb/htll_tb_ack_pair.svh), which runs after ``test_ack_window`` in both ``init_order`` and ``ack_window``. At 1 no word ends two nops, and the phase is skipped.
+
+An idle far end fills every word with two nops. The far-end model's ``pair_acks`` knob sets the counts of the two nops in its next such word, and the words after carry the reported count, as with ``far_reports``. A monitor at the design's receive port finds that exact word (nop, CRC, nop, CRC with the given counts). Each rejected round holds five fences outstanding at the design with the far end ignoring them, and reuses the forced-ack monitor of ``ack_window`` for the retrain bound of 11 cycles, ``phy_tx_valid`` low and ``phy_park`` low. It then checks ``STATUS`` 0x55, one link fall, initialization at both ends, no packet sent again, ``STATUS`` 0x14, and the counter steps RETRAINS 1, INIT_DROPPED 5, TX_PACKETS 5 and 0 for the other five counters up to REPLAYED. The accepted rounds have the far end receive the five fences while it reports the count held, and they check for 33 cycles after the word that ``phy_retrain``, ``phy_park`` and a link fall stay absent. Afterwards only TX_PACKETS may have moved, by 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Earlier count
+     - Later count
+     - Words after
+     - Expected
+   * - 1
+     - oldest - 1
+     - oldest + 2
+     - oldest
+     - initialization, all 5 entries dropped
+   * - 2
+     - oldest + 8 (3 past the next number)
+     - oldest + 2
+     - oldest
+     - initialization, all 5 entries dropped
+   * - 3
+     - oldest - 1
+     - oldest
+     - oldest + 2
+     - initialization, all 5 entries dropped
+   * - 4
+     - oldest + 1
+     - oldest + 3
+     - oldest + 3
+     - acknowledged, no retrain
+   * - 5
+     - oldest (now + 3)
+     - next number (+ 5)
+     - next number
+     - acknowledged, no retrain
+
+At the end the phase runs mixed traffic both ways and checks full credit at the far end, 15 fences of the design lost and none of the far end, and ``TX_PACKETS``.
+
+Runs on commit 131cf66, built by the cut build script (Verilator at ``-O0``, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Runs
+     - Result
+   * - 2
+     - the 12 of the design.json bench list, ``init_order +seed=2`` and ``+seed=3``, ``ack_window``
+     - 11 of the list pass. ``init_order`` at seeds 1, 2 and 3 and ``ack_window`` fail on round 3 only
+   * - 3
+     - ``init_order`` at seeds 1, 2 and 3, ``ack_window``
+     - round 3 fails, everything else passes
+   * - 4
+     - ``init_order`` at seeds 1, 2 and 3, ``ack_window``
+     - round 3 fails, everything else passes
+
+At every setting each rejected round ends in ``phy_retrain`` 9 cycles after the word, with 8 words offered before it. ``init_order +seed=2`` at 4, the run that first showed the fault, now passes everything before the phase.
+
+Round 3 is a listed miss of the design, and it does not involve the pair itself:
+
+.. code-block:: text
+
+   ack counts 255 outside and 0 inside the window in one word: phy_retrain 9 cycles after it, 8 words offered before it
+   CHECK FAILED 41751000: INIT_DROPPED grew by 3 after ack counts 255 and 0 in one word, 2 after it, expected 5
+
+At the receive port of the design (``ack_window`` at 2, on a build of the same commit with a trace added) the word of nops 255 and 0 is sampled at edge 14136, words whose nops carry 2 follow at edges 14138 and 14139, and ``phy_retrain`` rises at edge 14145. The init flag rises three cycles after the checker reports the nop (``ack_valid``, then ``ack_window_error``, then the flag), so nops reported in the next two cycles are still applied, and the count 2 releases two entries before the initialization drops the rest. The interface page (section "Initialization") says that a block whose init flag is set ignores the ack counts of received nops until an init nop arrives, so every entry should be dropped. Rounds 1 and 2 pass with INIT_DROPPED 5, so the later count of oldest + 2 in the word itself released nothing, and the word with two nops is handled as the page says. A trial change to the retry buffer, which takes no count after one outside the window until the first init nop clears the buffer, passed all 14 runs at 2 and is not committed. If a delay of the ignore rule is to be allowed instead, the interface page must give it, and round 3 changes then.
+
+``tests/cases/ack_pair_first_unchecked.patch`` undoes the check of the earlier count in ``htll_retry_buffer``. On a build at 2 ``init_order`` fails from round 1 on. Rounds 1 and 2 take the later count, release two entries and retrain only when the following words fall outside the moved window (INIT_DROPPED 3). Round 3 takes the word with no retrain at all:
+
+.. code-block:: text
+
+   CHECK FAILED 37871000: INIT_DROPPED grew by 3 after ack counts 168 and 171 in one word, 169 after it, expected 5
+   CHECK FAILED 40505465: phy_retrain still low 12 cycles after a nop with an ack count outside the window
+   CHECK FAILED 40741000: register 0008 reads 00000014, expected 00000055
+   CHECK FAILED 42378245: 0 link falls after ack counts 255 and 0 in one word, 2 after it, expected 1
+
+Not run: the phase at 1, where it is skipped, the ``NEAR_MODEL`` build, seeds above 3, the patch at 3 and 4, the list of design.json at 3 and 4, and ``signoff``. design.json is unchanged. ``init_order`` now takes about 49,000 cycles of its 60,000-cycle watchdog.
