@@ -187,6 +187,20 @@ module htll_hub_model
     end
   endtask
 
+  // Moves the oldest queued release of a channel to the front, due now. The hub has then read that
+  // buffer in full and releases it once. Returns the buffer, or -1 when no release is queued.
+  function automatic int release_queued(int channel);
+    for (int i = 0; i < releases.size(); i++)
+      if (releases[i].channel == channel) begin
+        automatic release_t item = releases[i];
+        releases.delete(i);
+        item.when = cycle;
+        releases.push_front(item);
+        return item.buffer;
+      end
+    return -1;
+  endfunction
+
   task automatic drop_handles();
     jobs.delete();
     flights.delete();

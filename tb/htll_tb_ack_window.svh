@@ -19,11 +19,13 @@
     end else if (taken && !shared_lost) begin
       for (int lane = 0; lane < 4 && !shared_lost; lane++) begin
         automatic logic [31:0] dword = near_tx_data[32 * lane +: 32];
+        if (shared_count == 0 && fill_at(near_tx_data, lane))
+          break;
         if (shared_count == 0) begin
-          if (!code_known(dword[5:0]))
+          if (unit_length(dword) == 0)
             shared_lost = 1;
           else begin
-            shared_need = packet_length(dword) + 1;
+            shared_need = unit_length(dword);
             shared_packet = dword[5:0] != CODE_NOP;
             disconnect_nop |= dword[5:0] == CODE_NOP && dword[7];
           end
@@ -40,14 +42,16 @@
 
   // FORCED ACK AT THE DESIGN'S RECEIVE PORT
   // Finds the good nop with the forced ack count among the words that reach the design, then follows
-  // the design's control ports edge by edge until the link falls.
+  // the design's control ports edge by edge until the link falls. The units are followed from link
+  // up on, since at one packet end per word an idle stream need not return to lane 0.
   localparam int WINDOW_RETRAIN_CYCLES = 11;  // the ack path's budget
 
   bit           forced_armed;
   logic [7:0]   forced_ack;
   int           forced_count;
   int           forced_need;
-  logic [31:0]  forced_first;
+  logic [31:0]  forced_unit [$];
+  bit           forced_lost;                   // a bad packet, the rest is dropped until the link falls
   longint       forced_edges;
   longint       forced_arrival = -1;           // edge that sampled the nop's CRC dword
   longint       forced_retrain = -1;           // first edge with phy_retrain high after it
@@ -55,29 +59,43 @@
   longint       forced_valid_words;            // words the design offered between the nop and its retrain
 
   always @(posedge clk) begin
-    logic [31:0] unit [$];
+    int ends;
+    ends = 0;
     forced_edges++;
     if (!link_up) begin
       forced_count = 0;
+      forced_lost = 0;
       if (forced_arrival >= 0 && forced_fall < 0)
         forced_fall = forced_edges;
     end
-    if (forced_armed && link_up && near_rx_valid && forced_arrival < 0)
+    if (link_up && near_rx_valid && !forced_lost)
       for (int lane = 0; lane < 4; lane++) begin
         automatic logic [31:0] dword = near_rx_data[32 * lane +: 32];
-        if (forced_count == 0) begin
-          forced_first = dword;
-          forced_need = code_known(dword[5:0]) ? packet_length(dword) + 1 : 1;
+        if (forced_count == 0 && fill_at(near_rx_data, lane)) begin
+          forced_lost = !fill_to_end(near_rx_data, lane);
+          break;
         end
+        if (forced_count == 0) begin
+          forced_need = unit_length(dword);
+          if (forced_need == 0) begin
+            forced_lost = 1;
+            break;
+          end
+          forced_unit.delete();
+        end
+        forced_unit.push_back(dword);
         forced_count++;
         if (forced_count == forced_need) begin
+          automatic logic [31:0] first = forced_unit[0];
           forced_count = 0;
-          unit = '{forced_first};
-          if (forced_first[5:0] == CODE_NOP && !forced_first[6] && forced_first[15:8] == forced_ack &&
-              dword == crc_of(unit, 1)) begin
+          ends++;
+          if ((PACKET_ENDS == 1 && ends > 1) || dword != crc_of(forced_unit, forced_need - 1)) begin
+            forced_lost = 1;
+            break;
+          end
+          if (forced_armed && forced_arrival < 0 && first[5:0] == CODE_NOP && !first[6] && first[15:8] == forced_ack) begin
             forced_arrival = forced_edges;
             forced_armed = 0;
-            break;
           end
         end
       end
@@ -106,7 +124,6 @@
     forced_retrain = -1;
     forced_fall = -1;
     forced_valid_words = 0;
-    forced_count = 0;
     forced_armed = 1;
   endtask
 

@@ -552,6 +552,7 @@
     bit           tx_valid [2];
     logic [127:0] tx_data [2];
     bit           retrain;
+    bit           link_next;
     cycle++;
     tx_valid[0] = near_tx_valid;
     tx_data[0] = near_tx_data;
@@ -628,18 +629,14 @@
         burst_left[d] = burst_low[d] ? $urandom_range(burst_max[d], 2) - 1 : $urandom_range(14, 6) - 1;
       end
 
-    // ready for the next cycle
-    ready_previous[0] = near_tx_ready;
-    ready_previous[1] = far_tx_ready;
-    near_tx_ready <= ready_pattern(0, cycle + 1) && !hold_ready[0] && !burst_low[0];
-    far_tx_ready <= ready_pattern(1, cycle + 1) && !hold_ready[1] && !burst_low[1];
-
     // link up rule
     retrain = (near_retrain && near_reset_done) || far_retrain;
     retrain_cycles = retrain ? retrain_cycles + 1 : 0;
+    link_next = link_up;
     if (link_up) begin
       if (retrain_cycles > down_delay || force_down) begin
         link_up <= 0;
+        link_next = 0;
         link_falls++;
         $display("PHY %0t: link down (retrain %0d %0d)", $realtime, near_retrain, far_retrain);
         quiet_cycles = 0;
@@ -660,9 +657,19 @@
       quiet_cycles = (retrain || force_down) ? 0 : quiet_cycles + 1;
       if (quiet_cycles >= up_delay) begin
         link_up <= 1;
+        link_next = 1;
         monitor_reset();
       end
     end
+
+    // ready for the next cycle
+    // Ready is low while the link is down and in its first cycle up, so that no word is taken in the
+    // first two cycles of link up. An end sees a fall two cycles late, so after a drop of one or two
+    // cycles its port can still hold a word of the old stream then.
+    ready_previous[0] = near_tx_ready;
+    ready_previous[1] = far_tx_ready;
+    near_tx_ready <= ready_pattern(0, cycle + 1) && !hold_ready[0] && !burst_low[0] && link_up && link_next;
+    far_tx_ready <= ready_pattern(1, cycle + 1) && !hold_ready[1] && !burst_low[1] && link_up && link_next;
   end
 
   initial begin

@@ -1040,14 +1040,32 @@
     load_far = 1;
     hub_near.release_delay_max = 40;
     wait_cycles(500);
-    inject(0, CORRUPT_NOP, 0);
+
+    // A posted buffer is released while the link is down. It is one that the hub has read in full and
+    // would release later, since a second release could free the buffer after the block had given it
+    // to a new packet. The corruption is made here rather than by inject, which returns only once
+    // the link is up again.
     begin
+      int corrupted = corruptions[0];
       int waited = 0;
-      while (link_up && waited < 200) begin
+      int buffer = -1;
+      corrupt_kind[0] = CORRUPT_NOP;
+      while (link_up && waited < 4000) begin
         @(posedge clk);
         waited++;
       end
-      hub_near.releases.push_back('{cycle, POSTED, 0});
+      corrupt_kind[0] = CORRUPT_NONE;
+      if (corruptions[0] == corrupted)
+        fail($sformatf("no word of kind %0d found toward the far end", CORRUPT_NOP));
+      while (!link_up && buffer < 0) begin
+        buffer = hub_near.release_queued(POSTED);
+        if (buffer < 0)
+          @(posedge clk);
+      end
+      if (buffer < 0)
+        fail("no posted buffer to release while the link was down");
+      else
+        $display("posted buffer %0d released while the link is down", buffer);
     end
     wait_active();
     wait_cycles(300);
@@ -1743,6 +1761,10 @@
     end
     watchdog_cycles = 200000;
     credit_check = 1;
+
+    // A nop for news takes the end of its word, so with news in every word a far end without spacing
+    // sends nops alone, and no fill toward the design.
+    far.nop_spacing = 3;
     bring_up();
     load_near = 1;
     load_far = 1;
