@@ -286,3 +286,109 @@ The design at 1
      - 
 
 The three misses stand as listed misses and are not traced yet. ``retrain_credits`` at 1 meets the word that the block's registered port still holds when a one-cycle drop ends: at 2 that word begins with a whole nop, at 1 an idle stream does not return to lane 0, so the far end sees a word that starts inside a nop and retrains. The back-to-back bench's PHY takes no word of a side in its first two cycles of link up for this reason, and the main bench's PHY does not yet. ``fill_errors`` needs fill from the design, which here fills the gaps with nops, as the item above warned. Because of these misses, and those at 2, 3 and 4 in the first run above (``beat_cut`` at 2 to 4, three runs at 3), ``make bench-ends`` fails and is not part of ``make ci``.
+
+Misses at 1 traced
+------------------
+
+We traced the three misses of the design at 1 and the double release in ``retrain_credits``. All four are faults of the testbench, and commit 8c151ca changes the testbench to follow the interface page. The new PHY timing then showed what lies behind the ``init_order`` misses at 3 and 4, a fault of the design, described below. No RTL was changed.
+
+``retrain_credits`` at 1. The port trace of the one-cycle drop (``+trace_from=2868 +trace_to=2886`` on commit f3bfa35) shows the design's idle stream at 1. Each word holds the CRC of the nop before it at lane 0 and a 4-dword nop from lane 1, so no word starts a unit at lane 0. The link was low in cycle 2875 alone, and the PHY took the word that the port still held in cycles 2876 and 2877. The far end read its lane 0 as an unknown code and retrained, so the run saw two falls of the link:
+
+.. code-block:: text
+
+   TRACE 2876 ... link 1 tx 11 00000000000000002000dc00fc613eb0 ...
+   TRACE 2879 ... link 1 tx 01 00000000000000002000dc00fc613eb0 ... retrain 01
+   PHY 2620345: link down (retrain 0 1)
+
+The interface page ("PHY receive and control") asks the PHY to hold ``phy_tx_ready`` low in the first cycle after ``phy_link_up`` rises, so that it takes no word in the first two cycles of link up. The main bench's PHY now holds ready low for both ends while the link is down and in its first cycle up, as the back-to-back bench's PHY does.
+
+``init_order`` at 1. The miss is in the ``ack_window`` phase. The monitor that looks for the nop with the forced ack count at the design's receive port began at lane 0 of the first word after it was armed and took every nop as 2 dwords. The far end's idle nops at 1 have 4 dwords and start at lane 1 (``000000000000000020004300b68e3b22``, ack count 67 as forced), so the monitor never found one. It now follows the units from link up, with lengthened nops, fill and the CRC over the whole unit, and stops at a bad packet as the receiver does. The check in the same file that no disconnect nop shares a word with a sequenced packet read the link the same way, so at 1 it stopped at the first fill and misread lengthened nops. It now follows the same units. At 2 both monitors see the format as before.
+
+``fill_errors`` at 1. The failing direction is toward the design. All 64 errors toward the far end found their fill and ended in a retrain and a replay. Toward the design the far-end model sent no packet at all, only a lengthened nop with news in every word (``000000000000000020018d0084dfe394``). Its nops for news had no spacing (``nop_spacing`` 0), and at 1 such a nop takes the end of its word, so with a new ack count in every word the model never sent its packets and never needed fill. The interface page allows one nop for news in three words while packets wait ("Line rate at one packet end"). The workload runs already give the model that spacing, and ``fill_errors`` now does too.
+
+Release in ``retrain_credits``. The run was meant to release a posted buffer while the link was down. It began to wait for the fall only after ``inject`` had returned, 40 cycles after the corrupted nop, when the link was already up again. The wait therefore ran out after 200 cycles and buffer 0 was released with the link up, whether or not the hub held it (the second corruption follows the first by 581 cycles at 1, 2 and 3, 40 + 200 + 40 + 300, and by 385 cycles on commit 8c151ca). At 3 the hub also had its own release of that buffer queued. The run now corrupts the nop itself and waits for the fall. While the link is down it moves the hub model's oldest queued release of a posted buffer to the front (``release_queued``), so the buffer has been read in full and is released once. No read job is dropped, unlike in commit 585ff0c, where a read still in flight for a dropped job crashed the run at 4. The run fails if no posted release is queued while the link is down.
+
+Results
+.......
+
+``make bench-ends`` was run through a copy of the script that builds with 3 threads, otherwise unchanged (Verilator at ``-O0``). Setting 4 was not run on commit f3bfa35, and its row gives commit 5bb19a5 from the first table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Runs
+     - Commit f3bfa35
+     - Commit 8c151ca
+   * - 1
+     - 28
+     - 25 pass, ``retrain_credits``, ``init_order`` and ``fill_errors`` fail
+     - 28 pass
+   * - 2
+     - 14
+     - 13 pass, ``beat_cut`` fails
+     - 13 pass, ``beat_cut`` fails
+   * - 3
+     - 14
+     - 10 pass, ``retry_room``, ``retrain_credits``, ``init_order`` and ``beat_cut`` fail
+     - 10 pass, the same four fail
+   * - 4
+     - 14
+     - 13 pass, ``beat_cut`` fails (commit 5bb19a5)
+     - 13 pass, ``beat_cut`` fails
+
+At 1 ``line_rate_pct`` is still 100.00 at every size from 16 to 64 bytes with an ack latency of 8 cycles, and 33.36 with 8-byte packets. ``fill_errors`` ends ``bit errors around fill: 0 of 128 without a retrain and a replay``, and ``init_order`` reads ``ack count 73 outside the window: phy_retrain 9 cycles after the nop``. At 3 ``retrain_credits`` now fails on the credit limit alone (first line before, then after):
+
+.. code-block:: text
+
+   CHECK FAILED 791245: hub 0: read word 0 dword 0 of code 101100 serial 331 first e60052ec is 081ddeeb, expected 83168df2
+   CHECK FAILED 3845205: credits lost across the one-cycle link drop: 32, 96 and 63 used, expected 32, 96 and 64
+
+``retrain_credits`` with ``+seed=2``, 3 and 4 passes at 1, 2 and 4, and at 3 fails on the same credit line with each seed. ``init_order`` and ``fill_errors`` with ``+seed=2`` and 3 pass at 1. ``retry_room`` at 3 now starves channel 0 instead of channel 1, and ``init_order`` at 3 fails on ``the design used 63 of 64 response command credits`` only. Of the 12 logs at 2, those of ``workload``, ``wrap``, ``ring`` and ``deadlock`` are the same as on commit f3bfa35 and the other 8 differ, since no word is taken in the first two cycles of a link-up period.
+
+Ack count of the first of two nops in a word
+............................................
+
+``init_order +seed=3`` at 2 passed on commit f3bfa35 and fails on commit 8c151ca with ``no initialization after an ack count outside the window (1 sent, 5000 cycles)``, as ``init_order`` at 3 and ``+seed=2`` at 4 did before. At 4 ``+seed=2`` and 3 now fail this way. The far end sends one nop whose count is one below the count of its previous nop. The port trace of the run at 2 (``+trace_from=13770 +trace_to=13776``) shows both nops ending in one word:
+
+.. code-block:: text
+
+   cycle 13773  0565f300fc497ffff574576ab6566699   lane 3: nop with ack count 243
+   cycle 13774  0400b894d2352ab60102f200fe2679f8   lane 0: its CRC, lanes 1 and 2: nop with ack count 242
+
+The receive checker reports one ack count a word, that of the last acked nop. A ``$display`` in a scratch copy of the retry buffer showed the counts applied as 237, 242 and 244. The count 243 is never seen, and 242 is checked against the oldest unacknowledged number 237 and accepted. Taken one after the other, as the interface page describes them ("Sequencing and acknowledgement"), 243 would have acknowledged up to 242 and 242 would have been outside the window. At 4 with ``+seed=2`` the stale nop is the first of the pair (ack counts 224, then 226 in the same word). At 1 a word holds one end, so the case cannot arise there. We take this as a miss of the design at 2 to 4. The bench list at 2 does not meet it with its seeds.
+
+A proposed change, kept outside the repository, has the checker report the count of the earlier of two acked nops as well, the reinit pass it with the ack, and the retry buffer accept the word only if the earlier count is in the window and the later one lies at or after it, one more 8-bit compare. With it, ``init_order`` with ``+seed=2``, 3 and 4 passes at 2 and 4, and at 3 fails on the credit limit alone. It passes 28 of 28 runs at 1 and fails only ``beat_cut`` at 2 and 4, and the logs at 1, 2 and 4 with the default seeds are the same as without it.
+
+Checks seen to fail
+...................
+
+Each patch was applied to a scratch copy of commit 8c151ca and built at 1, or at 2 where marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch (tests/cases/)
+     - Run
+     - Result
+   * - ``ack_window_accepts_all.patch``
+     - ``ack_window``
+     - ``phy_retrain still low 12 cycles after a nop with an ack count outside the window`` at 1, and at 2 with the same ``BENCH FAIL 754845`` as in "Mutant survivors" ("Ack window phase")
+   * - ``framer_idle_queue_unmarked.patch``
+     - ``ack_window``, ``init_order``
+     - ``the design sent a disconnect nop in a word with a sequenced packet (000000002000f280cdbc05d0eb4f70bc)``, 9 times in each run at 1. With the testbench of commit f3bfa35 both runs report none and fail first on ``no nop with ack count ... reached the design``. At 2 ``ack_window`` gives the same ``BENCH FAIL 4551365`` on the same word as in "Mutant survivors" ("Ack window phase")
+   * - ``retrain_credits_no_posted_buffer.patch`` (the far hub sends no packet with data)
+     - ``retrain_credits``
+     - ``no posted buffer to release while the link was down``
+   * - ``rx_fill_by_code.patch`` (the receiver takes fill by its code alone)
+     - ``fill_errors``
+     - 26 of 128 errors without a retrain and a replay, first ``bit 6 of fill 5a5a5a5f toward the near end: 0 link falls, 0 packets replayed``
+
+Not run or not checked
+......................
+
+- ``signoff`` was not run. Its bench list, coverage and mutants use this testbench at 2, whose timing after every link up has changed, so the coverage and the mutant score may move.
+- The ack miss of the design stands. The proposed change was run only in a scratch copy, with the script's lists at 1 to 4 and the ``init_order`` seeds, and was not synthesized or timed.
+- ``retry_room`` at 3 and the credit limit of ``beat_cut`` are unchanged misses.
+- The README and the design review still give the old readings of these misses.
+- Only the ``-O0`` builds of the script were run.
