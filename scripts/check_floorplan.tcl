@@ -1,8 +1,16 @@
 set root [pwd]
 set results $::env(RESULTS)
 set platform $::env(PLATFORM_COPY)
-set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_3_place_gp.odb"}]
-set synth_db [expr {[info exists ::env(CHECK_SYNTH_DB)] ? $::env(CHECK_SYNTH_DB) : "$results/1_synth.odb"}]
+if {[info exists ::env(CHECK_DB)]} {
+  set placed_db $::env(CHECK_DB)
+} else {
+  set placed_db $results/3_3_place_gp.odb
+}
+if {[info exists ::env(CHECK_SYNTH_DB)]} {
+  set synth_db $::env(CHECK_SYNTH_DB)
+} else {
+  set synth_db $results/1_synth.odb
+}
 
 set failures 0
 proc fail {message} {
@@ -140,20 +148,25 @@ dict for {name inst} $macros {
     fail "$name is not fixed ([$inst getPlacementStatus])"
   }
   lassign [macro_box $inst] x1 y1 x2 y2
-  if {$x1 < $core_left - 0.001 || $y1 < $core_bottom - 0.001 || $x2 > $core_right + 0.001 || $y2 > $core_top + 0.001} {
+  if {$x1 < $core_left - 0.001 || $y1 < $core_bottom - 0.001
+      || $x2 > $core_right + 0.001 || $y2 > $core_top + 0.001} {
     fail "$name lies outside the core"
   }
+
+  # Each pair once
   dict for {other_name other} $macros {
     if {$other_name <= $name} continue
     lassign [macro_box $other] u1 v1 u2 v2
-    if {$x1 < $u2 - 0.001 && $u1 < $x2 - 0.001 && $y1 < $v2 - 0.001 && $v1 < $y2 - 0.001} {
+    if {$x1 < $u2 - 0.001 && $u1 < $x2 - 0.001
+        && $y1 < $v2 - 0.001 && $v1 < $y2 - 0.001} {
       fail "$name overlaps $other_name"
     }
   }
 }
 
-# Retry data: two columns of two at the west edge, flush north, pins east
-# The rows of a column stand apart so that the upper macro's lowest M4 pin keeps spacing to the lower one.
+# Retry data in two columns of two at the west edge, flush north, pins east
+# The rows of a column stand apart so that the upper macro's lowest M4 pin keeps its
+# spacing to the lower macro.
 set retry_gap 1.92
 set columns {}
 for {set index 0} {$index < 4} {incr index} {
@@ -169,12 +182,16 @@ for {set index 0} {$index < 4} {incr index} {
   if {$column == 0 && ![near $x1 $core_left]} {
     fail "[$inst getName] is not flush with the west edge"
   }
-  if {![near [expr {$core_top - ($row + 1) * ($y2 - $y1) - $row * $retry_gap}] $y1]} {
+  set height [expr {$y2 - $y1}]
+  set planned_bottom [expr {$core_top - ($row + 1) * $height - $row * $retry_gap}]
+  if {![near $planned_bottom $y1]} {
     fail "[$inst getName] is not in row $row from the north edge, [format %.2f $retry_gap] um below the row above"
   }
 }
 if {[dict size $columns] == 2} {
-  set channel [expr {[lindex [dict get $columns 1] 0] - [lindex [dict get $columns 0] 1]}]
+  lassign [dict get $columns 0] first_left first_right
+  lassign [dict get $columns 1] second_left second_right
+  set channel [expr {$second_left - $first_right}]
   if {$channel < 9.0 || $channel > 12.0} {
     fail [format "retry column channel %.2f um, planned about 10" $channel]
   } else {
@@ -183,7 +200,7 @@ if {[dict size $columns] == 2} {
   set index_inst [find_macro {u_retry_index\M}]
   if {$index_inst ne ""} {
     lassign [macro_box $index_inst] x1 y1 x2 y2
-    if {![near $y1 $core_bottom] || $x1 < [lindex [dict get $columns 1] 1] || [$index_inst getOrient] ne "MY"} {
+    if {![near $y1 $core_bottom] || $x1 < $second_right || [$index_inst getOrient] ne "MY"} {
       fail "retry index is not flush south, east of the second column, pins east"
     } else {
       pass "retry index flush with the south edge east of the columns"
@@ -191,7 +208,7 @@ if {[dict size $columns] == 2} {
   }
 }
 
-# Receive: back-to-back pairs in a north and a south row of the east half
+# Receive pairs back to back in a north and a south row of the east half
 set pair_names {{u_rx_command_0 u_rx_command_1 north} {u_rx_data_0 u_rx_data_1 north} {u_rx_data_2 u_rx_data_3 south} {u_rx_data_4 u_rx_data_5 south}}
 set rows {north {} south {}}
 foreach pair $pair_names {
@@ -201,7 +218,8 @@ foreach pair $pair_names {
   if {$left eq "" || $right eq ""} continue
   lassign [macro_box $left] lx1 ly1 lx2 ly2
   lassign [macro_box $right] rx1 ry1 rx2 ry2
-  if {[$left getOrient] ne "R0" || [$right getOrient] ne "MY" || ![near $lx2 $rx1] || ![near $ly1 $ry1]} {
+  if {[$left getOrient] ne "R0" || [$right getOrient] ne "MY"
+      || ![near $lx2 $rx1] || ![near $ly1 $ry1]} {
     fail "$left_name and $right_name are not a back-to-back pair"
   }
   if {$lx1 < $core_left + $core_width / 2 - $tolerance} {
@@ -213,11 +231,15 @@ foreach pair $pair_names {
   }
   dict lappend rows $row [list $lx1 $rx2]
 }
+
+# Channels between neighbours in a row
 set narrowest 1e9
 dict for {row spans} $rows {
   set spans [lsort -real -index 0 $spans]
   for {set index 1} {$index < [llength $spans]} {incr index} {
-    set narrowest [expr {min($narrowest, [lindex $spans $index 0] - [lindex $spans [expr {$index - 1}] 1])}]
+    set west_right [lindex $spans [expr {$index - 1}] 1]
+    set east_left [lindex $spans $index 0]
+    set narrowest [expr {min($narrowest, $east_left - $west_right)}]
   }
 }
 if {$narrowest < 11.0} {
@@ -227,14 +249,24 @@ if {$narrowest < 11.0} {
 }
 
 # KEEP-OUTS
-# No row may enter a macro or the halo around it.
+# No row may enter a macro or the halo around it. The halo is taken 0.01 um smaller on
+# every side, so a row that only meets its edge does not count.
 set halo 2.0
 set entered 0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  set row_left [um [$box xMin]]
+  set row_bottom [um [$box yMin]]
+  set row_right [um [$box xMax]]
+  set row_top [um [$box yMax]]
   dict for {name inst} $macros {
     lassign [macro_box $inst] x1 y1 x2 y2
-    if {[um [$box xMin]] < $x2 + $halo - 0.01 && $x1 - $halo + 0.01 < [um [$box xMax]] && [um [$box yMin]] < $y2 + $halo - 0.01 && $y1 - $halo + 0.01 < [um [$box yMax]]} {
+    set halo_left [expr {$x1 - $halo + 0.01}]
+    set halo_bottom [expr {$y1 - $halo + 0.01}]
+    set halo_right [expr {$x2 + $halo - 0.01}]
+    set halo_top [expr {$y2 + $halo - 0.01}]
+    if {$row_left < $halo_right && $halo_left < $row_right
+        && $row_bottom < $halo_top && $halo_bottom < $row_top} {
       incr entered
     }
   }
@@ -329,7 +361,14 @@ proc clock_root {inst} {
       set iterm [$driver findITerm CLK]
       continue
     }
-    set inputs [lmap candidate [$driver getITerms] {expr {[$candidate isInputSignal] ? $candidate : [continue]}}]
+
+    # Through a buffer or inverter, which has one input
+    set inputs {}
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        lappend inputs $candidate
+      }
+    }
     if {[llength $inputs] != 1} {return ""}
     set iterm [lindex $inputs 0]
   }
@@ -362,7 +401,12 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 0
   }
 }
-set plain_flops [lmap inst [$block getInsts] {expr {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]
+set plain_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
 if {[llength $plain_flops]} {
   fail "[llength $plain_flops] flip-flops without scan, first [lindex $plain_flops 0]"
 }
@@ -390,6 +434,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$buffered ne ""} {
     set net $buffered
   }
+
+  # Walk from SI to QN, flop by flop. The bound stops the walk on a chain that closes on itself.
   set length 0
   set roots {}
   set last ""
@@ -424,6 +470,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$next findITerm QN] getNet]
     if {$net eq "NULL"} break
   }
+
   if {!$ended} {
     fail "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\]"
   }
@@ -443,8 +490,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   puts [format "  chain %2d: %5d flops on %s" $chain $length [join $roots ,]]
 }
+
+# Every scan flop on exactly one chain
 set unchained [dict keys [dict filter $scan_flops value 0]]
-set doubled [dict keys [dict filter $scan_flops script {name count} {expr {$count > 1}}]]
+set doubled {}
+dict for {name count} $scan_flops {
+  if {$count > 1} {
+    lappend doubled $name
+  }
+}
 if {[llength $unchained]} {
   fail "[llength $unchained] scan flops on no chain, first [lindex $unchained 0]"
 }
@@ -456,17 +510,19 @@ if {!$failures} {
 }
 
 # CONSTRAINTS
-# Every object query in the functional SDC must match something, and no
-# endpoint or input may be left without a constraint.
+# Every object query in the functional SDC must match something, and no endpoint or
+# input may be left without a constraint. The query commands are wrapped while the SDC
+# is read, so an empty match counts as a failure.
+proc checked_query {command arguments} {
+  set found [::unchecked_$command {*}$arguments]
+  if {![llength $found] && "-quiet" ni $arguments} {
+    fail "$command $arguments in the SDC matches nothing"
+  }
+  return $found
+}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::unchecked_$command
-  proc ::$command {args} [string map [list COMMAND $command] {
-    set found [::unchecked_COMMAND {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      fail "COMMAND $args in the SDC matches nothing"
-    }
-    return $found
-  }]
+  proc ::$command {args} "checked_query $command \$args"
 }
 read_sdc $root/flow/constraints/func.sdc
 set setup_report [file join $::env(REPORTS) check_setup.txt]
