@@ -190,16 +190,20 @@ bench-ends:
 
 # CONTINUOUS INTEGRATION
 # The function checks, the four-state run and the flow through global placement with its
-# checks run side by side, each into its own log in build/ci/. Their threads add up to 15:
-# 6 sign-off jobs, 1 for Icarus and 8 for the flow. Every part runs to its end, and the
+# checks run side by side, each into its own log in build/ci/, with the main testbench at every
+# PACKET_ENDS setting as a fourth part. Their threads add up to 19 on the 15 cores: 6 sign-off
+# jobs, 1 for Icarus, 8 for the flow and 4 for the testbench at every setting. Every part runs to its end, and the
 # target fails if any of them failed.
-CI_PARTS := function fourstate flow
+CI_PARTS := function fourstate flow ends
 CI_LOGS := $(ROOT)/build/ci
 
 ci-function:
 	$(MAKE) --no-print-directory test TEST_JOBS=6
 
 ci-fourstate: fourstate
+
+ci-ends:
+	$(MAKE) --no-print-directory bench-ends BENCH_ENDS_JOBS=4
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci FLOW_CORES=8

@@ -184,20 +184,28 @@ module htll_retry_buffer
   logic [7:0] first_distance;
   logic [7:0] outstanding;
   logic       ack_accepted;
+  logic       ack_in_window;
+  logic       window_failed;      // counts after one outside the window wait for the initialization
 
   // With two nops in a word the earlier count must lie in the window and the later one at or after
   // it, as if the two were taken one after the other.
   assign outstanding    = next_seq - oldest;
   assign ack_distance   = ack_count - oldest;
   assign first_distance = ack_first - oldest;
-  assign ack_accepted   = ack_valid && ack_distance <= outstanding && (!ack_pair || first_distance <= ack_distance);
+  assign ack_in_window  = ack_valid && ack_distance <= outstanding && (!ack_pair || first_distance <= ack_distance);
+  assign ack_accepted   = ack_in_window && !window_failed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_window_error <= 1'b0;
       tx_dropped       <= 9'd0;
+      window_failed    <= 1'b0;
     end else begin
-      ack_window_error <= ack_valid && !ack_accepted && !tx_clear;
+      ack_window_error <= ack_valid && !ack_in_window && !window_failed && !tx_clear;
+      if (tx_clear)
+        window_failed <= 1'b0;
+      else if (ack_valid && !ack_in_window)
+        window_failed <= 1'b1;
       if (tx_clear)
         tx_dropped <= {1'b0, outstanding};
     end

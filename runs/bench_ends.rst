@@ -502,3 +502,12 @@ Not run or not checked
 - ``retry_room`` at 3 and the credit limit of ``beat_cut`` are unchanged misses.
 - The README and the design review still give the old readings of these misses.
 - Only the ``-O0`` builds of the script were run.
+
+Counts after one outside the window
+-----------------------------------
+
+The retry buffer now holds off every ack count after one outside the window until the initialization clears it (``window_failed`` in ``htll_retry_buffer``), as the interface page's rule on the init flag requires, so round 3 of the ack pair phase drops all five entries. ``make bench-ends BENCH_ENDS_JOBS=5`` on the commit of that change, with the testbench fixes at 1 and the ack pair phase merged, passed every run in about 14 minutes beside a sign-off run::
+
+   BENCH ENDS PASS 70 runs (design at PACKET_ENDS 1 2 3 4)
+
+That covers the bench list, ``idle_even`` and ``beat_cut`` at 1 to 4, and at 1 the size sweep from 16 to 64 bytes (``line_rate_pct`` 100.00 at every size) and ``fill_errors``. ``make ci`` now runs ``make bench-ends`` as a fourth part with 4 jobs.
