@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** Release 1.0 is the RTL of commit cd8c44c with the `PACKET_ENDS` = 1 logic of commit 1fa97e5, built by `make signoff FLOW_CORES=10 SIGNOFF_CORES=5` from a clean checkout of commit b59f69f (runs/release.rst). Every check of `signoff` that can run on this design passes in both modes at every corner, among them slack (setup +15.1 ps, hold +10.4 ps), electrical, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals, and so do the project's own checks. Four items stay open in `signoff/pending`: mutants (25 of 30 caught, 26 needed), power and ir, which `signoff` cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The project's own drop check stands in for ir and passes (16.8 mV VDD, 19.2 mV VSS against 21 mV). The Release section below gives the release run.
+**Status: not signed off.** Release 1.0 is the RTL of commit cd8c44c with the `PACKET_ENDS` = 1 logic of commit 1fa97e5, built by `make signoff FLOW_CORES=10 SIGNOFF_CORES=5` from a clean checkout of commit b59f69f (runs/release.rst). Every check of `signoff` that can run on this design passes in both modes at every corner, among them slack (setup +15.1 ps, hold +10.4 ps), electrical, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals, and so do the project's own checks. Four items stay open in `signoff/pending`: mutants (25 of 30 caught, 26 needed), power and ir, which `signoff` cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The project's own drop check stands in for ir and passes (16.8 mV VDD, 19.2 mV VSS against 21 mV). The Release section below gives the release run. The release run of that build ran to its end and gave SIGNOFF FAIL on exactly those four rows, with 26 checks passed and all nine planted faults caught (runs/release.rst). The RTL has changed since: a hub beat is now cut at a credit limit, scarce retry room rotates fairly, and ack counts are checked for both nops of a word and held off after one outside the window. A clean `make signoff` of commit 94f0e54, one retry-buffer change behind the final RTL, gave setup +12.1 ps and hold +7.9 ps with one M3 spacing marker on a scan-enable net (runs/closure_cut.rst), so no routed database of the final RTL exists yet.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -135,9 +135,9 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57, because the routing stage leaves some wires split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst). In the run of commit 544ab34 the first try stopped on DRT-1231 at a scan-enable pin, and the second try, which routes that net again, routed clean (runs/signoff_closure.rst). In the release build the first try routed clean (runs/release.rst).
 - `make signoff` took 4 hours 16 minutes at 11 flow threads in the run of commit 7e2a0d3, 2 hours 33 minutes in that of commit 544ab34 and 2 hours 46 minutes at 10 flow threads in the release build, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
 - Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
-- `PACKET_ENDS` = 1 is built in the framer and the receive checker (doc/units.rst, "One packet end per word"), and synthesizes at 1 to 86,508 cells. The netlist at 2 maps differently from that of commit 3bb85ca but is proved equivalent to it (runs/packet_ends_one.rst). `make bench-ends BENCH_ENDS=1` on commit b0425e5 passed 25 of 28 runs: `line_rate_pct` is 100.00 at every packet size from 16 to 64 bytes with an ack latency of 8 cycles, and `retrain_credits`, `init_order` and `fill_errors` fail (runs/bench_ends.rst). `retrain_credits` meets the word that the registered port still holds when a one-cycle drop ends, which at 1 starts inside a nop. The interface page states that the PHY takes no word in the first two cycles after link up, and the back-to-back bench's PHY keeps to it, but the main bench's PHY does not yet. With these misses and `beat_cut` at 2 to 4, `make bench-ends` fails, so it is not part of `make ci`. Timing at 1 has not been run.
 - The timing models now carry the block's OCV in their setup and hold values, and their clock-to-output tables include the load inside the block on each port net. `make views` times the block with the function SDC's derates and moves each PHY and hub port's tables onto it, up to 31.6 ps of setup and 25.3 ps of hold at SS and 6.8 ps of clock-to-output at FF on the release build, and `make views-check` passed on those views (runs/views_check.rst). The hub must still derate the block's clock-to-output arcs as its own cells. The `ring_*`, `scan_*` and reset ports are not corrected, and the models' clock-to-output is the late one only (doc/integration.rst).
+- `make bench-ends` passes all 70 runs at `PACKET_ENDS` 1 to 4 on commit ad97287 (line rate 100.00% at every size from 16 to 64 bytes at 1) and runs in `make ci` (runs/bench_ends.rst).
+- The clean run of commit 94f0e54 has one routing marker (M3 spacing between VSS and `scan_en_tree_0_93`) that the ECO stage does not yet route again, and it is one RTL change behind. No clean run of the final RTL and no release run of a newer build exist (runs/closure_cut.rst).
+- Mutants on the RTL of commit 94f0e54: 24 of 30, with a new survivor in the cut's data credit that needs a cut of a data packet on channel 1 with 32 data credits (runs/closure_cut.rst).
 - The back-to-back run `pair_park_open +skew=1` passes now that the open-stream check lets ready stay low while the stream's queue of six beats may be full, a bound it takes from the ports. The run is not yet in the sign-off bench list. The interface page says that the queue fills only for lack of far-side credit or while `phy_tx_ready` is low, but it also fills with the PHY ready and credit left while the link carries the other channels' packets, and the page does not name that case (runs/pair_bench.rst).
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and while the stream's queue cannot be full, and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
-- A hub beat whose packets do not all have credit is cut after its first packet, so every command credit is used (commit 77f7d7e). `beat_cut` passes at 1 to 4 (96, 96 and 64 credits used), and at 3 `init_order` now passes (runs/bench_ends.rst, "Beats cut at the credit limit, fixed").
-- At `PACKET_ENDS` = 3 `retry_room` starves a channel, and at 4 `init_order +seed=2` fails to initialize after an ack count outside the window. Neither is traced yet. `retrain_credits` at 3 also fails on a fault of the testbench, a second release of a buffer that the block has meanwhile given to a new packet (runs/bench_ends.rst). The 12 runs of the bench list pass at 2 and, with the default seeds, at 4 (runs/bench_ends.rst).
