@@ -43,4 +43,4 @@ Global placement and global routing came out better than those of the release bu
 
 The one miss is an M3 spacing marker between a VSS rail and a net of the scan-enable tree, ``scan_en_tree_0_93``, which ``signoff``'s routing check found and the router's own check and the ECO stage did not. No ECO was tried on it. The ECO stage routes again only the nets of the router's own markers (6_eco_drc.rpt), so this net would need to be named to it.
 
-Not done: the RTL moved on after this run by one change in the retry buffer (counts after one outside the window are held off until the initialization, commit ad97287), so this database is one RTL change behind, and no clean ``make signoff`` of the final RTL was run. No release run was made on this build. The mutant draw on the RTL of commit 94f0e54 caught 24 of 30 (``signoff run --only lock,design,bench,coverage,mutants``), with a new survivor in the cut's data credit (``data_added[13]`` stuck at 0 in ``data_after_cut``, a data credit of 32 or more on channel 1 at a cut of a data packet), for which no test was written.
+Not done: the RTL moved on after this run by one change in the retry buffer (counts after one outside the window are held off until the initialization, commit ad97287), so this database is one RTL change behind, and no clean ``make signoff`` of the final RTL was run. No release run was made on this build. The mutant draw on the RTL of commit 94f0e54 caught 24 of 30 (``signoff run --only lock,design,bench,coverage,mutants``), and so did CI on commit ad97287, with a new survivor in the cut's data credit (``data_added[13]`` stuck at 0 in ``data_after_cut``, a data credit of 32 or more on channel 1 at a cut of a data packet), for which no test was written.
