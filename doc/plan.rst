@@ -152,6 +152,8 @@ Each unit's figure is therefore slightly above its share of the flat netlist. Th
 
 Each row is one run of ``make sizes PACKET_ENDS=N`` on the same scripts and RTL as the table above, so the row at 1 is that of the RTL before the format at 1 was built. The flow's own flat synthesis (``make synth`` with ``VERILOG_TOP_PARAMS="PACKET_ENDS N"``) of the RTL with that format (commit fbba078, runs/packet_ends_one.rst) gives 86,508 cells at 1, 84,609 at 2, 84,477 at 3 and 84,541 at 4. The final RTL of commit 1fa97e5, which also holds the receiver fix, gives 84,055 cells at 2, and the clean run of commit 544ab34 gave 84,269. The cell count at 2 moves by a few hundred whenever source lines move, because the mapping follows the order of the netlist, while the logic stays equivalent (``scripts/netlist_cec.sh``). At 3 and 4 the netlists of the receive checker, receive store, framer, retry buffer and nop builder are identical to those at 2, line for line, as the receive logic should be because a packet is at least two dwords. The transmit arbiter is not. Its retry room check reserves ``PACKET_ENDS`` sequence numbers for each beat it may take and ``PACKET_ENDS`` + 1 (at most 4) for a beat held in a port register, and these products add 116 cells at 3 and 77 at 4.
 
+The beat cut at the credit limit, the room rotation and the ack pair check (commit 133cd1a) add about 1,500 instances at 2, most in the arbiter. ``make sizes`` on that RTL gives 89,487 instances at 1, 86,958 at 2, 86,923 at 3 and 86,917 at 4 (unit view, arbiter 22,949 cells at 2), and the flow's flat synthesis gives 87,098 cells at 1, 85,457 at 3 and 85,274 at 4. The clean run of commit 94f0e54 synthesized 85,261 cells at 2 (runs/closure_cut.rst). The tables above are of the earlier RTL.
+
 The memories are 13 macros, 5,407 um2 in all.
 
 .. list-table:: Memories
