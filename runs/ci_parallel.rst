@@ -51,3 +51,16 @@ Not checked
 
 - Whether ``signoff`` holds each of its jobs to one core, and the threads of Verilator builds inside it.
 - Running the function checks and the flow on one machine at once. They write to different folders (build/signoff/test, build/signoff/marimba_htll.early, build/flow, build/fourstate).
+
+Testbench at every setting
+--------------------------
+
+``make ci`` now runs ``make bench-ends`` as a fourth part with 4 jobs. ``.ci/run`` on a clean clone of commit ad97287, with an empty ``HOME``, passed in 1,013 s (16 min 53 s)::
+
+   ci: function exit 0 after 547 s, log build/ci/function.log
+   ci: fourstate exit 0 after 23 s, log build/ci/fourstate.log
+   ci: flow exit 0 after 1013 s, log build/ci/flow.log
+   ci: ends exit 0 after 231 s, log build/ci/ends.log
+   CI PASS function fourstate flow ends
+
+The function part ended ``OPEN mutants`` with 24 of 30 caught, which the pending list holds. Later commits change only documents, run records and the text of a pending row.

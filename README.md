@@ -72,7 +72,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs three parts side by side, each with its thread count pinned, 15 in all: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), and the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit 79ee289 CI passed in 19 min 40 s, bound by the flow part (runs/ci_parallel.rst).
+It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit ad97287 CI passed in 16 min 53 s, bound by the flow part (runs/ci_parallel.rst).
 
 Other targets:
 
