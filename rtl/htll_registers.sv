@@ -27,7 +27,7 @@ module htll_registers (
   // COUNT EVENTS
   input  logic        rx_crc_error,
   input  logic        store_release_dropped,
-  input  logic        store_overflow,
+  input  logic [1:0]  store_overflow,
   input  logic [2:0]  tx_packets,
   input  logic [2:0]  rx_good_packets,
   input  logic [2:0]  tx_replayed,
@@ -105,7 +105,7 @@ module htll_registers (
   // EVENT INPUTS AT THE UNIT EDGE
   logic       crc_error_event;
   logic       release_dropped_event;
-  logic       overflow_event;
+  logic [1:0] overflow_event;
   logic [2:0] tx_packets_event;
   logic [2:0] rx_packets_event;
   logic [2:0] replayed_event;
@@ -118,7 +118,7 @@ module htll_registers (
     if (reset) begin
       crc_error_event       <= 1'b0;
       release_dropped_event <= 1'b0;
-      overflow_event        <= 1'b0;
+      overflow_event        <= 2'd0;
       tx_packets_event      <= 3'd0;
       rx_packets_event      <= 3'd0;
       replayed_event        <= 3'd0;
@@ -150,7 +150,7 @@ module htll_registers (
     increment[1] = {8'd0, link_up_previous && !link_up_seen};
     increment[2] = dropped_event;
     increment[3] = {8'd0, release_dropped_event};
-    increment[4] = {8'd0, overflow_event};
+    increment[4] = {7'd0, overflow_event};
     increment[5] = {6'd0, tx_packets_event};
     increment[6] = {6'd0, rx_packets_event};
     increment[7] = {6'd0, replayed_event};

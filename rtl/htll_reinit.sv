@@ -329,8 +329,9 @@ module htll_reinit (
       end
       init_flag <= init_flag_next;
 
-      // Receive path on from link up to link down or park
-      if (link_coming_up || (state == STATE_DOWN && link_up && credits_cleared))
+      // Receive path on from link up to link down or park. After a drop of one cycle the credit cut
+      // falls in the first cycle of state 0 with the link already up, so the path turns on with the cut.
+      if (link_coming_up || (state == STATE_DOWN && link_up && (credits_cleared || cut_now)))
         receiving <= 1'b1;
       else if (entering_down || restart_down || state_next == STATE_DRAIN)
         receiving <= 1'b0;

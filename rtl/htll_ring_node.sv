@@ -36,6 +36,9 @@ module htll_ring_node (
   localparam logic [1:0] STATUS_NO_REG   = 2'd2;
   localparam logic [1:0] STATUS_BUSY     = 2'd3;
 
+  // Cycles that an access waits for a core seen in reset before it is cut
+  localparam logic [2:0] CUT_WAIT        = 3'd6;
+
   typedef enum logic [1:0] {
     ACCESS_SETTLE,                      // after a ring reset, until the toggles agree
     ACCESS_IDLE,
@@ -85,7 +88,7 @@ module htll_ring_node (
   logic [63:0]   deferred_frame;
   logic          own_valid;
   logic [63:0]   own_frame;
-  logic [2:0]    settle_count;
+  logic [2:0]    settle_count;         // settle after a ring reset, then the wait for a core seen in reset
   logic          toggles_agree;
   logic          access_start;
   logic          access_done;
@@ -107,8 +110,11 @@ module htll_ring_node (
   assign toggles_agree = ack_sync == ring_request_toggle;
   assign access_start  = own_valid && state == ACCESS_IDLE && !reply_pending
                       && core_alive_sync && toggles_agree;
+  // A core reset seen during an access waits for the toggles to agree again, since the core may have
+  // performed the access after the reset (killed flag low) or taken it in its start window (killed flag
+  // high); the wait ends after CUT_WAIT cycles of a core that stays in reset, which never performs it.
   assign access_done   = state == ACCESS_WAIT && toggles_agree;
-  assign access_cut    = state == ACCESS_WAIT && !toggles_agree && !core_alive_sync;
+  assign access_cut    = state == ACCESS_WAIT && !toggles_agree && !core_alive_sync && settle_count == 3'd0;
 
   // A request that cannot start is refused: busy while an access or its answer is
   // outstanding, core in reset otherwise
@@ -141,10 +147,13 @@ module htll_ring_node (
         ACCESS_IDLE: begin
           if (access_start) begin
             ring_request_toggle <= !ring_request_toggle;
+            settle_count        <= CUT_WAIT;
             state               <= ACCESS_WAIT;
           end
         end
         ACCESS_WAIT: begin
+          if (!toggles_agree && !core_alive_sync && settle_count != 3'd0)
+            settle_count <= settle_count - 3'd1;
           if (access_done)
             state <= ACCESS_IDLE;
           else if (access_cut)

@@ -306,6 +306,7 @@ module htll_rx_buffers
   end
 
   // RELEASE PORT
+  // The port register takes a release only in a cycle of hub_core_ready
   logic       release_valid;
   logic [1:0] release_channel;
   logic [4:0] release_buffer;
@@ -316,7 +317,7 @@ module htll_rx_buffers
     if (reset)
       release_valid <= 1'b0;
     else
-      release_valid <= hub_release_valid;
+      release_valid <= hub_release_valid && hub_enable;
   end
 
   always_ff @(posedge clk) begin
@@ -329,8 +330,8 @@ module htll_rx_buffers
     release_free = 1'b0;
     if (release_channel != 2'd3)
       release_free = busy[release_channel][release_buffer] && !reserved[release_channel][release_buffer];
-    release_free = release_free && release_valid && hub_enable;
-    release_drop = release_valid && hub_enable && !release_free;
+    release_free = release_free && release_valid;
+    release_drop = release_valid && !release_free;
   end
 
   // BUFFER STATE UPDATE
@@ -411,7 +412,8 @@ module htll_rx_buffers
   end
 
   // HUB READ PORT
-  // Port register, SRAM and output register, so data leaves three cycles after the request
+  // Port register, SRAM and output register, so data leaves three cycles after the request.
+  // The port register takes a request only in a cycle of hub_core_ready.
   logic             read_request;
   logic [1:0]       read_channel;
   logic [4:0]       read_buffer;
@@ -427,7 +429,7 @@ module htll_rx_buffers
     if (reset)
       read_request <= 1'b0;
     else
-      read_request <= hub_rx_read_valid;
+      read_request <= hub_rx_read_valid && hub_enable;
   end
 
   always_ff @(posedge clk) begin
@@ -436,7 +438,7 @@ module htll_rx_buffers
     read_word <= hub_rx_read_word;
   end
 
-  assign read_active = read_request && hub_enable && read_channel != 2'd3;
+  assign read_active = read_request && read_channel != 2'd3;
 
   always_comb begin
     for (int macro = 0; macro < 6; macro++)
@@ -448,7 +450,7 @@ module htll_rx_buffers
       read_pending <= 1'b0;
       hub_rx_read_data_valid <= 1'b0;
     end else begin
-      read_pending <= read_request && hub_enable;
+      read_pending <= read_request;
       hub_rx_read_data_valid <= read_pending;
     end
   end

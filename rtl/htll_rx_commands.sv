@@ -218,12 +218,18 @@ module htll_rx_commands
   end
 
   // COMMAND LANES
-  // Ready is one cycle ahead, so a lane whose channel was ready last cycle is taken now and refilled for the next
+  // Ready is one cycle ahead, so a lane whose channel was ready last cycle is taken now and refilled for the next.
+  // A lane whose channel was not ready gives way when a ready channel has a command waiting: its command goes
+  // back to the front of its channel's parked entries, so no channel holds a lane that a ready channel needs.
   logic [2:0]      ready;
   logic [1:0]      taken;
   logic [1:0]      keep;
+  logic [1:0]      withdraw;              // the lane's command goes back to its channel's parked entries
   logic [1:0][2:0] lane_one_hot;          // channel of each lane
   logic [1:0][2:0] held;                  // channel of a lane not taken this cycle
+  logic [2:0]      blocked;               // channel held on a lane, which no lane takes this cycle
+  logic [2:0]      wanting;               // ready channel with a command off the lanes
+  logic            give_way;
   logic [2:0]      top;                   // channel served first this cycle
 
   always_ff @(posedge clk) begin
@@ -238,14 +244,6 @@ module htll_rx_commands
       top <= 3'b001;
     else
       top <= {top[1:0], top[2]};
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      taken[lane] = hub_rx_command_valid[lane] && (lane_one_hot[lane] & ready) != 3'b000;
-      held[lane] = lane_one_hot[lane] & ~ready & {3{hub_rx_command_valid[lane]}};
-      keep[lane] = held[lane] != 3'b000;
-    end
   end
 
   // HEAD BUFFERS
@@ -266,22 +264,74 @@ module htll_rx_commands
     end
   end
 
+  // PARKED ENTRIES
+  // Each channel keeps up to two commands taken back from the lanes, older than its head and younger than its lanes.
+  // A channel has at most two commands on the lanes and parked together, since only a lane fill adds one and a
+  // lane fill takes from the head only when nothing stays parked.
+  logic [2:0][1:0]       parked_count;
+  logic [2:0][1:0][63:0] parked_data;        // entry 0 is the older
+  logic [2:0]            some;               // a command off the lanes, parked or in the head
+  logic [2:0]            many;               // two of them
+  logic [2:0][63:0]      first_source;       // the channel's oldest command off the lanes
+  logic [2:0][63:0]      second_source;      // the one after it
+  logic [1:0][63:0]      lane_stored;        // a lane's command in the stored form
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      some[channel] = parked_count[channel] != 2'd0 || head_some[channel];
+      many[channel] = parked_count[channel] == 2'd2 || (parked_count[channel] == 2'd1 && head_some[channel])
+                    || head_many[channel];
+      first_source[channel] = parked_count[channel] != 2'd0 ? parked_data[channel][0] : oldest[channel];
+      case (parked_count[channel])
+        2'd2:    second_source[channel] = parked_data[channel][1];
+        2'd1:    second_source[channel] = oldest[channel];
+        default: second_source[channel] = second_oldest[channel];
+      endcase
+    end
+    for (int lane = 0; lane < 2; lane++)
+      lane_stored[lane] = {hub_rx_command_data[64*lane+6 +: 58], hub_rx_command_buffer[5*lane +: 5],
+                           command_has_data(hub_rx_command_data[64*lane +: 6])};
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      taken[lane] = hub_rx_command_valid[lane] && (lane_one_hot[lane] & ready) != 3'b000;
+      held[lane] = lane_one_hot[lane] & ~ready & {3{hub_rx_command_valid[lane]}};
+    end
+    blocked = held[0] | held[1];
+    wanting = ready & some;
+    give_way = wanting != 3'b000;
+    for (int lane = 0; lane < 2; lane++) begin
+      withdraw[lane] = held[lane] != 3'b000 && give_way;
+      keep[lane] = held[lane] != 3'b000 && !give_way;
+    end
+  end
+
   logic       lane0_fill;
   logic [1:0] lane0_pick;
   logic       lane1_fill;
   logic [1:0] lane1_pick;
-  logic [2:0][1:0] leaving;
+  logic [2:0][1:0] filling;           // commands of each channel going onto the lanes
+  logic [2:0][1:0] unparking;         // of them, the ones from the parked entries
+  logic [2:0][1:0] leaving;           // of them, the ones from the head
 
   logic [2:0] lane0_request;
   logic [2:0] lane0_one_hot;
   logic [2:0] lane1_request;
   logic [2:0] lane1_one_hot;
 
-  // Lane 0 never takes the channel still waiting on lane 1, since lane 0 must hold the older command
+  // Ready channels go first, so a channel that is not ready reaches a lane only when no ready channel waits
+  function automatic logic [2:0] ready_first(input logic [2:0] request, input logic [2:0] ready_now);
+    if ((request & ready_now) != 3'b000)
+      return request & ready_now;
+    return request;
+  endfunction
+
+  // No lane takes a channel held on a lane, since the lane holding it has the older command
   always_comb begin
     for (int channel = 0; channel < 3; channel++)
-      lane0_request[channel] = head_some[channel] && !held[1][channel];
-    lane0_one_hot = rotate_pick(lane0_request, top);
+      lane0_request[channel] = some[channel] && !blocked[channel];
+    lane0_one_hot = rotate_pick(ready_first(lane0_request, ready), top);
     lane0_fill = lane0_request != 3'b000 && !keep[0] && hub_enable;
     lane0_pick = channel_number(lane0_one_hot[2:1]);
     // Lane 1 is picked for each channel lane 0 may take, then selected, which keeps the two picks side by side
@@ -291,18 +341,21 @@ module htll_rx_commands
       logic [2:0] request;
       logic       selected;
       for (int channel = 0; channel < 3; channel++)
-        request[channel] = head_many[channel] || (head_some[channel] && taken_channel != channel);
+        request[channel] = !blocked[channel] && (many[channel] || (some[channel] && taken_channel != channel));
       if (taken_channel == 3)
         selected = !lane0_fill;
       else
         selected = lane0_fill && lane0_one_hot[taken_channel];
       lane1_request = lane1_request | ({3{selected}} & request);
-      lane1_one_hot = lane1_one_hot | ({3{selected}} & rotate_pick(request, top));
+      lane1_one_hot = lane1_one_hot | ({3{selected}} & rotate_pick(ready_first(request, ready), top));
     end
     lane1_fill = lane1_request != 3'b000 && !keep[1] && hub_enable;
     lane1_pick = channel_number(lane1_one_hot[2:1]);
-    for (int channel = 0; channel < 3; channel++)
-      leaving[channel] = {1'b0, lane0_fill && lane0_one_hot[channel]} + {1'b0, lane1_fill && lane1_one_hot[channel]};
+    for (int channel = 0; channel < 3; channel++) begin
+      filling[channel] = {1'b0, lane0_fill && lane0_one_hot[channel]} + {1'b0, lane1_fill && lane1_one_hot[channel]};
+      unparking[channel] = filling[channel] < parked_count[channel] ? filling[channel] : parked_count[channel];
+      leaving[channel] = filling[channel] - unparking[channel];
+    end
   end
 
   logic [63:0] lane0_stored;
@@ -312,11 +365,11 @@ module htll_rx_commands
     lane0_stored = '0;
     lane1_stored = '0;
     for (int channel = 0; channel < 3; channel++) begin
-      lane0_stored = lane0_stored | ({64{lane0_one_hot[channel]}} & oldest[channel]);
+      lane0_stored = lane0_stored | ({64{lane0_one_hot[channel]}} & first_source[channel]);
       if (lane0_fill && lane0_one_hot[channel])
-        lane1_stored = lane1_stored | ({64{lane1_one_hot[channel]}} & second_oldest[channel]);
+        lane1_stored = lane1_stored | ({64{lane1_one_hot[channel]}} & second_source[channel]);
       else
-        lane1_stored = lane1_stored | ({64{lane1_one_hot[channel]}} & oldest[channel]);
+        lane1_stored = lane1_stored | ({64{lane1_one_hot[channel]}} & first_source[channel]);
     end
   end
 
@@ -339,6 +392,34 @@ module htll_rx_commands
       hub_rx_command_data[127:64] <= {lane1_stored[63:6], decoded_code(lane1_stored[1:0], lane1_pick)};
       hub_rx_command_channel[3:2] <= lane1_pick;
       hub_rx_command_buffer[9:5] <= lane1_stored[5:1];
+    end
+  end
+
+  // A channel withdrawn from the lanes fills none this cycle, since it is held, so parked entries
+  // either take the withdrawn commands in front or lose the ones that go onto the lanes
+  always_ff @(posedge clk_store) begin
+    if (reset) begin
+      parked_count <= '0;
+    end else begin
+      for (int channel = 0; channel < 3; channel++) begin
+        logic back0;
+        logic back1;
+        back0 = withdraw[0] && lane_one_hot[0][channel];
+        back1 = withdraw[1] && lane_one_hot[1][channel];
+        if (back0 && back1) begin
+          parked_count[channel] <= 2'd2;
+          parked_data[channel][0] <= lane_stored[0];
+          parked_data[channel][1] <= lane_stored[1];
+        end else if (back0 || back1) begin
+          parked_count[channel] <= parked_count[channel] + 2'd1;
+          parked_data[channel][0] <= lane_stored[back1 ? 1 : 0];
+          parked_data[channel][1] <= parked_data[channel][0];
+        end else begin
+          parked_count[channel] <= parked_count[channel] - unparking[channel];
+          if (unparking[channel] == 2'd1)
+            parked_data[channel][0] <= parked_data[channel][1];
+        end
+      end
     end
   end
 
@@ -555,12 +636,14 @@ module htll_rx_commands
   // CLOCK ENABLE TERMS
   // A take frees its slot, refills its lane from the head and the head from the SRAMs, and each of
   // these steps is a term of hub_busy. The rotation of top is left out, since it only orders channels.
+  // A ready for a channel with a command off the lanes is a request too, since the next cycle either
+  // fills a lane with it or withdraws a held lane for it.
   logic [2:0] lane_channels;
 
   assign lane_channels = (lane_one_hot[0] & {3{hub_rx_command_valid[0]}}) |
                          (lane_one_hot[1] & {3{hub_rx_command_valid[1]}});
-  assign hub_request   = (hub_rx_command_ready & lane_channels) != 3'b000;
-  assign hub_busy      = taken != 2'b00 || lane0_fill || lane1_fill || read_grant != 2'b00 ||
+  assign hub_request   = (hub_rx_command_ready & (lane_channels | some)) != 3'b000;
+  assign hub_busy      = taken != 2'b00 || withdraw != 2'b00 || lane0_fill || lane1_fill || read_grant != 2'b00 ||
                          arrival_count != '0 || slots_freed != '0;
 
   // COMMAND SRAMS
@@ -600,6 +683,9 @@ module htll_rx_commands
         assert (head_some[channel] == (head_count[channel] != 3'd0));
         assert (head_many[channel] == (head_count[channel] > 3'd1));
         assert ({1'b0, leaving[channel]} <= head_count[channel]);
+        parked_in_bounds: assert ({1'b0, parked_count[channel]}
+                                  + {2'b0, hub_rx_command_valid[0] && lane_one_hot[0][channel]}
+                                  + {2'b0, hub_rx_command_valid[1] && lane_one_hot[1][channel]} <= 3'd2);
         assert (slots_free[channel] <= queue_size(2'(channel)));
         assert (space_one[channel] == (slots_free[channel] != 7'd0));
         assert (space_two[channel] == (slots_free[channel] > 7'd1));

@@ -51,7 +51,7 @@ module htll_rx_store
   output logic [23:0]       store_freed,
   output logic [47:0]       store_free,
   output logic              store_release_dropped,
-  output logic              store_overflow
+  output logic [1:0]        store_overflow         // good packets dropped this cycle
 );
 
   logic [1:0][4:0] end_buffer;
@@ -84,9 +84,9 @@ module htll_rx_store
 
   always_ff @(posedge clk_store) begin
     if (reset)
-      store_overflow <= 1'b0;
+      store_overflow <= 2'd0;
     else
-      store_overflow <= (rx_end_good & ~accept) != 2'b00;
+      store_overflow <= {1'b0, rx_end_good[0] && !accept[0]} + {1'b0, rx_end_good[1] && !accept[1]};
   end
 
   logic buffers_request;

@@ -153,7 +153,7 @@ module marimba_htll #(
   logic [23:0]      store_freed;
   logic [47:0]      store_free;
   logic             store_release_dropped;
-  logic             store_overflow;
+  logic [1:0]       store_overflow;
 
   htll_rx_checker #(
     .PACKET_ENDS (PACKET_ENDS)

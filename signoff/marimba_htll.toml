@@ -53,7 +53,7 @@ reason = "the ring node holds the request from its toggle until the acknowledge 
 scheme = "qualified"
 from = ["u_registers.response_data", "u_registers.response_error", "u_registers.response_killed"]
 to = ["u_ring_node.reply_data", "u_ring_node.reply_status"]
-reason = "the core holds the response from its acknowledge toggle until the next request; the ring node captures it once the synchronized acknowledge toggle agrees with its request"
+reason = "the core holds the response from its acknowledge toggle until the next request; the ring node captures it once the synchronized acknowledge toggle agrees with its request. A core reset sets the killed flag at the edge that clears the toggle, and the start window then copies the request toggle, so after a reset too the flag has settled before the agreement has passed the two synchronizer stages; an access cut after a core that stays in reset takes no core value"
 
 [[crossing]]
 scheme = "other"
