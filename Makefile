@@ -52,7 +52,8 @@ finish: platform
 
 # ECO
 # Mends the hold and slew misses that only the extracted wires show, and reroutes the
-# nets at the router's last markers, then writes the final database and GDS again.
+# nets at the router's last markers, then runs the router's checker afresh on the result
+# and reroutes the signal nets at its markers, and writes the final database and GDS again.
 # The stage routes again the nets whose kept wires would stop the router on a pin
 # (runs/eco_pin_access.rst). Should a try still stop with DRT-1231, it adds the stopped
 # pins' nets to a list, and the next try, from the same finished database, routes them
@@ -82,6 +83,7 @@ eco: platform
 			test $$try != $(lastword $(ECO_TRIES)) && test -s $(RESULTS)/6_eco_unroute.txt || exit 1; \
 		done; \
 	fi
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_eco_markers
 	$(ORFS) do-6_report do-gds
 
 # HAND-OFF VIEWS
