@@ -167,7 +167,7 @@ The framer takes at most one hub beat for each word that the PHY takes, and at 1
 .. list-table:: Steady state at one packet end per word
    :header-rows: 1
 
-   * - Packet (bytes)
+   * - Packet without CRC (bytes)
      - Dwords with CRC
      - Beats
      - Dwords a beat
@@ -381,10 +381,10 @@ Packets that were outstanding at the far side when it initialized are lost and c
 Park
 ....
 
-- While ``hub_stop_req`` is high the block takes no new hub packet. A packet that is partly transferred on a stream when the request rises is taken to its end (hub transmit streams), and every packet taken is still sent.
+- While ``hub_stop_req`` is high the block takes no new hub packet. A packet that is partly transferred on a stream when the request rises is taken to its end (hub transmit streams), and every packet taken is still sent. The beat that ends such a packet is taken whole, with any packet that starts in it, and that packet is sent too.
 - Once every sent packet is acknowledged the block sends nops with the disconnect bit (state 6).
 - A disconnect nop counts as sent once the PHY has taken its word. At ``PACKET_ENDS`` = 1, where a nop of 3 or 4 dwords can end in the word after its nop dword, this is the word that holds its CRC dword. When the block has sent a disconnect nop and received a good disconnect nop in the same link-up period, it drains for 15 cycles with ``phy_tx_valid`` low, still in state 6, then stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports keep working: the hub can still take commands, read data and release buffers.
-- When ``hub_stop_req`` falls, ``hub_stop_ack`` and ``phy_park`` fall and the block retrains the link as after a CRC error.
+- When ``hub_stop_req`` falls, ``hub_stop_ack`` and ``phy_park`` fall and the block retrains the link as after a CRC error. If it falls before the block parks, the block goes back to state 4 when it has sent no disconnect nop, and otherwise retrains as after a CRC error.
 
 A block whose far side never sends a disconnect nop stays in state 6.
 
@@ -393,9 +393,9 @@ Receiving the far side's disconnect nop does not show that the far side received
 Latency and rate
 ................
 
-- Ack latency: a packet whose CRC dword arrives at ``phy_rx_data`` in cycle t has its count in a nop whose first word is at ``phy_tx_data`` with ``phy_tx_valid`` high no later than cycle t + 11, when the transmitter is not in the middle of another packet and the PHY takes 8 words in 11 in any phase.
-- Line rate: with 8-byte packets (a 4-byte command and its CRC) offered in both directions and the PHY taking 8 words in 11, at least 99% of the words taken by the PHY carry 16 bytes of sequenced packets or of nops that return a new ack count or freed buffers. A nop that carries nothing new counts as empty. The workload run of the testbench prints this figure as ``FIGURE line_rate_pct``.
-- Line rate at ``PACKET_ENDS`` = 1: the same figure, with packets of one size from 16 to 64 bytes offered in both directions, is at least 99% at every size in 4-byte steps. Fill counts as empty.
+- Ack latency: a packet whose CRC dword arrives at ``phy_rx_data`` in cycle t has its count in a nop whose first word is at ``phy_tx_data`` with ``phy_tx_valid`` high no later than cycle t + 11, when no sequenced packet is waiting to be sent and the PHY takes 8 words in 11 in any phase. While packets wait, the block puts in a nop for news at most once every three words, so such a nop can wait behind them for up to two words.
+- Line rate: with 8-byte packets (a 4-byte command and its CRC) offered in both directions, one or two to a beat, and the PHY taking 8 words in 11, at least 99% of the words taken by the PHY carry 16 bytes of sequenced packets or of nops that return a new ack count or freed buffers. A nop that carries nothing new counts as empty. The workload run of the testbench prints this figure as ``FIGURE line_rate_pct``.
+- Line rate at ``PACKET_ENDS`` = 1: the same figure, with packets of one size from 16 to 64 bytes without CRC offered in both directions, is at least 99% at every size in 4-byte steps. Fill counts as empty.
 
 Ports
 -----
@@ -563,7 +563,7 @@ Each channel has its own stream. A beat is taken in each cycle in which ``valid`
 
 The retry buffer keeps each hub beat in a 16-byte word of its own, so a 64-byte write with its 8-byte command takes five words. A beat needs ``PACKET_ENDS`` free sequence numbers and ``PACKET_ENDS`` free retry words, at least two, counting beats taken but not yet written. A beat cut at a credit limit takes one word for each part. At most 255 packets and 512 words are outstanding. Ready must stay high while that room exists, so with acks held the block takes 8-byte packets until at least 250 are outstanding, and 64-byte writes until at least 1,800 dwords are.
 
-``ready`` can be high from the first cycle of ``hub_core_ready``. When ``hub_core_ready`` falls, the hub drops the rest of any packet that it had partly transferred on a transmit stream, and the first beat taken after ``hub_core_ready`` rises starts a packet. The streams mark only packet ends, so the block cannot tell the rest of an old packet from a new one.
+``ready`` can be high from the first cycle of ``hub_core_ready``. If ``hub_stop_req`` is high when ``hub_core_ready`` rises, a stream can still be ready in that first cycle, as if the request rose then, and a packet that it starts there is taken to its end. When ``hub_core_ready`` falls, the hub drops the rest of any packet that it had partly transferred on a transmit stream, and the first beat taken after ``hub_core_ready`` rises starts a packet. The streams mark only packet ends, so the block cannot tell the rest of an old packet from a new one.
 
 The block starts a packet on the link only once all its beats have been taken. Once started, a packet is written whole to the retry buffer even if the link goes down meanwhile, and a replay starts only after its last word is written. A retrain in the middle of a packet therefore replays the whole packet.
 
@@ -572,8 +572,10 @@ Packets of one channel are sent on the link in the order the hub gave them. Betw
 Hub receive commands
 ....................
 
-Each good non-nop packet gives one command on this stream. The command lanes carry up to two commands per cycle. ``valid[k]`` high means that lane k holds a command in this cycle. The hub takes the command on lane k in cycle t + 1 when ``hub_rx_command_ready`` of its channel was high in cycle t, so the ready is one cycle ahead of the transfer it allows. A command that is not taken stays on its lane, with data, channel and buffer unchanged, until it is taken.
+Each good non-nop packet gives one command on this stream. The command lanes carry up to two commands per cycle. ``valid[k]`` high means that lane k holds a command in this cycle. The hub takes the command on lane k in cycle t + 1 when ``hub_rx_command_ready`` of its channel was high in cycle t, so the ready is one cycle ahead of the transfer it allows. A command that is not taken stays on its lane, with data, channel and buffer unchanged, until it is taken or gives way.
 
+- A command gives way when its channel's ready was low in the previous cycle and a channel whose ready was high has a command waiting. It leaves its lane and is presented again later, in its channel's order. A channel whose ready is high is never blocked by another.
+- Commands of channels whose ready was high are presented first. A hub should therefore raise a channel's ready without waiting to see one of its commands on a lane.
 - Commands of one channel are taken in the order they were received. When both lanes hold commands of one channel, lane 0 holds the older.
 - Between channels the order is free.
 - A command with data names its buffer in ``hub_rx_command_buffer``. The data is in the buffer when the command is presented.
@@ -606,7 +608,8 @@ PHY receive and control
 - ``phy_rx_valid`` qualifies ``phy_rx_data`` in each cycle. Words arrive in order.
 - ``phy_link_up`` is a level. While it is low the block ignores ``phy_rx_*`` and ``phy_tx_valid`` is low.
 - The block sees a fall of ``phy_link_up`` two cycles late, through its port registers, so after a drop of one or two cycles its transmit port can still hold a word of the old stream. The PHY must therefore hold ``phy_tx_ready`` low in the first cycle after ``phy_link_up`` rises, so that it takes no word in the first two cycles of link up.
-- ``phy_retrain`` is raised on a CRC error, after a core reset, on a ``CONTROL`` write, on an ack count outside the window and when ``hub_stop_req`` falls after park. It stays high until ``phy_link_up`` is low, and is low when ``phy_link_up`` is already low.
+- ``phy_retrain`` is raised on a CRC error, after a core reset, on a ``CONTROL`` write outside park, on an ack count outside the window and when ``hub_stop_req`` falls after park. A ``CONTROL`` write in park (state 7) or in the drain before it is ignored, and in state 0 it is ignored until the receiver is on. ``phy_retrain`` stays high until ``phy_link_up`` is low, and is low from the second cycle after the first cycle with ``phy_link_up`` low.
+- The receiver takes words from the cycle after ``phy_link_up`` rises. The PHY must hold ``phy_rx_valid`` low in the cycle in which ``phy_link_up`` rises, since a word there is dropped, and at ``PACKET_ENDS`` = 1 the link then retrains.
 - The PHY is expected to take the link down on both sides while either side holds ``phy_retrain``, and to raise ``phy_link_up`` on both sides once neither does. It keeps ``phy_link_up`` high in its low-power state while ``phy_park`` is high.
 - A fall of ``phy_link_up`` in park ends the park: ``hub_stop_ack`` and ``phy_park`` fall, and the block parks again after the exchange if ``hub_stop_req`` is still high.
 
@@ -644,7 +647,7 @@ Ring frames are 64 bits. A frame is present in each ``ring_clk`` cycle with ``ri
 Registers
 .........
 
-All registers are 32 bits in the core clock domain. A write to a read-only register has no effect. Counters are 16 bits in bits 15:0, wrap, and are cleared by a write of any value.
+All registers are 32 bits in the core clock domain. A write to a read-only register has no effect. Counters are 16 bits in bits 15:0, wrap, and are cleared by a write of any value. ``SCRATCH`` and every counter reset to 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -660,7 +663,7 @@ All registers are 32 bits in the core clock domain. A write to a read-only regis
    * - ``0x004``
      - ``CONTROL``
      - RW
-     - bit 0 writes 1 to request a retrain and reads 0. Other bits read 0
+     - bit 0 writes 1 to request a retrain and reads 0, ignored in park, in the drain before it and in state 0 until the receiver is on. Other bits read 0
    * - ``0x008``
      - ``STATUS``
      - RO
@@ -668,7 +671,7 @@ All registers are 32 bits in the core clock domain. A write to a read-only regis
    * - ``0x00C``
      - ``CRC_ERRORS``
      - counter
-     - bad packets received (CRC or code, and at ``PACKET_ENDS`` = 1 the cases of section "Link words at one packet end")
+     - the first bad packet of each link-up period (CRC or code, and at ``PACKET_ENDS`` = 1 the cases of section "Link words at one packet end"). The packets dropped after it are not counted
    * - ``0x010``
      - ``RETRAINS``
      - counter
@@ -696,13 +699,13 @@ All registers are 32 bits in the core clock domain. A write to a read-only regis
    * - ``0x028``
      - ``REPLAYED``
      - counter
-     - packets sent again by replay
+     - packets that a replay passes to the transmit queue, also one not sent before and one whose sending a fall of the link cuts
    * - ``0x02C``
      - ``SCRATCH``
      - RW
      - free for software
 
-Any other address answers with status 2, read data 0.
+Any other address answers with status 2. A read there returns 0 and a write echoes its data.
 
 Resets
 ------
@@ -710,7 +713,7 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer. A reset of one domain alone does the following.
 
 - ``rst_n`` alone: the link goes down and is initialized again, stored packets and the retry buffer are lost, every register and counter returns to its reset value, and ring accesses are answered with status 1 until the core is out of reset. The ring node keeps forwarding frames.
-- ``ring_rst_n`` alone: only the ring node is reset. It drops frames while in reset. The link and the registers are not disturbed, and an access that was in progress is not repeated.
+- ``ring_rst_n`` alone: only the ring node is reset. It drops frames while in reset. The link and the registers are not disturbed, and an access that was in progress is not repeated and gets no response.
 
 No port takes a transfer while the logic behind it is in reset:
 

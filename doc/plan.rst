@@ -40,7 +40,7 @@ Targets
    * - Line rate
      - at least 99% of PHY word slots useful with 8-byte packets (interface page)
    * - Ack latency
-     - at most 11 cycles from a packet's last word to its ack leaving in a nop
+     - at most 11 cycles from a packet's last word to its ack leaving in a nop, without contention (no sequenced packet waiting)
 
 Size
 ----
@@ -215,7 +215,7 @@ Pipelines
 Ack path
 ........
 
-The specification fixes the receive CRC compare, the ack-count add and the count update to one cycle. A nop is formed with its own CRC by the nop builder and inserted at the framer's insertion stage behind the packet in flight.
+The specification fixes the receive CRC compare, the ack-count add and the count update to one cycle. A nop is formed with its own CRC by the nop builder and inserted at the framer's insertion stage behind the packet in flight, when no other sequenced packet waits. While packets wait, the framer puts in a nop for news at most once every three words (``NOP_SPACING``), so that traffic in both directions does not halve the packet rate, and the nop can wait behind them for up to two words.
 
 .. list-table:: Ack path
    :header-rows: 1

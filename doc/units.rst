@@ -151,12 +151,14 @@ Receive store
 
 ``htll_rx_store`` holds the command and data SRAMs, the per-channel command queues and the data-buffer free lists with their allocated bits. It drives the hub receive ports (``hub_rx_command_*``, ``hub_rx_read_*``, ``hub_release_*``), each registered at the port.
 
+Each channel's queue reads its oldest commands from the two command SRAMs into a head of six entries, and the two command lanes are filled from the heads by a rotating priority. A lane whose channel's ready was low in the previous cycle is held. It gives way when a channel whose ready was high has a command off the lanes: the held command goes back to its channel's parked entries, of which there are two, older than the head, and the lane takes the ready channel's command. Lanes fill ready channels first, and no lane takes a channel that is held on the other lane, which holds the older command. A channel has at most two commands on the lanes and parked together (assertion ``parked_in_bounds``), since a lane takes from the head only when nothing of its channel is parked.
+
 The store runs on ``clk_store``, except the port registers of reads, releases and command readies and the enable register of its clock gate, which are on ``clk``. The enable is high outside park. In park it is high while the hub has a transfer in flight:
 
-- a read or release at the ports, or a ready of a channel whose command is on a lane,
+- a read or release at the ports, or a ready of a channel whose command is on a lane or waiting behind the lanes,
 - a read in the port register, at the SRAM or at the output register,
 - a release in the port register, and its freed or dropped pulse,
-- a command taken, a lane refill, an SRAM read for a head or its data on the way to the head, and the freed pulse.
+- a command taken or withdrawn, a lane refill, an SRAM read for a head or its data on the way to the head, and the freed pulse.
 
 These terms cover every change that the next edge of ``clk_store`` makes to the hub side, except the rotation of the command lanes' channel priority. The port registers give the enable register one cycle's warning, so the gate is open at the edge where the logic behind a port register first acts. The assertion ``clock_open_when_busy`` checks in simulation that the gate is open whenever one of the later terms holds. The enable follows ``parked`` one cycle late, which delays nothing at the end of park, because only the hub can move the store before the link is up again.
 
@@ -195,8 +197,8 @@ The write side needs no term. The checker feeds it alone and flushes it from the
      - pulse: a release of a buffer that was not allocated
    * - ``store_overflow``
      - out
-     - 1
-     - pulse: a good packet found no free slot or buffer
+     - 2
+     - good packets of this cycle that found no free slot or buffer
 
 Transmit path
 -------------
@@ -444,6 +446,8 @@ Registers and ring node
 
 ``htll_ring_node`` runs on ``ring_clk``, forwards frames and answers refusals itself. For a request of its own it toggles ``ring_request_toggle`` and holds the request fields until the acknowledge toggle comes back. ``htll_registers`` takes the request after its own synchronizer has shown it for two cycles, performs it, and toggles ``core_ack_toggle`` with the response fields, which stay put until the next access. Each side synchronizes the other's toggle and alive flag with ``htll_sync``. Every other signal of the handshake is sampled only while the toggles differ or after they agree again, so it needs no synchronizer.
 
+A core reset clears ``core_ack_toggle``, sets ``response_killed`` and lowers ``core_alive``, and the core's start window then copies the ring's toggle, so a request that arrives before the core is up is taken as answered and never performed. The ring node sees ``core_alive`` only through its synchronizer, so it can start an access that a core already out of a short reset then performs. An access during which the node sees the core in reset therefore waits for the toggles to agree again and answers with the status of ``response_killed``, 0 if the core performed the access and 1 if its start window took it. Where the core stays in reset for six ``ring_clk`` cycles of that wait, the node cuts the access with status 1 and waits for the core to come up before it starts another.
+
 .. list-table:: Ring node and registers
    :header-rows: 1
 
@@ -509,7 +513,7 @@ Registers and ring node
      - ``RELEASE_DROPPED``
    * - ``store_overflow``
      - store
-     - 1
+     - 2
      - ``RX_OVERFLOW``
    * - ``tx_packets``
      - framer
