@@ -200,12 +200,13 @@ PHY
 
 - ``phy_tx_ready`` and the 8-in-11 pattern are the PHY's. The block expects words in order in each direction.
 - The PHY must hold ``phy_tx_ready`` low in the first cycle after ``phy_link_up`` rises, so that it takes no word in the first two cycles of link up. After a drop of one or two cycles the block's port can still hold a word of the old stream (interface page, "PHY receive and control").
+- The receiver takes words from the cycle after ``phy_link_up`` rises, so the PHY must hold ``phy_rx_valid`` low in the cycle in which ``phy_link_up`` rises. A word there is dropped, and at ``PACKET_ENDS`` = 1 the link then retrains.
 - The PHY must take the link down on both sides while either side holds ``phy_retrain``, and raise ``phy_link_up`` once neither does. It keeps ``phy_link_up`` high while ``phy_park`` is high.
 
 Hub
 ---
 
-- ``hub_rx_command_ready`` is one cycle ahead of the transfers it allows, like ``phy_tx_ready``.
+- ``hub_rx_command_ready`` is one cycle ahead of the transfers it allows, like ``phy_tx_ready``. Each channel's ready must follow the hub's own room for that channel and not wait for a command of the channel on a lane, since a held command gives way to ready channels.
 - A buffer must be released once its data has been read. A release of a buffer that is not allocated is dropped and counted.
 
 Register ring
