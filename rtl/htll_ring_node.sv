@@ -202,15 +202,11 @@ module htll_ring_node (
   assign send_refusal = !frame_forward && !reply_pending && refusal_pending;
 
   always_ff @(posedge clk) begin
-    if (access_done) begin
-      reply_data <= response_data;
-      if (response_killed)
-        reply_status <= STATUS_IN_RESET;
-      else if (response_error)
-        reply_status <= STATUS_NO_REG;
-      else
-        reply_status <= STATUS_DONE;
-    end else if (access_cut) begin
+    // An access that the core's start window took was not performed, so it is answered like a cut one
+    if (access_done && !response_killed) begin
+      reply_data   <= response_data;
+      reply_status <= response_error ? STATUS_NO_REG : STATUS_DONE;
+    end else if (access_done || access_cut) begin
       reply_data   <= request_write ? request_data : 32'h0;
       reply_status <= STATUS_IN_RESET;
     end
