@@ -55,6 +55,16 @@ module htll_hub_model
   bit release_after_reset;            // release a buffer in the first cycle of hub_core_ready
   int edges_since_reset;
 
+  // PORT PROBE
+  // One read and one release driven in a chosen cycle whatever hub_core_ready says. The testbench
+  // judges the read data itself while probe_open is set.
+  longint probe_cycle = -1;           // count of the edge that drives them
+  int     probe_channel;
+  int     probe_buffer;
+  int     probe_word;
+  bit     probe_open;
+  bit     probe_at_port;
+
   // TRANSMIT STATE
   packet_queue offer [3];
   packet       current [3];
@@ -315,10 +325,10 @@ module htll_hub_model
             fail($sformatf("hub %0d: read word %0d dword %0d of %s is %h, expected %h", SIDE, flight.word, i,
                            flight.item.describe(), hub_rx_read_data[32 * i +: 32], flight.item.data_dword(4 * flight.word + i)));
       reads_checked++;
-    end else if (hub_rx_read_data_valid && hub_core_ready && core_ready_previous && block_reset_done) begin
+    end else if (hub_rx_read_data_valid && hub_core_ready && core_ready_previous && block_reset_done && !probe_open) begin
       fail($sformatf("hub %0d: read data valid with no read three cycles before", SIDE));
     end
-    if (hub_rx_read_valid && hub_core_ready) begin
+    if (hub_rx_read_valid && hub_core_ready && !probe_at_port) begin
       read_flight_t flight;
       flight.due = cycle + 3;
       flight.item = jobs[0].item;
@@ -370,6 +380,16 @@ module htll_hub_model
       release_item.channel = POSTED;
       release_item.buffer = 5;
       release_after_reset = 0;
+    end
+    probe_at_port = cycle == probe_cycle;
+    if (probe_at_port) begin
+      read_issue = 1;
+      job.channel = probe_channel;
+      job.buffer = probe_buffer;
+      job.next_word = probe_word;
+      release_issue = 1;
+      release_item.channel = probe_channel;
+      release_item.buffer = probe_buffer;
     end
 
     // OUTPUTS

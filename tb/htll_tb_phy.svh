@@ -32,6 +32,12 @@
   bit           corrupt_parked [2];            // corrupt the disconnect nops in flight once the sender parks
   int           parked_corruptions [2];        // ... while the other end held no good one
 
+  // WORDS PLACED AT THE DESIGN'S RECEIVE PORT
+  // A test can put a word on phy_rx_data in a chosen cycle, for example ahead of anything the far end
+  // could deliver after a link drop. The far end's own words must not arrive in that cycle.
+  logic [127:0] placed_data [$];
+  longint       placed_cycle [$];
+
   initial begin
     automatic int delay;
     if ($value$plusargs("link_delay=%d", delay))
@@ -615,6 +621,20 @@
       near_rx_data <= flight_data[1][near_slot];
       far_rx_valid <= flight_valid[0][far_slot] && link_up;
       far_rx_data <= flight_data[0][far_slot];
+    end
+
+    // placed words
+    if (placed_cycle.size() > 0 && placed_cycle[0] <= cycle) begin
+      automatic int near_slot = (flight_head[1] - link_delay[1] + FLIGHT_SLOTS) % FLIGHT_SLOTS;
+      if (placed_cycle[0] < cycle || !link_up)
+        fail($sformatf("word %h placed for cycle %0d could not be given (cycle %0d, link %0d)", placed_data[0],
+                       placed_cycle[0], cycle, link_up));
+      else if (flight_valid[1][near_slot])
+        fail($sformatf("word %h placed for cycle %0d meets a word of the far end", placed_data[0], cycle));
+      near_rx_valid <= link_up;
+      near_rx_data <= placed_data[0];
+      void'(placed_data.pop_front());
+      void'(placed_cycle.pop_front());
     end
 
     // ready bursts, each after a gap of 6 to 14 cycles

@@ -84,7 +84,7 @@
     else if (ring_cycles(sent_at, seen_at) > 24)
       fail($sformatf("ring response %h %0d ring cycles after its request", response, ring_cycles(sent_at, seen_at)));
     else if (request[58] && response[31:0] != request[31:0])
-      fail($sformatf("ring write response %h does not echo its data", response));
+      fail($sformatf("ring write response %h does not echo the data of request %h", response, request));
   endtask
 
   // One register access with hop count 0; waits for the response and checks its frame. A response
