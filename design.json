@@ -74,7 +74,10 @@
       "+test=retrain_credits",
       "+test=random +seed=5",
       "+test=init_order",
-      "+test=park_retrain"
+      "+test=park_retrain",
+      "+test=short_drop",
+      "+test=ring_short_reset",
+      "+test=hub_before_ready"
     ]
   },
   "spec": "doc/interface.rst",

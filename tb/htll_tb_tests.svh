@@ -1959,6 +1959,9 @@
       "fill_errors":     test_fill_errors();
       "idle_even":       test_idle_even();
       "beat_cut":        test_beat_cut();
+      "short_drop":      test_short_drop();
+      "ring_short_reset": test_ring_short_reset();
+      "hub_before_ready": test_hub_before_ready();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
