@@ -572,10 +572,10 @@ Packets of one channel are sent on the link in the order the hub gave them. Betw
 Hub receive commands
 ....................
 
-Each good non-nop packet gives one command on this stream. The command lanes carry up to two commands per cycle. ``valid[k]`` high means that lane k holds a command in this cycle. The hub takes the command on lane k in cycle t + 1 when ``hub_rx_command_ready`` of its channel was high in cycle t, so the ready is one cycle ahead of the transfer it allows. A command that is not taken stays on its lane, with data, channel and buffer unchanged, until it is taken.
+Each good non-nop packet gives one command on this stream. The command lanes carry up to two commands per cycle. ``valid[k]`` high means that lane k holds a command in this cycle. The hub takes the command on lane k in cycle t + 1 when ``hub_rx_command_ready`` of its channel was high in cycle t, so the ready is one cycle ahead of the transfer it allows. A command that is not taken stays on its lane, with data, channel and buffer unchanged, until it is taken or withdrawn. A command whose channel's ready was low may be withdrawn from its lane when a channel whose ready is high has a command waiting, and is presented again later.
 
 - Commands of one channel are taken in the order they were received. When both lanes hold commands of one channel, lane 0 holds the older.
-- Between channels the order is free.
+- Between channels the order is free. The channels have their own flow control, so a channel whose ready is high is never kept off the lanes by commands of another channel.
 - A command with data names its buffer in ``hub_rx_command_buffer``. The data is in the buffer when the command is presented.
 - The slot of a command is freed when the command is taken.
 

@@ -98,6 +98,7 @@ module htll_hub_model
   logic [63:0]  lane_command [2];
   logic [1:0]   lane_channel [2];
   logic [4:0]   lane_buffer [2];
+  logic [2:0]   lane_ready [2];               // readies in the cycle the lane's command waited
   bit           core_ready_previous;
   bit           reset_previous;
   bit           block_reset_done;             // rst_n has been low at two edges, so the block's outputs count
@@ -110,6 +111,7 @@ module htll_hub_model
   int           reads_checked;
   int           quiet_readies;                // cycles with every command ready low, up to the last one driven
   int           quota_takes [3];
+  int           withdrawn [3];                // waiting commands that left their lane untaken, by channel
 
   function automatic bit tx_ready(int channel);
     case (channel)
@@ -246,6 +248,7 @@ module htll_hub_model
     release_t  release_item;
     packet_queue issued_handle;
     int takes;
+    logic [2:0] gave_way_to;
     cycle++;
 
     // TRANSMIT
@@ -271,15 +274,26 @@ module htll_hub_model
 
     // COMMAND LANES
     takes = 0;
+    gave_way_to = 0;
     for (int k = 0; k < 2 && block_reset_done; k++) begin
       automatic bit valid = hub_rx_command_valid[k];
       automatic logic [63:0] command = hub_rx_command_data[64 * k +: 64];
       automatic logic [1:0]  channel = hub_rx_command_channel[2 * k +: 2];
       automatic logic [4:0]  buffer = hub_rx_command_buffer[5 * k +: 5];
+      // A held channel gives way on the lanes to a ready channel with a command waiting, so a waiting
+      // command may leave its lane only while another channel's ready is high, and a command of such a
+      // channel then takes a lane. The withdrawn command comes back later, and the scoreboard checks its order.
       if (lane_waiting[k] && hub_core_ready && core_ready_previous &&
           (!valid || command != lane_command[k] || channel != lane_channel[k] ||
-           (code_has_data(command[5:0]) && buffer != lane_buffer[k])))
-        fail($sformatf("hub %0d: command on lane %0d changed before it was taken (%h to %h)", SIDE, k, lane_command[k], command));
+           (code_has_data(command[5:0]) && buffer != lane_buffer[k]))) begin
+        if (lane_ready[k] == 0)
+          fail($sformatf("hub %0d: command on lane %0d changed before it was taken, with no ready high (%h to %h)", SIDE, k,
+                         lane_command[k], command));
+        else begin
+          withdrawn[lane_channel[k]]++;
+          gave_way_to = lane_ready[k];
+        end
+      end
       lane_waiting[k] = 0;
       if (valid && channel > 2)
         fail($sformatf("hub %0d: command lane %0d has channel 3", SIDE, k));
@@ -292,7 +306,17 @@ module htll_hub_model
         lane_command[k] = command;
         lane_channel[k] = channel;
         lane_buffer[k] = buffer;
+        lane_ready[k] = ready_previous;
       end
+    end
+    if (gave_way_to != 0 && block_reset_done && hub_core_ready) begin
+      automatic bit ready_presented = 0;
+      for (int k = 0; k < 2; k++)
+        ready_presented |= hub_rx_command_valid[k] && hub_rx_command_channel[2 * k +: 2] < 3 &&
+                           gave_way_to[hub_rx_command_channel[2 * k +: 2]];
+      if (!ready_presented)
+        fail($sformatf("hub %0d: a waiting command left its lane with no command of a ready channel (%b) in its place", SIDE,
+                       gave_way_to));
     end
     take_cycles += takes > 0;
     pair_cycles += takes == 2;
