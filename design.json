@@ -74,7 +74,9 @@
       "+test=retrain_credits",
       "+test=random +seed=5",
       "+test=init_order",
-      "+test=park_retrain"
+      "+test=park_retrain",
+      "+test=held_channels",
+      "+test=rx_overflow_pairs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -83,6 +83,7 @@ module htll_reference
   logic [7:0] pair_acks [2];
   bit         pair_second;
   int         last_channel = -1;
+  bit         ignore_credit;            // packets leave without credit and take none
 
   // RULES BROKEN BY THE FAR END
   int    violations;
@@ -559,13 +560,17 @@ module htll_reference
 
   // TRANSMIT PATH
   function automatic bit has_credit(packet item);
+    if (ignore_credit)
+      return 1;
     return credit[2 * item.channel] > 0 && (!item.has_data() || credit[2 * item.channel + 1] > 0);
   endfunction
 
   task automatic load_packet(packet item, int lane);
-    credit[2 * item.channel]--;
-    if (item.has_data())
-      credit[2 * item.channel + 1]--;
+    if (!ignore_credit) begin
+      credit[2 * item.channel]--;
+      if (item.has_data())
+        credit[2 * item.channel + 1]--;
+    end
     if (PACKET_ENDS == 1 && lane > 0 && lane + item.dwords.size() + 1 <= 4)
       repeat (4 - lane)
         tx_unit.push_back(FILL_DWORD);

@@ -1959,6 +1959,8 @@
       "fill_errors":     test_fill_errors();
       "idle_even":       test_idle_even();
       "beat_cut":        test_beat_cut();
+      "held_channels":   test_held_channels();
+      "rx_overflow_pairs": test_rx_overflow_pairs();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -278,5 +278,6 @@ module marimba_htll_tb
   `include "htll_tb_tests.svh"
   `include "htll_tb_ack_window.svh"
   `include "htll_tb_ack_pair.svh"
+  `include "htll_tb_receive_tests.svh"
 
 endmodule
