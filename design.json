@@ -77,7 +77,9 @@
       "+test=park_retrain",
       "+test=short_drop",
       "+test=ring_short_reset",
-      "+test=hub_before_ready"
+      "+test=hub_before_ready",
+      "+test=held_channels",
+      "+test=rx_overflow_pairs"
     ]
   },
   "spec": "doc/interface.rst",

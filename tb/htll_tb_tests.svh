@@ -1962,6 +1962,8 @@
       "short_drop":      test_short_drop();
       "ring_short_reset": test_ring_short_reset();
       "hub_before_ready": test_hub_before_ready();
+      "held_channels":   test_held_channels();
+      "rx_overflow_pairs": test_rx_overflow_pairs();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
