@@ -600,7 +600,7 @@ When requests meet on one buffer:
 PHY transmit
 ............
 
-``phy_tx_valid`` is high in every cycle in which the link is up and the block is in state 1, 2, 3, 4 or 6. It is low in reset, while the link is down, while a retrain is requested (state 5), in the drain before park and in park. The PHY takes the word at ``phy_tx_data`` in cycle t + 1 when ``phy_tx_valid`` is high in cycle t + 1 and ``phy_tx_ready`` was high in cycle t. A word that is not taken stays at the port unchanged. The PHY takes at most one word per cycle, and at line rate 8 words in 11.
+``phy_tx_valid`` is high in every cycle in which the link is up and the block is in state 1, 2, 3, 4 or 6. It is low in reset, while the link is down, while a retrain is requested (state 5), in the drain before park and in park. The PHY takes the word at ``phy_tx_data`` in cycle t + 1 when ``phy_tx_valid`` is high in cycle t + 1 and ``phy_tx_ready`` was high in cycle t. A word that is not taken stays at the port unchanged. The PHY takes at most one word per cycle, and at line rate 8 words in 11. The block sees a fall of ``phy_link_up`` late, so ``phy_tx_valid`` can stay high for the first three cycles of a low period. After ``phy_link_up`` rises, ``phy_tx_valid`` rises within 7 cycles, the longest after a drop of one cycle.
 
 PHY receive and control
 .......................
@@ -639,9 +639,9 @@ Ring frames are 64 bits. A frame is present in each ``ring_clk`` cycle with ``ri
      - write data, or read data in a response
 
 - A request whose hop count is not zero is forwarded with the hop count decreased by one. A response is forwarded unchanged. A forwarded frame leaves ``ring_out`` two ``ring_clk`` cycles after it arrives.
-- A request whose hop count is zero is for this block. The block answers it with one response frame: hop count 0, response 1, the same write bit and address, the status, and the read data (a write echoes its data). The response leaves within 24 ``ring_clk`` cycles, in a cycle with no frame to forward.
+- A request whose hop count is zero is for this block. The block answers it with one response frame: hop count 0, response 1, the same write bit and address, the status, and the read data (a write echoes its data). The response leaves in a cycle with no frame to forward, at the latest in the first such cycle from 24 ``ring_clk`` cycles after the request.
 - The ring master must wait for the response before it sends another request to this block. A request that arrives while one is in progress is answered with status 3 and has no effect.
-- While ``rst_n`` is low, or before the core has come out of reset, a request is answered with status 1 and has no effect. A request in progress when ``rst_n`` falls is answered with status 1, or with status 0 if the access completed first.
+- While ``rst_n`` is low, or before the core has come out of reset, a request is answered with status 1 and has no effect. A request in progress when ``rst_n`` falls is answered with status 1, or with status 0 if the access completed first. The node sees the core's reset through two ``ring_clk`` synchronizer stages, so a request that arrives close to a short reset can be performed once the core is out of reset, and is then answered with status 0. A request answered with status 0 was performed.
 - While ``ring_rst_n`` is low ``ring_out_valid`` is low and incoming frames are dropped. The reset is released through two synchronizer stages, so the node takes frames again from the one sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. That frame is the first access after the reset, and it is answered like any other.
 
 Registers
