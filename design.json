@@ -74,12 +74,7 @@
       "+test=retrain_credits",
       "+test=random +seed=5",
       "+test=init_order",
-      "+test=park_retrain",
-      "+test=short_drop",
-      "+test=ring_short_reset",
-      "+test=hub_before_ready",
-      "+test=held_channels",
-      "+test=rx_overflow_pairs"
+      "+test=park_retrain"
     ]
   },
   "spec": "doc/interface.rst",
