@@ -212,27 +212,27 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - A command whose channel's ready is low stays on its lane, and lane 1 may take a second command of that channel, so one held channel fills both lanes and two always do. The other channels then get no command, their slots are never freed and the far side runs out of their credit. Two linked blocks whose hubs take non-posted requests only with response credit deadlock.
      - high
      - A held lane gives way when a ready channel has a command off the lanes. The held command goes back to two parked entries of its channel, ahead of the head, and lanes fill ready channels first (units page, "Receive store").
-     - ``held_channels`` (in the ``deadlock`` run) at 1 to 4, assertion ``parked_in_bounds``
+     - ``held_channels`` at 1 to 4, assertion ``parked_in_bounds``
    * - 34
      - After a drop of ``phy_link_up`` of one cycle the credit cut falls in the first cycle of state 0 with the link already up, and the receiver turns on one cycle after the cut. A far word in the cycle after the rise is dropped, so its freed counts are lost until the next link-down (6 credits of every class at 2), and at 1 a nop that starts in it causes a retrain.
      - medium
      - The receiver turns on with the credit cut.
-     - ``short_drop`` (in the ``retrain_credits`` run) at 1 to 4
+     - ``short_drop`` at 1 to 4
    * - 35
      - The ring node starts an access on its synchronized ``core_alive``, which still shows the core alive just after a short core reset. The core, already out of reset, performs the request, and the late low pulse of ``core_alive`` then cuts the access with status 1.
      - medium
      - An access whose core is seen in reset waits for the toggles to agree and takes its status from ``response_killed``, with a cut after six ``ring_clk`` cycles of a core that stays in reset. An access that the start window took echoes its own write data, as a cut one does.
-     - ``ring_short_reset`` (in the ``ring`` run): resets of 1, 3 and 12 core cycles from 40 cycles before to 40 after the request, each answer held to the value of ``SCRATCH`` after it
+     - ``ring_short_reset``: resets of 1, 3 and 12 core cycles from 40 cycles before to 40 after the request, each answer held to the value of ``SCRATCH`` after it
    * - 36
      - The store reduces the two dropped packet ends of a word to one event, so ``RX_OVERFLOW`` counts one for two dropped packets from ``PACKET_ENDS`` = 2 on.
      - low
      - The store passes the number of dropped ends, and the counter adds it.
-     - ``rx_overflow_pairs`` (in the ``deadlock`` run) at 1 to 4
+     - ``rx_overflow_pairs`` at 1 to 4
    * - 37
      - The read and release port registers take the hub's request unqualified and are qualified one cycle later by ``hub_core_ready``, which is then already high. A read or release in the last cycle before ``hub_core_ready`` rises is performed.
      - low
      - Each port register takes a request only in a cycle of ``hub_core_ready``.
-     - ``hub_before_ready`` (in the ``core_reset`` run): one release and one read at each offset from -3 to +1
+     - ``hub_before_ready``: one release and one read at each offset from -3 to +1
 
 The state of rows 23 to 29 on commit b0425e5 is taken from runs/bench_ends.rst and runs/packet_ends_one.rst. A test that neither record describes is given as not run.
 

@@ -23,13 +23,19 @@ fi
 runs_main=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # RUN LISTS
-# The main list, the lone even packet and the beats cut at the credit limit at every setting, and
-# at one end per word the size sweep and the bit errors around fill.
+# The main list, the later tests that sign-off runs as a bench of their own, the lone even packet
+# and the beats cut at the credit limit at every setting, and at one end per word the size sweep
+# and the bit errors around fill.
+runs_later="+test=short_drop
++test=ring_short_reset
++test=hub_before_ready
++test=held_channels
++test=rx_overflow_pairs"
 for ends in $settings; do
   dir=$out/ends$ends
   rm -rf "$dir"
   mkdir -p "$dir"
-  printf '%s\n' "$runs_main" "+test=idle_even" "+test=beat_cut" > "$dir/runs.txt"
+  printf '%s\n' "$runs_main" "$runs_later" "+test=idle_even" "+test=beat_cut" > "$dir/runs.txt"
   if [ "$ends" = 1 ]; then
     for bytes in $(seq 16 4 64); do
       echo "+test=workload +packet_bytes=$bytes" >> "$dir/runs.txt"

@@ -93,6 +93,14 @@ plusargs = ["+test=pair_traffic", "+test=pair_errors", "+test=pair_park", "+test
             "+test=pair_drops", "+test=pair_drops +skew=2", "+test=pair_drops +skew=8", "+test=pair_traffic +skew=2", "+test=pair_errors +skew=3",
             "+test=pair_park_open +skew=1", "+test=pair_park_open +skew=3"]
 
+# The main bench's list is full at twelve runs, so its later tests run as a bench of their own
+[[extra_bench]]
+top = "marimba_htll_tb"
+files = ["tb/htll_tb_pkg.sv", "tb/htll_reference.sv", "tb/htll_hub_model.sv", "tb/marimba_htll_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_drop", "+test=ring_short_reset", "+test=hub_before_ready", "+test=held_channels", "+test=rx_overflow_pairs"]
+
 # FAULTS
 # Bad inputs of tests/cases/, planted again in a copy by the release run. A bench case
 # runs the whole bench again (13 minutes), so three of the seven stand for the rest

@@ -1947,11 +1947,11 @@
       "crc_errors":      test_crc_errors();
       "wrap":            test_wrap();
       "retry_room":      test_retry_room();
-      "core_reset":      begin test_core_reset(); test_hub_before_ready(); end
-      "ring":            begin test_ring(); test_ring_short_reset(); end
+      "core_reset":      test_core_reset();
+      "ring":            test_ring();
       "park":            test_park();
-      "deadlock":        begin test_deadlock(); test_held_channels(); test_rx_overflow_pairs(); end
-      "retrain_credits": begin test_retrain_credits(); test_short_drop(); end
+      "deadlock":        test_deadlock();
+      "retrain_credits": test_retrain_credits();
       "random":          test_random();
       "init_order":      begin test_init_order(); test_ack_window(); test_ack_pair(); end
       "ack_window":      begin bring_up(); test_ack_window(); test_ack_pair(); end
