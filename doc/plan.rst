@@ -311,6 +311,6 @@ Verification
 
 - The link protocol is model-checked in Murphi before the RTL of the framer, checker and reinit controller (``make model``). The protocol model page records what the models found and what had to be decided.
 - The reference model of the link layer is the far-side model of the testbench, written from the interface page. It is a second link end with its own retry buffer, acks and credits, and it checks everything it receives.
-- The self-checking top-level testbench runs under Verilator with at most twelve runs. The workload run measures line rate and ack latency and gives the activity for power. ``make bench-ends`` builds it at each ``PACKET_ENDS`` setting with a few more runs (runs/bench_ends.rst).
+- The self-checking top-level testbench runs under Verilator with at most twelve runs, and its later tests run from the same top as a second sign-off bench. The workload run measures line rate and ack latency and gives the activity for power. ``make bench-ends`` builds it at each ``PACKET_ENDS`` setting with a few more runs (runs/bench_ends.rst).
 - The back-to-back testbench links two copies of the RTL through a PHY model and runs in ``signoff`` as an extra bench (runs/pair_bench.rst).
 - Sign-off is the installed ``signoff`` command, configured in signoff/marimba_htll.toml.
