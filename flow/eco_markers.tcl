@@ -29,7 +29,7 @@ proc ::htll_marker_nets {report} {
 }
 
 set before $::env(REPORTS_DIR)/6_eco_check.rpt
-check_drc -output_file $before
+drt::check_drc -output_file $before
 lassign [::htll_marker_nets $before] markers nets
 utl::info FLW 986 "eco markers: $markers markers, [dict size $nets] signal nets at them"
 if {![dict size $nets]} {
@@ -55,7 +55,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_markers_drc.rpt -verbose 1 
   -droute_end_iter $::env(HTLL_ECO_ROUTE_ITERATIONS)
 
 set after $::env(REPORTS_DIR)/6_eco_check_after.rpt
-check_drc -output_file $after
+drt::check_drc -output_file $after
 lassign [::htll_marker_nets $after] markers nets
 utl::info FLW 988 "eco markers: after routing again $markers markers, [dict size $nets] signal nets at them"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
