@@ -212,7 +212,7 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - A command whose channel's ready is low stays on its lane, and lane 1 may take a second command of that channel, so one held channel fills both lanes and two always do. The other channels then get no command, their slots are never freed and the far side runs out of their credit. Two linked blocks whose hubs take non-posted requests only with response credit deadlock.
      - high
      - A held lane gives way when a ready channel has a command off the lanes. The held command goes back to two parked entries of its channel, ahead of the head, and lanes fill ready channels first (units page, "Receive store").
-     - ``held_channels`` at 1 to 4, assertion ``parked_in_bounds``
+     - ``held_channels`` at 1 to 4, an assertion on the parked entries in ``htll_rx_commands``
    * - 34
      - After a drop of ``phy_link_up`` of one cycle the credit cut falls in the first cycle of state 0 with the link already up, and the receiver turns on one cycle after the cut. A far word in the cycle after the rise is dropped, so its freed counts are lost until the next link-down (6 credits of every class at 2), and at 1 a nop that starts in it causes a retrain.
      - medium

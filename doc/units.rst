@@ -151,7 +151,7 @@ Receive store
 
 ``htll_rx_store`` holds the command and data SRAMs, the per-channel command queues and the data-buffer free lists with their allocated bits. It drives the hub receive ports (``hub_rx_command_*``, ``hub_rx_read_*``, ``hub_release_*``), each registered at the port.
 
-Each channel's queue reads its oldest commands from the two command SRAMs into a head of six entries, and the two command lanes are filled from the heads by a rotating priority. A lane whose channel's ready was low in the previous cycle is held. It gives way when a channel whose ready was high has a command off the lanes: the held command goes back to its channel's parked entries, of which there are two, older than the head, and the lane takes the ready channel's command. Lanes fill ready channels first, and no lane takes a channel that is held on the other lane, which holds the older command. A channel has at most two commands on the lanes and parked together (assertion ``parked_in_bounds``), since a lane takes from the head only when nothing of its channel is parked.
+Each channel's queue reads its oldest commands from the two command SRAMs into a head of six entries, and the two command lanes are filled from the heads by a rotating priority. A lane whose channel's ready was low in the previous cycle is held. It gives way when a channel whose ready was high has a command off the lanes: the held command goes back to its channel's parked entries, of which there are two, older than the head, and the lane takes the ready channel's command. Lanes fill ready channels first, and no lane takes a channel that is held on the other lane, which holds the older command. A channel has at most two commands on the lanes and parked together (an assertion of ``htll_rx_commands``), since a lane takes from the head only when nothing of its channel is parked.
 
 The store runs on ``clk_store``, except the port registers of reads, releases and command readies and the enable register of its clock gate, which are on ``clk``. The enable is high outside park. In park it is high while the hub has a transfer in flight:
 

@@ -683,9 +683,10 @@ module htll_rx_commands
         assert (head_some[channel] == (head_count[channel] != 3'd0));
         assert (head_many[channel] == (head_count[channel] > 3'd1));
         assert ({1'b0, leaving[channel]} <= head_count[channel]);
-        parked_in_bounds: assert ({1'b0, parked_count[channel]}
-                                  + {2'b0, hub_rx_command_valid[0] && lane_one_hot[0][channel]}
-                                  + {2'b0, hub_rx_command_valid[1] && lane_one_hot[1][channel]} <= 3'd2);
+        // A channel has two commands at most on the lanes and parked together
+        assert ({1'b0, parked_count[channel]}
+                + {2'b0, hub_rx_command_valid[0] && lane_one_hot[0][channel]}
+                + {2'b0, hub_rx_command_valid[1] && lane_one_hot[1][channel]} <= 3'd2);
         assert (slots_free[channel] <= queue_size(2'(channel)));
         assert (space_one[channel] == (slots_free[channel] != 7'd0));
         assert (space_two[channel] == (slots_free[channel] > 7'd1));

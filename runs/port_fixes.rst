@@ -1,0 +1,89 @@
+Five port faults and their tests
+================================
+
+Five faults were shown at the ports with legal input, each against a rule of the interface page. One change mends all five (commit 76128b9), and a sixth fault that the ring test found on that change is mended in commit 1d47512. Each fault has a test of its own that fails on the RTL before the change (commit ea92811) and passes after it. The tests were written from the interface page and the fault descriptions, apart from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Test
+   * - A receive channel that the hub holds stops the other two: one held channel fills both command lanes, and the far side runs out of the other channels' credit.
+     - A command whose channel is not ready stays on its lane, and lane 1 may take a second command of the same channel.
+     - A held lane gives way when a ready channel has a command off the lanes. The command goes back to two parked entries of its channel, and lanes fill ready channels first.
+     - ``held_channels``
+   * - After a drop of ``phy_link_up`` of one cycle, a far word in the cycle after the rise is lost (6 credits of every class at 2, a retrain at 1).
+     - The receiver turned on one cycle after the credit cut, which then falls in the first cycle of state 0 with the link already up.
+     - The receiver turns on with the cut.
+     - ``short_drop``
+   * - A ring write that the core performed after a short core reset is answered with status 1.
+     - The node starts on its synchronized ``core_alive``, which still shows the core up, and the late low pulse then cut the access.
+     - The access waits for the toggles to agree and takes its status from ``response_killed``, with a cut after six ``ring_clk`` cycles of a core held in reset.
+     - ``ring_short_reset``
+   * - ``RX_OVERFLOW`` counts one for two packets of one word dropped.
+     - The store reduced both ends to one event.
+     - Both ends are counted.
+     - ``rx_overflow_pairs``
+   * - A read or release in the last cycle before ``hub_core_ready`` rises is performed.
+     - The port registers took the request unqualified, and the qualifier of the next cycle was already high.
+     - Each port register takes a request only in a cycle of ``hub_core_ready``.
+     - ``hub_before_ready``
+   * - A status-1 response to an access that the core's start window took carries the data of the previous access.
+     - The node took ``response_data`` whenever the toggles agreed, and that register holds the last access performed.
+     - Such an access is answered as a cut one: status 1, a write's own data echoed, read data 0.
+     - ``ring_short_reset``
+
+Tests before and after
+----------------------
+
+Each test was built with Verilator at -O0 at every ``PACKET_ENDS`` setting, on the RTL of commit ea92811 and on that of commit 76128b9, the ring test again on commit 1d47512.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Before, at 1 / 2 / 3 / 4
+     - After
+     - Line printed before
+   * - ``held_channels``
+     - FAIL / FAIL / FAIL / FAIL
+     - PASS at every setting
+     - ``the far end sent 0 commands of channel 0 in 2000 cycles with channels 010 held, expected at least 400``
+   * - ``short_drop``
+     - FAIL / FAIL / FAIL / FAIL
+     - PASS at every setting
+     - at 1 ``phy_retrain high in 3 cycles``, from 2 ``the design used 90 of 96 credits of class 0``
+   * - ``ring_short_reset``
+     - FAIL / FAIL / FAIL / FAIL
+     - FAIL at every setting on commit 76128b9 (the echo fault above), PASS on commit 1d47512 at 2
+     - ``status 1, but SCRATCH reads the written value c0de0009``
+   * - ``rx_overflow_pairs``
+     - PASS / FAIL / FAIL / FAIL
+     - PASS at every setting
+     - ``RX_OVERFLOW reads 100, expected 200`` (two fences in each of 100 words)
+   * - ``hub_before_ready``
+     - FAIL / FAIL / FAIL / FAIL
+     - PASS at every setting
+     - ``hub_rx_read_data_valid high 3 cycles after a read at offset -1 from the rise of hub_core_ready``
+
+At 1 a word ends one packet, so ``rx_overflow_pairs`` passes before the change too. ``held_channels`` holds each channel, then each pair, for 2,000 cycles with the far side sending about one packet every two cycles on each channel. The ready channels then received about 1,000 commands a window at 2 to 4 and about 720 at 1, where the link is the limit. The hub model counted 650 to 1,400 withdrawals of held commands a window: a held channel's command reaches a lane whenever no ready channel has one waiting, and gives way again in the next cycle.
+
+With the new lane rule, the hub model's check that a command stays on its lane until taken failed in ``wrap``, ``park``, ``deadlock`` and ``random`` at every setting. The check now accepts a change of a held lane when another channel's ready was high and a ready channel's command takes its place.
+
+The sign-off bench allows twelve runs, and the main list had twelve. The five tests therefore run as a second sign-off bench of the same top (``[[extra_bench]]``), and ``make bench-ends`` runs them at every setting. Chaining them into existing runs was tried first. It failed, because the bench's counters and scoreboard carry over a core reset (``RX_PACKETS reads 19181, expected 22430``), and that commit was reverted.
+
+Runs on the final RTL
+---------------------
+
+- ``make bench-ends`` on commit 541257b passed 90 of 90 runs at ``PACKET_ENDS`` 1 to 4, the five new tests included. At 2 the workload gave a line rate of 100.00% and ack latency 7 cycles idle, 9 cycles with the near side's packets waiting and the far side idle.
+- ``make test`` (``signoff run --only lock,design,bench,coverage,mutants``) on commit aa8d47b: bench 16 of 16 items (the 12 main runs, the clocks, reset and dut), coverage 98.6% of lines and 96.7% of branches over every run of the three benches, which the coverage check needs to pass, mutants 23 of 30 caught (26 needed) and control logic 100%.
+
+Known weaknesses of the new tests
+---------------------------------
+
+- ``held_channels``: the hub model cannot see whether a ready channel had a command waiting, so a withdrawal that still puts a ready channel's command on a lane passes. The bound of 20 commands every 100 cycles lies well below the 50 offered, and a stall of up to 8 commands at the end of a window passes.
+- ``rx_overflow_pairs``: the bench's running credit check is off once the overflow starts, since it counts every acknowledged packet as held by the design. Full credit is checked at the end.
+- ``short_drop``: the word in the cycle after the rise is placed by the bench, not sent by the far-end model, and at 2 to 4 it has one layout, so the rounds vary only the PHY phase.
+- ``ring_short_reset``: where the reset falls after the request is sampled and ``SCRATCH`` then reads 0, the ports cannot show whether the write came first, so either status is accepted. The exact case of a reset from 230.0 to 230.9 ns with the request sampled at 245 ns was not run. Several of its checks were never seen to fail (late placed words, status above 1, leftover ring frames).
