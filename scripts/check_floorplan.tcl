@@ -96,11 +96,19 @@ foreach layer {M8 M9} {
 }
 
 # UTILIZATION AND OUTLINE
-set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
-if {abs($utilization - 48.0) <= 0.5} {
-  pass [format "utilization of the synthesized netlist %.2f%% (48 +- 0.5)" $utilization]
+# The core was frozen at 48% of the synthesized netlist of its RTL, and the die area of that
+# outline is a limit. RTL fixes after the freeze fill the same core, so the core is held to its
+# frozen size and the netlist to 47.5 to 50% of it.
+if {abs($core_width - 221.832) < 0.001 && abs($core_height - 147.960) < 0.001} {
+  pass [format "core %.3f x %.3f um, the frozen outline" $core_width $core_height]
 } else {
-  fail [format "utilization of the synthesized netlist %.2f%%, target 48 +- 0.5" $utilization]
+  fail [format "core %.3f x %.3f um, not the frozen 221.832 x 147.960 um" $core_width $core_height]
+}
+set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
+if {$utilization >= 47.5 && $utilization <= 50.0} {
+  pass [format "utilization of the synthesized netlist %.2f%% (48 at the freeze, at most 50)" $utilization]
+} else {
+  fail [format "utilization of the synthesized netlist %.2f%%, outside 47.5 to 50" $utilization]
 }
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.5) <= 0.02} {
