@@ -197,7 +197,7 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - With the far hub holding its commands, a beat of ``PACKET_ENDS`` short packets waits until every packet in it has credit, so up to ``PACKET_ENDS`` - 1 command credits of a channel stay unused. With a far side that advertises fewer credits of a class than a beat holds packets, the beat would never leave.
      - high
      - A head whose first packet has credit but whose other packets do not is cut after the first packet's end, and the check repeats on the rest. A beat is counted at one retry word per part, ``PACKET_ENDS`` words and at least two (units page, "Transmit path").
-     - ``beat_cut`` at 1 to 4 (every command credit used after a lead of 1 and of 2), assertion ``cut_overdraw``, ``tests/cases/arbiter_cut_without_credit.patch``
+     - ``beat_cut`` at 1 to 4 (every command credit used after a lead of 1 and of 2), ``cut_data_credit`` at 1 to 4 (non-posted beats cut with all 32 data credits held, then 32 writes to fill the far data buffers), assertion ``cut_overdraw``, ``tests/cases/arbiter_cut_without_credit.patch``
    * - 31
      - At ``PACKET_ENDS`` = 3 with acks paced, room for one beat opens about every sixth cycle, a multiple of the three-cycle rotation that shares scarce room, so one channel sent 0 of 748 packets in ``retry_room`` while it held credit.
      - medium

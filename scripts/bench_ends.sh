@@ -30,7 +30,8 @@ runs_later="+test=short_drop
 +test=ring_short_reset
 +test=hub_before_ready
 +test=held_channels
-+test=rx_overflow_pairs"
++test=rx_overflow_pairs
++test=cut_data_credit"
 for ends in $settings; do
   dir=$out/ends$ends
   rm -rf "$dir"

@@ -99,7 +99,8 @@ top = "marimba_htll_tb"
 files = ["tb/htll_tb_pkg.sv", "tb/htll_reference.sv", "tb/htll_hub_model.sv", "tb/marimba_htll_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=short_drop", "+test=ring_short_reset", "+test=hub_before_ready", "+test=held_channels", "+test=rx_overflow_pairs"]
+plusargs = ["+test=short_drop", "+test=ring_short_reset", "+test=hub_before_ready", "+test=held_channels", "+test=rx_overflow_pairs",
+            "+test=cut_data_credit"]
 
 # FAULTS
 # Bad inputs of tests/cases/, planted again in a copy by the release run. A bench case

@@ -1964,6 +1964,7 @@
       "hub_before_ready": test_hub_before_ready();
       "held_channels":   test_held_channels();
       "rx_overflow_pairs": test_rx_overflow_pairs();
+      "cut_data_credit": test_cut_data_credit();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

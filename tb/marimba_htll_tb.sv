@@ -280,5 +280,6 @@ module marimba_htll_tb
   `include "htll_tb_ack_pair.svh"
   `include "htll_tb_restart.svh"
   `include "htll_tb_receive_tests.svh"
+  `include "htll_tb_cut_data.svh"
 
 endmodule
