@@ -87,3 +87,31 @@ Known weaknesses of the new tests
 - ``rx_overflow_pairs``: the bench's running credit check is off once the overflow starts, since it counts every acknowledged packet as held by the design. Full credit is checked at the end.
 - ``short_drop``: the word in the cycle after the rise is placed by the bench, not sent by the far-end model, and at 2 to 4 it has one layout, so the rounds vary only the PHY phase.
 - ``ring_short_reset``: where the reset falls after the request is sampled and ``SCRATCH`` then reads 0, the ports cannot show whether the write came first, so either status is accepted. The exact case of a reset from 230.0 to 230.9 ns with the request sampled at 245 ns was not run. Several of its checks were never seen to fail (late placed words, status above 1, leftover ring frames).
+
+Bad inputs brought to the current tree
+--------------------------------------
+
+Four patches of tests/cases/ no longer applied: ``reinit_late_receiver.patch`` (a release fault) after the receiver change, the two ack window patches after an earlier retry-buffer change, and ``reference_fill_ahead_of_long.patch`` after the far-end model's ``ignore_credit`` setting. Each now makes the same change to the current file, and each was built at -O0 and seen to fail again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Build
+     - Result
+   * - ``reinit_late_receiver.patch``
+     - design at 2
+     - ``retrain_credits`` fails (``credits lost across the one-cycle link drop: 26, 90 and 58 used, expected 32, 96 and 64``), and so does ``short_drop`` (``the design used 90 of 96 credits of class 0``)
+   * - ``ack_pair_first_unchecked.patch``
+     - design at 2
+     - ``init_order`` fails (``INIT_DROPPED grew by 3 after ack counts 132 and 135 in one word, 133 after it, expected 5``)
+   * - ``ack_window_accepts_all.patch``
+     - design at 2
+     - ``init_order`` stops on the retry buffer's assertion ``release_order``
+   * - ``reference_fill_ahead_of_long.patch``
+     - model at 1
+     - ``workload +packet_bytes=20`` fails (``near end sent fill from lane 1 ahead of 5080018c, which needed none``), line rate 79.56%
+
+The floorplan check's old window of 48 +- 0.5% failed on the placed database of commit 1d47512 (``FAIL utilization of the synthesized netlist 49.72%, target 48 +- 0.5``), since the fixes add about 4,300 cells to the frozen core. The check now holds the core to the frozen 221.832 x 147.960 um and the netlist to 47.5 to 50% of it, and passes on that database. The new outline test has not been seen to fail on a bad input.
+
+``cut_data_credit`` (non-posted beats cut with all 32 data credits held, then 33 writes offered to the 32 free far buffers) fails at 2, 3 and 4 on a copy of the RTL with the surviving mutant of the cut's data credit planted (``the design sent 0 of 33 writes to 32 free data buffers after the beat write + flush``) and passes on the RTL at 1 to 4. At 1 no beat is cut. The same mutant on the posted or response channel's data credit would survive, since no run sends data packets after such a cut there.
