@@ -179,7 +179,7 @@ The router's first pass over a routed block works in tiles of 7 by 7 gcells. It 
 
 The database is written before the wires are extracted again for the closing hold and slew counts, because extraction drops the router's min-area patches from every wire.
 
-Routing in the first pass can lengthen the wires of nets it did not change. In the rebuild of commit 544ab34 one net of 122 loads, driven by a ``BUFx24`` from the retry buffer's index queue head, came out 2.3 ps over the slew limit at FF after the ECO had routed 4,006 nets again (runs/signoff_closure.rst). A second pass therefore starts from the first pass's database and extracted wires, with margins of 0, and changes only what is still over a limit. Where the first pass found nothing to change, the second does not run. The final report, the final database and the GDS are then written anew. The second pass was first tested alone, on a copy of the routed database of commit 544ab34. There it gave the ``BUFx24`` a twin that took 61 of its 122 loads, and left no pin over the slew limit (runs/eco_split.rst).
+Routing in the first pass can lengthen the wires of nets it did not change. In the rebuild of commit 544ab34 one net of 122 loads, driven by a ``BUFx24`` from the retry buffer's index queue head, came out 2.3 ps over the slew limit at FF after the ECO had routed 4,006 nets again (runs/signoff_closure.rst). A second pass therefore starts from the first pass's database and extracted wires, with margins of 0, and changes only what is still over a limit. Where the first pass found nothing to change, the second does not run. The router's report comes from inside its tiles and can miss a marker against a fixed supply wire, as it missed an M3 spacing marker between VSS and a scan-enable net in the clean run of commit 94f0e54 (runs/closure_cut.rst). A last session (``flow/eco_markers.tcl``) therefore runs the router's checker afresh on the written database, routes again the signal nets at its markers and checks once more. The final report, the final database and the GDS are then written anew. The second pass was first tested alone, on a copy of the routed database of commit 544ab34. There it gave the ``BUFx24`` a twin that took 61 of its 122 loads, and left no pin over the slew limit (runs/eco_split.rst).
 
 Scan
 ----

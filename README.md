@@ -80,10 +80,10 @@ Other targets:
 |---|---|
 | `make test` | `signoff run --only lock,design,bench,coverage,mutants` (`TEST_JOBS` jobs, 6 unless given) |
 | `make fourstate` | four-state reset run in Icarus |
-| `make bench-ends` | the main testbench built at `PACKET_ENDS` 1, 2, 3 and 4 with its bench list, `idle_even` and `beat_cut`, and at 1 the size sweep and `fill_errors` (runs/bench_ends.rst); `BENCH_ENDS_NEAR=model` runs it against the far-end model in the design's place |
+| `make bench-ends` | the main testbench built at `PACKET_ENDS` 1, 2, 3 and 4 with its bench list, the later tests of the second sign-off bench, `idle_even` and `beat_cut`, and at 1 the size sweep and `fill_errors` (runs/bench_ends.rst, runs/port_fixes.rst); `BENCH_ENDS_NEAR=model` runs it against the far-end model in the design's place |
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
-| `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
+| `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, then the router's checker run afresh on the result and the signal nets at its markers routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
 | `make views` | the hand-off views from the final database into build/views/ (below) |
 | `make views-check` | loads the abstract and both timing models under a one-instance top netlist and checks pins, layers, size and port timing against the RTL, the pin order and the block's own timing of the final database (doc/integration.rst) |
 | `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes beside the project's own checks; `FLOW_CORES` sets the flow's threads (8 unless given), `SIGNOFF_CORES` the sign-off jobs |
