@@ -47,7 +47,7 @@ Size
 
 ``PACKET_ENDS`` is the number of packet ends one word may carry at each port. It sets the CRC lanes, the delineation steps and the command write ports, so it moves size most. We plan 2. With 1, line rate holds only from 16-byte packets, and the link needs fill and lengthened nops (interface page, "Link words at one packet end").
 
-The requirements estimate about 50,000 instances. In the release build, ``make signoff`` of commit b59f69f, the flow's synthesis at 2 gave 84,042 cells, placement buffering brought them to 86,736 placed instances, and the final database holds 95,909 with taps, tree and repair buffers (runs/release.rst). We therefore plan about 85,000 instances at 2, within the ceiling of 100,000 in the limits. Nothing is added or cut to move these figures.
+The requirements estimate about 50,000 instances. In the clean run of commit 1d47512, whose RTL holds the port fixes, the flow's synthesis at 2 gave 89,570 cells (runs/port_fixes.rst). We therefore plan about 90,000 instances at 2 after synthesis, within the ceiling of 100,000 in the limits. Nothing is added or cut to move these figures.
 
 .. list-table:: Size by unit at ``PACKET_ENDS`` = 2
    :header-rows: 1
@@ -58,48 +58,48 @@ The requirements estimate about 50,000 instances. In the release build, ``make s
      - Macros
      - Macro area (um2)
    * - ``u_rx_store``
-     - 22,622
-     - 2,629.3
+     - 26,789
+     - 3,073.4
      - 8
      - 2,201.5
    * - ``u_tx_arbiter``
-     - 22,076
-     - 2,734.8
+     - 22,949
+     - 2,834.7
      - 0
      - 0
    * - ``u_tx_framer``
-     - 15,628
-     - 1,929.1
+     - 16,167
+     - 1,964.9
      - 0
      - 0
    * - ``u_rx_checker``
-     - 10,168
-     - 1,405.3
+     - 9,907
+     - 1,377.3
      - 0
      - 0
    * - ``u_retry_buffer``
-     - 9,847
-     - 1,169.8
+     - 10,219
+     - 1,212.0
      - 5
      - 3,095.9
    * - ``u_nop_builder``
-     - 1,741
-     - 222.3
+     - 1,726
+     - 222.0
      - 0
      - 0
    * - ``u_ring_node``
-     - 1,515
-     - 208.5
+     - 1,429
+     - 195.9
      - 0
      - 0
    * - ``u_registers``
-     - 1,477
-     - 193.5
+     - 1,558
+     - 202.4
      - 0
      - 0
    * - ``u_reinit``
-     - 348
-     - 43.7
+     - 402
+     - 48.9
      - 0
      - 0
    * - ``u_reset_sync_core``, ``u_reset_sync_ring``
@@ -118,18 +118,18 @@ The requirements estimate about 50,000 instances. In the release build, ``make s
      - 0
      - 0
    * - Total
-     - 85,458
-     - 10,540.5
+     - 91,182
+     - 11,135.8
      - 13
      - 5,297.4
 
-The table is the output of ``make sizes PACKET_ENDS=2`` with the scripts of commit bfb532c on the RTL of commit 370d2cb (runs/unit_sizes.rst). The target runs the flow's own synthesis steps (slang front end, SS Liberty, the flow's don't-use list and our ABC mapping script) with every instance ``u_*`` of the top kept as a module, and takes areas from Liberty. It gives 85,471 instances and 15,838 um2 in all. The flat synthesis of the same commit in the flow gave 84,325 cells and 15,655 um2 by the same Liberty areas, so the unit view is 1,146 instances (1.4%) and 182 um2 (1.2%) larger. The cause is the kept unit ports, across which nothing is optimized:
+The table is the output of ``make sizes PACKET_ENDS=2`` on commit 1c0de53, whose RTL holds the port fixes (runs/port_fixes.rst). The target runs the flow's own synthesis steps (slang front end, SS Liberty, the flow's don't-use list and our ABC mapping script) with every instance ``u_*`` of the top kept as a module, and takes areas from Liberty. It gives 91,195 instances and 16,433 um2 in all. The flow's flat synthesis of the same logic (the clean run of commit 1d47512, whose RTL differs only in an assertion label) gave 89,570 cells, so the unit view is 1,625 instances (1.8%) larger. The cause is the kept unit ports, across which nothing is optimized:
 
 - constants that enter a unit, and unit outputs that no other unit reads, keep their logic,
 - ABC maps each unit on its own,
 - every unit gets its own tie cells (11 in the unit view, 2 in the flat netlist).
 
-Each unit's figure is therefore slightly above its share of the flat netlist. The flat netlist cannot be split by unit for a direct comparison, because synthesis numbers most of its cells without a unit name. Note that the floorplan reports 15,765 um2 for the flat netlist (rebuild of commit 7e2a0d3, runs/signoff_park.rst), since it counts the SRAMs at their LEF outlines (5,407 um2) and not at their Liberty areas (5,297 um2). The recorded 84,312 cells of commit 7e2a0d3 and the 84,325 of commit 370d2cb come from the same synthesis inputs, and we have not traced the difference of 13.
+Each unit's figure is therefore slightly above its share of the flat netlist. The flat netlist cannot be split by unit for a direct comparison, because synthesis numbers most of its cells without a unit name.
 
 .. list-table:: Total size by ``PACKET_ENDS`` (unit view)
    :header-rows: 1
@@ -150,9 +150,7 @@ Each unit's figure is therefore slightly above its share of the flat netlist. Th
      - 85,548
      - 15,838.8
 
-Each row is one run of ``make sizes PACKET_ENDS=N`` on the same scripts and RTL as the table above, so the row at 1 is that of the RTL before the format at 1 was built. The flow's own flat synthesis (``make synth`` with ``VERILOG_TOP_PARAMS="PACKET_ENDS N"``) of the RTL with that format (commit fbba078, runs/packet_ends_one.rst) gives 86,508 cells at 1, 84,609 at 2, 84,477 at 3 and 84,541 at 4. The final RTL of commit 1fa97e5, which also holds the receiver fix, gives 84,055 cells at 2, and the clean run of commit 544ab34 gave 84,269. The cell count at 2 moves by a few hundred whenever source lines move, because the mapping follows the order of the netlist, while the logic stays equivalent (``scripts/netlist_cec.sh``). At 3 and 4 the netlists of the receive checker, receive store, framer, retry buffer and nop builder are identical to those at 2, line for line, as the receive logic should be because a packet is at least two dwords. The transmit arbiter is not. Its retry room check reserves ``PACKET_ENDS`` sequence numbers for each beat it may take and ``PACKET_ENDS`` + 1 (at most 4) for a beat held in a port register, and these products add 116 cells at 3 and 77 at 4.
-
-The beat cut at the credit limit, the room rotation and the ack pair check (commit 133cd1a) add about 1,500 instances at 2, most in the arbiter. ``make sizes`` on that RTL gives 89,487 instances at 1, 86,958 at 2, 86,923 at 3 and 86,917 at 4 (unit view, arbiter 22,949 cells at 2), and the flow's flat synthesis gives 87,098 cells at 1, 85,457 at 3 and 85,274 at 4. The clean run of commit 94f0e54 synthesized 85,261 cells at 2 (runs/closure_cut.rst). The tables above are of the earlier RTL.
+Each row is one run of ``make sizes PACKET_ENDS=N`` on the RTL of commit 370d2cb, before the beat cut and the port fixes, so the row at 1 is also of the RTL before the format at 1 was built. At 3 and 4 the netlists of the receive checker, receive store, framer, retry buffer and nop builder were identical to those at 2, line for line, as the receive logic should be because a packet is at least two dwords. The transmit arbiter's were not, since its retry room check reserves ``PACKET_ENDS`` sequence numbers for each beat it may take. The beat cut, the room rotation and the ack pair check (commit 133cd1a) brought the unit view to 89,487 instances at 1, 86,958 at 2, 86,923 at 3 and 86,917 at 4. The port fixes add about 4,200 more at 2 (91,195), most in the receive store's parked entries and lane selects. The other settings have not been run on the final RTL. The cell count of a flat synthesis moves by a few hundred whenever source lines move, because the mapping follows the order of the netlist, while the logic stays equivalent (``scripts/netlist_cec.sh``).
 
 The memories are 13 macros, 5,407 um2 in all.
 
