@@ -13,7 +13,7 @@ export CHECK_THREADS
 OPENROAD_CHECK := cd $(ROOT) && CHECK_DB=$(CHECK_DB) RESULTS=$(RESULTS) PLATFORM_COPY=$(PLATFORM_COPY) \
 	timeout 30m openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-CHECKS := scan-flush gds-layers grid clock-report idle-power ir-drop
+CHECKS := scan-flush gds-layers grid clock-report idle-power
 
 .PHONY: checks $(CHECKS)
 
@@ -43,6 +43,7 @@ clock-report:
 idle-power:
 	$(ROOT)/scripts/idle_power.sh $(CHECK_DB)
 
-# Static drop with the SRAMs at the specification's powers, on the full-load dump of idle-power
+# Static drop with the SRAMs at the specification's powers, on the full-load dump of idle-power.
+# Sign-off's ir check judges the drop, so this stays a floorplan tool outside the checks.
 ir-drop:
 	$(ROOT)/scripts/ir_drop.sh $(CHECK_DB)
