@@ -15,7 +15,7 @@ OPENROAD_CHECK := cd $(ROOT) && CHECK_DB=$(CHECK_DB) RESULTS=$(RESULTS) PLATFORM
 
 CHECKS := scan-flush gds-layers grid clock-report idle-power
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) ir-drop
 
 # ALL CHECKS
 # Every check runs, and the target fails if any of them failed.
