@@ -387,6 +387,26 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 router markers; the kit's DRC deck and LVS pass (signoff)
      - -
      - release.rst
+   * - ``make finish FLOW_CORES=10`` on a clean checkout of commit 76128b9 (the port fixes before the ring echo fix), stopped in detailed route once the echo fix had started the next run
+     - 89,570 (synthesis)
+     - 5_2 detailed route, stopped
+     - +36.4 after detailed placement, +4.3 after the tree, -0.26 at global route
+     - 0.0
+     - +12.8 after the tree
+     - 0
+     - -
+     - 52% placed
+     - port_fixes.rst
+   * - ``make finish FLOW_CORES=8`` on a clean checkout of commit 1d47512 (the port fixes), then ``make eco FLOW_CORES=14`` from commit a0a6367
+     - 89,570 (synthesis)
+     - 6 final, ECO
+     - +34.6 after detailed placement, +1.95 after the tree, +0.57 at global route, -17.15 extracted before the ECO stage (flow's view)
+     - 0.0 at global route
+     - +13.65 after the tree
+     - 0
+     - 0 at the end of detailed route
+     - 52% placed, 55% final (flow's report)
+     - port_fixes.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
      - 85,471
      - 1 synthesis

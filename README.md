@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** Release 1.0 is the RTL of commit cd8c44c with the `PACKET_ENDS` = 1 logic of commit 1fa97e5, built by `make signoff FLOW_CORES=10 SIGNOFF_CORES=5` from a clean checkout of commit b59f69f (runs/release.rst). Every check of `signoff` that can run on this design passes in both modes at every corner, among them slack (setup +15.1 ps, hold +10.4 ps), electrical, drc, lvs, routing, gatesim, equiv, rtl, bench, coverage and goals, and so do the project's own checks. Four items stay open in `signoff/pending`: mutants (25 of 30 caught, 26 needed), power and ir, which `signoff` cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The project's own drop check stands in for ir and passes (16.8 mV VDD, 19.2 mV VSS against 21 mV). The Release section below gives the release run. The release run of that build ran to its end and gave SIGNOFF FAIL on exactly those four rows, with 26 checks passed and all nine planted faults caught (runs/release.rst). The RTL has changed since: a hub beat is now cut at a credit limit, scarce retry room rotates fairly, and ack counts are checked for both nops of a word and held off after one outside the window. A clean `make signoff` of commit 94f0e54, one retry-buffer change behind the final RTL, gave setup +12.1 ps and hold +7.9 ps with one M3 spacing marker on a scan-enable net (runs/closure_cut.rst), so no routed database of the final RTL exists yet.
+**Status: not signed off.** The layout of record holds the RTL with the port fixes (runs/port_fixes.rst): `make finish FLOW_CORES=8` on a clean checkout of commit 1d47512, then `make eco FLOW_CORES=14` and `signoff run` of every check with the project's own checks from a checkout of commit a0a6367, whose RTL differs from that of commit 1d47512 only in an assertion's label, which synthesis ignores. @@VERDICT@@ Release 1.0 of commit b59f69f predates the port fixes and is described in runs/release.rst. No release run of the new layout has been made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -14,9 +14,9 @@ Every figure comes from the release build, `make signoff` of commit b59f69f on a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, runs/release.rst |
-| Ack latency | at most 11 cycles | 9 cycles (all 11 PHY phases, transmitter idle and busy) | bench `+test=workload`, runs/release.rst |
-| Coverage | lines and branches at least 90% | lines 98.66%, branches 96.99% | `signoff` coverage, runs/release.rst |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit c9b7ff2 |
+| Ack latency without contention | at most 11 cycles | 7 cycles with no sequenced packet waiting, all 11 PHY phases; the bench's figure of 9 has the near side's packets waiting and the far side idle, and no figure with traffic from the far side is measured | bench `+test=workload` at 2, `make bench-ends` of commit 541257b |
+| Coverage | lines and branches at least 90% | lines 98.6%, branches 96.7% | `signoff` coverage, CI of commit c9b7ff2 |
 | Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +15.1 ps after the ECO stage (signoff) | runs/release.rst |
 | Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +10.4 ps (signoff) | runs/release.rst |
 | Scan shift at 100 MHz | no violation | met in shift mode at every corner, setup +704 ps at SS (signoff) | runs/release.rst |
@@ -50,7 +50,7 @@ Figures that rest on the SRAM Liberty views, which are typical only, are estimat
 
 ## Release 1.0
 
-Release 1.0 is the design, flow and check files of commit b59f69f, which later commits change only in the views scripts, the release faults and the documents (runs/release.rst). Its figures are those of the targets table, from one clean `make signoff` of that commit.
+Release 1.0 is the design, flow and check files of commit b59f69f, before the beat cut and the port fixes (runs/release.rst). Its figures are those of the targets table, from one clean `make signoff` of that commit.
 
 - Signed off by `signoff`: nothing, since its verdict is not SIGNOFF PASS. The clean run ended SIGNOFF FAIL on the record's wire length alone, which was renewed in `runs/signoff.csv`, and `signoff run --release` of the release files on the same build gave no verdict: the out-of-memory killer stopped the first try, and the second was stopped before its end, after every check had run (25 passed, mutants failed, power and ir stopped) and eight of the nine release faults had failed again, with idle power still running (runs/release.rst). Its bars allow no open item, so with the rows of `signoff/pending` it cannot pass.
 - Passed in `signoff`: 25 checks, among them lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals.
@@ -72,7 +72,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit ad97287 CI passed in 16 min 53 s, bound by the flow part (runs/ci_parallel.rst).
+It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit c9b7ff2 with an empty HOME, `.ci/run` passed in 41 min 30 s while a detailed route of 8 threads shared the machine (function 23 min, flow 41 min, bench at every setting 11 min, four-state 1 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
 
 Other targets:
 
@@ -131,13 +131,10 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Power and static IR drop: the locked limits give the two smaller SRAMs an added power of 0 mW, since their Liberty power already reaches the specification's 3 and 5 mW, and `signoff` 1.6d stops on a macro power that is not above zero, so its power and ir checks do not run, and its record check cannot measure the recorded power again (`tool:` rows in `signoff/pending`). The check was tried again on the release build with signoff 1.6d and stopped with the same message. As the smallest check of our own, `scripts/ir_drop.sh` measures the routed database with the specification's SRAM figures and reads 16.8 mV on VDD and 19.2 mV on VSS against 21.0 mV on the release build (runs/release.rst). It stays in `make -f checks.mk checks` until `signoff` can judge the drop. That leaves about 4 mV of VDD and 1.8 mV of VSS for the hub's own grid (doc/integration.rst).
-- The ECO stage's router stopped on DRT-1231 at scan-enable pins in every rebuild from commit 8751455 to commit faaba57, because the routing stage leaves some wires split at the edge of the router's first-pass tile on a pin (runs/eco_pin_access.rst). In the run of commit 544ab34 the first try stopped on DRT-1231 at a scan-enable pin, and the second try, which routes that net again, routed clean (runs/signoff_closure.rst). In the release build the first try routed clean (runs/release.rst).
-- `make signoff` took 4 hours 16 minutes at 11 flow threads in the run of commit 7e2a0d3, 2 hours 33 minutes in that of commit 544ab34 and 2 hours 46 minutes at 10 flow threads in the release build, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`); the full run is made by hand on a clean checkout.
-- Mutants: 25 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`). Two of the five survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside and replaces, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches. As the smallest check of our own, every output of all 12 bench runs was compared cycle by cycle with each survivor on and off, and none differed (runs/mutant_survivors.rst). That is evidence under the bench's stimulus, not a proof. The main testbench alone catches all 25, since its `crc_errors` run ends with a replay of short packets while the PHY holds ready low in bursts (runs/mutant_survivors.rst). The control-logic draw passes. The `ack_window` phase at the end of `init_order` checks the outcome of an ack count past the next sequence number and of an ack of a packet still in the framer under stop. It catches a broader framer change made by hand, but not survivor 22 as drawn, which clears the packet mark of stream dword 6 alone and cannot change `framer_idle`. Survivor 10 was proved equal to the RTL in a module-level Yosys equivalence run, and 14 and 22 rest on a reading of the RTL and netlist (runs/mutant_survivors.rst).
-- The timing models now carry the block's OCV in their setup and hold values, and their clock-to-output tables include the load inside the block on each port net. `make views` times the block with the function SDC's derates and moves each PHY and hub port's tables onto it, up to 31.6 ps of setup and 25.3 ps of hold at SS and 6.8 ps of clock-to-output at FF on the release build, and `make views-check` passed on those views (runs/views_check.rst). The hub must still derate the block's clock-to-output arcs as its own cells. The `ring_*`, `scan_*` and reset ports are not corrected, and the models' clock-to-output is the late one only (doc/integration.rst).
-- `make bench-ends` passes all 70 runs at `PACKET_ENDS` 1 to 4 on commit ad97287 (line rate 100.00% at every size from 16 to 64 bytes at 1) and runs in `make ci` (runs/bench_ends.rst).
-- The clean run of commit 94f0e54 has one routing marker (M3 spacing between VSS and `scan_en_tree_0_93`) that the ECO stage does not yet route again, and it is one RTL change behind. No clean run of the final RTL and no release run of a newer build exist (runs/closure_cut.rst).
-- Mutants on the RTL of commit 94f0e54: 24 of 30, with a new survivor in the cut's data credit that needs a cut of a data packet on channel 1 with 32 data credits (runs/closure_cut.rst).
-- The back-to-back run `pair_park_open +skew=1` passes now that the open-stream check lets ready stay low while the stream's queue of six beats may be full, a bound it takes from the ports. The run is not yet in the sign-off bench list. The interface page says that the queue fills only for lack of far-side credit or while `phy_tx_ready` is low, but it also fills with the PHY ready and credit left while the link carries the other channels' packets, and the page does not name that case (runs/pair_bench.rst).
-- The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up`. Its open-stream check under stop applies only with at most 40 packets held and while the stream's queue cannot be full, and has met few such cycles, and the interface page has no rule for the words still at the port in the first cycles after a drop of 1 or 2 cycles, which the bench's PHY does not take (runs/pair_bench.rst).
+- Mutants: 24 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, CI of commit c9b7ff2). The survivor of the cut's data credit is caught by `cut_data_credit`. The new survivor sits in the ring node's count of cycles that an access waits for a core seen in reset: with it the node cuts such an access two cycles early, which changes only when the status-1 response leaves, within the interface page's bound, and no test times that response. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
+- `cut_data_credit` covers the cut's data credit on the non-posted channel only. The same fault on the posted or response channel would pass every run (runs/port_fixes.rst).
+- The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `held_channels` cannot see whether a ready channel had a command waiting when a held one gave way, and `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
+- The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes add about 4,300 cells in the same outline, 49.72% of the core, since the die area of the frozen outline is a limit. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 50%.
+- Release 1.0 (commit b59f69f) predates the port fixes. No release run, `make views` or `make views-check` has been made on the new layout, and the hand-off views in this README's table are those of the release build.
+- `make signoff` takes about three hours at 8 to 10 flow threads, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`). The layout of record was built in stages, `make finish` and then `make eco` and `signoff run`, which together are what `make signoff` runs.
+- The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up` (runs/pair_bench.rst).
