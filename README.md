@@ -6,7 +6,7 @@ MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of t
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Final layout of the release build, the clean run of commit b59f69f (runs/release.rst), standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture`: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the same database (`make picture-grid`).*
+*Finished layout of the port fixes, `make finish` of commit 1d47512 before the ECO stage, standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture` of commit a0a6367: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the release build (`make picture-grid`), whose grid this layout keeps.*
 
 ## Targets and results
 
