@@ -66,7 +66,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Static IR drop about 29 mV per rail with the stock M5 and 25% of M7, about 45 mV with the receive SRAMs in one row, against 21 mV.
      - high
      - M5 straps at about a quarter of M5 tracks, M6 and M7 at their full shares, M7 pins on all four edges, heavy SRAMs near fed edges.
-     - ``make ir-floorplan`` (``analyze_power_grid`` on the floorplan). Signoff's ``ir`` check does not run while the locked SRAM power is 0 mW, so ``scripts/ir_drop.sh`` stands in (16.9 mV VDD and 19.6 mV VSS in the run of commit 544ab34, runs/signoff_closure.rst)
+     - ``make ir-floorplan`` (``analyze_power_grid`` on the floorplan). ``signoff``'s ``ir`` check: 17.5 mV VDD and 20.7 mV VSS on the finished database of commit 1d47512 (runs/port_fixes.rst)
    * - 12
      - Four receive SRAM pairs in one row leave 5 to 8 um channels for about 300 nets and 800 hold buffers each.
      - medium

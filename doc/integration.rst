@@ -112,14 +112,14 @@ The specification's static drop of 3% per rail (21 mV of 0.7 V) is the total fro
      - Left for the hub
    * - VDD
      - 21.0 mV
-     - 16.8 mV
-     - 4.2 mV
+     - 17.5 mV
+     - 3.5 mV
    * - VSS
      - 21.0 mV
-     - 19.2 mV
-     - 1.8 mV
+     - 20.7 mV
+     - 0.3 mV
 
-The block's figures come from ``scripts/ir_drop.sh`` with the specification's SRAM powers on the routed database of the release build, ``make signoff`` of commit b59f69f (runs/release.rst). Sign-off's own ``ir`` check did not run there, because it stops on the SRAM power of 0 mW that the locked limits give the two smaller SRAMs, so these are the project's figures, not the sign-off command's. The VSS share left for the hub is small, and the hub's grid over the block should be planned with it.
+The block's figures come from ``signoff``'s ``ir`` check on the finished database of the port fixes, ``make finish`` of commit 1d47512 before the ECO stage, with the block fed over its M7 pins (runs/port_fixes.rst). They are estimates, since the SRAMs' power is their typical Liberty power with the specification's additions.
 
 Clocks
 ------

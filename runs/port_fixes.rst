@@ -115,3 +115,47 @@ Four patches of tests/cases/ no longer applied: ``reinit_late_receiver.patch`` (
 The floorplan check's old window of 48 +- 0.5% failed on the placed database of commit 1d47512 (``FAIL utilization of the synthesized netlist 49.72%, target 48 +- 0.5``), since the fixes add about 4,300 cells to the frozen core. The check now holds the core to the frozen 221.832 x 147.960 um and the netlist to 47.5 to 50% of it, and passes on that database. The new outline test has not been seen to fail on a bad input.
 
 ``cut_data_credit`` (non-posted beats cut with all 32 data credits held, then 33 writes offered to the 32 free far buffers) fails at 2, 3 and 4 on a copy of the RTL with the surviving mutant of the cut's data credit planted (``the design sent 0 of 33 writes to 32 free data buffers after the beat write + flush``) and passes on the RTL at 1 to 4. At 1 no beat is cut. The same mutant on the posted or response channel's data credit would survive, since no run sends data packets after such a cut there.
+
+Layout of the port fixes
+------------------------
+
+``make finish FLOW_CORES=8`` ran on a clean checkout of commit 1d47512 while CI, bench builds and the first layout (below) shared the machine. Synthesis gave 89,570 cells, 4,309 more than the clean run of commit 94f0e54. The netlist takes 49.72% of the frozen core, and placement 52%. Timing in the flow's view held up against that run: +34.6 ps after detailed placement (+22.3 before), +1.95 ps after the tree and +0.57 ps at global route (+2.4 before), with no global-route overflow and no marker at the end of detailed route. The finish report read -17.15 ps of setup over extracted wires, which the ECO stage mends by Vt moves.
+
+An earlier ``make finish FLOW_CORES=10`` of commit 76128b9, the fixes before the ring echo fix, was stopped in detailed route once the echo fix had started this run. It had reached +36.4 ps after detailed placement and -0.26 ps at global route with no overflow.
+
+``make eco FLOW_CORES=14`` from commit a0a6367 did not finish:
+
+- Pass 1 found 1 functional endpoint under 10 ps of hold slack, 1 in shift (``scan_in[15]`` to ``u_ring_node.in_data[3]``, -3.3 ps) and 4 pins over 304 ps of slew. It swapped the Vt of 22 cells, resized 2, split one buffer of 120 loads and put in 4 delay cells, and routed 792 nets again.
+- The first three tries stopped with DRT-1231 on pins that the ECO had not touched (``u_retry_buffer.head_word[6]`` SE, ``u_tx_arbiter.g_channel[2].u_channel.port_data[46]`` SE, ``u_tx_arbiter.left_starts_delay[6]`` SI), each about ten minutes in. Each listed its net for the next try, as the stage is written to do.
+- The fourth try was killed by the kernel's out-of-memory killer at 19 GB of resident memory in its first routing iteration, because a sign-off run of the finished database had been started beside it. The fifth try was stopped by hand for lack of time.
+
+The finished database therefore has no ECO, and ``flow/eco_markers.tcl`` has run only on the flow's gcd example. The final database of record is ``6_final.odb`` of ``make finish``.
+
+Sign-off of the finished database
+---------------------------------
+
+``signoff run signoff/marimba_htll.toml -j 9`` ran from a checkout of commit a0a6367 on copies of the finished database, its GDS and the synthesized netlist of commit 1d47512, with the project's checks beside it (``make -f checks.mk checks``).
+
+The run took about an hour beside the ECO's tries. Its lines, as far as it had come when the session had to land::
+
+   PASS  lvs          7 of 7 items passed, 1109 s
+   FAIL  slack        36 of 39 items passed, 1434 s
+           fail setup/func/SS: -0.017154 ns (at least 0), u_tx_arbiter.g_channel[2].u_channel.head_last[0]$_DFFE_PP_/QN to u_tx_arbiter.beat_data[105]$_DFFE_PP_/D; 1 of 23298 endpoints miss
+           fail hold/shift/TT: -0.001661 ns (at least 0), scan_in[15] to u_ring_node.in_data[3]$_DFF_P_/SI; 1 of 23291 endpoints miss
+           fail hold/shift/FF: -0.00308 ns (at least 0), scan_in[15] to u_ring_node.in_data[3]$_DFF_P_/SI; 1 of 23291 endpoints miss
+   PASS  power        4 of 4 items passed, 2918 s
+   PASS  gatesim      24 of 24 items passed, 3170 s
+   PASS  drc          3 of 3 items passed, 3337 s
+   PASS  routing      6 of 6 items passed, 3394 s
+   OPEN  mutants      1 of 2 items passed, 3524 s
+           fail all: 80 % (at least 85), 24 of 30 caught
+   PASS  ir           2 of 2 items passed, 3719 s
+           note: static, with ideal supplies: VDD over its 146 pin shapes on M7; VSS over its 146 pin shapes on M7
+
+Every other check that had ended passed: lock, size, placement, structure, design, grid, crossings, equiv, electrical, parasitics, corners, bench, exceptions, clocks, constrained, sdc, coverage and macros. antenna, rebuilt and frozen do not apply. The rtl, record and goals checks had not printed their lines, so the run gave no verdict.
+
+The power and ir checks ran on this design for the first time, with the locked added power of 0.01 mW on the two smaller SRAMs. The ir check passed. Its reports give VDD 17.5 mV worst (2.51% of 0.7 V, average 8.0 mV, ``ir/VDD.log``) and VSS 20.7 mV worst (2.96%, the largest value of ``ir/VSS.voltage.csv``), so VSS meets 3% by 0.3 mV. The grid was not changed. The power check passed, and the instance report of the run sums to 106.2 mW, 63.9 mW of it in the SRAMs.
+
+The routing check found no marker, so the ECO stage's new closing check had nothing to route on this database. The single setup miss and the shift hold miss are the ones that the unfinished ECO stage had found and mended in its first pass.
+
+The project's checks passed except idle power: scan flush of all 16 chains (11,163 flops, no wrong bit), GDS layers (no shape on V7, M8, V8 or M9 of 29,389,323), grid shares (M7 24.03%, M6 18.94%) and SLVT share (13.19% of logic cells), and the clock report (north edge 25.2 ps and south edge 8.2 ps about the clk mean, limit 45.5 ps). The idle power script stopped with ``POWER FAIL verilator build``: its build of the power bench was ended by the script's time-out on the loaded machine, so idle power was not measured on this layout.

@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The layout of record holds the RTL with the port fixes (runs/port_fixes.rst): `make finish FLOW_CORES=8` on a clean checkout of commit 1d47512, then `make eco FLOW_CORES=14` and `signoff run` of every check with the project's own checks from a checkout of commit a0a6367, whose RTL differs from that of commit 1d47512 only in an assertion's label, which synthesis ignores. @@VERDICT@@ Release 1.0 of commit b59f69f predates the port fixes and is described in runs/release.rst. No release run of the new layout has been made.
+**Status: not signed off.** The layout of record holds the RTL with the port fixes (runs/port_fixes.rst), built by `make finish FLOW_CORES=8` on a clean checkout of commit 1d47512. Its ECO stage (`make eco`) did not finish: three tries stopped on pins without access points, as the stage allows for, and the fourth was killed for lack of memory beside a sign-off run. The finished database before the ECO stage was judged by `signoff run` from a checkout of commit a0a6367, whose RTL differs from that of commit 1d47512 only in an assertion's label, which synthesis ignores. That run gave no verdict before the session had to land: routing, drc, lvs, power, ir, gatesim, bench, coverage and 18 other checks passed, slack failed on one setup endpoint in function at SS (-17.2 ps) and one shift hold endpoint (-3.1 ps at FF), both of which the ECO stage mends, mutants stayed open at 24 of 30, and rtl, record and goals had not ended. The static drop is 17.5 mV on VDD and 20.7 mV on VSS, within 3% (runs/port_fixes.rst). Release 1.0 of commit b59f69f predates the beat cut and the port fixes (runs/release.rst). No release run of the new layout has been made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -10,43 +10,44 @@ MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of t
 
 ## Targets and results
 
-Every figure comes from the release build, `make signoff` of commit b59f69f on a clean checkout (runs/release.rst), unless the row names another run. Earlier rebuilds are recorded in runs/runs.rst.
+Layout figures come from the finished database of the port fixes, `make finish` of commit 1d47512 before the ECO stage, judged by `signoff run` of commit a0a6367 and the project's checks (runs/port_fixes.rst). Function figures come from CI of commit c9b7ff2, whose design and benches are those of the final commit. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit c9b7ff2 |
 | Ack latency without contention | at most 11 cycles | 7 cycles with no sequenced packet waiting, all 11 PHY phases; the bench's figure of 9 has the near side's packets waiting and the far side idle, and no figure with traffic from the far side is measured | bench `+test=workload` at 2, `make bench-ends` of commit 541257b |
 | Coverage | lines and branches at least 90% | lines 98.6%, branches 96.7% | `signoff` coverage, CI of commit c9b7ff2 |
-| Core clock, setup | 0.909 ns at SS | met in both modes at every corner, +15.1 ps after the ECO stage (signoff) | runs/release.rst |
-| Hold | no violation at SS, TT and FF | met in both modes at every corner after the ECO stage, +10.4 ps (signoff) | runs/release.rst |
-| Scan shift at 100 MHz | no violation | met in shift mode at every corner, setup +704 ps at SS (signoff) | runs/release.rst |
-| Slew and capacitance | Liberty limits | worst slew 319.5 ps of 320 at FF, worst load 14.58 fF of 23.04 (signoff) | runs/release.rst |
-| Port registers about the mean arrival | within the port budgets | north edge 21.3 ps about its mean, south 17.6 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/release.rst |
-| Instances | about 85,000 planned (the requirements estimated 50,000), at most 100,000 | 84,042 after synthesis, 86,736 placed, 95,909 in the final database with taps and repair buffers (signoff's size check passes) | runs/release.rst |
-| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2, the goal's bound), frozen with the RTL | runs/release.rst |
-| Utilization | 48% at the start | 48.00% of the synthesized netlist at the freeze; 50.6% placed and 53.2% final after buffering and repair | runs/route_gap.rst, runs/release.rst |
-| Static IR drop | 3% per rail (21 mV) | `scripts/ir_drop.sh` with the specification's SRAM figures: 16.8 mV VDD, 19.2 mV VSS, routed, after the ECO stage (pass); `signoff` ir not run, since it stops on the locked SRAM power of 0 mW (`signoff/pending`) | runs/release.rst |
-| SLVT share | at most 35% of cells | 13.71% of logic cells | scripts/check_grid.tcl, runs/release.rst |
-| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/release.rst |
-| No M8 or M9 shape in the GDS | none | none of 29,362,281 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/release.rst |
-| Idle power | at most 15% of full load | 5.0% (2.040 of 41.100 mW at TT), routed and extracted | scripts/idle_power.sh, runs/release.rst |
-| DRC and LVS | clean | the kit's DRC deck and LVS pass, and the router and signoff's routing check find no marker | runs/release.rst |
-| Hand-off views | read back as the hub reads them | `make views-check` passes on the views of the final database | runs/views_check.rst |
+| Core clock, setup | 0.909 ns at SS | missed by 17.2 ps at one endpoint in function at SS (`head_last[0]` of channel 2 to `beat_data[105]` in the arbiter), met at TT and FF and in shift; the ECO stage, which mends such misses by Vt moves, did not finish (signoff) | runs/port_fixes.rst |
+| Hold | no violation at SS, TT and FF | met in function at every corner; missed in shift by 1.7 ps at TT and 3.1 ps at FF at one endpoint (`scan_in[15]` to `u_ring_node.in_data[3]`), which the unfinished ECO stage had given delay cells (signoff) | runs/port_fixes.rst |
+| Slew and capacitance | Liberty limits | met (signoff electrical) | runs/port_fixes.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 25.2 ps about the clk mean, south 8.2 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/port_fixes.rst |
+| Instances | about 90,000 planned (the requirements estimated 50,000), at most 100,000 | 89,570 after synthesis (signoff size passes) | runs/port_fixes.rst |
+| Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2), the outline frozen with the RTL | runs/port_fixes.rst |
+| Utilization | 48% at the start | 48.00% of the netlist at the freeze; 49.72% of the netlist with the port fixes in the same core, 52% placed | runs/port_fixes.rst |
+| Static IR drop | 3% per rail (21 mV) | VDD 17.5 mV (2.51%), VSS 20.7 mV (2.96%), `signoff` ir passes | runs/port_fixes.rst |
+| Power at the workload | reported | 106.2 mW at TT over the workload window (the power check passes), 63.9 mW of it in the SRAMs | runs/port_fixes.rst |
+| SLVT share | at most 35% of cells | 13.19% of logic cells | scripts/check_grid.tcl, runs/port_fixes.rst |
+| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/port_fixes.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,389,323 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/port_fixes.rst |
+| Scan flush | every chain | 16 chains, 11,163 flops, no wrong bit | scripts/scan_flush.sh, runs/port_fixes.rst |
+| Idle power | at most 15% of full load | not measured on this layout: the script's bench build timed out on the loaded machine (`POWER FAIL verilator build`); 5.0% on the release build | scripts/idle_power.sh, runs/port_fixes.rst |
+| DRC and LVS | clean | LVS passes; the kit's DRC deck passes on the windows that signoff draws, and signoff's routing check finds no marker | runs/port_fixes.rst |
+| Hand-off views | read back as the hub reads them | not made on this layout; `make views-check` passed on the views of the release build | runs/views_check.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
 ### Size by unit
 
-`make sizes PACKET_ENDS=2` synthesizes the RTL as the flow does but keeps every unit `u_*` as a module, and writes cells and area per unit into build/sizes/. On the RTL of commit 370d2cb it gives 85,471 instances and 15,838 um2 with the 13 SRAMs, 1.4% more instances than the flat synthesis (84,325), because nothing is optimized across the kept unit ports. The plan page (section "Size") has the whole table and the totals at `PACKET_ENDS` 1, 3 and 4.
+`make sizes PACKET_ENDS=2` synthesizes the RTL as the flow does but keeps every unit `u_*` as a module, and writes cells and area per unit into build/sizes/. On commit 1c0de53, whose RTL holds the port fixes, it gives 91,195 instances and 16,433 um2 with the 13 SRAMs, 1.8% more instances than the flat synthesis (89,570), because nothing is optimized across the kept unit ports. The plan page (section "Size") has the whole table.
 
 | Unit | Cells | Cell area (um2) | SRAMs |
 |---|---|---|---|
-| `u_rx_store` | 22,622 | 2,629 | 8 (2,202 um2) |
-| `u_tx_arbiter` | 22,076 | 2,735 | |
-| `u_tx_framer` | 15,628 | 1,929 | |
-| `u_rx_checker` | 10,168 | 1,405 | |
-| `u_retry_buffer` | 9,847 | 1,170 | 5 (3,096 um2) |
-| other units and top level | 5,117 | 672 | |
+| `u_rx_store` | 26,789 | 3,073 | 8 (2,202 um2) |
+| `u_tx_arbiter` | 22,949 | 2,835 | |
+| `u_tx_framer` | 16,167 | 1,965 | |
+| `u_retry_buffer` | 10,219 | 1,212 | 5 (3,096 um2) |
+| `u_rx_checker` | 9,907 | 1,377 | |
+| other units and top level | 5,151 | 673 | |
 
 ## Release 1.0
 
@@ -54,7 +55,7 @@ Release 1.0 is the design, flow and check files of commit b59f69f, before the be
 
 - Signed off by `signoff`: nothing, since its verdict is not SIGNOFF PASS. The clean run ended SIGNOFF FAIL on the record's wire length alone, which was renewed in `runs/signoff.csv`, and `signoff run --release` of the release files on the same build gave no verdict: the out-of-memory killer stopped the first try, and the second was stopped before its end, after every check had run (25 passed, mutants failed, power and ir stopped) and eight of the nine release faults had failed again, with idle power still running (runs/release.rst). Its bars allow no open item, so with the rows of `signoff/pending` it cannot pass.
 - Passed in `signoff`: 25 checks, among them lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals.
-- Open (`signoff/pending`): mutants at 25 of 30 caught with 26 needed, power and ir, which `signoff` 1.6d cannot run with the locked SRAM power of 0 mW, and the record's power figure for the same reason. The open items below give each figure and cause.
+- Open at the release: mutants at 25 of 30 caught with 26 needed, power and ir, which `signoff` could not run with the SRAM power of 0 mW that the locked limits then gave, and the record's power figure for the same reason. The locked limits now give 0.01 mW, and both checks run.
 - Passed in the project's own checks: scan flush of all 16 chains, GDS layers, grid and SLVT shares, clock arrival at the port registers, idle power, and static drop with the specification's SRAM figures (the stand-in for ir), as well as `make views-check` on the release views.
 
 To rebuild the release on a clean checkout:
@@ -87,7 +88,7 @@ Other targets:
 | `make views` | the hand-off views from the final database into build/views/ (below) |
 | `make views-check` | loads the abstract and both timing models under a one-instance top netlist and checks pins, layers, size and port timing against the RTL, the pin order and the block's own timing of the final database (doc/integration.rst) |
 | `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes beside the project's own checks; `FLOW_CORES` sets the flow's threads (8 unless given), `SIGNOFF_CORES` the sign-off jobs |
-| `make -f checks.mk checks` | the project's own checks on the final database: scan flush through all 16 chains, GDS layers, grid and SLVT shares, clock report, idle power, static drop with the specification's SRAM powers; each also as its own target (`scan-flush`, `gds-layers`, `grid`, `clock-report`, `idle-power`, `ir-drop`) |
+| `make -f checks.mk checks` | the project's own checks on the final database: scan flush through all 16 chains, GDS layers, grid and SLVT shares, clock report and idle power, each also as its own target (`scan-flush`, `gds-layers`, `grid`, `clock-report`, `idle-power`); `make -f checks.mk ir-drop` is the static drop with the specification's SRAM powers, kept as a floorplan tool now that `signoff` judges the drop |
 | `make check-floorplan` | floorplan, pin, macro, grid, scan and SDC checks on the placed database |
 | `make ir-floorplan` | static IR drop on the floorplan database |
 | `make early` | `signoff run --early` on the placed database |
