@@ -423,23 +423,28 @@ dict for {name other} $near {
 }
 
 # Kept wires split on a pin
-# The router's first pass over a routed block takes tiles of 7 by 7 gcells from the
-# origin, and a kept wire with a square end on a pin makes the pin a terminal of that
-# tile. The routing stage leaves some wires split into two square-ended pieces at a tile
-# edge, and where the edge crosses a pin (the M2 strap of an SDFHx1 scan enable), the
-# tile beyond it holds none of the pin's access points, so the router stops with
-# DRT-1231. Such nets are routed again. A wire that only ends on an access point at a
-# tile edge is kept.
+# The router's passes over a routed block take tiles of 7 by 7 gcells, offset from the
+# origin by 0, -2 and -5 gcells in turn, and a kept wire with a square end on a pin makes
+# the pin a terminal of that tile. The routing stage leaves some wires split into two
+# square-ended pieces at a tile edge, and where the edge crosses a pin (the M2 strap of
+# an SDFHx1 scan enable or scan input), the tile beyond it holds none of the pin's access
+# points, so the router stops with DRT-1231 in the pass of that offset. Such nets are
+# routed again. A wire that only ends on an access point at a tile edge is kept. On the
+# finished database of commit 1d47512 the edges of offset 0 alone found none of the
+# three nets that stopped the router in its passes of offsets -2 and -5; the edges of all
+# three offsets find those three and two more.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set tile_edges_x [dict create]
 set tile_edges_y [dict create]
-for {set index 7} {$index < [llength $grid_x]} {incr index 7} {
-  dict set tile_edges_x [lindex $grid_x $index] 1
-}
-for {set index 7} {$index < [llength $grid_y]} {incr index 7} {
-  dict set tile_edges_y [lindex $grid_y $index] 1
+foreach offset {0 -2 -5} {
+  for {set index [expr {7 + $offset}]} {$index < [llength $grid_x]} {incr index 7} {
+    dict set tile_edges_x [lindex $grid_x $index] 1
+  }
+  for {set index [expr {7 + $offset}]} {$index < [llength $grid_y]} {incr index 7} {
+    dict set tile_edges_y [lindex $grid_y $index] 1
+  }
 }
 set decoder [odb::dbWireDecoder]
 set split_nets 0
