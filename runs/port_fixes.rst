@@ -112,7 +112,13 @@ Four patches of tests/cases/ no longer applied: ``reinit_late_receiver.patch`` (
      - model at 1
      - ``workload +packet_bytes=20`` fails (``near end sent fill from lane 1 ahead of 5080018c, which needed none``), line rate 79.56%
 
-The floorplan check's old window of 48 +- 0.5% failed on the placed database of commit 1d47512 (``FAIL utilization of the synthesized netlist 49.72%, target 48 +- 0.5``), since the fixes add about 4,300 cells to the frozen core. The check now holds the core to the frozen 221.832 x 147.960 um and the netlist to 47.5 to 50% of it, and passes on that database. The new outline test has not been seen to fail on a bad input.
+The floorplan check's old window of 48 +- 0.5% failed on the placed database of commit 1d47512 (``FAIL utilization of the synthesized netlist 49.72%, target 48 +- 0.5``), since the fixes add about 4,300 cells to the frozen core. The check now holds the core to the frozen 221.832 x 147.960 um and the netlist to 47.5 to 50% of it, and passes on that database (``check_floorplan: 0 failures in 3_3_place_gp.odb``). ``tests/cases/check_floorplan_short_core.tcl`` writes copies of the placed and synthesized databases of commit 1d47512 with the top row taken out of the core and 600 BUFx24 cells added to the netlist, and ``make check-floorplan CHECK_DB=... CHECK_SYNTH_DB=...`` of commit 63308d4 fails on them with exit status 2::
+
+   FAIL core 221.832 x 147.690 um, not the frozen 221.832 x 147.960 um
+   FAIL utilization of the synthesized netlist 50.61%, outside 47.5 to 50
+   FAIL u_retry_buffer.u_retry_data_0.u_macro lies outside the core
+   FAIL u_retry_buffer.u_retry_data_2.u_macro lies outside the core
+   check_floorplan: 4 failures in short.odb
 
 ``cut_data_credit`` (non-posted beats cut with all 32 data credits held, then 33 writes offered to the 32 free far buffers) fails at 2, 3 and 4 on a copy of the RTL with the surviving mutant of the cut's data credit planted (``the design sent 0 of 33 writes to 32 free data buffers after the beat write + flush``) and passes on the RTL at 1 to 4. At 1 no beat is cut. The same mutant on the posted or response channel's data credit would survive, since no run sends data packets after such a cut there.
 
