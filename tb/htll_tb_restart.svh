@@ -1,7 +1,7 @@
   // FIRST CYCLES AFTER A LINK DROP OR A CORE RESET
   bit retrain_watch;
   int retrain_cycles_seen;
-  int ring_answers [2];                   // responses with status 0 and 1 around short core resets
+  int ring_answers [2];                   // responses with status 0 and 1 around core resets
 
   always @(negedge clk)
     if (retrain_watch && near_retrain)
@@ -162,10 +162,10 @@
     check_counter(REG_RETRAINS, rounds, "RETRAINS");
   endtask
 
-  // RING ACCESS AROUND A SHORT CORE RESET
+  // RING ACCESS AROUND A CORE RESET
   // Status 0 means the core did the access, and status 1 that it did not. A core reset clears
-  // SCRATCH, so each trial first sets it, then writes a value of its own with a reset of a few cycles
-  // placed near the request, and reads SCRATCH once the core is back.
+  // SCRATCH, so each trial first sets it, then writes a value of its own with a reset placed near the
+  // request, and reads SCRATCH once the core is back.
   localparam logic [31:0] SCRATCH_BEFORE = 32'h1111_1111;
   localparam logic [31:0] SCRATCH_RESET  = 32'h0;
 
@@ -182,7 +182,7 @@
       fail($sformatf("ring %s of SCRATCH gave status %0d after %0d attempts", write ? "write" : "read", status, attempts));
   endtask
 
-  task automatic ring_reset_trial(int start, int length, int index);
+  task automatic ring_reset_trial(int start, int length, int index, bit extra_read = 0);
     logic [31:0] written = 32'hC0DE_0000 | 32'(index);
     logic [63:0] frame = request_frame(1, REG_SCRATCH, written);
     logic [63:0] response;
@@ -196,6 +196,8 @@
 
     scratch_access(1, SCRATCH_BEFORE, value);
     scratch_access(0, 0, value);
+    if (extra_read)
+      scratch_access(0, 0, value);
     if (value != SCRATCH_BEFORE)
       fail($sformatf("SCRATCH reads %h after a write of %h", value, SCRATCH_BEFORE));
     if (ring_frames.size() > 0)
@@ -254,8 +256,13 @@
       fail($sformatf("%s: status 1 in a response seen before the reset began", trial));
   endtask
 
-  localparam int RESET_LENGTHS [3] = '{1, 3, 12};
+  // Resets of 48 and 300 cycles keep the node's view of the core low for about 5 and 28 ring cycles,
+  // around and past the node's cut of a waiting access. A core reset returns the acknowledge toggle
+  // to 0, so only an access that raises the request toggle waits for the core. Each long trial is
+  // therefore run a second time after one more access, which starts it from the other toggle value.
+  localparam int RESET_LENGTHS [5] = '{1, 3, 12, 48, 300};
   localparam int RESET_STARTS [15] = '{-40, -32, -26, -22, -19, -16, -13, -10, -7, -4, 0, 4, 10, 20, 40};
+  localparam int LONG_RESET = 40;
 
   task automatic test_ring_short_reset();
     int trials = 0;
@@ -263,10 +270,13 @@
     bring_up();
     ring_reset_trial(0, 0, trials++);
     foreach (RESET_LENGTHS[l])
-      foreach (RESET_STARTS[s])
+      foreach (RESET_STARTS[s]) begin
         ring_reset_trial(RESET_STARTS[s], RESET_LENGTHS[l], trials++);
+        if (RESET_LENGTHS[l] > LONG_RESET)
+          ring_reset_trial(RESET_STARTS[s], RESET_LENGTHS[l], trials++, 1);
+      end
     ring_reset_trial(0, 0, trials++);
-    $display("ring accesses around short core resets: %0d trials, %0d answered with status 0, %0d with status 1", trials,
+    $display("ring accesses around core resets: %0d trials, %0d answered with status 0, %0d with status 1", trials,
              ring_answers[0], ring_answers[1]);
   endtask
 
