@@ -222,7 +222,7 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - The ring node starts an access on its synchronized ``core_alive``, which still shows the core alive just after a short core reset. The core, already out of reset, performs the request, and the late low pulse of ``core_alive`` then cuts the access with status 1.
      - medium
      - An access whose core is seen in reset waits for the toggles to agree and takes its status from ``response_killed``, with a cut after six ``ring_clk`` cycles of a core that stays in reset. An access that the start window took echoes its own write data, as a cut one does.
-     - ``ring_short_reset``: resets of 1, 3 and 12 core cycles from 40 cycles before to 40 after the request, each answer held to the value of ``SCRATCH`` after it
+     - ``ring_short_reset``: resets of 1, 3, 12, 48 and 300 core cycles from 40 cycles before to 40 after the request, the two longest run from both values of the request toggle so that the node waits and cuts, each answer held to the value of ``SCRATCH`` after it and to the 24-cycle response bound
    * - 36
      - The store reduces the two dropped packet ends of a word to one event, so ``RX_OVERFLOW`` counts one for two dropped packets from ``PACKET_ENDS`` = 2 on.
      - low

@@ -80,13 +80,40 @@ Runs on the final RTL
 - ``make bench-ends`` on commit 541257b passed 90 of 90 runs at ``PACKET_ENDS`` 1 to 4, the five new tests included. At 2 the workload gave a line rate of 100.00% and ack latency 7 cycles idle, 9 cycles with the near side's packets waiting and the far side idle.
 - ``make test`` (``signoff run --only lock,design,bench,coverage,mutants``) on commit aa8d47b: bench 16 of 16 items (the 12 main runs, the clocks, reset and dut), coverage 98.6% of lines and 96.7% of branches over every run of the three benches, which the coverage check needs to pass, mutants 23 of 30 caught (26 needed) and control logic 100%.
 
+Ring node wait count
+--------------------
+
+The mutant draw of CI on commit c9b7ff2 left a survivor in the ring node's wait count (bit 1 of the decremented ``settle_count`` stuck at 0 in ``ACCESS_WAIT``), so the count runs 6, 5, 4, 1, 0 and the node cuts an access after four ring cycles of a core seen in reset in place of six. ``ring_short_reset`` used resets of 1, 3 and 12 core cycles only, which never brought the count below 3, and the cut itself was never reached.
+
+The node starts an access only when it saw ``core_alive`` high two ring edges before its toggle moves, and the core performs only a request whose toggle moves after its first edge out of reset; an earlier toggle falls in the start window and leaves the killed flag set. A performed access therefore needs the whole reset and the three-cycle start window inside two ring cycles, and the node then sees the core in reset for at most three cycles of the wait. The early cut of the mutant answers only accesses that the core never performs, about two ring cycles sooner.
+
+The test now adds resets of 48 and 300 core cycles at the same 15 starts, and runs each of them twice, the second after one more ``SCRATCH`` read, because a core reset sets the acknowledge toggle back to 0 and only an access that raises the request toggle waits. Built at -O0 with one thread (commit c22e704):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Result
+     - Wall time
+   * - RTL at ``PACKET_ENDS`` 1, 2, 3, 4 and at the defaults without ``BENCH_ENDS``
+     - pass, 107 trials, 44 us simulated
+     - 39 to 61 s
+   * - copy with the wait-count mutant, at 2
+     - pass
+     - 39 s
+   * - copy with ``access_cut`` tied to 0, at 2
+     - fail (``ring response 0d00002cc0de005a 31 ring cycles after its request``); the old sweep passed on it
+     - 66 s
+
+A sweep of the mutant copy over 1,680 trials (reset lengths 1 to 118 core cycles, starts -40 to +12) passed every trial. Writes that the core performed came only with resets of up to 19 core cycles, which the ring side saw in reset for at most two ring cycles. The survivor stays listed, since this is an argument and a sweep and not a proof.
+
 Known weaknesses of the new tests
 ---------------------------------
 
 - ``held_channels``: the hub model cannot see whether a ready channel had a command waiting, so a withdrawal that still puts a ready channel's command on a lane passes. The bound of 20 commands every 100 cycles lies well below the 50 offered, and a stall of up to 8 commands at the end of a window passes.
 - ``rx_overflow_pairs``: the bench's running credit check is off once the overflow starts, since it counts every acknowledged packet as held by the design. Full credit is checked at the end.
 - ``short_drop``: the word in the cycle after the rise is placed by the bench, not sent by the far-end model, and at 2 to 4 it has one layout, so the rounds vary only the PHY phase.
-- ``ring_short_reset``: where the reset falls after the request is sampled and ``SCRATCH`` then reads 0, the ports cannot show whether the write came first, so either status is accepted. The exact case of a reset from 230.0 to 230.9 ns with the request sampled at 245 ns was not run. Several of its checks were never seen to fail (late placed words, status above 1, leftover ring frames).
+- ``ring_short_reset``: where the reset falls after the request is sampled and ``SCRATCH`` then reads 0, the ports cannot show whether the write came first, so either status is accepted. The exact case of a reset from 230.0 to 230.9 ns with the request sampled at 245 ns was not run. A write that the core performs just before a reset that comes before the node sees its acknowledge is answered with status 1, which the interface page allows for a request in progress when ``rst_n`` falls, but the reset clears ``SCRATCH`` so the test cannot tell that case apart. Several of its checks were never seen to fail (late placed words, status above 1, leftover ring frames).
 
 Bad inputs brought to the current tree
 --------------------------------------

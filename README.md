@@ -132,7 +132,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Mutants: 24 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, CI of commit c9b7ff2). The survivor of the cut's data credit is caught by `cut_data_credit`. The new survivor sits in the ring node's count of cycles that an access waits for a core seen in reset: with it the node cuts such an access two cycles early, which changes only when the status-1 response leaves, within the interface page's bound, and no test times that response. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
+- Mutants: 24 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, CI of commit c9b7ff2). The survivor of the cut's data credit is caught by `cut_data_credit`. The new survivor sits in the ring node's count of cycles that an access waits for a core seen in reset: with it the node cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` now reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
 - `cut_data_credit` covers the cut's data credit on the non-posted channel only. The same fault on the posted or response channel would pass every run (runs/port_fixes.rst).
 - The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `held_channels` cannot see whether a ready channel had a command waiting when a held one gave way, and `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
 - The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes add about 4,300 cells in the same outline, 49.72% of the core, since the die area of the frozen outline is a limit. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 50%.
