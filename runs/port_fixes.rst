@@ -162,7 +162,71 @@ An earlier ``make finish FLOW_CORES=10`` of commit 76128b9, the fixes before the
 - The first three tries stopped with DRT-1231 on pins that the ECO had not touched (``u_retry_buffer.head_word[6]`` SE, ``u_tx_arbiter.g_channel[2].u_channel.port_data[46]`` SE, ``u_tx_arbiter.left_starts_delay[6]`` SI), each about ten minutes in. Each listed its net for the next try, as the stage is written to do.
 - The fourth try was killed by the kernel's out-of-memory killer at 19 GB of resident memory in its first routing iteration, because a sign-off run of the finished database had been started beside it. The fifth try was stopped by hand for lack of time.
 
-The finished database therefore has no ECO, and ``flow/eco_markers.tcl`` has run only on the flow's gcd example. The final database of record is ``6_final.odb`` of ``make finish``.
+ECO stage
+---------
+
+Each of the three nets that stopped the router had a wire split into two square-ended pieces on the scan pin, at a gcell index of 5 or 2 modulo 7 (``scan_en_tree_0_83`` at x = 94.620 um, index 166). The router takes its tiles of 7 by 7 gcells at offsets of 0, -2 and -5 gcells in turn, and the stage looked for such splits only at the edges of offset 0. All three tries had stopped in the second or later pass, whose tiles are offset. ``flow/eco.tcl`` now looks at the edges of all three offsets. On the finished database a probe of that test flagged five nets, the three that had stopped the router and two more.
+
+``make eco FLOW_CORES=14`` of commit e2ee447 then ran alone on the finished database and ended with exit status 0 in 47 minutes:
+
+- Pass 1 made the same changes as the stopped tries (Vt of 22 cells swapped, 2 resized, one buffer of 120 loads split, 4 delay cells) and routed 797 nets again, the five split nets among them. It finished on its first try, with setup at +13.28 ps and hold at +10.01 ps in the flow's functional view, no endpoint under 10 ps of hold slack and no pin over 304 ps of slew.
+- Pass 2 found nothing to change.
+- The closing check (``flow/eco_markers.tcl``) found 398 markers with ``drt::check_drc`` and routed the 163 signal nets at them again, which left 140. The same check on ``5_route.odb`` of ``make finish``, the database that sign-off's drc and routing checks had passed, gives 393 markers of the same four kinds (Lef58EolKeepOut, Metal Spacing, Corner Spacing, Lef58SpacingEndOfLine), so these markers are not sign-off's. The stage does not fail on them, and the sign-off run below judges the result.
+- The flow's final report reads a worst setup slack of +12.94 ps and no negative slack.
+
+Sign-off of the ECO result
+--------------------------
+
+``signoff run signoff/marimba_htll.toml -j 12 --record`` ran from a checkout of commit 63308d4 on the ECO result, with only two-thread bench builds beside it for its first 35 minutes and CI after that. It took 88 minutes::
+
+   PASS  lvs          7 of 7 items passed, 1073 s
+   FAIL  slack        39 of 41 items passed, 945 s
+           fail pending/setup/func/SS: nothing fails under the pending row marimba_htll:slack:setup/func/SS: remove the row
+           fail pending/hold/shift/*: nothing fails under the pending row marimba_htll:slack:hold/shift/*: remove the row
+   PASS  power        4 of 4 items passed, 2024 s
+   PASS  gatesim      24 of 24 items passed, 2110 s
+   PASS  drc          3 of 3 items passed, 2705 s
+   PASS  routing      6 of 6 items passed, 2760 s
+   OPEN  mutants      1 of 2 items passed, 3017 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  ir           2 of 2 items passed, 3367 s
+   PASS  rtl          7 of 7 items passed, 5252 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL marimba_htll (not signed off): 26 passed; failed: slack; open: mutants
+
+Slack failed only because its two pending rows no longer had a miss under them, and they were taken out of signoff/pending. ``signoff run --only slack -j 4`` of commit fdb305b, with the rows gone, then passed on the same database::
+
+   PASS  slack        39 of 39 items passed, 775 s
+   figures: period_ns=0.909 setup_slack_ns=0.012936 hold_slack_ns=0.00995
+
+The worst paths in the reports of the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO stage
+     - After it
+     - Path after it
+   * - setup, func SS
+     - -17.2 ps
+     - +12.9 ps
+     - ``head_first[0]`` of the arbiter's channel 1 to ``beat_data[121]``
+   * - setup, func TT and FF
+     - met
+     - +132.0 and +194.4 ps
+     -
+   * - hold, func FF
+     - met
+     - +10.0 ps
+     - ``read_buffer[4]`` to the receive SRAM ``u_rx_data_0``
+   * - hold, shift FF
+     - -3.1 ps
+     - +10.0 ps
+     - ``scan_in[8]`` to ``u_rx_checker.port_data[0]``, 10.1 ps
+
+The ir check read the same drop as on the finished database (VDD 17.5 mV worst, 2.51%, VSS 20.7 mV, 2.96%). The power check passed, the instance report sums to 106.2 mW (63.9 mW in the SRAMs), and the record's power figure is 117.9 mW. The drc check ran the kit's deck on 74 of the die's 368 windows, as it draws them.
 
 Sign-off of the finished database
 ---------------------------------

@@ -397,14 +397,14 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - -
      - 52% placed
      - port_fixes.rst
-   * - ``make finish FLOW_CORES=8`` on a clean checkout of commit 1d47512 (the port fixes), then ``make eco FLOW_CORES=14`` from commit a0a6367
+   * - ``make finish FLOW_CORES=8`` on a clean checkout of commit 1d47512 (the port fixes); ``make eco FLOW_CORES=14`` from commit a0a6367 stopped, then ``make eco FLOW_CORES=14`` from commit e2ee447 finished
      - 89,570 (synthesis)
      - 6 final, ECO
-     - +34.6 after detailed placement, +1.95 after the tree, +0.57 at global route, -17.15 extracted before the ECO stage (flow's view)
-     - 0.0 at global route
-     - +13.65 after the tree
+     - +34.6 after detailed placement, +1.95 after the tree, +0.57 at global route, -17.15 extracted before the ECO stage, +13.28 after it (flow's view); +12.9 (signoff, func SS)
+     - 0.0
+     - +13.65 after the tree, +10.01 after the ECO stage; +10.0 (signoff, FF)
      - 0
-     - 0 at the end of detailed route
+     - 0 at the end of detailed route; the kit's DRC deck, routing and LVS pass (signoff)
      - 52% placed, 55% final (flow's report)
      - port_fixes.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
