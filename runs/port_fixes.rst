@@ -256,3 +256,23 @@ The power and ir checks ran on this design for the first time, with the locked a
 The routing check found no marker, so the ECO stage's new closing check had nothing to route on this database. The single setup miss and the shift hold miss are the ones that the unfinished ECO stage had found and mended in its first pass.
 
 The project's checks passed except idle power: scan flush of all 16 chains (11,163 flops, no wrong bit), GDS layers (no shape on V7, M8, V8 or M9 of 29,389,323), grid shares (M7 24.03%, M6 18.94%) and SLVT share (13.19% of logic cells), and the clock report (north edge 25.2 ps and south edge 8.2 ps about the clk mean, limit 45.5 ps). The idle power script stopped with ``POWER FAIL verilator build``: its build of the power bench was ended by the script's time-out on the loaded machine, so idle power was not measured on this layout.
+
+Project checks and views of the ECO result
+------------------------------------------
+
+``make -f checks.mk checks CHECK_THREADS=6`` of commit 63308d4 ran on the ECO result beside ``make views`` and ``signoff run --only slack``:
+
+.. code-block:: text
+
+   SCAN FLUSH PASS 16 chains, 5109 shift edges each
+   GDS pass 0 shapes on V7 (75/*), M8 (80/*), V8 (85/*), M9 (90/*) of 29388649 shapes
+   GRID pass M6 supply share 18.94% of 2312 tracks (438.0 tracks taken, 39 wires), limit 20%
+   GRID pass M7 supply share 24.03% of 3466 tracks (833.0 tracks taken, 74 wires), limit 25%
+   GRID pass SLVT 13.21% of 95685 logic cells (12640 SLVT, 19446 LVT, 63599 RVT), 7.74% of all 358315 cells, limit 35%
+   CLOCK pass north edge (hub_*, clk): 704 registers, arrival 298.8 to 341.5 ps, mean 317.9 ps; spread about the group mean 23.6 ps, about the clk mean 25.4 ps; limit 45.5 ps
+   CLOCK pass south edge (phy_*, clk): 262 registers, arrival 308.2 to 324.1 ps, mean 316.0 ps; spread about the group mean 8.2 ps, about the clk mean 8.0 ps; limit 45.5 ps
+   POWER FAIL verilator build
+
+The idle power script's Verilator build of the power bench on the final netlist was again ended by its 40-minute time-out, while one translation unit of the netlist model was still compiling beside the other runs.
+
+``make views FLOW_CORES=4`` of commit 63308d4 wrote the eight view files in 30 minutes, and ``make views-check`` then passed all 15 lines (``VIEWS CHECK PASS``): layers up to M7, 1,129 port bits on the edge, span and layer of the pin order, the abstract at 223.992 x 150.120 um, and setup, hold and output tables of both corners within 0.00 ps of the block, with and without the function SDC's OCV.

@@ -2,37 +2,37 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The layout of record holds the RTL with the port fixes (runs/port_fixes.rst), built by `make finish FLOW_CORES=8` on a clean checkout of commit 1d47512. Its ECO stage (`make eco`) did not finish: three tries stopped on pins without access points, as the stage allows for, and the fourth was killed for lack of memory beside a sign-off run. The finished database before the ECO stage was judged by `signoff run` from a checkout of commit a0a6367, whose RTL differs from that of commit 1d47512 only in an assertion's label, which synthesis ignores. That run gave no verdict before the session had to land: routing, drc, lvs, power, ir, gatesim, bench, coverage and 18 other checks passed, slack failed on one setup endpoint in function at SS (-17.2 ps) and one shift hold endpoint (-3.1 ps at FF), both of which the ECO stage mends, mutants stayed open at 24 of 30, and rtl, record and goals had not ended. The static drop is 17.5 mV on VDD and 20.7 mV on VSS, within 3% (runs/port_fixes.rst). Release 1.0 of commit b59f69f predates the beat cut and the port fixes (runs/release.rst). No release run of the new layout has been made.
+**Status: not signed off.** The layout of record holds the RTL with the port fixes (runs/port_fixes.rst): `make finish FLOW_CORES=8` on a clean checkout of commit 1d47512, then `make eco FLOW_CORES=14` of commit e2ee447 on that database. `signoff run` of the result from commit 63308d4 ended SIGNOFF FAIL with 26 checks passed, routing, drc, lvs, power, ir, gatesim, rtl and goals among them. Its slack check failed only on two pending rows under which nothing failed any more, and passed once they were removed (`signoff run --only slack` of commit fdb305b: setup +12.9 ps, hold +10.0 ps). Mutants stay open at 24 of 30 caught, with 26 needed, so the block cannot be signed off by this draw. The static drop is 17.5 mV on VDD and 20.7 mV on VSS, within 3%. Release 1.0 of commit b59f69f predates the beat cut and the port fixes (runs/release.rst). No release run of the new layout has been made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Finished layout of the port fixes, `make finish` of commit 1d47512 before the ECO stage, standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture` of commit a0a6367: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the release build (`make picture-grid`), whose grid this layout keeps.*
+*Final layout of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447, standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture` of commit fdb305b: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the release build (`make picture-grid`), whose grid this layout keeps.*
 
 ## Targets and results
 
-Layout figures come from the finished database of the port fixes, `make finish` of commit 1d47512 before the ECO stage, judged by `signoff run` of commit a0a6367 and the project's checks (runs/port_fixes.rst). Function figures come from CI of commit c9b7ff2, whose design and benches are those of the final commit. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
+Layout figures come from the final database of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447, judged by `signoff run` of commit 63308d4 and the project's checks (runs/port_fixes.rst). Function figures come from CI of commit 6550a3c, whose design and benches are those of the final commit. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit c9b7ff2 |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit 6550a3c |
 | Ack latency without contention | at most 11 cycles | 7 cycles with no sequenced packet waiting, all 11 PHY phases; the bench's figure of 9 has the near side's packets waiting and the far side idle, and no figure with traffic from the far side is measured | bench `+test=workload` at 2, `make bench-ends` of commit 541257b |
-| Coverage | lines and branches at least 90% | lines 98.6%, branches 96.7% | `signoff` coverage, CI of commit c9b7ff2 |
-| Core clock, setup | 0.909 ns at SS | missed by 17.2 ps at one endpoint in function at SS (`head_last[0]` of channel 2 to `beat_data[105]` in the arbiter), met at TT and FF and in shift; the ECO stage, which mends such misses by Vt moves, did not finish (signoff) | runs/port_fixes.rst |
-| Hold | no violation at SS, TT and FF | met in function at every corner; missed in shift by 1.7 ps at TT and 3.1 ps at FF at one endpoint (`scan_in[15]` to `u_ring_node.in_data[3]`), which the unfinished ECO stage had given delay cells (signoff) | runs/port_fixes.rst |
+| Coverage | lines and branches at least 90% | lines 98.6%, branches 96.7% | `signoff` coverage, CI of commit 6550a3c |
+| Core clock, setup | 0.909 ns at SS | met, +12.9 ps in function at SS (`head_first[0]` of the arbiter's channel 1 to `beat_data[121]`), +132.0 ps at TT, +194.4 ps at FF, shift +535 ps (signoff) | runs/port_fixes.rst |
+| Hold | no violation at SS, TT and FF | met, +10.0 ps at FF in function and in shift (signoff) | runs/port_fixes.rst |
 | Slew and capacitance | Liberty limits | met (signoff electrical) | runs/port_fixes.rst |
-| Port registers about the mean arrival | within the port budgets | north edge 25.2 ps about the clk mean, south 8.2 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/port_fixes.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 25.4 ps about the clk mean, south 8.0 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/port_fixes.rst |
 | Instances | about 90,000 planned (the requirements estimated 50,000), at most 100,000 | 89,570 after synthesis (signoff size passes) | runs/port_fixes.rst |
 | Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2), the outline frozen with the RTL | runs/port_fixes.rst |
 | Utilization | 48% at the start | 48.00% of the netlist at the freeze; 49.72% of the netlist with the port fixes in the same core, 52% placed | runs/port_fixes.rst |
 | Static IR drop | 3% per rail (21 mV) | VDD 17.5 mV (2.51%), VSS 20.7 mV (2.96%), `signoff` ir passes | runs/port_fixes.rst |
-| Power at the workload | reported | 106.2 mW at TT over the workload window (the power check passes), 63.9 mW of it in the SRAMs | runs/port_fixes.rst |
-| SLVT share | at most 35% of cells | 13.19% of logic cells | scripts/check_grid.tcl, runs/port_fixes.rst |
+| Power at the workload | reported | 117.9 mW, the record's figure; the instance report at TT over the workload window sums to 106.2 mW, 63.9 mW of it in the SRAMs (the power check passes) | runs/port_fixes.rst |
+| SLVT share | at most 35% of cells | 13.21% of logic cells | scripts/check_grid.tcl, runs/port_fixes.rst |
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/port_fixes.rst |
-| No M8 or M9 shape in the GDS | none | none of 29,389,323 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/port_fixes.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,388,649 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/port_fixes.rst |
 | Scan flush | every chain | 16 chains, 11,163 flops, no wrong bit | scripts/scan_flush.sh, runs/port_fixes.rst |
 | Idle power | at most 15% of full load | not measured on this layout: the script's bench build timed out on the loaded machine (`POWER FAIL verilator build`); 5.0% on the release build | scripts/idle_power.sh, runs/port_fixes.rst |
 | DRC and LVS | clean | LVS passes; the kit's DRC deck passes on the windows that signoff draws, and signoff's routing check finds no marker | runs/port_fixes.rst |
-| Hand-off views | read back as the hub reads them | not made on this layout; `make views-check` passed on the views of the release build | runs/views_check.rst |
+| Hand-off views | read back as the hub reads them | `make views-check` passes all 15 lines, every timing line within 0.00 ps | runs/port_fixes.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -73,7 +73,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit c9b7ff2 with an empty HOME, `.ci/run` passed in 41 min 30 s while a detailed route of 8 threads shared the machine (function 23 min, flow 41 min, bench at every setting 11 min, four-state 1 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
+It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit 6550a3c with an empty HOME, `.ci/run` passed in 50 min 13 s while a sign-off run of 12 jobs shared the machine (function 31 min, flow 50 min, bench at every setting 15 min, four-state 2 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
 
 Other targets:
 
@@ -111,9 +111,9 @@ Tools needed: the `signoff` command (the project's sign-off; only its SIGNOFF PA
 | marimba_htll_slow.spef, marimba_htll_fast.spef | extracted parasitics (the kit has one rule set, so the two are equal) |
 | marimba_htll.sdc | functional constraints as read with the built tree |
 
-The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views FLOW_CORES=4` wrote all eight files in 16 minutes from the final database of the release build (runs/views_check.rst, "On the release database"). Each timing model is written without the SDC's derates and then moved onto the block's derated timing, port by port (doc/integration.rst, "Timing models").
+The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up script, flow/setup_stack.tcl. `make views FLOW_CORES=4` of commit 63308d4 wrote all eight files in 30 minutes from the final database of the port fixes, beside other runs (runs/port_fixes.rst). Each timing model is written without the SDC's derates and then moved onto the block's derated timing, port by port (doc/integration.rst, "Timing models").
 
-`make views-check` loads the abstract and both models under a top netlist of one instance and checks them against the RTL, the pin order and the block's own timing. On the views of the release build all 15 of its lines pass, every timing line within 0.00 ps (runs/views_check.rst).
+`make views-check` loads the abstract and both models under a top netlist of one instance and checks them against the RTL, the pin order and the block's own timing. On the views of the port fixes all 15 of its lines pass, every timing line within 0.00 ps (runs/port_fixes.rst; runs/views_check.rst for the method).
 
 ## Repository
 
@@ -132,10 +132,12 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Mutants: 24 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, CI of commit c9b7ff2). The survivor of the cut's data credit is caught by `cut_data_credit`. The new survivor sits in the ring node's count of cycles that an access waits for a core seen in reset: with it the node cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` now reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
+- Mutants: 24 of 30 drawn over all modules are caught, 26 are needed (`signoff/pending`, CI of commit 6550a3c and the sign-off run of the layout). The survivor of the cut's data credit is caught by `cut_data_credit`. The new survivor sits in the ring node's count of cycles that an access waits for a core seen in reset: with it the node cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` now reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
 - `cut_data_credit` covers the cut's data credit on the non-posted channel only. The same fault on the posted or response channel would pass every run (runs/port_fixes.rst).
 - The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `held_channels` cannot see whether a ready channel had a command waiting when a held one gave way, and `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
 - The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes add about 4,300 cells in the same outline, 49.72% of the core, since the die area of the frozen outline is a limit. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 50%.
-- Release 1.0 (commit b59f69f) predates the port fixes. No release run, `make views` or `make views-check` has been made on the new layout, and the hand-off views in this README's table are those of the release build.
+- Release 1.0 (commit b59f69f) predates the port fixes. No release run (`signoff run --release`) and no clean `make signoff` of one commit has been made on the new layout.
+- The ECO stage's closing check (`flow/eco_markers.tcl`) reads 140 markers with the router's own checker after it routes the nets at them again. The same checker reads 393 markers of the same kinds on the finished database that sign-off's drc and routing checks pass, so the stage does not fail on them and sign-off judges the result.
+- `flow/eco_port_nets.tcl` renames the scan input port nets on the final database of the layout of commit 126867f (runs/route_full.rst). Later layouts keep each input port on its own net, so neither the build nor CI runs it.
 - `make signoff` takes about three hours at 8 to 10 flow threads, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`). The layout of record was built in stages, `make finish` and then `make eco` and `signoff run`, which together are what `make signoff` runs.
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up` (runs/pair_bench.rst).
