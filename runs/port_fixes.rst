@@ -273,6 +273,6 @@ Project checks and views of the ECO result
    CLOCK pass south edge (phy_*, clk): 262 registers, arrival 308.2 to 324.1 ps, mean 316.0 ps; spread about the group mean 8.2 ps, about the clk mean 8.0 ps; limit 45.5 ps
    POWER FAIL verilator build
 
-The idle power script's Verilator build of the power bench on the final netlist was again ended by its 40-minute time-out, while one translation unit of the netlist model was still compiling beside the other runs.
+The idle power script's Verilator build of the power bench on the final netlist was again ended by its 40-minute time-out, while one translation unit of the netlist model (``Vpower_dump_tb___024root__0.o``) was still compiling beside the other runs. ``make -f checks.mk idle-power CHECK_THREADS=8`` then ran alone on the machine and stopped the same way after 40 minutes, so idle power is not measured on this layout. The time-out was not raised.
 
 ``make views FLOW_CORES=4`` of commit 63308d4 wrote the eight view files in 30 minutes, and ``make views-check`` then passed all 15 lines (``VIEWS CHECK PASS``): layers up to M7, 1,129 port bits on the edge, span and layer of the pin order, the abstract at 223.992 x 150.120 um, and setup, hold and output tables of both corners within 0.00 ps of the block, with and without the function SDC's OCV.

@@ -30,7 +30,7 @@ Layout figures come from the final database of the port fixes, `make finish` of 
 | Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/port_fixes.rst |
 | No M8 or M9 shape in the GDS | none | none of 29,388,649 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/port_fixes.rst |
 | Scan flush | every chain | 16 chains, 11,163 flops, no wrong bit | scripts/scan_flush.sh, runs/port_fixes.rst |
-| Idle power | at most 15% of full load | not measured on this layout: the script's bench build timed out on the loaded machine (`POWER FAIL verilator build`); 5.0% on the release build | scripts/idle_power.sh, runs/port_fixes.rst |
+| Idle power | at most 15% of full load | not measured on this layout: the script's bench build hit its 40-minute time-out twice, the second time alone at 8 threads (`POWER FAIL verilator build`); 5.0% on the release build | scripts/idle_power.sh, runs/port_fixes.rst |
 | DRC and LVS | clean | LVS passes; the kit's DRC deck passes on the windows that signoff draws, and signoff's routing check finds no marker | runs/port_fixes.rst |
 | Hand-off views | read back as the hub reads them | `make views-check` passes all 15 lines, every timing line within 0.00 ps | runs/port_fixes.rst |
 
@@ -137,6 +137,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `held_channels` cannot see whether a ready channel had a command waiting when a held one gave way, and `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
 - The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes add about 4,300 cells in the same outline, 49.72% of the core, since the die area of the frozen outline is a limit. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 50%.
 - Release 1.0 (commit b59f69f) predates the port fixes. No release run (`signoff run --release`) and no clean `make signoff` of one commit has been made on the new layout.
+- Idle power is not measured on the final layout: the Verilator build of the power bench on its netlist does not finish within the script's 40-minute time-out, even alone at 8 threads, because one translation unit of the netlist model compiles for longer (runs/port_fixes.rst).
 - The ECO stage's closing check (`flow/eco_markers.tcl`) reads 140 markers with the router's own checker after it routes the nets at them again. The same checker reads 393 markers of the same kinds on the finished database that sign-off's drc and routing checks pass, so the stage does not fail on them and sign-off judges the result.
 - `flow/eco_port_nets.tcl` renames the scan input port nets on the final database of the layout of commit 126867f (runs/route_full.rst). Later layouts keep each input port on its own net, so neither the build nor CI runs it.
 - `make signoff` takes about three hours at 8 to 10 flow threads, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`). The layout of record was built in stages, `make finish` and then `make eco` and `signoff run`, which together are what `make signoff` runs.
