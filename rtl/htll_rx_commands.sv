@@ -6,6 +6,7 @@ module htll_rx_commands
   input  logic              clk_store,             // everything else
   input  logic              reset,
   input  logic              hub_enable,
+  input  logic              clock_open,            // clk_store passes the edge that ends this cycle
 
   // COMMANDS AFTER THE COMPARE
   input  logic [1:0]        write_valid,
@@ -218,18 +219,16 @@ module htll_rx_commands
   end
 
   // COMMAND LANES
-  // Ready is one cycle ahead, so a lane whose channel was ready last cycle is taken now and refilled for the next.
-  // A lane whose channel was not ready gives way when a ready channel has a command waiting: its command goes
-  // back to the front of its channel's parked entries, so no channel holds a lane that a ready channel needs.
-  logic [2:0]      ready;
+  // Ready is one cycle ahead, so the port register gives this cycle's takes, and a lane filled now is taken
+  // next cycle on the hub's ready of this cycle. The fills therefore put channels ready now first. A lane
+  // whose channel is ready in neither cycle gives way when a channel ready in one of them has a command
+  // waiting: its command goes back to the front of its channel's parked entries, so no channel holds a
+  // lane that a ready channel needs.
+  logic [2:0]      ready;                 // hub ready of the cycle before
   logic [1:0]      taken;
-  logic [1:0]      keep;
-  logic [1:0]      withdraw;              // the lane's command goes back to its channel's parked entries
   logic [1:0][2:0] lane_one_hot;          // channel of each lane
   logic [1:0][2:0] held;                  // channel of a lane not taken this cycle
   logic [2:0]      blocked;               // channel held on a lane, which no lane takes this cycle
-  logic [2:0]      wanting;               // ready channel with a command off the lanes
-  logic            give_way;
   logic [2:0]      top;                   // channel served first this cycle
 
   always_ff @(posedge clk) begin
@@ -299,63 +298,114 @@ module htll_rx_commands
       held[lane] = lane_one_hot[lane] & ~ready & {3{hub_rx_command_valid[lane]}};
     end
     blocked = held[0] | held[1];
-    wanting = ready & some;
-    give_way = wanting != 3'b000;
-    for (int lane = 0; lane < 2; lane++) begin
-      withdraw[lane] = held[lane] != 3'b000 && give_way;
-      keep[lane] = held[lane] != 3'b000 && !give_way;
-    end
   end
 
-  logic       lane0_fill;
-  logic [1:0] lane0_pick;
-  logic       lane1_fill;
-  logic [1:0] lane1_pick;
-  logic [2:0][1:0] filling;           // commands of each channel going onto the lanes
-  logic [2:0][1:0] unparking;         // of them, the ones from the parked entries
-  logic [2:0][1:0] leaving;           // of them, the ones from the head
-
-  logic [2:0] lane0_request;
-  logic [2:0] lane0_one_hot;
-  logic [2:0] lane1_request;
-  logic [2:0] lane1_one_hot;
-
-  // Ready channels go first, so a channel that is not ready reaches a lane only when no ready channel waits
-  function automatic logic [2:0] ready_first(input logic [2:0] request, input logic [2:0] ready_now);
+  // Channels ready now go first and those ready the cycle before next, so a freed lane goes to a channel that wants it
+  function automatic logic [2:0] ready_first(input logic [2:0] request, input logic [2:0] ready_now,
+                                             input logic [2:0] ready_before);
     if ((request & ready_now) != 3'b000)
       return request & ready_now;
+    if ((request & ready_before) != 3'b000)
+      return request & ready_before;
     return request;
   endfunction
+
+  // LANE PLAN
+  // The hub's ready of this cycle arrives late from its port, so the plan is formed for each of its
+  // eight values, which then only selects. While clk_store is stopped that ready calls for no give-way,
+  // since the move would be lost. The port register brings it one cycle later, when the gate is open.
+  typedef struct packed {
+    logic [1:0]      keep;
+    logic [1:0]      withdraw;            // the lane's command goes back to its channel's parked entries
+    logic            lane0_fill;
+    logic [2:0]      lane0_one_hot;
+    logic            lane1_fill;
+    logic [2:0]      lane1_one_hot;
+    logic [2:0][1:0] unparking;           // commands going onto the lanes from the parked entries
+    logic [2:0][1:0] leaving;             // commands going onto the lanes from the head
+  } lane_plan_t;
+
+  logic [2:0]             lane0_request;
+  logic [3:0][2:0]        lane1_request;  // by the channel that lane 0 takes, 3 for none
+  lane_plan_t [7:0]       plans;
+  lane_plan_t             plan;
+  logic [1:0]             keep;
+  logic [1:0]             withdraw;
+  logic                   lane0_fill;
+  logic [1:0]             lane0_pick;
+  logic                   lane1_fill;
+  logic [1:0]             lane1_pick;
+  logic [2:0][1:0]        unparking;
+  logic [2:0][1:0]        leaving;
 
   // No lane takes a channel held on a lane, since the lane holding it has the older command
   always_comb begin
     for (int channel = 0; channel < 3; channel++)
       lane0_request[channel] = some[channel] && !blocked[channel];
-    lane0_one_hot = rotate_pick(ready_first(lane0_request, ready), top);
-    lane0_fill = lane0_request != 3'b000 && !keep[0] && hub_enable;
-    lane0_pick = channel_number(lane0_one_hot[2:1]);
-    // Lane 1 is picked for each channel lane 0 may take, then selected, which keeps the two picks side by side
-    lane1_request = '0;
-    lane1_one_hot = '0;
-    for (int taken_channel = 0; taken_channel < 4; taken_channel++) begin
-      logic [2:0] request;
-      logic       selected;
+    for (int taken_channel = 0; taken_channel < 4; taken_channel++)
       for (int channel = 0; channel < 3; channel++)
-        request[channel] = !blocked[channel] && (many[channel] || (some[channel] && taken_channel != channel));
-      if (taken_channel == 3)
-        selected = !lane0_fill;
-      else
-        selected = lane0_fill && lane0_one_hot[taken_channel];
-      lane1_request = lane1_request | ({3{selected}} & request);
-      lane1_one_hot = lane1_one_hot | ({3{selected}} & rotate_pick(ready_first(request, ready), top));
+        lane1_request[taken_channel][channel] = !blocked[channel]
+                                              && (many[channel] || (some[channel] && taken_channel != channel));
+  end
+
+  always_comb begin
+    for (int value = 0; value < 8; value++) begin
+      logic [2:0] ready_now;
+      logic [2:0] wanting;
+      logic       give_way;
+      logic [2:0] lane0_one_hot;
+      logic       lane0_fills;
+      logic [2:0] lane1_any;
+      logic [2:0] lane1_one_hot;
+      logic       lane1_fills;
+      ready_now = 3'(value);
+      wanting = some & ~blocked & (ready | (ready_now & {3{clock_open}}));
+      give_way = wanting != 3'b000;
+      for (int lane = 0; lane < 2; lane++) begin
+        logic stays;
+        stays = (held[lane] & ready_now) != 3'b000;
+        plans[value].keep[lane] = held[lane] != 3'b000 && (stays || !give_way);
+        plans[value].withdraw[lane] = held[lane] != 3'b000 && !stays && give_way;
+      end
+      lane0_one_hot = rotate_pick(ready_first(lane0_request, ready_now, ready), top);
+      lane0_fills = lane0_request != 3'b000 && !plans[value].keep[0] && hub_enable;
+      // Lane 1 is picked for each channel lane 0 may take, then selected, which keeps the two picks side by side
+      lane1_any = '0;
+      lane1_one_hot = '0;
+      for (int taken_channel = 0; taken_channel < 4; taken_channel++) begin
+        logic selected;
+        if (taken_channel == 3)
+          selected = !lane0_fills;
+        else
+          selected = lane0_fills && lane0_one_hot[taken_channel];
+        lane1_any = lane1_any | ({3{selected}} & lane1_request[taken_channel]);
+        lane1_one_hot = lane1_one_hot | ({3{selected}}
+                      & rotate_pick(ready_first(lane1_request[taken_channel], ready_now, ready), top));
+      end
+      lane1_fills = lane1_any != 3'b000 && !plans[value].keep[1] && hub_enable;
+      plans[value].lane0_fill = lane0_fills;
+      plans[value].lane0_one_hot = lane0_one_hot;
+      plans[value].lane1_fill = lane1_fills;
+      plans[value].lane1_one_hot = lane1_one_hot;
+      for (int channel = 0; channel < 3; channel++) begin
+        logic [1:0] filling;
+        filling = {1'b0, lane0_fills && lane0_one_hot[channel]} + {1'b0, lane1_fills && lane1_one_hot[channel]};
+        plans[value].unparking[channel] = filling < parked_count[channel] ? filling : parked_count[channel];
+        plans[value].leaving[channel] = filling - plans[value].unparking[channel];
+      end
     end
-    lane1_fill = lane1_request != 3'b000 && !keep[1] && hub_enable;
-    lane1_pick = channel_number(lane1_one_hot[2:1]);
-    for (int channel = 0; channel < 3; channel++) begin
-      filling[channel] = {1'b0, lane0_fill && lane0_one_hot[channel]} + {1'b0, lane1_fill && lane1_one_hot[channel]};
-      unparking[channel] = filling[channel] < parked_count[channel] ? filling[channel] : parked_count[channel];
-      leaving[channel] = filling[channel] - unparking[channel];
-    end
+  end
+
+  always_comb begin
+    plan = plans[hub_rx_command_ready];
+    keep = plan.keep;
+    withdraw = plan.withdraw;
+    lane0_fill = plan.lane0_fill;
+    lane0_pick = channel_number(plan.lane0_one_hot[2:1]);
+    lane1_fill = plan.lane1_fill;
+    lane1_pick = channel_number(plan.lane1_one_hot[2:1]);
+    unparking = plan.unparking;
+    leaving = plan.leaving;
   end
 
   logic [63:0] lane0_stored;
@@ -365,11 +415,11 @@ module htll_rx_commands
     lane0_stored = '0;
     lane1_stored = '0;
     for (int channel = 0; channel < 3; channel++) begin
-      lane0_stored = lane0_stored | ({64{lane0_one_hot[channel]}} & first_source[channel]);
-      if (lane0_fill && lane0_one_hot[channel])
-        lane1_stored = lane1_stored | ({64{lane1_one_hot[channel]}} & second_source[channel]);
+      lane0_stored = lane0_stored | ({64{plan.lane0_one_hot[channel]}} & first_source[channel]);
+      if (lane0_fill && plan.lane0_one_hot[channel])
+        lane1_stored = lane1_stored | ({64{plan.lane1_one_hot[channel]}} & second_source[channel]);
       else
-        lane1_stored = lane1_stored | ({64{lane1_one_hot[channel]}} & first_source[channel]);
+        lane1_stored = lane1_stored | ({64{plan.lane1_one_hot[channel]}} & first_source[channel]);
     end
   end
 
@@ -382,13 +432,13 @@ module htll_rx_commands
 
   always_ff @(posedge clk_store) begin
     if (lane0_fill) begin
-      lane_one_hot[0] <= lane0_one_hot;
+      lane_one_hot[0] <= plan.lane0_one_hot;
       hub_rx_command_data[63:0] <= {lane0_stored[63:6], decoded_code(lane0_stored[1:0], lane0_pick)};
       hub_rx_command_channel[1:0] <= lane0_pick;
       hub_rx_command_buffer[4:0] <= lane0_stored[5:1];
     end
     if (lane1_fill) begin
-      lane_one_hot[1] <= lane1_one_hot;
+      lane_one_hot[1] <= plan.lane1_one_hot;
       hub_rx_command_data[127:64] <= {lane1_stored[63:6], decoded_code(lane1_stored[1:0], lane1_pick)};
       hub_rx_command_channel[3:2] <= lane1_pick;
       hub_rx_command_buffer[9:5] <= lane1_stored[5:1];
