@@ -312,7 +312,8 @@ module htll_rx_commands
 
   // LANE PLAN
   // The hub's ready of this cycle arrives late from its port, so the plan is formed for each of its
-  // eight values, which then only selects. While clk_store is stopped that ready calls for no give-way,
+  // eight values, which then only selects. Both plan vectors are kept, so that synthesis cannot merge
+  // the port into the plan's logic. While clk_store is stopped that ready calls for no give-way,
   // since the move would be lost. The port register brings it one cycle later, when the gate is open.
   typedef struct packed {
     logic [1:0]      keep;
@@ -321,13 +322,17 @@ module htll_rx_commands
     logic [2:0]      lane0_one_hot;
     logic            lane1_fill;
     logic [2:0]      lane1_one_hot;
+    logic [2:0]      lane1_first;         // lane 1 takes the channel's oldest command off the lanes
+    logic [2:0]      lane1_second;        // lane 1 takes the one after it, behind lane 0
     logic [2:0][1:0] unparking;           // commands going onto the lanes from the parked entries
     logic [2:0][1:0] leaving;             // commands going onto the lanes from the head
   } lane_plan_t;
 
   logic [2:0]             lane0_request;
   logic [3:0][2:0]        lane1_request;  // by the channel that lane 0 takes, 3 for none
+  (* keep *)
   lane_plan_t [7:0]       plans;
+  (* keep *)
   lane_plan_t             plan;
   logic [1:0]             keep;
   logic [1:0]             withdraw;
@@ -389,6 +394,8 @@ module htll_rx_commands
       plans[value].lane1_one_hot = lane1_one_hot;
       for (int channel = 0; channel < 3; channel++) begin
         logic [1:0] filling;
+        plans[value].lane1_second[channel] = lane1_one_hot[channel] && lane0_fills && lane0_one_hot[channel];
+        plans[value].lane1_first[channel] = lane1_one_hot[channel] && !(lane0_fills && lane0_one_hot[channel]);
         filling = {1'b0, lane0_fills && lane0_one_hot[channel]} + {1'b0, lane1_fills && lane1_one_hot[channel]};
         plans[value].unparking[channel] = filling < parked_count[channel] ? filling : parked_count[channel];
         plans[value].leaving[channel] = filling - plans[value].unparking[channel];
@@ -416,10 +423,8 @@ module htll_rx_commands
     lane1_stored = '0;
     for (int channel = 0; channel < 3; channel++) begin
       lane0_stored = lane0_stored | ({64{plan.lane0_one_hot[channel]}} & first_source[channel]);
-      if (lane0_fill && plan.lane0_one_hot[channel])
-        lane1_stored = lane1_stored | ({64{plan.lane1_one_hot[channel]}} & second_source[channel]);
-      else
-        lane1_stored = lane1_stored | ({64{plan.lane1_one_hot[channel]}} & first_source[channel]);
+      lane1_stored = lane1_stored | ({64{plan.lane1_first[channel]}} & first_source[channel])
+                                  | ({64{plan.lane1_second[channel]}} & second_source[channel]);
     end
   end
 
