@@ -108,7 +108,8 @@ module htll_hub_model
   logic [63:0]  lane_command [2];
   logic [1:0]   lane_channel [2];
   logic [4:0]   lane_buffer [2];
-  logic [2:0]   lane_ready [2];               // readies in the cycle the lane's command waited
+  logic [2:0]   lane_ready [2];               // readies in the cycle the lane's command waited or the one before
+  bit           lane_stays [2];               // the waiting command's own channel was ready in that cycle
   bit           core_ready_previous;
   bit           reset_previous;
   bit           block_reset_done;             // rst_n has been low at two edges, so the block's outputs count
@@ -290,13 +291,16 @@ module htll_hub_model
       automatic logic [63:0] command = hub_rx_command_data[64 * k +: 64];
       automatic logic [1:0]  channel = hub_rx_command_channel[2 * k +: 2];
       automatic logic [4:0]  buffer = hub_rx_command_buffer[5 * k +: 5];
-      // A held channel gives way on the lanes to a ready channel with a command waiting, so a waiting
-      // command may leave its lane only while another channel's ready is high, and a command of such a
-      // channel then takes a lane. The withdrawn command comes back later, and the scoreboard checks its order.
+      // A waiting command whose channel is ready in its waiting cycle stays and is taken now. Otherwise it
+      // may give way only to a channel ready in that cycle or the one before, and a command of such a channel
+      // then takes a lane. The withdrawn command comes back later, and the scoreboard checks its order.
       if (lane_waiting[k] && hub_core_ready && core_ready_previous &&
           (!valid || command != lane_command[k] || channel != lane_channel[k] ||
            (code_has_data(command[5:0]) && buffer != lane_buffer[k]))) begin
-        if (lane_ready[k] == 0)
+        if (lane_stays[k])
+          fail($sformatf("hub %0d: command on lane %0d left its lane while its channel's ready was high (%h to %h)", SIDE, k,
+                         lane_command[k], command));
+        else if (lane_ready[k] == 0)
           fail($sformatf("hub %0d: command on lane %0d changed before it was taken, with no ready high (%h to %h)", SIDE, k,
                          lane_command[k], command));
         else begin
@@ -316,7 +320,9 @@ module htll_hub_model
         lane_command[k] = command;
         lane_channel[k] = channel;
         lane_buffer[k] = buffer;
-        lane_ready[k] = ready_previous;
+        // The ready port changes only at the end of this block, so it still holds this cycle's ready
+        lane_ready[k] = ready_previous | hub_rx_command_ready;
+        lane_stays[k] = hub_rx_command_ready[channel];
       end
     end
     if (gave_way_to != 0 && block_reset_done && hub_core_ready) begin
