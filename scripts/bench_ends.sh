@@ -31,7 +31,8 @@ runs_later="+test=short_drop
 +test=hub_before_ready
 +test=held_channels
 +test=rx_overflow_pairs
-+test=cut_data_credit"
++test=cut_data_credit
++test=toggling_readies"
 for ends in $settings; do
   dir=$out/ends$ends
   rm -rf "$dir"

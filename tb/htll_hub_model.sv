@@ -45,6 +45,7 @@ module htll_hub_model
   int ready_low_pct;                  // chance that a command ready is low
   bit hold_commands [3];              // command ready held low
   int take_quota [3];                 // commands a held channel still takes, only from lanes that cannot change first
+  int ready_pattern = READY_RANDOM;   // READY_ALTERNATE and READY_ONE_SLOT replace the random readies
   bit read_data = 1;
   int release_delay_max = 4;
   bit respond = 0;                    // reads and non-posted writes get responses
@@ -122,6 +123,7 @@ module htll_hub_model
   int           quiet_readies;                // cycles with every command ready low, up to the last one driven
   int           quota_takes [3];
   int           withdrawn [3];                // waiting commands that left their lane untaken, by channel
+  int           slot_drain [3];               // cycles until the one-slot hub's slot is free again
 
   function automatic bit tx_ready(int channel);
     case (channel)
@@ -259,6 +261,7 @@ module htll_hub_model
     packet_queue issued_handle;
     int takes;
     logic [2:0] gave_way_to;
+    int taken_before [3];
     cycle++;
 
     // TRANSMIT
@@ -283,6 +286,7 @@ module htll_hub_model
         build_beat(c);
 
     // COMMAND LANES
+    taken_before = taken;
     takes = 0;
     gave_way_to = 0;
     for (int k = 0; k < 2 && block_reset_done; k++) begin
@@ -455,6 +459,26 @@ module htll_hub_model
             quota_takes[c] += on_lanes[c];
           end
       end
+
+      // READY PATTERNS
+      // A hub with one slot per channel and a registered ready cannot tell whether the ready it drives
+      // now takes a command in the next cycle, so it raises ready only after a low cycle while the slot
+      // is free. Two commands of one channel taken in one cycle fill the slot like one.
+      case (ready_pattern)
+        READY_ALTERNATE:
+          ready_next = cycle % 2 == 0 ? 3'b101 : 3'b010;
+        READY_ONE_SLOT:
+          for (int c = 0; c < 3; c++) begin
+            if (!hub_core_ready)
+              slot_drain[c] = 0;
+            else if (taken[c] != taken_before[c])
+              slot_drain[c] = 1 + $urandom_range(2);
+            else if (slot_drain[c] > 0)
+              slot_drain[c]--;
+            ready_next[c] = slot_drain[c] == 0 && !hub_rx_command_ready[c];
+          end
+        default: ;
+      endcase
       quiet_readies = ready_next == 0 ? quiet_readies + 1 : 0;
       hub_rx_command_ready <= ready_next;
     end

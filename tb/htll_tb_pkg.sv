@@ -24,6 +24,11 @@ package htll_tb_pkg;
     endcase
   endfunction
 
+  // HUB READY PATTERNS
+  localparam int READY_RANDOM    = 0;
+  localparam int READY_ALTERNATE = 1;   // 101 in even cycles, 010 in odd ones
+  localparam int READY_ONE_SLOT  = 2;   // room for one command per channel
+
   // COMMAND TABLE
   function automatic bit code_known(logic [5:0] code);
     return code inside {CODE_NOP, CODE_FLUSH, CODE_FENCE, CODE_POSTED_WRITE, CODE_NONPOSTED_WRITE,

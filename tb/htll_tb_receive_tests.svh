@@ -160,3 +160,84 @@
     check_full_credit("after the posted overflow");
     check_counter(REG_RX_OVERFLOW, dropped, "RX_OVERFLOW");
   endtask
+
+  // TOGGLING READIES
+  // The far end sends 1-dword commands on all three channels at full rate while the design's hub
+  // drives readies that change from cycle to cycle, first 101 and 010 in turn and then as a hub with
+  // one slot per channel. Neither hub looks at the lanes. Each channel whose commands wait at the
+  // design must then have one taken every few cycles, and in every round each channel must have
+  // hundreds taken.
+  localparam int TOGGLE_SETTLE_CYCLES = 200;
+  localparam int TOGGLE_WINDOW_CYCLES = 3000;
+  localparam int TOGGLE_TAKES_MIN = 300;             // commands of each channel in the window
+  // Lanes that follow the hub's readies should take a command of each waiting channel within about
+  // 15 cycles, the one-slot hub's drain of up to 3 cycles included, while lanes filled in a channel's
+  // low cycles take none for thousands. 40 cycles lies well between the two.
+  localparam int TOGGLE_WAIT_MAX = 40;
+
+  bit     toggle_watch;
+  string  toggle_name;
+  int     toggle_wait [3];                           // cycles since the last take, with commands waiting
+  int     toggle_longest [3];
+  int     toggle_ready_cycles [3];
+  int     toggle_taken_previous [3];
+
+  // Sampled at the falling edge, after the hub model has taken the edge's commands and the receive
+  // port watch has counted the edge's arrivals.
+  always @(negedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (toggle_watch) begin
+        if (hub_near.taken[c] != toggle_taken_previous[c] || rx_commands[c] <= longint'(hub_near.taken[c]))
+          toggle_wait[c] = 0;
+        else
+          toggle_wait[c]++;
+        if (toggle_wait[c] == TOGGLE_WAIT_MAX + 1)
+          fail($sformatf("%s: channel %0d had %0d commands waiting and none taken for %0d cycles", toggle_name, c,
+                         rx_commands[c] - hub_near.taken[c], toggle_wait[c]));
+        if (toggle_wait[c] > toggle_longest[c])
+          toggle_longest[c] = toggle_wait[c];
+        toggle_ready_cycles[c] += near_command_ready[c];
+      end
+      toggle_taken_previous[c] = hub_near.taken[c];
+    end
+  end
+
+  task automatic toggle_round(int pattern, string name);
+    int taken_before [3];
+    int taken [3];
+    toggle_name = name;
+    load_far = 1;
+    hub_near.ready_pattern = pattern;
+    wait_cycles(TOGGLE_SETTLE_CYCLES);
+    taken_before = hub_near.taken;
+    toggle_wait = '{0, 0, 0};
+    toggle_longest = '{0, 0, 0};
+    toggle_ready_cycles = '{0, 0, 0};
+    toggle_watch = 1;
+    wait_cycles(TOGGLE_WINDOW_CYCLES);
+    toggle_watch = 0;
+    for (int c = 0; c < 3; c++)
+      taken[c] = hub_near.taken[c] - taken_before[c];
+    $display("%s: %0d, %0d and %0d commands taken in %0d cycles, readies high in %0d, %0d and %0d, longest waits %0d, %0d and %0d cycles",
+             name, taken[0], taken[1], taken[2], TOGGLE_WINDOW_CYCLES, toggle_ready_cycles[0], toggle_ready_cycles[1],
+             toggle_ready_cycles[2], toggle_longest[0], toggle_longest[1], toggle_longest[2]);
+    for (int c = 0; c < 3; c++)
+      if (taken[c] < TOGGLE_TAKES_MIN)
+        fail($sformatf("%s: the hub took %0d commands of channel %0d in %0d cycles, expected at least %0d", name, taken[c], c,
+                       TOGGLE_WINDOW_CYCLES, TOGGLE_TAKES_MIN));
+
+    // the rest arrive in order with every ready high
+    load_far = 0;
+    hub_near.ready_pattern = READY_RANDOM;
+    drain();
+    check_full_credit($sformatf("after %s", name));
+  endtask
+
+  task automatic test_toggling_readies();
+    credit_check = 1;
+    bring_up();
+    toggle_round(READY_ALTERNATE, "readies 101 and 010 in turn");
+    toggle_round(READY_ONE_SLOT, "one-slot hub");
+    check_counter(REG_RX_PACKETS, issued_total[1], "RX_PACKETS");
+    check_counter(REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
+  endtask

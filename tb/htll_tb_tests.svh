@@ -1965,6 +1965,7 @@
       "held_channels":   test_held_channels();
       "rx_overflow_pairs": test_rx_overflow_pairs();
       "cut_data_credit": test_cut_data_credit();
+      "toggling_readies": test_toggling_readies();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
