@@ -6,7 +6,6 @@ module htll_rx_commands
   input  logic              clk_store,             // everything else
   input  logic              reset,
   input  logic              hub_enable,
-  input  logic              clock_open,            // clk_store passes the edge that ends this cycle
 
   // COMMANDS AFTER THE COMPARE
   input  logic [1:0]        write_valid,
@@ -220,10 +219,10 @@ module htll_rx_commands
 
   // COMMAND LANES
   // Ready is one cycle ahead, so the port register gives this cycle's takes, and a lane filled now is taken
-  // next cycle on the hub's ready of this cycle. The fills therefore put channels ready now first. A lane
-  // whose channel is ready in neither cycle gives way when a channel ready in one of them has a command
-  // waiting: its command goes back to the front of its channel's parked entries, so no channel holds a
-  // lane that a ready channel needs.
+  // next cycle on the hub's ready of this cycle. The fills therefore put channels ready now first, and a
+  // held lane whose channel is ready now stays. Any other held lane gives way when a channel ready in the
+  // cycle before has a command waiting: its command goes back to the front of its channel's parked
+  // entries, so no channel holds a lane that a ready channel needs.
   logic [2:0]      ready;                 // hub ready of the cycle before
   logic [1:0]      taken;
   logic [1:0][2:0] lane_one_hot;          // channel of each lane
@@ -311,25 +310,30 @@ module htll_rx_commands
   endfunction
 
   // LANE PLAN
-  // The hub's ready of this cycle arrives late from its port, so the plan is formed for each of its
-  // eight values, which then only selects. Both plan vectors are kept, so that synthesis cannot merge
-  // the port into the plan's logic. While clk_store is stopped that ready calls for no give-way,
-  // since the move would be lost. The port register brings it one cycle later, when the gate is open.
+  // The hub's ready of this cycle arrives late from its port, so the plan is formed for each of its eight
+  // values and the port, decoded once, only selects. The decoded ready and both plan vectors are kept, so
+  // that synthesis cannot merge the port into the plan's logic. The plan names the source of every lane
+  // and parked word, whose candidates are formed before it is known.
   typedef struct packed {
     logic [1:0]      keep;
     logic [1:0]      withdraw;            // the lane's command goes back to its channel's parked entries
     logic            lane0_fill;
-    logic [2:0]      lane0_one_hot;
     logic            lane1_fill;
+    logic [2:0]      lane0_one_hot;
     logic [2:0]      lane1_one_hot;
     logic [2:0]      lane1_first;         // lane 1 takes the channel's oldest command off the lanes
     logic [2:0]      lane1_second;        // lane 1 takes the one after it, behind lane 0
+    logic [2:0]      parked_back;         // the channel's held lanes go back to its parked entries
+    logic [2:0]      parked_shift;        // one parked entry goes onto a lane
     logic [2:0][1:0] unparking;           // commands going onto the lanes from the parked entries
     logic [2:0][1:0] leaving;             // commands going onto the lanes from the head
   } lane_plan_t;
 
   logic [2:0]             lane0_request;
   logic [3:0][2:0]        lane1_request;  // by the channel that lane 0 takes, 3 for none
+  logic                   give_way;
+  (* keep *)
+  logic [7:0]             ready_value;    // the hub's ready of this cycle, one-hot
   (* keep *)
   lane_plan_t [7:0]       plans;
   (* keep *)
@@ -337,8 +341,8 @@ module htll_rx_commands
   logic [1:0]             keep;
   logic [1:0]             withdraw;
   logic                   lane0_fill;
-  logic [1:0]             lane0_pick;
   logic                   lane1_fill;
+  logic [1:0]             lane0_pick;
   logic [1:0]             lane1_pick;
   logic [2:0][1:0]        unparking;
   logic [2:0][1:0]        leaving;
@@ -351,21 +355,18 @@ module htll_rx_commands
       for (int channel = 0; channel < 3; channel++)
         lane1_request[taken_channel][channel] = !blocked[channel]
                                               && (many[channel] || (some[channel] && taken_channel != channel));
+    give_way = (ready & some) != 3'b000;
   end
 
   always_comb begin
     for (int value = 0; value < 8; value++) begin
       logic [2:0] ready_now;
-      logic [2:0] wanting;
-      logic       give_way;
       logic [2:0] lane0_one_hot;
       logic       lane0_fills;
       logic [2:0] lane1_any;
       logic [2:0] lane1_one_hot;
       logic       lane1_fills;
       ready_now = 3'(value);
-      wanting = some & ~blocked & (ready | (ready_now & {3{clock_open}}));
-      give_way = wanting != 3'b000;
       for (int lane = 0; lane < 2; lane++) begin
         logic stays;
         stays = (held[lane] & ready_now) != 3'b000;
@@ -389,42 +390,66 @@ module htll_rx_commands
       end
       lane1_fills = lane1_any != 3'b000 && !plans[value].keep[1] && hub_enable;
       plans[value].lane0_fill = lane0_fills;
-      plans[value].lane0_one_hot = lane0_one_hot;
       plans[value].lane1_fill = lane1_fills;
-      plans[value].lane1_one_hot = lane1_one_hot;
+      plans[value].lane0_one_hot = lane0_one_hot & {3{lane0_fills}};
+      plans[value].lane1_one_hot = lane1_one_hot & {3{lane1_fills}};
       for (int channel = 0; channel < 3; channel++) begin
         logic [1:0] filling;
-        plans[value].lane1_second[channel] = lane1_one_hot[channel] && lane0_fills && lane0_one_hot[channel];
-        plans[value].lane1_first[channel] = lane1_one_hot[channel] && !(lane0_fills && lane0_one_hot[channel]);
+        plans[value].lane1_second[channel] = lane1_fills && lane1_one_hot[channel]
+                                           && lane0_fills && lane0_one_hot[channel];
+        plans[value].lane1_first[channel] = lane1_fills && lane1_one_hot[channel]
+                                          && !(lane0_fills && lane0_one_hot[channel]);
         filling = {1'b0, lane0_fills && lane0_one_hot[channel]} + {1'b0, lane1_fills && lane1_one_hot[channel]};
+        plans[value].parked_back[channel] = (plans[value].withdraw[0] && held[0][channel])
+                                          || (plans[value].withdraw[1] && held[1][channel]);
         plans[value].unparking[channel] = filling < parked_count[channel] ? filling : parked_count[channel];
+        plans[value].parked_shift[channel] = plans[value].unparking[channel] == 2'd1;
         plans[value].leaving[channel] = filling - plans[value].unparking[channel];
       end
     end
   end
 
   always_comb begin
-    plan = plans[hub_rx_command_ready];
+    for (int value = 0; value < 8; value++)
+      ready_value[value] = hub_rx_command_ready == 3'(value);
+    plan = '0;
+    for (int value = 0; value < 8; value++)
+      plan = plan | ({$bits(lane_plan_t){ready_value[value]}} & plans[value]);
     keep = plan.keep;
     withdraw = plan.withdraw;
     lane0_fill = plan.lane0_fill;
-    lane0_pick = channel_number(plan.lane0_one_hot[2:1]);
     lane1_fill = plan.lane1_fill;
+    lane0_pick = channel_number(plan.lane0_one_hot[2:1]);
     lane1_pick = channel_number(plan.lane1_one_hot[2:1]);
     unparking = plan.unparking;
     leaving = plan.leaving;
   end
 
-  logic [63:0] lane0_stored;
-  logic [63:0] lane1_stored;
+  // LANE WORDS
+  // Every candidate word is formed from flip-flops, and the plan's one-hot terms select it or keep the lane
+  logic [2:0][63:0] first_word;         // a channel's oldest command off the lanes, as presented
+  logic [2:0][63:0] second_word;
+  logic [63:0]      lane0_next;
+  logic [63:0]      lane1_next;
+  logic [4:0]       lane0_buffer;
+  logic [4:0]       lane1_buffer;
 
   always_comb begin
-    lane0_stored = '0;
-    lane1_stored = '0;
     for (int channel = 0; channel < 3; channel++) begin
-      lane0_stored = lane0_stored | ({64{plan.lane0_one_hot[channel]}} & first_source[channel]);
-      lane1_stored = lane1_stored | ({64{plan.lane1_first[channel]}} & first_source[channel])
-                                  | ({64{plan.lane1_second[channel]}} & second_source[channel]);
+      first_word[channel] = {first_source[channel][63:6], decoded_code(first_source[channel][1:0], 2'(channel))};
+      second_word[channel] = {second_source[channel][63:6], decoded_code(second_source[channel][1:0], 2'(channel))};
+    end
+    lane0_next = {64{!lane0_fill}} & hub_rx_command_data[63:0];
+    lane1_next = {64{!lane1_fill}} & hub_rx_command_data[127:64];
+    lane0_buffer = {5{!lane0_fill}} & hub_rx_command_buffer[4:0];
+    lane1_buffer = {5{!lane1_fill}} & hub_rx_command_buffer[9:5];
+    for (int channel = 0; channel < 3; channel++) begin
+      lane0_next = lane0_next | ({64{plan.lane0_one_hot[channel]}} & first_word[channel]);
+      lane1_next = lane1_next | ({64{plan.lane1_first[channel]}} & first_word[channel])
+                              | ({64{plan.lane1_second[channel]}} & second_word[channel]);
+      lane0_buffer = lane0_buffer | ({5{plan.lane0_one_hot[channel]}} & first_source[channel][5:1]);
+      lane1_buffer = lane1_buffer | ({5{plan.lane1_first[channel]}} & first_source[channel][5:1])
+                                  | ({5{plan.lane1_second[channel]}} & second_source[channel][5:1]);
     end
   end
 
@@ -436,17 +461,15 @@ module htll_rx_commands
   end
 
   always_ff @(posedge clk_store) begin
+    hub_rx_command_data <= {lane1_next, lane0_next};
+    hub_rx_command_buffer <= {lane1_buffer, lane0_buffer};
     if (lane0_fill) begin
       lane_one_hot[0] <= plan.lane0_one_hot;
-      hub_rx_command_data[63:0] <= {lane0_stored[63:6], decoded_code(lane0_stored[1:0], lane0_pick)};
       hub_rx_command_channel[1:0] <= lane0_pick;
-      hub_rx_command_buffer[4:0] <= lane0_stored[5:1];
     end
     if (lane1_fill) begin
       lane_one_hot[1] <= plan.lane1_one_hot;
-      hub_rx_command_data[127:64] <= {lane1_stored[63:6], decoded_code(lane1_stored[1:0], lane1_pick)};
       hub_rx_command_channel[3:2] <= lane1_pick;
-      hub_rx_command_buffer[9:5] <= lane1_stored[5:1];
     end
   end
 
@@ -457,21 +480,15 @@ module htll_rx_commands
       parked_count <= '0;
     end else begin
       for (int channel = 0; channel < 3; channel++) begin
-        logic back0;
-        logic back1;
-        back0 = withdraw[0] && lane_one_hot[0][channel];
-        back1 = withdraw[1] && lane_one_hot[1][channel];
-        if (back0 && back1) begin
-          parked_count[channel] <= 2'd2;
-          parked_data[channel][0] <= lane_stored[0];
-          parked_data[channel][1] <= lane_stored[1];
-        end else if (back0 || back1) begin
-          parked_count[channel] <= parked_count[channel] + 2'd1;
-          parked_data[channel][0] <= lane_stored[back1 ? 1 : 0];
-          parked_data[channel][1] <= parked_data[channel][0];
+        logic both;
+        both = held[0][channel] && held[1][channel];
+        if (plan.parked_back[channel]) begin
+          parked_count[channel] <= both ? 2'd2 : parked_count[channel] + 2'd1;
+          parked_data[channel][0] <= lane_stored[held[0][channel] ? 0 : 1];
+          parked_data[channel][1] <= both ? lane_stored[1] : parked_data[channel][0];
         end else begin
           parked_count[channel] <= parked_count[channel] - unparking[channel];
-          if (unparking[channel] == 2'd1)
+          if (plan.parked_shift[channel])
             parked_data[channel][0] <= parked_data[channel][1];
         end
       end

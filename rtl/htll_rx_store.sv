@@ -134,7 +134,6 @@ module htll_rx_store
     .clk_store              (clk_store),
     .reset                  (reset),
     .hub_enable             (hub_enable),
-    .clock_open             (clock_enable),
     .write_valid            (accept),
     .write_channel          (rx_end_channel),
     .write_command          (rx_end_command),
