@@ -236,8 +236,8 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
    * - 38
      - The lanes filled in cycle t are taken in t + 1 on the hub's ready of cycle t, but the fill order and the give-way of row 33 used the port register, the ready of t - 1. A hub whose readies change every cycle (101 and 010 in turn, or one slot per channel behind a registered ready) always finds on the lanes a channel whose ready has just gone low, and the held command gives way just as its ready returns. Almost no command is taken, and the far side runs out of credit on all three channels.
      - high
-     - Fills and give-ways follow the ready of this cycle, formed for each of its eight values and selected by the port. A held lane whose channel is ready now stays. In park, while the store clock is stopped, the port register's copy starts the give-way one cycle later (units page, "Receive store").
-     - ``toggling_readies`` at 1 to 4, the hub model's lane checks (a held command whose channel is ready stays, a give-way needs a ready in one of the two cycles), ``clock_open_when_busy`` in ``park`` and the pair bench's park runs
+     - Fills put channels ready in this cycle first, and a held lane whose channel is ready now stays. The decisions are formed for each of the eight values of the port's ready, which only selects among candidate words formed from flip-flops (units page, "Receive store").
+     - ``toggling_readies`` at 1 to 4, the hub model's lane checks (a held command whose channel is ready stays, a give-way needs a ready in one of the two cycles)
 
 The state of rows 23 to 29 on commit b0425e5 is taken from runs/bench_ends.rst and runs/packet_ends_one.rst. A test that neither record describes is given as not run.
 

@@ -575,8 +575,7 @@ Hub receive commands
 Each good non-nop packet gives one command on this stream. The command lanes carry up to two commands per cycle. ``valid[k]`` high means that lane k holds a command in this cycle. The hub takes the command on lane k in cycle t + 1 when ``hub_rx_command_ready`` of its channel was high in cycle t, so the ready is one cycle ahead of the transfer it allows. A command that is not taken stays on its lane, with data, channel and buffer unchanged, until it is taken or gives way.
 
 - A command that is not taken in cycle t stays on its lane in cycle t + 1 when its channel's ready is high in cycle t, so it is taken then.
-- A command whose channel's ready is low in cycles t - 1 and t gives way when a channel whose ready is high in one of these cycles has a command waiting that is not behind a command of its own left on a lane. It leaves its lane in cycle t + 1, a command of such a channel takes the lane, and the command that gave way is presented again later, in its channel's order. A channel whose ready is high is never blocked by another.
-- In park a ready of cycle t can start a give-way only from cycle t + 1, so there the give-way can come one cycle later.
+- A command whose channel's ready is low in cycles t - 1 and t gives way when a channel whose ready was high in cycle t - 1 has a command waiting that is not behind a command of its own left on a lane. It leaves its lane in cycle t + 1, and it is presented again later, in its channel's order. A channel whose ready is high is never blocked by another.
 - A lane filled in cycle t takes first a command of a channel whose ready is high in cycle t, then one of a channel whose ready was high in cycle t - 1. A hub should therefore raise a channel's ready without waiting to see one of its commands on a lane.
 - Commands of one channel are taken in the order they were received. When both lanes hold commands of one channel, lane 0 holds the older.
 - Between channels the order is free.
