@@ -110,6 +110,7 @@ module htll_hub_model
   logic [1:0]   lane_channel [2];
   logic [4:0]   lane_buffer [2];
   logic [2:0]   lane_ready [2];               // readies in the cycle the lane's command waited or the one before
+  bit           lane_may_leave [2];           // some channel was ready in the cycle before the wait
   bit           lane_stays [2];               // the waiting command's own channel was ready in that cycle
   bit           core_ready_previous;
   bit           reset_previous;
@@ -296,17 +297,18 @@ module htll_hub_model
       automatic logic [1:0]  channel = hub_rx_command_channel[2 * k +: 2];
       automatic logic [4:0]  buffer = hub_rx_command_buffer[5 * k +: 5];
       // A waiting command whose channel is ready in its waiting cycle stays and is taken now. Otherwise it
-      // may give way only to a channel ready in that cycle or the one before, and a command of such a channel
-      // then takes a lane. The withdrawn command comes back later, and the scoreboard checks its order.
+      // may give way only when some channel was ready in the cycle before its wait. A fill prefers this
+      // cycle's ready, so the command that then takes a lane can be of a channel ready in either cycle.
+      // The withdrawn command comes back later, and the scoreboard checks its order.
       if (lane_waiting[k] && hub_core_ready && core_ready_previous &&
           (!valid || command != lane_command[k] || channel != lane_channel[k] ||
            (code_has_data(command[5:0]) && buffer != lane_buffer[k]))) begin
         if (lane_stays[k])
           fail($sformatf("hub %0d: command on lane %0d left its lane while its channel's ready was high (%h to %h)", SIDE, k,
                          lane_command[k], command));
-        else if (lane_ready[k] == 0)
-          fail($sformatf("hub %0d: command on lane %0d changed before it was taken, with no ready high (%h to %h)", SIDE, k,
-                         lane_command[k], command));
+        else if (!lane_may_leave[k])
+          fail($sformatf("hub %0d: command on lane %0d changed before it was taken, with no ready high in the cycle before its wait (readies %b, %h to %h)",
+                         SIDE, k, lane_ready[k], lane_command[k], command));
         else begin
           withdrawn[lane_channel[k]]++;
           gave_way_to = lane_ready[k];
@@ -326,6 +328,7 @@ module htll_hub_model
         lane_buffer[k] = buffer;
         // The ready port changes only at the end of this block, so it still holds this cycle's ready
         lane_ready[k] = ready_previous | hub_rx_command_ready;
+        lane_may_leave[k] = ready_previous != 3'b000;
         lane_stays[k] = hub_rx_command_ready[channel];
       end
     end
