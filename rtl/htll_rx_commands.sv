@@ -311,9 +311,9 @@ module htll_rx_commands
 
   // LANE PLAN
   // The hub's ready of this cycle arrives late from its port, so the plan is formed for each of its eight
-  // values and the port, decoded once, only selects. The decoded ready and both plan vectors are kept, so
-  // that synthesis cannot merge the port into the plan's logic. The plan names the source of every lane
-  // and parked word, whose candidates are formed before it is known.
+  // values and the port, decoded once, only selects in two levels of gates. The decoded ready and the
+  // plan vectors are kept, so that synthesis cannot merge the port into the plan's logic. The plan names
+  // the source of every lane and parked word, whose candidates are formed before it is known.
   typedef struct packed {
     logic [1:0]      keep;
     logic [1:0]      withdraw;            // the lane's command goes back to its channel's parked entries
@@ -336,6 +336,8 @@ module htll_rx_commands
   logic [7:0]             ready_value;    // the hub's ready of this cycle, one-hot
   (* keep *)
   lane_plan_t [7:0]       plans;
+  (* keep *)
+  lane_plan_t [3:0]       plan_pairs;     // the plan if the ready is one of two neighbouring values
   (* keep *)
   lane_plan_t             plan;
   logic [1:0]             keep;
@@ -412,9 +414,10 @@ module htll_rx_commands
   always_comb begin
     for (int value = 0; value < 8; value++)
       ready_value[value] = hub_rx_command_ready == 3'(value);
-    plan = '0;
-    for (int value = 0; value < 8; value++)
-      plan = plan | ({$bits(lane_plan_t){ready_value[value]}} & plans[value]);
+    for (int pair = 0; pair < 4; pair++)
+      plan_pairs[pair] = ({$bits(lane_plan_t){ready_value[2 * pair]}} & plans[2 * pair])
+                       | ({$bits(lane_plan_t){ready_value[2 * pair + 1]}} & plans[2 * pair + 1]);
+    plan = plan_pairs[0] | plan_pairs[1] | plan_pairs[2] | plan_pairs[3];
     keep = plan.keep;
     withdraw = plan.withdraw;
     lane0_fill = plan.lane0_fill;
