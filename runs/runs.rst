@@ -407,6 +407,46 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 0 at the end of detailed route; the kit's DRC deck, routing and LVS pass (signoff)
      - 52% placed, 55% final (flow's report)
      - port_fixes.rst
+   * - ``make finish FLOW_CORES=12`` on a clean checkout of commit d592bf4 (lane mend, plan for each ready value), stopped in global placement
+     - 90,336 (synthesis)
+     - 3_3 global placement, stopped
+     - -2.3 at the floorplan (ideal clocks)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane_ready.rst
+   * - ``make finish FLOW_CORES=12`` on a clean checkout of commit 681839e (the eight plans kept), stopped in global route
+     - 90,529 (synthesis)
+     - 5_1 global route, stopped
+     - +8.0 at the floorplan, -126.7 after placement, -90.2 after the tree
+     - -55.0 after placement, -29.8 after the tree
+     - +14.7 after the tree
+     - -
+     - -
+     - -
+     - lane_ready.rst
+   * - ``make finish FLOW_CORES=12`` on a clean checkout of commit 867a28e (port decoded once, lane words formed from flip-flops), stopped in global route
+     - 90,015 (synthesis)
+     - 5_1 global route, stopped
+     - +8.6 at the floorplan, -107.7 after placement, -60.0 after the tree
+     - -33.4 after placement, -17.7 after the tree
+     - +14.6 after the tree
+     - -
+     - -
+     - -
+     - lane_ready.rst
+   * - ``make finish FLOW_CORES=12`` on a clean checkout of commit 87abbbb (plan selected in two levels)
+     - 90,111 (synthesis)
+     - 4_1 clock tree; global route running when recorded
+     - +8.1 at the floorplan, -95.5 after placement, -11.5 after the tree
+     - -23.8 after placement, -0.31 after the tree
+     - +14.3 after the tree
+     - -
+     - -
+     - -
+     - lane_ready.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
      - 85,471
      - 1 synthesis
