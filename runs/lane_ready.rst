@@ -81,4 +81,4 @@ The hub's ready now reaches the lane, parked and head registers in the cycle it 
      - -11.5 (TNS -0.31 ns), hold +14.3
      - after the tree ``hub_rx_command_ready[0]`` to ``head_second[1]``; after placement ``hub_rx_command_ready[0]`` to ``hub_rx_command_buffer[7]``: port buffers, decode (AND3) and its buffers, pair select (AND2, AO22) and OR4, three buffers of fanout, then AO221 and OR4 into the register
 
-At 867a28e the port drives only its decode, but the plan terms that select the lane and parked words still reach about 530 registers, and the buffer tree behind each term takes about 90 to 120 ps. Synthesis sees every kept wire as arriving at once, so it built the OR of the eight selected plans as a chain. Commit 87abbbb selects each pair of plans into a kept vector of its own and ORs the four pairs, which bounds that select at two levels of gates. After placement it reads -95.5 ps against -107.7 ps, and the select is now the two levels intended. The clock tree's repair then brings it to -11.5 ps, with a total of -0.31 ns. That is within reach of the global route's repair and of the ECO stage, but neither had run when this was written, and the run was left going into global route. What is left is buffering: the port, the eight decode terms and each plan term's fanout to its registers. Should the routed result still miss, the next steps are to take the 384 parked-entry registers off the port's paths, by parking a withdrawn command one cycle later from a copy of the lane, and to give the lane registers the clock skew that the port-register limit allows.
+At 867a28e the port drives only its decode, but the plan terms that select the lane and parked words still reach about 530 registers, and the buffer tree behind each term takes about 90 to 120 ps. Synthesis sees every kept wire as arriving at once, so it built the OR of the eight selected plans as a chain. Commit 87abbbb selects each pair of plans into a kept vector of its own and ORs the four pairs, which bounds that select at two levels of gates. After placement it reads -95.5 ps against -107.7 ps, and the select is now the two levels intended. The clock tree's repair then brings it to -11.5 ps, with a total of -0.31 ns. With global-route parasitics the setup repair of the global route stage ended at -33.2 ps (TNS -2.17 ns, 278 endpoints, worst ``hub_rx_command_data[115]``; its log, ``RSZ-0062 Unable to repair all setup violations``), and the run was left in its hold repair when this was written. What is left is buffering: the port, the eight decode terms and each plan term's fanout to its registers. Should the routed result still miss, the next steps are to take the 384 parked-entry registers off the port's paths, by parking a withdrawn command one cycle later from a copy of the lane, and to give the lane registers the clock skew that the port-register limit allows.

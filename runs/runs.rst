@@ -439,9 +439,9 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - lane_ready.rst
    * - ``make finish FLOW_CORES=12`` on a clean checkout of commit 87abbbb (plan selected in two levels)
      - 90,111 (synthesis)
-     - 4_1 clock tree; global route running when recorded
-     - +8.1 at the floorplan, -95.5 after placement, -11.5 after the tree
-     - -23.8 after placement, -0.31 after the tree
+     - 5_1 global route, setup repair done, hold repair running when recorded
+     - +8.1 at the floorplan, -95.5 after placement, -11.5 after the tree, -33.2 after the global route's setup repair
+     - -23.8 after placement, -0.31 after the tree, -2.17 at global route
      - +14.3 after the tree
      - -
      - -
