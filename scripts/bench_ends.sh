@@ -32,7 +32,8 @@ runs_later="+test=short_drop
 +test=held_channels
 +test=rx_overflow_pairs
 +test=cut_data_credit
-+test=toggling_readies"
++test=toggling_readies
++test=phased_readies"
 for ends in $settings; do
   dir=$out/ends$ends
   rm -rf "$dir"

@@ -45,7 +45,9 @@ module htll_hub_model
   int ready_low_pct;                  // chance that a command ready is low
   bit hold_commands [3];              // command ready held low
   int take_quota [3];                 // commands a held channel still takes, only from lanes that cannot change first
-  int ready_pattern = READY_RANDOM;   // READY_ALTERNATE and READY_ONE_SLOT replace the random readies
+  int ready_pattern = READY_RANDOM;   // READY_ALTERNATE, READY_ONE_SLOT and READY_PHASED replace the random readies
+  int ready_period = 1;               // READY_PHASED
+  logic [7:0] ready_phases [3];       // READY_PHASED: bit i raises the ready in cycles i mod the period
   bit read_data = 1;
   int release_delay_max = 4;
   bit respond = 0;                    // reads and non-posted writes get responses
@@ -486,6 +488,9 @@ module htll_hub_model
               slot_drain[c]--;
             ready_next[c] = slot_drain[c] == 0 && !hub_rx_command_ready[c];
           end
+        READY_PHASED:
+          for (int c = 0; c < 3; c++)
+            ready_next[c] = ready_phases[c][cycle % ready_period];
         default: ;
       endcase
       quiet_readies = ready_next == 0 ? quiet_readies + 1 : 0;

@@ -28,6 +28,7 @@ package htll_tb_pkg;
   localparam int READY_RANDOM    = 0;
   localparam int READY_ALTERNATE = 1;   // 101 in even cycles, 010 in odd ones
   localparam int READY_ONE_SLOT  = 2;   // room for one command per channel
+  localparam int READY_PHASED    = 3;   // each ready high in fixed cycles of a short period
 
   // COMMAND TABLE
   function automatic bit code_known(logic [5:0] code);

@@ -177,6 +177,8 @@
 
   bit     toggle_watch;
   string  toggle_name;
+  int     toggle_wait_max = TOGGLE_WAIT_MAX;
+  bit     toggle_served [3] = '{1, 1, 1};            // channels whose ready rises in the round
   int     toggle_wait [3];                           // cycles since the last take, with commands waiting
   int     toggle_longest [3];
   int     toggle_ready_cycles [3];
@@ -191,7 +193,7 @@
           toggle_wait[c] = 0;
         else
           toggle_wait[c]++;
-        if (toggle_wait[c] == TOGGLE_WAIT_MAX + 1)
+        if (toggle_wait[c] == toggle_wait_max + 1 && toggle_served[c])
           fail($sformatf("%s: channel %0d had %0d commands waiting and none taken for %0d cycles", toggle_name, c,
                          rx_commands[c] - hub_near.taken[c], toggle_wait[c]));
         if (toggle_wait[c] > toggle_longest[c])
@@ -238,6 +240,59 @@
     bring_up();
     toggle_round(READY_ALTERNATE, "readies 101 and 010 in turn");
     toggle_round(READY_ONE_SLOT, "one-slot hub");
+    check_counter(REG_RX_PACKETS, issued_total[1], "RX_PACKETS");
+    check_counter(REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
+  endtask
+
+  // PHASED READIES
+  // The far end loads all three channels as above while the design's hub raises each ready in fixed
+  // cycles of a short period, either in a phase of its own or together with one other channel. Every
+  // channel whose ready rises must have a command taken within the bound whenever it has commands
+  // waiting. A channel whose ready never rises is only reported.
+  localparam int PHASED_CYCLES = 3000;
+  // A ready at least every 4 cycles plus the few cycles from the check to the head, against thousands when lanes miss the phases
+  localparam int PHASED_WAIT_MAX = 40;
+
+  task automatic phased_round(int period, logic [7:0] posted, logic [7:0] nonposted, logic [7:0] response, string name);
+    int taken_before [3];
+    int taken [3];
+    toggle_name = name;
+    toggle_wait_max = PHASED_WAIT_MAX;
+    hub_near.ready_period = period;
+    hub_near.ready_phases = '{posted, nonposted, response};
+    for (int c = 0; c < 3; c++)
+      toggle_served[c] = hub_near.ready_phases[c] != 0;
+    load_far = 1;
+    hub_near.ready_pattern = READY_PHASED;
+    wait_cycles(TOGGLE_SETTLE_CYCLES);
+    taken_before = hub_near.taken;
+    toggle_wait = '{0, 0, 0};
+    toggle_longest = '{0, 0, 0};
+    toggle_ready_cycles = '{0, 0, 0};
+    toggle_watch = 1;
+    wait_cycles(PHASED_CYCLES);
+    toggle_watch = 0;
+    for (int c = 0; c < 3; c++)
+      taken[c] = hub_near.taken[c] - taken_before[c];
+    $display("%s: %0d, %0d and %0d commands taken in %0d cycles, readies high in %0d, %0d and %0d, longest waits %0d, %0d and %0d cycles",
+             name, taken[0], taken[1], taken[2], PHASED_CYCLES, toggle_ready_cycles[0], toggle_ready_cycles[1],
+             toggle_ready_cycles[2], toggle_longest[0], toggle_longest[1], toggle_longest[2]);
+
+    // the rest arrive in order with every ready high
+    load_far = 0;
+    hub_near.ready_pattern = READY_RANDOM;
+    toggle_served = '{1, 1, 1};
+    toggle_wait_max = TOGGLE_WAIT_MAX;
+    drain();
+    check_full_credit($sformatf("after %s", name));
+  endtask
+
+  task automatic test_phased_readies();
+    credit_check = 1;
+    bring_up();
+    phased_round(3, 8'b001, 8'b010, 8'b000, "posted and non-posted in phases of 3, response never");
+    phased_round(3, 8'b001, 8'b010, 8'b001, "posted and response together, non-posted after them, in 3");
+    phased_round(4, 8'b0001, 8'b0100, 8'b0010, "posted, response and non-posted in phases of 4");
     check_counter(REG_RX_PACKETS, issued_total[1], "RX_PACKETS");
     check_counter(REG_RX_OVERFLOW, 0, "RX_OVERFLOW");
   endtask

@@ -1966,6 +1966,7 @@
       "rx_overflow_pairs": test_rx_overflow_pairs();
       "cut_data_credit": test_cut_data_credit();
       "toggling_readies": test_toggling_readies();
+      "phased_readies":  test_phased_readies();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
