@@ -44,7 +44,7 @@ module htll_hub_model
   bit pack_beats = 1;                 // several packets in a beat
   int ready_low_pct;                  // chance that a command ready is low
   bit hold_commands [3];              // command ready held low
-  int take_quota [3];                 // commands a held channel still takes, only from lanes that cannot change first
+  int take_quota [3];                 // commands a held channel still takes
   int ready_pattern = READY_RANDOM;   // READY_ALTERNATE, READY_ONE_SLOT and READY_PHASED replace the random readies
   int ready_period = 1;               // READY_PHASED
   logic [7:0] ready_phases [3];       // READY_PHASED: bit i raises the ready in cycles i mod the period
@@ -107,13 +107,8 @@ module htll_hub_model
   release_t     releases [$];
   bit           held [3][32];
   logic [2:0]   ready_previous;
-  bit           lane_waiting [2];
-  logic [63:0]  lane_command [2];
-  logic [1:0]   lane_channel [2];
-  logic [4:0]   lane_buffer [2];
-  logic [2:0]   lane_ready [2];               // readies in the cycle the lane's command waited or the one before
-  bit           lane_may_leave [2];           // some channel was ready in the cycle before the wait
-  bit           lane_stays [2];               // the waiting command's own channel was ready in that cycle
+  logic [2:0]   quota_ready;                  // readies driven for a quota
+  logic [2:0]   quota_ready_previous;
   bit           core_ready_previous;
   bit           reset_previous;
   bit           block_reset_done;             // rst_n has been low at two edges, so the block's outputs count
@@ -124,9 +119,7 @@ module htll_hub_model
   int           released;
   int           released_by_channel [3];
   int           reads_checked;
-  int           quiet_readies;                // cycles with every command ready low, up to the last one driven
   int           quota_takes [3];
-  int           withdrawn [3];                // waiting commands that left their lane untaken, by channel
   int           slot_drain [3];               // cycles until the one-slot hub's slot is free again
 
   function automatic bit tx_ready(int channel);
@@ -226,8 +219,27 @@ module htll_hub_model
     for (int c = 0; c < 3; c++)
       for (int b = 0; b < 32; b++)
         held[c][b] = 0;
-    lane_waiting = '{0, 0};
   endtask
+
+  // Lane 1 of the same channel as lane 0 must hold the command after lane 0's, past packets the design may have dropped
+  function automatic bit follows(int channel, logic [63:0] first, logic [63:0] second);
+    packet_queue queue = issued(1 - SIDE, channel);
+    int index = -1;
+    foreach (queue.items[i])
+      if (queue.items[i].command() == first) begin
+        index = i;
+        break;
+      end
+    if (index < 0)
+      return 1;
+    for (int i = index + 1; i < queue.items.size(); i++) begin
+      if (queue.items[i].command() == second)
+        return 1;
+      if (!queue.items[i].may_be_lost)
+        return 0;
+    end
+    return 0;
+  endfunction
 
   task automatic take_command(int lane_index, logic [63:0] command, int channel, int buffer);
     packet item;
@@ -264,7 +276,6 @@ module htll_hub_model
     release_t  release_item;
     packet_queue issued_handle;
     int takes;
-    logic [2:0] gave_way_to;
     int taken_before [3];
     cycle++;
 
@@ -292,62 +303,35 @@ module htll_hub_model
     // COMMAND LANES
     taken_before = taken;
     takes = 0;
-    gave_way_to = 0;
+    if (block_reset_done && hub_rx_command_valid == 2'b11 && hub_rx_command_channel[1:0] == hub_rx_command_channel[3:2] &&
+        hub_rx_command_channel[1:0] < 3 && ready_previous[hub_rx_command_channel[1:0]] &&
+        !follows(hub_rx_command_channel[1:0], hub_rx_command_data[63:0], hub_rx_command_data[127:64]))
+      fail($sformatf("hub %0d: both lanes hold channel %0d, but lane 1 (%h) is not the command after lane 0 (%h)", SIDE,
+                     hub_rx_command_channel[1:0], hub_rx_command_data[127:64], hub_rx_command_data[63:0]));
     for (int k = 0; k < 2 && block_reset_done; k++) begin
       automatic bit valid = hub_rx_command_valid[k];
       automatic logic [63:0] command = hub_rx_command_data[64 * k +: 64];
       automatic logic [1:0]  channel = hub_rx_command_channel[2 * k +: 2];
       automatic logic [4:0]  buffer = hub_rx_command_buffer[5 * k +: 5];
-      // A waiting command whose channel is ready in its waiting cycle stays and is taken now. Otherwise it
-      // may give way only when some channel was ready in the cycle before its wait. A fill prefers this
-      // cycle's ready, so the command that then takes a lane can be of a channel ready in either cycle.
-      // The withdrawn command comes back later, and the scoreboard checks its order.
-      if (lane_waiting[k] && hub_core_ready && core_ready_previous &&
-          (!valid || command != lane_command[k] || channel != lane_channel[k] ||
-           (code_has_data(command[5:0]) && buffer != lane_buffer[k]))) begin
-        if (lane_stays[k])
-          fail($sformatf("hub %0d: command on lane %0d left its lane while its channel's ready was high (%h to %h)", SIDE, k,
-                         lane_command[k], command));
-        else if (!lane_may_leave[k])
-          fail($sformatf("hub %0d: command on lane %0d changed before it was taken, with no ready high in the cycle before its wait (readies %b, %h to %h)",
-                         SIDE, k, lane_ready[k], lane_command[k], command));
-        else begin
-          withdrawn[lane_channel[k]]++;
-          gave_way_to = lane_ready[k];
-        end
-      end
-      lane_waiting[k] = 0;
       if (valid && channel > 2)
         fail($sformatf("hub %0d: command lane %0d has channel 3", SIDE, k));
       else if (valid && ready_previous[channel]) begin
         take_command(k, command, channel, buffer);
         takes++;
       end
-      else if (valid) begin
-        lane_waiting[k] = 1;
-        lane_command[k] = command;
-        lane_channel[k] = channel;
-        lane_buffer[k] = buffer;
-        // The ready port changes only at the end of this block, so it still holds this cycle's ready
-        lane_ready[k] = ready_previous | hub_rx_command_ready;
-        lane_may_leave[k] = ready_previous != 3'b000;
-        lane_stays[k] = hub_rx_command_ready[channel];
-      end
-    end
-    if (gave_way_to != 0 && block_reset_done && hub_core_ready) begin
-      automatic bit ready_presented = 0;
-      for (int k = 0; k < 2; k++)
-        ready_presented |= hub_rx_command_valid[k] && hub_rx_command_channel[2 * k +: 2] < 3 &&
-                           gave_way_to[hub_rx_command_channel[2 * k +: 2]];
-      if (!ready_presented)
-        fail($sformatf("hub %0d: a waiting command left its lane with no command of a ready channel (%b) in its place", SIDE,
-                       gave_way_to));
+      else if (valid && hub_core_ready && core_ready_previous)
+        fail($sformatf("hub %0d: command %h of channel %0d on lane %0d, whose ready was low in the cycle before (readies %b)", SIDE,
+                       command, channel, k, ready_previous));
     end
     take_cycles += takes > 0;
     pair_cycles += takes == 2;
+    for (int c = 0; c < 3; c++)
+      if (quota_ready_previous[c]) begin
+        quota_takes[c] += taken[c] - taken_before[c];
+        take_quota[c] = take_quota[c] > taken[c] - taken_before[c] ? take_quota[c] - (taken[c] - taken_before[c]) : 0;
+      end
     ready_previous = hub_rx_command_ready;
-    if (!hub_core_ready)
-      lane_waiting = '{0, 0};
+    quota_ready_previous = quota_ready;
 
     // READ RETURNS
     // A core reset that starts before the data is due cancels the read
@@ -443,10 +427,6 @@ module htll_hub_model
     hub_tx_response_end <= beat_end[2];
     begin
       logic [2:0] ready_next;
-      automatic int on_lanes [3] = '{0, 0, 0};
-      for (int k = 0; k < 2; k++)
-        if (hub_rx_command_valid[k] && hub_rx_command_channel[2 * k +: 2] < 3)
-          on_lanes[hub_rx_command_channel[2 * k +: 2]]++;
       for (int c = 0; c < 3; c++) begin
         automatic bit ready = !hold_commands[c] && $urandom_range(99) >= ready_low_pct;
         if (c == NONPOSTED && nonposted_needs_room && offer[RESPONSE].items.size() + (current[RESPONSE] != null) >= 2)
@@ -454,21 +434,12 @@ module htll_hub_model
         ready_next[c] = ready;
       end
 
-      // With both lanes full and no ready in the last two cycles, the lanes seen now are the ones that a
-      // ready raised now will take. One ready takes every command of its channel on the lanes, so a quota
-      // of one is overshot when both lanes hold that channel. Held commands of other channels that block
-      // both lanes are taken too.
-      if (quiet_readies >= 2 && hub_rx_command_valid == 2'b11 && hub_core_ready) begin
-        automatic bit blocked = 1;
-        for (int c = 0; c < 3; c++)
-          blocked &= on_lanes[c] == 0 || take_quota[c] == 0;
-        blocked &= take_quota.sum() > 0;
-        for (int c = 0; c < 3; c++)
-          if (hold_commands[c] && on_lanes[c] > 0 && (take_quota[c] > 0 || blocked)) begin
-            ready_next[c] = 1;
-            take_quota[c] = take_quota[c] > on_lanes[c] ? take_quota[c] - on_lanes[c] : 0;
-            quota_takes[c] += on_lanes[c];
-          end
+      // The lanes show a held channel's commands only after its ready, so a quota raises the ready for
+      // one cycle and counts what the next cycle brings before it raises it again. A lone ready can
+      // bring two commands, so a quota of one may take two.
+      for (int c = 0; c < 3; c++) begin
+        quota_ready[c] = hold_commands[c] && take_quota[c] > 0 && !quota_ready[c];
+        ready_next[c] |= quota_ready[c];
       end
 
       // READY PATTERNS
@@ -493,7 +464,6 @@ module htll_hub_model
             ready_next[c] = ready_phases[c][cycle % ready_period];
         default: ;
       endcase
-      quiet_readies = ready_next == 0 ? quiet_readies + 1 : 0;
       hub_rx_command_ready <= ready_next;
     end
     hub_rx_read_valid <= read_issue;
@@ -516,6 +486,8 @@ module htll_hub_model
     hub_tx_response_valid = 0;
     hub_rx_command_ready = 0;
     ready_previous = 0;
+    quota_ready = 0;
+    quota_ready_previous = 0;
     hub_rx_read_valid = 0;
     hub_release_valid = 0;
     hub_stop_req = 0;

@@ -26,14 +26,12 @@
   task automatic held_round(logic [2:0] held);
     longint sent_before [3];
     int     taken_before [3];
-    int     withdrawn_before [3];
     longint sent [3];
     int     taken [3];
     int     floor = HELD_WINDOW_CYCLES * HELD_RATE_MIN_PCT / 100;
     string  traffic = "without data";
     if (pace_data)
       traffic = "with data";
-    withdrawn_before = hub_near.withdrawn;
     pace_far = 1;
     wait_cycles(100);
     for (int c = 0; c < 3; c++)
@@ -46,10 +44,8 @@
       sent[c] = rx_commands[c] - sent_before[c];
       taken[c] = hub_near.taken[c] - taken_before[c];
     end
-    $display("held %b %s: %0d, %0d and %0d commands received and %0d, %0d and %0d taken in %0d cycles, %0d, %0d and %0d withdrawn",
-             held, traffic, sent[0], sent[1], sent[2], taken[0], taken[1], taken[2], HELD_WINDOW_CYCLES,
-             hub_near.withdrawn[0] - withdrawn_before[0], hub_near.withdrawn[1] - withdrawn_before[1],
-             hub_near.withdrawn[2] - withdrawn_before[2]);
+    $display("held %b %s: %0d, %0d and %0d commands received and %0d, %0d and %0d taken in %0d cycles",
+             held, traffic, sent[0], sent[1], sent[2], taken[0], taken[1], taken[2], HELD_WINDOW_CYCLES);
 
     // Ready channels flow. Held ones have used up their command credit, or their data credit when
     // half their packets carry data.

@@ -1427,8 +1427,8 @@
         waited++;
       end
       if (hub_near.take_quota[POSTED] > 0 || hub_near.take_quota[NONPOSTED] > 0)
-        fail($sformatf("the hub could not take %0d posted and %0d non-posted commands from held lanes (lanes %b, channels %b)",
-                       takes, takes, near_command_valid, near_command_channel));
+        fail($sformatf("the hub could not take %0d posted and %0d non-posted commands from full queues, %0d and %0d left",
+                       takes, takes, hub_near.take_quota[POSTED], hub_near.take_quota[NONPOSTED]));
       hub_near.take_quota = '{0, 0, 0};
       sent = '{hub_near.quota_takes[POSTED] - taken_before[0], hub_near.quota_takes[NONPOSTED] - taken_before[1]};
     end else begin
