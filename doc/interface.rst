@@ -572,13 +572,12 @@ Packets of one channel are sent on the link in the order the hub gave them. Betw
 Hub receive commands
 ....................
 
-Each good non-nop packet gives one command on this stream. The command lanes carry up to two commands per cycle. ``valid[k]`` high means that lane k holds a command in this cycle. The hub takes the command on lane k in cycle t + 1 when ``hub_rx_command_ready`` of its channel was high in cycle t, so the ready is one cycle ahead of the transfer it allows. A command that is not taken stays on its lane, with data, channel and buffer unchanged, until it is taken or gives way.
+Each good non-nop packet gives one command on this stream. The command lanes carry up to two commands per cycle. ``valid[k]`` high means that lane k holds a command in this cycle. The hub takes the command on lane k in cycle t + 1 when ``hub_rx_command_ready`` of its channel was high in cycle t, so the ready is one cycle ahead of the transfer it allows. The lanes of cycle t + 1 are filled on the hub's ready of cycle t, so they hold only commands of channels whose ready was high in cycle t, and every command presented is taken.
 
-- A command that is not taken in cycle t stays on its lane in cycle t + 1 when its channel's ready is high in cycle t, so it is taken then.
-- A command whose channel's ready is low in cycles t - 1 and t gives way when a channel whose ready was high in cycle t - 1 has a command waiting that is not behind a command of its own left on a lane. It leaves its lane in cycle t + 1, and it is presented again later, in its channel's order. A channel whose ready is high is never blocked by another.
-- A lane filled in cycle t takes first a command of a channel whose ready is high in cycle t, then one of a channel whose ready was high in cycle t - 1. A hub should therefore raise a channel's ready without waiting to see one of its commands on a lane.
+- A channel has a command waiting when the oldest of its stored commands that are not on a lane has been read from the command SRAMs into its head (units page, "Receive store"), a few cycles after its packet is checked. The channels whose ready is high in cycle t and that have a command waiting are served in a rotating order. Lane 0 of cycle t + 1 holds the oldest waiting command of the first of them. Lane 1 holds the oldest waiting command of the second, or, when there is no second, the next command of lane 0's channel. A lane with nothing to hold has ``valid`` low.
+- The rotating order starts with the channel after the one on the last lane filled, where lane 1 counts after lane 0. A channel that is left out because both lanes go to the two other channels is therefore first in the next cycle in which a lane is filled, and it is never left out twice in a row. A channel whose ready is high is never blocked by another.
+- A hub should raise a channel's ready whenever it has room for that channel's commands, since the lanes show no command of a channel whose ready was low in the cycle before.
 - Commands of one channel are taken in the order they were received. When both lanes hold commands of one channel, lane 0 holds the older.
-- Between channels the order is free.
 - A command with data names its buffer in ``hub_rx_command_buffer``. The data is in the buffer when the command is presented.
 - The slot of a command is freed when the command is taken.
 

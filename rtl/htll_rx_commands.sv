@@ -2,7 +2,7 @@
 module htll_rx_commands
   import htll_pkg::*;
 (
-  input  logic              clk,                   // hub port register
+  input  logic              clk,                   // command lanes
   input  logic              clk_store,             // everything else
   input  logic              reset,
   input  logic              hub_enable,
@@ -27,12 +27,12 @@ module htll_rx_commands
   output logic [2:0][6:0]   slots_free,
 
   // CLOCK ENABLE TERMS
-  output logic              hub_request,           // a ready that takes a command from a lane
+  output logic              hub_request,           // a ready that meets a waiting command
   output logic              hub_busy               // the next edge of clk_store moves a command
 );
 
-  // Six entries let one channel keep both lanes busy while the read decision ignores this cycle's lane fills
-  localparam int HEAD_DEPTH = 6;
+  // A command stays in its head until it is taken, so eight entries are needed for one channel to keep both lanes busy
+  localparam int HEAD_DEPTH = 8;
 
   // Each queue takes half its slots in each macro, posted from row 0, then non-posted, then response
   function automatic logic [6:0] queue_size(input logic [1:0] channel);
@@ -59,12 +59,6 @@ module htll_rx_commands
     if (row == last_row(channel))
       return queue_base(channel);
     return row + 7'd1;
-  endfunction
-
-  function automatic logic [2:0] head_slot(input logic [3:0] position);
-    if (position >= 4'(HEAD_DEPTH))
-      return 3'(position - 4'(HEAD_DEPTH));
-    return position[2:0];
   endfunction
 
   // Rotating priority over the three channels, with top marking the channel served first
@@ -218,24 +212,14 @@ module htll_rx_commands
   end
 
   // COMMAND LANES
-  // Ready is one cycle ahead, so the port register gives this cycle's takes, and a lane filled now is taken
-  // next cycle on the hub's ready of this cycle. The fills therefore put channels ready now first, and a
-  // held lane whose channel is ready now stays. Any other held lane gives way when a channel ready in the
-  // cycle before has a command waiting: its command goes back to the front of its channel's parked
-  // entries, so no channel holds a lane that a ready channel needs.
-  logic [2:0]      ready;                 // hub ready of the cycle before
-  logic [1:0]      taken;
+  // A lane filled now is taken in the next cycle on the hub's ready of this cycle, so the lanes are filled
+  // only with channels ready now, and every command presented is taken. A command stays in its head until
+  // the edge after its lane cycle. The lane registers are on clk, so a ready that meets a waiting command
+  // fills a lane while clk_store is stopped, and hub_request opens clk_store for the edge of the take.
   logic [1:0][2:0] lane_one_hot;          // channel of each lane
-  logic [1:0][2:0] held;                  // channel of a lane not taken this cycle
-  logic [2:0]      blocked;               // channel held on a lane, which no lane takes this cycle
-  logic [2:0]      top;                   // channel served first this cycle
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      ready <= 3'b000;
-    else
-      ready <= hub_rx_command_ready;
-  end
+  logic [2:0][1:0] on_lanes;              // commands of each channel on the lanes, all taken at the next edge
+  logic [2:0]      lane_top;              // channel served first by the next fill
+  logic [2:0]      top;                   // rotates every cycle, orders the SRAM reads
 
   always_ff @(posedge clk_store) begin
     if (reset)
@@ -244,94 +228,49 @@ module htll_rx_commands
       top <= {top[1:0], top[2]};
   end
 
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++)
+      on_lanes[channel] = {1'b0, hub_rx_command_valid[0] && lane_one_hot[0][channel]}
+                        + {1'b0, hub_rx_command_valid[1] && lane_one_hot[1][channel]};
+  end
+
   // HEAD BUFFERS
-  // Both head pointers are registers, so the two oldest entries of each head are read while the lanes decide
+  // The head counts the commands on the lanes too, and the words of the next fill start behind them
   logic [2:0][HEAD_DEPTH-1:0][63:0] head_data;
   logic [2:0][2:0]                  head_first;
-  logic [2:0][2:0]                  head_second;       // slot after head_first
-  logic [2:0][2:0]                  head_count;
-  logic [2:0]                       head_some;         // head_count above zero, registered
-  logic [2:0]                       head_many;         // head_count above one, registered
-  logic [2:0][63:0]                 oldest;
-  logic [2:0][63:0]                 second_oldest;
+  logic [2:0][3:0]                  head_count;
+  logic [2:0][3:0]                  waiting;           // head entries not on a lane
+  logic [2:0]                       some;
+  logic [2:0]                       many;
+  logic [2:0][63:0]                 first_source;      // the channel's oldest command off the lanes
+  logic [2:0][63:0]                 second_source;     // the one after it
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      oldest[channel] = head_data[channel][head_first[channel]];
-      second_oldest[channel] = head_data[channel][head_second[channel]];
+      logic [2:0] first_slot;
+      first_slot = head_first[channel] + {1'b0, on_lanes[channel]};
+      waiting[channel] = head_count[channel] - {2'b00, on_lanes[channel]};
+      some[channel] = waiting[channel] != 4'd0;
+      many[channel] = waiting[channel] > 4'd1;
+      first_source[channel] = head_data[channel][first_slot];
+      second_source[channel] = head_data[channel][first_slot + 3'd1];
     end
   end
-
-  // PARKED ENTRIES
-  // Each channel keeps up to two commands taken back from the lanes, older than its head and younger than its lanes.
-  // A channel has at most two commands on the lanes and parked together, since only a lane fill adds one and a
-  // lane fill takes from the head only when nothing stays parked.
-  logic [2:0][1:0]       parked_count;
-  logic [2:0][1:0][63:0] parked_data;        // entry 0 is the older
-  logic [2:0]            some;               // a command off the lanes, parked or in the head
-  logic [2:0]            many;               // two of them
-  logic [2:0][63:0]      first_source;       // the channel's oldest command off the lanes
-  logic [2:0][63:0]      second_source;      // the one after it
-  logic [1:0][63:0]      lane_stored;        // a lane's command in the stored form
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      some[channel] = parked_count[channel] != 2'd0 || head_some[channel];
-      many[channel] = parked_count[channel] == 2'd2 || (parked_count[channel] == 2'd1 && head_some[channel])
-                    || head_many[channel];
-      first_source[channel] = parked_count[channel] != 2'd0 ? parked_data[channel][0] : oldest[channel];
-      case (parked_count[channel])
-        2'd2:    second_source[channel] = parked_data[channel][1];
-        2'd1:    second_source[channel] = oldest[channel];
-        default: second_source[channel] = second_oldest[channel];
-      endcase
-    end
-    for (int lane = 0; lane < 2; lane++)
-      lane_stored[lane] = {hub_rx_command_data[64*lane+6 +: 58], hub_rx_command_buffer[5*lane +: 5],
-                           command_has_data(hub_rx_command_data[64*lane +: 6])};
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      taken[lane] = hub_rx_command_valid[lane] && (lane_one_hot[lane] & ready) != 3'b000;
-      held[lane] = lane_one_hot[lane] & ~ready & {3{hub_rx_command_valid[lane]}};
-    end
-    blocked = held[0] | held[1];
-  end
-
-  // Channels ready now go first and those ready the cycle before next, so a freed lane goes to a channel that wants it
-  function automatic logic [2:0] ready_first(input logic [2:0] request, input logic [2:0] ready_now,
-                                             input logic [2:0] ready_before);
-    if ((request & ready_now) != 3'b000)
-      return request & ready_now;
-    if ((request & ready_before) != 3'b000)
-      return request & ready_before;
-    return request;
-  endfunction
 
   // LANE PLAN
   // The hub's ready of this cycle arrives late from its port, so the plan is formed for each of its eight
   // values and the port, decoded once, only selects in two levels of gates. The decoded ready and the
-  // plan vectors are kept, so that synthesis cannot merge the port into the plan's logic. The plan names
-  // the source of every lane and parked word, whose candidates are formed before it is known.
+  // plan vectors are kept, so that synthesis cannot merge the port into the plan's logic.
   typedef struct packed {
-    logic [1:0]      keep;
-    logic [1:0]      withdraw;            // the lane's command goes back to its channel's parked entries
-    logic            lane0_fill;
-    logic            lane1_fill;
-    logic [2:0]      lane0_one_hot;
-    logic [2:0]      lane1_one_hot;
-    logic [2:0]      lane1_first;         // lane 1 takes the channel's oldest command off the lanes
-    logic [2:0]      lane1_second;        // lane 1 takes the one after it, behind lane 0
-    logic [2:0]      parked_back;         // the channel's held lanes go back to its parked entries
-    logic [2:0]      parked_shift;        // one parked entry goes onto a lane
-    logic [2:0][1:0] unparking;           // commands going onto the lanes from the parked entries
-    logic [2:0][1:0] leaving;             // commands going onto the lanes from the head
+    logic [1:0] valid;
+    logic [1:0] lane0_channel;
+    logic [1:0] lane1_channel;
+    logic [2:0] lane0_one_hot;
+    logic [2:0] lane1_first;         // lane 1 takes the channel's oldest command off the lanes
+    logic [2:0] lane1_second;        // lane 1 takes the one after it, behind lane 0
+    logic [2:0] top;                 // lane_top after this fill
   } lane_plan_t;
 
-  logic [2:0]             lane0_request;
-  logic [3:0][2:0]        lane1_request;  // by the channel that lane 0 takes, 3 for none
-  logic                   give_way;
   (* keep *)
   logic [7:0]             ready_value;    // the hub's ready of this cycle, one-hot
   (* keep *)
@@ -340,74 +279,30 @@ module htll_rx_commands
   lane_plan_t [3:0]       plan_pairs;     // the plan if the ready is one of two neighbouring values
   (* keep *)
   lane_plan_t             plan;
-  logic [1:0]             keep;
-  logic [1:0]             withdraw;
-  logic                   lane0_fill;
-  logic                   lane1_fill;
-  logic [1:0]             lane0_pick;
-  logic [1:0]             lane1_pick;
-  logic [2:0][1:0]        unparking;
-  logic [2:0][1:0]        leaving;
 
-  // No lane takes a channel held on a lane, since the lane holding it has the older command
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++)
-      lane0_request[channel] = some[channel] && !blocked[channel];
-    for (int taken_channel = 0; taken_channel < 4; taken_channel++)
-      for (int channel = 0; channel < 3; channel++)
-        lane1_request[taken_channel][channel] = !blocked[channel]
-                                              && (many[channel] || (some[channel] && taken_channel != channel));
-    give_way = (ready & some) != 3'b000;
-  end
-
+  // Lane 1 serves a second ready channel before a second command of lane 0's, and the next fill starts
+  // after the channel served last, so a channel left out by two others is first in the next fill
   always_comb begin
     for (int value = 0; value < 8; value++) begin
-      logic [2:0] ready_now;
+      logic [2:0] wanting;
       logic [2:0] lane0_one_hot;
-      logic       lane0_fills;
-      logic [2:0] lane1_any;
-      logic [2:0] lane1_one_hot;
-      logic       lane1_fills;
-      ready_now = 3'(value);
-      for (int lane = 0; lane < 2; lane++) begin
-        logic stays;
-        stays = (held[lane] & ready_now) != 3'b000;
-        plans[value].keep[lane] = held[lane] != 3'b000 && (stays || !give_way);
-        plans[value].withdraw[lane] = held[lane] != 3'b000 && !stays && give_way;
-      end
-      lane0_one_hot = rotate_pick(ready_first(lane0_request, ready_now, ready), top);
-      lane0_fills = lane0_request != 3'b000 && !plans[value].keep[0] && hub_enable;
-      // Lane 1 is picked for each channel lane 0 may take, then selected, which keeps the two picks side by side
-      lane1_any = '0;
-      lane1_one_hot = '0;
-      for (int taken_channel = 0; taken_channel < 4; taken_channel++) begin
-        logic selected;
-        if (taken_channel == 3)
-          selected = !lane0_fills;
-        else
-          selected = lane0_fills && lane0_one_hot[taken_channel];
-        lane1_any = lane1_any | ({3{selected}} & lane1_request[taken_channel]);
-        lane1_one_hot = lane1_one_hot | ({3{selected}}
-                      & rotate_pick(ready_first(lane1_request[taken_channel], ready_now, ready), top));
-      end
-      lane1_fills = lane1_any != 3'b000 && !plans[value].keep[1] && hub_enable;
-      plans[value].lane0_fill = lane0_fills;
-      plans[value].lane1_fill = lane1_fills;
-      plans[value].lane0_one_hot = lane0_one_hot & {3{lane0_fills}};
-      plans[value].lane1_one_hot = lane1_one_hot & {3{lane1_fills}};
-      for (int channel = 0; channel < 3; channel++) begin
-        logic [1:0] filling;
-        plans[value].lane1_second[channel] = lane1_fills && lane1_one_hot[channel]
-                                           && lane0_fills && lane0_one_hot[channel];
-        plans[value].lane1_first[channel] = lane1_fills && lane1_one_hot[channel]
-                                          && !(lane0_fills && lane0_one_hot[channel]);
-        filling = {1'b0, lane0_fills && lane0_one_hot[channel]} + {1'b0, lane1_fills && lane1_one_hot[channel]};
-        plans[value].parked_back[channel] = (plans[value].withdraw[0] && held[0][channel])
-                                          || (plans[value].withdraw[1] && held[1][channel]);
-        plans[value].unparking[channel] = filling < parked_count[channel] ? filling : parked_count[channel];
-        plans[value].parked_shift[channel] = plans[value].unparking[channel] == 2'd1;
-        plans[value].leaving[channel] = filling - plans[value].unparking[channel];
-      end
+      logic [2:0] others;
+      logic [2:0] lane1_first;
+      logic [2:0] lane1_second;
+      logic [2:0] last;
+      wanting = 3'(value) & some & {3{hub_enable}};
+      lane0_one_hot = rotate_pick(wanting, lane_top);
+      others = wanting & ~lane0_one_hot;
+      lane1_first = rotate_pick(others, lane_top);
+      lane1_second = others == 3'b000 ? lane0_one_hot & many : 3'b000;
+      last = lane1_first != 3'b000 ? lane1_first : lane0_one_hot;
+      plans[value].valid = {(lane1_first | lane1_second) != 3'b000, lane0_one_hot != 3'b000};
+      plans[value].lane0_channel = channel_number(lane0_one_hot[2:1]);
+      plans[value].lane1_channel = channel_number(lane1_first[2:1] | lane1_second[2:1]);
+      plans[value].lane0_one_hot = lane0_one_hot;
+      plans[value].lane1_first = lane1_first;
+      plans[value].lane1_second = lane1_second;
+      plans[value].top = lane0_one_hot != 3'b000 ? {last[1:0], last[2]} : lane_top;
     end
   end
 
@@ -418,19 +313,11 @@ module htll_rx_commands
       plan_pairs[pair] = ({$bits(lane_plan_t){ready_value[2 * pair]}} & plans[2 * pair])
                        | ({$bits(lane_plan_t){ready_value[2 * pair + 1]}} & plans[2 * pair + 1]);
     plan = plan_pairs[0] | plan_pairs[1] | plan_pairs[2] | plan_pairs[3];
-    keep = plan.keep;
-    withdraw = plan.withdraw;
-    lane0_fill = plan.lane0_fill;
-    lane1_fill = plan.lane1_fill;
-    lane0_pick = channel_number(plan.lane0_one_hot[2:1]);
-    lane1_pick = channel_number(plan.lane1_one_hot[2:1]);
-    unparking = plan.unparking;
-    leaving = plan.leaving;
   end
 
   // LANE WORDS
-  // Every candidate word is formed from flip-flops, and the plan's one-hot terms select it or keep the lane
-  logic [2:0][63:0] first_word;         // a channel's oldest command off the lanes, as presented
+  // Every candidate word is formed from flip-flops, and the plan's one-hot terms select it
+  logic [2:0][63:0] first_word;
   logic [2:0][63:0] second_word;
   logic [63:0]      lane0_next;
   logic [63:0]      lane1_next;
@@ -442,10 +329,10 @@ module htll_rx_commands
       first_word[channel] = {first_source[channel][63:6], decoded_code(first_source[channel][1:0], 2'(channel))};
       second_word[channel] = {second_source[channel][63:6], decoded_code(second_source[channel][1:0], 2'(channel))};
     end
-    lane0_next = {64{!lane0_fill}} & hub_rx_command_data[63:0];
-    lane1_next = {64{!lane1_fill}} & hub_rx_command_data[127:64];
-    lane0_buffer = {5{!lane0_fill}} & hub_rx_command_buffer[4:0];
-    lane1_buffer = {5{!lane1_fill}} & hub_rx_command_buffer[9:5];
+    lane0_next = '0;
+    lane1_next = '0;
+    lane0_buffer = '0;
+    lane1_buffer = '0;
     for (int channel = 0; channel < 3; channel++) begin
       lane0_next = lane0_next | ({64{plan.lane0_one_hot[channel]}} & first_word[channel]);
       lane1_next = lane1_next | ({64{plan.lane1_first[channel]}} & first_word[channel])
@@ -456,46 +343,22 @@ module htll_rx_commands
     end
   end
 
-  always_ff @(posedge clk_store) begin
-    if (reset)
+  always_ff @(posedge clk) begin
+    if (reset) begin
       hub_rx_command_valid <= 2'b00;
-    else
-      hub_rx_command_valid <= (keep | {lane1_fill, lane0_fill}) & {2{hub_enable}};
+      lane_top <= 3'b001;
+    end else begin
+      hub_rx_command_valid <= plan.valid;
+      lane_top <= plan.top;
+    end
   end
 
-  always_ff @(posedge clk_store) begin
+  always_ff @(posedge clk) begin
     hub_rx_command_data <= {lane1_next, lane0_next};
     hub_rx_command_buffer <= {lane1_buffer, lane0_buffer};
-    if (lane0_fill) begin
-      lane_one_hot[0] <= plan.lane0_one_hot;
-      hub_rx_command_channel[1:0] <= lane0_pick;
-    end
-    if (lane1_fill) begin
-      lane_one_hot[1] <= plan.lane1_one_hot;
-      hub_rx_command_channel[3:2] <= lane1_pick;
-    end
-  end
-
-  // A channel withdrawn from the lanes fills none this cycle, since it is held, so parked entries
-  // either take the withdrawn commands in front or lose the ones that go onto the lanes
-  always_ff @(posedge clk_store) begin
-    if (reset) begin
-      parked_count <= '0;
-    end else begin
-      for (int channel = 0; channel < 3; channel++) begin
-        logic both;
-        both = held[0][channel] && held[1][channel];
-        if (plan.parked_back[channel]) begin
-          parked_count[channel] <= both ? 2'd2 : parked_count[channel] + 2'd1;
-          parked_data[channel][0] <= lane_stored[held[0][channel] ? 0 : 1];
-          parked_data[channel][1] <= both ? lane_stored[1] : parked_data[channel][0];
-        end else begin
-          parked_count[channel] <= parked_count[channel] - unparking[channel];
-          if (plan.parked_shift[channel])
-            parked_data[channel][0] <= parked_data[channel][1];
-        end
-      end
-    end
+    hub_rx_command_channel <= {plan.lane1_channel, plan.lane0_channel};
+    lane_one_hot[0] <= plan.lane0_one_hot;
+    lane_one_hot[1] <= plan.lane1_first | plan.lane1_second;
   end
 
   // SRAM READS INTO THE HEADS
@@ -503,7 +366,7 @@ module htll_rx_commands
   logic [2:0][6:0]       read_row;
   logic [2:0]            read_macro;          // macro of the channel's next entry
   logic [2:0][6:0]       read_next_row;
-  logic [2:0][2:0]       head_room;
+  logic [2:0][3:0]       head_room;
   logic [2:0][1:0][5:0]  written;             // entries in each macro not yet read
   logic [2:0]            arrival_macro;       // macro of a channel's single arrival
   logic                  arrival_older;       // macro 0 holds the older of two reads
@@ -523,8 +386,8 @@ module htll_rx_commands
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       read_next_row[channel] = next_row(read_row[channel], 2'(channel));
-      want_first[channel] = written[channel][read_macro[channel]] != 6'd0 && head_room[channel] != 3'd0;
-      want_second[channel] = written[channel][!read_macro[channel]] != 6'd0 && head_room[channel][2:1] != 2'd0;
+      want_first[channel] = written[channel][read_macro[channel]] != 6'd0 && head_room[channel] != 4'd0;
+      want_second[channel] = written[channel][!read_macro[channel]] != 6'd0 && head_room[channel][3:1] != 3'd0;
     end
   end
 
@@ -586,22 +449,16 @@ module htll_rx_commands
   logic [2:0][2:0][6:0] slots_free_taken;
   logic [2:0][2:0]      space_one_taken;
   logic [2:0][2:0]      space_two_taken;
-  logic [2:0][2:0][2:0][2:0] head_room_left;   // by reads, then by commands leaving
-  logic [2:0][2:0][2:0]      head_room_read;
   logic [2:0][1:0][5:0] written_added;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      channel_taken[channel] = {1'b0, taken[0] && lane_one_hot[0][channel]}
-                             + {1'b0, taken[1] && lane_one_hot[1][channel]};
+      channel_taken[channel] = on_lanes[channel];
       for (int count = 0; count < 3; count++) begin
         slots_free_taken[channel][count] = slots_free[channel] + {5'd0, channel_taken[channel]} - 7'(count);
         space_one_taken[channel][count] = slots_free_taken[channel][count] != 7'd0;
         space_two_taken[channel][count] = slots_free_taken[channel][count][6:1] != 6'd0;
-        for (int left = 0; left < 3; left++)
-          head_room_left[channel][count][left] = head_room[channel] + 3'(left) - 3'(count);
       end
-      head_room_read[channel] = head_room_left[channel][channel_reads[channel]];
       for (int macro = 0; macro < 2; macro++)
         written_added[channel][macro] = written[channel][macro]
                                       + {5'd0, command_write_enable[macro] && command_write_channel[macro] == 2'(channel)};
@@ -617,7 +474,7 @@ module htll_rx_commands
       for (int channel = 0; channel < 3; channel++) begin
         tail_row[channel] <= queue_base(2'(channel));
         read_row[channel] <= queue_base(2'(channel));
-        head_room[channel] <= 3'(HEAD_DEPTH);
+        head_room[channel] <= 4'(HEAD_DEPTH);
         slots_free[channel] <= queue_size(2'(channel));
         space_one[channel] <= 1'b1;
         space_two[channel] <= 1'b1;
@@ -628,7 +485,7 @@ module htll_rx_commands
         space_one[channel] <= space_one_taken[channel][channel_writes[channel]];
         space_two[channel] <= space_two_taken[channel][channel_writes[channel]];
         slots_freed[channel] <= channel_taken[channel];
-        head_room[channel] <= head_room_read[channel][leaving[channel]];
+        head_room[channel] <= head_room[channel] + {2'b00, on_lanes[channel]} - {2'b00, channel_reads[channel]};
         if (channel_writes[channel] == 2'd2) begin
           tail_row[channel] <= tail_next_row[channel];
         end else if (channel_writes[channel] == 2'd1) begin
@@ -654,41 +511,15 @@ module htll_rx_commands
   end
 
   // HEAD STATE
-  // Arrivals of one channel land in queue order behind what the head already holds.
-  // The pointers and count are formed for each number of commands leaving, which is known late and only selects.
-  logic [2:0][2:0][2:0] step_first;
-  logic [2:0][2:0][2:0] step_second;
-  logic [2:0][2:0][2:0] step_count;
-  logic [2:0][2:0]      step_some;
-  logic [2:0][2:0]      step_many;
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      for (int count = 0; count < 3; count++) begin
-        step_first[channel][count] = head_slot({1'b0, head_first[channel]} + 4'(count));
-        step_second[channel][count] = head_slot({1'b0, head_second[channel]} + 4'(count));
-        step_count[channel][count] = head_count[channel] + {1'b0, arrival_count[channel]} - 3'(count);
-        step_some[channel][count] = step_count[channel][count] != 3'd0;
-        step_many[channel][count] = step_count[channel][count] > 3'd1;
-      end
-    end
-  end
-
+  // Arrivals of one channel land in queue order behind what the head already holds
   always_ff @(posedge clk_store) begin
     if (reset) begin
       head_first <= '0;
       head_count <= '0;
-      head_some <= '0;
-      head_many <= '0;
-      for (int channel = 0; channel < 3; channel++)
-        head_second[channel] <= 3'd1;
     end else begin
       for (int channel = 0; channel < 3; channel++) begin
-        head_first[channel] <= step_first[channel][leaving[channel]];
-        head_second[channel] <= step_second[channel][leaving[channel]];
-        head_count[channel] <= step_count[channel][leaving[channel]];
-        head_some[channel] <= step_some[channel][leaving[channel]];
-        head_many[channel] <= step_many[channel][leaving[channel]];
+        head_first[channel] <= head_first[channel] + {1'b0, on_lanes[channel]};
+        head_count[channel] <= head_count[channel] + {2'b00, arrival_count[channel]} - {2'b00, on_lanes[channel]};
       end
     end
   end
@@ -697,8 +528,8 @@ module htll_rx_commands
     for (int channel = 0; channel < 3; channel++) begin
       logic [2:0] slot;
       logic [2:0] next_slot;
-      slot = head_slot({1'b0, head_first[channel]} + {1'b0, head_count[channel]});
-      next_slot = head_slot({1'b0, slot} + 4'd1);
+      slot = head_first[channel] + head_count[channel][2:0];
+      next_slot = slot + 3'd1;
       if (arrival_count[channel] == 2'd2) begin
         head_data[channel][slot] <= command_read_data[arrival_older ? 0 : 1];
         head_data[channel][next_slot] <= command_read_data[arrival_older ? 1 : 0];
@@ -709,17 +540,12 @@ module htll_rx_commands
   end
 
   // CLOCK ENABLE TERMS
-  // A take frees its slot, refills its lane from the head and the head from the SRAMs, and each of
-  // these steps is a term of hub_busy. The rotation of top is left out, since it only orders channels.
-  // A ready for a channel with a command off the lanes is a request too, since the next cycle either
-  // fills a lane with it or withdraws a held lane for it.
-  logic [2:0] lane_channels;
-
-  assign lane_channels = (lane_one_hot[0] & {3{hub_rx_command_valid[0]}}) |
-                         (lane_one_hot[1] & {3{hub_rx_command_valid[1]}});
-  assign hub_request   = (hub_rx_command_ready & (lane_channels | some)) != 3'b000;
-  assign hub_busy      = taken != 2'b00 || withdraw != 2'b00 || lane0_fill || lane1_fill || read_grant != 2'b00 ||
-                         arrival_count != '0 || slots_freed != '0;
+  // A ready that meets a waiting command fills a lane, whose take at the next edge frees its slot, moves
+  // its head and lets the head read the SRAMs. The take, each later step and the freed pulse are terms of
+  // hub_busy. The rotation of top is left out, since it only orders the SRAM reads.
+  assign hub_request = (hub_rx_command_ready & some) != 3'b000;
+  assign hub_busy    = hub_rx_command_valid != 2'b00 || read_grant != 2'b00 || arrival_count != '0 ||
+                       slots_freed != '0;
 
   // COMMAND SRAMS
   htll_sram_128x64_2p u_rx_command_0 (
@@ -753,15 +579,9 @@ module htll_rx_commands
       for (int macro = 0; macro < 2; macro++)
         assert (macro_candidates[macro] <= 2'd2);
       for (int channel = 0; channel < 3; channel++) begin
-        assert (head_room[channel] <= 3'(HEAD_DEPTH));
-        assert (head_count[channel] <= 3'(HEAD_DEPTH));
-        assert (head_some[channel] == (head_count[channel] != 3'd0));
-        assert (head_many[channel] == (head_count[channel] > 3'd1));
-        assert ({1'b0, leaving[channel]} <= head_count[channel]);
-        // A channel has two commands at most on the lanes and parked together
-        assert ({1'b0, parked_count[channel]}
-                + {2'b0, hub_rx_command_valid[0] && lane_one_hot[0][channel]}
-                + {2'b0, hub_rx_command_valid[1] && lane_one_hot[1][channel]} <= 3'd2);
+        assert (head_room[channel] <= 4'(HEAD_DEPTH));
+        assert (head_count[channel] <= 4'(HEAD_DEPTH));
+        lanes_in_head: assert ({2'b00, on_lanes[channel]} <= head_count[channel]);
         assert (slots_free[channel] <= queue_size(2'(channel)));
         assert (space_one[channel] == (slots_free[channel] != 7'd0));
         assert (space_two[channel] == (slots_free[channel] > 7'd1));
