@@ -164,6 +164,7 @@ module htll_reference
   logic [31:0]   data_store [3][32][16];
   command_fifo   command_queue [3];
   stored_command lane [2];
+  int            lane_top;                // channel served first by the next fill
   logic [2:0]    command_ready_previous;
   bit            read_valid_pipe [2];
   logic [127:0]  read_data_pipe [2];
@@ -292,6 +293,7 @@ module htll_reference
     reset_retrain = 1;
     core_ready = 0;
     command_ready_previous = 0;
+    lane_top = 0;
     read_valid_pipe = '{0, 0};
     crc_errors = 0;
     retrains = 0;
@@ -726,19 +728,44 @@ module htll_reference
   endfunction
 
   // HUB RECEIVE LANES
+  // Lanes are filled on the hub's ready of this cycle, so each is taken at the next edge. A lane left
+  // untaken goes back to the front of its queue.
   task automatic refill_lanes();
-    for (int k = 0; k < 2; k++)
-      if (lane[k] == null)
-        for (int step = 0; step < 3; step++) begin
-          int channel = (round_robin + step) % 3;
-          command_fifo commands = command_queue[channel];
-          if (commands.items.size() == 0)
-            continue;
-          if (k == 0 && lane[1] != null && lane[1].item.channel == channel)
-            continue;
-          lane[k] = commands.items.pop_front();
-          break;
-        end
+    int first = -1;
+    int second = -1;
+    for (int k = 1; k >= 0; k--)
+      if (lane[k] != null) begin
+        command_fifo commands = command_queue[lane[k].item.channel];
+        commands.items.push_front(lane[k]);
+        lane[k] = null;
+      end
+    if (!hub_core_ready)
+      return;
+
+    for (int step = 0; step < 3; step++) begin
+      int channel = (lane_top + step) % 3;
+      command_fifo commands = command_queue[channel];
+      if (hub_rx_command_ready[channel] && commands.items.size() > 0) begin
+        if (first < 0)
+          first = channel;
+        else if (second < 0)
+          second = channel;
+      end
+    end
+    if (first < 0)
+      return;
+
+    begin
+      command_fifo first_commands = command_queue[first];
+      lane[0] = first_commands.items.pop_front();
+      if (second >= 0) begin
+        command_fifo second_commands = command_queue[second];
+        lane[1] = second_commands.items.pop_front();
+      end else if (first_commands.items.size() > 0) begin
+        lane[1] = first_commands.items.pop_front();
+      end
+    end
+    lane_top = ((second >= 0 ? second : first) + 1) % 3;
   endtask
 
   // OUTPUTS
