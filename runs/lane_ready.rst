@@ -34,7 +34,7 @@ Tests
      - PASS
      - readies in turn: 1,454 to 1,455 commands per channel, longest wait 3 cycles; one-slot hub: 1,074 to 1,088, longest wait 16 cycles
 
-CI of commit 87abbbb (``.ci/run`` on a clean clone, 53 min 6 s) passed: bench 16 of 16 items, coverage 98.6% of lines and 96.4% of branches, and ``make bench-ends`` 98 runs at ``PACKET_ENDS`` 1 to 4, ``toggling_readies`` among them. Its mutant draw caught 23 of 30, one fewer than before the mend. The new survivor is the give-way of lane 1 in one pair of the lane plans, which reaches only the clock-enable term ``hub_busy`` (signoff/pending). On commit 867a28e, built with Verilator at -O0, the 18 runs of the main bench's two lists and the 13 runs of the back-to-back bench pass. ``tests/cases/rx_lane_withdrawn_while_ready.patch`` (a held lane never stays) fails ``wrap``, ``deadlock``, ``random +seed=5``, ``held_channels`` and ``toggling_readies``, each with ``left its lane while its channel's ready was high``. A copy that gives way on this cycle's ready as well fails ``deadlock`` and ``random +seed=5`` on the tightened give-way check and passes ``held_channels``.
+CI of commit 87abbbb (``.ci/run`` on a clean clone, 53 min 6 s) passed: bench 16 of 16 items, coverage 98.6% of lines and 96.4% of branches, and ``make bench-ends`` 98 runs at ``PACKET_ENDS`` 1 to 4, ``toggling_readies`` among them. Its mutant draw caught 23 of 30, one fewer than before the mend. The new survivor is the give-way of lane 1 in one pair of the lane plans, which reaches only the clock-enable term ``hub_busy`` (signoff/pending). On commit 867a28e, built with Verilator at -O0, the 18 runs of the main bench's two lists and the 13 runs of the back-to-back bench pass. ``tests/cases/rx_lane_withdrawn_while_ready.patch`` (a held lane never stays) failed ``wrap``, ``deadlock``, ``random +seed=5``, ``held_channels`` and ``toggling_readies``, each with ``left its lane while its channel's ready was high``. It was removed with the held lanes, and ``tests/cases/rx_lane_channel_not_ready.patch`` is the bad input of the lane check that replaced that rule. A copy that gives way on this cycle's ready as well fails ``deadlock`` and ``random +seed=5`` on the tightened give-way check and passes ``held_channels``.
 
 Weaknesses of the tests:
 
