@@ -211,8 +211,8 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
    * - 33
      - A command whose channel's ready is low stays on its lane, and lane 1 may take a second command of that channel, so one held channel fills both lanes and two always do. The other channels then get no command, their slots are never freed and the far side runs out of their credit. Two linked blocks whose hubs take non-posted requests only with response credit deadlock.
      - high
-     - A held lane gives way when a ready channel has a command off the lanes. The held command goes back to two parked entries of its channel, ahead of the head, and lanes fill ready channels first (units page, "Receive store").
-     - ``held_channels`` at 1 to 4, an assertion on the parked entries in ``htll_rx_commands``
+     - Lanes hold only channels whose ready was high in the cycle before, so no command is held on a lane (row 39).
+     - ``held_channels`` at 1 to 4
    * - 34
      - After a drop of ``phy_link_up`` of one cycle the credit cut falls in the first cycle of state 0 with the link already up, and the receiver turns on one cycle after the cut. A far word in the cycle after the rise is dropped, so its freed counts are lost until the next link-down (6 credits of every class at 2), and at 1 a nop that starts in it causes a retrain.
      - medium
@@ -236,8 +236,13 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
    * - 38
      - The lanes filled in cycle t are taken in t + 1 on the hub's ready of cycle t, but the fill order and the give-way of row 33 used the port register, the ready of t - 1. A hub whose readies change every cycle (101 and 010 in turn, or one slot per channel behind a registered ready) always finds on the lanes a channel whose ready has just gone low, and the held command gives way just as its ready returns. Almost no command is taken, and the far side runs out of credit on all three channels.
      - high
-     - Fills put channels ready in this cycle first, and a held lane whose channel is ready now stays. The decisions are formed for each of the eight values of the port's ready, which only selects among candidate words formed from flip-flops (units page, "Receive store").
-     - ``toggling_readies`` at 1 to 4, the hub model's lane checks (a held command whose channel is ready stays, a give-way needs a ready in one of the two cycles)
+     - As row 39.
+     - ``toggling_readies`` at 1 to 4
+   * - 39
+     - The mend of row 38 still decided the give-way and the second choice of the fill order on the ready of t - 1. A channel whose ready rises in one cycle of three or four at a fixed phase finds the lanes held by a channel that is not ready, or refilled with one ready in t - 1, in every cycle before its ready. With posted ready in cycles 0 mod 3 and non-posted in 1 mod 3, 2 posted commands are taken in 3,000 cycles.
+     - high
+     - The lanes of cycle t + 1 are filled on the hub's ready of cycle t alone, so every command presented is taken and none is held, withdrawn or parked. Ready channels share the lanes in a rotating order that starts after the channel served last, so a channel left out by the two others is first in the next fill. The decisions are formed for each of the eight values of the port's ready, which only selects among candidate words formed from flip-flops (units page, "Receive store").
+     - ``phased_readies`` at 1 to 4, the hub model's check that a lane holds only a channel whose ready was high in the cycle before, ``tests/cases/rx_lane_channel_not_ready.patch``
 
 The state of rows 23 to 29 on commit b0425e5 is taken from runs/bench_ends.rst and runs/packet_ends_one.rst. A test that neither record describes is given as not run.
 

@@ -206,7 +206,7 @@ PHY
 Hub
 ---
 
-- ``hub_rx_command_ready`` is one cycle ahead of the transfers it allows, like ``phy_tx_ready``. Each channel's ready must follow the hub's own room for that channel and not wait for a command of the channel on a lane, since a held command gives way to ready channels.
+- ``hub_rx_command_ready`` is one cycle ahead of the transfers it allows, like ``phy_tx_ready``. Each channel's ready must follow the hub's own room for that channel and not wait for a command of the channel on a lane, since the lanes show a channel's commands only after a cycle in which its ready was high.
 - A buffer must be released once its data has been read. A release of a buffer that is not allocated is dropped and counted.
 
 Register ring

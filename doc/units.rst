@@ -149,18 +149,20 @@ Nops that follow a bad packet in the same word are not reported.
 Receive store
 -------------
 
-``htll_rx_store`` holds the command and data SRAMs, the per-channel command queues and the data-buffer free lists with their allocated bits. It drives the hub receive ports (``hub_rx_command_*``, ``hub_rx_read_*``, ``hub_release_*``), each registered at the port.
+``htll_rx_store`` holds the command and data SRAMs, the per-channel command queues and the data-buffer free lists with their allocated bits. It drives the hub receive ports (``hub_rx_command_*``, ``hub_rx_read_*``, ``hub_release_*``). Every one of them is registered at the port except ``hub_rx_command_ready``, which only selects the inputs of the lane registers.
 
-Each channel's queue reads its oldest commands from the two command SRAMs into a head of six entries, and the two command lanes are filled from the heads by a rotating priority. The port register of ``hub_rx_command_ready`` gives the takes of this cycle, and a lane filled now is taken in the next cycle on the hub's ready of this cycle, which comes straight from the port. A lane that is not taken is held. It stays when its channel is ready in this cycle. Otherwise it gives way when a channel ready in the cycle before has a command off the lanes: the held command goes back to its channel's parked entries, of which there are two, older than the head, and the lane is filled again. Lanes fill channels ready in this cycle first, then those ready in the cycle before, and no lane takes a channel that is held on the other lane, which holds the older command. The port's ready arrives 450 ps into the cycle, so the lane decisions are formed for each of its eight values, every candidate word of a lane or parked entry is formed from flip-flops, and the decoded port only selects. A channel has at most two commands on the lanes and parked together (an assertion of ``htll_rx_commands``), since a lane takes from the head only when nothing of its channel is parked.
+Each channel's queue reads its oldest commands from the two command SRAMs into a head of eight entries, and the two command lanes are filled from the heads. A lane filled now is taken in the next cycle on the hub's ready of this cycle, which comes straight from the port, so the lanes are filled only with channels whose ready is high now and that have a command in the head off the lanes. Every command presented is therefore taken, and it leaves its head at the edge after its lane cycle. Until then it stays in the head, so the words of the next fill start behind the commands on the lanes, and eight entries keep both lanes busy for one channel.
 
-The store runs on ``clk_store``, except the port registers of reads, releases and command readies and the enable register of its clock gate, which are on ``clk``. The enable is high outside park. In park it is high while the hub has a transfer in flight:
+The ready channels are served in a rotating order held in ``lane_top``. Lane 0 takes the first of them, lane 1 the second, or else the next command of lane 0's channel, and ``lane_top`` then moves to the channel after the one served last. A channel left out by the two others is therefore first in the next fill. The port's ready arrives 450 ps into the cycle, so the lane decisions are formed for each of its eight values, every candidate word is formed from flip-flops, and the decoded port only selects. The port reaches the lane registers and ``lane_top`` and nothing else.
 
-- a read or release at the ports, or a ready of a channel whose command is on a lane or waiting behind the lanes,
+The store runs on ``clk_store``, except the port registers of reads and releases, the command lanes and the enable register of its clock gate, which are on ``clk``. The enable is high outside park. In park it is high while the hub has a transfer in flight:
+
+- a read or release at the ports, or a ready of a channel with a command in its head off the lanes,
 - a read in the port register, at the SRAM or at the output register,
 - a release in the port register, and its freed or dropped pulse,
-- a command taken or withdrawn, a lane refill, an SRAM read for a head or its data on the way to the head, and the freed pulse.
+- a command on a lane, which is taken at the next edge, an SRAM read for a head or its data on the way to the head, and the freed pulse.
 
-These terms cover every change that the next edge of ``clk_store`` makes to the hub side, except the rotation of the command lanes' channel priority. The port registers give the enable register one cycle's warning, so the gate is open at the edge where the logic behind a port register first acts. The assertion ``clock_open_when_busy`` checks in simulation that the gate is open whenever one of the later terms holds. The enable follows ``parked`` one cycle late, which delays nothing at the end of park, because only the hub can move the store before the link is up again.
+These terms cover every change that the next edge of ``clk_store`` makes to the hub side, except the rotation of the SRAM reads' channel priority. The port registers and the lanes give the enable register one cycle's warning, so the gate is open at the edge where the logic behind them first acts on ``clk_store``. The assertion ``clock_open_when_busy`` checks in simulation that the gate is open whenever one of the later terms holds. The enable follows ``parked`` one cycle late, which delays nothing at the end of park, because only the hub can move the store before the link is up again.
 
 The write side needs no term. The checker feeds it alone and flushes it from the start of the drain, at least 15 cycles before park, and the write pipeline settles within four cycles after ``rx_enable`` falls.
 
