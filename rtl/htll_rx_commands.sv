@@ -258,27 +258,39 @@ module htll_rx_commands
   end
 
   // LANE PLAN
-  // The hub's ready of this cycle arrives late from its port, so the plan is formed for each of its eight
-  // values and the port, decoded once, only selects in two levels of gates. The decoded ready and the
-  // plan vectors are kept, so that synthesis cannot merge the port into the plan's logic.
+  // The hub's ready of this cycle arrives late from its port, so the lanes' next content is formed from
+  // flip-flops for each of its eight values, and the port's three bits only select among the eight in three
+  // levels of two-way multiplexers. Every level is kept, so that synthesis cannot merge the port into the
+  // plan's logic.
   typedef struct packed {
-    logic [1:0] valid;
-    logic [1:0] lane0_channel;
-    logic [1:0] lane1_channel;
-    logic [2:0] lane0_one_hot;
-    logic [2:0] lane1_first;         // lane 1 takes the channel's oldest command off the lanes
-    logic [2:0] lane1_second;        // lane 1 takes the one after it, behind lane 0
-    logic [2:0] top;                 // lane_top after this fill
+    logic [1:0]  valid;
+    logic [2:0]  top;                 // lane_top after this fill
+    logic [1:0]  lane1_channel;
+    logic [1:0]  lane0_channel;
+    logic [2:0]  lane1_one_hot;
+    logic [2:0]  lane0_one_hot;
+    logic [9:0]  buffer;
+    logic [127:0] data;
   } lane_plan_t;
 
   (* keep *)
-  logic [7:0]             ready_value;    // the hub's ready of this cycle, one-hot
+  lane_plan_t [7:0] plans;
   (* keep *)
-  lane_plan_t [7:0]       plans;
+  lane_plan_t [3:0] plan_quarters;    // selected by the ready of posted
   (* keep *)
-  lane_plan_t [3:0]       plan_pairs;     // the plan if the ready is one of two neighbouring values
+  lane_plan_t [1:0] plan_halves;      // then of non-posted
   (* keep *)
-  lane_plan_t             plan;
+  lane_plan_t       plan;             // then of response
+
+  logic [2:0][63:0] first_word;       // a channel's oldest command off the lanes, as presented
+  logic [2:0][63:0] second_word;
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      first_word[channel] = {first_source[channel][63:6], decoded_code(first_source[channel][1:0], 2'(channel))};
+      second_word[channel] = {second_source[channel][63:6], decoded_code(second_source[channel][1:0], 2'(channel))};
+    end
+  end
 
   // Lane 1 serves a second ready channel before a second command of lane 0's, and the next fill starts
   // after the channel served last, so a channel left out by two others is first in the next fill
@@ -297,52 +309,33 @@ module htll_rx_commands
       lane1_second = others == 3'b000 ? lane0_one_hot & many : 3'b000;
       last = lane1_first != 3'b000 ? lane1_first : lane0_one_hot;
       plans[value].valid = {(lane1_first | lane1_second) != 3'b000, lane0_one_hot != 3'b000};
+      plans[value].top = lane0_one_hot != 3'b000 ? {last[1:0], last[2]} : lane_top;
       plans[value].lane0_channel = channel_number(lane0_one_hot[2:1]);
       plans[value].lane1_channel = channel_number(lane1_first[2:1] | lane1_second[2:1]);
       plans[value].lane0_one_hot = lane0_one_hot;
-      plans[value].lane1_first = lane1_first;
-      plans[value].lane1_second = lane1_second;
-      plans[value].top = lane0_one_hot != 3'b000 ? {last[1:0], last[2]} : lane_top;
+      plans[value].lane1_one_hot = lane1_first | lane1_second;
+      plans[value].buffer = '0;
+      plans[value].data = '0;
+      for (int channel = 0; channel < 3; channel++) begin
+        plans[value].data[63:0] = plans[value].data[63:0] | ({64{lane0_one_hot[channel]}} & first_word[channel]);
+        plans[value].data[127:64] = plans[value].data[127:64] | ({64{lane1_first[channel]}} & first_word[channel])
+                                                              | ({64{lane1_second[channel]}} & second_word[channel]);
+        plans[value].buffer[4:0] = plans[value].buffer[4:0] | ({5{lane0_one_hot[channel]}} & first_source[channel][5:1]);
+        plans[value].buffer[9:5] = plans[value].buffer[9:5] | ({5{lane1_first[channel]}} & first_source[channel][5:1])
+                                                            | ({5{lane1_second[channel]}} & second_source[channel][5:1]);
+      end
     end
   end
 
   always_comb begin
-    for (int value = 0; value < 8; value++)
-      ready_value[value] = hub_rx_command_ready == 3'(value);
-    for (int pair = 0; pair < 4; pair++)
-      plan_pairs[pair] = ({$bits(lane_plan_t){ready_value[2 * pair]}} & plans[2 * pair])
-                       | ({$bits(lane_plan_t){ready_value[2 * pair + 1]}} & plans[2 * pair + 1]);
-    plan = plan_pairs[0] | plan_pairs[1] | plan_pairs[2] | plan_pairs[3];
+    for (int quarter = 0; quarter < 4; quarter++)
+      plan_quarters[quarter] = hub_rx_command_ready[0] ? plans[2 * quarter + 1] : plans[2 * quarter];
+    for (int half = 0; half < 2; half++)
+      plan_halves[half] = hub_rx_command_ready[1] ? plan_quarters[2 * half + 1] : plan_quarters[2 * half];
+    plan = hub_rx_command_ready[2] ? plan_halves[1] : plan_halves[0];
   end
 
-  // LANE WORDS
-  // Every candidate word is formed from flip-flops, and the plan's one-hot terms select it
-  logic [2:0][63:0] first_word;
-  logic [2:0][63:0] second_word;
-  logic [63:0]      lane0_next;
-  logic [63:0]      lane1_next;
-  logic [4:0]       lane0_buffer;
-  logic [4:0]       lane1_buffer;
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      first_word[channel] = {first_source[channel][63:6], decoded_code(first_source[channel][1:0], 2'(channel))};
-      second_word[channel] = {second_source[channel][63:6], decoded_code(second_source[channel][1:0], 2'(channel))};
-    end
-    lane0_next = '0;
-    lane1_next = '0;
-    lane0_buffer = '0;
-    lane1_buffer = '0;
-    for (int channel = 0; channel < 3; channel++) begin
-      lane0_next = lane0_next | ({64{plan.lane0_one_hot[channel]}} & first_word[channel]);
-      lane1_next = lane1_next | ({64{plan.lane1_first[channel]}} & first_word[channel])
-                              | ({64{plan.lane1_second[channel]}} & second_word[channel]);
-      lane0_buffer = lane0_buffer | ({5{plan.lane0_one_hot[channel]}} & first_source[channel][5:1]);
-      lane1_buffer = lane1_buffer | ({5{plan.lane1_first[channel]}} & first_source[channel][5:1])
-                                  | ({5{plan.lane1_second[channel]}} & second_source[channel][5:1]);
-    end
-  end
-
+  // LANE REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
       hub_rx_command_valid <= 2'b00;
@@ -354,11 +347,10 @@ module htll_rx_commands
   end
 
   always_ff @(posedge clk) begin
-    hub_rx_command_data <= {lane1_next, lane0_next};
-    hub_rx_command_buffer <= {lane1_buffer, lane0_buffer};
+    hub_rx_command_data <= plan.data;
+    hub_rx_command_buffer <= plan.buffer;
     hub_rx_command_channel <= {plan.lane1_channel, plan.lane0_channel};
-    lane_one_hot[0] <= plan.lane0_one_hot;
-    lane_one_hot[1] <= plan.lane1_first | plan.lane1_second;
+    lane_one_hot <= {plan.lane1_one_hot, plan.lane0_one_hot};
   end
 
   // SRAM READS INTO THE HEADS
