@@ -239,7 +239,7 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - As row 39.
      - ``toggling_readies`` at 1 to 4
    * - 39
-     - The mend of row 38 still decided the give-way and the second choice of the fill order on the ready of t - 1. A channel whose ready rises in one cycle of three or four at a fixed phase finds the lanes held by a channel that is not ready, or refilled with one ready in t - 1, in every cycle before its ready. With posted ready in cycles 0 mod 3 and non-posted in 1 mod 3, 2 posted commands are taken in 3,000 cycles.
+     - The mend of row 38 still decided the give-way and the second choice of the fill order on the ready of t - 1. A channel whose ready rises in one cycle of three or four at a fixed phase finds the lanes held by a channel that is not ready, or refilled with one ready in t - 1, in every cycle before its ready. With posted ready in cycles 0 mod 3 and non-posted in 1 mod 3, no posted command is taken in 3,000 cycles (``phased_readies``).
      - high
      - The lanes of cycle t + 1 are filled on the hub's ready of cycle t alone, so every command presented is taken and none is held, withdrawn or parked. Ready channels share the lanes in a rotating order that starts after the channel served last, so a channel left out by the two others is first in the next fill. The decisions are formed for each of the eight values of the port's ready, which only selects among candidate words formed from flip-flops (units page, "Receive store").
      - ``phased_readies`` at 1 to 4, the hub model's check that a lane holds only a channel whose ready was high in the cycle before, ``tests/cases/rx_lane_channel_not_ready.patch``

@@ -36,10 +36,46 @@ Tests
 
 CI of commit 87abbbb (``.ci/run`` on a clean clone, 53 min 6 s) passed: bench 16 of 16 items, coverage 98.6% of lines and 96.4% of branches, and ``make bench-ends`` 98 runs at ``PACKET_ENDS`` 1 to 4, ``toggling_readies`` among them. Its mutant draw caught 23 of 30, one fewer than before the mend. The new survivor is the give-way of lane 1 in one pair of the lane plans, which reaches only the clock-enable term ``hub_busy`` (signoff/pending). On commit 867a28e, built with Verilator at -O0, the 18 runs of the main bench's two lists and the 13 runs of the back-to-back bench pass. ``tests/cases/rx_lane_withdrawn_while_ready.patch`` (a held lane never stays) failed ``wrap``, ``deadlock``, ``random +seed=5``, ``held_channels`` and ``toggling_readies``, each with ``left its lane while its channel's ready was high``. It was removed with the held lanes, and ``tests/cases/rx_lane_channel_not_ready.patch`` is the bad input of the lane check that replaced that rule. A copy that gives way on this cycle's ready as well fails ``deadlock`` and ``random +seed=5`` on the tightened give-way check and passes ``held_channels``.
 
+Readies that rise in one cycle of three or four
+-----------------------------------------------
+
+The mend above still served badly a channel whose ready rises in one cycle of three or four at a fixed phase. With the posted ready high in cycles 0 mod 3 and the non-posted ready in cycles 1 mod 3, the lanes held non-posted commands in every cycle before a posted ready: no channel had been ready in the cycle before, so the held lanes did not give way, and a refill with no channel ready now took non-posted, ready in the cycle before. Both remaining decisions, the give-way and the second choice of the fill order, rested on the ready of cycle t - 1.
+
+The mend (commit 15f1326) removes every decision on the ready of t - 1. The lanes of cycle t + 1 are filled on the hub's ready of cycle t alone, so they hold only commands of channels whose ready was high in cycle t and every command presented is taken. Nothing is held on a lane, given way or parked, and the port register of the ready is gone. A command stays in its head until the edge after its lane cycle, so the heads grow from six to eight entries, and the lane registers move to ``clk`` so that a ready fills a lane while ``clk_store`` is stopped in park. Ready channels share the lanes in a rotating order that starts after the channel served last, so a channel left out by the two others is first in the next fill. The order does not rotate every cycle, as ``top`` of the SRAM reads does, because readies that repeat every three cycles would then find the same channel first in every cycle in which posted and response are both ready, and lane 1 could go to that channel's second command each time. This follows from the rule and was not run.
+
+Commit fb3938c changes only the form of the port's select (layout below). A Yosys equivalence run of ``htll_rx_commands`` against commit 15f1326 proved all 3,631 equivalence points, and the same run with two ready bits swapped in the first level of the select left 153 unproven.
+
+The test ``phased_readies`` drives three fixed patterns for 3,000 cycles each with the far side sending 1-dword fences, flushes and target dones at full rate: posted ready in cycles 0 mod 3 and non-posted in 1 mod 3 (a), posted and response in 0 mod 3 and non-posted in 1 mod 3 (b), and posted, response and non-posted in cycles 0, 1 and 2 mod 4 (c). It fails when a checked channel with commands waiting goes 40 cycles without a take. The hub model now checks that a lane holds only a channel whose ready was high in the cycle before, and that lane 1 holds the command after lane 0's when both hold one channel. The far-end reference model fills its lanes by the same rule. Figures are from Verilator at -O0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and bench
+     - Result
+     - Longest waits in cycles (posted, non-posted, response) and commands taken
+   * - commit 7fe127b with the old hub model, ``phased_readies`` at 2
+     - FAIL
+     - ``channel 0 had 96 commands waiting and none taken for 41 cycles``; posted commands taken in 3,000 cycles: 0 in a, 0 in b, 9 in c
+   * - commit 15f1326, ``phased_readies`` at 2, 3 and 4
+     - PASS
+     - a: 2 and 2, 2,000 each; b: 2, 2 and 2, 1,000, 1,950 and 1,000; c: 3, 3 and 3, about 1,455 each
+   * - commit 15f1326, ``phased_readies`` at 1
+     - PASS
+     - a: 5 and 5; b: 5, 5 and 5; c: 7, 7 and 7; about 727 per channel
+   * - commit 15f1326, ``toggling_readies`` at 2, 3 and 4
+     - PASS
+     - readies in turn 3 cycles, 1,454 to 1,455 per channel; one-slot hub 5 cycles, 1,147 to 1,185
+   * - commit 15f1326, ``toggling_readies`` at 1
+     - PASS
+     - 5 and 5 cycles, 727 to 728 per channel
+
+On commit 15f1326 the 20 runs of the main bench's two lists at 2 and the 13 runs of the back-to-back bench pass. ``tests/cases/rx_lane_channel_not_ready.patch``, which lets lane 1 take a channel whose ready is low, fails ``held_channels``, ``wrap``, ``deadlock``, ``random +seed=5``, ``toggling_readies`` and ``phased_readies`` on the lane check (``command 0000000014002082 of channel 1 on lane 1, whose ready was low in the cycle before (readies 101)``). A copy in which lane 1 repeats lane 0's command fails the same six on the order check.
+
 Weaknesses of the tests:
 
-- The hub model cannot see which channels have commands waiting, so the fill order is not checked. A copy of the lane logic of commit 681839e whose fills prefer channels ready in neither cycle was caught only where a give-way happened (``park``, ``deadlock``, ``held_channels``).
-- The give-way check asks only that some channel was ready in the cycle before, not that it had a command waiting, and nothing checks that a give-way happens when it should, apart from the progress bounds of ``held_channels`` and ``toggling_readies``.
+- The hub model cannot see which channels have commands waiting, and no pattern has all three readies high at once, so the rule that a channel is never left out twice in a row is not checked directly. The bad input above stays within the 40-cycle bound (longest wait 27 cycles) and is caught only by the lane check.
+- The model does not check the lanes in the first cycle after ``hub_core_ready`` rises.
+- A hub model quota of one command on a lone channel can take two, since a ready of one cycle takes up to two commands. ``deadlock`` gives both channels equal quotas.
 - In the one-slot hub, two commands of one channel taken in one cycle fill the slot as one.
 
 Layout
