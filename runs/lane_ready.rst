@@ -41,7 +41,7 @@ Readies that rise in one cycle of three or four
 
 The mend above still served badly a channel whose ready rises in one cycle of three or four at a fixed phase. With the posted ready high in cycles 0 mod 3 and the non-posted ready in cycles 1 mod 3, the lanes held non-posted commands in every cycle before a posted ready: no channel had been ready in the cycle before, so the held lanes did not give way, and a refill with no channel ready now took non-posted, ready in the cycle before. Both remaining decisions, the give-way and the second choice of the fill order, rested on the ready of cycle t - 1.
 
-The mend (commit 15f1326) removes every decision on the ready of t - 1. The lanes of cycle t + 1 are filled on the hub's ready of cycle t alone, so they hold only commands of channels whose ready was high in cycle t and every command presented is taken. Nothing is held on a lane, given way or parked, and the port register of the ready is gone. A command stays in its head until the edge after its lane cycle, so the heads grow from six to eight entries, and the lane registers move to ``clk`` so that a ready fills a lane while ``clk_store`` is stopped in park. Ready channels share the lanes in a rotating order that starts after the channel served last, so a channel left out by the two others is first in the next fill. The order does not rotate every cycle, as ``top`` of the SRAM reads does, because readies that repeat every three cycles would then find the same channel first in every cycle in which posted and response are both ready, and lane 1 could go to that channel's second command each time. This follows from the rule and was not run.
+The mend (commit 15f1326) removes every decision on the ready of t - 1. The lanes of cycle t + 1 are filled on the hub's ready of cycle t alone, so they hold only commands of channels whose ready was high in cycle t and every command presented is taken. Nothing is held on a lane, given way or parked, and the port register of the ready is gone. A command stays in its head until the edge after its lane cycle, so the heads grow from six to eight entries, and the lane registers move to ``clk`` so that a ready fills a lane while ``clk_store`` is stopped in park. Ready channels share the lanes in a rotating order that starts after the channel served last, so a channel left out by the two others is first in the next fill. The order does not rotate every cycle, as ``top`` of the SRAM reads does, because with all three readies high in cycles 0 mod 3 that order would be the same in every such cycle, and the same channel would be left out each time. This follows from the rule and was not run.
 
 Commit fb3938c changes only the form of the port's select (layout below). A Yosys equivalence run of ``htll_rx_commands`` against commit 15f1326 proved all 3,631 equivalence points, and the same run with two ready bits swapped in the first level of the select left 153 unproven.
 
