@@ -573,7 +573,7 @@ module htll_rx_commands
       for (int channel = 0; channel < 3; channel++) begin
         assert (head_room[channel] <= 4'(HEAD_DEPTH));
         assert (head_count[channel] <= 4'(HEAD_DEPTH));
-        lanes_in_head: assert ({2'b00, on_lanes[channel]} <= head_count[channel]);
+        assert ({2'b00, on_lanes[channel]} <= head_count[channel]);
         assert (slots_free[channel] <= queue_size(2'(channel)));
         assert (space_one[channel] == (slots_free[channel] != 7'd0));
         assert (space_two[channel] == (slots_free[channel] > 7'd1));
