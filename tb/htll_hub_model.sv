@@ -198,18 +198,25 @@ module htll_hub_model
     end
   endtask
 
-  // Moves the oldest queued release of a channel to the front, due now. The hub has then read that
-  // buffer in full and releases it once. Returns the buffer, or -1 when no release is queued.
-  function automatic int release_queued(int channel);
+  // Takes the oldest queued release of a channel out of the queue and returns its buffer, or -1 when
+  // none is queued. The hub has read that buffer in full, and the testbench releases it with
+  // release_now, once.
+  function automatic int withhold_release(int channel);
     for (int i = 0; i < releases.size(); i++)
       if (releases[i].channel == channel) begin
-        automatic release_t item = releases[i];
+        automatic int buffer = releases[i].buffer;
         releases.delete(i);
-        item.when = cycle;
-        releases.push_front(item);
-        return item.buffer;
+        return buffer;
       end
     return -1;
+  endfunction
+
+  function automatic void release_now(int channel, int buffer);
+    release_t item;
+    item.when = cycle;
+    item.channel = channel;
+    item.buffer = buffer;
+    releases.push_front(item);
   endfunction
 
   task automatic drop_handles();

@@ -1042,13 +1042,26 @@
     wait_cycles(500);
 
     // A posted buffer is released while the link is down. It is one that the hub has read in full and
-    // would release later, since a second release could free the buffer after the block had given it
-    // to a new packet. The corruption is made here rather than by inject, which returns only once
-    // the link is up again.
+    // holds back, since a second release could free the buffer after the block had given it to a new
+    // packet. It is taken out of the hub's release queue before the drop because the queue may hold no
+    // posted buffer by the time the link is down. The corruption is made here rather than by inject,
+    // which returns only once the link is up again.
     begin
       int corrupted = corruptions[0];
       int waited = 0;
       int buffer = -1;
+      while (buffer < 0 && waited < 2000) begin
+        buffer = hub_near.withhold_release(POSTED);
+        if (buffer < 0) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      if (buffer < 0)
+        fail($sformatf("no posted buffer queued for release in %0d cycles", waited));
+
+      // Drop
+      waited = 0;
       corrupt_kind[0] = CORRUPT_NOP;
       while (link_up && waited < 4000) begin
         @(posedge clk);
@@ -1057,15 +1070,26 @@
       corrupt_kind[0] = CORRUPT_NONE;
       if (corruptions[0] == corrupted)
         fail($sformatf("no word of kind %0d found toward the far end", CORRUPT_NOP));
-      while (!link_up && buffer < 0) begin
-        buffer = hub_near.release_queued(POSTED);
-        if (buffer < 0)
+
+      // Release while down
+      if (buffer >= 0 && !hub_near.held[POSTED][buffer]) begin
+        fail($sformatf("posted buffer %0d was dropped by a core reset before the link went down", buffer));
+      end else if (buffer >= 0 && !link_up) begin
+        hub_near.release_now(POSTED, buffer);
+        waited = 0;
+        while (hub_near.held[POSTED][buffer] && waited < 10) begin
           @(posedge clk);
+          waited++;
+        end
+        if (hub_near.held[POSTED][buffer])
+          fail($sformatf("posted buffer %0d was not released", buffer));
+        else if (link_up)
+          fail($sformatf("posted buffer %0d was released only after the link came up", buffer));
+        else
+          $display("posted buffer %0d released while the link is down", buffer);
+      end else if (buffer >= 0) begin
+        fail($sformatf("posted buffer %0d not released, the link did not go down", buffer));
       end
-      if (buffer < 0)
-        fail("no posted buffer to release while the link was down");
-      else
-        $display("posted buffer %0d released while the link is down", buffer);
     end
     wait_active();
     wait_cycles(300);
