@@ -116,5 +116,15 @@ The hub's ready now reaches the lane, parked and head registers in the cycle it 
      - -95.5 (TNS -23.8 ns)
      - -11.5 (TNS -0.31 ns), hold +14.3
      - after the tree ``hub_rx_command_ready[0]`` to ``head_second[1]``; after placement ``hub_rx_command_ready[0]`` to ``hub_rx_command_buffer[7]``: port buffers, decode (AND3) and its buffers, pair select (AND2, AO22) and OR4, three buffers of fanout, then AO221 and OR4 into the register
+   * - 15f1326, lanes hold only channels ready in the cycle before
+     - +85.8
+     - -69.1 (TNS -4.43 ns)
+     - +1.20 (TNS 0), hold +13.8
+     - after placement ``hub_rx_command_ready[1]`` to ``hub_rx_command_data[105]``: port buffer 39 ps, decode (INV, OR3, INV) 91 ps, pair select (AND2, AND2, AO21) 94 ps, OR2 and one buffer of fanout 15 117 ps, then AO33 and OR3 into the register 95 ps
+   * - fb3938c, the port's bits select in three levels of two-way muxes (run of commit 45b0316)
+     - +118.7
+     - +18.3 (TNS 0)
+     - +0.73 (TNS 0), hold +14.5
+     - after the tree ``hub_rx_command_ready[1]`` to ``lane_top[1]``: a hold buffer and the port buffer 80 ps, an inverter and buffer of fanout 71 113 ps, the three mux levels and the enable of ``lane_top`` 166 ps; the lane registers' clock arrives 38 ps before the mean that the port delay counts from
 
 At 867a28e the port drives only its decode, but the plan terms that select the lane and parked words still reach about 530 registers, and the buffer tree behind each term takes about 90 to 120 ps. Synthesis sees every kept wire as arriving at once, so it built the OR of the eight selected plans as a chain. Commit 87abbbb selects each pair of plans into a kept vector of its own and ORs the four pairs, which bounds that select at two levels of gates. After placement it reads -95.5 ps against -107.7 ps, and the select is now the two levels intended. The clock tree's repair then brings it to -11.5 ps, with a total of -0.31 ns. With global-route parasitics the setup repair of the global route stage ended at -33.2 ps (TNS -2.17 ns, 278 endpoints, worst ``hub_rx_command_data[115]``; its log, ``RSZ-0062 Unable to repair all setup violations``), and the run was left in its hold repair when this was written. What is left is buffering: the port, the eight decode terms and each plan term's fanout to its registers. Should the routed result still miss, the next steps are to take the 384 parked-entry registers off the port's paths, by parking a withdrawn command one cycle later from a copy of the lane, and to give the lane registers the clock skew that the port-register limit allows.

@@ -447,6 +447,16 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - -
      - -
      - lane_ready.rst
+   * - ``make finish FLOW_CORES=12`` on a clean checkout of commit 15f1326 (lanes hold only channels ready in the cycle before), stopped in global route
+     - 87,736 (synthesis)
+     - 5_1 global route, stopped
+     - +85.8 at the floorplan, -69.1 after placement, +1.20 after the tree
+     - -4.43 after placement, 0.0 after the tree
+     - +13.8 after the tree
+     - -
+     - -
+     - -
+     - lane_ready.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
      - 85,471
      - 1 synthesis
