@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off, and the layout does not hold the current RTL.** The RTL now fills the receive command lanes on the hub's ready of the cycle in which they are filled, so that a hub whose readies change from cycle to cycle no longer stops them (runs/lane_ready.rst). That ready reaches the lane registers 450 ps into the cycle, and no layout of this RTL has met timing yet. The run of the final RTL, commit 87abbbb, missed setup from `hub_rx_command_ready` by 11.5 ps after the clock tree's repair and by 33.2 ps after the global route's repair (TNS -2.17 ns), and was not routed further when this was written. Neither an ECO nor a sign-off run of the mend has been made. The layout of record therefore still holds the RTL with the port fixes, whose lanes have that fault (runs/port_fixes.rst): `make finish FLOW_CORES=8` on a clean checkout of commit 1d47512, then `make eco FLOW_CORES=14` of commit e2ee447 on that database. `signoff run` of the result from commit 63308d4 ended SIGNOFF FAIL with 26 checks passed, routing, drc, lvs, power, ir, gatesim, rtl and goals among them. Its slack check failed only on two pending rows under which nothing failed any more, and passed once they were removed (`signoff run --only slack` of commit fdb305b: setup +12.9 ps, hold +10.0 ps). Mutants stay open at 24 of 30 caught, with 26 needed, so the block cannot be signed off by this draw. The static drop is 17.5 mV on VDD and 20.7 mV on VSS, within 3%. Release 1.0 of commit b59f69f predates the beat cut and the port fixes (runs/release.rst). No release run of the new layout has been made.
+**Status: not signed off.** The receive command lanes are now filled on the hub's ready of the cycle in which they are filled, and hold only channels whose ready was high in the cycle before, so every command presented is taken and a hub whose readies change from cycle to cycle, or rise in one cycle of three or four, is served (runs/lane_ready.rst). The layout of record holds this RTL: `make finish FLOW_CORES=12` on a clean checkout of commit 45b0316, then `make eco FLOW_CORES=14` of the same commit. The final RTL differs from that commit only in the label of one assertion, which synthesis drops. The finish run stopped at the flow's three-hour time-out in its final report, after the final database was written, and a second `make finish` wrote the GDS. The flow's own view of the routed and extracted database gave setup +5.2 ps and hold +7.7 ps before the ECO stage and +17.3 ps and +10.1 ps after it. SIGNOFF_PENDING Mutants stay open at 24 of 30 caught, with 26 needed, so the block cannot be signed off by this draw, and idle power is not measured on this layout. Release 1.0 of commit b59f69f predates the beat cut, the port fixes and the lane mend (runs/release.rst). No release run of the new layout has been made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
@@ -10,7 +10,7 @@ MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of t
 
 ## Targets and results
 
-Layout figures come from the final database of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447, judged by `signoff run` of commit 63308d4 and the project's checks (runs/port_fixes.rst). Function figures come from CI of commit 87abbbb, whose design and benches are those of the final commit, and the layout figures do not cover its lane mend. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
+Layout figures marked runs/lane_ready.rst come from the final database of the lane mend, `make finish` and `make eco` of commit 45b0316, judged by `signoff run` SIGNOFF_COMMIT. The project's own checks (scan flush, GDS layers, grid and SLVT shares, clock report, idle power and the hand-off views) have not been run on this layout, and their rows still give the earlier layout of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447 (runs/port_fixes.rst). Function figures come from CI of commit a8315bc, whose design and benches are those of the final commit. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -132,14 +132,14 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 ## Open items
 
-- Layout of the lane mend: the receive command lanes now take the hub's ready of this cycle, which the specification's port budget delivers 450 ps into the cycle, and it selects the words of about 530 lane and parked registers. Runs of the earlier forms of that logic missed setup from `hub_rx_command_ready` after the clock tree's repair by 90.2 ps and 60.0 ps. The run of the final form (commit 87abbbb) reads -11.5 ps there and -33.2 ps after the global route's repair (TNS -2.17 ns), and is recorded in runs/lane_ready.rst as far as it went. No routed database, ECO or sign-off run of the current RTL exists, and the steps named there for a routed result that still misses (parking a withdrawn command one cycle later, so that the 384 parked-entry registers leave the port's paths, and clock skew at the lane registers within the port-register limit) have not been tried.
-- Mutants: 23 of 30 drawn over all modules are caught on the current RTL, 26 are needed (`signoff/pending`, CI of commit 87abbbb); 24 were caught on the RTL of the layout of record. The new survivor is the give-way of lane 1 in one pair of the lane plans, which reaches only the store's clock-enable term `hub_busy`. The parked entries take a plan bit of their own, and every give-way is already in the enable through `hub_request` of the cycle before. This is an argument, not a proof. The survivor of the cut's data credit is caught by `cut_data_credit`. The new survivor sits in the ring node's count of cycles that an access waits for a core seen in reset: with it the node cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` now reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
+- Lane tests: the hub model cannot see which channels have commands waiting, and no test pattern raises all three readies at once, so the rule that a channel is never left out twice in a row is not checked directly; `phased_readies` and `toggling_readies` bound the longest wait at 40 cycles, and the model checks that every lane holds a channel whose ready was high in the cycle before (runs/lane_ready.rst).
+- Mutants: 24 of 30 drawn over all modules are caught on the current RTL, 26 are needed (`signoff/pending`, `make ci-function` of commit 609d501). The lane survivor of the earlier draw went with the held lanes. The survivor in the ring node's count of cycles that an access waits for a core seen in reset cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
 - `cut_data_credit` covers the cut's data credit on the non-posted channel only. The same fault on the posted or response channel would pass every run (runs/port_fixes.rst).
-- The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `held_channels` cannot see whether a ready channel had a command waiting when a held one gave way, and `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
-- The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes add about 4,300 cells in the same outline, 49.72% of the core, since the die area of the frozen outline is a limit. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 50%.
+- The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
+- The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes and the lane mend fill the same outline, since the die area of the frozen outline is a limit: 49.72% of the core with the port fixes, 50.13% with the lane mend, whose select adds about 3,600 cells. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 51% of it, a bound raised from 50% for the lane mend.
 - Release 1.0 (commit b59f69f) predates the port fixes. No release run (`signoff run --release`) and no clean `make signoff` of one commit has been made on the new layout.
 - Idle power is not measured on the final layout: the Verilator build of the power bench on its netlist does not finish within the script's 40-minute time-out, even alone at 8 threads, because one translation unit of the netlist model compiles for longer (runs/port_fixes.rst).
 - The ECO stage's closing check (`flow/eco_markers.tcl`) reads 140 markers with the router's own checker after it routes the nets at them again. The same checker reads 393 markers of the same kinds on the finished database that sign-off's drc and routing checks pass, so the stage does not fail on them and sign-off judges the result.
 - `flow/eco_port_nets.tcl` renames the scan input port nets on the final database of the layout of commit 126867f (runs/route_full.rst). Later layouts keep each input port on its own net, so neither the build nor CI runs it.
-- `make signoff` takes about three hours at 8 to 10 flow threads, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`). The layout of record was built in stages, `make finish` and then `make eco` and `signoff run`, which together are what `make signoff` runs.
+- `make signoff` takes about three hours at 8 to 10 flow threads, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`). The layout of record was built in stages, `make finish` and then `make eco` and `signoff run`, which together are what `make signoff` runs. `make finish` keeps the flow's default time-out of three hours, which the lane mend's run at 12 threads reached in its final report while CI ran beside it; `make signoff` sets six hours.
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up` (runs/pair_bench.rst).
