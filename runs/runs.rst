@@ -457,6 +457,16 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - -
      - -
      - lane_ready.rst
+   * - ``make finish FLOW_CORES=12`` on a clean checkout of commit 45b0316 (the port's bits select the lane content in three mux levels), stopped by the flow's three-hour time-out in its final report after writing the final database, a second ``make finish`` for the GDS, then ``make eco FLOW_CORES=14`` of the same commit
+     - 91,354 (synthesis)
+     - 6 final, ECO
+     - +118.7 at the floorplan, +18.3 after placement, +0.73 after the tree, +1.69 after the global route's setup repair, +5.18 extracted before the ECO stage, +17.32 after it (flow's view)
+     - 0.0 from placement on
+     - +14.5 after the tree, +7.69 extracted before the ECO stage, +10.14 after it
+     - 0
+     - 1 at the end of detailed route; 134 after the ECO stage's reroute by the router's own checker
+     - 53% placed
+     - lane_ready.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
      - 85,471
      - 1 synthesis

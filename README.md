@@ -2,24 +2,24 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The receive command lanes are now filled on the hub's ready of the cycle in which they are filled, and hold only channels whose ready was high in the cycle before, so every command presented is taken and a hub whose readies change from cycle to cycle, or rise in one cycle of three or four, is served (runs/lane_ready.rst). The layout of record holds this RTL: `make finish FLOW_CORES=12` on a clean checkout of commit 45b0316, then `make eco FLOW_CORES=14` of the same commit. The final RTL differs from that commit only in the label of one assertion, which synthesis drops. The finish run stopped at the flow's three-hour time-out in its final report, after the final database was written, and a second `make finish` wrote the GDS. The flow's own view of the routed and extracted database gave setup +5.2 ps and hold +7.7 ps before the ECO stage and +17.3 ps and +10.1 ps after it. SIGNOFF_PENDING Mutants stay open at 24 of 30 caught, with 26 needed, so the block cannot be signed off by this draw, and idle power is not measured on this layout. Release 1.0 of commit b59f69f predates the beat cut, the port fixes and the lane mend (runs/release.rst). No release run of the new layout has been made.
+**Status: not signed off.** The receive command lanes are now filled on the hub's ready of the cycle in which they are filled, and hold only channels whose ready was high in the cycle before, so every command presented is taken and a hub whose readies change from cycle to cycle, or rise in one cycle of three or four, is served (runs/lane_ready.rst). The layout of record holds this RTL: `make finish FLOW_CORES=12` on a clean checkout of commit 45b0316, then `make eco FLOW_CORES=14` of the same commit. The final RTL differs from that commit only in the label of one assertion, which synthesis drops. The finish run stopped at the flow's three-hour time-out in its final report, after the final database was written, and a second `make finish` wrote the GDS. The flow's own view of the routed and extracted database gave setup +5.2 ps and hold +7.7 ps before the ECO stage and +17.3 ps and +10.1 ps after it. `signoff run --only timing,placement,macros,grid,routing,antenna,drc,lvs -j 12` of commit 6ed5b81 on that database passed all 14 checks it ran (SIGNOFF PARTIAL): setup +17.5 ps and hold +10.1 ps in both modes at every corner, with the hub ports at their 450 ps budget, and slack, clocks, electrical, sdc, constrained, exceptions, routing, drc and lvs among them. Its other checks (gatesim, equiv, power, ir, size, structure, crossings, faults and record among them) have not been run on this layout, and the function checks ran in CI of commit a8315bc, not in that run. Mutants stay open at 24 of 30 caught, with 26 needed, so the block cannot be signed off by this draw, and idle power is not measured on this layout. Release 1.0 of commit b59f69f predates the beat cut, the port fixes and the lane mend (runs/release.rst). No release run of the new layout has been made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Final layout of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447, standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture` of commit fdb305b: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the release build (`make picture-grid`), whose grid this layout keeps.*
+*Final layout of the lane mend, `make finish` and `make eco` of commit 45b0316, standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture` of commit 6ed5b81: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the release build (`make picture-grid`), whose grid this layout keeps.*
 
 ## Targets and results
 
-Layout figures marked runs/lane_ready.rst come from the final database of the lane mend, `make finish` and `make eco` of commit 45b0316, judged by `signoff run` SIGNOFF_COMMIT. The project's own checks (scan flush, GDS layers, grid and SLVT shares, clock report, idle power and the hand-off views) have not been run on this layout, and their rows still give the earlier layout of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447 (runs/port_fixes.rst). Function figures come from CI of commit a8315bc, whose design and benches are those of the final commit. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
+Layout figures marked runs/lane_ready.rst come from the final database of the lane mend, `make finish` and `make eco` of commit 45b0316, judged by `signoff run --only` of commit 6ed5b81 for its timing and layout checks (runs/lane_ready.rst). Rows whose figures that run does not give still come from the earlier layout. The project's own checks (scan flush, GDS layers, grid and SLVT shares, clock report, idle power and the hand-off views) have not been run on this layout, and their rows still give the earlier layout of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447 (runs/port_fixes.rst). Function figures come from CI of commit a8315bc, whose design and benches are those of the final commit. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit 87abbbb |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit a8315bc |
 | Ack latency without contention | at most 11 cycles | 7 cycles with no sequenced packet waiting, all 11 PHY phases; the bench's figure of 9 has the near side's packets waiting and the far side idle, and no figure with traffic from the far side is measured | bench `+test=workload` at 2, `make bench-ends` of commit 541257b |
-| Coverage | lines and branches at least 90% | lines 98.6%, branches 96.4% | `signoff` coverage, CI of commit 87abbbb |
-| Core clock, setup | 0.909 ns at SS | met, +12.9 ps in function at SS (`head_first[0]` of the arbiter's channel 1 to `beat_data[121]`), +132.0 ps at TT, +194.4 ps at FF, shift +535 ps (signoff) | runs/port_fixes.rst |
-| Hold | no violation at SS, TT and FF | met, +10.0 ps at FF in function and in shift (signoff) | runs/port_fixes.rst |
-| Slew and capacitance | Liberty limits | met (signoff electrical) | runs/port_fixes.rst |
+| Coverage | lines and branches at least 90% | lines 98.6%, branches 96.7% | `signoff` coverage, CI of commit a8315bc |
+| Core clock, setup | 0.909 ns at SS | met, +17.5 ps worst over both modes and every corner (signoff of the lane mend's layout) | runs/lane_ready.rst |
+| Hold | no violation at SS, TT and FF | met, +10.1 ps at FF (signoff of the lane mend's layout) | runs/lane_ready.rst |
+| Slew and capacitance | Liberty limits | met (signoff electrical, lane mend's layout) | runs/lane_ready.rst |
 | Port registers about the mean arrival | within the port budgets | north edge 25.4 ps about the clk mean, south 8.0 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/port_fixes.rst |
 | Instances | about 90,000 planned (the requirements estimated 50,000), at most 100,000 | 89,570 after synthesis (signoff size passes) | runs/port_fixes.rst |
 | Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2), the outline frozen with the RTL | runs/port_fixes.rst |
@@ -31,7 +31,7 @@ Layout figures marked runs/lane_ready.rst come from the final database of the la
 | No M8 or M9 shape in the GDS | none | none of 29,388,649 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/port_fixes.rst |
 | Scan flush | every chain | 16 chains, 11,163 flops, no wrong bit | scripts/scan_flush.sh, runs/port_fixes.rst |
 | Idle power | at most 15% of full load | not measured on this layout: the script's bench build hit its 40-minute time-out twice, the second time alone at 8 threads (`POWER FAIL verilator build`); 5.0% on the release build | scripts/idle_power.sh, runs/port_fixes.rst |
-| DRC and LVS | clean | LVS passes; the kit's DRC deck passes on the windows that signoff draws, and signoff's routing check finds no marker | runs/port_fixes.rst |
+| DRC and LVS | clean | LVS passes; the kit's DRC deck passes on the 74 windows that signoff drew, and signoff's routing check passes (lane mend's layout) | runs/lane_ready.rst |
 | Hand-off views | read back as the hub reads them | `make views-check` passes all 15 lines, every timing line within 0.00 ps | runs/port_fixes.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
@@ -73,7 +73,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit 87abbbb with an empty HOME, `.ci/run` passed in 53 min 6 s while a flow run of 12 threads shared the machine (function 28 min, flow 53 min, bench at every setting 15 min, four-state 1 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
+It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit a8315bc with an empty HOME, `.ci/run` passed in 49 min 1 s while the ECO stage of the lane mend's layout shared the machine (function 30 min, flow 49 min, bench at every setting 15 min, four-state 2 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
 
 Other targets:
 
