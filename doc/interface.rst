@@ -384,7 +384,7 @@ Park
 - While ``hub_stop_req`` is high the block takes no new hub packet. A packet that is partly transferred on a stream when the request rises is taken to its end (hub transmit streams), and every packet taken is still sent. The beat that ends such a packet is taken whole, with any packet that starts in it, and that packet is sent too.
 - Once every sent packet is acknowledged the block sends nops with the disconnect bit (state 6).
 - A disconnect nop counts as sent once the PHY has taken its word. At ``PACKET_ENDS`` = 1, where a nop of 3 or 4 dwords can end in the word after its nop dword, this is the word that holds its CRC dword. When the block has sent a disconnect nop and received a good disconnect nop in the same link-up period, it drains for 15 cycles with ``phy_tx_valid`` low, still in state 6, then stops transmitting (``phy_tx_valid`` low), ignores ``phy_rx_*``, raises ``phy_park``, gates the transmit and receive-check clocks and raises ``hub_stop_ack`` (state 7). The receive store, its free lists and the hub receive ports keep working: the hub can still take commands, read data and release buffers.
-- When ``hub_stop_req`` falls, ``hub_stop_ack`` and ``phy_park`` fall and the block retrains the link as after a CRC error. If it falls before the block parks, the block goes back to state 4 when it has sent no disconnect nop, and otherwise retrains as after a CRC error.
+- When ``hub_stop_req`` falls, ``hub_stop_ack`` and ``phy_park`` fall and the block retrains the link as after a CRC error. If it falls before the block parks, the block goes back to state 4 when it has formed no disconnect nop in this link-up period, and otherwise retrains as after a CRC error.
 
 A block whose far side never sends a disconnect nop stays in state 6.
 

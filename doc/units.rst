@@ -149,11 +149,11 @@ Nops that follow a bad packet in the same word are not reported.
 Receive store
 -------------
 
-``htll_rx_store`` holds the command and data SRAMs, the per-channel command queues and the data-buffer free lists with their allocated bits. It drives the hub receive ports (``hub_rx_command_*``, ``hub_rx_read_*``, ``hub_release_*``). Every one of them is registered at the port except ``hub_rx_command_ready``, which only selects the inputs of the lane registers.
+``htll_rx_store`` holds the command and data SRAMs, the per-channel command queues and the data-buffer free lists with their allocated bits. It drives the hub receive ports (``hub_rx_command_*``, ``hub_rx_read_*``, ``hub_release_*``). Every one of them is registered at the port except ``hub_rx_command_ready``, which reaches only the lane registers, ``lane_top`` and the enable register of the store's clock gate.
 
 Each channel's queue reads its oldest commands from the two command SRAMs into a head of eight entries, and the two command lanes are filled from the heads. A lane filled now is taken in the next cycle on the hub's ready of this cycle, which comes straight from the port, so the lanes are filled only with channels whose ready is high now and that have a command in the head off the lanes. Every command presented is therefore taken, and it leaves its head at the edge after its lane cycle. Until then it stays in the head, so the words of the next fill start behind the commands on the lanes, and eight entries keep both lanes busy for one channel.
 
-The ready channels are served in a rotating order held in ``lane_top``. Lane 0 takes the first of them, lane 1 the second, or else the next command of lane 0's channel, and ``lane_top`` then moves to the channel after the one served last. A channel left out by the two others is therefore first in the next fill. The port's ready arrives 450 ps into the cycle, so the lane decisions are formed for each of its eight values, every candidate word is formed from flip-flops, and the decoded port only selects. The port reaches the lane registers and ``lane_top`` and nothing else.
+The ready channels are served in a rotating order held in ``lane_top``. Lane 0 takes the first of them, lane 1 the second, or else the next command of lane 0's channel, and ``lane_top`` then moves to the channel after the one served last. A channel left out by the two others is therefore first in the next fill. The port's ready arrives 450 ps into the cycle, so the lane decisions are formed for each of its eight values, every candidate word is formed from flip-flops, and the decoded port only selects.
 
 The store runs on ``clk_store``, except the port registers of reads and releases, the command lanes and the enable register of its clock gate, which are on ``clk``. The enable is high outside park. In park it is high while the hub has a transfer in flight:
 
@@ -402,7 +402,7 @@ The nop builder always offers two nops, both with their CRC already computed: th
      - 1, 1
      - registered, to reinit: the bits of the nops offered in the previous cycle, so they belong to the nop that ``nop_sent`` reports
 
-A nop carries the bits that reinit gave two cycles before ``nop_sent`` reports it, so reinit counts its sent init and disconnect nops by ``sent_init`` and ``sent_disconnect`` and never by its own flags of that cycle. The builder reloads its advertisement a second time when ``nop_sent`` reports the first init nop of a link-up period, because the far side clears its credits on that nop. The reload takes off the counts of the full nop still offered and of the init nop itself, since the far side adds both after its clear.
+A nop carries the bits that reinit gave two cycles before ``nop_sent`` reports it, so reinit counts its sent init and disconnect nops by ``sent_init`` and ``sent_disconnect`` and never by its own flags of that cycle. Whether a disconnect nop has been formed, which decides between state 4 and a retrain when ``hub_stop_req`` falls in state 6, is instead read from ``nop_disconnect`` and a flag it sets for the link-up period (``disconnect_formed``), since a formed disconnect nop leaves even after that decision. The builder reloads its advertisement a second time when ``nop_sent`` reports the first init nop of a link-up period, because the far side clears its credits on that nop. The reload takes off the counts of the full nop still offered and of the init nop itself, since the far side adds both after its clear.
 
 Reinit controller
 -----------------

@@ -104,6 +104,7 @@ module htll_reinit (
   logic       init_sent;
   logic       disconnect_seen;
   logic       disconnect_sent;
+  logic       disconnect_formed;      // a nop with the disconnect bit was formed, so it will leave
   logic       disconnect_taken;       // the PHY has taken the word of a sent disconnect nop
 
   // RECEIVED NOPS
@@ -219,8 +220,10 @@ module htll_reinit (
                 state_next = STATE_STOPPING;
             end
             default: begin
+              // A nop formed with the disconnect bit leaves even after a return to state 4, and
+              // tx_nop_sent reports it two or more cycles late, so the return counts every formed one.
               if (!stop_requested) begin
-                state_next = disconnect_sent ? STATE_RETRAIN : STATE_ACTIVE;
+                state_next = (disconnect_formed || nop_disconnect || disconnect_sent) ? STATE_RETRAIN : STATE_ACTIVE;
               end else if (disconnect_seen && disconnect_taken) begin
                 state_next      = STATE_DRAIN;
                 wait_count_next = SETTLE_CYCLES;
@@ -282,6 +285,7 @@ module htll_reinit (
       init_sent        <= 1'b0;
       disconnect_seen  <= 1'b0;
       disconnect_sent  <= 1'b0;
+      disconnect_formed <= 1'b0;
       disconnect_taken <= 1'b0;
       phy_retrain      <= 1'b0;
       phy_park         <= 1'b0;
@@ -314,10 +318,12 @@ module htll_reinit (
       if (entering_down || link_coming_up || restart_down) begin
         init_sent        <= 1'b0;
         disconnect_sent  <= 1'b0;
+        disconnect_formed <= 1'b0;
         disconnect_taken <= 1'b0;
       end else begin
         init_sent        <= init_sent_next;
         disconnect_sent  <= disconnect_sent || disconnect_sending;
+        disconnect_formed <= disconnect_formed || nop_disconnect;
         disconnect_taken <= disconnect_taken_next;
       end
       if (entering_down || cut_now) begin
