@@ -39,8 +39,13 @@ design = json.load(open('$root/design.json'))
 print(' '.join('$root/' + name for name in design['bench']['files']))")
 threads=${CHECK_THREADS:-4}
 cpus=0-$((threads - 1))
+
+# The netlist's evaluation is one very large function, which gcc did not compile within
+# 40 minutes at Verilator's default optimization. Unoptimized, the build takes about
+# 13 minutes on 2 threads and the workload run a few seconds.
 if ! taskset -c "$cpus" timeout 40m verilator --binary --timing --trace --trace-underscore \
   -j "$threads" --build-jobs "$threads" --timescale 1ns/1ps \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style \
   --top-module power_dump_tb -Mdir "$out/obj" -I"$root/tb" \
   $bench_files "$root/tests/power_dump_tb.sv" "$out/netlist.v" "$out/cells.v" "$root"/models/*.v \
