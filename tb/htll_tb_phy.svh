@@ -152,6 +152,8 @@
   longint       got_init_cycle [2];
   bit           init_reply_missed [2];         // reported once a link-up period
   bit           got_disconnect [2];
+  bit           disconnect_open [2];           // a disconnect nop taken, with no retrain request or link fall since
+  longint       disconnect_open_cycle [2];
   longint       late_inits [2];                // good init nops that reached an end after it finished initializing
   bit           stop_ack_previous [2];
   int           link_low_cycles;
@@ -199,6 +201,7 @@
       got_init[d] = 0;
       init_reply_missed[d] = 0;
       got_disconnect[d] = 0;
+      disconnect_open[d] = 0;
       watch_count[d] = 0;
       watch_stopped[d] = 0;
     end
@@ -305,6 +308,12 @@
           fail($sformatf("%s end sent nop %h with bits 29:28 of 3", end_name(direction), dword));
           return;
         end
+        // A disconnect nop ends the sequenced packets of its link-up period, unless a retrain comes first
+        if (dword[5:0] != CODE_NOP && disconnect_open[direction]) begin
+          disconnect_open[direction] = 0;
+          fail($sformatf("%s end sent sequenced packet %h %0d cycles after a disconnect nop, with no phy_retrain or fall of phy_link_up between",
+                         end_name(direction), dword, cycle - disconnect_open_cycle[direction]));
+        end
         take_need[direction] = unit_length(dword);
         take_data[direction] = code_has_data(dword[5:0]);
         take_command[direction] = command_dwords(dword[5:0]);
@@ -340,6 +349,9 @@
         if (first[5:0] == CODE_NOP && first[7]) begin
           sent_disconnect[direction] = 1;
           disconnect_takes[direction]++;
+          if (!disconnect_open[direction])
+            disconnect_open_cycle[direction] = cycle;
+          disconnect_open[direction] = 1;
         end
       end
     end
@@ -584,6 +596,14 @@
         corrupt_parked[d] = 0;
         corrupt_flight_disconnects(d);
       end
+
+    // retrain request or link fall after a disconnect nop
+    if (!link_up)
+      disconnect_open = '{0, 0};
+    if (near_retrain === 1'b1 && near_reset_done)
+      disconnect_open[0] = 0;
+    if (far_retrain === 1'b1)
+      disconnect_open[1] = 0;
 
     for (int d = 0; d < 2; d++) begin
       automatic logic [3:0] disconnect = 0;
