@@ -1991,6 +1991,7 @@
       "cut_data_credit": test_cut_data_credit();
       "toggling_readies": test_toggling_readies();
       "phased_readies":  test_phased_readies();
+      "stop_fall_sweep": test_stop_fall_sweep();
       default:           fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

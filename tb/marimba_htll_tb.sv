@@ -281,5 +281,6 @@ module marimba_htll_tb
   `include "htll_tb_restart.svh"
   `include "htll_tb_receive_tests.svh"
   `include "htll_tb_cut_data.svh"
+  `include "htll_tb_stop_fall.svh"
 
 endmodule
