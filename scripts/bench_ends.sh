@@ -33,7 +33,8 @@ runs_later="+test=short_drop
 +test=rx_overflow_pairs
 +test=cut_data_credit
 +test=toggling_readies
-+test=phased_readies"
++test=phased_readies
++test=stop_fall_sweep"
 for ends in $settings; do
   dir=$out/ends$ends
   rm -rf "$dir"

@@ -100,7 +100,7 @@ files = ["tb/htll_tb_pkg.sv", "tb/htll_reference.sv", "tb/htll_hub_model.sv", "t
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=short_drop", "+test=ring_short_reset", "+test=hub_before_ready", "+test=held_channels", "+test=rx_overflow_pairs",
-            "+test=cut_data_credit", "+test=toggling_readies", "+test=phased_readies"]
+            "+test=cut_data_credit", "+test=toggling_readies", "+test=phased_readies", "+test=stop_fall_sweep"]
 
 # FAULTS
 # Bad inputs of tests/cases/, planted again in a copy by the release run. A bench case
