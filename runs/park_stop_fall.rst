@@ -1,0 +1,81 @@
+Stop request dropped around the first disconnect nop
+=====================================================
+
+Once every sent packet is acknowledged under ``hub_stop_req`` the block sends nops with the disconnect bit (state 6). If the request falls before the block parks, the block goes back to state 4 when it has formed no disconnect nop in this link-up period, and otherwise retrains as after a CRC error (interface page, "Park"). A far side that has sent its own disconnect nop parks once it receives ours and then ignores ``phy_rx_*``, while the PHY keeps the link up. No sequenced packet may therefore follow a disconnect nop on the PHY transmit port in one link-up period unless ``phy_retrain`` rises or ``phy_link_up`` falls first.
+
+Cause and mend
+--------------
+
+Before commit d24bf0e the return to state 4 read ``disconnect_sent``, which ``tx_nop_sent`` sets two or more cycles after ``nop_disconnect`` marks a nop as it is formed. A fall seen in that gap sent the block back to state 4 with disconnect nops already in the framer, so they left first and the waiting hub packets followed them with the link up and no retrain. Commit d24bf0e counts every formed disconnect nop in the decision (units page, "Nop interface"). ``tests/cases/reinit_return_on_sent.patch`` takes ``htll_reinit.sv`` of that commit back to the old file exactly.
+
+Check and test
+--------------
+
+The PHY model's framing of taken words now marks each end's disconnect nop and clears the mark on that end's ``phy_retrain`` or a fall of ``phy_link_up``. A packet that starts while the mark is set fails the run. The check is on in every test of the main bench, for both ends. It reads only the ports, so it runs on a netlist too.
+
+``stop_fall_sweep`` sets the PHY ready in every cycle and runs one try per offset. Each try starts from a fresh link-up period, sends 12 short packets from each end, and raises the stop request 8 cycles later, while the design's packets are still unacknowledged, with 12 more short packets waiting at the hub behind the stop. The far end never stops, so the design stays in state 6 until the request falls. A first try finds the delay from the rise of ``hub_stop_req`` to the first disconnect nop at the port (21 cycles at ``PACKET_ENDS`` 2, 3 and 4, 32 at 1). The sweep then drops the request at offsets -8 to +10 from that cycle, an offset of 0 being the cycle in which the nop is at the port. Between tries the bench forces a link drop and waits until the link is active again. The test fails if the delay moves in a later try, if no packet leaves after a fall, or if the sweep misses either a return to state 4 or a try with a disconnect nop at the port.
+
+Results
+-------
+
+Verilator 5.046 at -O0. The old RTL is commit d24bf0e with the patch applied in a scratch copy, which is identical to ``rtl/`` of commit d24bf0e^.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``PACKET_ENDS``
+     - ``stop_fall_sweep``
+     - Tries
+   * - old (d24bf0e^)
+     - 1, 2, 3, 4
+     - FAIL at each
+     - offsets -3, -2 and -1 fail, the other 16 and the first try pass
+   * - d24bf0e, bench of commit 09190dc
+     - 1, 2, 3, 4
+     - PASS at each
+     - -8 to -4 back to state 4 with no disconnect nop, -3 to +10 retrain
+
+On the old RTL the three failing tries print, at 2, 3 and 4 (the packet headers differ at 1, the delays do not):
+
+.. code-block:: text
+
+   CHECK FAILED 3466645: near end sent sequenced packet d000273c 6 cycles after a disconnect nop, with no phy_retrain or fall of phy_link_up between
+   CHECK FAILED 4012645: near end sent sequenced packet 00002d3c 7 cycles after a disconnect nop, with no phy_retrain or fall of phy_link_up between
+   CHECK FAILED 4559555: near end sent sequenced packet 6000333c 8 cycles after a disconnect nop, with no phy_retrain or fall of phy_link_up between
+   stop fall sweep: 19 tries from -8 to +10, 14 with a disconnect nop at the port, 5 back to state 4 without one, 11 retrained
+
+At -3 the old RTL has its first disconnect nop at the port 3 cycles after the fall and the PHY takes the first waiting packet 10 cycles after the fall, with ``phy_retrain`` low and the link up. The new RTL retrains from -3 on, and at -3 the formed nop never reaches the port. From 0 on both RTLs retrain, since ``disconnect_sent`` is set by then. With this traffic the gap is 3 cycles wide, and only 3 of the 19 offsets fall in it.
+
+On commit d24bf0e with the bench of commit 09190dc, built at each setting, these also pass: ``park`` and ``park_retrain`` at 1 to 4, and the rest of the list of ``make bench-ends`` (the main bench list, the other later tests, ``idle_even``, ``beat_cut``, and at 1 the size sweep and ``fill_errors``), 102 runs.
+
+With the far-end model in the design's place (``NEAR_MODEL``, at 2), ``stop_fall_sweep`` fails: the model goes back to state 4 on a fall of its stop request unless it is draining or parked, so from offset 0 on every try sends packets after its disconnect nops (first line ``near end sent sequenced packet 00000402 22 cycles after a disconnect nop``, from the first try). ``make bench-ends BENCH_ENDS_NEAR=model`` will therefore fail on this test until the model follows the rule. In the same build ``init_order`` and ``rx_overflow_pairs`` fail on the model's own checks (``ack count 87 outside the window 79 to 84``, ``packet on channel 0 beyond the advertised credit``), and the new check did not fire in either. The other 20 runs of that list pass.
+
+Commands
+--------
+
+From the clone root, with ``-GPACKET_ENDS=2`` and no define at 2, and ``+define+BENCH_ENDS`` at 1, 3 and 4:
+
+.. code-block:: text
+
+   verilator --binary --timing --assert -j 1 --build-jobs 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+     -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module marimba_htll_tb -GPACKET_ENDS=3 +define+BENCH_ENDS \
+     -Itb -Mdir build/obj_e3 <design.json files and bench files> models/*.v
+   ./build/obj_e3/Vmarimba_htll_tb +test=stop_fall_sweep
+
+The old RTL was built the same way from a copy of ``rtl/`` with ``tail -n +2 tests/cases/reinit_return_on_sent.patch | patch -p1`` applied. ``tail -n +2 tests/cases/reinit_return_on_sent.patch | git apply --check`` passes on commit d24bf0e.
+
+Not run
+-------
+
+- The new test and check were not run on the gate-level netlist, in an optimized build, by ``signoff`` or by ``scripts/bench_ends.sh`` itself. The 102 runs used the list of that script with the builds above.
+- The model in the design's place was built at 2 only.
+- The back-to-back bench has no such check and was not run, because its files are unchanged.
+- The bad input is not entered as a ``[[fault]]`` in the sign-off file.
+
+Weaknesses
+----------
+
+- Only the design's hub drops its request, with the PHY ready in every cycle and one traffic pattern. A return to state 4 that is wrong only under gaps in ``phy_tx_ready`` or with packets of other lengths would need more tries.
+- The offsets are planned from the first try, so the test depends on the delay staying the same from try to try. It fails, rather than passing without cover, if the delay moves.
+- The far-end model ``htll_reference`` does not follow the rule, as above. No test of the main bench drops the far hub's request before park, so the check on the far end has not fired, and the model's gap shows only with the model in the design's place.
