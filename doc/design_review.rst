@@ -243,6 +243,11 @@ A fourth reading checked the same format at ``PACKET_ENDS`` = 1 against the requ
      - high
      - The lanes of cycle t + 1 are filled on the hub's ready of cycle t alone, so every command presented is taken and none is held, withdrawn or parked. Ready channels share the lanes in a rotating order that starts after the channel served last, so a channel left out by the two others is first in the next fill. The decisions are formed for each of the eight values of the port's ready, which only selects among candidate words formed from flip-flops (units page, "Receive store").
      - ``phased_readies`` at 1 to 4, the hub model's check that a lane holds only a channel whose ready was high in the cycle before, ``tests/cases/rx_lane_channel_not_ready.patch``
+   * - 40
+     - ``hub_stop_req`` falls in state 6 within about two cycles of the first disconnect nop being formed. The return to state 4 read the report of sent disconnect nops, which comes two or more cycles after the nop is formed, so the disconnect nop still leaves and sequenced packets follow it in the same link-up period with no retrain. A far end that has sent its own disconnect nop parks on ours and never acknowledges them, and our transmit direction stops.
+     - high
+     - The return to state 4 counts every disconnect nop formed in the link-up period (``nop_disconnect`` and the flag ``disconnect_formed`` that it sets), and the block retrains otherwise.
+     - ``stop_fall_sweep`` at 1 to 4, the PHY model's check that no sequenced packet follows a disconnect nop without a retrain, ``tests/cases/reinit_return_on_sent.patch``
 
 The state of rows 23 to 29 on commit b0425e5 is taken from runs/bench_ends.rst and runs/packet_ends_one.rst. A test that neither record describes is given as not run.
 
