@@ -122,6 +122,7 @@ module htll_reference
   bit     init_seen;
   bit     stop;
   bit     parked;
+  bit     disconnect_formed;            // in this link-up period, taken or not
   bit     disconnect_sent;
   bit     disconnect_seen;
   int     drain_left;                   // cycles of the drain before park
@@ -284,6 +285,7 @@ module htll_reference
     dropping = 1;
     receiving = 0;
     retrain_request = 0;
+    disconnect_formed = 0;
     disconnect_sent = 0;
     disconnect_seen = 0;
     drain_left = 0;
@@ -321,6 +323,7 @@ module htll_reference
     nop_sent = 0;
     init_sent = 0;
     init_seen = 0;
+    disconnect_formed = 0;
     disconnect_sent = 0;
     disconnect_seen = 0;
     drain_left = 0;
@@ -635,6 +638,7 @@ module htll_reference
       tx_unit.push_back(unit[i]);
     tx_unit.push_back(crc_of(unit, unit.size()));
     tx_unit_disconnect = disconnect;
+    disconnect_formed |= disconnect;
   endtask
 
   task automatic start_unit(int index, int ends, ref bit nop_in_word);
@@ -916,7 +920,7 @@ module htll_reference
         stop = 1;
       if (!hub_stop_req && stop) begin
         stop = 0;
-        if (parked || drain_left > 0) begin
+        if (disconnect_formed) begin
           parked = 0;
           drain_left = 0;
           tx_unit.delete();
