@@ -65,6 +65,65 @@ From the clone root, with ``-GPACKET_ENDS=2`` and no define at 2, and ``+define+
 
 The old RTL was built the same way from a copy of ``rtl/`` with ``tail -n +2 tests/cases/reinit_return_on_sent.patch | patch -p1`` applied. ``tail -n +2 tests/cases/reinit_return_on_sent.patch | git apply --check`` passes on commit d24bf0e.
 
+Far-end model at a fall before park
+-----------------------------------
+
+The far-end model ``htll_reference`` used to go back to state 4 on a fall of ``hub_stop_req`` unless it was draining or parked. With the model in the design's place, every try of ``stop_fall_sweep`` from offset 0 on therefore sent packets after its disconnect nops without a retrain. Commit 99b1fa9 brings the model in line with the rule. A new flag, ``disconnect_formed``, is set when the model loads a nop with the disconnect bit into a word, whether or not the PHY has taken that word yet. The flag is cleared with ``disconnect_sent`` on a fall of the link and on reset. On the fall of the request the model retrains when the flag is set and goes back to state 4 otherwise. The retrain takes the path the model already used when parked or draining, so the unit being framed and any word not yet taken are dropped and ``phy_retrain`` rises. Parking and the drain both need a sent disconnect nop, so the flag alone decides.
+
+We ran Verilator 5.046 at -O0 with ``-GPACKET_ENDS=2``. The model in the design's place was built as ``scripts/bench_ends.sh`` builds it (``+define+NEAR_MODEL``, the bench files only), once on commit 3b2a5e9 and once on 99b1fa9. The design in its place was built with no define on 99b1fa9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Near end
+     - Test
+     - 3b2a5e9
+     - 99b1fa9
+   * - model
+     - ``stop_fall_sweep``
+     - FAIL
+     - PASS
+   * - model
+     - ``park``, ``park_retrain``
+     - PASS
+     - PASS
+   * - model
+     - ``init_order``, ``rx_overflow_pairs``
+     - FAIL
+     - FAIL, same first failure
+   * - design
+     - ``park``, ``park_retrain``, ``stop_fall_sweep``, ``retrain_credits``, ``random +seed=5``
+     - not run
+     - PASS
+
+The model has its first disconnect nop at the port 7 cycles after the rise of the request (21 for the design), so its sweep runs from -6 to +10. Before the change the calibration try and each try from 0 to +10 failed, 12 failures in all:
+
+.. code-block:: text
+
+   CHECK FAILED 190645: near end sent sequenced packet 00000402 22 cycles after a disconnect nop, with no phy_retrain or fall of phy_link_up between
+   stop fall sweep: 17 tries from -6 to +10, 11 with a disconnect nop at the port, 6 back to state 4 without one, 0 retrained
+
+After it:
+
+.. code-block:: text
+
+   stop fall at +0 from the first disconnect nop (7 cycles after the rise): disconnect nop +0, phy_retrain +1, first packet taken +33, link falls 1
+   stop fall sweep: 17 tries from -6 to +10, 11 with a disconnect nop at the port, 6 back to state 4 without one, 11 retrained
+   BENCH PASS
+
+With the design in place the sweep is unchanged (``19 tries from -8 to +10, 13 with a disconnect nop at the port, 5 back to state 4 without one, 14 retrained``).
+
+``init_order`` and ``rx_overflow_pairs`` fail on the model's own checks of the ack window and the credit, before and after, with the same first line:
+
+.. code-block:: text
+
+   BENCH FAIL 28048475: far end model: ack count 87 outside the window 79 to 84
+   BENCH FAIL 180635: far end model: packet on channel 0 beyond the advertised credit (code 111100 serial 0 first 9400183c)
+
+Neither is caused by the Park rule. The ``rx_overflow_pairs`` log is the same after the change. In ``init_order`` the 20 failed checks are the same in kind and number. Only their times move after the first early-ack round that does not park (``link not parked after 2000 cycles (far state 6)``). The near hub then drops its request in state 6, and the model now retrains there (``PHY 34203715: link down (retrain 0 1)``), as the rule asks.
+
+These were not run for the model change: the model in the design's place at 1, 3 and 4, the rest of the list of ``make bench-ends BENCH_ENDS_NEAR=model``, the design in place at other settings or on other tests, ``signoff``, and the netlist. The back-to-back bench does not use the model. With the PHY ready in every cycle the model's nop is taken at the end of the cycle in which it is at the port, so the sweep never drops the request between forming and taking. The new branch for a formed nop that has not been taken is therefore not exercised by any run here.
+
 Not run
 -------
 
@@ -78,4 +137,4 @@ Weaknesses
 
 - Only the design's hub drops its request, with the PHY ready in every cycle and one traffic pattern. A return to state 4 that is wrong only under gaps in ``phy_tx_ready`` or with packets of other lengths would need more tries.
 - The offsets are planned from the first try, so the test depends on the delay staying the same from try to try. It fails, rather than passing without cover, if the delay moves.
-- The far-end model ``htll_reference`` does not follow the rule, as above. No test of the main bench drops the far hub's request before park, so the check on the far end has not fired, and the model's gap shows only with the model in the design's place.
+- No test of the main bench drops the far hub's request before park, so the check on the far end has not fired. The far-end model's return is tried only with the model in the design's place.
