@@ -49,7 +49,7 @@ At -3 the old RTL has its first disconnect nop at the port 3 cycles after the fa
 
 On commit d24bf0e with the bench of commit 09190dc, built at each setting, these also pass: ``park`` and ``park_retrain`` at 1 to 4, and the rest of the list of ``make bench-ends`` (the main bench list, the other later tests, ``idle_even``, ``beat_cut``, and at 1 the size sweep and ``fill_errors``), 102 runs.
 
-With the far-end model in the design's place (``NEAR_MODEL``, at 2), ``stop_fall_sweep`` fails: the model goes back to state 4 on a fall of its stop request unless it is draining or parked, so from offset 0 on every try sends packets after its disconnect nops (first line ``near end sent sequenced packet 00000402 22 cycles after a disconnect nop``, from the first try). ``make bench-ends BENCH_ENDS_NEAR=model`` will therefore fail on this test until the model follows the rule. In the same build ``init_order`` and ``rx_overflow_pairs`` fail on the model's own checks (``ack count 87 outside the window 79 to 84``, ``packet on channel 0 beyond the advertised credit``), and the new check did not fire in either. The other 20 runs of that list pass.
+With the far-end model in the design's place (``NEAR_MODEL``, at 2), ``stop_fall_sweep`` fails: the model goes back to state 4 on a fall of its stop request unless it is draining or parked, so from offset 0 on every try sends packets after its disconnect nops (first line ``near end sent sequenced packet 00000402 22 cycles after a disconnect nop``, from the first try). ``make bench-ends BENCH_ENDS_NEAR=model`` therefore failed on this test until commit 99b1fa9 (next section). In the same build ``init_order`` and ``rx_overflow_pairs`` fail on the model's own checks (``ack count 87 outside the window 79 to 84``, ``packet on channel 0 beyond the advertised credit``), and the new check did not fire in either. The other 20 runs of that list pass.
 
 Commands
 --------
@@ -127,7 +127,7 @@ These were not run for the model change: the model in the design's place at 1, 3
 Not run
 -------
 
-- The new test and check were not run on the gate-level netlist, in an optimized build, by ``signoff`` or by ``scripts/bench_ends.sh`` itself. The 102 runs used the list of that script with the builds above.
+- The 102 runs above used the list of ``scripts/bench_ends.sh`` with the builds above. CI of commit 3b2a5e9 (``.ci/run`` on a clean clone) then ran the script itself, ``BENCH ENDS PASS 106 runs (design at PACKET_ENDS 1 2 3 4)``, ``stop_fall_sweep`` among them, and its sign-off bench and coverage passed. The new test and check were not run on the gate-level netlist.
 - The model in the design's place was built at 2 only.
 - The back-to-back bench has no such check and was not run, because its files are unchanged.
 - The bad input is not entered as a ``[[fault]]`` in the sign-off file.
@@ -138,3 +138,4 @@ Weaknesses
 - Only the design's hub drops its request, with the PHY ready in every cycle and one traffic pattern. A return to state 4 that is wrong only under gaps in ``phy_tx_ready`` or with packets of other lengths would need more tries.
 - The offsets are planned from the first try, so the test depends on the delay staying the same from try to try. It fails, rather than passing without cover, if the delay moves.
 - No test of the main bench drops the far hub's request before park, so the check on the far end has not fired. The far-end model's return is tried only with the model in the design's place.
+- The Murphi model of the link messages releases the stop requests only once both ends are parked, so it does not model a fall before park.

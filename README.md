@@ -134,7 +134,7 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 
 - Lane tests: the hub model cannot see which channels have commands waiting, and no test pattern raises all three readies at once, so the rule that a channel is never left out twice in a row is not checked directly; `phased_readies` and `toggling_readies` bound the longest wait at 40 cycles, and the model checks that every lane holds a channel whose ready was high in the cycle before (runs/lane_ready.rst).
 - Mutants: 24 of 30 drawn over all modules are caught on the current RTL, 26 are needed (`signoff/pending`, `make ci-function` of commit 609d501). The lane survivor of the earlier draw went with the held lanes. The survivor in the ring node's count of cycles that an access waits for a core seen in reset cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
-- `stop_fall_sweep` drops only the design's stop request, with the PHY ready in every cycle and one traffic pattern. The far-end model goes back to state 4 on a fall of its stop request after a disconnect nop, against the interface page's Park rule, so `make bench-ends BENCH_ENDS_NEAR=model` fails that test (runs/park_stop_fall.rst).
+- `stop_fall_sweep` drops only the design's stop request, with the PHY ready in every cycle and one traffic pattern, and no test of the main bench drops the far end's request before park. The Murphi model does not model a fall before park (runs/park_stop_fall.rst).
 - `cut_data_credit` covers the cut's data credit on the non-posted channel only. The same fault on the posted or response channel would pass every run (runs/port_fixes.rst).
 - The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
 - The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes and the lane mend fill the same outline, since the die area of the frozen outline is a limit: 49.72% of the core with the port fixes, 50.13% with the lane mend, whose select adds about 3,600 cells. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 51% of it, a bound raised from 50% for the lane mend.
