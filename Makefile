@@ -24,7 +24,7 @@ ORFS = timeout $(FLOW_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD_SESSION := cd $(ROOT) && ROOT=$(ROOT) RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
 	PLATFORM_COPY=$(PLATFORM_COPY) timeout 30m openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-.PHONY: platform synth floorplan place cts route finish eco views views-check sizes flow-ci early check-floorplan ir-floorplan timing-place test fourstate model ci ci-function ci-fourstate ci-flow picture picture-grid bench-ends signoff
+.PHONY: platform synth floorplan place cts route finish eco eco-straps views views-check sizes flow-ci early check-floorplan ir-floorplan timing-place test fourstate model ci ci-function ci-fourstate ci-flow picture picture-grid bench-ends signoff
 
 # PLATFORM
 platform:
@@ -84,6 +84,13 @@ eco: platform
 		done; \
 	fi
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_eco_markers
+	$(ORFS) do-6_report do-gds
+
+# Two more M7 VSS straps at the peak of the static drop, on the ECO stage's result. The
+# router's checker then runs again and the signal nets at its markers are routed again.
+eco-straps: platform
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_straps.tcl RUN_LOG_NAME_STEM=6_eco_straps
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=6_eco_straps_markers
 	$(ORFS) do-6_report do-gds
 
 # HAND-OFF VIEWS
@@ -267,6 +274,7 @@ signoff: platform
 	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/asap7/marimba_htll/$(FLOW_VARIANT))
 	$(ORFS) finish
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-straps
 	mkdir -p $(dir $(SIGNOFF_STATUS)) && rm -f $(SIGNOFF_STATUS) $(CHECKS_STATUS)
 	cd $(ROOT) && { signoff run signoff/marimba_htll.toml --out build/signoff/full -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS); } & \
 	{ if [ -f $(ROOT)/checks.mk ]; then $(MAKE) -C $(ROOT) -f checks.mk checks; fi; echo $$? > $(CHECKS_STATUS); }; \
