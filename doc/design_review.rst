@@ -66,7 +66,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Static IR drop about 29 mV per rail with the stock M5 and 25% of M7, about 45 mV with the receive SRAMs in one row, against 21 mV.
      - high
      - M5 straps at about a quarter of M5 tracks, M6 and M7 at their full shares, M7 pins on all four edges, heavy SRAMs near fed edges.
-     - ``make ir-floorplan`` (``analyze_power_grid`` on the floorplan). ``signoff``'s ``ir`` check: 17.5 mV VDD and 20.7 mV VSS on the finished database of commit 1d47512 (runs/port_fixes.rst)
+     - ``make ir-floorplan`` (``analyze_power_grid`` on the floorplan). ``signoff``'s ``ir`` check: 18.3 mV VDD and 20.0 mV VSS on the final database of the park return, with two VSS straps added at the peak (runs/park_layout.rst)
    * - 12
      - Four receive SRAM pairs in one row leave 5 to 8 um channels for about 300 nets and 800 hold buffers each.
      - medium

@@ -128,10 +128,10 @@ The grid is built by ``flow/pdn.tcl`` and fed from M7 pins at all four edges.
      - 19% (22.5 of 118 tracks)
    * - M7
      - vertical straps to the north and south edges
-     - 0.544, a pair every 6.0
-     - 24% (22.5 of 94 tracks)
+     - 0.544, a pair every 6.0, and two more VSS straps at 138.080 and 144.080
+     - 24.7% of the block's tracks
 
-A track counts as taken when a minimum-width wire on it would break the spacing to a strap. A 0.544 um strap with its 0.072 um wide-metal spacing on each side and half a wire takes 0.72 um, or 11.25 tracks of 0.064 um. Both rails count. M6 stays under the specification's 20% and M7 under its 25%. ``scripts/check_grid.tcl`` counts the tracks of the whole routed block and reads 18.94% on M6 and 24.03% on M7 in the run of commit 544ab34 (runs/signoff_closure.rst).
+A track counts as taken when a minimum-width wire on it would break the spacing to a strap. A 0.544 um strap with its 0.072 um wide-metal spacing on each side and half a wire takes 0.72 um, or 11.25 tracks of 0.064 um. Both rails count. M6 stays under the specification's 20% and M7 under its 25%. ``scripts/check_grid.tcl`` counts the tracks of the whole routed block and reads 18.94% on M6 and 24.67% on M7 on the final database of the park return, 24.03% without the two added straps (runs/park_layout.rst). The two straps are added after the ECO stage by ``make eco-straps``, in the grid gaps nearest the peak of the VSS drop, which they take from 21.2 to 20.0 mV. The M7 share leaves room for no third strap.
 
 The M1 rails are doubled on M2 and join M5 through a via stack (V2 to V4) at every strap crossing.
 

@@ -96,9 +96,10 @@ The abstract covers the whole block with an obstruction on every layer from M1 t
 Power
 -----
 
-The block's grid is fed from M7 pins. The M7 straps are 0.544 um wide and run north to south, VSS at 1.308 + 6.0k um and VDD at 4.308 + 6.0k um from the block's west edge. Every strap has a pin at each end, reaching from the edge to the first M6 strap of its net (6.1 um at the south edge, 8.5 um at the north edge), and the outermost strap of each net at the west and east edges is a pin over its whole length. The M6 strap ends at the west and east edges are also pins.
+The block's grid is fed from M7 pins. The M7 straps are 0.544 um wide and run north to south, VSS at 1.308 + 6.0k um and VDD at 4.308 + 6.0k um from the block's west edge, with two more VSS straps at 138.080 and 144.080 um at the peak of the drop. Every strap has a pin at each end, reaching from the edge to the first M6 strap of its net (6.1 um at the south edge, 8.5 um at the north edge), and the outermost strap of each net at the west and east edges is a pin over its whole length. The M6 strap ends at the west and east edges are also pins.
 
 - The hub's grid joins the M7 pins from outside the block, on the same M7 tracks, at the north edge and through the channels at the west and east edges.
+- The pins of the two added VSS straps lie off the regular pitch, between a VDD and a VSS strap of the hub's pattern. The drop was measured with them fed, so the hub's grid must carry VSS on M7 to them as well.
 - The drop was measured with every M7 pin as a source, the south ends included. With the PHY abutted, the south ends are fed only if the PHY carries the hub's M7 straps down to the block edge. Otherwise the block is fed from three edges, and its drop must be measured again that way.
 
 The specification's static drop of 3% per rail (21 mV of 0.7 V) is the total from the hub's supply pins to any cell of the block. The hub's own grid drop to the block's pins adds to the drop inside the block, so the hub must hold its share to what the block leaves.
@@ -112,14 +113,14 @@ The specification's static drop of 3% per rail (21 mV of 0.7 V) is the total fro
      - Left for the hub
    * - VDD
      - 21.0 mV
-     - 17.5 mV
-     - 3.5 mV
+     - 18.3 mV
+     - 2.7 mV
    * - VSS
      - 21.0 mV
-     - 20.7 mV
-     - 0.3 mV
+     - 20.0 mV
+     - 1.0 mV
 
-The block's figures come from ``signoff``'s ``ir`` check on the finished database of the port fixes, ``make finish`` of commit 1d47512 before the ECO stage, with the block fed over its M7 pins (runs/port_fixes.rst). They are estimates, since the SRAMs' power is their typical Liberty power with the specification's additions.
+The block's figures come from ``signoff``'s ``ir`` check on the final database of the park return, with the block fed over its M7 pins, the two added VSS straps' pins among them (runs/park_layout.rst). They are estimates, since the SRAMs' power is their typical Liberty power with the specification's additions.
 
 Clocks
 ------

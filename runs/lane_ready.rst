@@ -152,3 +152,5 @@ Sign-off of the layout
    SIGNOFF PARTIAL marimba_htll (not signed off): 14 passed; not applicable: antenna; not run: ...
 
 The RTL of commit 6ed5b81 differs from that of commit 45b0316 only in the label of one assertion, which synthesis drops. Not run on this layout: gatesim, equiv, size, structure, crossings, frozen, power, ir, rebuilt, levels, goals, faults and record, and the project's own checks (scan flush, GDS layers, grid and SLVT shares, clock report, idle power, hand-off views). The function checks (bench, coverage, mutants) ran in CI of commit a8315bc: bench and coverage pass (98.6% of lines, 96.7% of branches), mutants 24 of 30 with 26 needed.
+
+The layout of the park return (park_layout.rst) holds this lane RTL with one more flip-flop in the reinit controller. Its whole sign-off run of commit fa2f3ae passed every check but mutants, whose pending row stands, and the project's checks and ``make views-check`` passed on it. ``phased_readies`` and ``toggling_readies`` printed ``BENCH PASS`` in that run's coverage and mutant runs of the second bench.

@@ -467,6 +467,16 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
      - 1 at the end of detailed route; 134 after the ECO stage's reroute by the router's own checker
      - 53% placed
      - lane_ready.rst
+   * - ``make finish FLOW_CORES=12`` on a clean checkout of commit d24bf0e (the park return), ``make eco FLOW_CORES=14`` of the same commit, then ``make eco-straps FLOW_CORES=8`` of commit fa2f3ae (two M7 VSS straps at the peak of the static drop)
+     - 91,430 (synthesis)
+     - 6 final, ECO, straps
+     - +120.0 at the floorplan, -144.8 after placement, -4.73 after the tree, -15.43 after the global route's setup repair (a scan enable path; the worst function path -13.46), -16.01 extracted before the ECO stage, +5.54 after it, +5.36 after the straps (flow's view); sign-off +5.36
+     - -0.99 after placement, -2.70 at global route, 0.0 after the ECO stage
+     - +13.8 after the tree, +7.52 extracted before the ECO stage, +10.39 after it; sign-off +10.46
+     - 0
+     - 0 at the end of detailed route; 180 by the router's own checker after the ECO stage's reroute, 174 after the straps
+     - 12,581 (sign-off's figure)
+     - park_layout.rst
    * - ``make sizes PACKET_ENDS=2`` on the RTL of commit 370d2cb, units kept as modules (not in the flow)
      - 85,471
      - 1 synthesis
@@ -481,4 +491,4 @@ Each row is one flow run on the full RTL, slow corner for setup and fast for hol
 Pictures
 --------
 
-``layout_placed.png`` shows the detailed placement (``3_5_place_dp.odb``) of a ``make place`` run of commit 370d2cb at 8 threads, drawn by ``make picture PICTURE_DB=<that database> PICTURE=runs/layout_placed.png`` of commit 913f0cb. Only about 10,700 of the 81,500 placed logic cells carry their unit in their name, the registers and other named cells. The cells that synthesis numbers (``_12345_``) and the flow's buffers take the unit of the nearest named cell or SRAM that they drive, which colours 78,000 of them. Logic that one unit computes for the next is therefore drawn in the next, and the unit edges in the picture are estimates. The transmit arbiter fills the north-west between the retry columns and the receive store, the framer and retry buffer the south-west, the receive store the north-east around its SRAM pairs and the receive checker the south-east near the PHY receive pins. ``layout.png`` and ``layout_grid.png`` are drawn by ``make picture`` and ``make picture-grid`` of commit 5e3cfc6 from the final database of the release build, the clean run of commit b59f69f (release.rst).
+``layout_placed.png`` shows the detailed placement (``3_5_place_dp.odb``) of a ``make place`` run of commit 370d2cb at 8 threads, drawn by ``make picture PICTURE_DB=<that database> PICTURE=runs/layout_placed.png`` of commit 913f0cb. Only about 10,700 of the 81,500 placed logic cells carry their unit in their name, the registers and other named cells. The cells that synthesis numbers (``_12345_``) and the flow's buffers take the unit of the nearest named cell or SRAM that they drive, which colours 78,000 of them. Logic that one unit computes for the next is therefore drawn in the next, and the unit edges in the picture are estimates. The transmit arbiter fills the north-west between the retry columns and the receive store, the framer and retry buffer the south-west, the receive store the north-east around its SRAM pairs and the receive checker the south-east near the PHY receive pins. ``layout.png`` is drawn by ``make picture`` of commit 44eb6b3 from the ECO stage's result of the park return, before the two VSS straps were added (park_layout.rst). ``layout_grid.png`` is drawn by ``make picture-grid`` of commit 5e3cfc6 from the final database of the release build, the clean run of commit b59f69f (release.rst).

@@ -2,37 +2,37 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** The receive command lanes are now filled on the hub's ready of the cycle in which they are filled, and hold only channels whose ready was high in the cycle before, so every command presented is taken and a hub whose readies change from cycle to cycle, or rise in one cycle of three or four, is served (runs/lane_ready.rst). The layout of record holds this RTL: `make finish FLOW_CORES=12` on a clean checkout of commit 45b0316, then `make eco FLOW_CORES=14` of the same commit. The final RTL differs from that commit only in the label of one assertion, which synthesis drops. The finish run stopped at the flow's three-hour time-out in its final report, after the final database was written, and a second `make finish` wrote the GDS. The flow's own view of the routed and extracted database gave setup +5.2 ps and hold +7.7 ps before the ECO stage and +17.3 ps and +10.1 ps after it. `signoff run --only timing,placement,macros,grid,routing,antenna,drc,lvs -j 12` of commit 6ed5b81 on that database passed all 14 checks it ran (SIGNOFF PARTIAL): setup +17.5 ps and hold +10.1 ps in both modes at every corner, with the hub ports at their 450 ps budget, and slack, clocks, electrical, sdc, constrained, exceptions, routing, drc and lvs among them. Its other checks (gatesim, equiv, power, ir, size, structure, crossings, faults and record among them) have not been run on this layout, and the function checks ran in CI of commit a8315bc, not in that run. Mutants stay open at 24 of 30 caught, with 26 needed, so the block cannot be signed off by this draw, and idle power is not measured on this layout. Release 1.0 of commit b59f69f predates the beat cut, the port fixes and the lane mend (runs/release.rst). No release run of the new layout has been made.
+**Status: not signed off.** A fall of `hub_stop_req` before park now sends the block back to state 4 only when it has formed no disconnect nop in the link-up period, and otherwise retrains, so no sequenced packet follows a disconnect nop without a retrain (runs/park_stop_fall.rst). The layout of record holds this RTL: `make finish FLOW_CORES=12` on a clean checkout of commit d24bf0e, `make eco FLOW_CORES=14` of the same commit, then `make eco-straps FLOW_CORES=8` of commit fa2f3ae, which adds two M7 VSS straps at the peak of the static drop (runs/park_layout.rst). The RTL of the final commit is that of commit d24bf0e. `signoff run signoff/marimba_htll.toml -j 10 --record` of commit fa2f3ae on that database ran every check: 27 passed, with setup +5.4 ps and hold +10.5 ps in both modes at every corner and the hub ports at their 450 ps budget, and mutants stay open at 24 of 30 caught with 26 needed, so the block cannot be signed off by this draw. The project's own checks and `make views-check` pass on the same database. Release 1.0 of commit b59f69f predates the beat cut, the port fixes, the lane mend and the park return (runs/release.rst). No release run of the new layout has been made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
-*Final layout of the lane mend, `make finish` and `make eco` of commit 45b0316, standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture` of commit 6ed5b81: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the release build (`make picture-grid`), whose grid this layout keeps.*
+*Final layout of the park return, `make finish` and `make eco` of commit d24bf0e, standard cells coloured by unit and the 13 SRAMs named, drawn with `make picture` of commit 44eb6b3 before `make eco-straps`, which changes only supply straps and signal wires: retry SRAMs in two columns at the west edge with the index SRAM at the south edge, receive SRAM pairs in two rows in the east half, transmit units west and receive units east. runs/layout_grid.png shows the M6 and M7 straps of the release build (`make picture-grid`), whose grid this layout keeps apart from the two added VSS straps.*
 
 ## Targets and results
 
-Layout figures marked runs/lane_ready.rst come from the final database of the lane mend, `make finish` and `make eco` of commit 45b0316, judged by `signoff run --only` of commit 6ed5b81 for its timing and layout checks (runs/lane_ready.rst). Rows whose figures that run does not give still come from the earlier layout. The project's own checks (scan flush, GDS layers, grid and SLVT shares, clock report, idle power and the hand-off views) have not been run on this layout, and their rows still give the earlier layout of the port fixes, `make finish` of commit 1d47512 and `make eco` of commit e2ee447 (runs/port_fixes.rst). Function figures come from CI of commit a8315bc, whose design and benches are those of the final commit. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
+Layout figures come from the final database of the park return (runs/park_layout.rst), judged by the whole `signoff run` of commit fa2f3ae and by `make -f checks.mk checks` and `make views-check` of the same commit. Function figures come from the same sign-off run. The release build of commit b59f69f is recorded in runs/release.rst, and earlier rebuilds in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, CI of commit a8315bc |
+| Line rate, 8-byte packets, PHY at 8 in 11 | at least 99% | 100% | bench `+test=workload`, sign-off of the park return's layout |
 | Ack latency without contention | at most 11 cycles | 7 cycles with no sequenced packet waiting, all 11 PHY phases; the bench's figure of 9 has the near side's packets waiting and the far side idle, and no figure with traffic from the far side is measured | bench `+test=workload` at 2, `make bench-ends` of commit 541257b |
-| Coverage | lines and branches at least 90% | lines 98.6%, branches 96.7% | `signoff` coverage, CI of commit a8315bc |
-| Core clock, setup | 0.909 ns at SS | met, +17.5 ps worst over both modes and every corner (signoff of the lane mend's layout) | runs/lane_ready.rst |
-| Hold | no violation at SS, TT and FF | met, +10.1 ps at FF (signoff of the lane mend's layout) | runs/lane_ready.rst |
-| Slew and capacitance | Liberty limits | met (signoff electrical, lane mend's layout) | runs/lane_ready.rst |
-| Port registers about the mean arrival | within the port budgets | north edge 25.4 ps about the clk mean, south 8.0 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/port_fixes.rst |
-| Instances | about 90,000 planned (the requirements estimated 50,000), at most 100,000 | 89,570 after synthesis (signoff size passes) | runs/port_fixes.rst |
+| Coverage | lines and branches at least 90% | lines 98.6%, branches 96.7% | `signoff` coverage, sign-off of the park return's layout |
+| Core clock, setup | 0.909 ns at SS | met, +5.4 ps worst over both modes and every corner | runs/park_layout.rst |
+| Hold | no violation at SS, TT and FF | met, +10.5 ps worst | runs/park_layout.rst |
+| Slew and capacitance | Liberty limits | met (signoff electrical) | runs/park_layout.rst |
+| Port registers about the mean arrival | within the port budgets | north edge 25.4 ps about the clk mean, south 14.1 ps (limit 45.5 ps), routed and extracted | scripts/clock_report.tcl, runs/park_layout.rst |
+| Instances | about 90,000 planned (the requirements estimated 50,000), at most 100,000 | 91,417 after synthesis (signoff size passes) | runs/park_layout.rst |
 | Outline | 3:2, long edges north and south | core 221.832 x 147.960 um, die 223.992 x 150.120 um (33,626 um2), the outline frozen with the RTL | runs/port_fixes.rst |
-| Utilization | 48% at the start | 48.00% of the netlist at the freeze; 49.72% of the netlist with the port fixes in the same core, 52% placed | runs/port_fixes.rst |
-| Static IR drop | 3% per rail (21 mV) | VDD 17.5 mV (2.51%), VSS 20.7 mV (2.96%), `signoff` ir passes | runs/port_fixes.rst |
-| Power at the workload | reported | 117.9 mW, the record's figure; the instance report at TT over the workload window sums to 106.2 mW, 63.9 mW of it in the SRAMs (the power check passes) | runs/port_fixes.rst |
-| SLVT share | at most 35% of cells | 13.21% of logic cells | scripts/check_grid.tcl, runs/port_fixes.rst |
-| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.03%, M6 18.94% | scripts/check_grid.tcl, runs/port_fixes.rst |
-| No M8 or M9 shape in the GDS | none | none of 29,388,649 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/port_fixes.rst |
-| Scan flush | every chain | 16 chains, 11,163 flops, no wrong bit | scripts/scan_flush.sh, runs/port_fixes.rst |
-| Idle power | at most 15% of full load | not measured on this layout: the script's bench build hit its 40-minute time-out twice, the second time alone at 8 threads (`POWER FAIL verilator build`); 5.0% on the release build | scripts/idle_power.sh, runs/port_fixes.rst |
-| DRC and LVS | clean | LVS passes; the kit's DRC deck passes on the 74 windows that signoff drew, and signoff's routing check passes (lane mend's layout) | runs/lane_ready.rst |
-| Hand-off views | read back as the hub reads them | `make views-check` passes all 15 lines, every timing line within 0.00 ps | runs/port_fixes.rst |
+| Utilization | 48% at the start | 48.00% of the netlist at the freeze; 50.13% of the netlist with the lane mend in the same core, 53% placed | runs/lane_ready.rst |
+| Static IR drop | 3% per rail (21 mV) | VDD 18.3 mV (2.62%), VSS 20.0 mV (2.85%) with the two added VSS straps, `signoff` ir passes; VSS 21.2 mV (3.03%) without them | runs/park_layout.rst |
+| Power at the workload | reported | 118.1 mW, the record's figure (the power check passes) | runs/park_layout.rst |
+| SLVT share | at most 35% of cells | 13.18% of logic cells | scripts/check_grid.tcl, runs/park_layout.rst |
+| Grid tracks | M7 at most 25%, M6 at most 20% | M7 24.67% with the two added VSS straps, M6 18.94% | scripts/check_grid.tcl, runs/park_layout.rst |
+| No M8 or M9 shape in the GDS | none | none of 29,503,518 shapes on V7, M8, V8 or M9 | scripts/check_gds_layers.py, runs/park_layout.rst |
+| Scan flush | every chain | 16 chains, 11,149 flops, no wrong bit | scripts/scan_flush.sh, runs/park_layout.rst |
+| Idle power | at most 15% of full load | 5.8% (2.474 of 42.400 mW of standard-cell power) | scripts/idle_power.sh, runs/park_layout.rst |
+| DRC and LVS | clean | LVS passes; the kit's DRC deck passes on the 74 windows that signoff drew, and signoff's routing check passes | runs/park_layout.rst |
+| Hand-off views | read back as the hub reads them | `make views-check` passes all 15 lines, every timing line within 0.00 ps | runs/park_layout.rst |
 
 Figures that rest on the SRAM Liberty views, which are typical only, are estimates.
 
@@ -73,7 +73,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit a8315bc with an empty HOME, `.ci/run` passed in 49 min 1 s while the ECO stage of the lane mend's layout shared the machine (function 30 min, flow 49 min, bench at every setting 15 min, four-state 2 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
+It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit 3b2a5e9 with an empty HOME, `.ci/run` passed in 35 min 29 s while the park return's layout run shared the machine (function 26 min, flow 35 min, bench at every setting 12 min, four-state 1 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
 
 Other targets:
 
@@ -85,9 +85,10 @@ Other targets:
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, results in build/flow/ |
 | `make eco` | the ECO stage on the routed database: hold and slew checked again over extracted wires, delay cells and buffers put in, the router's last marker nets routed again, then the router's checker run afresh on the result and the signal nets at its markers routed again, final database and GDS written anew (doc/floorplan.rst, "Routing and ECO") |
+| `make eco-straps` | on the ECO stage's result: two more M7 VSS straps, with vias and edge pins, in the grid gaps nearest the peak of the static drop, then the router's checker and the signal nets at its markers routed again, final database and GDS written anew (runs/park_layout.rst) |
 | `make views` | the hand-off views from the final database into build/views/ (below) |
 | `make views-check` | loads the abstract and both timing models under a one-instance top netlist and checks pins, layers, size and port timing against the RTL, the pin order and the block's own timing of the final database (doc/integration.rst) |
-| `make signoff` | a rebuild from synthesis to GDS and the ECO stage, then `signoff run` of every check in both modes beside the project's own checks; `FLOW_CORES` sets the flow's threads (8 unless given), `SIGNOFF_CORES` the sign-off jobs |
+| `make signoff` | a rebuild from synthesis to GDS, the ECO stage and the added VSS straps, then `signoff run` of every check in both modes beside the project's own checks; `FLOW_CORES` sets the flow's threads (8 unless given), `SIGNOFF_CORES` the sign-off jobs |
 | `make -f checks.mk checks` | the project's own checks on the final database: scan flush through all 16 chains, GDS layers, grid and SLVT shares, clock report and idle power, each also as its own target (`scan-flush`, `gds-layers`, `grid`, `clock-report`, `idle-power`); `make -f checks.mk ir-drop` is the static drop with the specification's SRAM powers, kept as a floorplan tool now that `signoff` judges the drop |
 | `make check-floorplan` | floorplan, pin, macro, grid, scan and SDC checks on the placed database |
 | `make ir-floorplan` | static IR drop on the floorplan database |
@@ -133,7 +134,8 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 ## Open items
 
 - Lane tests: the hub model cannot see which channels have commands waiting, and no test pattern raises all three readies at once, so the rule that a channel is never left out twice in a row is not checked directly; `phased_readies` and `toggling_readies` bound the longest wait at 40 cycles, and the model checks that every lane holds a channel whose ready was high in the cycle before (runs/lane_ready.rst).
-- Mutants: 24 of 30 drawn over all modules are caught on the current RTL, 26 are needed (`signoff/pending`, `make ci-function` of commit 609d501). The lane survivor of the earlier draw went with the held lanes. The survivor in the ring node's count of cycles that an access waits for a core seen in reset cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
+- Mutants: 24 of 30 drawn over all modules are caught on the current RTL, 26 are needed (`signoff/pending`, the sign-off run of commit fa2f3ae). The lane survivor of the earlier draw went with the held lanes. The survivor in the ring node's count of cycles that an access waits for a core seen in reset cuts such an access after four cycles of the wait in place of six. A core can still perform an access only if its whole reset and start window fit in two ring cycles, so the node never sees it in reset for more than three cycles of the wait, and the early cut answers only accesses that the core never performs, two ring cycles sooner and within the interface page's bound. `ring_short_reset` reaches the wait and the cut with core resets of 48 and 300 cycles, and the mutant still passes it over 1,680 trials of reset lengths and starts (runs/port_fixes.rst). This is an argument and a sweep, not a proof. Two survivors, a clock gate's test pin and idle reads of the retry index SRAM, are of the kinds that `signoff` sets aside, but it notes that this analysis does not run on a design of this size. The other three are logic that no input reaches, and one of them was proved equal to the RTL by a module-level Yosys equivalence run (runs/mutant_survivors.rst). The control-logic draw passes.
+- The two added VSS straps sit at fixed places (x = 138.080 and 144.080 um), chosen from this layout's drop map. Without them this placement read 21.2 mV on VSS against 21 mV, so the grid as the floorplan builds it leaves no margin, and another placement may put the peak elsewhere. The M7 share of 24.67% leaves room for no third strap (runs/park_layout.rst).
 - `stop_fall_sweep` drops only the design's stop request, with the PHY ready in every cycle and one traffic pattern, and no test of the main bench drops the far end's request before park. The Murphi model does not model a fall before park (runs/park_stop_fall.rst).
 - `cut_data_credit` covers the cut's data credit on the non-posted channel only. The same fault on the posted or response channel would pass every run (runs/port_fixes.rst).
 - The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
