@@ -140,9 +140,8 @@ The hub also needs the pin order, flow/pin_order.cfg, and the stack set-up scrip
 - `cut_data_credit` covers the cut's data credit on the non-posted channel only. The same fault on the posted or response channel would pass every run (runs/port_fixes.rst).
 - The tests of the port fixes have weaknesses listed in runs/port_fixes.rst: `ring_short_reset` accepts either status where the ports cannot tell whether a write came before the reset.
 - The starting utilization was 48.00% of the frozen RTL's netlist. The port fixes and the lane mend fill the same outline, since the die area of the frozen outline is a limit: 49.72% of the core with the port fixes, 50.13% with the lane mend, whose select adds about 3,600 cells. The floorplan check holds the core to its frozen size and the netlist to 47.5 to 51% of it, a bound raised from 50% for the lane mend.
-- Release 1.0 (commit b59f69f) predates the port fixes. No release run (`signoff run --release`) and no clean `make signoff` of one commit has been made on the new layout.
-- Idle power is not measured on the final layout: the Verilator build of the power bench on its netlist does not finish within the script's 40-minute time-out, even alone at 8 threads, because one translation unit of the netlist model compiles for longer (runs/port_fixes.rst).
-- The ECO stage's closing check (`flow/eco_markers.tcl`) reads 140 markers with the router's own checker after it routes the nets at them again. The same checker reads 393 markers of the same kinds on the finished database that sign-off's drc and routing checks pass, so the stage does not fail on them and sign-off judges the result.
+- Release 1.0 (commit b59f69f) predates the port fixes, the lane mend and the park return. No release run (`signoff run --release`) and no clean `make signoff` of one commit has been made on the new layout.
+- The ECO stage's closing check (`flow/eco_markers.tcl`) reads 180 markers with the router's own checker after it routes the nets at them again, and 174 after `make eco-straps` (runs/park_layout.rst). Sign-off's drc and routing checks pass on that database, so the stage does not fail on them and sign-off judges the result.
 - `flow/eco_port_nets.tcl` renames the scan input port nets on the final database of the layout of commit 126867f (runs/route_full.rst). Later layouts keep each input port on its own net, so neither the build nor CI runs it.
-- `make signoff` takes about three hours at 8 to 10 flow threads, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`). The layout of record was built in stages, `make finish` and then `make eco` and `signoff run`, which together are what `make signoff` runs. `make finish` keeps the flow's default time-out of three hours, which the lane mend's run at 12 threads reached in its final report while CI ran beside it; `make signoff` sets six hours.
+- `make signoff` takes about three hours at 8 to 10 flow threads, longer than CI's aim of 20 minutes, so CI runs the flow only through global placement (`make ci`). The layout of record was built in stages, `make finish`, `make eco`, `make eco-straps` and `signoff run`, which together are what `make signoff` runs, and `make signoff` itself has not been run since the straps step was added. `make finish` keeps the flow's default time-out of three hours; the park return's run at 12 threads took 1 hour 41 minutes, and the lane mend's reached the time-out in its final report while CI ran beside it. `make signoff` sets six hours.
 - The back-to-back testbench of two RTL copies does not exercise ack latency, line rate, window errors, `CONTROL` retrains or core resets with skewed `phy_link_up` (runs/pair_bench.rst).
