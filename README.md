@@ -2,7 +2,7 @@
 
 MARIMBA-HTLL is the HyperTransport 3 retry-mode link layer for one x16 port of the server I/O hub. It frames the hub's posted, non-posted and response packets onto the PHY with a CRC-32 each, keeps them in a retry buffer until the far side acknowledges them, checks and stores received packets for the hub, and retrains and replays after a CRC error. It is one flat block, `marimba_htll`, in ASAP7 on a seven-layer stack (M1 to M7) at 1.1 GHz, with 13 SRAM macros. The hub places four copies.
 
-**Status: not signed off.** A fall of `hub_stop_req` before park now sends the block back to state 4 only when it has formed no disconnect nop in the link-up period, and otherwise retrains, so no sequenced packet follows a disconnect nop without a retrain (runs/park_stop_fall.rst). The layout of record holds this RTL: `make finish FLOW_CORES=12` on a clean checkout of commit d24bf0e, `make eco FLOW_CORES=14` of the same commit, then `make eco-straps FLOW_CORES=8` of commit fa2f3ae, which adds two M7 VSS straps at the peak of the static drop (runs/park_layout.rst). The RTL of the final commit is that of commit d24bf0e. `signoff run signoff/marimba_htll.toml -j 10 --record` of commit fa2f3ae on that database ran every check: 27 passed, with setup +5.4 ps and hold +10.5 ps in both modes at every corner and the hub ports at their 450 ps budget, and mutants stay open at 24 of 30 caught with 26 needed, so the block cannot be signed off by this draw. The project's own checks and `make views-check` pass on the same database. Release 1.0 of commit b59f69f predates the beat cut, the port fixes, the lane mend and the park return (runs/release.rst). No release run of the new layout has been made.
+**Status: not signed off.** A fall of `hub_stop_req` before park now sends the block back to state 4 only when it has formed no disconnect nop in the link-up period, and otherwise retrains, so no sequenced packet follows a disconnect nop without a retrain (runs/park_stop_fall.rst). The layout of record holds this RTL: `make finish FLOW_CORES=12` on a clean checkout of commit d24bf0e, `make eco FLOW_CORES=14` of the same commit, then `make eco-straps FLOW_CORES=8` of commit fa2f3ae, which adds two M7 VSS straps at the peak of the static drop (runs/park_layout.rst). The RTL of the final commit is that of commit d24bf0e. `signoff run signoff/marimba_htll.toml -j 10 --record` of commit fa2f3ae on that database gave SIGNOFF OPEN: 27 checks passed, six did not apply (frozen, antenna, rebuilt, levels, and faults and the record comparison, which only a release run makes), with setup +5.4 ps and hold +10.5 ps in both modes at every corner and the hub ports at their 450 ps budget, and mutants stay open at 24 of 30 caught with 26 needed, so the block cannot be signed off by this draw. The project's own checks and `make views-check` pass on the same database. Release 1.0 of commit b59f69f predates the beat cut, the port fixes, the lane mend and the park return (runs/release.rst). No release run of the new layout has been made.
 
 ![Routed layout of marimba_htll](runs/layout.png)
 
