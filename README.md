@@ -73,7 +73,7 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit 3b2a5e9 with an empty HOME, `.ci/run` passed in 35 min 29 s while the park return's layout run shared the machine (function 26 min, flow 35 min, bench at every setting 12 min, four-state 1 min). Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
+It runs four parts side by side, each with its thread count pinned: the testbench, its coverage and its mutants through `signoff` (6 jobs), the four-state reset run (1 thread), the flow through global placement with the floorplan and scan check and the early sign-off of the placed database (8 threads), and the main testbench at `PACKET_ENDS` 1 to 4 (`make bench-ends`, 4 jobs). Each part writes its own log and exit status into build/ci/. Every part runs to its end, and `make ci` fails if any part failed, printing the end of that part's log. On a clean clone of commit fa2f3ae with an empty HOME, `.ci/run` passed in 27 min 38 s while the sign-off run of the park return's layout shared the machine for its first 15 minutes (function 20 min, flow 28 min, bench at every setting 8 min, four-state 36 s). Later commits change documents and records only. Alone it took 16 min 53 s on commit ad97287 (runs/ci_parallel.rst).
 
 Other targets:
 
